@@ -185,7 +185,7 @@ The engine has the cluster ports of the top without the ``clu<i>_`` index (``clu
      - 1
      - A tag was released with timeout status
 
-The top registers each grant before it reaches an engine. A grant in cycle t refers to what the engine presented in cycle t-1, and the engine drives ``iss_req_valid`` and ``iss_req_data`` in cycle t+1. The engine takes at most one grant per cycle, and never both grants at once. A grant for an item that the engine did not present is a design error, checked by an assertion in the testbench.
+The top registers each grant before it reaches an engine. A grant in cycle t refers to what the engine presented in cycle t-1, and the engine drives ``iss_req_valid`` and ``iss_req_data`` in cycle t+1. The engine takes at most one grant per cycle, and never both grants at once. A grant for an item that the engine did not present is a design error, checked by an assertion in the engine.
 
 Cluster words
 -------------
