@@ -1,0 +1,411 @@
+Specification
+=============
+
+Getxo-ILA is the transaction layer of one Interlaken Look-Aside port. Eight lookup clusters send it 192-bit requests over valid/ready links. The block gives each request a tag, sends it to the search coprocessor through a PCS that passes two 64-bit words per cycle each way, checks the responses that come back in any order, and returns them to each cluster in request order. It runs at 1.125 GHz in ASAP7. Ports, word formats, credits, registers and reset behaviour at the ports are defined in the Interface document, which this specification refines inside the block and does not repeat.
+
+Levels and engines
+------------------
+
+The block has two levels. ``ila_engine`` is one hardened partition, placed eight times without parameter override, and ``ila_top`` holds the shared logic in a spine between the two rows of engines. Cluster i is served by ``u_eng<i>``. ``u_eng0`` to ``u_eng3`` form the north row from west to east (columns 0 to 3), and ``u_eng4`` to ``u_eng7`` form the south row (columns 0 to 3). The engine parameter ``REQ_DEPTH`` sets the request-queue depth. It is 12, and the accepted range is 8 to 14 with unchanged throughput.
+
+In normal operation a request enters its engine, takes the next tag of the engine's ring and waits in the request queue. ``top_issue`` grants one engine per cycle when the request's channel has credit. The request travels east along the spine to the packer, which frames it into an Interlaken burst with CRC24. Responses from the coprocessor are framed and checked at the east end, held until their burst's CRC is known, and broadcast on the response bus to the engine named in word 0. The engine checks the tag, stores the result in its reorder buffer, returns the channel's credit and releases results in tag order.
+
+Engine units
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``eng_ingress``
+     - Registers each cluster request in a skid register ahead of the opcode decode. A lookup takes the next tag, writes its context word and enters the queue. A configuration packet (opcode ``8'hFF``) takes a tag, writes its context word and enters a one-entry holding register beside the queue.
+   * - ``eng_reqq``
+     - Holds ``REQ_DEPTH`` entries of key, opcode, channel and tag in flops. It presents the oldest lookup and the held configuration packet on ``iss_*`` and drives the granted one on ``iss_req_data`` from a register.
+   * - ``eng_ctx``
+     - Wraps the 256x64 context memory (``ctx_ram``). The word is ``{opcode, channel, context}``. It prefetches the context of the two oldest tags into registers.
+   * - ``eng_rob``
+     - Wraps the 256x128 reorder buffer (``rob_ram``), the 256-bit valid bitmap and a 4-bit status per tag in flops. It checks each response's tag, stores it and returns the credit.
+   * - ``eng_release``
+     - Releases tags in allocation order into a registered output stage with ``clu_rsp_ready`` backpressure, and runs the timeout of the oldest issued tag.
+
+Request side
+^^^^^^^^^^^^
+
+``clu_req_ready`` is high when the skid register is empty or is emptied in that cycle, and it comes from a register. The skid register moves on when its request can be placed. A lookup needs a free queue entry and a free tag, and a configuration packet needs the holding register and a free tag. A request moves out of the skid register in at most one cycle of two, because the context memory alternates between request writes and prefetch reads. An engine therefore accepts at most one request every two cycles, which is also the engine's share of the release rate.
+
+The queue presents ``iss_lookup_valid`` and ``iss_lookup_channel`` of its head, and the holding register presents ``iss_cfg_valid``. On a grant in cycle t the engine pops the item, drives ``iss_req_valid`` and ``iss_req_data`` in cycle t+1, and marks the tag as issued. An issued tag needs no bitmap. The oldest tag is unissued exactly when it is the queue head's tag or the held configuration packet's tag.
+
+Response side
+^^^^^^^^^^^^^
+
+A response on the bus is captured in the engine input register. In the next cycle the tag check runs against the ring (see Tags in the Interface document), the result is written to the reorder buffer, the valid bit and status are set, and a credit is driven on ``crd_rsp_*`` unless the local flag is set. Stale and duplicate responses are dropped with a one-cycle pulse on ``evt_stale`` or ``evt_duplicate``.
+
+``eng_release`` watches the valid bit of the oldest tag. When it is set, the release reads the reorder buffer in the next cycle and loads the output register with status, prefetched context and result. The output register holds while ``clu_rsp_ready`` is low.
+
+Both memories are single port. The reorder buffer gives the response write priority, because the response bus cannot be stalled, and the release read takes the free cycles. Responses for one engine fill at most two cycles in three. The context memory gives the request write priority, and the prefetch takes the other cycle.
+
+Timeout
+^^^^^^^
+
+The timeout counter belongs to the oldest tag. It counts while that tag is issued and ``tmo_hold`` is low, and it restarts at zero when the release pointer moves. When it reaches ``cfg_timeout`` the tag is released with status ``4'hF`` and result zero, and its credit goes out on ``crd_tmo_*`` with the channel of the prefetched context word. A tag whose stored opcode is ``8'hFF`` returns no credit. A response that meets its own timeout in the tag check of the same cycle is dropped as stale.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``top_issue``
+     - Grants one engine per cycle under channel credits, packer space and request-path slots. Holds ``limit[c]`` copies, ``outstanding[c]``, the round-robin pointer, the grant mask, the slot reservations and the packer count.
+   * - ``top_reqpath``
+     - Carries granted requests east through one register stage per column.
+   * - ``top_txpack``
+     - Queues requests in an 8-entry FIFO, frames bursts and computes CRC24.
+   * - ``top_rxparse``
+     - Frames received words, assembles responses, checks CRC24 and holds each burst until its verdict.
+   * - ``top_rsproute``
+     - Merges link responses and configuration answers and drives the response bus.
+   * - ``top_cfg``
+     - Executes configuration packets and holds the registers and error counters.
+   * - ``top_reset``
+     - Synchronizes ``rst_n``, distributes the reset and runs the drain.
+   * - ``top_pass``
+     - Two register stages of the 512-bit pass-through bus.
+
+Issue loop
+^^^^^^^^^^
+
+``top_issue`` decides in one cycle and registers the grant. Its inputs are the engines' registered ``iss_*`` outputs and state local to the unit, and it sits in the middle of the spine. A grant in cycle t refers to what the engine presented in cycle t-1. The engine granted in cycle t still shows its old head in cycle t, so it is masked in the decision made in cycle t.
+
+An engine is eligible when it presents a held configuration packet or a lookup whose channel has ``outstanding[c] < limit[c]``, and is not masked. The held configuration packet goes first and needs no credit. Every grant also needs a free packer entry, counted as the FIFO's entries less those reserved by grants still on their way, and a free request-path slot. ``outstanding[c]`` rises at each lookup grant and falls at each ``crd_rsp_*`` or ``crd_tmo_*`` return for c. The response bus serves one engine per cycle, which gives at most one ``crd_rsp_*`` return per cycle, but all eight engines can time out in the same cycle. Each counter therefore adds its grant and subtracts a count of up to nine returns. A return that finds the count at zero leaves it at zero. This happens only with a coprocessor that breaks the contract (see Design review).
+
+The loop is the block's critical path. It is estimated at 1,035 ps with RVT cells and 820 ps with LVT cells. With the 5% late derate, the LVT estimate becomes 861 ps against 861.8 ps of period less setup uncertainty, so the loop is built with SLVT cells where the first placement shows negative slack.
+
+Request path and slot rule
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each column has one register stage in the spine, and the stages form a chain from column 0 to column 3 that ends at the packer. A stage ORs the request of the engine of its column that drives ``iss_req_valid``, with that engine's number, into the word coming from the west. A stage is 160 bits wide. Because ``iss_req_data`` is zero when ``iss_req_valid`` is low, the OR is exact as long as no two requests share a slot. A request granted to column c in cycle t is driven by the engine in cycle t+1, is in column c's stage in cycle t+2 and reaches the packer in cycle t + 5 - c.
+
+The slot of that grant is t - c. Column c - k granted in cycle t - k uses the same slot, so ``top_issue`` refuses column c in cycle t when column c - k was granted in cycle t - k for k = 1 to 3. Grants to two columns in one cycle cannot happen, and the two engines of a column never share a cycle. An assertion in ``top_reqpath`` checks that no stage is written twice in one slot.
+
+Round robin and fairness
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Eligible engines are served in round-robin order from the pointer. An engine that is refused only for its slot keeps the turn, and the pointer stays on it. Until it is granted, no other grant may take the earliest slot that its column can still reach. Past grants can hold at most the next two slots of a column, because a grant in cycle t - j to column c - k reaches slot t - c + (k - j) and k is at most 3. The slot of cycle t + 3 is therefore always free, and a refused engine is granted within three cycles while it stays eligible. Without the rule, the busy engines ``u_eng2`` and ``u_eng6`` alternate in column 2 and each of their grants takes the slot that ``u_eng3`` needs in the next cycle, so ``u_eng3`` never gets a grant.
+
+Packer and burst framing
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The packer FIFO holds eight requests of 159 bits (the 156 bits of ``iss_req_data`` and the engine number). Its depth follows from the issue loop. A request granted to column 0 reaches the FIFO six cycles after the grant decision, and the link drains 4/7 of a request per cycle, so 4/7 x 6 = 3.4 requests are in flight. A burst of two needs two entries at the time its data words begin. The minimum is therefore six entries, and eight leave two for the count's register delay and for bursts that pop two entries at once. An assertion checks that the FIFO never overflows.
+
+The packer builds the word stream two words per cycle. When the FIFO is not empty it sends a burst control word with SOP, then the three words of the first request and, if a second request is queued at the time the data words begin and ``burst_size`` is 2, the three words of the second. The next control word closes the burst with EOP format ``4'b1000`` and the CRC24. It opens the next burst when a request is queued, and is an idle control word otherwise. CRC24 is computed one cycle ahead of the output register, over the two words it will send next, so the closing word takes its CRC from a register. While ``pcs_tx_ready`` is low the output register and the framing state hold.
+
+Receive path and CRC hold
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``top_rxparse`` registers ``pcs_rx_data``, ``pcs_rx_ctl`` and ``pcs_rx_valid`` at the east edge. The framing stage follows the burst state, assembles three-word responses in any word alignment and accumulates CRC24. Responses are held in three response registers, enough for the two responses of a closed burst while the first response of the next burst is assembled. The closing control word gives the verdict one cycle after it is registered. A good burst's responses go to the response route in link order, one per cycle. A failed burst is dropped and counted, and its tags time out. During the drain every response is discarded without a count.
+
+``top_rxparse`` clears the local flag in every response from the link and drops a response whose engine field is 8 or more.
+
+Response route
+^^^^^^^^^^^^^^
+
+``top_rsproute`` selects one response per cycle, a link response ahead of a configuration answer, and loads the route register at the east end. The response bus is 200 bits wide (the three response words and one valid bit per engine). It is registered again in the middle of the spine, from where it fans out to the eight engine input registers. Link responses arrive at most four in seven cycles, so a waiting configuration answer is sent within two cycles.
+
+Configuration
+^^^^^^^^^^^^^
+
+A configuration packet is granted like a lookup and travels the request path. The packer passes it to ``top_cfg`` instead of the FIFO, so it never reaches the PCS, and its FIFO entry is released in the same cycle. ``top_cfg`` executes it in the next cycle and answers with the packet's tag, the local flag set and the register's value, or with status ``4'hE``. A packet from an engine other than 0 gets status ``4'hE`` and changes nothing. ``top_cfg`` drives ``cfg_timeout`` to the engines and the limits to ``top_issue`` straight from its registers. The register map is in the Interface document.
+
+Reset and drain
+^^^^^^^^^^^^^^^
+
+``rst_n`` enters ``sync_2ff`` in ``top_reset``. The synchronized reset drives one register next to each engine and one for the top's own logic, so every flop sees a synchronous reset at most four cycles after ``rst_n`` changes. After the reset ends, a 16-bit counter counts cycles. While it is below ``drain``, ``top_issue`` grants configuration packets only and ``top_rxparse`` discards every response. ``top_reset`` also drives ``tmo_hold``, high two cycles after each cycle with ``pcs_tx_ready`` low, from a register.
+
+Pass-through
+^^^^^^^^^^^^
+
+``top_pass`` has two 512-bit register stages, the first beside the west edge and the second beside the east edge, with no reset and no enable. The bus runs through reset, and ``pt_out_data`` in cycle t+2 equals ``pt_in_data`` in cycle t in every cycle.
+
+Response latency
+----------------
+
+Latency is counted from the cycle in which the response's word 0 is on ``pcs_rx_data`` (cycle 0) to the cycle in which ``clu<i>_rsp_valid`` rises. The case is the oldest tag, alone in its burst, with no other traffic. The table gives the register loaded at the end of each cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register loaded
+   * - 0
+     - RX input register takes word 0
+   * - 1
+     - framing stage takes word 0, RX input register takes words 1 and 2
+   * - 2
+     - framing stage takes words 1 and 2, RX input register takes the closing control word
+   * - 3
+     - CRC verdict
+   * - 4
+     - route register at the east end
+   * - 5
+     - spine register in the middle of the spine
+   * - 6
+     - engine input register
+   * - 7
+     - tag check and reorder-buffer write
+   * - 8
+     - reorder-buffer read
+   * - 9
+     - output register, so ``clu<i>_rsp_valid`` is high in cycle 10
+
+The planned latency is 10 cycles against 12 allowed. It is 10 when word 0 arrives in the upper half of ``pcs_rx_data``, 9 when it arrives in the lower half, and 11 when the oldest response is the first of two in its burst. A bypass from the engine input register to the output register would save two cycles, and it is kept in reserve in case timing adds a stage.
+
+Throughput
+----------
+
+A burst of two requests takes one control word and six data words, seven words or 3.5 cycles at two words per cycle. Back-to-back bursts of two carry 2 / 3.5 = 0.571 requests per cycle, which is 571 per 1,000 cycles. Responses use the same framing and give the same rate. The figure is measured with ``pcs_tx_ready`` always high.
+
+Twelve lanes at 12.5 Gb/s with 64b/67b coding carry 12 x 12.5 x 64/67 = 143.3 Gb/s, while two words a cycle at 1.125 GHz need 144 Gb/s. A PCS that drops ready in 0.5% of cycles therefore caps the rate at about 568 per 1,000 cycles. The packer holds and loses nothing.
+
+An engine completes at most one transaction every two cycles, because each transaction needs one write and one read of each single-port memory. One busy cluster reaches 500 per 1,000 cycles, and the block rate needs two or more busy clusters. Tags limit the rate when the coprocessor is slow. An engine at one transaction every two cycles with a round trip of R cycles holds R/2 tags, so 256 tags carry the full engine rate up to R = 512 cycles. At the block rate spread over n busy engines each engine carries 4/(7n) per cycle, and the bound is R = 256 x 7n/4 = 448n cycles. Credits give a second bound. A channel with limit L and round trip R carries at most L/R requests per cycle.
+
+Clocking
+--------
+
+The block has one clock port, ``clk``, and one SDC clock of that name in both modes. In ``func`` the period is 888.8 ps. In ``shift`` the chip's clock controller drives the 100 MHz tester clock onto the same port (10 ns), asynchronous to the core clock, so the two clocks never meet inside the block. Uncertainty is 27 ps for setup and 8 ps for hold in both modes. Cells and nets are derated by 5% early and late. The SRAMs are derated by 10%, because their Liberty has one timing view, and so is the engine abstract at the top. Setup is signed off at SS, 0.63 V and 100 C, and hold at SS and FF.
+
+After setup uncertainty a register-to-register path has 861.8 ps. The top's port budgets leave 551.8 ps inside the block at the PCS ports (310 ps outside), 461.8 ps at the cluster ports (400 ps) and 416.8 ps at the pass-through ports (445 ps). The pass-through bus has one full period from the west stage to the east stage, about 220 um of wire.
+
+The engine's budgets follow from the top. Every engine output comes from a register, and every spine input comes from a top register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine ports (``func``)
+     - Input delay
+     - Output delay
+     - Reason
+   * - ``clu_*``
+     - 445 ps
+     - 445 ps
+     - the top's 400 ps plus its edge-row buffer and wire
+   * - spine inputs (``iss_grant_*``, ``rsp_*``, ``cfg_timeout``, ``tmo_hold``, ``rst_n``)
+     - 400 ps
+     - 
+     - top register and up to 115 um of spine wire
+   * - spine outputs (``iss_*``, ``crd_*``, ``evt_*``)
+     - 
+     - 600 ps
+     - the issue loop and the request-path stages need most of the cycle
+   * - ``scan_in``, ``scan_out``
+     - 400 ps
+     - 600 ps
+     - as the spine ports
+
+The clock tree of the top balances each engine's clock pin, using the insertion delay of the engine's Liberty, against the top's own registers.
+
+Reset
+-----
+
+A reset of the block is a reset of its only clock domain. The coprocessor, the PCS, the clusters and both ends of the pass-through bus keep running. While the block is in reset no port accepts a transfer: ``clu<i>_req_ready`` and ``clu<i>_rsp_valid`` are low, the PCS transmit side carries idle control words and received words are ignored. Every tag, queue, credit count and counter is cleared, and every register takes its reset value. Transactions outstanding at the reset get no response. ``clu<i>_req_ready`` is high in the first cycle after the reset ends, and requests are accepted from then on.
+
+Responses to tags issued before the reset can still arrive, and new tags start again at zero. The drain keeps them from matching. It runs for ``drain`` cycles after the reset ends, during which received responses are discarded and no lookup is granted. Configuration packets are granted and executed during the drain, so software can shorten it. The drain must exceed the coprocessor's longest response time (below).
+
+The pass-through bus has no reset and keeps its two-cycle latency through the block's reset.
+
+Timeout, drain and credit limits
+--------------------------------
+
+The coprocessor's longest response time T is counted in core cycles from the cycle in which the PCS takes a request's word 0 to the cycle in which the closing control word of its response's burst is on ``pcs_rx_data``, with cycles of low ``pcs_rx_valid`` included. The block's own rules depend on T.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Reason
+   * - ``timeout`` >= T + 64 cycles
+     - A tag that times out returns its credit, so the coprocessor must have finished with it. An early timeout would also drop a good response as stale.
+   * - ``drain`` >= T
+     - Every response to a request sent before the reset arrives before the drain ends.
+   * - 1 <= ``limit[c]`` <= the coprocessor's buffer for channel c
+     - A zero limit would stop a queue for good, and a configuration packet waiting behind a lookup in the skid register would never get in.
+
+The 64 cycles cover the block's own part of the round trip, which the counter sees because it starts at the grant. From the grant to word 0 at the PCS a request spends one cycle in the engine register, at most five in the request path, at most 7 x 1.75 = 12.25 behind the other FIFO entries and about three in framing and the output register. From the closing control word to the tag check a response spends five cycles and at most three more behind other responses on the bus. That is about 30 cycles, so the 64-cycle margin is about twice the need. Cycles with ``pcs_tx_ready`` low are excluded by ``tmo_hold``.
+
+The reset values of ``timeout`` and ``drain`` are ``16'hFFFF``, 65,535 cycles or 58.2 us at 1.125 GHz. They cover a coprocessor with T up to 65,471 cycles (58.2 us). Software writes smaller values for a faster coprocessor after each reset, ``drain`` first.
+
+A response later than its timeout is stale as long as its tag's ring has not come round into the window again. That takes 65,536 - 256 = 65,280 allocations (255 laps of 256 tags), or at least 130,560 cycles at one allocation every two cycles. Within the largest timeout of 65,535 cycles an engine makes at most 32,768 allocations (128 laps), half the distance.
+
+Each response lost in one engine costs that engine one full timeout, because the counter belongs to the oldest tag and restarts for the next. Two responses lost in one burst for the same engine hold its releases for two timeouts.
+
+Modes and test
+--------------
+
+The modes are ``func`` and ``shift``. In ``func``, ``scan_en`` is low. In ``shift`` it is high, the clock is 10 ns, and every port has 4.0 ns of input and output delay, which leaves 5.97 ns for a port path after uncertainty. The scan ports are not timed in ``func`` apart from the engine's budgets above.
+
+The design uses full scan with 36 chains. Each engine has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``, and the top has chains 32 to 35. Chain k of engine i uses ``scan_in[4i+k]`` and ``scan_out[4i+k]``. No chain exceeds 1,200 flops, so a full load takes 12 us at 100 MHz. Chains are stitched after placement, in the order of placement, and the RTL ties the scan outputs low.
+
+Clock gates are ``clock_gate`` wrappers around the kit's ICG cell, with the test enable on ``scan_en``, so every flop is clocked during shift. Each SRAM wrapper gates its macro's clock with the access enable. The ``rst_n`` synchronizer is the ``sync_2ff`` wrapper, and its flops are scanned like the others. No flop has an asynchronous reset, because no ASAP7 scan flop has one. All functional resets are synchronous and pass through the D input, so ``rst_n`` does not disturb shift. Datapath registers whose contents are covered by valid bits have no reset.
+
+Floorplan
+---------
+
+Widths are multiples of 0.432 um, which fits both the 0.054 um site and the M5 pitch, and heights are whole rows of 0.27 um. The routed utilization target of 53% applies to both levels. The clock tree, hold buffers, taps and repair add 8% to 24% to the scan netlist's cell area, so the first cut sizes each outline as (1.15 x scan-netlist cell area + SRAM area) / 0.53. The outlines are fixed at RTL freeze from the routed area of the first full pass.
+
+Engine
+^^^^^^
+
+The engine's scan netlist is estimated at 3,100 um2 of cells. Its SRAMs take 16.72 x 42.0 = 702.2 um2 (256x64) and 16.72 x 84.0 = 1,404.5 um2 (256x128), 2,106.7 um2 together. The rule gives (1.15 x 3,100 + 2,107) / 0.53 = 10,702 um2. The width is 122 steps (52.704 um), which holds the SRAM column and the pins of each edge. The height is then 10,702 / 52.704 = 203.1 um, which is rounded up to 756 rows (204.12 um). The outline is 10,758 um2, and the expected routed utilization is (1.15 x 3,100 + 2,107) / 10,758 = 52.7%. At ``REQ_DEPTH`` = 14 the cells grow by about 3% and the rule asks for 10,913 um2, two steps wider.
+
+The SRAMs form one column on the engine's west side, with the reorder buffer next to the spine edge and the context memory next to the cluster edge. Their signal pins are on M4 along the macro's west edge, so each macro is placed mirrored (MY) to face the logic.
+
+Top
+^^^
+
+The top's scan netlist is estimated at 2,400 um2 of cells, and the rule gives 1.15 x 2,400 / 0.53 = 5,208 um2, which is 22.8 um over the die width. The spine is 89 rows (24.03 um) over the full width, 5,481 um2, and its expected routed utilization is 2,760 / 5,481 = 50.4%. The four spare rows take the flops that the tally under Budgets adds to the plan's estimate. Utilization of the top is its routed standard-cell area over the spine's area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size
+     - Derivation
+   * - engine
+     - 52.704 x 204.12 um
+     - 122 steps, 756 rows
+   * - channel between engines
+     - 4.32 um, no cells
+     - 10 steps, against the 12 um limit
+   * - spine
+     - 228.096 x 24.03 um
+     - 89 rows
+   * - edge rows
+     - 2.16 um on every die edge
+     - 8 rows and 5 steps, for the top's port buffers
+   * - die
+     - 228.096 x 436.59 um
+     - 2 x 2.16 + 4 x 52.704 + 3 x 4.32 = 228.096 (528 steps), 2 x 2.16 + 2 x 204.12 + 24.03 = 436.59 (1,617 rows)
+
+The south-row engines are placed R0 at y = 2.16 um, with the cluster edge at the die's south edge. The north-row engines are placed MX at y = 230.31 um, so their cluster edge is at the north edge and both rows face the spine, which runs from y = 206.28 um to 230.31 um. Engine i of a row starts at x = 2.16 + 57.024 i um.
+
+Pins
+^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Span
+   * - cluster port i, 380 pins
+     - north (i = 0 to 3) or south (i = 4 to 7), on engine i's own segment
+     - M5, two-track spacing (0.096 um)
+     - 36.5 um of the 52.704 um segment
+   * - ``pcs_*`` (262) and ``pt_out_data`` (512)
+     - east, centred on the spine
+     - 250 on M4 inside the spine, 524 on M6 (0.128 um)
+     - 67.1 um, reaching 21.5 um beside each outer engine
+   * - ``pt_in_data`` (512), ``clk``, ``rst_n``, ``scan_*`` (73)
+     - west, centred on the spine
+     - 250 on M4 inside the spine, 337 on M6
+     - 43.1 um
+   * - engine spine edge, 399 pins
+     - spine edge of the engine
+     - M5, two-track spacing
+     - 38.3 um, over the logic and the end of the SRAM column
+
+The spine cannot carry the 512-bit bus, the 200-bit response bus and the request path on M4 and M6 alone. The top therefore also routes over the engines on M6 and M7, because engines stop at M5. The via stacks from the bumps take M6 and M7 tracks and are counted against the spine's capacity.
+
+Power grid
+----------
+
+ASAP7 runs at 0.7 V typical. The bump array has a 50 um pitch in both directions and is centred on the die, with as many rows and columns as fit with each 16 um pad fully on the die. That is five columns from x = 14.05 um and nine rows from y = 18.3 um, 45 bumps. Rows alternate between rails. VDD takes the rows at y = 18.3, 118.3, 218.3, 318.3 and 418.3 um (25 bumps), and VSS the rows at 68.3, 168.3, 268.3 and 368.3 um (20 bumps). The VDD row at 218.3 um lies on the spine.
+
+M8 and M9 carry only power. M8 straps run horizontally under each bump row, on that row's rail. M9 straps run vertically in VDD and VSS pairs under each bump column and beside the east and west edges. M6 and M7 carry sparse straps over the whole die and the via stacks down to the engines' M5 straps. Each engine's grid has follow-pin rails on M1 and M2 and vertical M5 straps, which are its supply pins. The M5 straps cross the SRAMs' M4 supply stripes, and extra straps run along each SRAM's pin edge, where the clock buffers gather.
+
+The static drop limit is 3% of the supply at 1.25 times peak power. Static drop scales with current, so the limit at peak power is 3 / 1.25 = 2.4% (16.8 mV at 0.7 V). The drops of the levels add. The engine takes 0.4% (2.8 mV) from its M5 pins to its cells, and the top takes 2.0% (14.0 mV) from the bumps to the engine pins and to its own cells. Peak power is the workload run with every cluster busy, responses at full rate and half of the pass-through bits toggling each cycle. The SRAMs are taken at 1.6 mW per 256x64 macro and 2.6 mW per 256x128 macro, 4.2 mW per engine and 33.6 mW for the block. The split between the levels is checked against the first IR run of both levels and changed only through the design review.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Engine
+     - Top
+   * - cells
+     - 23,000 at ``REQ_DEPTH`` = 12, about 360 per queue entry
+     - 18,000
+   * - flops
+     - 4,300 (1,075 per chain), 4,612 at ``REQ_DEPTH`` = 14 (1,153 per chain)
+     - 4,750 (1,188 per chain)
+   * - SLVT share
+     - at most 35% of cells
+     - at most 35% of cells, and of the whole block
+   * - utilization, routed
+     - 53% of the core, cells and SRAMs
+     - 53% of the spine, cells only
+   * - timing
+     - 888.8 ps at SS with scan, clock gates, OCV and uncertainty
+     - the same, and placed slack no worse than -44 ps (5% of the period) before routing starts
+   * - IR drop at peak
+     - 0.4%
+     - 2.0%
+   * - response latency
+     - 
+     - 10 cycles planned, 12 allowed
+   * - throughput
+     - 500 per 1,000 cycles for one engine
+     - 571 per 1,000 cycles each way
+
+The block has 8 x 23,000 + 18,000 = 202,000 cells. The top's flops add up as follows: 1,024 in ``top_pass``, 1,272 in the packer FIFO, 170 in the packer's output and CRC, 640 in the request path, 730 in ``top_rxparse``, 455 in ``top_rsproute``, 190 in ``top_issue``, 260 in ``top_cfg`` and 12 in ``top_reset``. Four chains of 1,200 hold 4,800, so the top has 1% to spare. If its scan netlist exceeds 4,800 flops, the packer FIFO is cut to its minimum of six entries, which saves 318.
+
+Verification
+------------
+
+A reference model comes before the RTL. It is a transaction-level SystemVerilog package that the testbench's scoreboard uses to predict every cluster response, every link request, each credit count and each error counter. The top-level testbench is self-checking and is written from this specification and the Interface document. The engine is tested where it stands, in the top's testbench, and ``dut.u_eng0`` is the instance whose power is reported.
+
+The tag, credit and release protocol is model-checked in Murphi before the RTL, at two engines, two channels and a ring of four slots. One model covers the messages (requests, responses, credits, CRC loss, timeouts, late responses, configuration and reset with drain), and one covers the engine pipeline cycle by cycle. They check that each issued lookup returns one credit, that a released response carries its own request's result, that release follows tag order, and that the block cannot deadlock. The Models document gives what each model leaves out and what it found, and every counterexample becomes a testbench case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``+test=workload``
+     - all clusters busy, responses out of order, PCS always ready, half the pass-through bits toggling. Prints ``FIGURE req_per_kcycle`` and ``FIGURE rsp_per_kcycle`` and gives the activity for power.
+   * - ``+test=latency``
+     - idle latency of the oldest tag alone in its burst, and the first of two in a burst. Prints ``FIGURE idle_latency_cycles``.
+   * - ``+test=collisions``
+     - grants to columns 0 to 3 in consecutive cycles, the column-2 and column-3 pattern of the fairness rule, and one busy cluster at one transaction every two cycles. Every link request is checked against the model.
+   * - ``+test=pcs_stall``
+     - ``pcs_tx_ready`` low for long stretches with generous credits, so the packer FIFO fills. Nothing is lost or merged, and no tag times out while it waits.
+   * - ``+test=cfg_starve``
+     - a starved channel with cluster 0's queue full and a lookup in its skid register, then a configuration packet, with a short timeout. No unissued tag times out.
+   * - ``+test=credits``
+     - back-to-back grants on one channel from different engines, limit writes with lookups outstanding, duplicate, stale and unknown-tag responses, failed bursts. ``outstanding[c]`` is read and checked after the traffic drains.
+   * - ``+test=reset``
+     - reset in mid-traffic while the coprocessor model answers old tags, an access in the first cycle after reset, the reset value of ``drain`` and its shortening by a configuration write during the drain, and pass-through data through the reset.
+   * - ``+test=timeout``
+     - timeouts of issued tags, a response meeting its timeout in one cycle, a configuration tag's timeout, and two lost responses in one engine.
+   * - ``+test=late``
+     - responses late by more than one lap of the tag ring.
+   * - ``+test=backpressure``
+     - random ``clu<i>_req_valid``, ``clu<i>_rsp_ready``, ``pcs_rx_valid`` gaps and ``pcs_tx_ready`` drops at about 0.5%, with nothing lost.
+   * - ``+test=config``
+     - every register on cluster 0, refused writes, the reserved opcode on other clusters, configuration answers returning no credit, and a link response carrying a configuration tag.
+
+The runs program short values of ``timeout`` and ``drain`` to fit the testbench's time budget, except where the reset value is the subject. The RTL carries three assertions: no grant for an item not presented (engine), no request-path slot written twice, and no packer FIFO overflow.
+
+Sign-off runs the testbench on the RTL, the synthesized netlist and the final netlist, measures line and branch coverage and draws mutants. A surviving mutant gets a better test, and the design is not changed to remove it. The project's own scripts cover the rest:
+
+- scan shift simulation of every one of the 36 chains on the final netlist at 100 MHz, checking continuity and length,
+- a short four-state simulation in Icarus in which no control output (``clu<i>_req_ready``, ``clu<i>_rsp_valid``, ``pcs_tx_ctl``, ``pcs_tx_data``) is unknown after reset,
+- flat timing of the top with the engines' final netlists and parasitics in place of their abstracts,
+- the IR map of both rails at instance resolution, with the drop around each SRAM edge,
+- utilization, the Vt mix, the pass-through register count and the floorplan targets.
