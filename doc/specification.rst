@@ -113,12 +113,12 @@ Receive path and CRC hold
 Response route
 ^^^^^^^^^^^^^^
 
-``top_rsproute`` selects one response per cycle, a link response ahead of a configuration answer, and loads the route register at the east end. The response bus is 200 bits wide (the three response words and one valid bit per engine). It is registered again in the middle of the spine, from where it fans out to the eight engine input registers. Link responses arrive at most four in seven cycles, so a waiting configuration answer is sent within two cycles.
+``top_rsproute`` selects one response per cycle, a link response ahead of a configuration answer, and loads the route register at the east end. The response bus is 200 bits wide (the three response words and one valid bit per engine). It is registered again in the middle of the spine, from where it fans out to the eight engine input registers. Link responses arrive at most four in seven cycles, so a waiting configuration answer finds a free cycle within two cycles.
 
 Configuration
 ^^^^^^^^^^^^^
 
-A configuration packet is granted like a lookup and travels the request path. The packer passes it to ``top_cfg`` instead of the FIFO, so it never reaches the PCS, and its FIFO entry is released in the same cycle. ``top_cfg`` executes it in the next cycle and answers with the packet's tag, the local flag set and the register's value, or with status ``4'hE``. A packet from an engine other than 0 gets status ``4'hE`` and changes nothing. ``top_cfg`` drives ``cfg_timeout`` to the engines and the limits to ``top_issue`` straight from its registers. The register map is in the Interface document.
+A configuration packet is granted like a lookup and travels the request path. The packer passes it to ``top_cfg`` instead of the FIFO, so it never reaches the PCS, and its FIFO entry is released in the same cycle. ``top_cfg`` executes it in the next cycle and queues an answer with the packet's tag, the local flag set and the register's value, or with status ``4'hE``. The answer queue has four entries, and ``top_issue`` grants a configuration packet only while an entry is free, counting answers still on their way. A packet from an engine other than 0 gets status ``4'hE`` and changes nothing. ``top_cfg`` drives ``cfg_timeout`` to the engines and the limits to ``top_issue`` straight from its registers. The register map is in the Interface document.
 
 Reset and drain
 ^^^^^^^^^^^^^^^
@@ -161,7 +161,7 @@ Latency is counted from the cycle in which the response's word 0 is on ``pcs_rx_
    * - 9
      - output register, so ``clu<i>_rsp_valid`` is high in cycle 10
 
-The planned latency is 10 cycles against 12 allowed. It is 10 when word 0 arrives in the upper half of ``pcs_rx_data``, 9 when it arrives in the lower half, and 11 when the oldest response is the first of two in its burst. A bypass from the engine input register to the output register would save two cycles, and it is kept in reserve in case timing adds a stage.
+The path through the reorder buffer takes 10 cycles, the planned figure against 12 allowed. It is 10 when word 0 arrives in the upper half of ``pcs_rx_data``, 9 when it arrives in the lower half, and 11 when the oldest response is the first of two in its burst. The release also has a bypass. A response that passes the tag check for the oldest tag in cycle 7 is loaded into the output register in the same cycle, so ``clu<i>_rsp_valid`` rises in cycle 8 and the latency case takes 8 cycles. The bypass is the margin for a stage that timing may add.
 
 Throughput
 ----------
@@ -343,7 +343,7 @@ Budgets
      - 18,000
    * - flops
      - 4,300 (1,075 per chain), 4,612 at ``REQ_DEPTH`` = 14 (1,153 per chain)
-     - 4,750 (1,188 per chain)
+     - 4,940 by tally, at most 4,800 (1,200 per chain)
    * - SLVT share
      - at most 35% of cells
      - at most 35% of cells, and of the whole block
@@ -363,7 +363,7 @@ Budgets
      - 500 per 1,000 cycles for one engine
      - 571 per 1,000 cycles each way
 
-The block has 8 x 23,000 + 18,000 = 202,000 cells. The top's flops add up as follows: 1,024 in ``top_pass``, 1,272 in the packer FIFO, 170 in the packer's output and CRC, 640 in the request path, 730 in ``top_rxparse``, 455 in ``top_rsproute``, 190 in ``top_issue``, 260 in ``top_cfg`` and 12 in ``top_reset``. Four chains of 1,200 hold 4,800, so the top has 1% to spare. If its scan netlist exceeds 4,800 flops, the packer FIFO is cut to its minimum of six entries, which saves 318.
+The block has 8 x 23,000 + 18,000 = 202,000 cells. The top's flops add up as follows: 1,024 in ``top_pass``, 1,272 in the packer FIFO, 170 in the packer's output and CRC, 640 in the request path, 730 in ``top_rxparse``, 400 in ``top_rsproute``, 190 in ``top_issue``, 500 in ``top_cfg`` with its answer queue and 12 in ``top_reset``. That is about 4,940, above the 4,800 that four chains of 1,200 hold. The top's scan flops are counted at the first synthesis. Above 4,800 the packer FIFO is cut to its minimum of six entries, which saves 318 and leaves about 4,620 (1,155 per chain).
 
 Verification
 ------------

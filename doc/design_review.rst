@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was reviewed before any design work in independent passes that were given only the requirements and the plan. Each pass worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets, the clock and power plans, and the design's own hazards), recomputed its budgets and reported only faults that it could show with a failing case. A second review of the revised plan added DR-12 to DR-17. DR-18 to DR-22 were found while the specification was written. The fixes are part of the plan, the Interface document and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - ``u_eng0`` (column 0) is granted in cycle t and ``u_eng1`` (column 1) in cycle t+1. Both requests reach column 1's stage in the same cycle and are ORed into one word.
+     - high
+     - Slot reservation. Column c is refused in cycle t when column c-k was granted in cycle t-k (k = 1 to 3).
+     - ``+test=collisions``, assertion in ``top_reqpath``
+   * - DR-2
+     - Eight busy clusters with ample credit are granted one request per cycle while the link sends four in seven cycles. After 128 grants about 55 requests have no storage.
+     - high
+     - Packer FIFO of eight entries. Every grant needs a free entry, counting requests in flight.
+     - ``+test=pcs_stall``, FIFO overflow assertion
+   * - DR-3
+     - Channel 5 has no credit after a failed burst and cluster 0's oldest lookup is on channel 5. The configuration write that would restore it waits behind that lookup, and engine 0 hangs.
+     - high
+     - One-entry holding register for opcode ``8'hFF``, granted without credit ahead of the queue.
+     - ``+test=cfg_starve``
+   * - DR-4
+     - A duplicate response with good CRC returns a second credit, and the count exceeds the coprocessor's buffers. After a failed burst no restore rule can tell how many credits were lost.
+     - high
+     - Credit is limit minus outstanding. One return per accepted response or timeout of an issued tag, none for a dropped response. A write changes only the limit.
+     - ``+test=credits``
+   * - DR-5
+     - Engine 1 has tags 0 to 63 outstanding at a reset of the block alone. The first new request gets tag 0, and the old response for tag 0 is delivered with the new request's context.
+     - high
+     - Drain after reset, which discards every received response for longer than the coprocessor's longest response time.
+     - ``+test=reset``
+   * - DR-6
+     - With checkerboard bumps every bump row and column holds both rails, so a strap along one shorts them. Paired straps meet each rail's bumps every 100 um and give about 2.6% against the top's 2.0%.
+     - high
+     - Bump rows alternate between rails. M8 straps under the rows, M9 pairs under the columns and at the east and west edges, array centred on the die.
+     - sign-off IR check of the top with the bumps as sources, IR map of both rails
+   * - DR-7
+     - The engine at (3,100 + 2,107) / 9,792 = 53.2% before the tree, hold buffers and taps ends at 56% to 61% routed. A later fix moves every pin, bump and strap.
+     - high
+     - First cut at (1.15 x scan cell area + SRAM) / 0.53, outlines fixed at RTL freeze from the first routed pass.
+     - utilization script on each routed level, floorplan check in CI
+   * - DR-8
+     - Channel 3 has limit 1, the round trip is 150 cycles and the timeout 1,000. A request queued behind twelve others waits about 1,800 cycles, times out before it is sent, and its response is then dropped as stale.
+     - medium
+     - The timeout counts only while the oldest tag is issued.
+     - ``+test=cfg_starve``, ``+test=timeout``
+   * - DR-9
+     - With one generation bit, tag T times out and 256 allocations later its index holds the same generation. T's late response is accepted for the new request.
+     - medium
+     - 16-bit tag with an 8-bit generation.
+     - ``+test=late``
+   * - DR-10
+     - 204 um is 755.6 rows and 48 um is 888.9 sites, so the rows of adjacent regions do not line up.
+     - low
+     - Heights in whole rows of 0.27 um, widths in steps of 0.432 um.
+     - floorplan check in CI
+   * - DR-11
+     - Twelve lanes at 12.5 Gb/s with 64b/67b coding carry 143.3 Gb/s against 144 Gb/s at full rate. A real PCS caps the rate near 568 per 1,000 cycles.
+     - low
+     - The figure is measured with the PCS always ready. Ready drops are checked for loss only.
+     - ``+test=workload``, ``+test=backpressure``
+   * - DR-12
+     - Engine 0 accepts a configuration answer and returns a credit for the packet's channel field, although the grant never raised ``outstanding[c]``. The channel then overcommits the coprocessor by one.
+     - high
+     - Local flag set by ``top_cfg`` and cleared in link responses. No credit for a response with the flag, or for the timeout of a tag with opcode ``8'hFF``.
+     - ``+test=config``, ``+test=credits``
+   * - DR-13
+     - With a short reset value of ``drain``, old responses match new tags before software can lengthen it. With a long one and no configuration during the drain, every reset costs 58 us.
+     - medium
+     - ``drain`` resets to ``16'hFFFF`` and configuration packets are executed during the drain, which ends when the count reaches the current value.
+     - ``+test=reset``
+   * - DR-14
+     - ``u_eng2`` and ``u_eng6`` are busy in column 2 and alternate grants. Each grant takes the slot that ``u_eng3`` needs in the next cycle, so a round robin that skips a refused engine never grants ``u_eng3``.
+     - high
+     - A refused engine keeps its turn, and no other grant may take the earliest slot its column can reach. It is granted within three cycles.
+     - ``+test=collisions``
+   * - DR-15
+     - A ``clu_req_ready`` that depends on the opcode is a path from ``clu_req_data`` to ``clu_req_ready`` with 62 ps left between two 400 ps budgets. A limit written to zero with cluster 0's queue full of that channel's lookups blocks the configuration packet behind them for good.
+     - high
+     - Skid register ahead of the decode, ready from a register. Limits reset to 1, and a write of zero is refused with status ``4'hE``.
+     - ``+test=config``, ``+test=cfg_starve``
+   * - DR-16
+     - ``pcs_tx_ready`` is low for 2,000 cycles with a timeout a little above the coprocessor's response time. Tags waiting in the packer time out and return their credits before their requests are sent, and the coprocessor gets more requests than its buffers hold.
+     - high
+     - ``tmo_hold`` stops the timeout counters while ready is low. The timeout exceeds the longest response time by at least 64 cycles.
+     - ``+test=pcs_stall``
+   * - DR-17
+     - A reset of the block in mid-traffic clears the pass-through stages and corrupts two cycles of packet data between the traffic manager and the packet buffer, which are not reset.
+     - medium
+     - ``top_pass`` has no reset and runs during the block's reset.
+     - ``+test=reset``
+   * - DR-18
+     - After a reset cluster 0 sends ``REQ_DEPTH`` + 1 lookups and then the write that shortens the drain. The last lookup waits in the skid register until the drain ends, and the write waits behind it for 65,535 cycles.
+     - low
+     - None in the design, because the wait ends with the drain. Software writes ``drain`` before cluster 0 sends more than ``REQ_DEPTH`` lookups (Integration notes).
+     - ``+test=reset``
+   * - DR-19
+     - Channel 5 has limit 1 and its only lookup is lost in a failed burst. Cluster 0's queue is full of channel-5 lookups with one more in the skid register, so the configuration packet that raises the limit waits one full timeout.
+     - low
+     - None. The wait is bounded by one timeout plus the longest response time and 64 cycles, and software keeps the timeout near that rule.
+     - ``+test=cfg_starve``
+   * - DR-20
+     - A failed burst carried two responses for engine 0. Its releases stop for two full timeouts, because the counter restarts for each new oldest tag, and n lost responses cost n timeouts.
+     - low
+     - None. A per-tag issue time would take 4,096 flops or a third memory. The bound is stated in the specification.
+     - ``+test=timeout``
+   * - DR-21
+     - A faulty coprocessor echoes a wrong channel, or the tag of an outstanding configuration packet, and a credit returns for a channel whose ``outstanding[c]`` is zero. A wrapping counter would stop that channel until the next reset.
+     - low
+     - ``outstanding[c]`` holds at zero. The cause is outside the coprocessor contract and is listed among the known limitations.
+     - ``+test=credits``, ``+test=config``
+   * - DR-22
+     - The registers planned for the top add up to about 4,940 flops, more than the 4,800 that its four chains of 1,200 can hold.
+     - medium
+     - The top's scan flops are counted at the first synthesis. Above 4,800 the packer FIFO drops to its derived minimum of six entries, which saves 318 flops.
+     - scan chain check in CI, scan shift simulation
