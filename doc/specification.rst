@@ -32,14 +32,14 @@ Engine units
 Request side
 ^^^^^^^^^^^^
 
-``clu_req_ready`` is high when the skid register is empty or is emptied in that cycle, and it comes from a register. The skid register moves on when its request can be placed. A lookup needs a free queue entry and a free tag, and a configuration packet needs the holding register and a free tag. A request moves out of the skid register in at most one cycle of two, because the context memory alternates between request writes and prefetch reads. An engine therefore accepts at most one request every two cycles, which is also the engine's share of the release rate.
+``clu_req_ready`` comes from a register. It is high in a cycle in which the skid register can take a request at the end of the cycle. The request in the skid register moves on when it can be placed. A lookup needs a free queue entry and a free tag, and a configuration packet needs the holding register and a free tag. A request moves out of the skid register in at most one cycle of two, because the context memory alternates between request writes and prefetch reads. An engine therefore accepts at most one request every two cycles, which is also the engine's share of the release rate.
 
 The queue presents ``iss_lookup_valid`` and ``iss_lookup_channel`` of its head, and the holding register presents ``iss_cfg_valid``. On a grant in cycle t the engine pops the item, drives ``iss_req_valid`` and ``iss_req_data`` in cycle t+1, and marks the tag as issued. An issued tag needs no bitmap. The oldest tag is unissued exactly when it is the queue head's tag or the held configuration packet's tag.
 
 Response side
 ^^^^^^^^^^^^^
 
-A response on the bus is captured in the engine input register. In the next cycle the tag check runs against the ring (see Tags in the Interface document), the result is written to the reorder buffer, the valid bit and status are set, and a credit is driven on ``crd_rsp_*`` unless the local flag is set. Stale and duplicate responses are dropped with a one-cycle pulse on ``evt_stale`` or ``evt_duplicate``.
+A response on the bus is captured in the engine input register. In the next cycle the tag check runs against the ring (see Tags in the Interface document), the result is written to the reorder buffer, the valid bit and status are set, and a credit return is registered onto ``crd_rsp_*`` unless the local flag is set. Stale and duplicate responses are dropped with a one-cycle pulse on ``evt_stale`` or ``evt_duplicate``.
 
 ``eng_release`` watches the valid bit of the oldest tag. When it is set, the release reads the reorder buffer in the next cycle and loads the output register with status, prefetched context and result. The output register holds while ``clu_rsp_ready`` is low.
 
