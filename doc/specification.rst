@@ -78,7 +78,7 @@ Top units
 Issue loop
 ^^^^^^^^^^
 
-``top_issue`` decides in one cycle and registers the grant. Its inputs are the engines' registered ``iss_*`` outputs and state local to the unit, and it sits in the middle of the spine. A grant in cycle t refers to what the engine presented in cycle t-1. The engine granted in cycle t still shows its old head in cycle t, so it is masked in the decision made in cycle t.
+``top_issue`` decides in one cycle and registers the grant. Its inputs are the engines' registered ``iss_*`` outputs and state local to the unit, and it sits in the middle of the spine. A grant in cycle t refers to what the engine presented in cycle t-1. The engine granted in cycle t still shows its old head in cycle t and is masked in the decision made in that cycle.
 
 An engine is eligible when it presents a held configuration packet or a lookup whose channel has ``outstanding[c] < limit[c]``, and is not masked. The held configuration packet goes first and needs no credit. Every grant also needs a free packer entry, counted as the FIFO's entries less those reserved by grants still on their way, and a free request-path slot. ``outstanding[c]`` rises at each lookup grant and falls at each ``crd_rsp_*`` or ``crd_tmo_*`` return for c. The response bus serves one engine per cycle, which gives at most one ``crd_rsp_*`` return per cycle, but all eight engines can time out in the same cycle. Each counter therefore adds its grant and subtracts a count of up to nine returns. A return that finds the count at zero leaves it at zero. This happens only with a coprocessor that breaks the contract (see Design review).
 
@@ -89,19 +89,19 @@ Request path and slot rule
 
 Each column has one register stage in the spine, and the stages form a chain from column 0 to column 3 that ends at the packer. A stage ORs the request of the engine of its column that drives ``iss_req_valid``, with that engine's number, into the word coming from the west. A stage is 160 bits wide. Because ``iss_req_data`` is zero when ``iss_req_valid`` is low, the OR is exact as long as no two requests share a slot. A request granted to column c in cycle t is driven by the engine in cycle t+1, is in column c's stage in cycle t+2 and reaches the packer in cycle t + 5 - c.
 
-The slot of that grant is t - c. Column c - k granted in cycle t - k uses the same slot, so ``top_issue`` refuses column c in cycle t when column c - k was granted in cycle t - k for k = 1 to 3. Grants to two columns in one cycle cannot happen, and the two engines of a column never share a cycle. An assertion in ``top_reqpath`` checks that no stage is written twice in one slot.
+The slot of that grant is t - c. Column c - k granted in cycle t - k uses the same slot. ``top_issue`` therefore refuses column c in cycle t when column c - k was granted in cycle t - k for k = 1 to 3. Grants to two columns in one cycle cannot happen, and the two engines of a column never share a cycle. An assertion in ``top_reqpath`` checks that no stage is written twice in one slot.
 
 Round robin and fairness
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-Eligible engines are served in round-robin order from the pointer. An engine that is refused only for its slot keeps the turn, and the pointer stays on it. Until it is granted, no other grant may take the earliest slot that its column can still reach. Past grants can hold at most the next two slots of a column, because a grant in cycle t - j to column c - k reaches slot t - c + (k - j) and k is at most 3. The slot of cycle t + 3 is therefore always free, and a refused engine is granted within three cycles while it stays eligible. Without the rule, the busy engines ``u_eng2`` and ``u_eng6`` alternate in column 2 and each of their grants takes the slot that ``u_eng3`` needs in the next cycle, so ``u_eng3`` never gets a grant.
+Eligible engines are served in round-robin order from the pointer. An engine that is refused only for its slot keeps the turn, and the pointer stays on it. Until it is granted, no other grant may take the earliest slot that its column can still reach. Past grants can hold at most the next two slots of a column, because a grant in cycle t - j to column c - k reaches slot t - c + (k - j) and k is at most 3. The slot of cycle t + 3 is therefore always free, and a refused engine is granted within three cycles while it stays eligible. Without the rule, the busy engines ``u_eng2`` and ``u_eng6`` alternate in column 2 and each of their grants takes the slot that ``u_eng3`` needs in the next cycle. ``u_eng3`` is then refused at every turn.
 
 Packer and burst framing
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 The packer FIFO holds eight requests of 159 bits (the 156 bits of ``iss_req_data`` and the engine number). Its depth follows from the issue loop. A request granted to column 0 reaches the FIFO six cycles after the grant decision, and the link drains 4/7 of a request per cycle, so 4/7 x 6 = 3.4 requests are in flight. A burst of two needs two entries at the time its data words begin. The minimum is therefore six entries, and eight leave two for the count's register delay and for bursts that pop two entries at once. An assertion checks that the FIFO never overflows.
 
-The packer builds the word stream two words per cycle. When the FIFO is not empty it sends a burst control word with SOP, then the three words of the first request and, if a second request is queued at the time the data words begin and ``burst_size`` is 2, the three words of the second. The next control word closes the burst with EOP format ``4'b1000`` and the CRC24. It opens the next burst when a request is queued, and is an idle control word otherwise. CRC24 is computed one cycle ahead of the output register, over the two words it will send next, so the closing word takes its CRC from a register. While ``pcs_tx_ready`` is low the output register and the framing state hold.
+The packer builds the word stream two words per cycle. When the FIFO is not empty it sends a burst control word with SOP, then the three words of the first request and, if a second request is queued at the time the data words begin and ``burst_size`` is 2, the three words of the second. The next control word closes the burst with EOP format ``4'b1000`` and the CRC24. It opens the next burst when a request is queued, and is an idle control word otherwise. CRC24 is computed one cycle ahead of the output register, over the two words it will send next, and the closing word takes its CRC from a register. While ``pcs_tx_ready`` is low the output register and the framing state hold.
 
 Receive path and CRC hold
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -118,12 +118,12 @@ Response route
 Configuration
 ^^^^^^^^^^^^^
 
-A configuration packet is granted like a lookup and travels the request path. The packer passes it to ``top_cfg`` instead of the FIFO, so it never reaches the PCS, and its FIFO entry is released in the same cycle. ``top_cfg`` executes it in the next cycle and queues an answer with the packet's tag, the local flag set and the register's value, or with status ``4'hE``. The answer queue has four entries, and ``top_issue`` grants a configuration packet only while an entry is free, counting answers still on their way. A packet from an engine other than 0 gets status ``4'hE`` and changes nothing. ``top_cfg`` drives ``cfg_timeout`` to the engines and the limits to ``top_issue`` straight from its registers. The register map is in the Interface document.
+A configuration packet is granted like a lookup and travels the request path. The packer passes it to ``top_cfg`` instead of the FIFO. It does not reach the PCS, and its FIFO entry is released in the same cycle. ``top_cfg`` executes it in the next cycle and queues an answer with the packet's tag, the local flag set and the register's value, or with status ``4'hE``. The answer queue has four entries, and ``top_issue`` grants a configuration packet only while an entry is free, counting answers still on their way. A packet from an engine other than 0 gets status ``4'hE`` and changes nothing. ``top_cfg`` drives ``cfg_timeout`` to the engines and the limits to ``top_issue`` straight from its registers. The register map is in the Interface document.
 
 Reset and drain
 ^^^^^^^^^^^^^^^
 
-``rst_n`` enters ``sync_2ff`` in ``top_reset``. The synchronized reset drives one register next to each engine and one for the top's own logic, so every flop sees a synchronous reset at most four cycles after ``rst_n`` changes. After the reset ends, a 16-bit counter counts cycles. While it is below ``drain``, ``top_issue`` grants configuration packets only and ``top_rxparse`` discards every response. ``top_reset`` also drives ``tmo_hold``, high two cycles after each cycle with ``pcs_tx_ready`` low, from a register.
+``rst_n`` enters ``sync_2ff`` in ``top_reset``. The synchronized reset drives one register next to each engine and one for the top's logic. Each flop sees a synchronous reset at most four cycles after ``rst_n`` changes. After the reset ends, a 16-bit counter counts cycles. While it is below ``drain``, ``top_issue`` grants configuration packets only and ``top_rxparse`` discards every response. ``top_reset`` also drives ``tmo_hold``, high two cycles after each cycle with ``pcs_tx_ready`` low, from a register.
 
 Pass-through
 ^^^^^^^^^^^^
@@ -175,7 +175,7 @@ An engine completes at most one transaction every two cycles, because each trans
 Clocking
 --------
 
-The block has one clock port, ``clk``, and one SDC clock of that name in both modes. In ``func`` the period is 888.8 ps. In ``shift`` the chip's clock controller drives the 100 MHz tester clock onto the same port (10 ns), asynchronous to the core clock, so the two clocks never meet inside the block. Uncertainty is 27 ps for setup and 8 ps for hold in both modes. Cells and nets are derated by 5% early and late. The SRAMs are derated by 10%, because their Liberty has one timing view, and so is the engine abstract at the top. Setup is signed off at SS, 0.63 V and 100 C, and hold at SS and FF.
+The block has one clock port, ``clk``, and one SDC clock of that name in both modes. In ``func`` the period is 888.8 ps. In ``shift`` the chip's clock controller drives the 100 MHz tester clock onto the same port (10 ns), asynchronous to the core clock. The two clocks do not meet inside the block. Uncertainty is 27 ps for setup and 8 ps for hold in both modes. Cells and nets are derated by 5% early and late. The SRAMs are derated by 10%, because their Liberty has one timing view, and so is the engine abstract at the top. Setup is signed off at SS, 0.63 V and 100 C, and hold at SS and FF.
 
 After setup uncertainty a register-to-register path has 861.8 ps. The top's port budgets leave 551.8 ps inside the block at the PCS ports (310 ps outside), 461.8 ps at the cluster ports (400 ps) and 416.8 ps at the pass-through ports (445 ps). The pass-through bus has one full period from the west stage to the east stage, about 220 um of wire.
 
@@ -233,7 +233,7 @@ The coprocessor's longest response time T is counted in core cycles from the cyc
    * - 1 <= ``limit[c]`` <= the coprocessor's buffer for channel c
      - A zero limit would stop a queue for good, and a configuration packet waiting behind a lookup in the skid register would never get in.
 
-The 64 cycles cover the block's own part of the round trip, which the counter sees because it starts at the grant. From the grant to word 0 at the PCS a request spends one cycle in the engine register, at most five in the request path, at most 7 x 1.75 = 12.25 behind the other FIFO entries and about three in framing and the output register. From the closing control word to the tag check a response spends five cycles and at most three more behind other responses on the bus. That is about 30 cycles, so the 64-cycle margin is about twice the need. Cycles with ``pcs_tx_ready`` low are excluded by ``tmo_hold``.
+The 64 cycles cover the block's own part of the round trip, which the counter sees because it starts at the grant. From the grant to word 0 at the PCS a request spends one cycle in the engine register, at most five in the request path, at most 7 x 1.75 = 12.25 behind the other FIFO entries and about three in framing and the output register. From the closing control word to the tag check a response spends five cycles and at most three more behind other responses on the bus. That is about 30 cycles, and the 64-cycle margin is about twice the need. Cycles with ``pcs_tx_ready`` low are excluded by ``tmo_hold``.
 
 The reset values of ``timeout`` and ``drain`` are ``16'hFFFF``, 65,535 cycles or 58.2 us at 1.125 GHz. They cover a coprocessor with T up to 65,471 cycles (58.2 us). Software writes smaller values for a faster coprocessor after each reset, ``drain`` first.
 
@@ -248,7 +248,7 @@ The modes are ``func`` and ``shift``. In ``func``, ``scan_en`` is low. In ``shif
 
 The design uses full scan with 36 chains. Each engine has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``, and the top has chains 32 to 35. Chain k of engine i uses ``scan_in[4i+k]`` and ``scan_out[4i+k]``. No chain exceeds 1,200 flops, so a full load takes 12 us at 100 MHz. Chains are stitched after placement, in the order of placement, and the RTL ties the scan outputs low.
 
-Clock gates are ``clock_gate`` wrappers around the kit's ICG cell, with the test enable on ``scan_en``, so every flop is clocked during shift. Each SRAM wrapper gates its macro's clock with the access enable. The ``rst_n`` synchronizer is the ``sync_2ff`` wrapper, and its flops are scanned like the others. No flop has an asynchronous reset, because no ASAP7 scan flop has one. All functional resets are synchronous and pass through the D input, so ``rst_n`` does not disturb shift. Datapath registers whose contents are covered by valid bits have no reset.
+Clock gates are ``clock_gate`` wrappers around the kit's ICG cell, with the test enable on ``scan_en``. All flops are clocked during shift. Each SRAM wrapper gates its macro's clock with the access enable. The ``rst_n`` synchronizer is the ``sync_2ff`` wrapper, and its flops are scanned like the others. No flop has an asynchronous reset, because no ASAP7 scan flop has one. All functional resets are synchronous and pass through the D input, and ``rst_n`` does not disturb shift. Datapath registers whose contents are covered by valid bits have no reset.
 
 Floorplan
 ---------
@@ -260,7 +260,7 @@ Engine
 
 The engine's scan netlist is estimated at 3,100 um2 of cells. Its SRAMs take 16.72 x 42.0 = 702.2 um2 (256x64) and 16.72 x 84.0 = 1,404.5 um2 (256x128), 2,106.7 um2 together. The rule gives (1.15 x 3,100 + 2,107) / 0.53 = 10,702 um2. The width is 122 steps (52.704 um), which holds the SRAM column and the pins of each edge. The height is then 10,702 / 52.704 = 203.1 um, which is rounded up to 756 rows (204.12 um). The outline is 10,758 um2, and the expected routed utilization is (1.15 x 3,100 + 2,107) / 10,758 = 52.7%. At ``REQ_DEPTH`` = 14 the cells grow by about 3% and the rule asks for 10,913 um2, two steps wider.
 
-The SRAMs form one column on the engine's west side, with the reorder buffer next to the spine edge and the context memory next to the cluster edge. Their signal pins are on M4 along the macro's west edge, so each macro is placed mirrored (MY) to face the logic.
+The SRAMs form one column on the engine's west side, with the reorder buffer next to the spine edge and the context memory next to the cluster edge. Their signal pins are on M4 along the macro's west edge, and each macro is placed mirrored (MY) to face the logic.
 
 Top
 ^^^
