@@ -334,7 +334,7 @@ The block returns no credit for a dropped burst. Its tags time out (see `Timeout
 Credits and issue
 -----------------
 
-Each channel c has a credit limit ``limit[c]`` (registers ``8'h00`` to ``8'h0F``) and an outstanding count ``outstanding[c]`` (read at ``8'h30`` to ``8'h3F``). A lookup on channel c can be granted only while ``outstanding[c] < limit[c]``. The count rises by one at each lookup grant and falls by one at each credit return on ``crd_rsp_*`` or ``crd_tmo_*`` of any engine. Configuration grants and configuration answers never change it. A configuration write changes only the limit, so a limit below the count stops the channel's grants until enough credits return.
+Each channel c has a credit limit ``limit[c]`` (registers ``8'h00`` to ``8'h0F``) and an outstanding count ``outstanding[c]`` (read at ``8'h30`` to ``8'h3F``). A lookup on channel c can be granted only while ``outstanding[c] < limit[c]``. The count rises by one at each lookup grant and falls by one at each credit return on ``crd_rsp_*`` or ``crd_tmo_*`` of any engine. Configuration grants and configuration answers never change it. A configuration write changes only the limit, so a limit below the count stops the channel's grants until enough credits return. A return that finds the count at zero leaves it at zero. That can only follow a coprocessor fault, such as a wrong channel echoed in a response.
 
 Every issued lookup returns exactly one credit: either on ``crd_rsp_*`` when its response is accepted, or on ``crd_tmo_*`` when it times out. A response that is dropped returns nothing.
 
@@ -358,7 +358,7 @@ The engine releases tags in allocation order to ``clu_rsp_*``, each with the con
 Timeouts
 ^^^^^^^^
 
-The oldest outstanding tag counts cycles while it has been issued to the top and ``tmo_hold`` is low. A tag is issued once its grant has reached the engine. When the count reaches ``cfg_timeout`` before a response is accepted, the tag is released with status ``4'hF`` and, unless its opcode is ``8'hFF``, one credit is returned on ``crd_tmo_*`` for the channel of its context word. The count restarts at zero for each new oldest tag. A response that reaches the engine's tag check in the cycle in which its tag times out is dropped as stale, so exactly one of the two returns the credit.
+The oldest outstanding tag counts cycles while it has been issued to the top and ``tmo_hold`` is low. A tag is issued once its grant has reached the engine. When the count reaches ``cfg_timeout`` before a response is accepted, the tag is released with status ``4'hF`` and result zero and, unless its opcode is ``8'hFF``, one credit is returned on ``crd_tmo_*`` for the channel of its context word. The count restarts at zero for each new oldest tag. A response that reaches the engine's tag check in the cycle in which its tag times out is dropped as stale, so exactly one of the two returns the credit.
 
 ``tmo_hold`` is high two cycles after each cycle in which ``pcs_tx_ready`` is low, so that requests that wait in the packer do not time out. The timeout must exceed the coprocessor's longest response time by at least 64 cycles, which covers a full packer FIFO and the request and response paths.
 
@@ -381,7 +381,7 @@ A configuration packet is a request with opcode ``8'hFF`` on cluster 0. It takes
    * - others
      - ignored
 
-The answer's result holds the register's value after the command in bits 31:0 and zero above. Its status is ``4'h0``, or ``4'hE`` for an unknown command, an unknown address, a write to a read-only register or a value that the register does not accept. An answer with status ``4'hE`` leaves every register unchanged.
+The answer's result holds the register's value after the command in bits 31:0 and zero above, and is zero in an answer with status ``4'hE``. Its status is ``4'h0``, or ``4'hE`` for an unknown command, an unknown address, a write to a read-only register or a value that the register does not accept. An answer with status ``4'hE`` leaves every register unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -482,7 +482,7 @@ Reset
 - Every tag, queue, credit count and counter is cleared and every register takes its reset value.
 - The pass-through bus keeps running with its two-cycle latency, because neither of its ends is reset with this block.
 
-A reset of the block leaves the coprocessor running, so responses to tags issued before the reset can still arrive. After the reset ends the drain runs for ``drain`` cycles (reset value ``16'hFFFF``). During the drain every received response is discarded without a count, no lookup is granted, and configuration packets are executed, so software can shorten the drain by writing ``drain``. The drain ends when the cycles since reset reach the register's value. Requests are accepted from the first cycle after reset, and lookups wait in the queues until the drain ends. ``drain`` must exceed the coprocessor's longest response time. Transactions that were outstanding at the reset get no response.
+A reset of the block leaves the coprocessor running, so responses to tags issued before the reset can still arrive. After the reset ends the drain runs for ``drain`` cycles (reset value ``16'hFFFF``). During the drain every received response is discarded without a count, no lookup is granted, and configuration packets are executed, so software can shorten the drain by writing ``drain``. The drain ends when the cycles since the reset ended reach the register's value. Requests are accepted from the first cycle after reset, and lookups wait in the queues until the drain ends. ``drain`` must exceed the coprocessor's longest response time, which is counted from the cycle in which the PCS takes word 0 of a request to the cycle in which the closing control word of the burst with its response is on ``pcs_rx_data``. Transactions that were outstanding at the reset get no response.
 
 Pass-through bus
 ----------------
