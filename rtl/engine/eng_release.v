@@ -167,15 +167,21 @@ module eng_release (
     end
   end
 
+  // data is cleared in reset so the port is known before the first response
   clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_load),
+    .enable      (output_load | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
 
   always @(posedge output_clk) begin
-    clu_rsp_data <= skid_valid ? skid_data : push_data;
+    if (!rst_n) begin
+      clu_rsp_data <= 184'd0;
+    end
+    else begin
+      clu_rsp_data <= skid_valid ? skid_data : push_data;
+    end
   end
 
   clock_gate u_skid_gate (
@@ -193,16 +199,16 @@ module eng_release (
   always @(posedge clk) begin
     if (!rst_n) begin
       crd_tmo_valid <= 1'b0;
+      crd_tmo_channel <= 4'd0;
       evt_timeout <= 1'b0;
     end
     else begin
       crd_tmo_valid <= timeout_fire & (context_word[63:56] != 8'hFF);
+      if (context_valid) begin
+        crd_tmo_channel <= context_word[55:52];
+      end
       evt_timeout <= timeout_fire;
     end
-  end
-
-  always @(posedge clk) begin
-    crd_tmo_channel <= context_word[55:52];
   end
 
   push_into_free_stage: assert property (@(posedge clk) disable iff (!rst_n) !(push && skid_valid));

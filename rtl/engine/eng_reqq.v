@@ -111,15 +111,16 @@ module eng_reqq #(
   always @(posedge clk) begin
     if (!rst_n) begin
       iss_lookup_valid <= 1'b0;
+      iss_lookup_channel <= 4'd0;
+      head_index <= 8'd0;
     end
     else begin
       iss_lookup_valid <= head_present;
+      if (head_present) begin
+        iss_lookup_channel <= head_next[11:8];
+        head_index <= head_next[7:0];
+      end
     end
-  end
-
-  always @(posedge clk) begin
-    iss_lookup_channel <= head_next[11:8];
-    head_index <= head_next[7:0];
   end
 
   // configuration holding register

@@ -112,19 +112,19 @@ module eng_rob (
     if (!rst_n) begin
       write_valid <= 1'b0;
       crd_rsp_valid <= 1'b0;
+      crd_rsp_channel <= 4'd0;
       evt_stale <= 1'b0;
       evt_duplicate <= 1'b0;
     end
     else begin
       write_valid <= accept;
       crd_rsp_valid <= accept & ~response_local;
+      if (response_valid) begin
+        crd_rsp_channel <= response_channel;
+      end
       evt_stale <= stale;
       evt_duplicate <= duplicate_drop;
     end
-  end
-
-  always @(posedge clk) begin
-    crd_rsp_channel <= response_channel;
   end
 
   always @(posedge write_clk) begin
