@@ -20,30 +20,31 @@ $(BENCH_BINARY): $(BENCH_JSON) $(BENCH_MODELS) $(wildcard rtl/*/*.v) $(wildcard 
 	  --top-module ila_tb -Mdir $(BENCH_DIR)/obj -j $(BENCH_JOBS) \
 	  $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; exit 1)
 
-# a run passes when its last line is BENCH PASS and nothing failed on the way
-define bench_run
-	@start=$$(date +%s.%N); \
-	$(BENCH_BINARY) $(subst $(comma), ,$(1)) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$(subst +,,$(subst =,-,$(1))).log 2>&1; \
-	code=$$?; end=$$(date +%s.%N); \
-	log=$(BENCH_DIR)/$(subst +,,$(subst =,-,$(1))).log; \
-	seconds=$$(echo "$$end - $$start" | bc); \
-	if [ $$code -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] \
-	   && ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" -e "%Fatal" $$log; then \
-	  echo "PASS $(1) $$seconds s"; \
-	else \
-	  echo "FAIL $(1) $$seconds s (exit $$code)"; grep -m 5 -e "BENCH FAIL" -e "%Error" -e "Assertion" -e "%Fatal" $$log; \
-	  touch $(BENCH_DIR)/failed; \
-	fi
-endef
-
-comma := ,
+# a run passes when its last line is BENCH PASS and nothing failed on the way; the lines that Verilator
+# prints itself after $finish begin with a dash and are left out
+BENCH_RUN_SCRIPT = \
+	failed=0; \
+	for run in $(1); do \
+	  args=$$(echo $$run | tr ',' ' '); \
+	  log=$(BENCH_DIR)/$$(echo $$run | tr -d '+' | tr '=,' '-_').log; \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_BINARY) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  code=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if [ $$code -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] \
+	     && ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" -e "%Fatal" $$log; then \
+	    echo "PASS $$run $$seconds s"; \
+	  else \
+	    echo "FAIL $$run $$seconds s (exit $$code)"; \
+	    grep -m 5 -e "BENCH FAIL" -e "%Error" -e "Assertion" -e "%Fatal" $$log; \
+	    failed=1; \
+	  fi; \
+	  grep -h "^FIGURE" $$log; \
+	done; \
+	test $$failed -eq 0
 
 bench: $(BENCH_BINARY)
-	@rm -f $(BENCH_DIR)/failed
-	$(foreach run,$(BENCH_RUNS),$(call bench_run,$(run))
-	)
-	@grep -h FIGURE $(BENCH_DIR)/*.log || true
-	@test ! -f $(BENCH_DIR)/failed
+	@$(call BENCH_RUN_SCRIPT,$(BENCH_RUNS))
 
 bench-one: $(BENCH_BINARY)
-	$(call bench_run,+test=$(TEST))
+	@$(call BENCH_RUN_SCRIPT,+test=$(TEST))
