@@ -28,7 +28,7 @@ set cluster_inputs [get_ports {clu_req_valid clu_req_data[*] clu_rsp_ready}]
 set cluster_outputs [get_ports {clu_req_ready clu_rsp_valid clu_rsp_data[*]}]
 set_input_delay {*}$outside -max 445 $cluster_inputs
 set_input_delay {*}$outside -min 0 $cluster_inputs
-set_output_delay {*}$outside -max 445 $cluster_outputs
+set_output_delay {*}$outside -max 460 $cluster_outputs
 set_output_delay {*}$outside -min 0 $cluster_outputs
 
 # spine inputs: launched by top registers

@@ -1,5 +1,5 @@
 ENGINE_DIR ?= build/ila_engine
-REQ_DEPTH ?= 12
+REQ_DEPTH ?= 14
 ENGINE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ENGINE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/ila_engine/config.mk \
   WORK_HOME=$(abspath $(ENGINE_DIR))/orfs FLOW_VARIANT=depth$(REQ_DEPTH) REQ_DEPTH=$(REQ_DEPTH) \
@@ -8,7 +8,7 @@ ENGINE_ORFS_RESULTS = $(ENGINE_DIR)/orfs/results/asap7/ila_engine/depth$(REQ_DEP
 ENGINE_OPENROAD = ENGINE_DIR=$(ENGINE_DIR) THREADS=$(THREADS) openroad -no_init -exit
 ENGINE_TIME = TIMEFORMAT='$(@F): %R s'; time
 
-.PHONY: engine-synth engine-floorplan engine-place engine-abstract engine-check engine-clean FORCE
+.PHONY: engine-synth engine-floorplan engine-place engine-abstract engine-check engine-check-faults engine-clean FORCE
 
 engine-synth: $(ENGINE_DIR)/1_synth.v
 engine-floorplan: $(ENGINE_DIR)/2_3_pdn.odb
@@ -59,3 +59,13 @@ engine-check: $(ENGINE_DIR)/3_place.odb
 
 engine-clean:
 	rm -rf $(ENGINE_DIR)
+
+# the check must fail on a placed engine with known faults
+engine-check-faults: $(ENGINE_DIR)/3_place.odb
+	DB=$(ENGINE_DIR)/3_place.odb BAD=$(ENGINE_DIR)/faults.odb openroad -no_init -exit tests/cases/floorplan_faults.tcl > $(ENGINE_DIR)/faults.log 2>&1
+	! LEVEL=ila_engine DB=$(ENGINE_DIR)/faults.odb openroad -no_init -exit scripts/check_floorplan.tcl > $(ENGINE_DIR)/check_faults.log 2>&1
+	grep "^FAIL" $(ENGINE_DIR)/check_faults.log
+	grep -q "fakeram_256x64.*away from the logic\|u_ram (R0) has its pins away" $(ENGINE_DIR)/check_faults.log
+	grep -q "clu_req_valid is on edge 'N', not S" $(ENGINE_DIR)/check_faults.log
+	grep -q "inside the keep-out" $(ENGINE_DIR)/check_faults.log
+	grep -q "flops have no scan" $(ENGINE_DIR)/check_faults.log

@@ -1,0 +1,123 @@
+source flow/common/platform.tcl
+set dir $::env(ENGINE_DIR)
+
+read_verilog $dir/1_synth.v
+link_design ila_engine
+read_sdc constraints/ila_engine.func.sdc
+set block [ord::get_db_block]
+
+# outline of 122 steps of 0.432 um by 756 rows. The core leaves out the first and last row,
+# so that the outer rails lie inside the die and keep their vias.
+set width 52.704
+set height 204.12
+set row 0.27
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 $row $width [expr {$height - $row}]] -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# the engine routes on M1 to M5, the top owns M6 and up
+set_routing_layers -signal M2-M5 -clock M4-M5
+
+# srams
+proc instance_of {master} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      return $inst
+    }
+  }
+  error "no instance of $master"
+}
+
+# both sit on the west edge, mirrored so that their pins on the fakeram's left edge face the logic.
+# a band of 20 rows between each sram and its outer edge lets pins above the sram turn east on M4.
+set band 5.4
+set rob [instance_of fakeram_256x128]
+set rob_height [ord::dbu_to_microns [[$rob getMaster] getHeight]]
+$rob setOrient MY
+$rob setLocation 0 [ord::microns_to_dbu [expr {$height - $band - $rob_height}]]
+$rob setPlacementStatus FIRM
+
+set ctx [instance_of fakeram_256x64]
+$ctx setOrient MY
+$ctx setLocation 0 [ord::microns_to_dbu $band]
+$ctx setPlacementStatus FIRM
+
+# pin-edge keep-out: logic stays clear of the sram pins in global placement, buffers may still go there
+foreach sram [list $rob $ctx] {
+  set box [$sram getBBox]
+  set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + [ord::microns_to_dbu 2.16]}] [$box yMax]]
+  $blockage setSoft
+}
+
+# taps, with rows cut 1.08 um beside and 0.54 um above and below each sram
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 1.08 -halo_width_y 0.54
+
+# pins sit on free M5 tracks between the supply straps of pdn.tcl: one strap every 2.16 um from 1.08 um,
+# and two more at 17.28 and 19.44 um beside the sram pins
+set straps {17.28 19.44}
+for {set x 1.08} {$x < $width} {set x [expr {$x + 2.16}]} {
+  lappend straps $x
+}
+set free_tracks {}
+for {set x 0.204} {$x < $width - 0.2} {set x [expr {$x + 0.048}]} {
+  set clear 1
+  foreach strap $straps {
+    if {abs($x - $strap) < 0.11} {
+      set clear 0
+    }
+  }
+  if {$clear} {
+    lappend free_tracks $x
+  }
+}
+
+proc bus {name} {
+  set bits {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    if {[regexp "^[string map {[ \\[ ] \\]} $name]\\\[(\\d+)\\\]$" [$term getName] -> index]} {
+      lappend bits [list $index [$term getName]]
+    }
+  }
+  if {$bits eq {}} {
+    return $name
+  }
+  return [lmap bit [lsort -integer -decreasing -index 0 $bits] {lindex $bit 1}]
+}
+
+proc place_edge_pins {ports y} {
+  global free_tracks
+  set names {}
+  foreach port $ports {
+    lappend names {*}[bus $port]
+  }
+  set count [llength $names]
+  set slots [llength $free_tracks]
+  if {$count > $slots} {
+    error "$count pins for $slots tracks"
+  }
+  set index 0
+  foreach name $names {
+    set x [lindex $free_tracks [expr {int(($index + 0.5) * $slots / $count)}]]
+    place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.024 0.192} -force_to_die_boundary
+    incr index
+  }
+  puts "placed $count pins at y = $y"
+}
+
+# cluster edge (south), west to east
+place_edge_pins {clu_req_valid clu_req_ready clu_req_data clu_rsp_valid clu_rsp_ready clu_rsp_data} 0
+
+# spine edge (north), west to east: response bus over the reorder buffer side, control with the clock
+# in the middle, and the request word at the east end, where the top's request path runs toward the packer
+place_edge_pins {rsp_valid rsp_data cfg_timeout tmo_hold rst_n scan_en scan_in clk scan_out
+  iss_grant_cfg iss_grant_lookup iss_cfg_valid iss_lookup_valid iss_lookup_channel
+  crd_rsp_valid crd_rsp_channel crd_tmo_valid crd_tmo_channel evt_stale evt_duplicate evt_timeout
+  iss_req_valid iss_req_data} $height
+
+set unplaced [lsearch -all -inline -not -exact [lmap term [$block getBTerms] {expr {[$term getFirstPinPlacementStatus] eq "NONE" ? [$term getName] : ""}}] ""]
+if {$unplaced ne ""} {
+  error "unplaced pins: $unplaced"
+}
+
+report_design_area
+write_db $dir/2_1_floorplan.odb

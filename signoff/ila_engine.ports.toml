@@ -1,0 +1,26 @@
+# port budgets of ila_engine, derived from the top's floorplan in doc/constraints.rst
+
+# cluster ports: the top's 400 ps plus its port buffer and edge wire
+[[timing.port]]
+name = ["clu_*"]
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.460]
+
+# spine inputs, launched by top registers
+[[timing.port]]
+name = ["rst_n", "iss_grant_*", "rsp_*", "cfg_timeout*", "tmo_hold", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+# spine outputs, captured by top registers
+[[timing.port]]
+name = ["iss_lookup_*", "iss_cfg_valid", "iss_req_*", "crd_*", "evt_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.600]
+
+# drive and load of every port
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
