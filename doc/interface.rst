@@ -308,7 +308,7 @@ Bursts
 
 A burst is a burst control word with SOP set, followed by the data words of one or two requests (three or six words). The next control word closes the burst. It carries EOP format ``4'b1000`` and the burst's CRC24, and it is either a burst control word that opens the next burst or an idle control word. Between bursts the transmitter sends idle control words with EOP format zero.
 
-CRC24 uses the Interlaken polynomial x^24 + x^23 + x^21 + x^20 + x^17 + x^15 + x^13 + x^12 + x^8 + x^4 + x^2 + x + 1 (``24'h328B63``) with a start value of ``24'hFFFFFF`` and no final inversion. It runs over the burst's data words in link order and then over the closing control word with bits 23:0 as zero. Each word enters bit 63 first.
+CRC24 uses the Interlaken polynomial x^24 + x^21 + x^20 + x^17 + x^15 + x^11 + x^9 + x^8 + x^6 + x^5 + x + 1 (``24'h328B63``) with a start value of ``24'hFFFFFF`` and no final inversion. It runs over the burst's data words in link order and then over the closing control word with bits 23:0 as zero. Each word enters bit 63 first.
 
 Transmit side
 ^^^^^^^^^^^^^
