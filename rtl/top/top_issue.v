@@ -247,10 +247,18 @@ module top_issue #(
     end
   end
 
+  // a return that finds the count at zero leaves it there, so a faulty coprocessor cannot wrap it
   function automatic [8:0] count_next;
     input [3:0] channel;
+    reg   [8:0] raised;
     begin
-      count_next = count[channel] + {8'd0, pending[channel]} - {4'd0, returned[channel]};
+      raised = count[channel] + {8'd0, pending[channel]};
+      if ({4'd0, returned[channel]} > raised) begin
+        count_next = 9'd0;
+      end
+      else begin
+        count_next = raised - {4'd0, returned[channel]};
+      end
     end
   endfunction
 
