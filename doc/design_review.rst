@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work in independent passes that were given only the requirements and the plan. Each pass worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets, the clock and power plans, and the design's own hazards), recomputed its budgets and reported only faults that it could show with a failing case. A second review of the revised plan added DR-12 to DR-17. DR-18 to DR-22 were found while the specification was written. The fixes are part of the plan, the Interface document and the specification.
+The plan was reviewed before any design work in independent passes that were given only the requirements and the plan. Each pass worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets, the clock and power plans, and the design's own hazards), recomputed its budgets and reported only faults that it could show with a failing case. A second review of the revised plan added DR-12 to DR-17. DR-18 to DR-22 were found while the specification was written, and DR-23 by the testbench. The fixes are part of the plan, the Interface document and the specification.
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +80,7 @@ The plan was reviewed before any design work in independent passes that were giv
    * - DR-14
      - ``u_eng2`` and ``u_eng6`` are busy in column 2 and alternate grants. Each grant takes the slot that ``u_eng3`` needs in the next cycle, so a round robin that skips a refused engine never grants ``u_eng3``.
      - high
-     - A refused engine keeps its turn, and no other grant may take the earliest slot its column can reach. It is granted within three cycles.
+     - A refused engine keeps its turn, and no engine west of it is granted until it is. It is granted within three eligible cycles.
      - ``+test=collisions``
    * - DR-15
      - A ``clu_req_ready`` that depends on the opcode is a path from ``clu_req_data`` to ``clu_req_ready`` with 62 ps left between two 400 ps budgets. A limit written to zero with cluster 0's queue full of that channel's lookups blocks the configuration packet behind them for good.
@@ -122,3 +122,8 @@ The plan was reviewed before any design work in independent passes that were giv
      - medium
      - The top's scan flops are counted at the first synthesis. Above 4,800 the packer FIFO drops to its derived minimum of six entries, which saves 318 flops.
      - scan chain check in CI, scan shift simulation
+   * - DR-23
+     - ``u_eng0``, ``u_eng2`` and ``u_eng4`` are busy and the packer frees a FIFO entry every other cycle. ``u_eng2`` holds the turn and waits for its slot, and the rule of DR-14 lets ``u_eng4`` (column 0) take a grant meanwhile. That grant takes ``u_eng2``'s slot at the next free entry, so ``u_eng2`` waits again and ``u_eng4`` gets half of all grants.
+     - medium
+     - While an engine waits for its slot, no engine west of it is granted, and an engine granted meanwhile gives up its next turn.
+     - ``+test=issue`` (share of each engine at least 30%)

@@ -340,7 +340,7 @@ Every issued lookup returns exactly one credit: either on ``crd_rsp_*`` when its
 
 ``top_issue`` grants at most one engine in each cycle. An engine is eligible when it presents a held configuration packet, or a lookup whose channel has credit, and was not granted in the previous cycle. A held configuration packet goes ahead of that engine's lookup. The grant also needs a free entry in the packer's request FIFO, counting every request already granted and not yet sent, and a free request-path slot at the engine's column. Engines ``u_eng0`` to ``u_eng3`` are columns 0 to 3 from west to east, and so are ``u_eng4`` to ``u_eng7``. A request granted to column c in cycle t reaches the packer in cycle t + 5 - c, so column c is refused in cycle t if column c - k was granted in cycle t - k (k = 1 to 3).
 
-Eligible engines are served in round-robin order. An engine that is refused only because its slot is taken keeps its turn. Until it is granted, no other grant may take the earliest slot that its column can still reach, so it is granted within three cycles while it stays eligible. Lookups on one channel can be granted in consecutive cycles from different engines. While the drain after reset runs, only configuration packets are granted.
+Eligible engines are served in round-robin order. An engine that is refused only because its slot is taken keeps its turn. Until it is granted, no engine in a column west of it is granted, because only those grants can take its slots, so it is granted within three cycles in which it is eligible. An engine granted while another waits for its slot gives up its own next turn, so it is not served twice in one round.
 
 Responses
 ---------

@@ -94,7 +94,7 @@ The slot of that grant is t - c. Column c - k granted in cycle t - k uses the sa
 Round robin and fairness
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-Eligible engines are served in round-robin order from the pointer. An engine that is refused only for its slot keeps the turn, and the pointer stays on it. Until it is granted, no other grant may take the earliest slot that its column can still reach. Past grants can hold at most the next two slots of a column, because a grant in cycle t - j to column c - k reaches slot t - c + (k - j) and k is at most 3. The slot of cycle t + 3 is therefore always free, and a refused engine is granted within three cycles while it stays eligible. Without the rule, the busy engines ``u_eng2`` and ``u_eng6`` alternate in column 2 and each of their grants takes the slot that ``u_eng3`` needs in the next cycle. ``u_eng3`` is then refused at every turn.
+Eligible engines are served in round-robin order from the pointer. An engine that is refused only for its slot keeps the turn, and the pointer stays on it. Until it is granted, no engine in a column west of it is granted. A grant in cycle t - k to column c - k takes column c's slot in cycle t, so only western grants can take it, and with none of them from cycle t on the slots of cycles t + 3 and later are free. A refused engine is therefore granted within three cycles in which it is eligible. Engines east of it, and the other engine of its own column, may be granted meanwhile. Each of them gives up its next turn, so it is not served twice in one round. Without the rule, the busy engines ``u_eng2`` and ``u_eng6`` alternate in column 2 and each of their grants takes the slot that ``u_eng3`` needs in the next cycle. ``u_eng3`` is then refused at every turn.
 
 Packer and burst framing
 ^^^^^^^^^^^^^^^^^^^^^^^^

@@ -147,8 +147,8 @@ module top_cfg #(
       status = STATUS_ERROR;
     end
 
-    // the answer carries the value after the command
-    if (!from_engine0 || !known) begin
+    // the answer carries the value after the command, and zero with an error status
+    if (status == STATUS_ERROR) begin
       value = 32'd0;
     end
     else if (write && cmd_address[7:5] == 3'b001) begin

@@ -46,6 +46,7 @@ module top_issue #(
   reg                   lookup_granted;
   reg                   cfg_granted;
   reg [7:0]             turn;
+  reg [7:0]             skipped;
   reg [3:1]             slot_taken;
   reg [FIFO_BITS-1:0]   fifo_tokens;
   reg                   fifo_room;
@@ -66,12 +67,10 @@ module top_issue #(
   reg [7:0]  holder_seen;
   reg [7:0]  holder_after;
   reg [3:0]  blocked;
-  reg [2:0]  forbid;
-  reg [2:0]  ahead [1:3];
-  reg [7:0]  winner_none;
-  reg [7:0]  winner_west;
-  reg [7:0]  winner_middle;
-  reg [7:0]  winner_east;
+  reg [7:0]  winner_all;
+  reg [7:0]  winner_from1;
+  reg [7:0]  winner_from2;
+  reg [7:0]  winner_from3;
   reg [7:0]  winner;
   reg        any_candidate;
   reg        holder_blocked;
@@ -118,33 +117,19 @@ module top_issue #(
     any_candidate = |candidate;
     blocked = (holder[3:0] | holder[7:4]) & ~slot_free;
     holder_blocked = |blocked;
-
-    // column that would now take the earliest free slot ahead of each column
-    ahead[1] = 3'b001;
-    ahead[2] = slot_taken[1] ? 3'b001 : 3'b010;
-    if (!slot_taken[2]) begin
-      ahead[3] = 3'b100;
-    end
-    else if (!slot_taken[1]) begin
-      ahead[3] = 3'b010;
-    end
-    else begin
-      ahead[3] = 3'b001;
-    end
-    forbid = ({3{blocked[1]}} & ahead[1]) | ({3{blocked[2]}} & ahead[2]) | ({3{blocked[3]}} & ahead[3]);
   end
 
-  // grant, one candidate set per column that may be forbidden
+  // while the holder waits for its slot, no column west of it is granted, because only those can take its slots
   always @(*) begin
-    winner_none = round_robin(ready, turn);
-    winner_west = round_robin(ready & 8'b1110_1110, turn);
-    winner_middle = round_robin(ready & 8'b1101_1101, turn);
-    winner_east = round_robin(ready & 8'b1011_1011, turn);
-    case (forbid)
-      3'b001: winner = winner_west;
-      3'b010: winner = winner_middle;
-      3'b100: winner = winner_east;
-      default: winner = winner_none;
+    winner_all = round_robin(ready, turn);
+    winner_from1 = round_robin(ready & 8'b1110_1110, turn);
+    winner_from2 = round_robin(ready & 8'b1100_1100, turn);
+    winner_from3 = round_robin(ready & 8'b1000_1000, turn);
+    case (blocked[3:1])
+      3'b001: winner = winner_from1;
+      3'b010: winner = winner_from2;
+      3'b100: winner = winner_from3;
+      default: winner = winner_all;
     endcase
   end
 
@@ -166,6 +151,7 @@ module top_issue #(
       pending <= 16'd0;
       slot_taken <= 3'd0;
       turn <= 8'hFF;
+      skipped <= 8'd0;
     end
     else begin
       grant_lookup <= winner & ~cfg_valid;
@@ -183,8 +169,14 @@ module top_issue #(
       slot_taken[1] <= winner[0] | winner[4];
       slot_taken[2] <= slot_taken[1] | winner[1] | winner[5];
       slot_taken[3] <= slot_taken[2] | winner[2] | winner[6];
-      if (any_candidate) begin
-        turn <= holder_blocked ? holder_seen : holder_after;
+      // engines granted while the holder waits give up their next turn, so they are not served twice in a round
+      if (any_candidate && holder_blocked) begin
+        turn <= holder_seen;
+        skipped <= skipped | winner;
+      end
+      else if (any_candidate) begin
+        turn <= holder_after & ~skipped;
+        skipped <= 8'd0;
       end
     end
   end
