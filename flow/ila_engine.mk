@@ -8,7 +8,7 @@ ENGINE_ORFS_RESULTS = $(ENGINE_DIR)/orfs/results/asap7/ila_engine/depth$(REQ_DEP
 ENGINE_OPENROAD = ENGINE_DIR=$(ENGINE_DIR) THREADS=$(THREADS) openroad -no_init -exit
 ENGINE_TIME = TIMEFORMAT='$(@F): %R s'; time
 
-.PHONY: engine-synth engine-floorplan engine-place engine-abstract engine-check engine-check-faults engine-clean FORCE
+.PHONY: engine-synth engine-floorplan engine-place engine-abstract engine-picture engine-check engine-check-faults engine-clean FORCE
 
 engine-synth: $(ENGINE_DIR)/1_synth.v
 engine-floorplan: $(ENGINE_DIR)/2_3_pdn.odb
@@ -54,6 +54,10 @@ $(ENGINE_DIR)/3_place.odb: $(ENGINE_DIR)/2_3_pdn.odb $(ENGINE_DIR)/place.stamp
 $(ENGINE_DIR)/ila_engine.lef: $(ENGINE_DIR)/3_place.odb $(ENGINE_DIR)/abstract.stamp
 	$(ENGINE_TIME) $(ENGINE_OPENROAD) flow/ila_engine/abstract.tcl > $(ENGINE_DIR)/abstract.log 2>&1 || { tail -n 30 $(ENGINE_DIR)/abstract.log; exit 1; }
 
+engine-picture: $(ENGINE_DIR)/ila_engine.lef
+	mkdir -p runs/pictures
+	$(PYTHON_EXE) flow/ila_engine/picture.py $(ENGINE_DIR)/3_place.def runs/pictures/ila_engine_placed.png
+
 engine-check: $(ENGINE_DIR)/3_place.odb
 	LEVEL=ila_engine DB=$(ENGINE_DIR)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
 
@@ -65,7 +69,7 @@ engine-check-faults: $(ENGINE_DIR)/3_place.odb
 	DB=$(ENGINE_DIR)/3_place.odb BAD=$(ENGINE_DIR)/faults.odb openroad -no_init -exit tests/cases/floorplan_faults.tcl > $(ENGINE_DIR)/faults.log 2>&1
 	! LEVEL=ila_engine DB=$(ENGINE_DIR)/faults.odb openroad -no_init -exit scripts/check_floorplan.tcl > $(ENGINE_DIR)/check_faults.log 2>&1
 	grep "^FAIL" $(ENGINE_DIR)/check_faults.log
-	grep -q "fakeram_256x64.*away from the logic\|u_ram (R0) has its pins away" $(ENGINE_DIR)/check_faults.log
+	grep -q "(R0) has its pins away from the logic" $(ENGINE_DIR)/check_faults.log
 	grep -q "clu_req_valid is on edge 'N', not S" $(ENGINE_DIR)/check_faults.log
 	grep -q "inside the keep-out" $(ENGINE_DIR)/check_faults.log
 	grep -q "flops have no scan" $(ENGINE_DIR)/check_faults.log

@@ -1,6 +1,7 @@
 source flow/common/platform.tcl
 set dir $::env(ENGINE_DIR)
 read_db $dir/3_place.odb
+write_def $dir/3_place.def
 
 # abstract for the top, with the occupied layers blocked whole
 write_abstract_lef -bloat_occupied_layers $dir/ila_engine.raw.lef

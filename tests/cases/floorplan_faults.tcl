@@ -1,0 +1,48 @@
+# a placed engine with four floorplan faults, each of which check_floorplan.tcl must report:
+# the context memory turned to R0 (pins to the die edge), a cluster pin on the spine edge,
+# a cell in the reorder buffer's halo and a plain flop in place of a scan flop
+read_db $::env(DB)
+set block [ord::get_db_block]
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    set location [$inst getLocation]
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+    $inst setLocation {*}$location
+    $inst setPlacementStatus FIRM
+  }
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    set rob [$inst getBBox]
+  }
+}
+
+place_pin -pin_name clu_req_valid -layer M5 -location {30.012 204.12} -pin_size {0.024 0.192} -force_to_die_boundary
+
+foreach inst [$block getInsts] {
+  if {[string match SDFHx1* [[$inst getMaster] getName]]} {
+    $inst setLocation [expr {[$rob xMax] + 100}] [expr {[$rob yMin] + 1080}]
+    break
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[regexp {^SDFHx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} {
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    set location [$inst getLocation]
+    odb::dbInst_destroy $inst
+    set plain [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx${drive}_ASAP7_75t_$vt] $name]
+    dict for {pin net} $nets {
+      [$plain findITerm $pin] connect $net
+    }
+    $plain setLocation {*}$location
+    $plain setPlacementStatus PLACED
+    break
+  }
+}
+
+write_db $::env(BAD)
