@@ -63,6 +63,9 @@
   "model": "tb/ila_ref_pkg.sv",
   "macros": [
     {
+      "name": "ila_engine"
+    },
+    {
       "name": "fakeram_256x64",
       "model": "sim/fakeram_256x64.v"
     },
