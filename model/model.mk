@@ -1,0 +1,2 @@
+model:
+	$(MAKE) -C model model
