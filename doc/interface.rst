@@ -358,14 +358,14 @@ The engine releases tags in allocation order to ``clu_rsp_*``, each with the con
 Timeouts
 ^^^^^^^^
 
-The oldest outstanding tag counts cycles while it has been issued to the top and ``tmo_hold`` is low. A tag is issued once its grant has reached the engine. When the count reaches ``cfg_timeout`` before a response is accepted, the tag is released with status ``4'hF`` and result zero and, unless its opcode is ``8'hFF``, one credit is returned on ``crd_tmo_*`` for the channel of its context word. The count restarts at zero for each new oldest tag. A response that reaches the engine's tag check in the cycle in which its tag times out is dropped as stale, so exactly one of the two returns the credit.
+The oldest outstanding tag counts cycles while it has been issued to the top and ``tmo_hold`` is low. A tag is issued once its grant has reached the engine. When the count reaches ``cfg_timeout`` before a response is accepted, the tag is released with status ``4'hF`` and result zero and, unless its opcode is ``8'hFF``, one credit is returned on ``crd_tmo_*`` for the channel of its context word. The count restarts at zero for each new oldest tag. The timeout takes effect in the cycle in which the tag can leave, that is with its context word fetched and room in the output register. A response accepted before that cycle is delivered instead. A response that reaches the engine's tag check in the cycle in which its tag times out is dropped as stale, so exactly one of the two returns the credit. A configuration packet whose tag times out may still have been executed, so software reads the register back.
 
 ``tmo_hold`` is high two cycles after each cycle in which ``pcs_tx_ready`` is low, so that requests that wait in the packer do not time out. The timeout must exceed the coprocessor's longest response time by at least 64 cycles, which covers a full packer FIFO and the request and response paths.
 
 Configuration
 -------------
 
-A configuration packet is a request with opcode ``8'hFF`` on cluster 0. It takes a tag like a lookup, waits in the engine's one-entry holding register instead of the queue, is granted without credit, and is executed by ``top_cfg``. Its answer carries its own tag and comes back on the response bus with the local flag set, so it is released in tag order with the other responses. A packet with opcode ``8'hFF`` on any other cluster is answered with status ``4'hE`` and result zero, and changes nothing.
+A configuration packet is a request with opcode ``8'hFF`` on cluster 0. It takes a tag like a lookup, waits in the engine's one-entry holding register instead of the queue, is granted without credit, and is executed by ``top_cfg``. Its answer carries its own tag and comes back on the response bus with the local flag set, so it is released in tag order with the other responses. A packet with opcode ``8'hFF`` on any other cluster is answered with status ``4'hE`` and result zero, and changes nothing. The channel and context of a configuration packet are not used, and the context comes back with the answer.
 
 .. list-table::
    :header-rows: 1
@@ -521,7 +521,7 @@ Where requests meet
      - Never happens. The later grant is refused and the refused engine keeps its turn.
    * - reorder buffer port
      - a response write and a release read
-     - The write goes first. Responses for one engine fill at most two cycles in three, apart from a rare configuration answer, so release reads are never starved.
+     - The write goes first. Link responses for one engine fill at most two cycles in three. A configuration answer can take the third, so release reads wait only while configuration packets keep arriving.
    * - context memory port
      - a request write and a context prefetch read
      - The write goes first. An engine accepts at most one request every two cycles, so the prefetch is served within one cycle.
