@@ -1,0 +1,81 @@
+TOP_BUILD := build/ila_top
+TOP_FLOW := flow/ila_top
+TOP_OPENROAD = THREADS=4 openroad -exit -no_init -no_splash -threads 4 -log $(TOP_BUILD)/$(2).log $(TOP_FLOW)/$(1).tcl \
+  > /dev/null || { tail -n 30 $(TOP_BUILD)/$(2).log; exit 1; }
+
+# the engine's abstract once its own flow has written it, else the provisional one
+ENGINE_LEF ?= $(firstword $(wildcard build/ila_engine/ila_engine.lef) $(TOP_BUILD)/provisional/ila_engine.lef)
+ENGINE_LIB ?= $(firstword $(wildcard build/ila_engine/ila_engine_ss.lib) $(TOP_BUILD)/provisional/ila_engine.lib)
+TOP_RTL ?= $(sort $(wildcard rtl/top/*.v)) rtl/lib/clock_gate.v rtl/lib/sync_2ff.v
+TOP_SCRIPTS = $(TOP_FLOW)/libraries.tcl flow/common/platform.tcl flow/common/parasitics.tcl
+
+export ENGINE_LEF ENGINE_LIB
+export SDC_FUNC := constraints/ila_top.func.sdc
+
+.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-groute top-check
+top-synth: $(TOP_BUILD)/1_synth.v
+top-floorplan: $(TOP_BUILD)/2_1_floorplan.odb
+top-scan: $(TOP_BUILD)/2_2_scan.odb
+top-pdn: $(TOP_BUILD)/2_3_pdn.odb
+top-place: $(TOP_BUILD)/3_place.odb
+top-groute: $(TOP_BUILD)/5_1_groute.odb
+
+# synthesis
+$(TOP_BUILD)/synth.stamp: FORCE
+	@scripts/stamp.sh $@ $(TOP_RTL) $(TOP_FLOW)/config.mk flow/common/settings.mk flow/common/synth.tcl $(SDC_FUNC) $(ENGINE_LIB)
+
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/synth.stamp
+	rm -f $(TOP_BUILD)/orfs/results/asap7/ila_top/base/1_*
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/config.mk \
+	  WORK_HOME=$(CURDIR)/$(TOP_BUILD)/orfs NUM_CORES=4 \
+	  TOP_RTL="$(abspath $(TOP_RTL))" ENGINE_LEF=$(abspath $(ENGINE_LEF)) ENGINE_LIB=$(abspath $(ENGINE_LIB)) \
+	  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*" synth > $(TOP_BUILD)/1_synth.log 2>&1 \
+	  || { tail -n 30 $(TOP_BUILD)/1_synth.log; exit 1; }
+	cp $(TOP_BUILD)/orfs/results/asap7/ila_top/base/1_2_yosys.v $@
+	cp $(TOP_BUILD)/orfs/reports/asap7/ila_top/base/synth_stat.txt $(TOP_BUILD)/synth_stat.txt
+	@grep -m1 "cells$$" $(TOP_BUILD)/synth_stat.txt
+
+# floorplan, scan flops and power grid
+$(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/1_synth.v FORCE
+	@scripts/stamp.sh $@ $(TOP_BUILD)/1_synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_SCRIPTS) $(SDC_FUNC) $(ENGINE_LEF) $(ENGINE_LIB)
+
+$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/floorplan.stamp
+	NETLIST=$(TOP_BUILD)/1_synth.v OUTPUT=$@ $(call TOP_OPENROAD,floorplan,2_1_floorplan)
+
+$(TOP_BUILD)/scan.stamp: $(TOP_BUILD)/2_1_floorplan.odb FORCE
+	@scripts/stamp.sh $@ $(TOP_BUILD)/2_1_floorplan.odb $(TOP_FLOW)/scan_replace.tcl $(TOP_SCRIPTS)
+
+$(TOP_BUILD)/2_2_scan.odb: $(TOP_BUILD)/scan.stamp
+	INPUT=$(TOP_BUILD)/2_1_floorplan.odb OUTPUT=$@ $(call TOP_OPENROAD,scan_replace,2_2_scan)
+
+# the grid stage also writes the bumps' feed points for sign-off
+$(TOP_BUILD)/pdn.stamp: $(TOP_BUILD)/2_2_scan.odb FORCE
+	@scripts/stamp.sh $@ $(TOP_BUILD)/2_2_scan.odb $(TOP_FLOW)/pdn.tcl $(TOP_SCRIPTS)
+
+$(TOP_BUILD)/2_3_pdn.odb: $(TOP_BUILD)/pdn.stamp
+	INPUT=$(TOP_BUILD)/2_2_scan.odb OUTPUT=$@ SOURCES=signoff/ila_top.sources.toml $(call TOP_OPENROAD,pdn,2_3_pdn)
+
+# placement
+$(TOP_BUILD)/place.stamp: $(TOP_BUILD)/2_3_pdn.odb FORCE
+	@scripts/stamp.sh $@ $(TOP_BUILD)/2_3_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_SCRIPTS) $(SDC_FUNC)
+
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.stamp
+	INPUT=$(TOP_BUILD)/2_3_pdn.odb OUTPUT=$@ $(call TOP_OPENROAD,place,3_place)
+	@sed -n '/^report /,$$p' $(TOP_BUILD)/3_place.log | grep -E "^report (cells|cell area|setup|hold)" || true
+
+# global route, with the pictures taken in the routing session, where the congestion map exists
+$(TOP_BUILD)/groute.stamp: $(TOP_BUILD)/3_place.odb FORCE
+	@scripts/stamp.sh $@ $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/groute.tcl $(TOP_SCRIPTS) $(SDC_FUNC)
+
+$(TOP_BUILD)/5_1_groute.odb: $(TOP_BUILD)/groute.stamp
+	mkdir -p runs/pictures
+	INPUT=$(TOP_BUILD)/3_place.odb OUTPUT=$@ PICTURES=runs/pictures THREADS=4 \
+	  timeout 3600 xvfb-run -a openroad -gui -no_init -no_splash -threads 4 -log $(TOP_BUILD)/5_1_groute.log $(TOP_FLOW)/groute.tcl \
+	  > /dev/null 2>&1 || { tail -n 30 $(TOP_BUILD)/5_1_groute.log; exit 1; }
+	@grep -E "^report " $(TOP_BUILD)/5_1_groute.log || true
+
+top-check: $(TOP_BUILD)/3_place.odb
+	LEVEL=ila_top DB=$(TOP_BUILD)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+
+.PHONY: FORCE
+FORCE:

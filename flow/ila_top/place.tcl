@@ -1,0 +1,108 @@
+source flow/ila_top/libraries.tcl
+read_db $::env(INPUT)
+read_sdc $::env(SDC_FUNC)
+source flow/common/parasitics.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set start [clock seconds]
+
+# port buffers
+# every port gets a buffer, which the placer pulls into the edge rows next to its pin
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
+# spine fence
+# the top's logic stays in the spine between the engine rows, and only port buffers use the edge rows.
+# without the fence the placer spills registers into the edge rows up to 200 um from the spine.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set spine_bottom [$die yMax]
+set spine_top [$die yMin]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box yMax] < [$die yMax] / 2} {
+    set spine_bottom [expr {min($spine_bottom, [$box yMax])}]
+  } else {
+    set spine_top [expr {max($spine_top, [$box yMin])}]
+  }
+}
+set spine_region [odb::dbRegion_create $block spine]
+$spine_region setRegionType EXCLUSIVE
+odb::dbBox_create $spine_region [$die xMin] $spine_bottom [$die xMax] $spine_top
+set spine_group [odb::dbGroup_create $spine_region spine]
+
+proc port_buffer {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc fence_logic {group} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed] || [$inst getGroup] ne "NULL" || [port_buffer $inst]} continue
+    $group addInst $inst
+  }
+}
+fence_logic $spine_group
+
+# global placement
+global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
+puts "global placement: [expr {[clock seconds] - $start}] s"
+
+# electrical and setup repair
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100
+puts "repair: [expr {[clock seconds] - $start}] s"
+
+# legal placement
+# repair buffers join no group by themselves
+fence_logic $spine_group
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+puts "detailed placement: [expr {[clock seconds] - $start}] s"
+
+write_db $::env(OUTPUT)
+
+# cells and utilization
+set spine_area [expr {[ord::dbu_to_microns [[$block getDieArea] dx]] * [ord::dbu_to_microns [expr {$spine_top - $spine_bottom}]]}]
+set cells 0
+set slvt 0
+set flops 0
+set area 0.0
+set spine_cells_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+  if {[string match SDFH* [$master getName]]} { incr flops }
+  set cell_area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  set area [expr {$area + $cell_area}]
+  lassign [$inst getLocation] x y
+  if {$y >= $spine_bottom && $y < $spine_top} {
+    set spine_cells_area [expr {$spine_cells_area + $cell_area}]
+  }
+}
+puts [format "report cells %d (taps left out), %d scan flops, SLVT %.1f %%" $cells $flops [expr {100.0 * $slvt / $cells}]]
+puts [format "report cell area %.0f um2, in the spine %.0f um2 of %.0f um2 (%.1f %%)" $area $spine_cells_area $spine_area [expr {100.0 * $spine_cells_area / $spine_area}]]
+
+# timing at placement
+foreach corner {ss ff} {
+  foreach {check side} {setup -max hold -min} {
+    puts "report $check $corner: worst [format %.1f [sta::worst_slack -corner $corner $side]] ps, total [format %.1f [sta::total_negative_slack -corner $corner $side]] ps"
+  }
+}
+report_checks -path_delay max -corner ss -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner ff -group_path_count 3 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# issue loop
+# every grant decision ends in the grant registers of top_issue, which feed its own state in the next cycle
+puts "report issue loop"
+report_checks -path_delay max -corner ss -to [get_pins {u_issue.grant_*/D u_issue.*_granted*/D}] -fields {slew cap fanout} -digits 1
+report_checks -path_delay max -corner ss -through [get_pins {u_issue.grant_*/QN}] -to [get_pins {u_issue.*/D}] -digits 1
