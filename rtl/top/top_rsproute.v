@@ -36,7 +36,13 @@ module top_rsproute (
       east_valid <= 8'd0;
     end
     else begin
-      east_valid <= {7'd0, east_load} << engine;
+      // the engine field is known only with a load, so it is not read without one
+      if (east_load) begin
+        east_valid <= 8'd1 << engine;
+      end
+      else begin
+        east_valid <= 8'd0;
+      end
     end
   end
 
