@@ -55,7 +55,10 @@ package ila_ref_pkg;
     PLAN_DUPLICATE,
     PLAN_CRC_FAIL,
     PLAN_ALONE,
-    PLAN_RESEND
+    PLAN_RESEND,
+    PLAN_RACE,
+    PLAN_BLOCKED,
+    PLAN_ANCHORED
   } plan_t;
 
   typedef enum int {
@@ -278,7 +281,7 @@ package ila_ref_pkg;
       t.plan = plan;
       t.plan_argument = plan_argument;
       t.accept_cycle = cycle;
-      t.may_time_out = plan == PLAN_DROP || plan == PLAN_LATE || plan == PLAN_CRC_FAIL;
+      t.may_time_out = plan == PLAN_DROP || plan == PLAN_LATE || plan == PLAN_CRC_FAIL || plan == PLAN_RACE;
       t.check_result = 1;
 
       if (t.is_config) begin

@@ -102,6 +102,14 @@ class ila_bench;
   response_item held [$];
   response_item crc_fail_list [$];
   response_item old_items [$];
+  longint       drop_link_cycle [ENGINES];
+  int           timeout_offset [ENGINES];
+  int           offset_timeout [ENGINES];
+  int           races_answered;
+  int           races_timed_out;
+  transaction   timeout_log [$];
+  bit           config_may_time_out;
+  int           config_timeouts;
 
   typedef enum int {
     FORM_GOOD,
@@ -229,6 +237,15 @@ class ila_bench;
       PLAN_HOLD: begin
         held.push_back(make_item(t, KIND_ANSWER, 0));
       end
+      PLAN_DROP: begin
+        drop_link_cycle[t.engine] = cycle;
+      end
+      PLAN_RACE, PLAN_BLOCKED: begin
+        pool.push_back(make_item(t, KIND_ANSWER, cycle + t.plan_argument));
+      end
+      PLAN_ANCHORED: begin
+        pool.push_back(make_item(t, KIND_ANSWER, drop_link_cycle[t.engine] + t.plan_argument));
+      end
       PLAN_DUPLICATE: begin
         item = make_item(t, KIND_ANSWER, cycle + response_delay());
         pool.push_back(item);
@@ -266,6 +283,11 @@ class ila_bench;
       case (items[i].kind)
         KIND_ANSWER: begin
           t = items[i].owner;
+          // a racing answer that comes after its tag timed out is stale
+          if (t.released && t.plan == PLAN_RACE) begin
+            model.count(STALE_DROPS);
+            continue;
+          end
           if (t.answered || t.released) begin
             fail($sformatf("bench: answer for engine %0d tag %04h settled twice", t.engine, t.tag));
           end
@@ -586,6 +608,18 @@ class ila_bench;
     delivered_total++;
     name = $sformatf("cluster %0d tag %04h", cluster, t.tag);
 
+    if (t.is_config && t.may_time_out && seen.status == STATUS_TIMEOUT) begin
+      if (seen.user_context != t.request.user_context || seen.result != 0) begin
+        fail($sformatf("%s configuration timeout with context %013h result %032h, expected %013h and zero", name,
+                       seen.user_context, seen.result, t.request.user_context));
+      end
+      // the answer reaches the engine after the release and is dropped there
+      model.count(TIMEOUTS);
+      model.count(STALE_DROPS);
+      config_timeouts++;
+      return;
+    end
+
     if (t.is_config) begin
       if (seen.status != t.expected.status || seen.user_context != t.expected.user_context
           || (t.check_result && seen.result != t.expected.result)) begin
@@ -614,7 +648,13 @@ class ila_bench;
                        seen.user_context, seen.result, t.request.user_context));
       end
       model.count(TIMEOUTS);
-      if (t.on_link) begin
+      timeout_log.push_back(t);
+      races_timed_out += t.plan == PLAN_RACE;
+      // a racing answer settled before the release lost to the timeout: stale, and its credit is the timeout's
+      if (t.answered) begin
+        model.count(STALE_DROPS);
+      end
+      else if (t.on_link) begin
         model.outstanding[t.request.channel]--;
       end
       if (t.plan == PLAN_LATE) begin
@@ -635,6 +675,7 @@ class ila_bench;
                      seen.status, seen.user_context, seen.result, t.expected.status, t.expected.user_context,
                      t.expected.result));
     end
+    races_answered += t.plan == PLAN_RACE;
     if (t.plan == PLAN_RESEND) begin
       pool.push_back(fake_item(t.engine, t.tag, KIND_STALE));
       pool[$].ready_cycle = cycle + 10;
@@ -727,6 +768,9 @@ class ila_bench;
       ready_low_run[i] = req_ready[i] ? 0 : ready_low_run[i] + 1;
       if (presenting[i] && req_ready[i]) begin
         t = model.accept(i, presented[i].request, presented[i].plan, presented[i].plan_argument, cycle);
+        if (t.is_config && config_may_time_out) begin
+          t.may_time_out = 1;
+        end
         if (presented[i].plan_argument >= 1000) begin
           accepted_at[presented[i].plan_argument] = cycle;
         end
@@ -880,6 +924,18 @@ class ila_bench;
       end
     end
     step(80);
+  endtask
+
+  task wait_cluster(int cluster, int limit, string what);
+    int waited = 0;
+    while (model.pending[cluster].size() > 0 || send_queue[cluster].size() > 0 || presenting[cluster]) begin
+      step();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: cluster %0d traffic not finished after %0d cycles", what, cluster, limit));
+        break;
+      end
+    end
   endtask
 
   function void release_held(int count);
@@ -1238,6 +1294,113 @@ class ila_bench;
     write_register(REG_STALE_DROPS, 0);
     read_register(REG_STALE_DROPS);
     check_counters("config counters");
+
+    config_beside_bursts();
+    config_timeouts_on_busy_bus();
+    check_counters("config counters after timeouts");
+  endtask
+
+  // configuration on cluster 0 while engine 0's answers arrive back to back in bursts of two: configuration
+  // answers share the reorder-buffer port with them, and releases must keep going in tag order
+  task config_beside_bursts();
+    int waited;
+    int stalled;
+    int worst_stall;
+    longint delivered;
+
+    rx_single_percent = 0;
+    for (int k = 0; k < 40; k++) begin
+      send(0, lookup(12 + k % 4), PLAN_HOLD);
+    end
+    waited = 0;
+    while (held.size() < 40 && waited < 2000) begin
+      step();
+      waited++;
+    end
+    if (held.size() < 40) begin
+      fail($sformatf("bench: only %0d of 40 lookups of cluster 0 sent", held.size()));
+    end
+    for (int k = 0; k < 30; k++) begin
+      if (k % 3 == 2) begin
+        write_register(REG_LIMIT + 8'(k % 12), 3 + 5 * (k % 12));
+      end
+      else begin
+        read_register(REG_LIMIT + 8'(k % 16));
+      end
+    end
+    step(6);
+    release_held(40);
+
+    // the oldest transaction, once answered, leaves within a bounded time
+    waited = 0;
+    stalled = 0;
+    worst_stall = 0;
+    delivered = delivered_count[0];
+    while (model.pending[0].size() > 0 || send_queue[0].size() > 0 || presenting[0]) begin
+      step();
+      waited++;
+      if (delivered_count[0] != delivered) begin
+        stalled = 0;
+        delivered = delivered_count[0];
+      end
+      else if (model.pending[0].size() > 0 && model.pending[0][0].answered) begin
+        stalled++;
+        worst_stall = stalled > worst_stall ? stalled : worst_stall;
+      end
+      if (waited > 1500) begin
+        fail("configuration beside bursts: cluster 0 traffic not finished after 1500 cycles");
+        break;
+      end
+    end
+    $display("configuration beside bursts: done in %0d cycles, longest wait of an answered oldest tag %0d cycles",
+             waited, worst_stall);
+    if (worst_stall > 24) begin
+      fail($sformatf("cluster 0 released nothing for %0d cycles with its oldest tag answered", worst_stall));
+    end
+    rx_single_percent = 10;
+  endtask
+
+  // short timeouts while answers to other engines keep the response bus busy, so that configuration answers
+  // wait in top_cfg and some of their tags time out; the register read-back shows the writes took effect
+  task config_timeouts_on_busy_bus();
+    int waited;
+
+    config_may_time_out = 1;
+    config_timeouts = 0;
+    for (int trial = 0; trial < 40; trial++) begin
+      if (trial % 5 == 0) begin
+        write_register(REG_TIMEOUT, 3 + trial / 5);
+      end
+      write_register(REG_LIMIT + 8'(trial % 16), 1 + $urandom_range(200));
+      waited = 0;
+      while (model.pending[0].size() > 0 || send_queue[0].size() > 0 || presenting[0]) begin
+        while (special_form.size() < 4) begin
+          special_form.push_back(FORM_GOOD);
+          special_items.push_back('{fake_item(1 + $urandom_range(6), 16'($urandom), KIND_STALE),
+                                    fake_item(1 + $urandom_range(6), 16'($urandom), KIND_STALE)});
+        end
+        step();
+        waited++;
+        if (waited > 500) begin
+          fail("configuration packets with short timeouts not answered");
+          break;
+        end
+      end
+      step($urandom_range(3));
+    end
+    write_register(REG_TIMEOUT, 3000);
+    wait_idle(500, "timeout restored");
+    config_may_time_out = 0;
+    step(40);
+    $display("configuration packets timed out on the busy response bus: %0d", config_timeouts);
+    if (config_timeouts == 0) begin
+      fail("bench: no configuration packet timed out");
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      read_register(REG_LIMIT + 8'(c));
+    end
+    read_register(REG_TIMEOUT);
+    wait_idle(500, "read-back after configuration timeouts");
   endtask
 
   // configuration behind a starved lookup
@@ -1326,6 +1489,48 @@ class ila_bench;
     wait_idle(5000, "starve");
     read_register(REG_LIMIT + 5);
     check_counters("starve counters");
+    limit_below_count();
+    check_counters("counters after the lowered limit");
+  endtask
+
+  // a limit written below the outstanding count stops the channel's grants until the count falls under it
+  task limit_below_count();
+    int waited;
+
+    request_gap_percent = 0;
+    write_register(REG_LIMIT + 11, 8);
+    wait_idle(500, "limit of channel 11");
+    for (int e = 1; e < 7; e++) begin
+      send(e, lookup(11), PLAN_HOLD);
+    end
+    waited = 0;
+    while (held.size() < 6 && waited < 500) begin
+      step();
+      waited++;
+    end
+    write_register(REG_LIMIT + 11, 3);
+    read_register(REG_OUTSTANDING + 11);
+    read_register(REG_LIMIT + 11);
+    wait_cluster(0, 500, "limit of channel 11 lowered");
+
+    repeat (3) send(7, lookup(11));
+    repeat (2) send(0, lookup(11));
+    step(300);
+    if (model.awaiting_link[7].size() + model.awaiting_link[0].size() != 5) begin
+      fail($sformatf("channel 11 granted with 6 lookups outstanding and limit 3: %0d of 5 lookups still queued",
+                     model.awaiting_link[7].size() + model.awaiting_link[0].size()));
+    end
+    read_register(REG_OUTSTANDING + 11, 11);
+
+    // each return below the limit lets one queued lookup go
+    for (int k = 0; k < 6; k++) begin
+      release_held(1);
+      step(80);
+      if (k < 3 && model.awaiting_link[7].size() + model.awaiting_link[0].size() != 5) begin
+        fail($sformatf("channel 11 granted with %0d lookups outstanding and limit 3", 5 - k));
+      end
+    end
+    wait_idle(2000, "lowered limit");
   endtask
 
   // dropped answers, framing and CRC errors, credit accounting
@@ -1490,7 +1695,7 @@ class ila_bench;
   // timeouts
 
   task run_timeout();
-    max_cycles = 25000;
+    max_cycles = 60000;
     minimum_delivered = 60;
     latency_min = 100;
     latency_max = 150;
@@ -1523,6 +1728,132 @@ class ila_bench;
     if (model.counter[TIMEOUTS] != 2 || model.counter[STALE_DROPS] != 1) begin
       fail("bench: timeout run did not produce two timeouts and one stale answer");
     end
+
+    // the count of the oldest tag, in cycles
+    latency_min = 20;
+    latency_max = 30;
+    for (int timeout = 20; timeout <= 52; timeout++) begin
+      timeout_trial(timeout);
+    end
+    timeout_trial(300);
+    timeout_trial(530);
+
+    // an answer meeting the timeout of its own tag, then of the tag ahead of it
+    for (int delta = -14; delta <= 2; delta++) begin
+      race_trial(PLAN_RACE, 40, delta);
+    end
+    $display("answers racing their timeout: %0d delivered, %0d timed out", races_answered, races_timed_out);
+    if (races_answered == 0 || races_timed_out == 0) begin
+      fail("bench: the race sweep did not cross the timeout");
+    end
+    for (int delta = -14; delta <= 2; delta++) begin
+      race_trial(PLAN_ANCHORED, 40, delta);
+    end
+    check_counters("race counters");
+
+    // timeouts held back by clu_rsp_ready, then leaving together
+    write_register(REG_TIMEOUT, 60);
+    write_register(REG_LIMIT + 0, 8);
+    write_register(REG_LIMIT + 15, 8);
+    write_register(REG_LIMIT + 5, 16);
+    wait_idle(500, "limits");
+    blocked_timeouts(60, 0);
+    blocked_timeouts(60, 15);
+    check_counters("blocked timeout counters");
+  endtask
+
+  // one dropped lookup per engine, each alone on the link; its release follows its request by the timeout plus
+  // a delay of the engine that must not depend on the timeout
+  task timeout_trial(int timeout);
+    int channel;
+    int offset;
+    write_register(REG_TIMEOUT, timeout);
+    wait_idle(500, "timeout write");
+    timeout_log.delete();
+    for (int e = 0; e < ENGINES; e++) begin
+      channel = timeout % 2 == 0 ? e : 15 - e;
+      send(e, lookup(channel), PLAN_DROP);
+      step(16);
+    end
+    wait_idle(timeout + 600, "timeout count");
+    if (timeout_log.size() != ENGINES) begin
+      fail($sformatf("%0d of %0d dropped lookups timed out with timeout %0d", timeout_log.size(), ENGINES, timeout));
+    end
+    foreach (timeout_log[k]) begin
+      transaction t = timeout_log[k];
+      offset = int'(t.release_cycle - t.link_cycle) - timeout;
+      if (offset_timeout[t.engine] == 0) begin
+        timeout_offset[t.engine] = offset;
+        offset_timeout[t.engine] = timeout;
+      end
+      else if (offset != timeout_offset[t.engine]) begin
+        fail($sformatf("engine %0d tag %04h released %0d cycles after its request with timeout %0d, but %0d + %0d with timeout %0d",
+                       t.engine, t.tag, offset + timeout, timeout, offset_timeout[t.engine],
+                       timeout_offset[t.engine], offset_timeout[t.engine]));
+      end
+    end
+  endtask
+
+  // the answer's word 0 comes delta cycles before or after the point where the timeout releases the tag
+  task race_trial(plan_t plan, int timeout, int delta);
+    write_register(REG_TIMEOUT, timeout);
+    wait_idle(500, "timeout write");
+    for (int e = 0; e < ENGINES; e++) begin
+      if (plan == PLAN_RACE) begin
+        send(e, lookup(e), PLAN_RACE, timeout + timeout_offset[e] + delta);
+      end
+      else begin
+        send(e, lookup(e), PLAN_DROP);
+        send(e, lookup(15 - e), PLAN_ANCHORED, timeout + timeout_offset[e] + delta);
+      end
+      step(16);
+    end
+    wait_idle(timeout * 3 + 600, "race of an answer and a timeout");
+  endtask
+
+  // with clu_rsp_ready low and two answers waiting, the third tag cannot leave, so its timeout waits, and an
+  // answer that comes meanwhile is delivered; then every engine releases its timed-out tag in the same cycle
+  task blocked_timeouts(int timeout, int channel);
+    int waited;
+    int answered_engine = channel == 0 ? 3 : 2;
+    for (int e = 1; e < ENGINES; e++) begin
+      response_ready_percent[e] = 0;
+    end
+    step(2);
+    for (int e = 1; e < ENGINES; e++) begin
+      send(e, lookup(5));
+      send(e, lookup(5));
+      if (e == answered_engine) begin
+        send(e, lookup(channel), PLAN_BLOCKED, timeout + 150);
+      end
+      else begin
+        send(e, lookup(channel), PLAN_DROP);
+      end
+    end
+    waited = 0;
+    while (!all_sent() && waited < 1000) begin
+      step();
+      waited++;
+    end
+    step(timeout + 300);
+    for (int e = 1; e < ENGINES; e++) begin
+      if (model.pending[e].size() != 3 || delivered_count[e] != accepted_count[e] - 3) begin
+        fail($sformatf("cluster %0d: %0d transactions pending while clu%0d_rsp_ready is low, expected 3", e,
+                       model.pending[e].size(), e));
+      end
+    end
+
+    // the expired tags still hold their credits
+    read_register(REG_OUTSTANDING + 8'(channel));
+    read_register(REG_OUTSTANDING + 5);
+    read_register(REG_TIMEOUTS);
+    wait_cluster(0, 500, "register reads during blocked timeouts");
+    for (int e = 1; e < ENGINES; e++) begin
+      response_ready_percent[e] = 100;
+    end
+    wait_idle(1000, "blocked timeouts");
+    read_register(REG_OUTSTANDING + 8'(channel));
+    wait_idle(500, "outstanding after blocked timeouts");
   endtask
 
   // one busy cluster, and an answer more than one lap of the tag ring late
@@ -1568,6 +1899,23 @@ class ila_bench;
     if (accepted < 1990 || delivered < 1960) begin
       fail($sformatf("two busy clusters: %0d sent and %0d delivered in 3500 cycles, expected 2000", accepted,
                      delivered));
+    end
+
+    // every engine in a pair that carries the block rate
+    for (int pair = 0; pair < 3; pair++) begin
+      bit [7:0] mask = pair == 0 ? 8'b1000_0001 : (pair == 1 ? 8'b0001_0010 : 8'b0010_0100);
+      auto_busy = mask;
+      step(400);
+      accepted = link_total;
+      delivered = delivered_total;
+      step(1400);
+      accepted = link_total - accepted;
+      delivered = delivered_total - delivered;
+      $display("clusters %08b: %0d sent and %0d delivered in 1400 cycles", mask, accepted, delivered);
+      if (accepted < 795 || delivered < 760) begin
+        fail($sformatf("clusters %08b: %0d sent and %0d delivered in 1400 cycles, expected 800", mask, accepted,
+                       delivered));
+      end
     end
     auto_busy = 8'b0000_1000;
 
@@ -1626,6 +1974,10 @@ class ila_bench;
     rx_open_corrupt = 0;
     rx_open_framing = 0;
     first_access_due = 0;
+    config_may_time_out = 0;
+    config_timeouts = 0;
+    races_answered = 0;
+    races_timed_out = 0;
     hold_check = 0;
     response_taken = 0;
     pt_history[0] = 0;
@@ -1638,6 +1990,9 @@ class ila_bench;
       delivered_count[i] = 0;
       link_count[i] = 0;
       ready_low_run[i] = 0;
+      drop_link_cycle[i] = 0;
+      timeout_offset[i] = 0;
+      offset_timeout[i] = 0;
       held_data[i] = 0;
       req_data[i] = 0;
       rsp_data[i] = 0;
