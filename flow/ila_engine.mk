@@ -1,5 +1,5 @@
 ENGINE_DIR ?= build/ila_engine
-REQ_DEPTH ?= 14
+REQ_DEPTH ?= 12
 ENGINE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ENGINE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/ila_engine/config.mk \
   WORK_HOME=$(abspath $(ENGINE_DIR))/orfs FLOW_VARIANT=depth$(REQ_DEPTH) REQ_DEPTH=$(REQ_DEPTH) \

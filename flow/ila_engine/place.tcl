@@ -7,14 +7,19 @@ source flow/common/parasitics.tcl
 # scan_en stays free in the flow, so that its tree is buffered and shift paths are repaired too
 unset_case_analysis [get_ports scan_en]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# the fanout limit makes every repair, the placer's own included, build trees for rst_n and scan_en
+# (about 5,000 loads each) instead of chains of slew buffers
+set_max_fanout 24 [current_design]
 set start [clock seconds]
 
 # global placement
 global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
 puts "global placement: [expr {[clock seconds] - $start}] s"
 
-# electrical repair and setup repair on the placed netlist
+# port buffers, so that rst_n, scan_en and the outputs get their own drivers, then electrical and setup repair
 estimate_parasitics -placement
+buffer_ports
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 puts "repair: [expr {[clock seconds] - $start}] s"
