@@ -1,0 +1,70 @@
+source flow/common/platform.tcl
+set dir $::env(ENGINE_DIR)
+read_db $dir/3_stitch.odb
+read_sdc constraints/ila_engine.func.sdc
+source flow/common/parasitics.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set block [ord::get_db_block]
+set start [clock seconds]
+
+# each SRAM is alone behind its clock gate. Left on that net for the build, it was clocked about
+# 200 ps before the flops, so it is taken off during the build and joined to the net again after.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend sram_clocks $pin [$pin getNet]
+    $pin disconnect
+  }
+}
+
+# clock tree
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable -repair_clock_nets
+foreach {pin net} $sram_clocks {
+  $pin connect $net
+}
+puts "clock tree: [expr {[clock seconds] - $start}] s"
+
+# port budgets now count from the built tree
+set ::clock_tree_built 1
+read_sdc constraints/ila_engine.func.sdc
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 100
+
+# scan_en is freed for hold repair only, so that the shift paths get their hold buffers. Setup is
+# repaired in func alone: against the 888.8 ps clock the enable's own tree fails at every clock gate.
+# The hold margin of 6 ps is what flat timing of the top takes from hold inside the engine.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 6
+set_case_analysis 0 [get_ports scan_en]
+puts "repair: [expr {[clock seconds] - $start}] s"
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+write_db $dir/4_cts.odb
+
+# reports
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
+    incr cells
+  }
+}
+puts "report cells $cells (taps and srams left out)"
+report_design_area
+foreach corner {ss ff} {
+  foreach {check side} {setup max hold min} {
+    puts "report $check $corner: worst [format %.1f [sta::worst_slack -corner $corner -$side]] ps, total [format %.1f [sta::total_negative_slack -corner $corner -$side]] ps"
+  }
+  report_clock_skew -corner $corner -digits 1
+}
+report_clock_latency -digits 1
+report_checks -path_delay max -corner ss -group_path_count 3 -digits 1
+report_checks -path_delay min -corner ff -group_path_count 3 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts "run time: [expr {[clock seconds] - $start}] s"
