@@ -19,7 +19,7 @@ check-reset-x-case:
 	grep -q "^FAIL cycle 0: clu_rsp_valid is unknown" $(CHECKS_DIR)/reset_x_case/check.log
 
 # pass-through bus, on the final top netlist once it exists, else the synthesized one
-PASSTHROUGH_INPUT ?= $(firstword $(wildcard build/ila_top/6_final.odb) build/ila_top/synth.v)
+PASSTHROUGH_INPUT ?= $(firstword $(wildcard build/ila_top/6_final.odb) build/ila_top/1_synth.v)
 .PHONY: check-passthrough check-passthrough-case
 check-passthrough:
 	mkdir -p $(CHECKS_DIR)
@@ -33,3 +33,43 @@ check-passthrough-case:
 	grep -q "pt_out_data\[1\] has 3 flops" $(CHECKS_DIR)/passthrough_case.log
 	grep -q "traces back to cell clear2" $(CHECKS_DIR)/passthrough_case.log
 	grep -q "passes gate3 .*gated" $(CHECKS_DIR)/passthrough_case.log
+
+# scan shift through every chain of the final netlists (ENGINE_NETLIST and TOP_NETLIST override them)
+.PHONY: check-scan-shift check-scan-shift-case
+check-scan-shift:
+	scripts/check_scan_shift.sh
+
+# the case has a flop with SE tied low on chain 1 and a shut clock gate on chain 2
+check-scan-shift-case:
+	! ENGINE_NETLIST=tests/cases/scan_shift/bad_engine.v CHECK_OUT=$(CHECKS_DIR)/scan_shift_case \
+	  scripts/check_scan_shift.sh ila_engine > $(CHECKS_DIR)/scan_shift_case.log 2>&1
+	grep "^check-scan-shift: FAIL" $(CHECKS_DIR)/scan_shift_case.log
+	grep -q "^FAIL cycle [0-9]*: scan_out\[1\]" $(CHECKS_DIR)/scan_shift_case.log
+	grep -q "^FAIL cycle [0-9]*: scan_out\[2\]" $(CHECKS_DIR)/scan_shift_case.log
+	! grep -q "scan_out\[[03]\]" $(CHECKS_DIR)/scan_shift_case.log
+
+# vt mix and utilization, on each level's final database, else its placed one
+.PHONY: check-vt check-vt-case check-utilization check-utilization-case
+check-vt:
+	mkdir -p $(CHECKS_DIR)
+	$(CHECK_OPENROAD) scripts/check_vt.tcl > $(CHECKS_DIR)/vt.log 2>&1; status=$$?; \
+	  grep -v "^\[" $(CHECKS_DIR)/vt.log; grep -q "^check-vt: PASS" $(CHECKS_DIR)/vt.log && [ $$status = 0 ]
+
+# the case swaps every engine cell with an SLVT twin
+check-vt-case: build/ila_engine/3_place.odb
+	mkdir -p $(CHECKS_DIR)/vt_case
+	DB=build/ila_engine/3_place.odb BAD=$(CHECKS_DIR)/vt_case/engine.odb $(CHECK_OPENROAD) tests/cases/vt/swap_to_slvt.tcl > $(CHECKS_DIR)/vt_case/swap.log 2>&1
+	! ENGINE_DB=$(CHECKS_DIR)/vt_case/engine.odb $(CHECK_OPENROAD) scripts/check_vt.tcl > $(CHECKS_DIR)/vt_case/check.log 2>&1
+	grep -E "^check-vt: FAIL SLVT above 35.0% of cells.* ila_engine [0-9.]+%" $(CHECKS_DIR)/vt_case/check.log
+
+check-utilization:
+	mkdir -p $(CHECKS_DIR)
+	$(CHECK_OPENROAD) scripts/check_utilization.tcl > $(CHECKS_DIR)/utilization.log 2>&1; status=$$?; \
+	  grep -v "^\[" $(CHECKS_DIR)/utilization.log; grep -q "^check-utilization: PASS" $(CHECKS_DIR)/utilization.log && [ $$status = 0 ]
+
+# the case adds buffers worth a tenth of the core to the engine
+check-utilization-case: build/ila_engine/3_place.odb
+	mkdir -p $(CHECKS_DIR)/utilization_case
+	DB=build/ila_engine/3_place.odb BAD=$(CHECKS_DIR)/utilization_case/engine.odb $(CHECK_OPENROAD) tests/cases/utilization/add_cells.tcl > $(CHECKS_DIR)/utilization_case/add.log 2>&1
+	! ENGINE_DB=$(CHECKS_DIR)/utilization_case/engine.odb $(CHECK_OPENROAD) scripts/check_utilization.tcl > $(CHECKS_DIR)/utilization_case/check.log 2>&1
+	grep -E "^check-utilization: FAIL utilization above 53.0%.* ila_engine [0-9.]+%" $(CHECKS_DIR)/utilization_case/check.log
