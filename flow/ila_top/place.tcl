@@ -3,15 +3,37 @@ read_db $::env(INPUT)
 read_sdc $::env(SDC_FUNC)
 source flow/common/parasitics.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# the fanout limit makes every repair build trees for the reset and scan enable nets, which reach thousands of flops
+set_max_fanout 24 [current_design]
 set start [clock seconds]
 
 # port buffers
 # every port gets a buffer, which the placer pulls into the edge rows next to its pin
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
-# spine fence
-# the top's logic stays in the spine between the engine rows, and only port buffers use the edge rows.
-# without the fence the placer spills registers into the edge rows up to 200 um from the spine.
+# global placement
+# the spine holds more logic than its first-cut size allows, and a high density keeps the overflow near it
+global_placement -timing_driven -routability_driven -density 0.8 -pad_left 1 -pad_right 1
+puts "global placement: [expr {[clock seconds] - $start}] s"
+
+# electrical and setup repair
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100
+puts "repair: [expr {[clock seconds] - $start}] s"
+
+# legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+puts "detailed placement: [expr {[clock seconds] - $start}] s"
+
+write_db $::env(OUTPUT)
+
+# cells and utilization
+# the spine is the band between the engine rows, and the edge rows hold the port buffers
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set spine_bottom [$die yMax]
@@ -25,50 +47,6 @@ foreach inst [$block getInsts] {
     set spine_top [expr {max($spine_top, [$box yMin])}]
   }
 }
-set spine_region [odb::dbRegion_create $block spine]
-$spine_region setRegionType EXCLUSIVE
-odb::dbBox_create $spine_region [$die xMin] $spine_bottom [$die xMax] $spine_top
-set spine_group [odb::dbGroup_create $spine_region spine]
-
-proc port_buffer {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [llength [$net getBTerms]]} {
-      return 1
-    }
-  }
-  return 0
-}
-proc fence_logic {group} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed] || [$inst getGroup] ne "NULL" || [port_buffer $inst]} continue
-    $group addInst $inst
-  }
-}
-fence_logic $spine_group
-
-# global placement
-global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
-puts "global placement: [expr {[clock seconds] - $start}] s"
-
-# electrical and setup repair
-estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
-puts "repair: [expr {[clock seconds] - $start}] s"
-
-# legal placement
-# repair buffers join no group by themselves
-fence_logic $spine_group
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-estimate_parasitics -placement
-puts "detailed placement: [expr {[clock seconds] - $start}] s"
-
-write_db $::env(OUTPUT)
-
-# cells and utilization
 set spine_area [expr {[ord::dbu_to_microns [[$block getDieArea] dx]] * [ord::dbu_to_microns [expr {$spine_top - $spine_bottom}]]}]
 set cells 0
 set slvt 0
