@@ -1071,6 +1071,9 @@ class ila_bench;
   // request-path slots and round robin
 
   task run_issue();
+    bit [7:0] busy_sets [] = '{8'b0111_0000, 8'b0100_0011, 8'b0110_0000, 8'b0101_0000, 8'b0100_0001,
+                               8'b0100_0010, 8'b0111_0011, 8'b0100_0110, 8'b1100_0000, 8'b0001_0001,
+                               8'b0111_0001, 8'b0111_0010, 8'b0110_0011};
     bit [7:0] mask;
     int       share;
     int       gap;
@@ -1078,7 +1081,7 @@ class ila_bench;
     int       shares [ENGINES];
     int       backlog_cycles [ENGINES];
 
-    max_cycles = 20000;
+    max_cycles = 30000;
     minimum_delivered = 2500;
     start_run(0, 64);
 
@@ -1149,6 +1152,42 @@ class ila_bench;
     end
     auto_busy = 0;
     wait_idle(3000, "starvation pattern");
+
+    // any two or more busy clusters carry the block rate, whatever their columns
+    foreach (busy_sets[k]) begin
+      longint sent;
+      string line;
+      auto_busy = busy_sets[k];
+      step(300);
+      sent = link_total;
+      link_engine_log.delete();
+      link_cycle_log.delete();
+      step(700);
+      sent = link_total - sent;
+      shares = '{0, 0, 0, 0, 0, 0, 0, 0};
+      foreach (link_engine_log[n]) begin
+        shares[link_engine_log[n]]++;
+      end
+      line = "";
+      foreach (shares[e]) begin
+        line = {line, $sformatf(" %0d", shares[e])};
+      end
+      $display("clusters %08b: %0d requests in 700 cycles, per engine%s", busy_sets[k], sent, line);
+      // round robin over engines that stay eligible: the slot rule may skew the shares, but not by half
+      foreach (shares[e]) begin
+        foreach (shares[f]) begin
+          if (busy_sets[k][e] && busy_sets[k][f] && shares[e] * 2 > shares[f] * 3) begin
+            fail($sformatf("clusters %08b busy: engine %0d got %0d requests and engine %0d only %0d", busy_sets[k],
+                           e, shares[e], f, shares[f]));
+          end
+        end
+      end
+      if (sent < 398) begin
+        fail($sformatf("clusters %08b busy: %0d requests sent in 700 cycles, expected 400", busy_sets[k], sent));
+      end
+    end
+    auto_busy = 0;
+    wait_idle(3000, "busy sets");
 
     // every engine on one channel
     for (int i = 0; i < ENGINES; i++) begin
@@ -1757,8 +1796,10 @@ class ila_bench;
     write_register(REG_LIMIT + 15, 8);
     write_register(REG_LIMIT + 5, 16);
     wait_idle(500, "limits");
-    blocked_timeouts(60, 0);
-    blocked_timeouts(60, 15);
+    blocked_timeouts(60, 0, 3, 0);
+    blocked_timeouts(60, 15, 7, 1);
+    blocked_timeouts(60, 0, 7, 2);
+    blocked_timeouts(60, 15, 3, 3);
     check_counters("blocked timeout counters");
   endtask
 
@@ -1812,10 +1853,10 @@ class ila_bench;
   endtask
 
   // with clu_rsp_ready low and two answers waiting, the third tag cannot leave, so its timeout waits, and an
-  // answer that comes meanwhile is delivered; then every engine releases its timed-out tag in the same cycle
-  task blocked_timeouts(int timeout, int channel);
+  // answer that comes meanwhile is delivered; then every engine releases its timed-out tag in the same cycle,
+  // with new requests arriving around it
+  task blocked_timeouts(int timeout, int channel, int answered_engine, int lead);
     int waited;
-    int answered_engine = channel == 0 ? 3 : 2;
     for (int e = 1; e < ENGINES; e++) begin
       response_ready_percent[e] = 0;
     end
@@ -1848,6 +1889,10 @@ class ila_bench;
     read_register(REG_OUTSTANDING + 5);
     read_register(REG_TIMEOUTS);
     wait_cluster(0, 500, "register reads during blocked timeouts");
+    for (int e = 1; e < ENGINES; e++) begin
+      repeat (3) send(e, lookup(5));
+    end
+    step(lead);
     for (int e = 1; e < ENGINES; e++) begin
       response_ready_percent[e] = 100;
     end
