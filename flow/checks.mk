@@ -73,3 +73,49 @@ check-utilization-case: build/ila_engine/3_place.odb
 	DB=build/ila_engine/3_place.odb BAD=$(CHECKS_DIR)/utilization_case/engine.odb $(CHECK_OPENROAD) tests/cases/utilization/add_cells.tcl > $(CHECKS_DIR)/utilization_case/add.log 2>&1
 	! ENGINE_DB=$(CHECKS_DIR)/utilization_case/engine.odb $(CHECK_OPENROAD) scripts/check_utilization.tcl > $(CHECKS_DIR)/utilization_case/check.log 2>&1
 	grep -E "^check-utilization: FAIL utilization above 53.0%.* ila_engine [0-9.]+%" $(CHECKS_DIR)/utilization_case/check.log
+
+# flat timing over both levels from their sign-off runs
+.PHONY: check-flat-timing check-flat-timing-case
+check-flat-timing:
+	scripts/check_flat_timing.sh
+
+# the cases are an empty sign-off folder, then the synthesized netlists with no tree and a clock-only spef
+FLAT_CASE := $(CHECKS_DIR)/flat_timing_case
+check-flat-timing-case: build/ila_engine/1_synth.v build/ila_top/1_synth.v
+	rm -rf $(FLAT_CASE) && mkdir -p $(FLAT_CASE)/empty
+	! SIGNOFF_OUT=$(FLAT_CASE)/empty CHECK_OUT=$(FLAT_CASE) scripts/check_flat_timing.sh > $(FLAT_CASE)/empty.log 2>&1
+	grep "^check-flat-timing: FAIL missing file $(FLAT_CASE)/empty/ila_engine/layout/final.v" $(FLAT_CASE)/empty.log
+	for level in ila_engine ila_top; do \
+	  mkdir -p $(FLAT_CASE)/synth/$$level/layout $(FLAT_CASE)/synth/$$level/parasitics; \
+	  cp build/$$level/1_synth.v $(FLAT_CASE)/synth/$$level/layout/final.v; \
+	  cp tests/cases/flat_timing/clock_only.spef $(FLAT_CASE)/synth/$$level/parasitics/slow.spef; \
+	  cp tests/cases/flat_timing/clock_only.spef $(FLAT_CASE)/synth/$$level/parasitics/fast.spef; \
+	  echo '{"figures": {}}' > $(FLAT_CASE)/synth/$$level/report.json; \
+	done
+	! SIGNOFF_OUT=$(FLAT_CASE)/synth CHECK_OUT=$(FLAT_CASE) scripts/check_flat_timing.sh > $(FLAT_CASE)/synth.log 2>&1
+	cat $(FLAT_CASE)/synth.log
+	grep -q "^check-flat-timing: FAIL flat slack below zero" $(FLAT_CASE)/synth.log
+
+# drop around each sram pin edge, from the engine's sign-off ir run
+IR_LEVEL ?= ila_engine
+.PHONY: check-ir-map check-ir-map-case
+check-ir-map:
+	mkdir -p $(CHECKS_DIR)
+	LEVEL=$(IR_LEVEL) $(CHECK_OPENROAD) scripts/check_ir_map.tcl > $(CHECKS_DIR)/ir_map.log 2>&1; status=$$?; \
+	  grep -v "^\[" $(CHECKS_DIR)/ir_map.log; grep -q "^check-ir-map: PASS" $(CHECKS_DIR)/ir_map.log && [ $$status = 0 ]
+
+# the cases are a folder without VSS, then a uniform 5 mV drop over the placed engine
+IR_CASE := $(CHECKS_DIR)/ir_map_case
+check-ir-map-case: build/ila_engine/3_place.odb
+	rm -rf $(IR_CASE) && mkdir -p $(IR_CASE)/uniform $(IR_CASE)/no_vss
+	DB=build/ila_engine/3_place.odb OUT=$(IR_CASE)/uniform $(CHECK_OPENROAD) tests/cases/ir_map/uniform_drop.tcl > $(IR_CASE)/write.log 2>&1
+	cp $(IR_CASE)/uniform/VDD.voltage.csv $(IR_CASE)/no_vss/
+	! ENGINE_DB=build/ila_engine/3_place.odb IR_DIR=$(IR_CASE)/no_vss $(CHECK_OPENROAD) scripts/check_ir_map.tcl > $(IR_CASE)/no_vss.log 2>&1
+	grep "^check-ir-map: FAIL missing file $(IR_CASE)/no_vss/VSS.voltage.csv" $(IR_CASE)/no_vss.log
+	! ENGINE_DB=build/ila_engine/3_place.odb IR_DIR=$(IR_CASE)/uniform $(CHECK_OPENROAD) scripts/check_ir_map.tcl > $(IR_CASE)/uniform.log 2>&1
+	grep -v "^\[" $(IR_CASE)/uniform.log
+	grep -q "^check-ir-map: FAIL drop at the sram pin edges above 0.4%" $(IR_CASE)/uniform.log
+
+# every case must fail its check
+.PHONY: check-cases
+check-cases: check-reset-x-case check-passthrough-case check-vt-case check-utilization-case check-scan-shift-case check-flat-timing-case check-ir-map-case
