@@ -72,4 +72,5 @@ engine-check-faults: $(ENGINE_DIR)/3_place.odb
 	grep -q "(R0) has its pins away from the logic" $(ENGINE_DIR)/check_faults.log
 	grep -q "clu_req_valid is on edge 'N', not S" $(ENGINE_DIR)/check_faults.log
 	grep -q "inside the keep-out" $(ENGINE_DIR)/check_faults.log
+	grep -q "clu_rsp_ready touches a supply wire on M5" $(ENGINE_DIR)/check_faults.log
 	grep -q "flops have no scan" $(ENGINE_DIR)/check_faults.log

@@ -166,6 +166,37 @@ foreach term [$block getBTerms] {
   }
 }
 
+# no signal pin touches a supply wire on its layer
+set supply_boxes {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia]} {
+        lappend supply_boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+}
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$term getBPins] {
+    foreach shape [$pin getBoxes] {
+      set layer [[$shape getTechLayer] getName]
+      foreach supply $supply_boxes {
+        lassign $supply supply_layer x0 y0 x1 y1
+        if {$supply_layer eq $layer && [$shape xMin] <= $x1 && [$shape xMax] >= $x0 && [$shape yMin] <= $y1 && [$shape yMax] >= $y0} {
+          fail "[$term getName] touches a supply wire on $layer"
+        }
+      }
+    }
+  }
+}
+
 # routing layers set in the flow and supply wires
 if {[$block getMaxRoutingLayer] != $top_level} {
   fail "the flow routes signals up to level [$block getMaxRoutingLayer], not $top_layer"

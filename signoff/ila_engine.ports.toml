@@ -19,6 +19,19 @@ name = ["iss_lookup_*", "iss_cfg_valid", "iss_req_*", "crd_*", "evt_*", "scan_ou
 modes = ["func"]
 output_ns = [0.0, 0.600]
 
+# shift: scan ports at 40% of the 10 ns period, functional ports at their func budgets
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.600]
+
 # drive and load of every port
 [[timing.port]]
 name = ["*"]

@@ -4,8 +4,11 @@ read_db $dir/2_3_pdn.odb
 read_sdc constraints/ila_engine.func.sdc
 source flow/common/parasitics.tcl
 
-# scan_en stays free in the flow, so that its tree is buffered and shift paths are repaired too
+# scan_en stays free in the flow, so that its tree is buffered and shift paths are repaired too.
+# It switches only at the shift clock, so the flow times it from the clock edge rather than
+# from the spine budget, and setup repair is spent on functional paths.
 unset_case_analysis [get_ports scan_en]
+set_input_delay -max 0 -clock clk [get_ports scan_en]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
 # the fanout limit makes every repair, the placer's own included, build trees for rst_n and scan_en

@@ -1,6 +1,6 @@
-# a placed engine with four floorplan faults, each of which check_floorplan.tcl must report:
+# a placed engine with five floorplan faults, each of which check_floorplan.tcl must report:
 # the context memory turned to R0 (pins to the die edge), a cluster pin on the spine edge,
-# a cell in the reorder buffer's halo and a plain flop in place of a scan flop
+# a cluster pin on a supply strap, a cell in the reorder buffer's halo and a plain flop in place of a scan flop
 read_db $::env(DB)
 set block [ord::get_db_block]
 
@@ -18,6 +18,20 @@ foreach inst [$block getInsts] {
 }
 
 place_pin -pin_name clu_req_valid -layer M5 -location {30.012 204.12} -pin_size {0.024 0.192} -force_to_die_boundary
+
+foreach swire [[[ord::get_db_block] findNet VDD] getSWires] {
+  foreach shape [$swire getWires] {
+    if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M5"} {
+      set strap $shape
+    }
+  }
+}
+set pin [lindex [[$block findBTerm clu_rsp_ready] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+set middle [expr {([$strap xMin] + [$strap xMax]) / 2}]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer [expr {$middle - 12}] 0 [expr {$middle + 12}] 480
 
 foreach inst [$block getInsts] {
   if {[string match SDFHx1* [[$inst getMaster] getName]]} {
