@@ -1,0 +1,107 @@
+Engine constraints
+==================
+
+The engine ``ila_engine`` has one clock port, ``clk``, and two modes. Each mode has its own SDC in ``constraints/``, written in ps and fF. Every port delay counts from the mean clock arrival at the engine's registers (``at_mean_arrival clk``), so the budgets below hold before and after the clock tree.
+
+Modes and clocks
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - File
+     - Clock
+     - Period
+     - Uncertainty (setup, hold)
+     - ``scan_en``
+   * - func
+     - ``ila_engine.func.sdc``
+     - ``clk``
+     - 888.8 ps
+     - 27 ps, 8 ps
+     - held at 0
+   * - shift
+     - ``ila_engine.shift.sdc``
+     - ``clk``
+     - 10 ns
+     - 27 ps, 8 ps
+     - held at 1
+
+In shift the chip's clock controller drives the 100 MHz tester clock onto the same port, so the two clocks never meet and each mode has one clock. Cells and nets are derated by 0.95 early and 1.05 late in both modes. The two SRAM masters (``fakeram_256x64`` and ``fakeram_256x128``) have a single typical Liberty view, so their cell delays are derated by 0.90 and 1.10.
+
+Every port is driven by ``BUFx2_ASAP7_75t_R`` and every output is loaded with 10 fF, as at the top's ports.
+
+Cluster interface
+-----------------
+
+The cluster ports (``clu_req_*`` and ``clu_rsp_*``) are on the engine's south edge, which lies on the die's outer edge behind the top's edge rows. The top gives them 400 ps outside the block, and between its port and the engine edge it adds one port buffer and 2.16 um of wire. The engine's budgets therefore add the top's share to the 400 ps. The figures come from the slow RVT Liberty with 10 ps input slew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Outside the top
+     - Top port buffer and wire
+     - Engine port delay (max)
+   * - input (``clu_req_valid``, ``clu_req_data``, ``clu_rsp_ready``)
+     - 400 ps
+     - ``BUFx4_ASAP7_75t_R`` into the engine pin, 38 ps, plus wire and margin
+     - 445 ps
+   * - output (``clu_req_ready``, ``clu_rsp_valid``, ``clu_rsp_data``)
+     - 400 ps
+     - ``BUFx4_ASAP7_75t_R`` into the 10 fF port load, 56 ps, plus wire
+     - 460 ps
+
+The minimum delays are 0 ps, which leaves the engine's hold checks at its own ports.
+
+Spine interface
+---------------
+
+The spine ports face the top's spine. Each is register to register with the top, because every engine output comes from a register and every spine input comes from a top register. The cycle is split between the levels. An input leaves the top 400 ps for its clock-to-output and the wire to the engine, which can run 110 um along the spine with repeaters, and leaves the engine 462 ps after uncertainty for its decode and fan-out (``rst_n`` and the grants reach every queue entry). An output leaves the engine 262 ps after uncertainty for clock-to-output, an output buffer and the wire to its pin, and leaves the top 600 ps for the wire and its own logic before the capture register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Delay (max)
+     - Engine's share after uncertainty
+   * - ``rst_n``, ``iss_grant_lookup``, ``iss_grant_cfg``, ``rsp_valid``, ``rsp_data``, ``cfg_timeout``, ``tmo_hold``
+     - input
+     - 400 ps
+     - 462 ps
+   * - ``iss_lookup_valid``, ``iss_lookup_channel``, ``iss_cfg_valid``, ``iss_req_valid``, ``iss_req_data``, ``crd_*``, ``evt_*``
+     - output
+     - 600 ps
+     - 262 ps
+
+``rst_n`` is the synchronous reset from the top's reset register for this engine and is timed as an ordinary input.
+
+Scan ports
+----------
+
+In func, ``scan_in`` and ``scan_en`` take the spine input budget and ``scan_out`` the spine output budget. In shift the scan ports have 4 ns on each side, and the functional ports keep their func delays, which the 10 ns clock meets with room. The chains are stitched after placement, so until then ``scan_in`` drives nothing and ``scan_out`` is tied low.
+
+The budgets are listed for sign-off as ``[[timing.port]]`` entries in ``signoff/ila_engine.ports.toml``.
+
+Exceptions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Exception
+     - Reason
+   * - func
+     - ``set_case_analysis 0 [get_ports scan_en]``
+     - The scan enable is low in functional operation, so the scan multiplexers and the clock-gate test enables are static.
+   * - shift
+     - ``set_case_analysis 1 [get_ports scan_en]``
+     - The scan enable is high through shift, so every chain shifts and every clock gate is open.
+   * - both
+     - SRAM cell derate of 0.90 and 1.10
+     - The SRAMs have one typical view, so the derate covers the corners that the view lacks.
+
+There is no false path, multicycle path or clock group in either mode. The placement flow removes the func case analysis on ``scan_en`` after reading the SDC and times the enable from the clock edge, so that its fan-out is buffered and the shift paths are repaired with the functional ones.
