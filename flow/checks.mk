@@ -3,6 +3,7 @@ CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads 2
 
 .PHONY: checks check-reset-x check-reset-x-case
 
+# every check; make -k shows them all
 checks: check-reset-x check-passthrough check-vt check-utilization check-scan-shift check-flat-timing check-ir-map
 
 # reset
@@ -24,7 +25,8 @@ PASSTHROUGH_INPUT ?= $(firstword $(wildcard build/ila_top/6_final.odb) build/ila
 check-passthrough:
 	mkdir -p $(CHECKS_DIR)
 	$(if $(filter %.odb,$(PASSTHROUGH_INPUT)),DB,NETLIST)=$(PASSTHROUGH_INPUT) $(CHECK_OPENROAD) scripts/check_passthrough.tcl > $(CHECKS_DIR)/passthrough.log 2>&1; \
-	  status=$$?; grep -E "^(FAIL|check-)" $(CHECKS_DIR)/passthrough.log || echo "check-passthrough: FAIL no verdict"; exit $$status
+	  status=$$?; grep -E "^(FAIL|check-)" $(CHECKS_DIR)/passthrough.log || echo "check-passthrough: FAIL no verdict"; \
+	  grep -q "^check-passthrough: PASS" $(CHECKS_DIR)/passthrough.log && [ $$status = 0 ]
 
 check-passthrough-case:
 	mkdir -p $(CHECKS_DIR)

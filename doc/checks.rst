@@ -1,0 +1,140 @@
+Design checks
+=============
+
+The sign-off command judges function, timing, layout and power of each level on its own. Seven scripts of the project cover what it does not measure: reset behaviour in four-state simulation, the pass-through register count, the Vt mix, utilization, scan shift, flat timing across the hierarchy and the drop at the SRAM pin edges. Each is run by a make target from the project's root, prints one line ``check-NAME: PASS ...`` or ``check-NAME: FAIL ...`` and exits non-zero on a failure. A check whose tool, input file or report section is missing, whose input has a line it cannot parse, or that runs out of time, fails. OpenROAD and OpenSTA run with two threads. Logs go to ``build/checks/``.
+
+``make checks`` runs all seven. ``make check-cases`` runs each check on the bad input kept for it under ``tests/cases/`` and passes only when every check fails there for the expected reason.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Reads
+     - Holds the design to
+   * - ``check-reset-x``
+     - RTL of ``design.json``, the SRAM and ICG models in ``sim/``, ``tb/reset_x_tb.v``, ``tb/reset_x_engine_tb.v``
+     - No control output is X or Z in any of 400 cycles after the reset ends
+   * - ``check-passthrough``
+     - ``build/ila_top/6_final.odb``, else ``build/ila_top/1_synth.v``
+     - Every ``pt_in_data`` bit reaches its ``pt_out_data`` bit through exactly two flops and only buffers and inverters, with even inversion, and no flop on the path has a reset, a set, an enable or a gated clock
+   * - ``check-vt``
+     - ``6_final.odb`` of each level, else ``build/ila_engine/3_place.odb`` and ``build/ila_top/3_place.odb``
+     - SLVT at most 35% of the cells of the engine, of the top and of the whole block (eight engines and the top)
+   * - ``check-utilization``
+     - the same databases
+     - At most 53% in the engine (cells and SRAMs over the core) and in the spine (the top's cells over the band between the engine rows, across the die)
+   * - ``check-scan-shift``
+     - final netlists, written from each level's ``6_final.odb`` unless ``ENGINE_NETLIST`` or ``TOP_NETLIST`` is given, the kit's cell models, ``tb/scan_shift_tb.v``
+     - Every chain delivers a random pattern at ``scan_out`` exactly its traced length later, inversions included
+   * - ``check-flat-timing``
+     - ``build/signoff/LEVEL/layout/final.v``, ``parasitics/slow.spef`` and ``fast.spef`` and ``report.json`` of both levels
+     - Setup and hold slack of at least zero in ``func`` and ``shift`` at the slow and fast corners, with both levels as gates
+   * - ``check-ir-map``
+     - ``build/signoff/ila_engine/ir/VDD.voltage.csv`` and ``VSS.voltage.csv``, ``build/ila_engine/6_final.odb`` (``IR_LEVEL=ila_top`` reads the top's run and database)
+     - The worst drop of each rail among the instance pins within 5 um of each SRAM's pin edge is at most the level's ``ir_drop_pct`` (0.4% at the engine, 2.0% at the top)
+
+Reset in four-state simulation
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Icarus Verilog (``iverilog -g2012``) has no concurrent assertions, so the check compiles with ``-gno-assertions``. The assertions run in the Verilator testbench. Each testbench holds ``rst_n`` low with the clock running and every input at a known value, for eight cycles at the top (the synchronizer and reset registers take four) and four at the engine (synchronous reset). It then samples the outputs in the middle of every cycle for 400 cycles.
+
+The outputs checked at the top are every ``clu<i>_req_ready`` and ``clu<i>_rsp_valid``, ``pcs_tx_ctl``, all of ``pcs_tx_data`` while the block sends only idle control words, and each control word of ``pcs_tx_data`` after that. At the engine they are every ``*_valid`` and ``*_ready`` output, the ``evt_*`` pulses, and ``iss_req_data``, which must be zero while ``iss_req_valid`` is low. The inputs stay quiet for the first 100 cycles at the top and 50 at the engine, then toggle at random under the valid/ready rules. At the top, cluster 0 first writes ``drain`` = 8 and ``timeout`` = 40 so that lookups are granted and time out within the run. At the engine, grants follow what the engine presented, and responses return issued tags in random order with some repeats and some stale tags. A run that moves no traffic fails.
+
+Pass-through bus
+^^^^^^^^^^^^^^^^
+
+The script traces each ``pt_out_data`` bit back through drivers in OpenROAD. Buffers and inverters are recognised by their Liberty function. The only flops allowed are the kit's rising-edge flops without reset, set or enable (``DFFHQN``, ``DFFHQ`` and their scan twins ``SDFH``), and a ``QN`` output counts as an inversion. The clock pin of each flop must trace back to ``clk`` through buffers and inverters alone, so a clock gate on the path fails.
+
+Vt mix and utilization
+^^^^^^^^^^^^^^^^^^^^^^
+
+Cells are counted by master. Taps (LEF class CORE WELLTAP), fill and decap (CORE SPACER) and macros are left out of the Vt count. Utilization counts taps with the cells and leaves fill and decap out. The spine is the band between the highest engine edge of the south row and the lowest of the north row, over the die's width. The script also gives the outline that would hold each level at 53%, in 0.432 um steps and 0.27 um rows: for the engine with its width kept and with its height kept, and for the top as the spine's height and the resulting die height. A database from before routing lacks the clock tree, hold buffers and repair, which add 8% to 24% to the cell area, and the script says so.
+
+Scan shift
+^^^^^^^^^^
+
+``scripts/scan_chains.tcl`` traces every chain from ``scan_out`` back to ``scan_in`` through buffers, inverters and the ``SI`` pin of each ``SDFH`` flop, counts flops and inversions (every ``SDFH`` stage inverts, because the cell has only ``QN``), and at the top adds the engine's chain where a chain passes through an engine instance. The testbench in Icarus holds ``scan_en`` high, drives a random bit on every chain each cycle, and compares ``scan_out`` with the bit driven as many cycles earlier as the chain has flops, inverted when the inversions are odd, for the longest chain plus 256 cycles. The kit's models exist only for RVT, so the LVT and SLVT models are made from them at run time in ``build/checks/scan_shift/``. The ICG comes from the kit's models and the SRAMs from ``sim/``. Other inputs float, which can put unknowns on ``D`` pins but never on the shift path.
+
+Flat timing
+^^^^^^^^^^^
+
+``scripts/flat_timing.tcl`` runs in OpenSTA, one session per mode and corner as at sign-off. It reads the kit's Liberty of that corner, both final netlists, the top's SPEF and the engine's SPEF once per instance (``read_spef -path u_eng<i>``), then the top's SDC of the mode with ``SIGNOFF_MODE`` set and clocks propagated. The SDC derates the engine abstract by 10% because it has one timing view. In flat timing the engine is gates, so the script sets the common 5% on all cells again and keeps 10% on the SRAMs. The table puts the flat slack beside each level's own figure from its ``report.json``.
+
+Drop at the SRAM pin edges
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The pin edge of each SRAM is the side that most of its signal pins are nearest to, after the instance's orientation. At the top, every engine instance carries its own two SRAMs. The VDD drop is the highest VDD voltage in the file (where the sources sit) less the pin's voltage, and the VSS drop is the pin's voltage. The file's coordinates are taken as microns, or as database units where they overrun the die.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Input
+   * - ``check-reset-x``
+     - PASS. 127 requests accepted, 115 issued and 68 responses released at the engine, 157 requests accepted and 38 responses released at the top
+     - RTL at commit e45c46b
+   * - ``check-passthrough``
+     - PASS, 1,024 flops
+     - ``build/ila_top/1_synth.v`` and ``build/ila_top/3_place.odb`` of commit 1080f69
+   * - ``check-vt``
+     - PASS. Engine 15.6% (2,932 of 18,757), top 8.5% (2,692 of 31,583), whole 14.4%
+     - ``build/ila_engine/3_place.odb`` and ``build/ila_top/3_place.odb``, placed, commit 1080f69
+   * - ``check-utilization``
+     - FAIL. Engine 47.6% (3,004 um2 of cells and 2,107 um2 of SRAM in 10,730 um2), spine 84.6% (4,635 um2 in 5,481 um2)
+     - the same databases
+   * - ``check-scan-shift``
+     - FAIL, missing ``build/ila_engine/6_final.odb``
+     - none yet
+   * - ``check-flat-timing``
+     - FAIL, missing ``build/signoff/ila_engine/layout/final.v``
+     - none yet
+   * - ``check-ir-map``
+     - FAIL, missing ``build/signoff/ila_engine/ir/VDD.voltage.csv``
+     - none yet
+
+The spine holds the top's cells only at 143 rows (38.61 um), against 89 in the floorplan, which makes the die 451.17 um high. The top's placement leaves part of its logic outside the spine, so the top's own placement report, which counts cells inside the spine, reads 63.6%. The engine would reach 53% at 678 core rows with its width kept, or at 110 steps (47.52 um) with its height kept. Both figures are before the clock tree and repair.
+
+Before the final views existed, the scan shift check was run on the stitched engine (``build/ila_engine/3_stitch.odb``, written out as ``build/checks/scan_shift_stitch/ila_engine.v``). It passed on four chains of 1,155 flops each.
+
+Failing cases
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bad input
+     - Failure seen
+   * - ``check-reset-x-case``
+     - ``tests/cases/reset_x/no_rsp_valid_reset.patch`` removes the reset of the engine's ``clu_rsp_valid`` in a copy of the RTL
+     - ``FAIL cycle 0: clu_rsp_valid is unknown``
+   * - ``check-passthrough-case``
+     - ``tests/cases/passthrough/bad_top.v``, four bits with a third stage, a synchronous reset and a gated clock
+     - bits 1, 2 and 3 fail, and the bus width is 4
+   * - ``check-vt-case``
+     - ``tests/cases/vt/swap_to_slvt.tcl`` swaps every engine cell that has an SLVT twin
+     - engine 100% SLVT
+   * - ``check-utilization-case``
+     - ``tests/cases/utilization/add_cells.tcl`` adds buffers worth a tenth of the engine's core
+     - engine 57.7%
+   * - ``check-scan-shift-case``
+     - ``tests/cases/scan_shift/bad_engine.v``, with ``SE`` tied low on chain 1 and a shut clock gate on chain 2
+     - wrong or unknown bits on ``scan_out[1]`` and ``scan_out[2]`` only
+   * - ``check-flat-timing-case``
+     - an empty sign-off folder, then both synthesized netlists with no clock tree and ``tests/cases/flat_timing/clock_only.spef``
+     - missing file, then negative slack (-10.6 ns setup in ``func`` at the slow corner)
+   * - ``check-ir-map-case``
+     - a folder without ``VSS.voltage.csv``, then ``tests/cases/ir_map/uniform_drop.tcl`` with 5 mV on VDD and 1 mV on VSS over the placed engine
+     - missing file, then 0.714% at both SRAMs
+
+Not yet run
+-----------
+
+Scan shift, flat timing and the IR map need the final databases and the sign-off runs of both levels, which do not exist yet. Their scripts were tried on stand-ins only: scan shift on the stitched engine, flat timing on the synthesized netlists, and the IR map on a drop analysis of the placed engine that was not the sign-off run. The top-level paths of scan shift (chains through engine instances) and of the IR map (SRAMs placed through the engines' orientations) have not run on any input.
