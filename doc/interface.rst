@@ -358,7 +358,7 @@ The engine releases tags in allocation order to ``clu_rsp_*``, each with the con
 Timeouts
 ^^^^^^^^
 
-The oldest outstanding tag counts cycles while it has been issued to the top and ``tmo_hold`` is low. A tag is issued once its grant has reached the engine. When the count reaches ``cfg_timeout`` before a response is accepted, the tag is released with status ``4'hF`` and result zero and, unless its opcode is ``8'hFF``, one credit is returned on ``crd_tmo_*`` for the channel of its context word. The count restarts at zero for each new oldest tag. The timeout takes effect in the cycle in which the tag can leave, that is with its context word fetched and room in the output register. A response accepted before that cycle is delivered instead. A response that reaches the engine's tag check in the cycle in which its tag times out is dropped as stale, so exactly one of the two returns the credit. A configuration packet whose tag times out may still have been executed, so software reads the register back.
+The oldest outstanding tag counts cycles while it has been issued to the top and ``tmo_hold`` is low. A tag is issued once its grant has reached the engine. When the count reaches ``cfg_timeout`` before a response is accepted, the tag is released with status ``4'hF`` and result zero and, unless its opcode is ``8'hFF``, one credit is returned on ``crd_tmo_*`` for the channel of its context word. The count restarts at zero for each new oldest tag. The timeout takes effect in the cycle in which the tag can leave, that is with its context word fetched and room in the output register or its skid entry. A response accepted before that cycle is delivered instead. A response that reaches the engine's tag check in the cycle in which its tag times out is dropped as stale, so exactly one of the two returns the credit. A configuration packet whose tag times out may still have been executed, so software reads the register back.
 
 ``tmo_hold`` is high two cycles after each cycle in which ``pcs_tx_ready`` is low, so that requests that wait in the packer do not time out. The timeout must exceed the coprocessor's longest response time by at least 64 cycles, which covers a full packer FIFO and the request and response paths.
 

@@ -131,7 +131,7 @@ Each counterexample below was decided as a fault of the specification or of the 
      - Specification, which is silent. The outcome is allowed and written down: the cluster must read a register back after a timed-out configuration packet. The model drops the late answer when its tag is released, because the 8-bit generation of the design keeps it stale.
      - timeout of an issued configuration packet with a short timeout and the response bus busy
    * - The timeout expires while the output register is held by ``clu_rsp_ready``. The tag cannot leave yet, and a response for it arrives before it does.
-     - Specification, which is silent. The model sets the valid bit with status ``4'hF`` and returns the credit at expiry, and releases the tag later in order, so the response is a duplicate (``evt_duplicate``), and after the release a stale response.
+     - Specification, which was silent. The Interface document now lets the timeout take effect only in the cycle in which the tag can leave, so a response accepted before then is delivered and returns the credit, and a later one is stale. The model was written with the earlier reading (credit at expiry, the response a duplicate), which gives the same credit count. The testbench follows the Interface document.
      - timeout of an issued lookup with ``clu_rsp_ready`` low, followed by its response
    * - A link response to a configuration tag, a release read in the cycle of the response's tag check, and a reorder-buffer word freed at the read rather than at its data.
      - Model. The link never carries a configuration tag, the release reads the valid bits of the cycle start, and the word is freed when its data reaches the output register.
