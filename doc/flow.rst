@@ -35,8 +35,12 @@ Stages
      - Timing-driven placement, repair and the placed timing report
    * - ``engine-abstract``
      - ``flow/ila_engine/abstract.tcl``
-     - ``ila_engine.lef``
+     - ``ila_engine_placed.lef``
      - Abstract of the placed engine for the top
+   * - ``engine-picture``
+     - ``flow/ila_engine/picture.py``
+     - ``runs/pictures/ila_engine_placed.png``
+     - Picture of the placed engine, drawn by KLayout from the placed DEF
    * - ``engine-check``
      - ``scripts/check_floorplan.tcl``
      -
@@ -152,7 +156,7 @@ The stage ends with the placed timing report at both corners, the cell count and
 Abstract
 --------
 
-``abstract.tcl`` writes ``build/ila_engine/ila_engine.lef`` from the placed database with the occupied layers blocked whole. The north row is placed MX, so the abstract carries ``SYMMETRY X Y``.
+``abstract.tcl`` writes ``build/ila_engine/ila_engine_placed.lef`` from the placed database with the occupied layers blocked whole, and the placed DEF for the picture. The top can start from it before the engine is routed, since the outline, pins and supply straps are fixed from the floorplan on. The north row is placed MX, so the abstract carries ``SYMMETRY X Y``.
 
 Floorplan check
 ---------------

@@ -13,7 +13,7 @@ ENGINE_TIME = TIMEFORMAT='$(@F): %R s'; time
 engine-synth: $(ENGINE_DIR)/1_synth.v
 engine-floorplan: $(ENGINE_DIR)/2_3_pdn.odb
 engine-place: $(ENGINE_DIR)/3_place.odb
-engine-abstract: $(ENGINE_DIR)/ila_engine.lef
+engine-abstract: $(ENGINE_DIR)/ila_engine_placed.lef
 
 # stamps follow the content of each stage's inputs and settings
 ENGINE_SYNTH_INPUTS = $(or $(ENGINE_RTL),$(wildcard rtl/engine/*.v rtl/engine/*.sv)) rtl/lib/clock_gate.v rtl/lib/ctx_ram.v rtl/lib/rob_ram.v \
@@ -51,10 +51,10 @@ $(ENGINE_DIR)/3_place.odb: $(ENGINE_DIR)/2_3_pdn.odb $(ENGINE_DIR)/place.stamp
 	$(ENGINE_TIME) $(ENGINE_OPENROAD) flow/ila_engine/place.tcl > $(ENGINE_DIR)/3_place.log 2>&1 || { tail -n 30 $(ENGINE_DIR)/3_place.log; exit 1; }
 	@sed -n '/^report /,$$p' $(ENGINE_DIR)/3_place.log | grep -E "^(report|worst|tns|slvt|cells|utilization)" || true
 
-$(ENGINE_DIR)/ila_engine.lef: $(ENGINE_DIR)/3_place.odb $(ENGINE_DIR)/abstract.stamp
+$(ENGINE_DIR)/ila_engine_placed.lef: $(ENGINE_DIR)/3_place.odb $(ENGINE_DIR)/abstract.stamp
 	$(ENGINE_TIME) $(ENGINE_OPENROAD) flow/ila_engine/abstract.tcl > $(ENGINE_DIR)/abstract.log 2>&1 || { tail -n 30 $(ENGINE_DIR)/abstract.log; exit 1; }
 
-engine-picture: $(ENGINE_DIR)/ila_engine.lef
+engine-picture: $(ENGINE_DIR)/ila_engine_placed.lef
 	mkdir -p runs/pictures
 	$(PYTHON_EXE) flow/ila_engine/picture.py $(ENGINE_DIR)/3_place.def runs/pictures/ila_engine_placed.png
 

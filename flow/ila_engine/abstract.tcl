@@ -4,10 +4,10 @@ read_db $dir/3_place.odb
 write_def $dir/3_place.def
 
 # abstract for the top, with the occupied layers blocked whole
-write_abstract_lef -bloat_occupied_layers $dir/ila_engine.raw.lef
+write_abstract_lef -bloat_occupied_layers $dir/ila_engine_placed.raw.lef
 
 # the north row is placed MX, so the abstract allows mirroring and no rotation
-set file [open $dir/ila_engine.raw.lef]
+set file [open $dir/ila_engine_placed.raw.lef]
 set text [read $file]
 close $file
 if {![regsub {SYMMETRY[^;]*;} $text {SYMMETRY X Y ;} text]} {
@@ -16,7 +16,7 @@ if {![regsub {SYMMETRY[^;]*;} $text {SYMMETRY X Y ;} text]} {
 if {![string match "*SYMMETRY X Y ;*" $text]} {
   error "no symmetry in the abstract"
 }
-set file [open $dir/ila_engine.lef w]
+set file [open $dir/ila_engine_placed.lef w]
 puts -nonewline $file $text
 close $file
-file delete $dir/ila_engine.raw.lef
+file delete $dir/ila_engine_placed.raw.lef
