@@ -123,7 +123,7 @@ Failing cases
      - engine 100% SLVT
    * - ``check-utilization-case``
      - ``tests/cases/utilization/add_cells.tcl`` adds buffers worth a tenth of the engine's core
-     - engine 57.7%
+     - engine 57.6%
    * - ``check-scan-shift-case``
      - ``tests/cases/scan_shift/bad_engine.v``, with ``SE`` tied low on chain 1 and a shut clock gate on chain 2
      - wrong or unknown bits on ``scan_out[1]`` and ``scan_out[2]`` only
@@ -137,4 +137,4 @@ Failing cases
 Not yet run
 -----------
 
-Scan shift, flat timing and the IR map need the final databases and the sign-off runs of both levels, which do not exist yet. Their scripts were tried on stand-ins only: scan shift on the stitched engine, flat timing on the synthesized netlists, and the IR map on a drop analysis of the placed engine that was not the sign-off run. The top-level paths of scan shift (chains through engine instances) and of the IR map (SRAMs placed through the engines' orientations) have not run on any input.
+Scan shift, flat timing and the IR map need the final databases and the sign-off runs of both levels, which do not exist yet. Their scripts were tried on stand-ins only: scan shift on the stitched engine, flat timing on the synthesized netlists, and the IR map on a drop analysis of the placed engine that was not the sign-off run. The top-level path of the IR map, which places each engine's SRAMs through the instance's orientation, was tried on the placed top with a made-up voltage grid and found all 16 SRAM edges. The top-level path of scan shift, with chains through the engine instances, has not run on any input.
