@@ -1,4 +1,4 @@
-# usage: NETLIST=build/ila_top/synth.v or DB=build/ila_top/6_final.odb openroad -no_init -exit scripts/check_passthrough.tcl
+# usage: NETLIST=build/ila_top/1_synth.v or DB=build/ila_top/6_final.odb openroad -no_init -exit scripts/check_passthrough.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
 set failures 0
 
@@ -26,7 +26,7 @@ if {[info exists ::env(DB)]} {
   }
   read_db $source
 } else {
-  set source [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/ila_top/synth.v"}]
+  set source [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/ila_top/1_synth.v"}]
   set engine_lef [lindex [concat [glob -nocomplain build/ila_engine/ila_engine.lef] [glob -nocomplain build/ila_top/provisional/ila_engine.lef]] 0]
   foreach file [list $source $engine_lef] {
     if {$file eq "" || ![file exists $file]} {
