@@ -27,7 +27,7 @@ if {[info exists ::env(DB)]} {
   read_db $source
 } else {
   set source [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/ila_top/1_synth.v"}]
-  set engine_lef [lindex [concat [glob -nocomplain build/ila_engine/ila_engine.lef] [glob -nocomplain build/ila_top/provisional/ila_engine.lef]] 0]
+  set engine_lef [lindex [glob -nocomplain build/ila_engine/ila_engine.lef build/ila_engine/ila_engine_placed.lef build/ila_top/provisional/ila_engine.lef] 0]
   foreach file [list $source $engine_lef] {
     if {$file eq "" || ![file exists $file]} {
       verdict "FAIL missing file [expr {$file eq {} ? {ila_engine.lef} : $file}]"

@@ -17,7 +17,7 @@ foreach sram {fakeram_256x64 fakeram_256x128} {
   read_lef $platform/lef/$sram.lef
 }
 if {$top eq "ila_top"} {
-  set engine_lef [lindex [concat [glob -nocomplain build/ila_engine/ila_engine.lef] [glob -nocomplain build/ila_top/provisional/ila_engine.lef]] 0]
+  set engine_lef [lindex [glob -nocomplain build/ila_engine/ila_engine.lef build/ila_engine/ila_engine_placed.lef build/ila_top/provisional/ila_engine.lef] 0]
   if {$engine_lef eq ""} {
     stop "missing file ila_engine.lef"
   }
