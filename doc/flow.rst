@@ -151,7 +151,7 @@ The flow reads the func SDC and then removes its case analysis on ``scan_en``, s
    * - detailed placement
      - legalisation and mirroring
 
-The stage ends with the placed timing report at both corners, the cell count and the Vt mix.
+The stage then reads the func SDC again, so that ``scan_en`` is held low as in sign-off, and ends with the placed timing report at both corners, the cell count and the Vt mix.
 
 Abstract
 --------

@@ -17,6 +17,7 @@ config.lef_files = [os.path.join(platform, name) for name in (
     "fakeram_256x64.lef",
     "fakeram_256x128.lef")]
 config.macro_resolution_mode = 1
+config.read_lef_with_def = False
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")

@@ -36,7 +36,9 @@ puts "detailed placement: [expr {[clock seconds] - $start}] s"
 
 write_db $dir/3_place.odb
 
-# reports
+# reports in func as sign-off reads it, with scan_en held low again
+read_sdc constraints/ila_engine.func.sdc
+estimate_parasitics -placement
 proc count_cells {pattern} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
