@@ -13,3 +13,6 @@ Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in A
    models
    constraints
    flow
+   flow_top
+   flow_backend
+   checks
