@@ -4,11 +4,11 @@ read_db $dir/3_stitch.odb
 read_sdc constraints/ila_engine.func.sdc
 source flow/common/parasitics.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
-set block [ord::get_db_block]
 set start [clock seconds]
 
-# each SRAM is alone behind its clock gate. Left on that net for the build, it was clocked about
-# 200 ps before the flops, so it is taken off during the build and joined to the net again after.
+# each SRAM is alone behind its clock gate. Left on that net for the build, the reorder buffer was
+# clocked at 182 ps against 466 ps for the latest flop (SS), so the SRAMs are taken off for the build.
+set block [ord::get_db_block]
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -41,6 +41,27 @@ repair_timing -hold -hold_margin 6
 set_case_analysis 0 [get_ports scan_en]
 puts "repair: [expr {[clock seconds] - $start}] s"
 
+# the rows between each SRAM and its outer edge are kept for the port nets that turn east there.
+# Port and hold buffers placed in them overflowed global routing, so they are moved out.
+# The endcaps on the core's west edge stay outside the blockage.
+set die [$block getDieArea]
+set west [[$block getCoreArea] xMin]
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock] && [[$inst getBBox] xMin] == [[$block getCoreArea] xMin]} {
+    set west [expr {max($west, [[$inst getBBox] xMax])}]
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$die yMax] - [$box yMax] < [$box yMin] - [$die yMin]} {
+    odb::dbBlockage_create $block $west [$box yMax] [$box xMax] [$die yMax]
+  } else {
+    odb::dbBlockage_create $block $west [$die yMin] [$box xMax] [$box yMin]
+  }
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,7 +1,15 @@
 source flow/common/platform.tcl
 set dir $::env(ENGINE_DIR)
 read_db $dir/5_route.odb
+set block [ord::get_db_block]
 set start [clock seconds]
+
+# the bands beside the SRAMs were held free of cells since the tree; fill takes them now
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 # fill every row. Plain fillers only: decap cells added after routing can break spacing to the wires.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
@@ -24,7 +32,6 @@ set ::clock_tree_built 1
 read_sdc constraints/ila_engine.func.sdc
 
 # reports
-set block [ord::get_db_block]
 set cells 0
 set fill 0
 foreach inst [$block getInsts] {

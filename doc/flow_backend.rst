@@ -1,0 +1,93 @@
+Engine back end
+===============
+
+The back end takes the placed engine (``build/ila_engine/3_place.odb``) to its GDS and to the views that the top reads. Each stage is an OpenROAD script in ``flow/ila_engine/`` that reads the database of the stage before and saves its own under ``build/ila_engine/``. The make targets are in ``flow/ila_engine_backend.mk``, and a stage is redone when the content of its script, the shared platform files or the func SDC changes (``scripts/stamp.sh``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Output
+     - Work
+   * - ``engine-stitch``
+     - ``scan_stitch.tcl``
+     - ``3_stitch.odb``, ``scan_chains.txt``
+     - Four scan chains stitched by placement
+   * - ``engine-cts``
+     - ``cts.tcl``
+     - ``4_cts.odb``
+     - Clock tree, then setup and hold repair against the built tree
+   * - ``engine-route``
+     - ``route.tcl``
+     - ``5_1_grt.odb``, ``5_route.odb``
+     - Global route, repair on the routed estimate, detailed route
+   * - ``engine-finish``
+     - ``finish.tcl``
+     - ``6_final.odb``, ``.def``, ``.v``, ``.spef``, ``.gds``
+     - Fill, supply connection, extraction, final timing and the GDS
+   * - ``engine-views``
+     - ``views.tcl``
+     - ``ila_engine.lef``, ``ila_engine_ss.lib``, ``ila_engine_tt.lib``, ``ila_engine_ff.lib``
+     - Abstract and timing models for the top
+
+``make engine-views`` runs the whole chain. Every stage runs with ``THREADS`` threads (default 8), except the router, which is set to 8.
+
+Scan chains
+-----------
+
+Every ``SDFHx*`` flop is on one of four chains, from ``scan_in[k]`` to ``scan_out[k]``. The flops are sorted by x and cut into four strips of equal count, and the chains take the strips in the x order of their ``scan_in`` pins. A chain runs south through the west half of its strip and back north through the east half, crossing each band of 8 rows alternately west and east, so that both of its ends lie near the scan pins on the north edge. ``scan_in[k]`` reaches the first flop through its own ``BUFx2`` and the last flop drives the existing port buffer of ``scan_out[k]``, whose tie cell is removed.
+
+``SDFHx1`` has only ``QN``, so every stage inverts: the ``SI`` of each flop is the ``QN`` of the one before it. A chain of odd length therefore delivers its ``scan_in`` data inverted at ``scan_out``. The stage fails if an ``SE`` pin does not reach ``scan_en`` through buffers, if the port buffer of ``scan_out`` is missing, or if a chain ends on a synchronizer flop (the engine has none). ``build/ila_engine/scan_chains.txt`` lists every chain's flops from ``scan_in`` to ``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Scan wire (Manhattan)
+     - ``scan_out``
+   * - 0
+     - 1,155
+     - 1,779 um
+     - inverted
+   * - 1
+     - 1,155
+     - 1,753 um
+     - inverted
+   * - 2
+     - 1,155
+     - 1,803 um
+     - inverted
+   * - 3
+     - 1,155
+     - 1,738 um
+     - inverted
+
+Clock tree
+----------
+
+The tree is built from LVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``, with ``BUFx12`` at the root) with sink clustering, and clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``). The tree builder puts the 39 clock gates on a macro tree of their own and the ungated flops on another, and balances the two with delay buffers. Each SRAM is alone behind its own clock gate. Left on that net for the build, the reorder buffer was clocked at 182 ps, against 466 ps for the latest flop at SS, so both SRAM clock pins are taken off their nets for the build and joined to them again afterwards. The reorder buffer is then clocked with the late flops (436 ps) and the context memory with the early ones (160 ps).
+
+After the tree, ``::clock_tree_built`` is set and the func SDC is read again, so that the port budgets count from the mean arrival of the built tree. Setup is repaired in func with a margin of 10 ps. For hold repair the case analysis on ``scan_en`` is lifted, so that the shift paths (``QN`` to ``SI``) get their buffers, and hold is repaired at both corners with a margin of 6 ps. Flat timing of the top reads hold inside the engine 4 to 6 ps worse than the engine alone, and the margin covers that.
+
+The rows between each SRAM and its outer edge are kept for the port nets that turn east there. The first global route overflowed there (876 overflows on M2 to M5, most of them around the reorder buffer's north band) because port and hold buffers had been placed in those rows. The clock tree stage therefore puts a placement blockage over each band before legalization. The blockage stays through routing and is removed before fill.
+
+Routing
+-------
+
+Signals are routed on M2 to M5 and the clock on M4 and M5, with a global adjustment of 0.25 on every layer, and nothing is routed above M5. After global routing, electrical, setup and hold repair run again on the routed estimate with the margins above, and the moved nets are routed again incrementally. The detailed router runs with 8 threads and ``-top_routing_layer M5``, and its violations are written to ``5_2_route_drc.rpt``.
+
+Finishing
+---------
+
+Every row is filled with ``FILLER`` and ``FILLERxp5`` cells. Decap cells are not used, because decap added after routing can break spacing to the wires. ``global_connect`` then joins the new cells to ``VDD`` and ``VSS``. The database, the DEF and the netlist (without fill) are written before extraction, which drops the router's patches. Parasitics are extracted with the platform's rules into ``6_final.spef``, which is read once for each corner for the final timing report.
+
+The GDS is streamed by the platform's ``def2stream.py`` with the platform's ``asap7.lyt``, which holds the layer map, and with the cells kept as instances from the kit's GDS. The LEF paths of a ``.lyt`` count from the DEF's folder, so the make rule writes a run-time copy (``build/ila_engine/klayout.lyt``) whose LEF paths are relative to ``build/ila_engine/``. The SRAMs have no GDS (``GDS_ALLOW_EMPTY``). The rule fails on any warning or error of the stream other than those SRAM cells.
+
+Views
+-----
+
+``ila_engine.lef`` is written by ``write_abstract_lef -bloat_occupied_layers``, which blocks M1 to M5 whole. It carries ``SYMMETRY X Y``, since the north row of engines is placed MX, and every M5 strap of ``VDD`` and ``VSS`` is added as a supply pin.
+
+Each Liberty model is written by ``write_timing_model`` in a session of its own with only that corner's Liberty loaded (SS, TT or FF), because with several corners loaded every view gets the slow clock-to-output. The session reads the routed parasitics and a copy of the func SDC without ``set_driving_cell``, which the model would otherwise count into every arc. The case analysis on ``scan_en`` is lifted, so that the model keeps the shift arcs for the top's shift mode.
