@@ -70,8 +70,8 @@ $(TOP_BUILD)/groute.stamp: $(TOP_BUILD)/3_place.odb FORCE
 $(TOP_BUILD)/5_1_groute.odb: $(TOP_BUILD)/groute.stamp
 	mkdir -p runs/pictures
 	INPUT=$(TOP_BUILD)/3_place.odb OUTPUT=$@ PICTURES=runs/pictures THREADS=4 \
-	  timeout 3600 xvfb-run -a openroad -gui -no_init -no_splash -threads 4 -log $(TOP_BUILD)/5_1_groute.log $(TOP_FLOW)/groute.tcl \
-	  > /dev/null 2>&1 || { tail -n 30 $(TOP_BUILD)/5_1_groute.log; exit 1; }
+	  timeout 3600 xvfb-run -a openroad -gui -no_init -no_splash -threads 4 $(TOP_FLOW)/groute.tcl \
+	  > $(TOP_BUILD)/5_1_groute.log 2>&1 || { tail -n 30 $(TOP_BUILD)/5_1_groute.log; exit 1; }
 	@grep -E "^report " $(TOP_BUILD)/5_1_groute.log || true
 
 top-check: $(TOP_BUILD)/3_place.odb
