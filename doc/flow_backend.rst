@@ -71,12 +71,12 @@ The tree is built from LVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``, with ``
 
 After the tree, ``::clock_tree_built`` is set and the func SDC is read again, so that the port budgets count from the mean arrival of the built tree. Setup is repaired in func with a margin of 10 ps. For hold repair the case analysis on ``scan_en`` is lifted, so that the shift paths (``QN`` to ``SI``) get their buffers, and hold is repaired at both corners with a margin of 6 ps. Flat timing of the top reads hold inside the engine 4 to 6 ps worse than the engine alone, and the margin covers that.
 
-The rows between each SRAM and its outer edge are kept for the port nets that turn east there. The first global route overflowed there (876 overflows on M2 to M5, most of them around the reorder buffer's north band) because port and hold buffers had been placed in those rows. The clock tree stage therefore puts a placement blockage over each band before legalization. The blockage stays through routing and is removed before fill.
+The rows between each SRAM and its outer edge are kept for the port nets that turn east there. The first global route overflowed there (876 overflows on M2 to M5, most of them around the reorder buffer's north band) because port and hold buffers had been placed in those rows, and the overflow fell to 642 without them. The clock tree stage therefore puts a placement blockage over each band before legalization. The blockage stays through routing and is removed before fill.
 
 Routing
 -------
 
-Signals are routed on M2 to M5 and the clock on M4 and M5, with a global adjustment of 0.25 on every layer, and nothing is routed above M5. After global routing, electrical, setup and hold repair run again on the routed estimate with the margins above, and the moved nets are routed again incrementally. The detailed router runs with 8 threads and ``-top_routing_layer M5``, and its violations are written to ``5_2_route_drc.rpt``.
+Signals are routed on M2 to M5 and the clock on M4 and M5, with a global adjustment of 0.25 on every layer, and nothing is routed above M5. Global routing does not converge where the SRAMs' pin edges meet the port bands. With the bands free of cells, 385 overflows of 935,000 resources remained after 5 rounds and 642 after 100, at the north-east corner of the reorder buffer and the south-east corner of the context memory. Global routing therefore runs 10 rounds and keeps its overflow (``-allow_congestion``), and the detailed router must clear it. After global routing, electrical, setup and hold repair run again on the routed estimate with the margins above, and the moved nets are routed again incrementally. The detailed router runs with 8 threads and ``-top_routing_layer M5``, and its violations are written to ``5_2_route_drc.rpt``.
 
 Finishing
 ---------
