@@ -151,4 +151,67 @@ Placement
 Constraints
 -----------
 
-The func SDC holds the specification's clock, uncertainty, derates and port budgets. ``scan_en`` is held low by case analysis only in sign-off, because the flow must repair the shift paths too. The scan ports are idle in func and get 89 ps (10% of the period) each way, so the scan-enable tree can span the die. In shift the clock is 10 ns. Scan ports get 4,000 ps each way (40% of the period), which leaves 2 ns for the paths through the port buffers, and the functional ports get the same budget, since they hold still while the chains shift. ``scan_en`` is held high by case analysis in sign-off. ``rst_n`` reaches only the synchronizer's first flop in both modes. It is bounded to one core period by ``set_max_delay -ignore_clock_latency`` and has no hold check.
+The func SDC holds the specification's clock, uncertainty, derates and port budgets. ``scan_en`` is held low by case analysis only in sign-off, because the flow must repair the shift paths too. The scan ports are idle in func and get 89 ps (10% of the period) each way, so the scan-enable tree can span the die. In shift the clock is 10 ns. Scan ports get 4,000 ps each way (40% of the period), which leaves 2 ns for the paths through the port buffers, and the functional ports get the same budget, since they hold still while the chains shift. ``scan_en`` is held high by case analysis in sign-off. These budgets lie outside the specification's limits, so ``signoff/ila_top.ports.toml`` states them for sign-off, and the integrator includes it beside the limits. ``rst_n`` reaches only the synchronizer's first flop in both modes. It is bounded to one core period by ``set_max_delay -ignore_clock_latency`` and has no hold check.
+
+Results of the first pass
+-------------------------
+
+The first pass ran the top RTL through global routing on the first-cut floorplan, with the engine's placed abstract (LEF) and the provisional engine Liberty view. Every timing figure below rests on that view and on ideal clocks, so it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - Measured
+   * - cells after synthesis (engines left out)
+     - 18,000
+     - 26,309
+   * - flops
+     - 4,400
+     - 5,317
+   * - scan-netlist cell area
+     - 2,400 um2
+     - 3,986 um2
+   * - cells after placement (taps left out)
+     -
+     - 31,583, of which 8.5% SLVT
+   * - cell area after placement
+     -
+     - 4,439 um2, 3,483 um2 of it in the spine
+   * - spine utilization
+     - 53% after routing
+     - 63.6% at placement
+   * - setup at SS, placement
+     - -44 ps or better
+     - -58.9 ps worst, -636 ps total
+   * - setup at SS, global route
+     -
+     - -74.8 ps worst, -1,620 ps total
+   * - hold at FF, placement
+     -
+     - -5.1 ps worst (ideal clock)
+   * - global-route overflow
+     - 0
+     - 4,894 (M6 2,597, M4 1,045, M2 473, M7 469, M5 208, M3 102)
+
+The spine cannot hold the top's logic. The scan netlist needs 3,986 um2 of cells, and the spine offers 5,481 um2, so the placer put 956 um2 of logic and port buffers into the edge rows beside the engines, some of it far from the spine. With the plan's sizing rule, 1.15 times the scan-netlist area over 0.53, the spine needs 8,648 um2, which is 141 rows (38.07 um) across the full width instead of 89. The die then grows by 52 rows to 450.63 um, and the bump array keeps its nine rows.
+
+The worst setup paths leave the second pass-through stage for ``pt_out_data`` (up to -58.9 ps). These registers are pushed west by the crowded east end of the spine, where the packer and the receive parser sit, and their outputs then cross up to 100 um to the pins. The issue loop meets timing at placement. Its worst path starts at ``u_eng7``'s ``iss_lookup_channel[0]`` in the south-east engine and ends at ``u_issue.lookup_granted`` through 13 gates, most of them SLVT, with 92.2 ps of slack. The worst path through a grant register (``u_issue.grant_cfg[1]`` to ``u_issue.pending[11]``) has 217 ps. Hold is reported before the clock tree and against the provisional view's 10 ps hold at the engine pins.
+
+Congestion
+^^^^^^^^^^
+
+Global routing on M2 to M7 leaves an overflow of 4,894 tracks after five rip-up rounds, with 23% of the routing resources in use. More than half of the overflow (2,771) lies in the east edge column beside ``u_eng7`` and above its north-east corner (x above 205 um, y from 170 um to the spine), and the nets that cross it are ``pt_out_data``, its port buffers' nets and ``pcs_tx_data``. The pass-through pins south of the spine stand beside the engine, where M6 over the engine and the 2.16 um edge column are the only way to them, and the PCS pins share the same corner. The spine itself has 1,032, almost all horizontal, most of it in the eastern half where the packer, the receive parser and the response route meet the two buses. ``build/ila_top/congestion.rpt`` lists every gcell, and the flow prints the overflow by region, by tenth of the width and by crossing net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Picture
+     - Shows
+   * - ``runs/pictures/ila_top_placed.png``
+     - placed cells in the spine and the edge rows, engines as outlines
+   * - ``runs/pictures/ila_top_congestion.png``
+     - M6 routing congestion after global routing
+
+For the next pass the spine grows to 141 rows, which gives the placer room to keep each register stage near its pins, and the pass-through and PCS pins are spread so that the east end no longer funnels both buses into the corner beside ``u_eng7``.

@@ -13,11 +13,12 @@ global_route -allow_congestion -congestion_iterations 5 -verbose \
 write_db $::env(OUTPUT)
 
 # congestion by region
-# each marker of the report is one overflowing gcell, counted here by layer and by the region that holds its centre
+# each marker of the report is one overflowing gcell over all layers, summed here by region, by tenth of the width
+# and by the nets that cross it
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set spine_bottom [$die yMax]
-set spine_top [$die yMin]
+set spine_bottom [ord::dbu_to_microns [$die yMax]]
+set spine_top 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
@@ -29,18 +30,30 @@ foreach inst [$block getInsts] {
 }
 set file [open $dir/congestion.rpt]
 set overflow {}
+set crossing {}
 while {[gets $file line] >= 0} {
-  if {![regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} continue
+  if {[regexp {^violation type: (\S+)} $line -> direction]} continue
+  if {[regexp {srcs: (.*)} $line -> sources]} continue
+  if {[regexp {overflow:(\d+)} $line -> amount]} continue
+  if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} continue
   set y [expr {($y0 + $y1) / 2}]
-  set x [expr {($x0 + $x1) / 2}]
+  set tenth [expr {int(10 * ($x0 + $x1) / 2 / [ord::dbu_to_microns [$die dx]])}]
   set region [expr {$y > $spine_bottom && $y < $spine_top ? "spine" : "engine rows"}]
-  set tenth [expr {int(10 * $x / [ord::dbu_to_microns [$die dx]])}]
-  dict incr overflow "$region $layer"
-  dict incr overflow "$region x$tenth"
+  dict incr overflow "$region, $direction" $amount
+  dict incr overflow "$region, x from [expr {$tenth * 10}]%" $amount
+  foreach source $sources {
+    regsub {^net:} $source {} net
+    regsub {\[\d+\]$} $net {} net
+    if {[string match _* $net] || [string match net* $net]} { set net "internal nets" }
+    dict incr crossing "$region, x from [expr {$tenth * 10}]%, $net" $amount
+  }
 }
 close $file
 foreach key [lsort [dict keys $overflow]] {
-  puts "report overflow gcells, $key: [dict get $overflow $key]"
+  puts "report overflow $key: [dict get $overflow $key]"
+}
+foreach {key amount} [lrange [lsort -integer -decreasing -stride 2 -index 1 $crossing] 0 39] {
+  puts "report crossing $key: $amount"
 }
 
 # timing on global-route parasitics
@@ -53,8 +66,9 @@ foreach corner {ss ff} {
 report_checks -path_delay max -corner ss -digits 1 -fields {slew cap fanout}
 
 # pictures
+# over the engines M2 to M5 are blocked, so the congestion map shows M6, where the spine's buses spill over
 set pictures $::env(PICTURES)
-gui::fit
+set area "0 0 [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]"
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
@@ -62,11 +76,15 @@ gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Misc/Scale bar" visible true
-save_image -width 520 $pictures/ila_top_placed.png
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Misc/Detailed view" visible true
+save_image -area $area -width 400 $pictures/ila_top_placed.png
 
 gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Instances/*" visible false
+gui::set_display_controls "Instances/Macro" visible true
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+catch {gui::set_heatmap Routing Layer M6}
 gui::set_heatmap Routing ShowLegend 1
-save_image -width 520 $pictures/ila_top_congestion.png
+save_image -area $area -width 300 $pictures/ila_top_congestion.png
 exit
