@@ -120,7 +120,7 @@ The plan was reviewed before any design work in independent passes that were giv
    * - DR-22
      - The registers planned for the top add up to about 4,940 flops, more than the 4,800 that its four chains of 1,200 can hold.
      - medium
-     - The top's scan flops are counted at the first synthesis. Above 4,800 the packer FIFO drops to its derived minimum of six entries, which saves 318 flops.
+     - The first synthesis gave the top 5,317 scan flops, which a six-entry FIFO would not bring under 4,800. The top gets a fifth chain of its own (``scan_in[36]``), so N is 37 and the top's chains hold about 1,064 flops each.
      - scan chain check in CI, scan shift simulation
    * - DR-23
      - ``u_eng0``, ``u_eng2`` and ``u_eng4`` are busy and the packer frees a FIFO entry every other cycle. ``u_eng2`` holds the turn and waits for its slot, and the rule of DR-14 lets ``u_eng4`` (column 0) take a grant meanwhile. That grant takes ``u_eng2``'s slot at the next free entry, so ``u_eng2`` waits again and ``u_eng4`` gets half of all grants.

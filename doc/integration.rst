@@ -91,7 +91,7 @@ The block has one supply, VDD at 0.7 V nominal, and one ground, VSS. They are fe
 Scan
 ----
 
-The block has full scan with 36 chains on ``scan_in[35:0]`` and ``scan_out[35:0]``, with ``scan_en`` as the shift enable and the test enable of every clock gate. Chains 4i to 4i+3 run through engine i, and chains 32 to 35 through the top. No chain exceeds 1,200 flops, so a full load takes 12 us at 100 MHz. ``scan_en`` must be low in functional operation. Every reset is synchronous, so ``rst_n`` does not disturb shift. The SRAMs are not in any chain.
+The block has full scan with 37 chains on ``scan_in[36:0]`` and ``scan_out[36:0]``, with ``scan_en`` as the shift enable and the test enable of every clock gate. Chains 4i to 4i+3 run through engine i, and chains 32 to 36 through the top. No chain exceeds 1,200 flops, so a full load takes 12 us at 100 MHz. ``scan_en`` must be low in functional operation. Every reset is synchronous, so ``rst_n`` does not disturb shift. The SRAMs are not in any chain.
 
 Known limitations
 -----------------

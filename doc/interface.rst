@@ -85,16 +85,16 @@ Each of the eight cluster ports ``clu<i>_`` (i = 0 to 7) belongs to engine ``u_e
      - Scan shift enable, also the test enable of every clock gate
    * - ``scan_in``
      - in
-     - 36
+     - 37
      - Scan chain inputs
    * - ``scan_out``
      - out
-     - 36
+     - 37
      - Scan chain outputs
 
 Both valid/ready ports follow the usual handshake. A transfer takes place at a rising edge where valid and ready are both high. Valid never waits for ready, and once valid is high the data and valid hold until the transfer. The block keeps this rule on ``clu<i>_rsp_*`` and relies on it on ``clu<i>_req_*``. ``clu<i>_req_ready`` is a register output and does not depend on ``clu<i>_req_valid`` or on the request's opcode.
 
-Scan chain k of engine i is ``scan_in[4i+k]`` to ``scan_out[4i+k]`` (k = 0 to 3). Chains 32 to 35 hold the top's own flops. In the RTL the scan outputs are tied low and the scan inputs drive nothing; the chains are stitched after placement.
+Scan chain k of engine i is ``scan_in[4i+k]`` to ``scan_out[4i+k]`` (k = 0 to 3). Chains 32 to 36 hold the top's own flops. The top has five chains of its own, because its 5,317 scan flops would need 1,330 in each of four, over the limit of 1,200 a chain. In the RTL the scan outputs are tied low and the scan inputs drive nothing; the chains are stitched after placement.
 
 Engine ports (``ila_engine``)
 -----------------------------

@@ -246,7 +246,7 @@ Modes and test
 
 The modes are ``func`` and ``shift``. In ``func``, ``scan_en`` is low. In ``shift`` it is high, the clock is 10 ns, and every port has 4.0 ns of input and output delay, which leaves 5.97 ns for a port path after uncertainty. The scan ports are not timed in ``func`` apart from the engine's budgets above.
 
-The design uses full scan with 36 chains. Each engine has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``, and the top has chains 32 to 35. Chain k of engine i uses ``scan_in[4i+k]`` and ``scan_out[4i+k]``. No chain exceeds 1,200 flops, so a full load takes 12 us at 100 MHz. Chains are stitched after placement, in the order of placement, and the RTL ties the scan outputs low.
+The design uses full scan with 37 chains. Each engine has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``, and the top has five, chains 32 to 36. The plan gave the top four chains, but its first synthesis has 5,317 scan flops, which four chains of 1,200 cannot hold (DR-22). Chain k of engine i uses ``scan_in[4i+k]`` and ``scan_out[4i+k]``. No chain exceeds 1,200 flops, so a full load takes 12 us at 100 MHz. Chains are stitched after placement, in the order of placement, and the RTL ties the scan outputs low.
 
 Clock gates are ``clock_gate`` wrappers around the kit's ICG cell, with the test enable on ``scan_en``. All flops are clocked during shift. Each SRAM wrapper gates its macro's clock with the access enable. The ``rst_n`` synchronizer is the ``sync_2ff`` wrapper, and its flops are scanned like the others. No flop has an asynchronous reset, because no ASAP7 scan flop has one. All functional resets are synchronous and pass through the D input, and ``rst_n`` does not disturb shift. Datapath registers whose contents are covered by valid bits have no reset.
 
@@ -404,7 +404,7 @@ The runs program short values of ``timeout`` and ``drain`` to fit the testbench'
 
 Sign-off runs the testbench on the RTL, the synthesized netlist and the final netlist, measures line and branch coverage and draws mutants. A surviving mutant gets a better test, and the design is not changed to remove it. The project's own scripts cover the rest:
 
-- scan shift simulation of every one of the 36 chains on the final netlist at 100 MHz, checking continuity and length,
+- scan shift simulation of every one of the 37 chains on the final netlist at 100 MHz, checking continuity and length,
 - a short four-state simulation in Icarus in which no control output (``clu<i>_req_ready``, ``clu<i>_rsp_valid``, ``pcs_tx_ctl``, ``pcs_tx_data``) is unknown after reset,
 - flat timing of the top with the engines' final netlists and parasitics in place of their abstracts,
 - the IR map of both rails at instance resolution, with the drop around each SRAM edge,

@@ -64,7 +64,7 @@ for level in $levels; do
         timeout 600 openroad -no_init -no_splash -exit -threads 2 scripts/scan_chains.tcl > $out/ila_top.trace.log 2>&1 \
         || verdict "$(grep -m1 ^FAIL $out/ila_top.trace.log || echo "FAIL chain trace of ila_top did not finish")"
       netlists="$top_netlist $engine_netlist"
-      chains=36
+      chains=37
       ;;
     *)
       verdict "FAIL unknown level $level"

@@ -1,4 +1,4 @@
-include = ["signoff/ila_top.limits.toml"]
+include = ["signoff/ila_top.limits.toml", "signoff/ila_top.ports.toml", "signoff/ila_top.sources.toml"]
 design = "design.json"
 patience = 3
 

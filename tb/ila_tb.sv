@@ -2112,8 +2112,8 @@ module ila_tb;
   logic [511:0] pt_in_data;
   logic [511:0] pt_out_data;
   logic         scan_en;
-  logic [35:0]  scan_in;
-  logic [35:0]  scan_out;
+  logic [36:0]  scan_in;
+  logic [36:0]  scan_out;
 
   ila_top dut (
     .clk          (clk),

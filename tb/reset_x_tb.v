@@ -23,8 +23,8 @@ module reset_x_tb;
   reg  [511:0] pt_in_data = 512'd0;
   wire [511:0] pt_out_data;
   reg          scan_en = 1'b0;
-  reg  [35:0]  scan_in = 36'd0;
-  wire [35:0]  scan_out;
+  reg  [36:0]  scan_in = 37'd0;
+  wire [36:0]  scan_out;
 
   integer i;
   integer k;

@@ -58,11 +58,11 @@ module ila_top (
   input  wire [511:0] pt_in_data,
   output wire [511:0] pt_out_data,
   input  wire         scan_en,
-  // chains 32 to 35 are stitched after placement
+  // chains 32 to 36 are stitched after placement
   /* verilator lint_off UNUSEDSIGNAL */
-  input  wire [35:0]  scan_in,
+  input  wire [36:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output wire [35:0]  scan_out
+  output wire [36:0]  scan_out
 );
 
   localparam FIFO_DEPTH = 8;
@@ -125,7 +125,7 @@ module ila_top (
   wire [7:0]   evt_duplicate;
   wire [7:0]   evt_timeout;
 
-  assign scan_out[35:32] = 4'd0;
+  assign scan_out[36:32] = 5'd0;
 
   top_reset u_reset (
     .clk          (clk),
