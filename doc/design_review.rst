@@ -16,22 +16,22 @@ The plan was reviewed before any design work in independent passes that were giv
      - ``u_eng0`` (column 0) is granted in cycle t and ``u_eng1`` (column 1) in cycle t+1. Both requests reach column 1's stage in the same cycle and are ORed into one word.
      - high
      - Slot reservation. Column c is refused in cycle t when column c-k was granted in cycle t-k (k = 1 to 3).
-     - ``+test=collisions``, assertion in ``top_reqpath``
+     - ``+test=issue``, assertion in ``top_reqpath``
    * - DR-2
      - Eight busy clusters with ample credit are granted one request per cycle while the link sends four in seven cycles. After 128 grants about 55 requests have no storage.
      - high
      - Packer FIFO of eight entries. Every grant needs a free entry, counting requests in flight.
-     - ``+test=pcs_stall``, FIFO overflow assertion
+     - ``+test=stall``, FIFO overflow assertion
    * - DR-3
      - Channel 5 has no credit after a failed burst and cluster 0's oldest lookup is on channel 5. The configuration write that would restore it waits behind that lookup, and engine 0 hangs.
      - high
      - One-entry holding register for opcode ``8'hFF``, granted without credit ahead of the queue.
-     - ``+test=cfg_starve``
+     - ``+test=starve``
    * - DR-4
      - A duplicate response with good CRC returns a second credit, and the count exceeds the coprocessor's buffers. After a failed burst no restore rule can tell how many credits were lost.
      - high
      - Credit is limit minus outstanding. One return per accepted response or timeout of an issued tag, none for a dropped response. A write changes only the limit.
-     - ``+test=credits``
+     - ``+test=errors``
    * - DR-5
      - Engine 1 has tags 0 to 63 outstanding at a reset of the block alone. The first new request gets tag 0, and the old response for tag 0 is delivered with the new request's context.
      - high
@@ -51,12 +51,12 @@ The plan was reviewed before any design work in independent passes that were giv
      - Channel 3 has limit 1, the round trip is 150 cycles and the timeout 1,000. A request queued behind twelve others waits about 1,800 cycles, times out before it is sent, and its response is then dropped as stale.
      - medium
      - The timeout counts only while the oldest tag is issued.
-     - ``+test=cfg_starve``, ``+test=timeout``
+     - ``+test=starve``, ``+test=timeout``
    * - DR-9
      - With one generation bit, tag T times out and 256 allocations later its index holds the same generation. T's late response is accepted for the new request.
      - medium
      - 16-bit tag with an 8-bit generation.
-     - ``+test=late``
+     - ``+test=single``
    * - DR-10
      - 204 um is 755.6 rows and 48 um is 888.9 sites, so the rows of adjacent regions do not line up.
      - low
@@ -66,12 +66,12 @@ The plan was reviewed before any design work in independent passes that were giv
      - Twelve lanes at 12.5 Gb/s with 64b/67b coding carry 143.3 Gb/s against 144 Gb/s at full rate. A real PCS caps the rate near 568 per 1,000 cycles.
      - low
      - The figure is measured with the PCS always ready. Ready drops are checked for loss only.
-     - ``+test=workload``, ``+test=backpressure``
+     - ``+test=workload``, ``+test=stall``
    * - DR-12
      - Engine 0 accepts a configuration answer and returns a credit for the packet's channel field, although the grant never raised ``outstanding[c]``. The channel then overcommits the coprocessor by one.
      - high
      - Local flag set by ``top_cfg`` and cleared in link responses. No credit for a response with the flag, or for the timeout of a tag with opcode ``8'hFF``.
-     - ``+test=config``, ``+test=credits``
+     - ``+test=config``, ``+test=errors``
    * - DR-13
      - With a short reset value of ``drain``, old responses match new tags before software can lengthen it. With a long one and no configuration during the drain, every reset costs 58 us.
      - medium
@@ -81,17 +81,17 @@ The plan was reviewed before any design work in independent passes that were giv
      - ``u_eng2`` and ``u_eng6`` are busy in column 2 and alternate grants. Each grant takes the slot that ``u_eng3`` needs in the next cycle, so a round robin that skips a refused engine never grants ``u_eng3``.
      - high
      - A refused engine keeps its turn, and no engine west of it is granted until it is. It is granted within three eligible cycles.
-     - ``+test=collisions``
+     - ``+test=issue``
    * - DR-15
      - A ``clu_req_ready`` that depends on the opcode is a path from ``clu_req_data`` to ``clu_req_ready`` with 62 ps left between two 400 ps budgets. A limit written to zero with cluster 0's queue full of that channel's lookups blocks the configuration packet behind them for good.
      - high
      - Skid register ahead of the decode, ready from a register. Limits reset to 1, and a write of zero is refused with status ``4'hE``.
-     - ``+test=config``, ``+test=cfg_starve``
+     - ``+test=config``, ``+test=starve``, and the placed engine's timing, which finds no path from ``clu_req_data`` or ``clu_req_valid`` to ``clu_req_ready`` (``runs/second_review.rst``)
    * - DR-16
      - ``pcs_tx_ready`` is low for 2,000 cycles with a timeout a little above the coprocessor's response time. Tags waiting in the packer time out and return their credits before their requests are sent, and the coprocessor gets more requests than its buffers hold.
      - high
      - ``tmo_hold`` stops the timeout counters while ready is low. The timeout exceeds the longest response time by at least 64 cycles.
-     - ``+test=pcs_stall``
+     - ``+test=stall``
    * - DR-17
      - A reset of the block in mid-traffic clears the pass-through stages and corrupts two cycles of packet data between the traffic manager and the packet buffer, which are not reset.
      - medium
@@ -106,7 +106,7 @@ The plan was reviewed before any design work in independent passes that were giv
      - Channel 5 has limit 1 and its only lookup is lost in a failed burst. Cluster 0's queue is full of channel-5 lookups with one more in the skid register, so the configuration packet that raises the limit waits one full timeout.
      - low
      - None. The wait is bounded by one timeout plus the longest response time and 64 cycles, and software keeps the timeout near that rule.
-     - ``+test=cfg_starve``
+     - ``+test=starve``
    * - DR-20
      - A failed burst carried two responses for engine 0. Its releases stop for two full timeouts, because the counter restarts for each new oldest tag, and n lost responses cost n timeouts.
      - low
@@ -116,7 +116,7 @@ The plan was reviewed before any design work in independent passes that were giv
      - A faulty coprocessor echoes a wrong channel, or the tag of an outstanding configuration packet, and a credit returns for a channel whose ``outstanding[c]`` is zero. A wrapping counter would stop that channel until the next reset.
      - low
      - ``outstanding[c]`` holds at zero. The cause is outside the coprocessor contract and is listed among the known limitations.
-     - ``+test=credits``, ``+test=config``
+     - ``+test=errors``, ``+test=config``
    * - DR-22
      - The registers planned for the top add up to about 4,940 flops, more than the 4,800 that its four chains of 1,200 can hold.
      - medium

@@ -378,27 +378,25 @@ The tag, credit and release protocol is model-checked in Murphi before the RTL, 
    * - Run
      - Covers
    * - ``+test=workload``
-     - all clusters busy, responses out of order, PCS always ready, half the pass-through bits toggling. Prints ``FIGURE req_per_kcycle`` and ``FIGURE rsp_per_kcycle`` and gives the activity for power.
+     - all clusters busy, responses fully out of order, PCS always ready, limits raised by configuration first, half the pass-through bits toggling. Prints ``FIGURE req_per_kcycle`` and ``FIGURE rsp_per_kcycle`` over 4,000 periods of seven cycles and gives the activity for power.
    * - ``+test=latency``
-     - idle latency of the oldest tag alone in its burst, and the first of two in a burst. Prints ``FIGURE idle_latency_cycles``.
-   * - ``+test=collisions``
-     - grants to columns 0 to 3 in consecutive cycles, the column-2 and column-3 pattern of the fairness rule, and one busy cluster at one transaction every two cycles. Every link request is checked against the model.
-   * - ``+test=pcs_stall``
-     - ``pcs_tx_ready`` low for long stretches with generous credits, so the packer FIFO fills. Nothing is lost or merged, and no tag times out while it waits.
-   * - ``+test=cfg_starve``
-     - a starved channel with cluster 0's queue full and a lookup in its skid register, then a configuration packet, with a short timeout. No unissued tag times out.
-   * - ``+test=credits``
-     - back-to-back grants on one channel from different engines, limit writes with lookups outstanding, duplicate, stale and unknown-tag responses, failed bursts. ``outstanding[c]`` is read and checked after the traffic drains.
-   * - ``+test=reset``
-     - reset in mid-traffic while the coprocessor model answers old tags, an access in the first cycle after reset, the reset value of ``drain`` and its shortening by a configuration write during the drain, and pass-through data through the reset.
-   * - ``+test=timeout``
-     - timeouts of issued tags, a response meeting its timeout in one cycle, a configuration tag's timeout, and two lost responses in one engine.
-   * - ``+test=late``
-     - responses late by more than one lap of the tag ring.
-   * - ``+test=backpressure``
-     - random ``clu<i>_req_valid``, ``clu<i>_rsp_ready``, ``pcs_rx_valid`` gaps and ``pcs_tx_ready`` drops at about 0.5%, with nothing lost.
+     - idle latency of the oldest tag alone in its burst, on every engine and in both word positions. Prints ``FIGURE idle_latency_cycles``.
+   * - ``+test=issue``
+     - request-path collisions from all and from random sets of clusters presenting in one cycle, the fairness pattern with ``u_eng0``, ``u_eng2`` and ``u_eng4`` busy behind a full FIFO, mixed-column sets that must carry the block rate and share it within a factor of 1.5, and all engines on one channel. Every link request is checked against the model.
+   * - ``+test=stall``
+     - ``pcs_tx_ready`` dropping at random and held low for 1,500 and 900 cycles, longer than the 600-cycle timeout, with generous credits. Nothing is lost or merged and no tag times out. Random ``clu<i>_rsp_ready`` on every port and gaps in ``pcs_rx_valid``.
    * - ``+test=config``
-     - every register on cluster 0, refused writes, the reserved opcode on other clusters, configuration answers returning no credit, and a link response carrying a configuration tag.
+     - reset values, writes and read-back, every refused write, counter clears, the reserved opcode on clusters 1 to 7, answers in tag order among lookups, ``burst_size`` 1, configuration beside back-to-back link responses, and configuration tags that time out on a busy response bus after their write took effect.
+   * - ``+test=starve``
+     - a channel at limit 1 with its credit held and cluster 0's queue full, a refused write of zero, the configuration write that restores the channel, and a limit lowered below the outstanding count.
+   * - ``+test=errors``
+     - duplicate, stale and unknown-engine responses, a burst with a bad CRC whose tags time out and return their credits, framing errors, configuration answers returning no credit, and every count and counter read after the drain.
+   * - ``+test=reset``
+     - reset in mid-traffic while the coprocessor model answers old tags, none of them delivered, pass-through data through the reset, an access in the first cycle after reset, the reset value of ``drain`` and its shortening by a configuration write during the drain.
+   * - ``+test=timeout``
+     - unissued lookups waiting far longer than the timeout without timing out, timeouts of issued tags with exact counts per channel and engine, responses meeting their own timeout at every offset, timeouts held by ``clu_rsp_ready`` and a late response counted stale.
+   * - ``+test=single``
+     - one busy cluster at one request every two cycles, pairs of busy clusters carrying the block rate, a response late by more than one lap of the tag ring, and ``clu_rsp_ready`` at 30% on the busy port.
 
 The runs program short values of ``timeout`` and ``drain`` to fit the testbench's time budget, except where the reset value is the subject. The RTL carries three assertions: no grant for an item not presented (engine), no request-path slot written twice, and no packer FIFO overflow.
 
