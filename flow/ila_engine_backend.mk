@@ -34,7 +34,7 @@ $(ENGINE_DIR)/4_cts.odb: $(ENGINE_DIR)/3_stitch.odb $(ENGINE_DIR)/cts.stamp
 # the router runs on 8 threads whatever THREADS says
 $(ENGINE_DIR)/5_route.odb: $(ENGINE_DIR)/4_cts.odb $(ENGINE_DIR)/route.stamp
 	$(ENGINE_TIME) $(ENGINE_OPENROAD) flow/ila_engine/route.tcl > $(ENGINE_DIR)/5_route.log 2>&1 || { tail -n 30 $(ENGINE_DIR)/5_route.log; exit 1; }
-	@grep -E "^report|Total wire length =|Total number of violations" $(ENGINE_DIR)/5_route.log
+	@grep -E "^report|Total wire length =|Number of violations" $(ENGINE_DIR)/5_route.log
 
 # the .lyt finds its LEFs from the DEF's folder, so the run-time copy is written there with relative paths
 $(ENGINE_DIR)/6_final.gds: $(ENGINE_DIR)/5_route.odb $(ENGINE_DIR)/finish.stamp

@@ -42,8 +42,8 @@ estimate_parasitics -global_routing
 report_stage "global route repair"
 write_db $dir/5_1_grt.odb
 
-# detailed route, nothing above M5
-detailed_route -top_routing_layer M5 -output_drc $dir/5_2_route_drc.rpt \
+# detailed route, which takes its layers from set_routing_layers, so nothing above M5
+detailed_route -output_drc $dir/5_2_route_drc.rpt \
   -output_maze $dir/5_2_maze.log -drc_report_iter_step 5 -verbose 1
 puts "report detailed route run time: [expr {[clock seconds] - $start}] s"
 check_placement -verbose
