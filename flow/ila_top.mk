@@ -1,18 +1,23 @@
 TOP_BUILD := build/ila_top
 TOP_FLOW := flow/ila_top
-TOP_OPENROAD = THREADS=4 openroad -exit -no_init -no_splash -threads 4 -log $(TOP_BUILD)/$(2).log $(TOP_FLOW)/$(1).tcl \
-  > /dev/null || { tail -n 30 $(TOP_BUILD)/$(2).log; exit 1; }
+TOP_THREADS ?= 8
+TOP_OPENROAD = THREADS=$(TOP_THREADS) openroad -exit -no_init -no_splash -threads $(TOP_THREADS) -log $(TOP_BUILD)/$(2).log \
+  $(TOP_FLOW)/$(1).tcl > /dev/null || { tail -n 30 $(TOP_BUILD)/$(2).log; exit 1; }
 
-# the engine's abstract once its own flow has written it, else the provisional one
-ENGINE_LEF ?= $(firstword $(wildcard build/ila_engine/ila_engine.lef) $(TOP_BUILD)/provisional/ila_engine.lef)
-ENGINE_LIB ?= $(firstword $(wildcard build/ila_engine/ila_engine_ss.lib) $(TOP_BUILD)/provisional/ila_engine.lib)
-TOP_RTL ?= $(sort $(wildcard rtl/top/*.v)) rtl/lib/clock_gate.v rtl/lib/sync_2ff.v
+# engine views from the floorplan on: the routed abstract once the engine flow has written it, else the placed one,
+# and the engine's own Liberty at each corner, else a provisional view written from the abstract.
+# They are followed by content alone and never made from here, since the engine flow owns them.
+ENGINE_LEF ?= $(firstword $(wildcard build/ila_engine/ila_engine.lef build/ila_engine/ila_engine_placed.lef) build/ila_engine/ila_engine_placed.lef)
+ENGINE_LIB_SLOW ?= $(firstword $(wildcard build/ila_engine/ila_engine_ss.lib) $(TOP_BUILD)/provisional/ila_engine.lib)
+ENGINE_LIB_FAST ?= $(firstword $(wildcard build/ila_engine/ila_engine_ff.lib) $(TOP_BUILD)/provisional/ila_engine.lib)
+TOP_RTL ?= $(sort $(wildcard rtl/top/*.v rtl/engine/*.v rtl/lib/*.v))
 TOP_SCRIPTS = $(TOP_FLOW)/libraries.tcl flow/common/platform.tcl flow/common/parasitics.tcl
+TOP_VIEWS = $(ENGINE_LEF) $(ENGINE_LIB_SLOW) $(ENGINE_LIB_FAST)
 
-export ENGINE_LEF ENGINE_LIB
+export ENGINE_LEF ENGINE_LIB_SLOW ENGINE_LIB_FAST
 export SDC_FUNC := constraints/ila_top.func.sdc
 
-.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-groute top-check
+.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-groute top-check top-check-faults
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_1_floorplan.odb
 top-scan: $(TOP_BUILD)/2_2_scan.odb
@@ -20,24 +25,33 @@ top-pdn: $(TOP_BUILD)/2_3_pdn.odb
 top-place: $(TOP_BUILD)/3_place.odb
 top-groute: $(TOP_BUILD)/5_1_groute.odb
 
-# synthesis
+# synthesis, up to the netlist alone, since the stock flow's database of it would need the engine's abstract
 $(TOP_BUILD)/synth.stamp: FORCE
-	@scripts/stamp.sh $@ $(TOP_RTL) $(TOP_FLOW)/config.mk flow/common/settings.mk flow/common/synth.tcl $(SDC_FUNC) $(ENGINE_LIB)
+	@scripts/stamp.sh $@ $(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_FLOW)/synth_blackbox.tcl flow/common/settings.mk flow/common/synth.tcl $(SDC_FUNC)
 
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/synth.stamp
 	rm -f $(TOP_BUILD)/orfs/results/asap7/ila_top/base/1_*
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/config.mk \
-	  WORK_HOME=$(CURDIR)/$(TOP_BUILD)/orfs NUM_CORES=4 \
-	  TOP_RTL="$(abspath $(TOP_RTL))" ENGINE_LEF=$(abspath $(ENGINE_LEF)) ENGINE_LIB=$(abspath $(ENGINE_LIB)) \
-	  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*" synth > $(TOP_BUILD)/1_synth.log 2>&1 \
+	  WORK_HOME=$(CURDIR)/$(TOP_BUILD)/orfs NUM_CORES=$(TOP_THREADS) TOP_RTL="$(abspath $(TOP_RTL))" \
+	  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*" \
+	  $(CURDIR)/$(TOP_BUILD)/orfs/results/asap7/ila_top/base/1_2_yosys.v > $(TOP_BUILD)/1_synth.log 2>&1 \
 	  || { tail -n 30 $(TOP_BUILD)/1_synth.log; exit 1; }
 	cp $(TOP_BUILD)/orfs/results/asap7/ila_top/base/1_2_yosys.v $@
 	cp $(TOP_BUILD)/orfs/reports/asap7/ila_top/base/synth_stat.txt $(TOP_BUILD)/synth_stat.txt
 	@grep -m1 "cells$$" $(TOP_BUILD)/synth_stat.txt
 
+# provisional engine timing, from the abstract's pins
+$(TOP_BUILD)/provisional.stamp: FORCE
+	@scripts/stamp.sh $@ $(ENGINE_LEF) $(TOP_FLOW)/provisional_lib.tcl
+
+$(TOP_BUILD)/provisional/ila_engine.lib: $(TOP_BUILD)/provisional.stamp
+	mkdir -p $(@D)
+	LEF=$(ENGINE_LEF) OUTPUT=$@ openroad -exit -no_init -no_splash $(TOP_FLOW)/provisional_lib.tcl > $(@D)/provisional_lib.log 2>&1 \
+	  || { tail -n 30 $(@D)/provisional_lib.log; exit 1; }
+
 # floorplan, scan flops and power grid
-$(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/1_synth.v FORCE
-	@scripts/stamp.sh $@ $(TOP_BUILD)/1_synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_SCRIPTS) $(SDC_FUNC) $(ENGINE_LEF) $(ENGINE_LIB)
+$(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/1_synth.v $(filter $(TOP_BUILD)/%,$(TOP_VIEWS)) FORCE
+	@scripts/stamp.sh $@ $(TOP_BUILD)/1_synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_SCRIPTS) $(SDC_FUNC) $(TOP_VIEWS)
 
 $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/floorplan.stamp
 	NETLIST=$(TOP_BUILD)/1_synth.v OUTPUT=$@ $(call TOP_OPENROAD,floorplan,2_1_floorplan)
@@ -69,13 +83,24 @@ $(TOP_BUILD)/groute.stamp: $(TOP_BUILD)/3_place.odb FORCE
 
 $(TOP_BUILD)/5_1_groute.odb: $(TOP_BUILD)/groute.stamp
 	mkdir -p runs/pictures
-	INPUT=$(TOP_BUILD)/3_place.odb OUTPUT=$@ PICTURES=runs/pictures THREADS=4 \
-	  timeout 3600 xvfb-run -a openroad -gui -no_init -no_splash -threads 4 $(TOP_FLOW)/groute.tcl \
+	INPUT=$(TOP_BUILD)/3_place.odb OUTPUT=$@ PICTURES=runs/pictures THREADS=$(TOP_THREADS) \
+	  timeout 3600 xvfb-run -a openroad -gui -no_init -no_splash -threads $(TOP_THREADS) $(TOP_FLOW)/groute.tcl \
 	  > $(TOP_BUILD)/5_1_groute.log 2>&1 || { tail -n 30 $(TOP_BUILD)/5_1_groute.log; exit 1; }
 	@grep -E "^report " $(TOP_BUILD)/5_1_groute.log || true
 
 top-check: $(TOP_BUILD)/3_place.odb
 	LEVEL=ila_top DB=$(TOP_BUILD)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+
+# the check must fail on a placed top with known faults
+top-check-faults: $(TOP_BUILD)/3_place.odb
+	DB=$(TOP_BUILD)/3_place.odb BAD=$(TOP_BUILD)/faults.odb openroad -no_init -exit tests/cases/floorplan_faults.tcl > $(TOP_BUILD)/faults.log 2>&1
+	! LEVEL=ila_top DB=$(TOP_BUILD)/faults.odb openroad -no_init -exit scripts/check_floorplan.tcl > $(TOP_BUILD)/check_faults.log 2>&1
+	grep "^FAIL" $(TOP_BUILD)/check_faults.log
+	grep -q "u_eng5 is placed MX, not R0" $(TOP_BUILD)/check_faults.log
+	grep -q "pins lie beside the engines, outside the spine (such as pt_out_data\[0\])" $(TOP_BUILD)/check_faults.log
+	grep -q "scan_out\[36\] has a pin on M8, above M7" $(TOP_BUILD)/check_faults.log
+	grep -q "36 scan_in ports, not 37" $(TOP_BUILD)/check_faults.log
+	grep -q "flops have no scan" $(TOP_BUILD)/check_faults.log
 
 .PHONY: FORCE
 FORCE:

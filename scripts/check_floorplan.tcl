@@ -19,17 +19,23 @@ proc on_grid {value step} {
   return [expr {abs($value / $step - round($value / $step)) < 1e-6}]
 }
 
-# targets of each level: routing layer, utilization, chains and the edge of every port group
+# targets of each level: signal and supply layers, chains and the edge of every port group
+# at the top, the chains are its own, beside the four of each engine that pass through it
 switch $level {
   ila_engine {
     set top_layer M5
+    set supply_top M5
     set chains 4
+    set engine_chains 0
     set sides {clu_* S * N}
   }
   ila_top {
     set top_layer M7
-    set chains 4
+    set supply_top M9
+    set chains 5
+    set engine_chains 32
     set sides {clu0_* N clu1_* N clu2_* N clu3_* N clu4_* S clu5_* S clu6_* S clu7_* S pcs_* E pt_out_* E pt_in_* W clk W rst_n W scan_* W}
+    set engine_orientations {u_eng0 MX u_eng1 MX u_eng2 MX u_eng3 MX u_eng4 R0 u_eng5 R0 u_eng6 R0 u_eng7 R0}
   }
   default {
     error "unknown level $level"
@@ -105,6 +111,18 @@ foreach inst $macros {
   }
 }
 
+# engines: every instance present, in its row's orientation
+if {$level eq "ila_top"} {
+  dict for {name orientation} $engine_orientations {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      fail "$name is missing"
+    } elseif {[$inst getOrient] ne $orientation} {
+      fail "$name is placed [$inst getOrient], not $orientation"
+    }
+  }
+}
+
 # keep-outs: no cell in a macro's halo or in a channel under 12 um between two macros
 set halo_x [ord::microns_to_dbu 1.08]
 set halo_y [ord::microns_to_dbu 0.54]
@@ -166,6 +184,32 @@ foreach term [$block getBTerms] {
   }
 }
 
+# at the top, the east and west pins stay on the spine, between the engine rows
+if {$level eq "ila_top"} {
+  set spine_bottom [$die yMin]
+  set spine_top [$die yMax]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box yMax] < [$die yMax] / 2} {
+      set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+    } else {
+      set spine_top [expr {min($spine_top, [$box yMin])}]
+    }
+  }
+  set outside 0
+  foreach term [$block getBTerms] {
+    set box [$term getBBox]
+    if {[$term getSigType] ni {POWER GROUND} && ([$box xMin] <= [$die xMin] || [$box xMax] >= [$die xMax])
+        && ([$box yMin] < $spine_bottom || [$box yMax] > $spine_top)} {
+      incr outside
+      set example [$term getName]
+    }
+  }
+  if {$outside} {
+    fail "$outside east or west pins lie beside the engines, outside the spine (such as $example)"
+  }
+}
+
 # no signal pin touches a supply wire on its layer
 set supply_boxes {}
 foreach net [$block getNets] {
@@ -197,16 +241,19 @@ foreach term [$block getBTerms] {
   }
 }
 
-# routing layers set in the flow and supply wires
+# routing layers set in the flow, supply wires up to the supply layer and signal wires up to the top layer
 if {[$block getMaxRoutingLayer] != $top_level} {
   fail "the flow routes signals up to level [$block getMaxRoutingLayer], not $top_layer"
 }
+set supply_level [[$tech findLayer $supply_top] getRoutingLevel]
 foreach net [$block getNets] {
+  set supply [expr {[$net getSigType] in {POWER GROUND}}]
+  set limit [expr {$supply ? $supply_level : $top_level}]
   foreach swire [$net getSWires] {
     foreach shape [$swire getWires] {
       set layer [$shape getTechLayer]
-      if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
-        fail "supply [$net getName] has wires on [$layer getName], above $top_layer"
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $limit} {
+        fail "[expr {$supply ? "supply" : "net"}] [$net getName] has wires on [$layer getName], above [expr {$supply ? $supply_top : $top_layer}]"
         break
       }
     }
@@ -228,6 +275,10 @@ foreach inst $cells {
   } elseif {[string match DFF* $master]} {
     incr plain
   }
+}
+set scan_ports [llength [lsearch -all -glob [lmap term [$block getBTerms] {$term getName}] {scan_in\[*}]]
+if {$scan_ports != $engine_chains + $chains} {
+  fail "$scan_ports scan_in ports, not [expr {$engine_chains + $chains}] for $chains chains of this level and $engine_chains that pass through it"
 }
 puts "scan flops $flops, at most [expr {($flops + $chains - 1) / $chains}] in each of $chains chains"
 if {$plain} {

@@ -1,6 +1,5 @@
 source flow/common/platform.tcl
 
-# the engine abstract has one timing view, read at both corners
-foreach corner {ss ff} {
-  read_liberty -corner $corner $::env(ENGINE_LIB)
-}
+# engine timing, one view a corner
+read_liberty -corner ss $::env(ENGINE_LIB_SLOW)
+read_liberty -corner ff $::env(ENGINE_LIB_FAST)
