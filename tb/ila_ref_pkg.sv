@@ -122,15 +122,17 @@ package ila_ref_pkg;
     plan_t        plan;
     int           plan_argument;
     longint       accept_cycle;
-    bit           on_link;
-    longint       link_cycle;
-    bit           answered;
-    response_t    expected;
     bit           check_result;
     bit           may_time_out;
-    longint       word0_cycle;
-    bit           released;
-    longint       release_cycle;
+
+    // gate-level runs fill unset variables at random, so progress starts from explicit values
+    bit           on_link = 0;
+    longint       link_cycle = 0;
+    bit           answered = 0;
+    response_t    expected = '0;
+    longint       word0_cycle = 0;
+    bit           released = 0;
+    longint       release_cycle = 0;
   endclass
 
   class response_item;

@@ -84,6 +84,8 @@ class ila_bench;
 
   // reset and drain tracking
 
+  // a rise not yet seen is far off but leaves room for the offsets added to it, which would wrap at the
+  // largest longint and close every window that it ends
   longint reset_fall;
   longint reset_rise;
   longint drain_floor;
@@ -136,12 +138,19 @@ class ila_bench;
 
   // windows around a reset, counted in cycles from the edge of rst_n
 
-  function bit in_reset_window();
-    return cycle >= reset_fall + 5 && cycle <= reset_rise + 1 && reset_fall >= 0;
+  // rst_n is low from time zero, so the power-up reset counts as a fall before the first edge. Flops start
+  // at random in gate-level runs, and no output is judged before this reset has acted.
+  function bit outputs_defined();
+    return cycle >= 5;
   endfunction
 
+  function bit in_reset_window();
+    return cycle >= reset_fall + 5 && cycle <= reset_rise + 1;
+  endfunction
+
+  // only a reset in mid-run can cut a burst
   function bit tx_lenient();
-    return cycle >= reset_fall + 1 && cycle <= reset_rise + 6 && reset_fall >= 0;
+    return cycle >= reset_fall + 1 && cycle <= reset_rise + 6 && reset_fall > 0;
   endfunction
 
   // request helpers
@@ -731,7 +740,7 @@ class ila_bench;
       reset_pin = reset_level;
       if (!reset_level) begin
         reset_fall = cycle;
-        reset_rise = 64'h7FFF_FFFF_FFFF_FFFF;
+        reset_rise = 64'h3FFF_FFFF_FFFF_FFFF;
       end
       else begin
         reset_rise = cycle;
@@ -743,8 +752,8 @@ class ila_bench;
       end
     end
 
-    // pass-through bus
-    if (cycle > 3 && pt_out_data !== pt_history[1]) begin
+    // pass-through bus, driven from time zero and not reset, so its two stages hold bench data from edge 3
+    if (cycle >= 3 && pt_out_data !== pt_history[1]) begin
       fail($sformatf("pt_out_data differs from pt_in_data two cycles earlier in bits %0h",
                      pt_out_data ^ pt_history[1]));
     end
@@ -765,8 +774,8 @@ class ila_bench;
       if (in_reset_window() && req_ready[i]) begin
         fail($sformatf("clu%0d_req_ready high in reset", i));
       end
-      ready_low_run[i] = req_ready[i] ? 0 : ready_low_run[i] + 1;
-      if (presenting[i] && req_ready[i]) begin
+      ready_low_run[i] = req_ready[i] || !outputs_defined() ? 0 : ready_low_run[i] + 1;
+      if (presenting[i] && req_ready[i] && outputs_defined()) begin
         t = model.accept(i, presented[i].request, presented[i].plan, presented[i].plan_argument, cycle);
         if (t.is_config && config_may_time_out) begin
           t.may_time_out = 1;
@@ -801,6 +810,12 @@ class ila_bench;
 
     // cluster responses
     for (int i = 0; i < ENGINES; i++) begin
+      if (!outputs_defined()) begin
+        hold_check[i] = 0;
+        response_taken[i] = 0;
+        rsp_ready[i] = $urandom_range(99) < response_ready_percent[i];
+        continue;
+      end
       if (hold_check[i] && (!rsp_valid[i] || rsp_data[i] != held_data[i])) begin
         fail($sformatf("clu%0d_rsp_valid or data changed while clu%0d_rsp_ready was low", i, i));
       end
@@ -823,7 +838,7 @@ class ila_bench;
     if (tx_ready_last == 0 && cycle > 8 && (pcs_tx_data != tx_data_last || pcs_tx_ctl != tx_ctl_last)) begin
       fail("pcs_tx_data or pcs_tx_ctl changed while pcs_tx_ready was low");
     end
-    if (cycle >= reset_fall + 6 && cycle <= reset_rise + 1 && reset_fall >= 0) begin
+    if (in_reset_window()) begin
       for (int k = 0; k < 2; k++) begin
         word = pcs_tx_data[64 * k +: 64];
         if (!pcs_tx_ctl[k] || !word[63] || word[62] || word[61]) begin
@@ -832,7 +847,7 @@ class ila_bench;
         end
       end
     end
-    else if (pcs_tx_ready && cycle > 5) begin
+    else if (pcs_tx_ready && outputs_defined()) begin
       for (int k = 0; k < 2; k++) begin
         parse_tx_word(pcs_tx_ctl[k], pcs_tx_data[64 * k +: 64]);
       end
@@ -1985,8 +2000,8 @@ class ila_bench;
     reset_level = 0;
     reset_pin = 0;
     power_up = 0;
-    reset_fall = -1;
-    reset_rise = 64'h7FFF_FFFF_FFFF_FFFF;
+    reset_fall = 0;
+    reset_rise = 64'h3FFF_FFFF_FFFF_FFFF;
     drain_floor = 64'h7FFF_FFFF_FFFF_FFFF;
     rx_quiet_until = 0;
     void'($value$plusargs("period_ns=%f", period_ns));
