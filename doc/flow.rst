@@ -80,7 +80,7 @@ Floorplan
 
 The outline is 52.704 um x 204.12 um, 122 steps of 0.432 um by 756 rows of 0.27 um. The core covers the outline less the first and last row, so that the outer rails lie inside the die and keep their vias (754 rows of 976 sites).
 
-Both SRAMs sit in one column on the west edge. Their pins are all on the fakeram's left edge, so each is mirrored (MY) and its pins face the logic to the east. A band of 20 rows (5.4 um) separates each SRAM from its outer edge, so that nets from pins above the SRAM can turn east on M4. The floorplan finds each SRAM by its master name.
+Both SRAMs sit in one column on the west edge. Their pins are all on the fakeram's left edge, so each is mirrored (MY) and its pins face the logic to the east. The fakeram's M4 pins lie on the M4 track pitch of 0.048 um from its origin, so each SRAM's origin is a multiple of 2.16 um, which is on both that pitch and the row grid. The context memory first stood at y = 5.4 um, half a track off, and the detailed router could reach none of its 139 pins (DRT-0418, then DRT-0255 in the first pass). The bands between the SRAMs and their outer edges are 5.64 um (north) and 4.32 um (south). The floorplan finds each SRAM by its master name.
 
 .. list-table::
    :header-rows: 1
@@ -93,12 +93,12 @@ Both SRAMs sit in one column on the west edge. Their pins are all on the fakeram
    * - ``u_rob.u_ram``
      - ``fakeram_256x128``
      - MY
-     - (0, 114.72)
+     - (0, 114.48)
      - spine edge (north)
    * - ``u_ctx.u_ram``
      - ``fakeram_256x64``
      - MY
-     - (0, 5.4)
+     - (0, 4.32)
      - cluster edge (south)
 
 Rows are cut 1.08 um beside and 0.54 um above and below each SRAM, and every row piece beside an SRAM starts with an endcap and gets taps every 25 um. A soft placement blockage 2.16 um wide runs along each SRAM's pin edge. It keeps the logic out during global placement and leaves room for the buffers that the SRAM inputs need for hold, about five an input.
@@ -106,7 +106,9 @@ Rows are cut 1.08 um beside and 0.54 um above and below each SRAM, and every row
 Pins
 ----
 
-Every pin is on M5, 0.024 um x 0.192 um, on a free M5 track between the supply straps. The pins of each edge are spread evenly over the whole edge, in the order below from west to east, with each bus from its most significant bit.
+The pins of each edge are spread evenly from x = 19.18 um to 52.5 um, east of the SRAMs' pin-edge keep-out, in the order below from west to east, with each bus from its most significant bit. Bus bits alternate between M5 (0.024 um x 0.192 um) and M3 (0.018 um x 0.192 um), and each pin takes the free track of its layer nearest its share of the edge, at least 0.11 um from the centre of a supply strap. Single-bit ports stay on M5, because the clock routes on M4 and M5 at both levels and the reset, ``scan_en`` and the handshakes have the largest fanout. The span holds 614 free M5 tracks and 830 free M3 tracks, so each layer carries a pin about every 0.17 um.
+
+The pins first spread over the whole edge, and about 128 spine pins then stood above the reorder buffer and a similar number of cluster pins below the context memory. Their only way east was the band between the SRAM and the edge, and global routing overflowed at the SRAMs' outer corners (642 overflows after 100 rounds).
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +125,7 @@ The response bus lands on the reorder buffer's side of the spine edge. The contr
 Power grid
 ----------
 
-The grid has M1 and M2 rails on every row and M5 straps, 0.12 um wide, which are the engine's supply pins. The straps alternate between VDD and VSS every 2.16 um from x = 1.08 um and run the full height, over the SRAMs too, where they meet the SRAMs' M4 supply stripes. One more pair, VSS at 17.28 um and VDD at 19.44 um, runs along the SRAMs' pin edge, where the clock and hold buffers gather. M2 joins M5 by via stacks. The grid stops at M5, so the top can feed the straps from M6 anywhere along them.
+The grid has M1 and M2 rails on every row and M5 straps, 0.12 um wide, which are the engine's supply pins. The straps alternate between VDD and VSS every 2.16 um from x = 1.08 um and run the full height, over the SRAMs too, where they meet the SRAMs' M4 supply stripes. One more pair, VSS at 17.28 um and VDD at 19.44 um, runs along the SRAMs' pin edge, where the clock and hold buffers gather. M2 joins M5 by via stacks. Beside each SRAM's pin edge (x = 16.72 um to 19.72 um, over the SRAM's height and one row beyond) only every fourth stack of each strap is kept, one every 2.16 um. With a stack in every second row on three straps, their M3 and M4 pads took the tracks that the SRAM pins and their hold buffers need. The grid stops at M5, so the top can feed the straps from M6 anywhere along them.
 
 Scan replacement
 ----------------

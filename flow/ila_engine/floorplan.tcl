@@ -28,17 +28,17 @@ proc instance_of {master} {
 }
 
 # both sit on the west edge, mirrored so that their pins on the fakeram's left edge face the logic.
-# a band of 20 rows between each sram and its outer edge lets pins above the sram turn east on M4.
-set band 5.4
+# Their origins are multiples of 2.16 um, which puts the M4 pins on the M4 tracks (0.048 um) and the
+# edges on rows. At 5.4 um the context memory's 139 pins lay half a track off and the detailed
+# router could not reach them (DRT-0418, then DRT-0255).
 set rob [instance_of fakeram_256x128]
-set rob_height [ord::dbu_to_microns [[$rob getMaster] getHeight]]
 $rob setOrient MY
-$rob setLocation 0 [ord::microns_to_dbu [expr {$height - $band - $rob_height}]]
+$rob setLocation 0 [ord::microns_to_dbu 114.48]
 $rob setPlacementStatus FIRM
 
 set ctx [instance_of fakeram_256x64]
 $ctx setOrient MY
-$ctx setLocation 0 [ord::microns_to_dbu $band]
+$ctx setLocation 0 [ord::microns_to_dbu 4.32]
 $ctx setPlacementStatus FIRM
 
 # pin-edge keep-out: logic stays clear of the sram pins in global placement, buffers may still go there
@@ -52,24 +52,38 @@ foreach sram [list $rob $ctx] {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 1.08 -halo_width_y 0.54
 
-# pins sit on free M5 tracks between the supply straps of pdn.tcl: one strap every 2.16 um from 1.08 um,
-# and two more at 17.28 and 19.44 um beside the sram pins
+# pins sit on free M3 and M5 tracks between the supply straps of pdn.tcl: one strap every 2.16 um
+# from 1.08 um, and two more at 17.28 and 19.44 um beside the sram pins
 set straps {17.28 19.44}
 for {set x 1.08} {$x < $width} {set x [expr {$x + 2.16}]} {
   lappend straps $x
 }
-set free_tracks {}
-for {set x 0.204} {$x < $width - 0.2} {set x [expr {$x + 0.048}]} {
-  set clear 1
-  foreach strap $straps {
-    if {abs($x - $strap) < 0.11} {
-      set clear 0
+
+# pins stay east of the srams' pin-edge keep-out. Pins above an sram had only the 5.4 um band
+# beside it to reach the logic, which overflowed global routing at the sram corners.
+set sram_edge [ord::dbu_to_microns [[$rob getBBox] xMax]]
+set pin_west [expr {$sram_edge + 2.16 + 0.3}]
+set pin_east [expr {$width - 0.2}]
+proc free_tracks {offset pitch} {
+  global straps pin_west pin_east
+  set tracks {}
+  for {set x [expr {$offset + $pitch * ceil(($pin_west - $offset) / $pitch)}]} {$x < $pin_east} {set x [expr {$x + $pitch}]} {
+    set clear 1
+    foreach strap $straps {
+      if {abs($x - $strap) < 0.11} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      lappend tracks [format %.3f $x]
     }
   }
-  if {$clear} {
-    lappend free_tracks $x
-  }
+  return $tracks
 }
+set tracks(M3) [free_tracks 0.009 0.036]
+set tracks(M5) [free_tracks 0.012 0.048]
+set pin_size(M3) {0.018 0.192}
+set pin_size(M5) {0.024 0.192}
 
 proc bus {name} {
   set bits {}
@@ -84,24 +98,43 @@ proc bus {name} {
   return [lmap bit [lsort -integer -decreasing -index 0 $bits] {lindex $bit 1}]
 }
 
+# Pins are spread evenly, each on the free track nearest its share of the edge. Bus bits alternate
+# between M5 and M3. Single-bit ports stay on M5, because the clock routes on M4 and M5 at both
+# levels and the handshakes, the reset and scan_en have the largest fanout.
 proc place_edge_pins {ports y} {
-  global free_tracks
+  global tracks pin_size pin_west pin_east
   set names {}
+  set single {}
   foreach port $ports {
-    lappend names {*}[bus $port]
+    set bits [bus $port]
+    lappend names {*}$bits
+    if {[llength $bits] == 1} {
+      lappend single $port
+    }
   }
   set count [llength $names]
-  set slots [llength $free_tracks]
-  if {$count > $slots} {
-    error "$count pins for $slots tracks"
+  if {$count > [llength $tracks(M3)] + [llength $tracks(M5)]} {
+    error "$count pins for [expr {[llength $tracks(M3)] + [llength $tracks(M5)]}] tracks"
   }
+  array set used {}
   set index 0
   foreach name $names {
-    set x [lindex $free_tracks [expr {int(($index + 0.5) * $slots / $count)}]]
-    place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.024 0.192} -force_to_die_boundary
+    set layer [expr {$index % 2 && $name ni $single ? "M3" : "M5"}]
+    set target [expr {$pin_west + ($index + 0.5) * ($pin_east - $pin_west) / $count}]
+    set best ""
+    foreach x $tracks($layer) {
+      if {![info exists used($layer,$x)] && ($best eq "" || abs($x - $target) < abs($best - $target))} {
+        set best $x
+      }
+    }
+    if {$best eq ""} {
+      error "no free $layer track for $name"
+    }
+    set used($layer,$best) 1
+    place_pin -pin_name $name -layer $layer -location [list $best $y] -pin_size $pin_size($layer) -force_to_die_boundary
     incr index
   }
-  puts "placed $count pins at y = $y"
+  puts "placed $count pins at y = $y from x = [format %.2f $pin_west] to [format %.2f $pin_east] um"
 }
 
 # cluster edge (south), west to east

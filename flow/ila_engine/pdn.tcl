@@ -25,6 +25,49 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 f
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# The stacks from the M2 rails up to the three straps beside each sram's pin edge (17.28, 18.36 and
+# 19.44 um) took M3 and M4 tracks every 0.54 um from the sram pins and their hold buffers.
+# Only every fourth stack is kept there, one every 2.16 um on each strap.
+set block [ord::get_db_block]
+set stacks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [$box xMax]
+  set x1 [expr {$x0 + [ord::microns_to_dbu 3.0]}]
+  set y0 [expr {[$box yMin] - [ord::microns_to_dbu 0.675]}]
+  set y1 [expr {[$box yMax] + [ord::microns_to_dbu 0.675]}]
+  foreach net {VDD VSS} {
+    foreach wire [[$block findNet $net] getSWires] {
+      foreach shape [$wire getWires] {
+        if {[$shape xMin] < $x0 || [$shape xMax] > $x1 || [$shape yMin] < $y0 || [$shape yMax] > $y1} {
+          continue
+        }
+        if {[$shape isVia]} {
+          set via [expr {[$shape getBlockVia] ne "NULL" ? [$shape getBlockVia] : [$shape getTechVia]}]
+          set part [regexp {^VIA(23|34|45)} [$via getName]]
+        } else {
+          set part [expr {[[$shape getTechLayer] getName] in {M3 M4} && [$shape getDY] < [ord::microns_to_dbu 0.1]}]
+        }
+        if {!$part} {
+          continue
+        }
+        set row [expr {round(([$shape yMin] + [$shape yMax]) / 2.0 / [ord::microns_to_dbu 0.27])}]
+        if {($row / 2) % 4} {
+          lappend stacks $shape
+        }
+      }
+    }
+  }
+}
+foreach shape $stacks {
+  odb::dbSBox_destroy $shape
+}
+puts "removed [llength $stacks] stack vias and pads beside the sram pin edges"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 write_db $dir/2_3_pdn.odb
