@@ -5,23 +5,30 @@ link_design ila_top
 read_sdc $::env(SDC_FUNC)
 
 # die and rows
+# the spine is 141 rows, 1.15 times the scan netlist's cell area over 0.53 of the die width, and the die
+# height follows from the engines, the spine and the edge rows
 # the outermost row on the north and south edges stays empty, because its rail would lie on the die edge where no via fits
-set die_width 228.096
-set die_height 436.59
 set row 0.27
+set edge 2.16
+set channel 4.32
+set spine_rows 141
+set spine [expr {$spine_rows * $row}]
+set engine_master [[ord::get_db] findMaster ila_engine]
+set engine_width [ord::dbu_to_microns [$engine_master getWidth]]
+set engine_height [ord::dbu_to_microns [$engine_master getHeight]]
+set die_width [expr {2 * $edge + 4 * $engine_width + 3 * $channel}]
+set die_height [expr {2 * $edge + 2 * $engine_height + $spine}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area "0 0 $die_width $die_height" \
   -core_area "0 $row $die_width [expr {$die_height - $row}]"
 source $platform/openRoad/make_tracks.tcl
+puts [format "die %.3f x %.3f um, spine %d rows (%.2f um)" $die_width $die_height $spine_rows $spine]
 
 # the top routes on M1 to M7, over the engines on M6 and M7, and leaves M8 and M9 to the supplies
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # engines
 # the north row is mirrored so that every cluster edge lies on the die edge and every spine edge faces the spine
-set edge 2.16
-set channel 4.32
-set spine 24.03
 set block [ord::get_db_block]
 set engines {}
 foreach inst [$block getInsts] {
@@ -29,9 +36,6 @@ foreach inst [$block getInsts] {
   if {![regexp {^u_eng([0-7])$} [$inst getName] -> index]} {
     error "unexpected engine instance [$inst getName]"
   }
-  set master [$inst getMaster]
-  set engine_width [ord::dbu_to_microns [$master getWidth]]
-  set engine_height [ord::dbu_to_microns [$master getHeight]]
   set x [expr {$edge + ($index % 4) * ($engine_width + $channel)}]
   if {$index < 4} {
     place_macro -macro_name [$inst getName] -orientation MX -exact \
@@ -90,16 +94,30 @@ foreach inst $engines {
 }
 
 # east and west pins
-# each group is centred on the spine, two tracks apart, and the wide pass-through groups reach beside the outer engines
-proc place_edge_pins {ports layer x} {
-  global spine_centre
-  set layer_object [[ord::get_db_tech] findLayer $layer]
-  set pitch [expr {2 * [ord::dbu_to_microns [$layer_object getPitch]]}]
-  set width [ord::dbu_to_microns [$layer_object getWidth]]
-  set y [expr {$spine_centre - [llength $ports] * $pitch / 2.0}]
+# each edge spreads its ports evenly over the free M4 and M6 tracks of the spine, in the order given,
+# so that no group funnels into a corner beside the outer engines
+proc spread_pins {ports x bottom top} {
+  set slots {}
+  foreach layer {M4 M6} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    foreach y [$grid getGridY] {
+      set y [ord::dbu_to_microns $y]
+      if {$y > $bottom + 0.2 && $y < $top - 0.2} {
+        lappend slots [list $y $layer]
+      }
+    }
+  }
+  set slots [lsort -real -index 0 $slots]
+  set count [llength $ports]
+  if {$count > [llength $slots]} {
+    error "$count pins for [llength $slots] tracks"
+  }
+  set index 0
   foreach port $ports {
+    lassign [lindex $slots [expr {int(($index + 0.5) * [llength $slots] / $count)}]] y layer
+    set width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
     place_pin -pin_name $port -layer $layer -location "$x $y" -pin_size "0.192 $width" -force_to_die_boundary
-    set y [expr {$y + $pitch}]
+    incr index
   }
 }
 proc port_names {pattern} {
@@ -109,10 +127,12 @@ proc port_names {pattern} {
   }
   return [lsort -dictionary $names]
 }
-set spine_centre [expr {$edge + $engine_height + $spine / 2.0}]
-place_edge_pins [port_names pcs_*] M4 $die_width
-place_edge_pins [port_names pt_out_data*] M6 $die_width
-place_edge_pins [port_names pt_in_data*] M6 0
-place_edge_pins [concat clk rst_n scan_en [port_names scan_in*] [port_names scan_out*]] M4 0
+set spine_bottom [expr {$edge + $engine_height}]
+set spine_top [expr {$spine_bottom + $spine}]
+set pt_out [port_names pt_out_data*]
+set pt_in [port_names pt_in_data*]
+spread_pins [concat [lrange $pt_out 0 255] [port_names pcs_*] [lrange $pt_out 256 end]] $die_width $spine_bottom $spine_top
+spread_pins [concat [lrange $pt_in 0 255] clk rst_n scan_en [port_names scan_in*] [port_names scan_out*] [lrange $pt_in 256 end]] \
+  0 $spine_bottom $spine_top
 
 write_db $::env(OUTPUT)

@@ -8,6 +8,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails and straps
+set die [[ord::get_db_block] getDieArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -15,17 +18,14 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 
 # the m6 pairs start inside the south band, and the north band, which their pitch misses, gets a pair of its own
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.744
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 435.174 -number_of_straps 1
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset [expr {$die_height - 1.416}] -number_of_straps 1
 
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
 
 # bump straps
 # offsets count from the core's corner to a strap's centre, and the core starts one row above the die
 # bump rows alternate between the rails, so each row's m8 straps carry its own rail
-set die [[ord::get_db_block] getDieArea]
 set core_y [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMin]]
-set die_width [ord::dbu_to_microns [$die dx]]
-set die_height [ord::dbu_to_microns [$die dy]]
 set pad 16.0
 set bump_pitch 50.0
 set columns [expr {int(($die_width - $pad) / $bump_pitch) + 1}]

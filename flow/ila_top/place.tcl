@@ -12,9 +12,78 @@ set start [clock seconds]
 # every port gets a buffer, which the placer pulls into the edge rows next to its pin
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
+# spine
+# the band between the engine rows, found from the engines
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set spine_bottom [$die yMax]
+set spine_top [$die yMin]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box yMax] < [$die yMax] / 2} {
+    set spine_bottom [expr {min($spine_bottom, [$box yMax])}]
+  } else {
+    set spine_top [expr {max($spine_top, [$box yMin])}]
+  }
+}
+
+# pass-through stages
+# each stage sits in a strip at its own edge of the spine, in the order of its pins, with every port buffer
+# between its flop and its pin. Left to the placer, the stages slide along the bus, and the busy east end
+# pushed the second stage up to 100 um away from pt_out_data. They are held during global placement
+# and legalized with the rest.
+set spine_rows [expr {($spine_top - $spine_bottom) / [ord::microns_to_dbu 0.27]}]
+set margin [ord::microns_to_dbu 0.432]
+set pass_cells {}
+foreach {stage port east} {u_pass.west_stage pt_in_data 0 u_pass.pt_out_data pt_out_data 1} {
+  set bits {}
+  for {set bit 0} {$bit < 512} {incr bit} {
+    set term [$block findBTerm "$port\[$bit\]"]
+    set flop [$block findInst "$stage\\\[$bit\\\]\$_DFF_P_"]
+    set buffer NULL
+    foreach iterm [[$term getNet] getITerms] {
+      set buffer [$iterm getInst]
+    }
+    if {$flop eq "NULL" || $buffer eq "NULL"} {
+      error "$port\[$bit\] has no pass-through flop or port buffer"
+    }
+    set box [$term getBBox]
+    lappend bits [list [expr {[$box yMin] + [$box yMax]}] $flop $buffer]
+  }
+  set used {}
+  set index 0
+  foreach entry [lsort -integer -index 0 $bits] {
+    lassign $entry -> flop buffer
+    set row [expr {$index * $spine_rows / 512}]
+    set y [expr {$spine_bottom + $row * [ord::microns_to_dbu 0.27]}]
+    set slot [expr {[dict exists $used $row] ? [dict get $used $row] : 0}]
+    set flop_width [[$flop getMaster] getWidth]
+    set buffer_width [[$buffer getMaster] getWidth]
+    set pair [expr {$flop_width + $buffer_width + 4 * [ord::microns_to_dbu 0.054]}]
+    if {$east} {
+      set x [expr {[$die xMax] - $margin - ($slot + 1) * $pair}]
+      set cells [list $flop $x $buffer [expr {$x + $pair - $buffer_width}]]
+    } else {
+      set x [expr {[$die xMin] + $margin + $slot * $pair}]
+      set cells [list $buffer $x $flop [expr {$x + $pair - $flop_width}]]
+    }
+    foreach {inst x} $cells {
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      lappend pass_cells $inst
+    }
+    dict set used $row [expr {$slot + 1}]
+    incr index
+  }
+}
+
 # global placement
-# the spine holds more logic than its first-cut size allows, and a high density keeps the overflow near it
-global_placement -timing_driven -routability_driven -density 0.8 -pad_left 1 -pad_right 1
+# the spine is sized for about half its area in cells, and a density of 0.7 spreads them over it
+global_placement -timing_driven -routability_driven -density 0.7 -pad_left 1 -pad_right 1
+foreach inst $pass_cells {
+  $inst setPlacementStatus PLACED
+}
 puts "global placement: [expr {[clock seconds] - $start}] s"
 
 # electrical and setup repair
@@ -33,20 +102,7 @@ puts "detailed placement: [expr {[clock seconds] - $start}] s"
 write_db $::env(OUTPUT)
 
 # cells and utilization
-# the spine is the band between the engine rows, and the edge rows hold the port buffers
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set spine_bottom [$die yMax]
-set spine_top [$die yMin]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  if {[$box yMax] < [$die yMax] / 2} {
-    set spine_bottom [expr {min($spine_bottom, [$box yMax])}]
-  } else {
-    set spine_top [expr {max($spine_top, [$box yMin])}]
-  }
-}
+# the edge rows beside the engines hold the cluster ports' buffers
 set spine_area [expr {[ord::dbu_to_microns [[$block getDieArea] dx]] * [ord::dbu_to_microns [expr {$spine_top - $spine_bottom}]]}]
 set cells 0
 set slvt 0

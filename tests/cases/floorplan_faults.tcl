@@ -38,7 +38,7 @@ if {[$block findInst u_eng0] ne "NULL"} {
   set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
   place_pin -pin_name {pt_out_data[0]} -layer M6 -location "$die_width 100.016" -pin_size {0.192 0.032} -force_to_die_boundary
   set box [lindex [[lindex [[$block findBTerm {scan_out[36]}] getBPins] 0] getBoxes] 0]
-  place_pin -pin_name {scan_out[36]} -layer M8 -location [list 0 [ord::dbu_to_microns [$box yMin]]] -pin_size {0.192 0.032} -force_to_die_boundary
+  place_pin -pin_name {scan_out[36]} -layer M8 -location [list 0 [ord::dbu_to_microns [$box yMin]]] -pin_size {0.192 0.064} -force_to_die_boundary
   odb::dbBTerm_destroy [$block findBTerm {scan_in[36]}]
   plain_flop $block
 } else {
