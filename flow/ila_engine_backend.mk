@@ -1,7 +1,8 @@
-.PHONY: engine-stitch engine-cts engine-route engine-finish engine-views engine-backend
+.PHONY: engine-stitch engine-cts engine-groute engine-route engine-finish engine-views engine-backend
 
 engine-stitch: $(ENGINE_DIR)/3_stitch.odb
 engine-cts: $(ENGINE_DIR)/4_cts.odb
+engine-groute: $(ENGINE_DIR)/5_1_grt.odb
 engine-route: $(ENGINE_DIR)/5_route.odb
 engine-finish: $(ENGINE_DIR)/6_final.gds
 engine-views: $(ENGINE_DIR)/ila_engine_ss.lib
@@ -16,8 +17,10 @@ $(ENGINE_DIR)/stitch.stamp: FORCE
 	@scripts/stamp.sh $@ flow/common/platform.tcl flow/ila_engine/scan_stitch.tcl
 $(ENGINE_DIR)/cts.stamp: FORCE
 	@scripts/stamp.sh $@ flow/common/platform.tcl flow/common/parasitics.tcl flow/ila_engine/cts.tcl constraints/ila_engine.func.sdc
+$(ENGINE_DIR)/groute.stamp: FORCE
+	@scripts/stamp.sh $@ flow/common/platform.tcl flow/common/parasitics.tcl flow/ila_engine/global_route.tcl constraints/ila_engine.func.sdc
 $(ENGINE_DIR)/route.stamp: FORCE
-	@scripts/stamp.sh $@ flow/common/platform.tcl flow/common/parasitics.tcl flow/ila_engine/route.tcl constraints/ila_engine.func.sdc
+	@scripts/stamp.sh $@ flow/common/platform.tcl flow/ila_engine/route.tcl
 $(ENGINE_DIR)/finish.stamp: FORCE
 	@scripts/stamp.sh $@ flow/common/platform.tcl flow/ila_engine/finish.tcl constraints/ila_engine.func.sdc $(ENGINE_PLATFORM)/KLayout/asap7.lyt
 $(ENGINE_DIR)/views.stamp: FORCE
@@ -31,8 +34,12 @@ $(ENGINE_DIR)/4_cts.odb: $(ENGINE_DIR)/3_stitch.odb $(ENGINE_DIR)/cts.stamp
 	$(ENGINE_TIME) $(ENGINE_OPENROAD) flow/ila_engine/cts.tcl > $(ENGINE_DIR)/4_cts.log 2>&1 || { tail -n 30 $(ENGINE_DIR)/4_cts.log; exit 1; }
 	@grep "^report" $(ENGINE_DIR)/4_cts.log
 
-# the router runs on 8 threads whatever THREADS says
-$(ENGINE_DIR)/5_route.odb: $(ENGINE_DIR)/4_cts.odb $(ENGINE_DIR)/route.stamp
+$(ENGINE_DIR)/5_1_grt.odb: $(ENGINE_DIR)/4_cts.odb $(ENGINE_DIR)/groute.stamp
+	$(ENGINE_TIME) $(ENGINE_OPENROAD) flow/ila_engine/global_route.tcl > $(ENGINE_DIR)/5_1_grt.log 2>&1 || { tail -n 30 $(ENGINE_DIR)/5_1_grt.log; exit 1; }
+	@grep -E "^report|Total overflow|^\[INFO GRT-0096\]" $(ENGINE_DIR)/5_1_grt.log
+
+# the detailed router runs on 8 threads whatever THREADS says
+$(ENGINE_DIR)/5_route.odb: $(ENGINE_DIR)/5_1_grt.odb $(ENGINE_DIR)/route.stamp
 	$(ENGINE_TIME) $(ENGINE_OPENROAD) flow/ila_engine/route.tcl > $(ENGINE_DIR)/5_route.log 2>&1 || { tail -n 30 $(ENGINE_DIR)/5_route.log; exit 1; }
 	@grep -E "^report|Total wire length =|Number of violations" $(ENGINE_DIR)/5_route.log
 

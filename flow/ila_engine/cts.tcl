@@ -6,9 +6,84 @@ source flow/common/parasitics.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set start [clock seconds]
 
+# Clock gates are split into copies of 16 registers each, placed among their registers. A gate
+# over 150 to 190 registers had its own tree of two or three levels below it, so it was clocked
+# 150 to 250 ps before the registers' mean arrival, from which the port budgets count, and the
+# enable paths from the ports missed setup.
+proc split_by_place {sinks groups} {
+  if {$groups == 1} {
+    return [list $sinks]
+  }
+  set points {}
+  foreach sink $sinks {
+    set box [[$sink getInst] getBBox]
+    lappend points [list $sink [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] > [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set points [lsort -integer -index $axis $points]
+  set low [expr {$groups / 2}]
+  set cut [expr {[llength $points] * $low / $groups}]
+  set first [lmap point [lrange $points 0 [expr {$cut - 1}]] {lindex $point 0}]
+  set second [lmap point [lrange $points $cut end] {lindex $point 0}]
+  return [concat [split_by_place $first $low] [split_by_place $second [expr {$groups - $low}]]]
+}
+
+proc move_to_centre {inst sinks} {
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    set box [[$sink getInst] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  $inst setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+  $inst setPlacementStatus PLACED
+}
+
+set block [ord::get_db_block]
+set gate_size 16
+set gates 0
+set copies 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set sinks [lsearch -all -inline -not -exact [lmap term [$gated getITerms] {expr {[$term isInputSignal] ? $term : ""}}] ""]
+  set groups [expr {([llength $sinks] + $gate_size - 1) / $gate_size}]
+  if {$groups < 2} {
+    continue
+  }
+  incr gates
+  set parts [split_by_place $sinks $groups]
+  move_to_centre $inst [lindex $parts 0]
+  set index 0
+  foreach part [lrange $parts 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$index"]
+    foreach term [$inst getITerms] {
+      set name [[$term getMTerm] getName]
+      if {$name ne "GCLK" && [$term getNet] ne "NULL"} {
+        [$copy findITerm $name] connect [$term getNet]
+      }
+    }
+    set net [odb::dbNet_create $block "[$gated getName]_copy$index"]
+    [$copy findITerm GCLK] connect $net
+    foreach sink $part {
+      $sink disconnect
+      $sink connect $net
+    }
+    move_to_centre $copy $part
+    incr copies
+  }
+}
+puts "clock gates: $gates split into [expr {$gates + $copies}]"
+detailed_placement
+
 # each SRAM is alone behind its clock gate. Left on that net for the build, the reorder buffer was
 # clocked at 182 ps against 466 ps for the latest flop (SS), so the SRAMs are taken off for the build.
-set block [ord::get_db_block]
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
