@@ -86,7 +86,14 @@ module eng_ctx (
   assign head_valid = fill != 2'd0;
   assign head_word = read_slot ? entry1 : entry0;
 
-  fill_bound: assert property (@(posedge clk) disable iff (!rst_n) fill <= 2'd2 && !(fill == 2'd2 && read_pending));
-  release_with_context: assert property (@(posedge clk) disable iff (!rst_n) !release_fire || head_valid);
+  // the assertions wait for a first reset, because every flop starts unknown at power-up
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen | !rst_n;
+  end
+
+  fill_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) fill <= 2'd2 && !(fill == 2'd2 && read_pending));
+  release_with_context: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !release_fire || head_valid);
 
 endmodule

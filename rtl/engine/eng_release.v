@@ -211,9 +211,16 @@ module eng_release (
     end
   end
 
-  push_into_free_stage: assert property (@(posedge clk) disable iff (!rst_n) !(push && skid_valid));
-  ring_bound: assert property (@(posedge clk) disable iff (!rst_n) tag_count <= 9'd256);
-  release_only_outstanding: assert property (@(posedge clk) disable iff (!rst_n) !release_fire || any_outstanding);
-  output_holds: assert property (@(posedge clk) disable iff (!rst_n) !($past(clu_rsp_valid && !clu_rsp_ready)) || (clu_rsp_valid && clu_rsp_data == $past(clu_rsp_data)));
+  // the assertions wait for a first reset, because every flop starts unknown at power-up
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen | !rst_n;
+  end
+
+  push_into_free_stage: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push && skid_valid));
+  ring_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) tag_count <= 9'd256);
+  release_only_outstanding: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !release_fire || any_outstanding);
+  output_holds: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !($past(clu_rsp_valid && !clu_rsp_ready)) || (clu_rsp_valid && clu_rsp_data == $past(clu_rsp_data)));
 
 endmodule

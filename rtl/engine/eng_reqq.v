@@ -188,10 +188,17 @@ module eng_reqq #(
     end
   end
 
-  both_grants: assert property (@(posedge clk) disable iff (!rst_n) !(iss_grant_lookup && iss_grant_cfg));
-  lookup_grant_presented: assert property (@(posedge clk) disable iff (!rst_n) !iss_grant_lookup || ($past(iss_lookup_valid) && count != 0));
-  config_grant_presented: assert property (@(posedge clk) disable iff (!rst_n) !iss_grant_cfg || ($past(iss_cfg_valid) && iss_cfg_valid));
-  queue_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push_lookup && queue_full));
-  hold_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push_config && hold_full));
+  // the assertions wait for a first reset, because every flop starts unknown at power-up
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen | !rst_n;
+  end
+
+  both_grants: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(iss_grant_lookup && iss_grant_cfg));
+  lookup_grant_presented: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !iss_grant_lookup || ($past(iss_lookup_valid) && count != 0));
+  config_grant_presented: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !iss_grant_cfg || ($past(iss_cfg_valid) && iss_cfg_valid));
+  queue_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push_lookup && queue_full));
+  hold_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push_config && hold_full));
 
 endmodule

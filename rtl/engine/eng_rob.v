@@ -224,7 +224,14 @@ module eng_rob (
     .read_data   (read_data)
   );
 
-  read_behind_write: assert property (@(posedge clk) disable iff (!rst_n) !(read_request && write_valid));
-  write_slot_outstanding: assert property (@(posedge clk) disable iff (!rst_n) !(write_valid && allocate && write_index == allocate_index));
+  // the assertions wait for a first reset, because every flop starts unknown at power-up
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen | !rst_n;
+  end
+
+  read_behind_write: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(read_request && write_valid));
+  write_slot_outstanding: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(write_valid && allocate && write_index == allocate_index));
 
 endmodule

@@ -60,12 +60,19 @@ module top_reqpath (
   assign path_engine = stage_engine[3];
   assign path_data = stage_data[3];
 
+  // the assertions wait for a first reset, because every flop starts unknown at power-up
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen | !rst_n;
+  end
+
   // each slot is written once
   genvar g;
   generate
     for (g = 0; g < 4; g = g + 1) begin : g_slot_check
-      assert property (@(posedge clk) disable iff (!rst_n) !(upstream_valid[g] && column_valid[g]));
-      assert property (@(posedge clk) disable iff (!rst_n) !(req_valid[g] && req_valid[g+4]));
+      assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(upstream_valid[g] && column_valid[g]));
+      assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(req_valid[g] && req_valid[g+4]));
     end
   endgenerate
 

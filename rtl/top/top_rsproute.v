@@ -84,6 +84,13 @@ module top_rsproute (
     rsp_data <= east_data;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) (rsp_valid & (rsp_valid - 8'd1)) == 8'd0);
+  // the assertions wait for a first reset, because every flop starts unknown at power-up
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen | !rst_n;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (rsp_valid & (rsp_valid - 8'd1)) == 8'd0);
 
 endmodule

@@ -133,7 +133,14 @@ module top_txpack #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && count == DEPTH[COUNT_BITS-1:0]));
+  // the assertions wait for a first reset, because every flop starts unknown at power-up
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen | !rst_n;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push && count == DEPTH[COUNT_BITS-1:0]));
 
   // two words a cycle, and only word 0 of the following request can share a cycle with a pop
   top_txslot u_slot0 (
