@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work in independent passes that were given only the requirements and the plan. Each pass worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets, the clock and power plans, and the design's own hazards), recomputed its budgets and reported only faults that it could show with a failing case. A second review of the revised plan added DR-12 to DR-17. DR-18 to DR-22 were found while the specification was written, and DR-23 by the testbench. The fixes are part of the plan, the Interface document and the specification.
+The plan was reviewed before any design work in independent passes that were given only the requirements and the plan. Each pass worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets, the clock and power plans, and the design's own hazards), recomputed its budgets and reported only faults that it could show with a failing case. A second review of the revised plan added DR-12 to DR-17. DR-18 to DR-22 were found while the specification was written, DR-23 by the testbench and DR-24 by the first placement of the top. The fixes are part of the plan, the Interface document and the specification.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,8 @@ The plan was reviewed before any design work in independent passes that were giv
      - medium
      - While an engine waits for its slot, no engine west of it is granted, and an engine granted meanwhile gives up its next turn.
      - ``+test=issue`` (share of each engine at least 30%)
+   * - DR-24
+     - The top's first synthesis has 3,986 um2 of scan-netlist cells against the plan's 2,400 um2. In the 89-row spine the placer puts 956 um2 of them into the edge rows beside the engines, the pass-through outputs miss setup by 58.9 ps and global routing leaves 4,894 overflows beside ``u_eng7``.
+     - high
+     - The plan's first-cut rule applied to the real netlist: a spine of 141 rows (38.07 um), a die of 228.096 x 450.63 um, the bump array re-centred, and the east and west pins spread over the spine's height. The outlines are fixed at RTL freeze from the first routed pass, as DR-7 requires.
+     - top placement and global route (``runs/top_spine.rst``), ``make check-utilization``

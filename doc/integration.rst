@@ -60,7 +60,7 @@ The top's netlist instantiates ``ila_engine`` eight times, and the engine netlis
 Floorplan abstract and pins
 ---------------------------
 
-The block is a rectangle of 228.096 um x 436.59 um. It uses every metal layer. M1 to M7 carry signals and M8 and M9 carry only the power grid, so no chip route may cross the block.
+The block is a rectangle of 228.096 um x 450.63 um. It uses every metal layer. M1 to M7 carry signals and M8 and M9 carry only the power grid, so no chip route may cross the block.
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +75,7 @@ The block is a rectangle of 228.096 um x 436.59 um. It uses every metal layer. M
      - south, each on its own engine's segment, from west to east
      - M5
    * - ``pcs_*``, ``pt_out_data``
-     - east, a field about 67 um tall centred on the spine (y = 218.3 um)
+     - east, a field centred on the spine (y = 225.315 um)
      - M4 and M6
    * - ``pt_in_data``, ``clk``, ``rst_n``, ``scan_*``
      - west, a field about 43 um tall centred on the spine
@@ -86,7 +86,7 @@ The port budgets are 400 ps at the cluster ports, 310 ps at the PCS ports and 44
 Power
 -----
 
-The block has one supply, VDD at 0.7 V nominal, and one ground, VSS. They are fed from the chip's bump array through 45 bumps at 50 um pitch, five columns at x = 14.05 um to 214.05 um and nine rows at y = 18.3 um to 418.3 um in block coordinates. Rows alternate between rails. VDD takes the rows at y = 18.3, 118.3, 218.3, 318.3 and 418.3 um, and VSS the other four. Within the block the static drop is at most 2.4% of the supply at peak power, which is 3% at 1.25 times peak. That is the die's share of the rail budget, so the package and board drop must fit in the chip's remainder.
+The block has one supply, VDD at 0.7 V nominal, and one ground, VSS. They are fed from the chip's bump array through 45 bumps at 50 um pitch, five columns at x = 14.05 um to 214.05 um and nine rows at y = 25.315 um to 425.315 um in block coordinates. Rows alternate between rails. VDD takes the rows at y = 25.315, 125.315, 225.315, 325.315 and 425.315 um, and VSS the other four. Within the block the static drop is at most 2.4% of the supply at peak power, which is 3% at 1.25 times peak. That is the die's share of the rail budget, so the package and board drop must fit in the chip's remainder.
 
 Scan
 ----

@@ -265,7 +265,7 @@ The SRAMs form one column on the engine's west side, with the reorder buffer nex
 Top
 ^^^
 
-The top's scan netlist is estimated at 2,400 um2 of cells, and the rule gives 1.15 x 2,400 / 0.53 = 5,208 um2, which is 22.8 um over the die width. The spine is 89 rows (24.03 um) over the full width, 5,481 um2, and its expected routed utilization is 2,760 / 5,481 = 50.4%. The four spare rows take the flops that the tally under Budgets adds to the plan's estimate. Utilization of the top is its routed standard-cell area over the spine's area.
+The plan estimated the top's scan netlist at 2,400 um2 and gave the spine 89 rows (24.03 um). The first synthesis has 3,986 um2, and the rule gives 1.15 x 3,986 / 0.53 = 8,648 um2, which is 37.9 um over the die width. The spine is therefore 141 rows (38.07 um) over the full width, 8,684 um2. A first placement in the 89-row spine held only 63.6% of the top's cells there and missed setup by 58.9 ps at the pass-through outputs. Utilization of the top is its routed standard-cell area over the spine's area.
 
 .. list-table::
    :header-rows: 1
@@ -280,16 +280,16 @@ The top's scan netlist is estimated at 2,400 um2 of cells, and the rule gives 1.
      - 4.32 um, no cells
      - 10 steps, against the 12 um limit
    * - spine
-     - 228.096 x 24.03 um
-     - 89 rows
+     - 228.096 x 38.07 um
+     - 141 rows
    * - edge rows
      - 2.16 um on every die edge
      - 8 rows and 5 steps, for the top's port buffers
    * - die
-     - 228.096 x 436.59 um
-     - 2 x 2.16 + 4 x 52.704 + 3 x 4.32 = 228.096 (528 steps), 2 x 2.16 + 2 x 204.12 + 24.03 = 436.59 (1,617 rows)
+     - 228.096 x 450.63 um
+     - 2 x 2.16 + 4 x 52.704 + 3 x 4.32 = 228.096 (528 steps), 2 x 2.16 + 2 x 204.12 + 38.07 = 450.63 (1,669 rows)
 
-The south-row engines are placed R0 at y = 2.16 um, with the cluster edge at the die's south edge. The north-row engines are placed MX at y = 230.31 um, so their cluster edge is at the north edge and both rows face the spine, which runs from y = 206.28 um to 230.31 um. Engine i of a row starts at x = 2.16 + 57.024 i um.
+The south-row engines are placed R0 at y = 2.16 um, with the cluster edge at the die's south edge. The north-row engines are placed MX at y = 244.35 um, so their cluster edge is at the north edge and both rows face the spine, which runs from y = 206.28 um to 244.35 um. Engine i of a row starts at x = 2.16 + 57.024 i um.
 
 Pins
 ^^^^
@@ -323,7 +323,7 @@ The spine cannot carry the 512-bit bus, the 200-bit response bus and the request
 Power grid
 ----------
 
-ASAP7 runs at 0.7 V typical. The bump array has a 50 um pitch in both directions and is centred on the die, with as many rows and columns as fit with each 16 um pad fully on the die. That is five columns from x = 14.05 um and nine rows from y = 18.3 um, 45 bumps. Rows alternate between rails. VDD takes the rows at y = 18.3, 118.3, 218.3, 318.3 and 418.3 um (25 bumps), and VSS the rows at 68.3, 168.3, 268.3 and 368.3 um (20 bumps). The VDD row at 218.3 um lies on the spine.
+ASAP7 runs at 0.7 V typical. The bump array has a 50 um pitch in both directions and is centred on the die, with as many rows and columns as fit with each 16 um pad fully on the die. That is five columns from x = 14.05 um and nine rows from y = 25.315 um, 45 bumps. Rows alternate between rails. VDD takes the rows at y = 25.315, 125.315, 225.315, 325.315 and 425.315 um (25 bumps), and VSS the rows at 75.315, 175.315, 275.315 and 375.315 um (20 bumps). The VDD row at 225.315 um lies on the spine.
 
 M8 and M9 carry only power. M8 straps run horizontally under each bump row, on that row's rail. M9 straps run vertically in VDD and VSS pairs under each bump column and beside the east and west edges. M6 and M7 carry sparse straps over the whole die and the via stacks down to the engines' M5 straps. Each engine's grid has follow-pin rails on M1 and M2 and vertical M5 straps, which are its supply pins. The M5 straps cross the SRAMs' M4 supply stripes, and extra straps run along each SRAM's pin edge, where the clock buffers gather.
 
