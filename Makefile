@@ -28,11 +28,11 @@ ci-function:
 	signoff run signoff/ila_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top-function -j 4
 	signoff run signoff/ila_engine.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/engine-function -j 3
 
-ci-flow: engine-place engine-check top-synth
+ci-flow: engine-place engine-check check-placed top-synth
 
 ci-early:
 	signoff run signoff/ila_engine.toml --early build/ila_engine/3_place.odb --out $(CI_OUT)/engine-early
-	signoff run signoff/ila_top.toml --early build/ila_top/synth.v --out $(CI_OUT)/top-early
+	signoff run signoff/ila_top.toml --early build/ila_top/1_synth.v --out $(CI_OUT)/top-early
 
 clean:
 	rm -rf build/*

@@ -120,4 +120,18 @@ check-ir-map-case: build/ila_engine/3_place.odb
 
 # every case must fail its check
 .PHONY: check-cases
-check-cases: check-reset-x-case check-passthrough-case check-vt-case check-utilization-case check-scan-shift-case check-flat-timing-case check-ir-map-case
+check-cases: check-reset-x-case check-passthrough-case check-vt-case check-utilization-case check-scan-shift-case check-flat-timing-case check-ir-map-case check-placed-case
+
+# macros and supplies of the placed engine, as CI holds them
+.PHONY: check-placed check-placed-case
+check-placed:
+	mkdir -p $(CHECKS_DIR)
+	DB=build/ila_engine/3_place.odb $(CHECK_OPENROAD) scripts/check_placed.tcl > $(CHECKS_DIR)/placed.log 2>&1; \
+	  status=$$?; grep -E "^(FAIL|check-)" $(CHECKS_DIR)/placed.log | tail -20 || echo "check-placed: FAIL no verdict"; exit $$status
+
+check-placed-case:
+	mkdir -p $(CHECKS_DIR)
+	! DB=build/ila_engine/3_place.odb FAULT=tests/cases/placed/faults.tcl $(CHECK_OPENROAD) scripts/check_placed.tcl > $(CHECKS_DIR)/placed_case.log 2>&1
+	grep -q "^FAIL macros .* overlap" $(CHECKS_DIR)/placed_case.log
+	grep -q "^FAIL .*/VDD has no supply net" $(CHECKS_DIR)/placed_case.log
+	grep "^check-placed: FAIL 2 faults" $(CHECKS_DIR)/placed_case.log

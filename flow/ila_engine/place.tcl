@@ -34,6 +34,9 @@ check_placement -verbose
 estimate_parasitics -placement
 puts "detailed placement: [expr {[clock seconds] - $start}] s"
 
+# port and repair buffers came after the grid, so their supply pins are joined here
+global_connect
+
 write_db $dir/3_place.odb
 
 # reports in func as sign-off reads it, with scan_en held low again
