@@ -18,10 +18,14 @@ The back end takes the placed engine (``build/ila_engine/3_place.odb``) to its G
      - ``cts.tcl``
      - ``4_cts.odb``
      - Clock tree, then setup and hold repair against the built tree
+   * - ``engine-groute``
+     - ``global_route.tcl``
+     - ``5_1_grt.odb``, ``5_1_congestion.rpt``
+     - Global route, repair on the routed estimate
    * - ``engine-route``
      - ``route.tcl``
-     - ``5_1_grt.odb``, ``5_route.odb``
-     - Global route, repair on the routed estimate, detailed route
+     - ``5_route.odb``, ``5_2_route_drc.rpt``
+     - Detailed route
    * - ``engine-finish``
      - ``finish.tcl``
      - ``6_final.odb``, ``.def``, ``.v``, ``.spef``, ``.gds``
@@ -67,7 +71,9 @@ Every ``SDFHx*`` flop is on one of four chains, from ``scan_in[k]`` to ``scan_ou
 Clock tree
 ----------
 
-The tree is built from LVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``, with ``BUFx12`` at the root) with sink clustering, and clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``). The tree builder puts the 39 clock gates on a macro tree of their own and the ungated flops on another, and balances the two with delay buffers. Each SRAM is alone behind its own clock gate. Left on that net for the build, the reorder buffer was clocked at 182 ps, against 466 ps for the latest flop at SS, so both SRAM clock pins are taken off their nets for the build and joined to them again afterwards. The reorder buffer is then clocked with the late flops (436 ps) and the context memory with the early ones (160 ps).
+The tree is built from LVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``, with ``BUFx12`` at the root) with sink clustering, and clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``). The tree builder puts the clock gates on a macro tree of their own and the ungated flops on another, and balances the two with delay buffers.
+
+Before the build, each clock gate with more than 16 registers is split into copies of the same ``ICGx1`` cell, one for each group of at most 16 registers. The groups are cut by recursive bisection of the registers' positions, each copy shares the clock, enable and test enable of its original, and each gate is placed at the centre of its group before legalization. The 35 gates of 64 to 192 registers become 259. Unsplit, each gate had a tree of two or three levels below it and was clocked 150 ps to 250 ps before the registers' mean arrival, which is where the port budgets count from. The enable paths from the ports (``clu_rsp_ready`` into the output and skid gates of ``u_release`` worst) then missed setup by up to 93 ps after global routing. Split, every gated branch has one buffer level, and the gate of the worst enable path is clocked 116 ps before the mean arrival. Each SRAM is alone behind its own clock gate. Left on that net for the build, the reorder buffer was clocked at 182 ps, against 466 ps for the latest flop at SS, so both SRAM clock pins are taken off their nets for the build and joined to them again afterwards. The reorder buffer is then clocked with the late flops (436 ps) and the context memory with the early ones (160 ps).
 
 After the tree, ``::clock_tree_built`` is set and the func SDC is read again, so that the port budgets count from the mean arrival of the built tree. Setup is repaired in func with a margin of 10 ps. For hold repair the case analysis on ``scan_en`` is lifted, so that the shift paths (``QN`` to ``SI``) get their buffers, and hold is repaired at both corners with a margin of 6 ps. Flat timing of the top reads hold inside the engine 4 to 6 ps worse than the engine alone, and the margin covers that.
 
