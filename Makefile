@@ -23,6 +23,7 @@ ci:
 	cat $(CI_OUT)/function.log; \
 	test $$flow = 0 && test $$status = 0
 	$(MAKE) --no-print-directory ci-early
+	@python3 scripts/ci_summary.py $(CI_OUT)
 
 ci-function:
 	signoff run signoff/ila_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top-function -j 4
