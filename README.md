@@ -4,7 +4,7 @@ Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in A
 
 ![placed engine](runs/pictures/ila_engine_placed.png)
 
-**Status: not signed off.** Both levels are synthesized, scan-replaced and placed on designed floorplans, the top is globally routed, and the engine is being taken to GDS. No level has a complete `signoff run` with SIGNOFF PASS yet. Open items stand in `signoff/pending`.
+**Status: not signed off.** Both levels are synthesized, scan-replaced and placed on designed floorplans, and both are being taken through the clock tree and routing. No level has a complete `signoff run` with SIGNOFF PASS yet. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -19,7 +19,9 @@ Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in A
 | Line and branch coverage, engine | 90% | 100% / 100% | `build/so-engine-mut`, commit `303a16b` |
 | Engine cells (`REQ_DEPTH` 12) | 46,000 in the limits | 18,128 synthesized, 18,757 placed | `runs/engine_depth.rst` |
 | Engine placed setup, SS, `func` | no worse than -44 ps | +2.1 ps | `runs/engine_place_fanout.rst`, commit `dd4085a` |
+| Top placed setup, SS, `func` | no worse than -44 ps | +43.6 ps (issue loop met) | `runs/top_spine.rst`, commit `f1e0f93` |
 | Engine utilization, placed | 53% routed | 47.6% | `make check-utilization`, commit `ccf8efc` |
+| Spine utilization, placed | 53% routed | 45.2% (141-row spine) | top placement log, commit `f1e0f93` |
 | SLVT share, engine / top / whole | at most 35% | 15.6% / 8.5% / 14.4% | `make check-vt`, placed databases |
 | Pass-through register stages | exactly 2 | 2 on all 512 bits | `make check-passthrough`, synthesized top |
 | Control outputs known after reset | none unknown | none unknown | `make check-reset-x`, commit `e45c46b` |
