@@ -26,6 +26,10 @@ The back end takes the placed engine (``build/ila_engine/3_place.odb``) to its G
      - ``route.tcl``
      - ``5_route.odb``, ``5_2_route_drc.rpt``
      - Detailed route
+   * - ``engine-eco``
+     - ``eco.tcl``
+     - ``5_3_eco.odb``
+     - Extracted timing, and repair with rerouting where it misses
    * - ``engine-finish``
      - ``finish.tcl``
      - ``6_final.odb``, ``.def``, ``.v``, ``.spef``, ``.gds``
@@ -82,9 +86,14 @@ The rows between each SRAM and its outer edge are kept for the port nets that tu
 Routing
 -------
 
-Signals are routed on M2 to M5 and the clock on M4 and M5, with a global adjustment of 0.25 on every layer, and nothing is routed above M5. Global routing does not converge where the SRAMs' pin edges meet the port bands. With the bands free of cells, 385 overflows of 935,000 resources remained after 5 rounds and 642 after 100, at the north-east corner of the reorder buffer and the south-east corner of the context memory. Global routing therefore runs 10 rounds and keeps its overflow (``-allow_congestion``), and the detailed router must clear it. After global routing, electrical, setup and hold repair run again on the routed estimate with the margins above, and the moved nets are routed again incrementally. The detailed router runs with 8 threads and takes its layers from ``set_routing_layers``, and its violations are written to ``5_2_route_drc.rpt``.
+Signals are routed on M2 to M5 and the clock on M4 and M5, with a global adjustment of 0.25 on every layer, and nothing is routed above M5. Global routing runs up to 30 extra rounds and keeps any overflow it cannot remove (``-allow_congestion``), so that the run reaches its report. A run is judged at ``engine-groute``: with overflow left, or with setup far from met, detailed routing is not started. After global routing, electrical, setup and hold repair run again on the routed estimate with the margins above, and the moved nets are routed again incrementally. The detailed router (``engine-route``) runs with 8 threads on the saved guides and takes its layers from ``set_routing_layers``. Its violations are written to ``5_2_route_drc.rpt``.
 
-The engine does not yet route. In the router's first pass, five nets into the context memory's pins (``wd_in`` and ``read_data`` bits, in route boxes from x = 15.96 um to 19.95 um and y = 8 um to 44 um) found no path, and the router stopped with DRT-0255. That pin edge holds the 2.16 um soft keep-out with the SRAM's hold buffers and the supply via stacks of the edge straps, which land on M3 and M4 in every second row at x = 18.36 um and 19.44 um. The cause is not established yet, so finishing and the views have not run on a routed database.
+With the pins east of the SRAMs and the SRAMs on the track grid, global routing ends without overflow after three extra rounds, at 32.6% of the resources used. Before, it left 642 overflows after 100 rounds at the SRAMs' outer corners, and the detailed router stopped in its first pass at the context memory's off-grid pins (DRT-0255).
+
+ECO
+---
+
+``eco.tcl`` extracts the routed database and times it at both corners, with ``scan_en`` free for hold. If setup and hold are met it saves the database unchanged as ``5_3_eco.odb``. Otherwise it repairs setup (margin 2 ps) and hold (margin 4 ps) on the extracted parasitics, without buffer removal, pin swaps or gate cloning, so that every change is a new or resized cell. Only those cells are legalized, with every other cell locked, and the wires of their nets are removed and routed again by an incremental global route and the detailed router.
 
 Finishing
 ---------

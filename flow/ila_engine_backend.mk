@@ -1,8 +1,9 @@
-.PHONY: engine-stitch engine-cts engine-groute engine-route engine-finish engine-views engine-backend
+.PHONY: engine-stitch engine-cts engine-groute engine-route engine-eco engine-finish engine-views engine-backend
 
 engine-stitch: $(ENGINE_DIR)/3_stitch.odb
 engine-cts: $(ENGINE_DIR)/4_cts.odb
 engine-groute: $(ENGINE_DIR)/5_1_grt.odb
+engine-eco: $(ENGINE_DIR)/5_3_eco.odb
 engine-route: $(ENGINE_DIR)/5_route.odb
 engine-finish: $(ENGINE_DIR)/6_final.gds
 engine-views: $(ENGINE_DIR)/ila_engine_ss.lib
@@ -21,6 +22,8 @@ $(ENGINE_DIR)/groute.stamp: FORCE
 	@scripts/stamp.sh $@ flow/common/platform.tcl flow/common/parasitics.tcl flow/ila_engine/global_route.tcl constraints/ila_engine.func.sdc
 $(ENGINE_DIR)/route.stamp: FORCE
 	@scripts/stamp.sh $@ flow/common/platform.tcl flow/ila_engine/route.tcl
+$(ENGINE_DIR)/eco.stamp: FORCE
+	@scripts/stamp.sh $@ flow/common/platform.tcl flow/ila_engine/eco.tcl constraints/ila_engine.func.sdc
 $(ENGINE_DIR)/finish.stamp: FORCE
 	@scripts/stamp.sh $@ flow/common/platform.tcl flow/ila_engine/finish.tcl constraints/ila_engine.func.sdc $(ENGINE_PLATFORM)/KLayout/asap7.lyt
 $(ENGINE_DIR)/views.stamp: FORCE
@@ -43,16 +46,22 @@ $(ENGINE_DIR)/5_route.odb: $(ENGINE_DIR)/5_1_grt.odb $(ENGINE_DIR)/route.stamp
 	$(ENGINE_TIME) $(ENGINE_OPENROAD) flow/ila_engine/route.tcl > $(ENGINE_DIR)/5_route.log 2>&1 || { tail -n 30 $(ENGINE_DIR)/5_route.log; exit 1; }
 	@grep -E "^report|Total wire length =|Number of violations" $(ENGINE_DIR)/5_route.log
 
-# the .lyt finds its LEFs from the DEF's folder, so the run-time copy is written there with relative paths
-$(ENGINE_DIR)/6_final.gds: $(ENGINE_DIR)/5_route.odb $(ENGINE_DIR)/finish.stamp
+# extraction and timing on the routed database, and repair with routing of the changed nets where it misses
+$(ENGINE_DIR)/5_3_eco.odb: $(ENGINE_DIR)/5_route.odb $(ENGINE_DIR)/eco.stamp
+	$(ENGINE_TIME) $(ENGINE_OPENROAD) flow/ila_engine/eco.tcl > $(ENGINE_DIR)/5_3_eco.log 2>&1 || { tail -n 30 $(ENGINE_DIR)/5_3_eco.log; exit 1; }
+	@grep -E "^report" $(ENGINE_DIR)/5_3_eco.log
+
+# The .lyt finds its LEFs from the DEF's folder, so the run-time copy is written there with relative paths.
+# The DEF's 1,000 units a micron are read exactly into the kit's 4,000, so klayout's warning on them is allowed.
+$(ENGINE_DIR)/6_final.gds: $(ENGINE_DIR)/5_3_eco.odb $(ENGINE_DIR)/finish.stamp
 	$(ENGINE_TIME) $(ENGINE_OPENROAD) flow/ila_engine/finish.tcl > $(ENGINE_DIR)/6_final.log 2>&1 || { tail -n 30 $(ENGINE_DIR)/6_final.log; exit 1; }
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ENGINE_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(ENGINE_DIR)/klayout.lyt --lef-files $(ENGINE_CELL_LEFS) --reference-dir $(ENGINE_DIR)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=ila_engine -rd in_def=$(ENGINE_DIR)/6_final.def \
 	  -rd in_files="$(ENGINE_CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(ENGINE_DIR)/klayout.lyt \
-	  -rd out_file=$@.part -r $(FLOW_HOME)/util/def2stream.py > $(ENGINE_DIR)/6_gds.log 2>&1 || { tail -n 30 $(ENGINE_DIR)/6_gds.log; exit 1; }
-	! grep -i "warning\|error" $(ENGINE_DIR)/6_gds.log | grep -v "Matches GDS_ALLOW_EMPTY"
-	mv $@.part $@
+	  -rd out_file=$(ENGINE_DIR)/6_final.part.gds -r $(FLOW_HOME)/util/def2stream.py > $(ENGINE_DIR)/6_gds.log 2>&1 || { tail -n 30 $(ENGINE_DIR)/6_gds.log; exit 1; }
+	! grep -i "warning\|error" $(ENGINE_DIR)/6_gds.log | grep -v "Matches GDS_ALLOW_EMPTY\|DEF UNITS does not match reader DBU"
+	mv $(ENGINE_DIR)/6_final.part.gds $@
 	@grep "^report" $(ENGINE_DIR)/6_final.log
 
 # each corner's Liberty in a session of its own, so that no corner takes another's delays

@@ -1,6 +1,6 @@
 source flow/common/platform.tcl
 set dir $::env(ENGINE_DIR)
-read_db $dir/5_route.odb
+read_db $dir/5_3_eco.odb
 set block [ord::get_db_block]
 set start [clock seconds]
 
@@ -11,15 +11,20 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-# fill every row. Plain fillers only: decap cells added after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill every row, with plain fillers only: decap cells added after routing can break spacing to the
+# wires. The filler takes the implant of its neighbours, so each vt has its own.
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
 # the database and the DEF are written before extraction, which drops the router's patches
 write_db $dir/6_final.odb
 write_def $dir/6_final.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $dir/6_final.v
+write_verilog -remove_cells $fillers $dir/6_final.v
 
 # extraction, one spef read for each corner
 define_process_corner -ext_model_index 0 X

@@ -27,9 +27,10 @@ view.load_layout(def_file, options, True)
 view.max_hier()
 view.add_missing_layers()
 
-# cells by their M1 pins, outlines in grey, supply straps and pins on M5
+# cells by their M1 pins, outlines in grey, supply straps and pins on M5, pins on M3
 styles = {
     "M1.PIN": (0x303030, 0),
+    "M3.PIN": (0x2e8b57, 0),
     "M5.PIN": (0x4169e1, 0),
     "OUTLINE": (0x909090, 1),
     "PLACEMENT_BLK": (0xff8c00, 1),

@@ -4,7 +4,6 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 # abstract for the top: signal pins, the M5 straps as supply pins, M1 to M5 blocked whole
 if {![info exists ::env(VIEW_CORNER)]} {
   read_db $dir/6_final.odb
-  set block [ord::get_db_block]
   write_abstract_lef -bloat_occupied_layers $dir/ila_engine.raw.lef
   set file [open $dir/ila_engine.raw.lef]
   set text [read $file]
@@ -16,29 +15,14 @@ if {![info exists ::env(VIEW_CORNER)]} {
     regsub {CLASS BLOCK ;\n} $text "CLASS BLOCK ;\n  SYMMETRY X Y ;\n" text
   }
 
-  set scale [expr {double([$block getDbUnitsPerMicron])}]
-  set pins ""
-  foreach {name use} {VDD POWER VSS GROUND} {
-    append pins "  PIN $name\n    DIRECTION INOUT ;\n    USE $use ;\n    PORT\n      LAYER M5 ;\n"
-    set straps 0
-    foreach wire [[$block findNet $name] getSWires] {
-      foreach box [$wire getWires] {
-        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
-          continue
-        }
-        append pins [format "        RECT %.3f %.3f %.3f %.3f ;\n" [expr {[$box xMin] / $scale}] [expr {[$box yMin] / $scale}] \
-          [expr {[$box xMax] / $scale}] [expr {[$box yMax] / $scale}]]
-        incr straps
-      }
-    }
-    append pins "    END\n  END $name\n"
-    puts "$name: $straps straps on M5"
-    if {!$straps} {
-      error "no M5 strap on $name"
+  # write_abstract_lef gives the supply nets' M5 straps as their pins
+  foreach name {VDD VSS} {
+    if {![regexp "\n  PIN $name\n\[^\n\]*\n\[^\n\]*\n    PORT\n      LAYER M5 ;" $text]} {
+      error "no M5 pin for $name in the abstract"
     }
   }
-  if {![regsub {\n  OBS\n} $text "\n$pins  OBS\n" text] || ![string match "*SYMMETRY X Y ;*" $text]} {
-    error "abstract has no obstruction or no symmetry"
+  if {![string match "*SYMMETRY X Y ;*" $text]} {
+    error "no symmetry in the abstract"
   }
   set file [open $dir/ila_engine.lef w]
   puts -nonewline $file $text

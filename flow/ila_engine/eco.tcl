@@ -1,0 +1,104 @@
+source flow/common/platform.tcl
+set_thread_count 8
+set dir $::env(ENGINE_DIR)
+read_db $dir/5_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/ila_engine.func.sdc
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set block [ord::get_db_block]
+set start [clock seconds]
+
+proc extract {name} {
+  global dir platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $dir/$name.spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $dir/$name.spef
+  }
+}
+
+# hold is judged with scan_en free, so that the shift paths count too
+proc report_eco {stage} {
+  foreach corner {ss ff} {
+    puts "report $stage setup $corner: worst [format %.1f [sta::worst_slack -corner $corner -max]] ps, total [format %.1f [sta::total_negative_slack -corner $corner -max]] ps"
+  }
+  unset_case_analysis [get_ports scan_en]
+  foreach corner {ss ff} {
+    puts "report $stage hold $corner: worst [format %.1f [sta::worst_slack -corner $corner -min]] ps, total [format %.1f [sta::total_negative_slack -corner $corner -min]] ps"
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  puts "report $stage run time: [expr {[clock seconds] - $::start}] s"
+}
+
+# routed parasitics, one spef read for each corner
+define_process_corner -ext_model_index 0 X
+extract 5_3_routed
+report_eco "routed"
+set setup_miss [expr {[sta::worst_slack -corner ss -max] < 0}]
+unset_case_analysis [get_ports scan_en]
+set hold_miss [expr {min([sta::worst_slack -corner ss -min], [sta::worst_slack -corner ff -min]) < 0}]
+set_case_analysis 0 [get_ports scan_en]
+report_checks -path_delay max -corner ss -group_path_count 5 -endpoint_path_count 1 -format end
+if {!$setup_miss && !$hold_miss} {
+  puts "report eco: nothing to repair"
+  write_db $dir/5_3_eco.odb
+  exit
+}
+
+# Repair on the extracted parasitics. Buffer removal, pin swaps and gate cloning are left out,
+# so that every change is a new or resized cell and only its nets need new wires.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set_routing_layers -signal M2-M5 -clock M4-M5
+set_global_routing_layer_adjustment M2-M5 0.25
+global_route -start_incremental
+if {$setup_miss} {
+  repair_timing -setup -setup_margin 2 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+}
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 4 -allow_setup_violations
+set_case_analysis 0 [get_ports scan_en]
+
+# only new and resized cells move in legalization
+set changed {}
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# the nets of the changed cells are routed again
+set nets {}
+foreach inst $changed {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+}
+foreach net $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "report eco: [llength $changed] new or resized cells, [llength $nets] nets routed again"
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $dir/5_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+write_db $dir/5_3_eco.odb
+
+extract 5_3_eco
+report_eco "eco"
+report_checks -path_delay max -corner ss -group_path_count 3 -digits 1
