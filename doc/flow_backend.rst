@@ -98,13 +98,13 @@ ECO
 Finishing
 ---------
 
-Every row is filled with ``FILLER`` and ``FILLERxp5`` cells. Decap cells are not used, because decap added after routing can break spacing to the wires. ``global_connect`` then joins the new cells to ``VDD`` and ``VSS``. The database, the DEF and the netlist (without fill) are written before extraction, which drops the router's patches. Parasitics are extracted with the platform's rules into ``6_final.spef``, which is read once for each corner for the final timing report.
+Every row is filled with ``FILLER`` and ``FILLERxp5`` cells of all three Vt flavours, since a filler must match the implant of its neighbours (DPL-0050 with LVT fillers alone). Decap cells are not used, because decap added after routing can break spacing to the wires. ``global_connect`` then joins the new cells to ``VDD`` and ``VSS``. The database, the DEF and the netlist (without fill) are written before extraction, which drops the router's patches. Parasitics are extracted with the platform's rules into ``6_final.spef``, which is read once for each corner for the final timing report.
 
-The GDS is streamed by the platform's ``def2stream.py`` with the platform's ``asap7.lyt``, which holds the layer map, and with the cells kept as instances from the kit's GDS. The LEF paths of a ``.lyt`` count from the DEF's folder, so the make rule writes a run-time copy (``build/ila_engine/klayout.lyt``) whose LEF paths are relative to ``build/ila_engine/``. The SRAMs have no GDS (``GDS_ALLOW_EMPTY``). The rule fails on any warning or error of the stream other than those SRAM cells.
+The GDS is streamed by the platform's ``def2stream.py`` with the platform's ``asap7.lyt``, which holds the layer map, and with the cells kept as instances from the kit's GDS. The LEF paths of a ``.lyt`` count from the DEF's folder, so the make rule writes a run-time copy (``build/ila_engine/klayout.lyt``) whose LEF paths are relative to ``build/ila_engine/``. The SRAMs have no GDS (``GDS_ALLOW_EMPTY``). The rule fails on any warning or error of the stream other than those SRAM cells and klayout's note that the DEF's 1,000 units a micron differ from the kit's 4,000, which are read exactly.
 
 Views
 -----
 
-``ila_engine.lef`` is written by ``write_abstract_lef -bloat_occupied_layers``, which blocks M1 to M5 whole. It carries ``SYMMETRY X Y``, since the north row of engines is placed MX, and every M5 strap of ``VDD`` and ``VSS`` is added as a supply pin.
+``ila_engine.lef`` is written by ``write_abstract_lef -bloat_occupied_layers``, which blocks M1 to M5 whole. It carries ``SYMMETRY X Y``, since the north row of engines is placed MX. The abstract gives the M5 straps of ``VDD`` and ``VSS`` as the supply pins, and the stage fails if either net has no M5 pin.
 
 Each Liberty model is written by ``write_timing_model`` in a session of its own with only that corner's Liberty loaded (SS, TT or FF), because with several corners loaded every view gets the slow clock-to-output. The session reads the routed parasitics and a copy of the func SDC without ``set_driving_cell``, which the model would otherwise count into every arc. The case analysis on ``scan_en`` is lifted, so that the model keeps the shift arcs for the top's shift mode.
