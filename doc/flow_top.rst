@@ -1,7 +1,7 @@
 Top-level flow
 ==============
 
-The top level ``ila_top`` places eight copies of the hardened engine in two rows of four and holds its own logic in a spine between the rows. Synthesis runs in OpenROAD-flow-scripts with the shared script and settings of ``flow/common``, with ``ila_engine`` as a black box known only by its abstract (LEF and Liberty). Floorplan, scan replacement, power grid, placement and global routing are the project's own OpenROAD stages in ``flow/ila_top/``. Each stage saves a database under ``build/ila_top/`` and is rerun when the content of its inputs changes. OpenROAD runs with 4 threads.
+The top level ``ila_top`` places eight copies of the hardened engine in two rows of four and holds its own logic in a spine between the rows. Synthesis runs in OpenROAD-flow-scripts with the shared script and settings of ``flow/common``, up to the netlist alone. ``ila_engine`` is a black box there, taken with its ports from its own RTL, so synthesis needs no view of the engine and runs on a checkout where the engine has not been built. The engine's abstract (LEF) and Liberty are read from the floorplan on. Floorplan, scan, power grid, placement, global routing and the back end are the project's own OpenROAD stages in ``flow/ila_top/``. Each stage saves a database under ``build/ila_top/`` and is rerun when the content of its inputs changes. OpenROAD runs with ``TOP_THREADS`` threads (default 8).
 
 .. list-table::
    :header-rows: 1
@@ -11,7 +11,7 @@ The top level ``ila_top`` places eight copies of the hardened engine in two rows
      - Output
      - Work
    * - ``top-synth``
-     - ``flow/common/synth.tcl``
+     - ``flow/common/synth.tcl``, ``synth_blackbox.tcl``
      - ``1_synth.v``
      - Synthesis at the slow corner, engine as a black box
    * - ``top-floorplan``
@@ -29,22 +29,38 @@ The top level ``ila_top`` places eight copies of the hardened engine in two rows
    * - ``top-place``
      - ``flow/ila_top/place.tcl``
      - ``3_place.odb``
-     - Port buffers, timing-driven placement, repair and the placed timing report
+     - Port buffers, pass-through stages at their edges, timing-driven placement, repair and the placed timing report
    * - ``top-groute``
      - ``flow/ila_top/groute.tcl``
      - ``5_1_groute.odb``, ``congestion.rpt``
-     - Global route on M2 to M7, timing on its parasitics and the two pictures
-   * - ``top-check``
+     - Global route of the placed design on M2 to M7, timing on its parasitics and the two pictures
+   * - ``top-check``, ``top-check-faults``
      - ``scripts/check_floorplan.tcl``
      -
-     - Floorplan and scan targets on the placed database
+     - Floorplan and scan targets on the placed database, and the check's own failing case
+   * - ``top-stitch``
+     - ``flow/ila_top/scan_stitch.tcl``
+     - ``3_stitch.odb``, ``scan_chains.txt``
+     - The top's five scan chains stitched by placement
+   * - ``top-cts``
+     - ``flow/ila_top/cts.tcl``
+     - ``4_cts.odb``
+     - Clock gates split, clock tree, repair at both corners
+   * - ``top-route``
+     - ``flow/ila_top/route.tcl``
+     - ``5_1_grt.odb``, ``5_route.odb``
+     - Global route, repair on its parasitics, detailed route on M1 to M7
+   * - ``top-finish``
+     - ``flow/ila_top/finish.tcl``
+     - ``6_final.odb``, ``.def``, ``.v``, ``.spef``, ``.gds``
+     - Fill, supply connection, extraction, final timing and the GDS
 
-Until the engine flow writes ``build/ila_engine/ila_engine_ss.lib``, the top reads a provisional Liberty view with the engine's port list, 85 ps from clock to output and 45 ps of setup. Timing at the engine's pins is an estimate until then.
+The engine views are the routed abstract ``build/ila_engine/ila_engine.lef`` and the Liberty files ``ila_engine_ss.lib`` and ``ila_engine_ff.lib`` once the engine flow has written them. Until then the top reads the placed abstract ``ila_engine_placed.lef`` (``make engine-abstract``) and a provisional Liberty view, which ``provisional_lib.tcl`` writes from the abstract's pins into ``build/ila_top/provisional/``. It gives every engine output 85 ps from clock to output and every input 45 ps of setup and 10 ps of hold, with no clock insertion delay. Timing at the engine's pins is an estimate until the engine's own views exist. The top's rules never build an engine view themselves, because the engine flow owns them.
 
 Floorplan
 ---------
 
-The outline is the plan's first cut, 228.096 um x 436.59 um (528 steps of 0.432 um by 1,617 rows of 0.27 um). Every region below starts on that grid.
+The outline follows the plan's first-cut rule, applied to the top's first synthesized netlist. Its scan netlist has 3,986 um2 of cells, against the plan's estimate of 2,400 um2. The rule sizes the spine as 1.15 x 3,986 / 0.53 = 8,649 um2, which is 37.92 um over the die width of 228.096 um. The spine is rounded up to 141 rows (38.07 um, 8,684 um2), so its expected routed utilization is 1.15 x 3,986 / 8,684 = 52.8%. The die is then 2 x 2.16 + 2 x 204.12 + 38.07 = 450.63 um tall (1,669 rows) and 228.096 um wide (528 steps of 0.432 um). ``floorplan.tcl`` derives the die from the engine's size, the edge rows, the channels and the spine's row count.
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +71,7 @@ The outline is the plan's first cut, 228.096 um x 436.59 um (528 steps of 0.432 
      - Contents
    * - engines ``u_eng0`` to ``u_eng3``
      - 52.704 um x 204.12 um
-     - north row, x = 2.16 + 57.024 c, y = 230.31, MX
+     - north row, x = 2.16 + 57.024 c, y = 244.35, MX
      - engine, cluster edge on the die's north edge
    * - engines ``u_eng4`` to ``u_eng7``
      - 52.704 um x 204.12 um
@@ -66,15 +82,15 @@ The outline is the plan's first cut, 228.096 um x 436.59 um (528 steps of 0.432 
      - between neighbouring engines
      - no rows, hard placement blockage
    * - spine
-     - full width x 24.03 um (89 rows)
-     - y = 206.28 to 230.31
+     - full width x 38.07 um (141 rows)
+     - y = 206.28 to 244.35
      - the top's logic
    * - edge rows
      - 2.16 um (8 rows) along each die edge
      - north and south bands, and the columns beside the outer engines
      - port buffers
 
-Here c is the engine's column (0 to 3, west to east). The floorplan finds the engines by their master and their instance names and derives each position from the engine's size, the edge rows, the channels and the spine. The outermost row of the north and south bands stays empty, because its rail would lie on the die edge, where no via fits, so each band holds seven rows of cells. Rows are cut under the engines, and the pieces left in the channels are removed. Taps are placed every 25 um on every remaining row, with an endcap at each end.
+Here c is the engine's column (0 to 3, west to east). The floorplan finds the engines by their master and their instance names. The outermost row of the north and south bands stays empty, because its rail would lie on the die edge, where no via fits, so each band holds seven rows of cells. Rows are cut under the engines, and the pieces left in the channels are removed. Taps are placed every 25 um on every remaining row, with an endcap at each end.
 
 Pins
 ----
@@ -90,29 +106,21 @@ Pins
      - north for i = 0 to 3, south for i = 4 to 7
      - the engine pin's layer (M5)
      - straight outside the pin of ``u_eng<i>``, at its x
-   * - ``pcs_*`` (262)
-     - east
-     - M4
-     - two tracks apart (0.096 um), centred on the spine, 25.2 um
-   * - ``pt_out_data`` (512)
-     - east
-     - M6
-     - two tracks apart (0.128 um), centred on the spine, 65.5 um
-   * - ``pt_in_data`` (512)
-     - west
-     - M6
-     - as ``pt_out_data``
-   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out`` (75)
-     - west
-     - M4
-     - two tracks apart, centred on the spine, 7.2 um
+   * - ``pt_out_data[255:0]``, ``pcs_*`` (262), ``pt_out_data[511:256]``
+     - east, in that order from south to north
+     - M4 and M6 (437 and 337 pins)
+     - spread over the spine's height, from y = 206.5 um to 244.1 um
+   * - ``pt_in_data[255:0]``, ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``, ``pt_in_data[511:256]``
+     - west, in that order from south to north
+     - M4 and M6
+     - as on the east edge
 
-Each cluster port lies on the die edge at the x of the engine pin that it feeds, so its net crosses only the edge band, where its port buffer sits. The spine is 24.03 um tall, which is less than the 65.5 um that 512 pins need on M6 at two tracks, so the pass-through pins reach 20.7 um beside the outer engines on both edges. The pass-through bus then runs over the engines on M6 as well as in the spine. The PCS pins use M4 in the middle of the east edge, close to the packer and the receive parser. Power straps are built after the pins and leave every pin clear.
+The spine has 785 free M4 tracks and 588 free M6 tracks between its outer rows. ``floorplan.tcl`` sorts these 1,373 slots by height and gives each edge's ports evenly spaced slots in the order above, so the 774 east pins take every 1.8th slot and the 589 west pins every 2.3rd. Every east and west pin thus faces the spine, and none stands beside an engine, where the first pass funnelled the pass-through and PCS pins into the corner beside ``u_eng7``. Each cluster port lies on the die edge at the x of the engine pin that it feeds, so its net crosses only the edge band, where its port buffer sits. Power straps are built after the pins and leave every pin clear.
 
 Power grid and bumps
 --------------------
 
-The bump array has a pitch of 50 um in both directions and is centred on the die. It has as many columns and rows as fit with each 16 um pad fully on the die, five columns from x = 14.048 um and nine rows from y = 18.295 um, which ``pdn.tcl`` derives from the die size. Rows alternate between the rails, with VDD on the first row, so 25 bumps carry VDD and 20 carry VSS.
+The bump array has a pitch of 50 um in both directions and is centred on the die. It has as many columns and rows as fit with each 16 um pad fully on the die, five columns from x = 14.048 um and nine rows from y = 25.315 um, which ``pdn.tcl`` derives from the die size. Rows alternate between the rails, with VDD on the first row, so 25 bumps carry VDD and 20 carry VSS. The VDD row at y = 225.315 um runs along the middle of the spine.
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +138,7 @@ The bump array has a pitch of 50 um in both directions and is centred on the die
      - 0.544 um, VDD and VSS 0.544 um apart, a pair every 10.8 um
      - full height, over the engines too
    * - M6
-     - 0.288 um, VDD and VSS 0.096 um apart, a pair every 10.8 um, and one more pair in the north band
+     - 0.288 um, VDD and VSS 0.096 um apart, a pair every 10.8 um, and one more pair in the north band, 1.416 um below the die edge
      - full width, over the engines too
    * - M5
      - 0.12 um, VDD and VSS 0.072 um apart, a pair every 5.4 um
@@ -146,63 +154,81 @@ Each engine's supply pins are its M5 straps, which a macro grid joins to the M6 
 Placement
 ---------
 
-``place.tcl`` puts a BUFx2 on every port, then places with the timing and routability driven global placer at a target density of 0.8, repairs slew, capacitance and setup, and legalizes. A fanout limit of 24 makes the repair build trees for the synchronous reset and the scan enable, which reach thousands of flops. Signals route on M2 to M7 and clocks on M4 to M7. The func SDC is read with ``scan_en`` free, so the scan-enable tree is buffered and timed with the core clock.
+``place.tcl`` puts a BUFx2 on every port. It then sets the two pass-through stages with their port buffers into strips at their own edges of the spine, each flop between its buffer and its pin and in the order of the pins, three or four pairs to a row, within 7.8 um of the edge. They are held during global placement and legalized with the rest. Left to the placer, the second stage slid west along the bus, because its flops have only one connection on each side, and the busy east end pushed them up to 100 um from ``pt_out_data``. Global placement is timing and routability driven at a target density of 0.7, and it is followed by repair of slew, capacitance and setup, legalization and ``global_connect`` for the new buffers. A fanout limit of 24 makes the repair build trees for the synchronous reset and the scan enable, which reach thousands of flops. Signals route on M2 to M7 and clocks on M4 to M7. The func SDC is read with ``scan_en`` free, so the scan-enable tree is buffered and timed with the core clock.
+
+Back end
+--------
+
+``scan_stitch.tcl`` stitches the top's own scan flops into chains 32 to 36. It first checks that every ``SE`` pin reaches ``scan_en`` through buffers and that each engine chain passes straight through the top, from ``scan_in[4i+k]`` to pin ``scan_in[k]`` of ``u_eng<i>`` and from its ``scan_out[k]`` to ``scan_out[4i+k]``. The flops are then cut into five horizontal bands of equal count, taken in the order of the chains' ``scan_in`` pins. Each chain runs east through the lower half of its band and back west through the upper half, in columns of 4.32 um crossed alternately north and south, so both of its ends lie near the scan pins on the west edge. Each ``scan_in`` gets a new input buffer, and each ``scan_out`` leaves its tie cell for an output buffer on the chain's last flop. A synchronizer flop never ends a chain. ``build/ila_top/scan_chains.txt`` lists every chain's flops from ``scan_in`` to ``scan_out``.
+
+``cts.tcl`` first splits every clock gate into copies of 16 registers each, placed among their registers, as the engine flow does. Without the split, the packer's entry gates each clocked about 160 registers through a subtree of their own, which the tree builder clocked 80 ps before the free registers at FF, and hold repair stopped at the buffer limit (RSZ-0060, 7,959 buffers). The tree is built from LVT ``BUFx4``, ``BUFx8`` and ``BUFx12`` buffers with sink clustering. The engines' clock pins are macro sinks, which the builder starts earlier by the insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path``) of the engine's Liberty, so that the engines' flops are clocked with the top's. The stage reports each engine pin's arrival plus that insertion delay against the mean arrival of the top's flops. The func SDC is then read again with ``::clock_tree_built`` set, so the port budgets count from the built tree, and setup and hold are repaired at both corners with margins of 10 ps and 6 ps, with ``scan_en`` free so that the shift paths get their hold buffers.
+
+``route.tcl`` routes globally on M2 to M7 (clock on M4 to M7), repairs on the routed estimate, routes the moved nets again and runs the detailed router. ``finish.tcl`` fills every row with plain fillers, joins the new cells to the supplies, writes the database, the DEF and the netlist, extracts parasitics and reports the final timing. The make rule streams the GDS with the platform's ``def2stream.py`` and a run-time copy of ``asap7.lyt`` in ``build/ila_top/``. The engine's ``6_final.gds`` is merged as the macro's layout once the engine flow has written it. Until then the engines stay empty cells in the GDS (``GDS_ALLOW_EMPTY``).
 
 Constraints
 -----------
 
 The func SDC holds the specification's clock, uncertainty, derates and port budgets. ``scan_en`` is held low by case analysis only in sign-off, because the flow must repair the shift paths too. The scan ports are idle in func and get 89 ps (10% of the period) each way, so the scan-enable tree can span the die. In shift the clock is 10 ns. Scan ports get 4,000 ps each way (40% of the period), which leaves 2 ns for the paths through the port buffers, and the functional ports get the same budget, since they hold still while the chains shift. ``scan_en`` is held high by case analysis in sign-off. These budgets lie outside the specification's limits, so ``signoff/ila_top.ports.toml`` states them for sign-off, and the integrator includes it beside the limits. ``rst_n`` reaches only the synchronizer's first flop in both modes. It is bounded to one core period by ``set_max_delay -ignore_clock_latency`` and has no hold check.
 
-Results of the first pass
--------------------------
+Results
+-------
 
-The first pass ran the top RTL through global routing on the first-cut floorplan, with the engine's placed abstract (LEF) and the provisional engine Liberty view. Every timing figure below rests on that view and on ideal clocks, so it is an estimate.
+The figures below are from the placement and global route of the 141-row spine, against the first pass on the plan's 89-row spine. Both use the engine's placed abstract and the provisional engine Liberty view, and ideal clocks up to global route, so every timing figure at the engine's pins is an estimate. ``runs/top_spine.rst`` records the change.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Plan
-     - Measured
+     - 89-row spine
+     - 141-row spine
    * - cells after synthesis (engines left out)
      - 18,000
      - 26,309
-   * - flops
+     - 26,385
+   * - scan flops
      - 4,400
      - 5,317
-   * - scan-netlist cell area
-     - 2,400 um2
-     - 3,986 um2
+     - 5,317
    * - cells after placement (taps left out)
      -
-     - 31,583, of which 8.5% SLVT
+     - 31,583, 8.5% SLVT
+     - 31,476, 10.3% SLVT
    * - cell area after placement
      -
-     - 4,439 um2, 3,483 um2 of it in the spine
-   * - spine utilization
+     - 4,439 um2, 3,483 um2 in the spine
+     - 4,400 um2, 3,952 um2 in the spine
+   * - spine utilization at placement
      - 53% after routing
-     - 63.6% at placement
+     - 63.6%
+     - 45.5%
    * - setup at SS, placement
      - -44 ps or better
      - -58.9 ps worst, -636 ps total
+     - +51.1 ps worst
+   * - issue loop at SS, placement
+     -
+     - +92.2 ps
+     - +109.9 ps
+   * - hold at FF, placement (ideal clock)
+     -
+     - -5.1 ps worst
+     - -5.1 ps worst, -7,757 ps total
    * - setup at SS, global route
      -
      - -74.8 ps worst, -1,620 ps total
-   * - hold at FF, placement
-     -
-     - -5.1 ps worst (ideal clock)
+     - +8.5 ps worst
    * - global-route overflow
      - 0
-     - 4,894 (M6 2,597, M4 1,045, M2 473, M7 469, M5 208, M3 102)
+     - 4,894
+     - 601 (M3 224, M7 129, M5 109, M6 75, M4 40, M2 24)
 
-The spine cannot hold the top's logic. The scan netlist needs 3,986 um2 of cells, and the spine offers 5,481 um2, so the placer put 956 um2 of logic and port buffers into the edge rows beside the engines, some of it far from the spine. With the plan's sizing rule, 1.15 times the scan-netlist area over 0.53, the spine needs 8,648 um2, which is 141 rows (38.07 um) across the full width instead of 89. The die then grows by 52 rows to 450.63 um, and the bump array keeps its nine rows.
-
-The worst setup paths leave the second pass-through stage for ``pt_out_data`` (up to -58.9 ps). These registers are pushed west by the crowded east end of the spine, where the packer and the receive parser sit, and their outputs then cross up to 100 um to the pins. The issue loop meets timing at placement. Its worst path starts at ``u_eng7``'s ``iss_lookup_channel[0]`` in the south-east engine and ends at ``u_issue.lookup_granted`` through 13 gates, most of them SLVT, with 92.2 ps of slack. The worst path through a grant register (``u_issue.grant_cfg[1]`` to ``u_issue.pending[11]``) has 217 ps. Hold is reported before the clock tree and against the provisional view's 10 ps hold at the engine pins.
+The rest of the cell area (448 um2) is the cluster ports' buffers in the north and south bands and the buffers of the east and west pins in the edge columns. The worst placed path is now inside the packer (``u_txpack.read_pointer[0]`` to ``u_txpack.stage_word0[63]``, +51.1 ps). The pass-through stages sit at their edges, and no pass-through path is among the worst. The issue loop's worst path starts at ``u_eng7``'s ``iss_lookup_channel`` in the south-east engine and ends at ``u_issue.lookup_granted`` with 109.9 ps of slack, and the worst path through a grant register (``u_issue.grant_cfg[7]`` to ``u_issue.pending[14]``) has 235.6 ps. Hold is reported before the clock tree and against the provisional view's 10 ps hold at the engine pins.
 
 Congestion
 ^^^^^^^^^^
 
-Global routing on M2 to M7 leaves an overflow of 4,894 tracks after five rip-up rounds, with 23% of the routing resources in use. More than half of the overflow (2,771) lies in the east edge column beside ``u_eng7`` and above its north-east corner (x above 205 um, y from 170 um to the spine), and the nets that cross it are ``pt_out_data``, its port buffers' nets and ``pcs_tx_data``. The pass-through pins south of the spine stand beside the engine, where M6 over the engine and the 2.16 um edge column are the only way to them, and the PCS pins share the same corner. The spine itself has 1,032, almost all horizontal, most of it in the eastern half where the packer, the receive parser and the response route meet the two buses. ``build/ila_top/congestion.rpt`` lists every gcell, and the flow prints the overflow by region, by tenth of the width and by crossing net.
+Global routing on M2 to M7 leaves 601 overflowing tracks after ten rip-up rounds, with 17% of the routing resources in use. Of these, 524 lie beside and over the east ends of ``u_eng3`` and ``u_eng7`` (x above 205 um), most of them vertical on M3, M5 and M7, and 61 in the eastern tenth of the spine. The nets that cross them are the packer's and the receive parser's own nets, ``pcs_tx_data``, the pass-through bus arriving at the second stage and ``pt_out_data``. The rest of the spine has 13. ``build/ila_top/congestion.rpt`` lists every gcell, and the flow prints the overflow by region, by tenth of the width and by crossing net.
 
 .. list-table::
    :header-rows: 1
@@ -210,8 +236,8 @@ Global routing on M2 to M7 leaves an overflow of 4,894 tracks after five rip-up 
    * - Picture
      - Shows
    * - ``runs/pictures/ila_top_placed.png``
-     - placed cells in the spine and the edge rows, engines as outlines
+     - placed cells of the spine, with the registers of each unit highlighted: pass-through green, packer yellow, receive parser cyan, response route magenta, request path red, issue dark green, configuration purple, other cells grey
    * - ``runs/pictures/ila_top_congestion.png``
-     - M6 routing congestion after global routing
+     - M6 gcells at 90% of their capacity or more after global routing, over the whole die
 
-For the next pass the spine grows to 141 rows, which gives the placer room to keep each register stage near its pins, and the pass-through and PCS pins are spread so that the east end no longer funnels both buses into the corner beside ``u_eng7``.
+The east end still holds the packer, the receive parser, the second pass-through stage and 774 pins, and a target density of 0.6, which would have spread it further west, made the global placer diverge (GPL-0305).

@@ -5,10 +5,10 @@ source flow/common/parasitics.tcl
 set dir [file dirname $::env(OUTPUT)]
 
 # global route
-# a few rip-up rounds are enough to measure the spine, and thirty took over 25 minutes without converging
+# on the first-cut spine thirty rip-up rounds took over 25 minutes without converging, so the rounds are bounded
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -allow_congestion -congestion_iterations 5 -verbose \
+global_route -allow_congestion -congestion_iterations 10 -verbose \
   -congestion_report_file $dir/congestion.rpt
 write_db $::env(OUTPUT)
 
@@ -66,25 +66,31 @@ foreach corner {ss ff} {
 report_checks -path_delay max -corner ss -digits 1 -fields {slew cap fanout}
 
 # pictures
-# over the engines M2 to M5 are blocked, so the congestion map shows M6, where the spine's buses spill over
+# the placed picture shows the spine's cells with the registers of each unit highlighted (pass-through green,
+# packer yellow, receive parser cyan, response route magenta, request path red, issue dark green, configuration purple).
+# Over the engines M2 to M5 are blocked, so the congestion map shows M6, where the spine's buses spill over,
+# and only its gcells at 90% of capacity or more.
 set pictures $::env(PICTURES)
-set area "0 0 [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]"
+set die_area "0 0 [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]"
+set spine_area "0 [expr {$spine_bottom - 3}] [ord::dbu_to_microns [$die dx]] [expr {$spine_top + 3}]"
 gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Detailed view" visible true
-save_image -area $area -width 400 $pictures/ila_top_placed.png
+set group 0
+foreach unit {u_pass u_txpack u_rxparse u_rsproute u_reqpath u_issue u_cfg} {
+  select -type Inst -name "$unit.*" -highlight $group
+  incr group
+}
+gui::clear_selections
+save_image -area $spine_area -width 1000 $pictures/ila_top_placed.png
+catch {gui::clear_highlights -1}
 
-gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/*" visible false
 gui::set_display_controls "Instances/Macro" visible true
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-catch {gui::set_heatmap Routing Layer M6}
+gui::set_heatmap Routing Layer M6
+gui::set_heatmap Routing DisplayMin 90
 gui::set_heatmap Routing ShowLegend 1
-save_image -area $area -width 300 $pictures/ila_top_congestion.png
+save_image -area $die_area -width 300 $pictures/ila_top_congestion.png
 exit

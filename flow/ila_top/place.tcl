@@ -99,6 +99,8 @@ check_placement -verbose
 estimate_parasitics -placement
 puts "detailed placement: [expr {[clock seconds] - $start}] s"
 
+# port and repair buffers join the supplies
+global_connect
 write_db $::env(OUTPUT)
 
 # cells and utilization
