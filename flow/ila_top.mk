@@ -104,3 +104,52 @@ top-check-faults: $(TOP_BUILD)/3_place.odb
 
 .PHONY: FORCE
 FORCE:
+
+# back end
+.PHONY: top-stitch top-cts top-route top-finish
+top-stitch: $(TOP_BUILD)/3_stitch.odb
+top-cts: $(TOP_BUILD)/4_cts.odb
+top-route: $(TOP_BUILD)/5_route.odb
+top-finish: $(TOP_BUILD)/6_final.gds
+
+TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7
+TOP_CELL_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TOP_CELL_GDS = $(foreach vt,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# the engine's layout once its flow has streamed it; until then the engines stay empty cells in the GDS
+ENGINE_GDS = $(wildcard build/ila_engine/6_final.gds)
+
+$(TOP_BUILD)/stitch.stamp: $(TOP_BUILD)/3_place.odb FORCE
+	@scripts/stamp.sh $@ $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/scan_stitch.tcl $(TOP_SCRIPTS)
+
+$(TOP_BUILD)/3_stitch.odb: $(TOP_BUILD)/stitch.stamp
+	INPUT=$(TOP_BUILD)/3_place.odb OUTPUT=$@ $(call TOP_OPENROAD,scan_stitch,3_stitch)
+	@grep "^chain" $(TOP_BUILD)/3_stitch.log
+
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/3_stitch.odb FORCE
+	@scripts/stamp.sh $@ $(TOP_BUILD)/3_stitch.odb $(TOP_FLOW)/cts.tcl $(TOP_SCRIPTS) $(SDC_FUNC)
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.stamp
+	INPUT=$(TOP_BUILD)/3_stitch.odb OUTPUT=$@ $(call TOP_OPENROAD,cts,4_cts)
+	@grep "^report" $(TOP_BUILD)/4_cts.log
+
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/4_cts.odb FORCE
+	@scripts/stamp.sh $@ $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/route.tcl $(TOP_SCRIPTS) $(SDC_FUNC)
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
+	INPUT=$(TOP_BUILD)/4_cts.odb OUTPUT=$@ $(call TOP_OPENROAD,route,5_route)
+	@grep -E "^report|Total wire length =|Total number of violations" $(TOP_BUILD)/5_route.log
+
+$(TOP_BUILD)/finish.stamp: $(TOP_BUILD)/5_route.odb FORCE
+	@scripts/stamp.sh $@ $(TOP_BUILD)/5_route.odb $(TOP_FLOW)/finish.tcl $(TOP_SCRIPTS) $(SDC_FUNC) $(ENGINE_GDS)
+
+# the .lyt finds its LEFs from the DEF's folder, so the run-time copy is written there with relative paths
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/finish.stamp
+	INPUT=$(TOP_BUILD)/5_route.odb OUTPUT=$(TOP_BUILD)/6_final.odb $(call TOP_OPENROAD,finish,6_final)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_CELL_LEFS) $(ENGINE_LEF) --reference-dir $(TOP_BUILD)
+	$(if $(ENGINE_GDS),,GDS_ALLOW_EMPTY=ila_engine) klayout -zz -rd design_name=ila_top -rd in_def=$(TOP_BUILD)/6_final.def \
+	  -rd in_files="$(TOP_CELL_GDS) $(ENGINE_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(TOP_BUILD)/klayout.lyt \
+	  -rd out_file=$@.part -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/6_gds.log 2>&1 || { tail -n 30 $(TOP_BUILD)/6_gds.log; exit 1; }
+	! grep -i "warning\|error" $(TOP_BUILD)/6_gds.log | grep -v "Matches GDS_ALLOW_EMPTY"
+	mv $@.part $@
+	@grep "^report" $(TOP_BUILD)/6_final.log

@@ -1,0 +1,44 @@
+source flow/ila_top/libraries.tcl
+read_db $::env(INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+source flow/common/parasitics.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set_max_fanout 24 [current_design]
+set dir [file dirname $::env(OUTPUT)]
+set start [clock seconds]
+
+proc report_stage {stage} {
+  foreach corner {ss ff} {
+    foreach {check side} {setup max hold min} {
+      puts "report $stage $check $corner: worst [format %.1f [sta::worst_slack -corner $corner -$side]] ps, total [format %.1f [sta::total_negative_slack -corner $corner -$side]] ps"
+    }
+  }
+  puts "report $stage run time: [expr {[clock seconds] - $::start}] s"
+}
+
+# global route on M2 to M7, the clock on M4 to M7; M8 and M9 carry only the supplies
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $dir/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage "global route"
+
+# repair on the routed estimate, then route the moved nets again
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 6
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $dir/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_stage "global route repair"
+global_connect
+write_db $dir/5_1_grt.odb
+
+# detailed route
+detailed_route -output_drc $dir/5_2_route_drc.rpt -output_maze $dir/5_2_maze.log -drc_report_iter_step 5 -verbose 1
+puts "report detailed route run time: [expr {[clock seconds] - $start}] s"
+check_placement -verbose
+write_db $::env(OUTPUT)
