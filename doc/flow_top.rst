@@ -241,3 +241,34 @@ Global routing on M2 to M7 leaves 601 overflowing tracks after ten rip-up rounds
      - M6 gcells at 90% of their capacity or more after global routing, over the whole die
 
 The east end still holds the packer, the receive parser, the second pass-through stage and 774 pins, and a target density of 0.6, which would have spread it further west, made the global placer diverge (GPL-0305).
+
+Back-end results
+^^^^^^^^^^^^^^^^
+
+The back end has run on the placed design above with the provisional engine view, so the engines were balanced as sinks without insertion delay. Chains 32 to 36 hold 1,063 or 1,064 flops each with 2,096 um to 2,251 um of scan wire (Manhattan), and chains 35 and 36 deliver their ``scan_in`` data true, the other three inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After the clock tree
+   * - clock gates
+     - 22, split into 140
+   * - clock latency at SS (top's registers)
+     - 176 ps to 400 ps, mean 367 ps
+   * - engine clock pins at SS
+     - 351 ps to 384 ps
+   * - hold buffers
+     - 10,088 (735 um2), for 3,435 endpoints
+   * - cells (taps left out)
+     - 43,155
+   * - cell area
+     - 5,433 um2, 4,428 um2 of it in the spine (51.0%)
+   * - setup at SS
+     - -3.5 ps worst, -12.1 ps total
+   * - hold at FF
+     - -0.0 ps worst
+   * - issue loop at SS
+     - +49.3 ps
+
+The worst setup paths run from ``scan_en`` to the split clock gates of the packer, which the flow times in func because it leaves ``scan_en`` free, and which sign-off holds at 0 in that mode. The hold buffers take 735 um2. 7,205 of them lie outside the spine, on the cluster inputs that run from their ports through the north and south bands straight to the engines' pins, where the provisional view asks 10 ps of hold against the engine's clock pin. The other 2,883 are in the spine, on the engines' spine inputs, the shift paths from each flop's ``QN`` to the next ``SI`` and data paths between gated and free registers. Until the engine's own Liberty replaces the provisional view, these hold figures are estimates.
