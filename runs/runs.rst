@@ -1,0 +1,118 @@
+Runs
+====
+
+One row for each run that reached a stage and decided something. Slack is the worst at SS in ``func`` for setup and at FF for hold, unless a row says otherwise. Area is the placed standard-cell count without taps and SRAMs, or the cell area where given. A dash means the stage did not produce the figure. The records beside this table give the cause and the fix of each decision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - engine, depth 12, first placement
+     - ``8fd78df``
+     - placement
+     - -283 ps
+     - not recorded
+     - not recorded
+     - -
+     - -
+     - not recorded
+     - ``engine_place_fanout.rst``
+   * - engine, reset and scan-enable trees
+     - ``4bc1e16``
+     - placement
+     - -15 ps
+     - not recorded
+     - not recorded
+     - -
+     - -
+     - not recorded
+     - ``engine_place_fanout.rst``
+   * - engine, ``scan_en`` from the clock edge
+     - ``dd4085a``
+     - placement
+     - +2.1 ps
+     - 0
+     - -15.0 ps
+     - placer estimate 10.6% of tiles
+     - -
+     - 18,757 cells, 47.6%
+     - ``engine_place_fanout.rst``
+   * - engine, depth 14
+     - ``d7c4deb``
+     - placement
+     - +4.4 ps
+     - 0
+     - -15.0 ps
+     - -
+     - -
+     - 19,759 cells, 49.3%
+     - ``engine_depth.rst``
+   * - engine, clock tree
+     - ``2383617``
+     - clock tree
+     - -9.9 ps
+     - -18.3 ps
+     - +1.7 ps
+     - -
+     - -
+     - 23,078 cells
+     - 
+   * - engine, global route
+     - ``2383617``
+     - global route
+     - -92.7 ps after repair (-62.5 ps before)
+     - -264.6 ps
+     - -7.4 ps at SS, +0.8 ps at FF
+     - 642
+     - -
+     - 
+     - 
+   * - top, first cut (spine 89 rows)
+     - ``9f9ad2b``
+     - placement
+     - -58.9 ps
+     - -636.2 ps
+     - -5.1 ps
+     - -
+     - -
+     - 31,583 cells, 4,439 um2, spine 63.6% with 956 um2 outside it
+     - ``top_spine.rst``
+   * - top, first cut (spine 89 rows)
+     - ``9f9ad2b``
+     - global route, 5 rounds
+     - -74.8 ps
+     - -1,620 ps
+     - not recorded
+     - 4,894
+     - -
+     - 
+     - ``top_spine.rst``
+   * - top, spine of 141 rows
+     - ``f1e0f93``
+     - global route, 10 rounds
+     - +43.6 ps placed, +8.2 ps routed
+     - 0
+     - -5.1 ps placed
+     - 399
+     - -
+     - spine 45.2%
+     - ``top_spine.rst``
+   * - top, spine of 141 rows, RTL of ``6b55d65``
+     - ``342dacb``
+     - global route
+     - +51.1 ps placed, +8.5 ps routed
+     - 0
+     - -5.1 ps placed
+     - 601
+     - -
+     - 31,476 cells, 4,400 um2, spine 45.5%
+     - ``top_spine.rst``
