@@ -88,7 +88,7 @@ Routing
 
 Signals are routed on M2 to M5 and the clock on M4 and M5, with a global adjustment of 0.25 on every layer, and nothing is routed above M5. Global routing runs up to 30 extra rounds and keeps any overflow it cannot remove (``-allow_congestion``), so that the run reaches its report. A run is judged at ``engine-groute``: with overflow left, or with setup far from met, detailed routing is not started. After global routing, electrical, setup and hold repair run again on the routed estimate with the margins above, and the moved nets are routed again incrementally. The detailed router (``engine-route``) runs with 8 threads on the saved guides and takes its layers from ``set_routing_layers``. Its violations are written to ``5_2_route_drc.rpt``.
 
-With the pins east of the SRAMs and the SRAMs on the track grid, global routing ends without overflow after three extra rounds, at 32.6% of the resources used. Before, it left 642 overflows after 100 rounds at the SRAMs' outer corners, and the detailed router stopped in its first pass at the context memory's off-grid pins (DRT-0255).
+With the pins east of the SRAMs and the SRAMs on the track grid, global routing ends without overflow after three extra rounds, at 32.6% of the resources used. Before, it left 642 overflows after 100 rounds at the SRAMs' outer corners, and the detailed router stopped in its first pass at the context memory's off-grid pins (DRT-0255). The detailed router now gets past its first pass (6,848 violations after 18 minutes, 834 after the second pass and 440 after the third), but it had not converged when this was written, so finishing and the views have not yet run on a routed database.
 
 ECO
 ---
