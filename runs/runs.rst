@@ -65,17 +65,27 @@ One row for each run that reached a stage and decided something. Slack is the wo
      - -
      - -
      - 23,078 cells
-     - 
+     - ``engine_route.rst``
    * - engine, global route
      - ``2383617``
-     - global route
+     - detailed route, stopped in its first pass (DRT-0255)
      - -92.7 ps after repair (-62.5 ps before)
      - -264.6 ps
      - -7.4 ps at SS, +0.8 ps at FF
-     - 642
-     - -
+     - 642 (326 with congestion allowed)
+     - stopped
      - 
-     - 
+     - ``engine_route.rst``
+   * - engine, SRAMs on the track grid, pins off the SRAM spans, split clock gates
+     - ``280af28``, ``d2e7dad``
+     - detailed route, third pass, still running at the time of writing
+     - -6.1 ps after global-route repair
+     - -26.8 ps
+     - +3.5 ps
+     - 0
+     - 6,848, then 834, then 440
+     - 23,373 cells after the tree
+     - ``engine_route.rst``
    * - top, first cut (spine 89 rows)
      - ``9f9ad2b``
      - placement
