@@ -272,3 +272,5 @@ The back end has run on the placed design above with the provisional engine view
      - +49.3 ps
 
 The worst setup paths run from ``scan_en`` to the split clock gates of the packer, which the flow times in func because it leaves ``scan_en`` free, and which sign-off holds at 0 in that mode. The hold buffers take 735 um2. 7,205 of them lie outside the spine, on the cluster inputs that run from their ports through the north and south bands straight to the engines' pins, where the provisional view asks 10 ps of hold against the engine's clock pin. The other 2,883 are in the spine, on the engines' spine inputs, the shift paths from each flop's ``QN`` to the next ``SI`` and data paths between gated and free registers. Until the engine's own Liberty replaces the provisional view, these hold figures are estimates.
+
+Routing has not completed. ``route.tcl`` was started on the tree's database, reached global routing (pin access done, 1,074 clock nets found) and had not finished global routing with its repair after 62 minutes on the shared machine, so it was stopped before detailed routing. Finishing, the GDS and sign-off of the top have not run, and neither the engine's routed views nor its GDS exist yet. The hold buffers of the tree stage are the first suspect for the slow global route, since they added 11,700 cells to the 31,476 that the placed design routed globally in 6 minutes.
