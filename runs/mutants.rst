@@ -1,0 +1,44 @@
+Mutants
+=======
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic. The first run after the testbench passed left seven survivors at the top and three at the engine. Each survivor was answered with a better test, and the design was left as it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Testbench commit
+     - All caught
+     - Control caught
+     - Survivors
+   * - top
+     - ``07b4bf3``
+     - 90.0%
+     - 80.0%
+     - 0, 21, 27, 90, 101, 105, 109
+   * - top
+     - ``20ef151``
+     - 96.7%
+     - 90.0%
+     - 21, 90, 105
+   * - engine
+     - ``07b4bf3``
+     - 93.3%
+     - 95.0%
+     - 2, 15, 90
+   * - engine
+     - ``20ef151``
+     - not rerun by sign-off
+     - not rerun by sign-off
+     - 90 (2 and 15 killed in a rebuild of the mutated netlist with the new testbench)
+
+Survivors 0, 27, 101 and 109 of the top and 2 and 15 of the engine are now caught by ``+test=issue``, ``+test=timeout`` and ``+test=single``: mixed-column sets of busy clusters with shares checked, timeouts on every channel and engine with exact counts, responses accepted while ``clu_rsp_ready`` holds the output, responses against their own tag's timeout at every offset, and the timeout count measured across timeouts.
+
+The remaining survivors change nothing that the Interface document constrains:
+
+- Top 21 (bit 2 of the credit-return count stuck in the one-cycle-ahead credit compare) delays one grant by a cycle when four or more credits of one channel return in the cycle after a grant on it. It never grants past the limit, and the count register stays right.
+- Top 90 (reset value of the return count inverted) acts only in the first cycle after reset, when the count and the pending grant are zero and a return leaves the count at zero.
+- Top 105 (a receive entry's CRC verdict taken one cycle later) raises the idle latency from 9 to 10 cycles, within the limit of 12, and loses or reorders nothing.
+- Engine 90 (the allocation ignored in the oldest slot's valid bit) acts for one cycle with an empty ring, when the new tag is neither issued nor has its context word, so neither a release nor a timeout can act on it.
+
+No test checks grant timing or latency to the cycle, so survivors 21 and 105 stay open as a weakness of the testbench.
