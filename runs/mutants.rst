@@ -22,7 +22,7 @@ The sign-off mutant check draws 30 mutants over all modules and 20 more in contr
      - 90.0%
      - 21, 90, 105
    * - engine
-     - ``07b4bf3``
+     - ``303a16b``
      - 93.3%
      - 95.0%
      - 2, 15, 90
