@@ -78,7 +78,7 @@ One row for each run that reached a stage and decided something. Slack is the wo
      - ``engine_route.rst``
    * - engine, SRAMs on the track grid, pins off the SRAM spans, split clock gates
      - ``280af28``, ``d2e7dad``
-     - detailed route, third pass, still running at the time of writing
+     - detailed route, stopped in its fourth pass (third optimization pass) for lack of time
      - -6.1 ps after global-route repair
      - -26.8 ps
      - +3.5 ps
