@@ -35,5 +35,22 @@ ci-early:
 	signoff run signoff/ila_engine.toml --early build/ila_engine/3_place.odb --out $(CI_OUT)/engine-early
 	signoff run signoff/ila_top.toml --early build/ila_top/1_synth.v --out $(CI_OUT)/top-early
 
+# sign-off, outside CI: each level from the committed files to its GDS and views, the sign-off command at each
+# level (the engine first, since the top's levels check reads its run) and the project's checks. Every step runs
+# whatever the one before it gave; the target fails if any of them failed, and build/signoff-status.txt lists each.
+SIGNOFF_STATUS := build/signoff-status.txt
+signoff:
+	mkdir -p build && : > $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory engine-views; echo "engine flow to views: exit $$?" >> $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory top-finish > build/top-finish.log 2>&1 & top=$$!; \
+	  signoff run signoff/ila_engine.toml -j 6 --record; echo "signoff run ila_engine: exit $$?" >> $(SIGNOFF_STATUS); \
+	  wait $$top; echo "top flow to GDS: exit $$?" >> $(SIGNOFF_STATUS); cat build/top-finish.log
+	signoff run signoff/ila_top.toml -j 12 --record; echo "signoff run ila_top: exit $$?" >> $(SIGNOFF_STATUS)
+	for check in check-reset-x check-passthrough check-vt check-utilization check-scan-shift check-flat-timing check-ir-map; do \
+	  $(MAKE) --no-print-directory $$check; echo "$$check: exit $$?" >> $(SIGNOFF_STATUS); \
+	done
+	$(MAKE) --no-print-directory check-ir-map IR_LEVEL=ila_top; echo "check-ir-map IR_LEVEL=ila_top: exit $$?" >> $(SIGNOFF_STATUS)
+	@cat $(SIGNOFF_STATUS); ! grep -qv "exit 0$$" $(SIGNOFF_STATUS)
+
 clean:
 	rm -rf build/*

@@ -4,17 +4,25 @@ TOP_THREADS ?= 8
 TOP_OPENROAD = THREADS=$(TOP_THREADS) openroad -exit -no_init -no_splash -threads $(TOP_THREADS) -log $(TOP_BUILD)/$(2).log \
   $(TOP_FLOW)/$(1).tcl > /dev/null || { tail -n 30 $(TOP_BUILD)/$(2).log; exit 1; }
 
-# engine views from the floorplan on: the routed abstract once the engine flow has written it, else the placed one,
-# and the engine's own Liberty at each corner, else a provisional view written from the abstract.
-# They are followed by content alone and never made from here, since the engine flow owns them.
+# engine views: the routed abstract once the engine flow has written it, else the placed one, from the floorplan on.
+# Floorplan, scan, grid, placement and stitching time the engine by the provisional view, written from the
+# abstract's pins with the engine's port budgets, so the top can be placed before the engine is routed.
+# From the clock tree on, the top reads the engine's own Liberty at each corner once the engine flow has
+# written it, else the provisional view. The views are followed by content alone and never made from here,
+# since the engine flow owns them.
 ENGINE_LEF ?= $(firstword $(wildcard build/ila_engine/ila_engine.lef build/ila_engine/ila_engine_placed.lef) build/ila_engine/ila_engine_placed.lef)
-ENGINE_LIB_SLOW ?= $(firstword $(wildcard build/ila_engine/ila_engine_ss.lib) $(TOP_BUILD)/provisional/ila_engine.lib)
-ENGINE_LIB_FAST ?= $(firstword $(wildcard build/ila_engine/ila_engine_ff.lib) $(TOP_BUILD)/provisional/ila_engine.lib)
+ENGINE_LIB_PROVISIONAL = $(TOP_BUILD)/provisional/ila_engine.lib
+ENGINE_LIB_SLOW ?= $(firstword $(wildcard build/ila_engine/ila_engine_ss.lib) $(ENGINE_LIB_PROVISIONAL))
+ENGINE_LIB_FAST ?= $(firstword $(wildcard build/ila_engine/ila_engine_ff.lib) $(ENGINE_LIB_PROVISIONAL))
 TOP_RTL ?= $(sort $(wildcard rtl/top/*.v rtl/engine/*.v rtl/lib/*.v))
 TOP_SCRIPTS = $(TOP_FLOW)/libraries.tcl flow/common/platform.tcl flow/common/parasitics.tcl
-TOP_VIEWS = $(ENGINE_LEF) $(ENGINE_LIB_SLOW) $(ENGINE_LIB_FAST)
+TOP_VIEWS = $(ENGINE_LEF) $(ENGINE_LIB_PROVISIONAL) $(ENGINE_LIB_PROVISIONAL)
+TOP_SIGNOFF_VIEWS = $(ENGINE_LIB_SLOW) $(ENGINE_LIB_FAST)
 
-export ENGINE_LEF ENGINE_LIB_SLOW ENGINE_LIB_FAST
+export ENGINE_LEF
+# the stages up to stitching read the provisional view at both corners
+TOP_PLACE_LIBS = ENGINE_LIB_SLOW=$(ENGINE_LIB_PROVISIONAL) ENGINE_LIB_FAST=$(ENGINE_LIB_PROVISIONAL)
+TOP_FINAL_LIBS = ENGINE_LIB_SLOW=$(ENGINE_LIB_SLOW) ENGINE_LIB_FAST=$(ENGINE_LIB_FAST)
 export SDC_FUNC := constraints/ila_top.func.sdc
 
 .PHONY: top-synth top-floorplan top-scan top-pdn top-place top-groute top-check top-check-faults
@@ -54,47 +62,47 @@ $(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/1_synth.v $(filter $(TOP_BUILD)/%,$(T
 	@scripts/stamp.sh $@ $(TOP_BUILD)/1_synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_SCRIPTS) $(SDC_FUNC) $(TOP_VIEWS)
 
 $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/floorplan.stamp
-	NETLIST=$(TOP_BUILD)/1_synth.v OUTPUT=$@ $(call TOP_OPENROAD,floorplan,2_1_floorplan)
+	$(TOP_PLACE_LIBS) NETLIST=$(TOP_BUILD)/1_synth.v OUTPUT=$@ $(call TOP_OPENROAD,floorplan,2_1_floorplan)
 
 $(TOP_BUILD)/scan.stamp: $(TOP_BUILD)/2_1_floorplan.odb FORCE
 	@scripts/stamp.sh $@ $(TOP_BUILD)/2_1_floorplan.odb $(TOP_FLOW)/scan_replace.tcl $(TOP_SCRIPTS)
 
 $(TOP_BUILD)/2_2_scan.odb: $(TOP_BUILD)/scan.stamp
-	INPUT=$(TOP_BUILD)/2_1_floorplan.odb OUTPUT=$@ $(call TOP_OPENROAD,scan_replace,2_2_scan)
+	$(TOP_PLACE_LIBS) INPUT=$(TOP_BUILD)/2_1_floorplan.odb OUTPUT=$@ $(call TOP_OPENROAD,scan_replace,2_2_scan)
 
 # the grid stage also writes the bumps' feed points for sign-off
 $(TOP_BUILD)/pdn.stamp: $(TOP_BUILD)/2_2_scan.odb FORCE
 	@scripts/stamp.sh $@ $(TOP_BUILD)/2_2_scan.odb $(TOP_FLOW)/pdn.tcl $(TOP_SCRIPTS)
 
 $(TOP_BUILD)/2_3_pdn.odb: $(TOP_BUILD)/pdn.stamp
-	INPUT=$(TOP_BUILD)/2_2_scan.odb OUTPUT=$@ SOURCES=signoff/ila_top.sources.toml $(call TOP_OPENROAD,pdn,2_3_pdn)
+	$(TOP_PLACE_LIBS) INPUT=$(TOP_BUILD)/2_2_scan.odb OUTPUT=$@ SOURCES=signoff/ila_top.sources.toml $(call TOP_OPENROAD,pdn,2_3_pdn)
 
 # placement
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/2_3_pdn.odb FORCE
 	@scripts/stamp.sh $@ $(TOP_BUILD)/2_3_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_SCRIPTS) $(SDC_FUNC)
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.stamp
-	INPUT=$(TOP_BUILD)/2_3_pdn.odb OUTPUT=$@ $(call TOP_OPENROAD,place,3_place)
+	$(TOP_PLACE_LIBS) INPUT=$(TOP_BUILD)/2_3_pdn.odb OUTPUT=$@ $(call TOP_OPENROAD,place,3_place)
 	@sed -n '/^report /,$$p' $(TOP_BUILD)/3_place.log | grep -E "^report (cells|cell area|setup|hold)" || true
 
 # global route, with the pictures taken in the routing session, where the congestion map exists
 $(TOP_BUILD)/groute.stamp: $(TOP_BUILD)/3_place.odb FORCE
-	@scripts/stamp.sh $@ $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/groute.tcl $(TOP_SCRIPTS) $(SDC_FUNC)
+	@scripts/stamp.sh $@ $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/routing_layers.tcl $(TOP_SCRIPTS) $(SDC_FUNC)
 
 $(TOP_BUILD)/5_1_groute.odb: $(TOP_BUILD)/groute.stamp
 	mkdir -p runs/pictures
-	INPUT=$(TOP_BUILD)/3_place.odb OUTPUT=$@ PICTURES=runs/pictures THREADS=$(TOP_THREADS) \
+	$(TOP_PLACE_LIBS) INPUT=$(TOP_BUILD)/3_place.odb OUTPUT=$@ PICTURES=runs/pictures THREADS=$(TOP_THREADS) \
 	  timeout 3600 xvfb-run -a openroad -gui -no_init -no_splash -threads $(TOP_THREADS) $(TOP_FLOW)/groute.tcl \
 	  > $(TOP_BUILD)/5_1_groute.log 2>&1 || { tail -n 30 $(TOP_BUILD)/5_1_groute.log; exit 1; }
 	@grep -E "^report " $(TOP_BUILD)/5_1_groute.log || true
 
 top-check: $(TOP_BUILD)/3_place.odb
-	LEVEL=ila_top DB=$(TOP_BUILD)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+	$(TOP_PLACE_LIBS) LEVEL=ila_top DB=$(TOP_BUILD)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
 
 # the check must fail on a placed top with known faults
 top-check-faults: $(TOP_BUILD)/3_place.odb
-	DB=$(TOP_BUILD)/3_place.odb BAD=$(TOP_BUILD)/faults.odb openroad -no_init -exit tests/cases/floorplan_faults.tcl > $(TOP_BUILD)/faults.log 2>&1
-	! LEVEL=ila_top DB=$(TOP_BUILD)/faults.odb openroad -no_init -exit scripts/check_floorplan.tcl > $(TOP_BUILD)/check_faults.log 2>&1
+	$(TOP_PLACE_LIBS) DB=$(TOP_BUILD)/3_place.odb BAD=$(TOP_BUILD)/faults.odb openroad -no_init -exit tests/cases/floorplan_faults.tcl > $(TOP_BUILD)/faults.log 2>&1
+	! $(TOP_PLACE_LIBS) LEVEL=ila_top DB=$(TOP_BUILD)/faults.odb openroad -no_init -exit scripts/check_floorplan.tcl > $(TOP_BUILD)/check_faults.log 2>&1
 	grep "^FAIL" $(TOP_BUILD)/check_faults.log
 	grep -q "u_eng5 is placed MX, not R0" $(TOP_BUILD)/check_faults.log
 	grep -q "pins lie beside the engines, outside the spine (such as pt_out_data\[0\])" $(TOP_BUILD)/check_faults.log
@@ -122,21 +130,21 @@ $(TOP_BUILD)/stitch.stamp: $(TOP_BUILD)/3_place.odb FORCE
 	@scripts/stamp.sh $@ $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/scan_stitch.tcl $(TOP_SCRIPTS)
 
 $(TOP_BUILD)/3_stitch.odb: $(TOP_BUILD)/stitch.stamp
-	INPUT=$(TOP_BUILD)/3_place.odb OUTPUT=$@ $(call TOP_OPENROAD,scan_stitch,3_stitch)
+	$(TOP_PLACE_LIBS) INPUT=$(TOP_BUILD)/3_place.odb OUTPUT=$@ $(call TOP_OPENROAD,scan_stitch,3_stitch)
 	@grep "^chain" $(TOP_BUILD)/3_stitch.log
 
-$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/3_stitch.odb FORCE
-	@scripts/stamp.sh $@ $(TOP_BUILD)/3_stitch.odb $(TOP_FLOW)/cts.tcl $(TOP_SCRIPTS) $(SDC_FUNC)
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/3_stitch.odb $(filter $(TOP_BUILD)/%,$(TOP_SIGNOFF_VIEWS)) FORCE
+	@scripts/stamp.sh $@ $(TOP_BUILD)/3_stitch.odb $(TOP_FLOW)/cts.tcl $(TOP_SCRIPTS) $(SDC_FUNC) $(TOP_SIGNOFF_VIEWS)
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.stamp
-	INPUT=$(TOP_BUILD)/3_stitch.odb OUTPUT=$@ $(call TOP_OPENROAD,cts,4_cts)
+	$(TOP_FINAL_LIBS) INPUT=$(TOP_BUILD)/3_stitch.odb OUTPUT=$@ $(call TOP_OPENROAD,cts,4_cts)
 	@grep "^report" $(TOP_BUILD)/4_cts.log
 
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/4_cts.odb FORCE
-	@scripts/stamp.sh $@ $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/route.tcl $(TOP_SCRIPTS) $(SDC_FUNC)
+	@scripts/stamp.sh $@ $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/routing_layers.tcl $(TOP_SCRIPTS) $(SDC_FUNC)
 
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
-	INPUT=$(TOP_BUILD)/4_cts.odb OUTPUT=$@ $(call TOP_OPENROAD,route,5_route)
+	$(TOP_FINAL_LIBS) INPUT=$(TOP_BUILD)/4_cts.odb OUTPUT=$@ $(call TOP_OPENROAD,route,5_route)
 	@grep -E "^report|Total wire length =|Total number of violations" $(TOP_BUILD)/5_route.log
 
 $(TOP_BUILD)/finish.stamp: $(TOP_BUILD)/5_route.odb FORCE
@@ -144,7 +152,7 @@ $(TOP_BUILD)/finish.stamp: $(TOP_BUILD)/5_route.odb FORCE
 
 # the .lyt finds its LEFs from the DEF's folder, so the run-time copy is written there with relative paths
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/finish.stamp
-	INPUT=$(TOP_BUILD)/5_route.odb OUTPUT=$(TOP_BUILD)/6_final.odb $(call TOP_OPENROAD,finish,6_final)
+	$(TOP_FINAL_LIBS) INPUT=$(TOP_BUILD)/5_route.odb OUTPUT=$(TOP_BUILD)/6_final.odb $(call TOP_OPENROAD,finish,6_final)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_CELL_LEFS) $(ENGINE_LEF) --reference-dir $(TOP_BUILD)
 	$(if $(ENGINE_GDS),,GDS_ALLOW_EMPTY=ila_engine) klayout -zz -rd design_name=ila_top -rd in_def=$(TOP_BUILD)/6_final.def \

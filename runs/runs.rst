@@ -126,3 +126,23 @@ One row for each run that reached a stage and decided something. Slack is the wo
      - -
      - 31,476 cells, 4,400 um2, spine 45.5%
      - ``top_spine.rst``
+   * - top, no rows beside the engines, flat 0.25 derating
+     - ``1_synth.v`` of ``6b55d65``, flow of the commit that adds this row
+     - global route
+     - +39.3 ps placed, +10.9 ps routed
+     - 0
+     - -5.1 ps placed
+     - 157
+     - -
+     - 31,382 cells, 4,392 um2, spine 48.0%
+     - ``top_spine.rst``
+   * - top, no rows beside the engines, derating by layer
+     - ``1_synth.v`` of ``6b55d65``, flow of the commit that adds this row
+     - global route
+     - +39.3 ps placed, +14.4 ps routed
+     - 0
+     - -5.1 ps placed
+     - 2
+     - -
+     - 31,382 cells, 4,392 um2, spine 48.0%
+     - ``top_spine.rst``

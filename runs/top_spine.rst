@@ -58,3 +58,18 @@ The second row was global-routed with ten rip-up rounds and the current congesti
 The issue loop (``report issue loop`` in the placement log) has 109.9 ps of slack at placement, from ``u_eng7``'s ``iss_lookup_channel`` to ``u_issue.lookup_granted``. The worst placed path is inside the packer, and no pass-through path is among the worst.
 
 Global-route overflow is not yet near zero. What is left lies at the east end, where the packer, the receive parser, the second pass-through stage and 774 pins meet: 524 tracks beside and over the east ends of ``u_eng3`` and ``u_eng7``, mostly vertical on M3, M5 and M7, and 61 in the spine's eastern tenth. The two runs of the same floorplan differ by 200 overflows with only the netlist changed, so the east end sits at the edge of routability. Every timing figure rests on the provisional engine view, which has no clock insertion delay, and on ideal clocks, so timing at the engine's pins is unchecked against the engine's own Liberty.
+
+East end: no rows beside the engines, derating by layer
+-------------------------------------------------------
+
+The 601 overflows of the last row above lay at x = 223 um to 226 um, just north and south of the spine, in the columns beside ``u_eng3`` and ``u_eng7``. A count of the placed database found 1,542 cells in the east column beside the engines (256 of them from the packer, the rest repair and port buffers) and 17 in the west column. Since every east and west pin faces the spine, these columns serve no port. The placer had used them as spill room for the busy east end, and their nets then ran up and down a column 2.16 um wide, where only M2 to M5 are free and the engine's edge leaves three horizontal tracks a gcell.
+
+``floorplan.tcl`` now removes the rows of both columns beside the engine rows. With the same netlist (``1_synth.v`` of ``6b55d65``) and placement settings, the cells stay in the spine (48.0% of it, against 45.5%), and the overflow fell from 601 to 157. Those were horizontal, at 60% to 90% of the width in the spine, mostly on M2 (79) and M4 (56), while M6 over the spine stood at 90% or more and M7 was 1% used.
+
+The global-route derating was a flat 0.25 on M2 to M7. M6 and M7 carry no cell pins, so their derating only kept tracks from the spine's horizontal buses. ``routing_layers.tcl``, read by the global route after placement and by the routing stage, now derates M2 by 0.3, M3 by 0.25, M4 by 0.2, M5 by 0.15 and M6 and M7 by 0.1, which leaves two overflows on M2 at 60% of the width. Lines from ``build/ila_top/5_1_groute.log``::
+
+   report overflow spine, Horizontal: 2
+   report setup ss: worst 14.4 ps, total 0.0 ps
+   report hold ff: worst -5.1 ps, total -6985.2 ps
+
+The placed top now reads the provisional engine view at both corners up to scan stitching, and the engine's own Liberty views from the clock tree on (``flow/ila_top.mk``), so the top is placed before the engine is routed and its timing is repaired and judged against the routed engine.

@@ -51,12 +51,16 @@ if {[llength $engines] != 8} {
 }
 
 # rows outside the engines
-# rows left in a channel touch neither die edge and are removed, since channels carry no cells
+# rows left in a channel touch neither die edge and are removed, since channels carry no cells.
+# The pieces in the columns beside the outer engines are removed too: every east and west pin faces the spine,
+# so they serve no port, and the placer had spilled 1,542 of the packer's and repair cells into the east
+# column, where global routing left most of its overflow.
 cut_rows -halo_width_x 0 -halo_width_y 0
 set die_right [ord::microns_to_dbu $die_width]
+set column [ord::microns_to_dbu [expr {$edge + 0.01}]]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMin] > 0 && [$box xMax] < $die_right} {
+  if {([$box xMin] > 0 && [$box xMax] < $die_right) || [$box dx] < $column} {
     odb::dbRow_destroy $row
   }
 }

@@ -6,8 +6,7 @@ set dir [file dirname $::env(OUTPUT)]
 
 # global route
 # on the first-cut spine thirty rip-up rounds took over 25 minutes without converging, so the rounds are bounded
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+source flow/ila_top/routing_layers.tcl
 global_route -allow_congestion -congestion_iterations 10 -verbose \
   -congestion_report_file $dir/congestion.rpt
 write_db $::env(OUTPUT)

@@ -17,9 +17,8 @@ proc report_stage {stage} {
   puts "report $stage run time: [expr {[clock seconds] - $::start}] s"
 }
 
-# global route on M2 to M7, the clock on M4 to M7; M8 and M9 carry only the supplies
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# global route on M2 to M7, the clock on M4 to M7
+source flow/ila_top/routing_layers.tcl
 pin_access
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $dir/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
