@@ -55,7 +55,7 @@ The top level ``ila_top`` places eight copies of the hardened engine in two rows
      - ``6_final.odb``, ``.def``, ``.v``, ``.spef``, ``.gds``
      - Fill, supply connection, extraction, final timing and the GDS
 
-The engine views are the routed abstract ``build/ila_engine/ila_engine.lef`` and the Liberty files ``ila_engine_ss.lib`` and ``ila_engine_ff.lib`` once the engine flow has written them. Until then the top reads the placed abstract ``ila_engine_placed.lef`` (``make engine-abstract``) and a provisional Liberty view, which ``provisional_lib.tcl`` writes from the abstract's pins into ``build/ila_top/provisional/``. It gives every engine output 85 ps from clock to output and every input 45 ps of setup and 10 ps of hold, with no clock insertion delay. Timing at the engine's pins is an estimate until the engine's own views exist. The top's rules never build an engine view themselves, because the engine flow owns them.
+The top reads the engine's abstract from the floorplan on: the routed abstract ``build/ila_engine/ila_engine.lef`` once the engine flow has written it, else the placed abstract ``ila_engine_placed.lef`` (``make engine-abstract``). Floorplan, scan replacement, power grid, placement and scan stitching time the engine by a provisional Liberty view, which ``provisional_lib.tcl`` writes from the abstract's pins into ``build/ila_top/provisional/``. It gives every engine output 85 ps from clock to output and every input 45 ps of setup and 10 ps of hold, with no clock insertion delay, so the top can be placed before the engine is routed. From the clock tree on, the top reads the engine's own Liberty views ``ila_engine_ss.lib`` and ``ila_engine_ff.lib`` (``make engine-views``), and the clock-tree stage is redone whenever their content changes. Without them it falls back to the provisional view, and its timing at the engine's pins is then an estimate. The top's rules never build an engine view themselves, because the engine flow owns them.
 
 Floorplan
 ---------
@@ -86,11 +86,11 @@ The outline follows the plan's first-cut rule, applied to the top's first synthe
      - y = 206.28 to 244.35
      - the top's logic
    * - edge rows
-     - 2.16 um (8 rows) along each die edge
-     - north and south bands, and the columns beside the outer engines
-     - port buffers
+     - 2.16 um (8 rows) along the north and south die edges
+     - north and south bands
+     - the cluster ports' buffers
 
-Here c is the engine's column (0 to 3, west to east). The floorplan finds the engines by their master and their instance names. The outermost row of the north and south bands stays empty, because its rail would lie on the die edge, where no via fits, so each band holds seven rows of cells. Rows are cut under the engines, and the pieces left in the channels are removed. Taps are placed every 25 um on every remaining row, with an endcap at each end.
+Here c is the engine's column (0 to 3, west to east). The floorplan finds the engines by their master and their instance names. The outermost row of the north and south bands stays empty, because its rail would lie on the die edge, where no via fits, so each band holds seven rows of cells. Rows are cut under the engines, and the pieces left in the channels and in the columns beside the outer engines are removed: every east and west pin faces the spine, so those columns serve no port, and the placer had spilled 1,542 of the east end's cells into the east column, where global routing then left most of its overflow (``runs/top_spine.rst``). Taps are placed every 25 um on every remaining row, with an endcap at each end.
 
 Pins
 ----
@@ -154,7 +154,7 @@ Each engine's supply pins are its M5 straps, which a macro grid joins to the M6 
 Placement
 ---------
 
-``place.tcl`` puts a BUFx2 on every port. It then sets the two pass-through stages with their port buffers into strips at their own edges of the spine, each flop between its buffer and its pin and in the order of the pins, three or four pairs to a row, within 7.8 um of the edge. They are held during global placement and legalized with the rest. Left to the placer, the second stage slid west along the bus, because its flops have only one connection on each side, and the busy east end pushed them up to 100 um from ``pt_out_data``. Global placement is timing and routability driven at a target density of 0.7, and it is followed by repair of slew, capacitance and setup, legalization and ``global_connect`` for the new buffers. A fanout limit of 24 makes the repair build trees for the synchronous reset and the scan enable, which reach thousands of flops. Signals route on M2 to M7 and clocks on M4 to M7. The func SDC is read with ``scan_en`` free, so the scan-enable tree is buffered and timed with the core clock.
+``place.tcl`` puts a BUFx2 on every port. It then sets the two pass-through stages with their port buffers into strips at their own edges of the spine, each flop between its buffer and its pin and in the order of the pins, three or four pairs to a row, within 7.8 um of the edge. They are held during global placement and legalized with the rest. Left to the placer, the second stage slid west along the bus, because its flops have only one connection on each side, and the busy east end pushed them up to 100 um from ``pt_out_data``. Global placement is timing and routability driven at a target density of 0.7, and it is followed by repair of slew, capacitance and setup, legalization and ``global_connect`` for the new buffers. A fanout limit of 24 makes the repair build trees for the synchronous reset and the scan enable, which reach thousands of flops. Signals route on M2 to M7 and clocks on M4 to M7 (``routing_layers.tcl``). Global routing derates M2 by 0.3, M3 by 0.25, M4 by 0.2, M5 by 0.15 and M6 and M7 by 0.1: the spine's horizontal buses bind on M2, M4 and M6, and M6 and M7 have no cell pins to leave room for. The func SDC is read with ``scan_en`` free, so the scan-enable tree is buffered and timed with the core clock.
 
 Back end
 --------

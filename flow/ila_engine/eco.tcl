@@ -39,7 +39,82 @@ unset_case_analysis [get_ports scan_en]
 set hold_miss [expr {min([sta::worst_slack -corner ss -min], [sta::worst_slack -corner ff -min]) < 0}]
 set_case_analysis 0 [get_ports scan_en]
 report_checks -path_delay max -corner ss -group_path_count 5 -endpoint_path_count 1 -format end
-if {!$setup_miss && !$hold_miss} {
+
+# Useful skew for the output stage's clock gates. Their enables come from clu_rsp_ready through the output
+# logic, and each gate's clock pin lies a buffer level ahead of its registers, 90 ps before the mean arrival
+# from which the port budgets count: at global route the skid gates missed by up to 21 ps. At the top the
+# same paths read another 45 ps to 60 ps worse, from the clock's variation between the top's registers and
+# the engine. The registers behind these gates launch only into the output register (skid) or the cluster
+# port (output), with 140 ps to 650 ps to spare. So each gate's clock pin gets buffers, one at a time, until
+# its enable has the target slack at SS or its registers' launch slack would fall below the floor.
+# global routing follows every change from here, and the masters before any change let new and resized cells
+# be found afterwards
+set_routing_layers -signal M2-M5 -clock M4-M5
+set_global_routing_layer_adjustment M2-M5 0.25
+global_route -start_incremental
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set skew_buffers {}
+proc gated_registers {net} {
+  set registers {}
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    set inst [get_cells -of_objects $pin]
+    if {[string match BUF* [get_property [get_lib_cells -of_objects $inst] name]]} {
+      set registers [concat $registers [gated_registers [get_nets -of_objects [get_pins -of_objects $inst -filter "direction==output"]]]]
+    } else {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+proc launch_slack {registers} {
+  set worst 1e9
+  foreach register $registers {
+    foreach pin [get_pins -of_objects $register -filter "direction==output"] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "INF" && $slack ne ""} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+  }
+  return $worst
+}
+foreach {pattern target floor} {u_release.u_skid_gate* 60 300 u_release.u_output_gate* 40 80} {
+  foreach gate [get_cells $pattern -filter "ref_name==ICGx1_ASAP7_75t_R"] {
+    set name [get_full_name $gate]
+    set registers [gated_registers [get_nets -of_objects [get_pins $name/GCLK]]]
+    set count 0
+    while {$count < 8} {
+      set enable [get_property [get_pins $name/ENA] slack_max]
+      set launch [launch_slack $registers]
+      if {$enable >= $target || $launch - 20 < $floor} {
+        break
+      }
+      set buffer ${name}_skew$count
+      regsub -all {[.]} $buffer {_} buffer
+      # insert_buffer stops here in the detailed placer (signal 8), so the buffer is made in the database
+      set icg [$block findInst $name]
+      set clock_pin [$icg findITerm CLK]
+      set clock_net [$clock_pin getNet]
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $buffer]
+      set net [odb::dbNet_create $block ${buffer}_net]
+      $clock_pin disconnect
+      $clock_pin connect $net
+      [$inst findITerm A] connect $clock_net
+      [$inst findITerm Y] connect $net
+      $inst setLocation {*}[$icg getLocation]
+      $inst setPlacementStatus PLACED
+      lappend skew_buffers $buffer
+      incr count
+    }
+    puts [format "report skew %s: %d buffers, enable slack %.1f ps, launch slack %.1f ps" $name $count \
+      [get_property [get_pins $name/ENA] slack_max] [launch_slack $registers]]
+  }
+}
+set setup_miss [expr {[sta::worst_slack -corner ss -max] < 0}]
+if {!$setup_miss && !$hold_miss && ![llength $skew_buffers]} {
   puts "report eco: nothing to repair"
   write_db $dir/5_3_eco.odb
   exit
@@ -47,13 +122,6 @@ if {!$setup_miss && !$hold_miss} {
 
 # Repair on the extracted parasitics. Buffer removal, pin swaps and gate cloning are left out,
 # so that every change is a new or resized cell and only its nets need new wires.
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-set_routing_layers -signal M2-M5 -clock M4-M5
-set_global_routing_layer_adjustment M2-M5 0.25
-global_route -start_incremental
 if {$setup_miss} {
   repair_timing -setup -setup_margin 2 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 }

@@ -11,7 +11,9 @@ set start [clock seconds]
 proc report_stage {stage} {
   foreach corner {ss ff} {
     foreach {check side} {setup max hold min} {
+      if {$check eq "setup"} { set_case_analysis 0 [get_ports scan_en] }
       puts "report $stage $check $corner: worst [format %.1f [sta::worst_slack -corner $corner -$side]] ps, total [format %.1f [sta::total_negative_slack -corner $corner -$side]] ps"
+      if {$check eq "setup"} { unset_case_analysis [get_ports scan_en] }
     }
   }
   puts "report $stage run time: [expr {[clock seconds] - $::start}] s"
@@ -26,7 +28,10 @@ report_stage "global route"
 
 # repair on the routed estimate, then route the moved nets again
 repair_design -slew_margin 10 -cap_margin 10
+# setup with scan_en held low as sign-off reads func, hold with it free so that the shift paths count
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 6
 global_route -start_incremental
 detailed_placement
