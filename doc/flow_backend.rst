@@ -93,7 +93,13 @@ With the pins east of the SRAMs and the SRAMs on the track grid, global routing 
 ECO
 ---
 
-``eco.tcl`` extracts the routed database and times it at both corners, with ``scan_en`` free for hold. If setup and hold are met it saves the database unchanged as ``5_3_eco.odb``. Otherwise it repairs setup (margin 2 ps) and hold (margin 4 ps) on the extracted parasitics, without buffer removal, pin swaps or gate cloning, so that every change is a new or resized cell. Only those cells are legalized, with every other cell locked, and the wires of their nets are removed and routed again by an incremental global route and the detailed router.
+``eco.tcl`` works on the routed database in three steps, and every change it makes is a new or resized cell or a supply shape.
+
+1. Supply shapes. The detailed router's last report (``5_2_route_drc.rpt``) is read for markers against ``VDD`` or ``VSS``. Every M5 strap is cut back to its outermost via: pdngen ran each strap 0.25 um beyond its last via towards the die edge, beside the cluster and spine pins' wires. At a strap end with a marker, the strap is cut back to a via at least 0.2 um from it, and the stacks beyond are removed; a stack with a marker on its M3 or M4 pad is removed too. Each rail keeps its stacks on the other straps.
+2. Useful skew. The enables of the output stage's clock gates (``u_release.u_skid_gate`` and ``u_output_gate`` and their copies) come from ``clu_rsp_ready``. Each gate's clock pin lies a buffer level ahead of its registers, about 90 ps before the mean arrival from which the port budgets count, and at the top these paths read 45 ps to 60 ps worse again, from the clock's variation between the top's registers and the engine. The registers behind the skid gates launch only into the output register, and those behind the output gates only into the cluster port. Each gate's clock pin therefore gets ``BUFx2`` buffers, one at a time, until its enable has 60 ps (skid gates) or 40 ps (output gates) of setup slack at SS, or until its registers' launch slack would fall below 300 ps or 80 ps. ``insert_buffer`` stops in the detailed placer here (signal 8), so the buffers are made in the database.
+3. Repair. The stage extracts the database and times it at both corners, with ``scan_en`` free for hold. It repairs setup (margin 2 ps) where it misses, and hold (margin 4 ps), without buffer removal, pin swaps or gate cloning. Only new and resized cells are legalized, with every other cell locked, and the wires of their nets are removed and routed again by an incremental global route and the detailed router.
+
+With nothing to change in any step, the database is saved unchanged as ``5_3_eco.odb``.
 
 Finishing
 ---------

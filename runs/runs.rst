@@ -146,3 +146,13 @@ One row for each run that reached a stage and decided something. Slack is the wo
      - -
      - 31,382 cells, 4,392 um2, spine 48.0%
      - ``top_spine.rst``
+   * - engine, detailed route to the end
+     - flow of commit ``9642ff0`` (RTL and settings of ``280af28``)
+     - detailed route
+     - -21.0 ps after global-route repair
+     - -148.7 ps
+     - +2.6 ps
+     - 0
+     - 6,881 after the first pass, 834, 509, 34, then 0 after 21 passes (8,916 s on 8 threads)
+     - 176,972 um of wire
+     - ``engine_route.rst``

@@ -30,6 +30,121 @@ proc report_eco {stage} {
   puts "report $stage run time: [expr {[clock seconds] - $::start}] s"
 }
 
+# Supply shapes that the detailed router could not keep clear of signal wires (its last report, 34 markers in
+# the run of this stage's first use): 30 on M5, where a strap ended 0.25 um beyond its last via at the die
+# edge, beside a port pin's wire, and 4 on M3, at the pad of a stack from the rails to a strap. Every M5 strap
+# is cut back to its outermost vias, and each stack with a marker on its M3 or M4 pad is removed; the rail
+# keeps its stacks on the other straps.
+proc supply_markers {file} {
+  set markers {}
+  set stream [open $file]
+  set sources ""
+  while {[gets $stream line] >= 0} {
+    if {[regexp {srcs: (.*)} $line -> sources]} continue
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+      if {[string match "*net:VDD*" $sources] || [string match "*net:VSS*" $sources]} {
+        lappend markers [list $layer [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+      }
+    }
+  }
+  close $stream
+  return $markers
+}
+set markers [supply_markers $dir/5_2_route_drc.rpt]
+set trimmed 0
+set removed 0
+foreach net {VDD VSS} {
+  foreach wire [[$block findNet $net] getSWires] {
+    set vias {}
+    set straps {}
+    foreach shape [$wire getWires] {
+      if {[$shape isVia]} {
+        lappend vias $shape
+      } elseif {[[$shape getTechLayer] getName] eq "M5"} {
+        lappend straps $shape
+      }
+    }
+    # stacks with a marker on their M3 or M4 pads: the centres of the shapes that touch a marker, then every via
+    # and short M3 or M4 pad at one of those centres
+    set margin [ord::microns_to_dbu 0.05]
+    set centres {}
+    foreach marker $markers {
+      lassign $marker layer x0 y0 x1 y1
+      if {$layer ni {M3 M4}} continue
+      foreach shape $vias {
+        if {[$shape xMax] + $margin < $x0 || [$shape xMin] - $margin > $x1 || [$shape yMax] + $margin < $y0 || [$shape yMin] - $margin > $y1} continue
+        lappend centres [list [expr {([$shape xMin] + [$shape xMax]) / 2}] [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+      }
+    }
+    set doomed {}
+    if {[llength $centres]} {
+      foreach shape [$wire getWires] {
+        if {![$shape isVia] && ([[$shape getTechLayer] getName] ni {M3 M4} || [$shape getDY] >= [ord::microns_to_dbu 0.1])} continue
+        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        foreach centre $centres {
+          if {abs($x - [lindex $centre 0]) < [ord::microns_to_dbu 0.1] && abs($y - [lindex $centre 1]) < $margin} {
+            dict set doomed $shape 1
+          }
+        }
+      }
+    }
+    foreach shape [dict keys $doomed] {
+      odb::dbSBox_destroy $shape
+      incr removed
+    }
+    # M5 straps cut back to their outermost vias, and at an end with a marker to a via at least 0.2 um from it,
+    # with the stacks between removed
+    foreach strap $straps {
+      set low [$strap yMin]
+      set high [$strap yMax]
+      foreach marker $markers {
+        lassign $marker layer x0 y0 x1 y1
+        if {$layer ne "M5" || $x1 < [$strap xMin] - [ord::microns_to_dbu 0.1] || $x0 > [$strap xMax] + [ord::microns_to_dbu 0.1]} continue
+        if {$y1 < $low + [ord::microns_to_dbu 0.3] && $y0 > $low - [ord::microns_to_dbu 0.3]} {
+          set low [expr {max($low, $y1 + [ord::microns_to_dbu 0.2])}]
+        }
+        if {$y0 > $high - [ord::microns_to_dbu 0.3] && $y1 < $high + [ord::microns_to_dbu 0.3]} {
+          set high [expr {min($high, $y0 - [ord::microns_to_dbu 0.2])}]
+        }
+      }
+      # vias on the strap: those outside the kept span go, with their stacks
+      set first ""
+      set last ""
+      set cut {}
+      foreach via $vias {
+        if {[dict exists $doomed $via]} continue
+        if {[$via xMin] < [$strap xMin] || [$via xMax] > [$strap xMax] || [$via yMin] < [$strap yMin] || [$via yMax] > [$strap yMax]} continue
+        if {[$via yMin] < $low || [$via yMax] > $high} {
+          lappend cut [expr {([$via yMin] + [$via yMax]) / 2}]
+          continue
+        }
+        if {![regexp {^VIA45} [[expr {[$via getBlockVia] ne "NULL" ? [$via getBlockVia] : [$via getTechVia]}] getName]]} continue
+        if {$first eq "" || [$via yMin] < $first} { set first [$via yMin] }
+        if {$last eq "" || [$via yMax] > $last} { set last [$via yMax] }
+      }
+      if {[llength $cut]} {
+        foreach shape [$wire getWires] {
+          if {![$shape isVia] && ([[$shape getTechLayer] getName] ni {M3 M4} || [$shape getDY] >= [ord::microns_to_dbu 0.1])} continue
+          if {[$shape xMin] < [$strap xMin] - [ord::microns_to_dbu 0.1] || [$shape xMax] > [$strap xMax] + [ord::microns_to_dbu 0.1]} continue
+          if {[lsearch -exact $cut [expr {([$shape yMin] + [$shape yMax]) / 2}]] >= 0 || [dict exists $doomed $shape]} {
+            if {![dict exists $doomed $shape]} {
+              dict set doomed $shape 1
+              odb::dbSBox_destroy $shape
+              incr removed
+            }
+          }
+        }
+      }
+      if {$first eq "" || ($first == [$strap yMin] && $last == [$strap yMax])} continue
+      odb::dbSBox_create $wire [$strap getTechLayer] [$strap xMin] $first [$strap xMax] $last [$strap getWireShapeType]
+      odb::dbSBox_destroy $strap
+      incr trimmed
+    }
+  }
+}
+puts "report supply: [llength $markers] markers, $trimmed M5 straps cut back to their vias, $removed stack shapes removed"
+
 # routed parasitics, one spef read for each corner
 define_process_corner -ext_model_index 0 X
 extract 5_3_routed

@@ -22,7 +22,10 @@ proc report_stage {stage} {
 # global route on M2 to M7, the clock on M4 to M7
 source flow/ila_top/routing_layers.tcl
 pin_access
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $dir/5_1_congestion.rpt -verbose
+# Timing-driven global routing recomputed the parasitics and slack of the whole top inside every rip-up round
+# (CalculatePartialSlack): the route had not ended after 55 minutes. Repair after global routing takes care of
+# timing instead.
+global_route -congestion_iterations 10 -critical_nets_percentage 0 -allow_congestion -congestion_report_file $dir/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage "global route"
 
@@ -35,7 +38,7 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 6
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $dir/5_1_congestion_repair.rpt
+global_route -end_incremental -critical_nets_percentage 0 -allow_congestion -congestion_report_file $dir/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_stage "global route repair"
 global_connect
