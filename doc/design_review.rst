@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work in independent passes that were given only the requirements and the plan. Each pass worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets, the clock and power plans, and the design's own hazards), recomputed its budgets and reported only faults that it could show with a failing case. A second review of the revised plan added DR-12 to DR-17. DR-18 to DR-22 were found while the specification was written, DR-23 by the testbench and DR-24 by the first placement of the top. The fixes are part of the plan, the Interface document and the specification.
+The plan was reviewed before any design work in independent passes that were given only the requirements and the plan. Each pass worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets, the clock and power plans, and the design's own hazards), recomputed its budgets and reported only faults that it could show with a failing case. A second review of the revised plan added DR-12 to DR-17. DR-18 to DR-22 were found while the specification was written, DR-23 by the testbench, DR-24 by the first placement of the top and DR-25 by its global route after the clock tree. The fixes are part of the plan, the Interface document and the specification.
 
 .. list-table::
    :header-rows: 1
@@ -130,5 +130,10 @@ The plan was reviewed before any design work in independent passes that were giv
    * - DR-24
      - The top's first synthesis has 3,986 um2 of scan-netlist cells against the plan's 2,400 um2. In the 89-row spine the placer puts 956 um2 of them into the edge rows beside the engines, the pass-through outputs miss setup by 58.9 ps and global routing leaves 4,894 overflows beside ``u_eng7``.
      - high
-     - The plan's first-cut rule applied to the real netlist: a spine of 141 rows (38.07 um), a die of 228.096 x 450.63 um, the bump array re-centred, and the east and west pins spread over the spine's height. The outlines are fixed at RTL freeze from the first routed pass, as DR-7 requires.
+     - The plan's first-cut rule applied to the real netlist: a spine of 141 rows (38.07 um), a die of 228.096 x 450.63 um, the bump array re-centred, and the east and west pins spread over the spine's height. The outlines are fixed at RTL freeze from the first routed pass, as DR-7 requires. DR-25 supersedes the row count and the die height.
      - top placement and global route (``runs/top_spine.rst``), ``make check-utilization``
+   * - DR-25
+     - In the 141-row spine M6 stands at 90% or more of its capacity over most of the spine already after placement. After the clock tree and hold repair the top has 36,947 cells, about 54% of the spine's area, and its global route has not ended after 35 minutes. The first-cut rule sizes the spine by cell area alone and misses the horizontal buses that cross it.
+     - high
+     - A spine of 181 rows (48.87 um), which gives its horizontal buses 28% more tracks, and a die of 228.096 x 461.43 um. The bump array is derived again from the die, with the VDD row at y = 230.715 um along the middle of the spine. The columns beside the outer engines hold no rows, because the placer spilled 1,542 east-end cells into them. The spine's routed utilization is measured on the routed database, and the outline proposed at RTL freeze follows from it.
+     - top global and detailed route, ``make check-utilization`` on the routed database

@@ -60,7 +60,7 @@ The top reads the engine's abstract from the floorplan on: the routed abstract `
 Floorplan
 ---------
 
-The outline follows the plan's first-cut rule, applied to the top's first synthesized netlist. Its scan netlist has 3,986 um2 of cells, against the plan's estimate of 2,400 um2. The rule sizes the spine as 1.15 x 3,986 / 0.53 = 8,649 um2, which is 37.92 um over the die width of 228.096 um. The spine is rounded up to 141 rows (38.07 um, 8,684 um2), so its expected routed utilization is 1.15 x 3,986 / 8,684 = 52.8%. The die is then 2 x 2.16 + 2 x 204.12 + 38.07 = 450.63 um tall (1,669 rows) and 228.096 um wide (528 steps of 0.432 um). ``floorplan.tcl`` derives the die from the engine's size, the edge rows, the channels and the spine's row count.
+The spine was first sized by the plan's first-cut rule, applied to the top's first synthesized netlist. Its scan netlist has 3,986 um2 of cells, against the plan's estimate of 2,400 um2. The rule sizes the spine as 1.15 x 3,986 / 0.53 = 8,649 um2, which is 37.92 um over the die width of 228.096 um and was rounded up to 141 rows (38.07 um). That spine was bound by its horizontal layers. M6 stood at 90% or more of its capacity over most of the spine already after placement, and after the clock tree and hold repair (36,947 cells, about 54% of the spine's area) the top's global route had not ended after 35 minutes. The spine is therefore 181 rows (48.87 um, 11,147 um2), which gives its horizontal buses 28% more tracks. Its routed utilization is measured on the routed database (``make check-utilization``), and the outline proposed at RTL freeze follows from it. The die is 2 x 2.16 + 2 x 204.12 + 48.87 = 461.43 um tall (1,709 rows) and 228.096 um wide (528 steps of 0.432 um). ``floorplan.tcl`` derives the die from the engine's size, the edge rows, the channels and the spine's row count.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +71,7 @@ The outline follows the plan's first-cut rule, applied to the top's first synthe
      - Contents
    * - engines ``u_eng0`` to ``u_eng3``
      - 52.704 um x 204.12 um
-     - north row, x = 2.16 + 57.024 c, y = 244.35, MX
+     - north row, x = 2.16 + 57.024 c, y = 255.15, MX
      - engine, cluster edge on the die's north edge
    * - engines ``u_eng4`` to ``u_eng7``
      - 52.704 um x 204.12 um
@@ -82,8 +82,8 @@ The outline follows the plan's first-cut rule, applied to the top's first synthe
      - between neighbouring engines
      - no rows, hard placement blockage
    * - spine
-     - full width x 38.07 um (141 rows)
-     - y = 206.28 to 244.35
+     - full width x 48.87 um (181 rows)
+     - y = 206.28 to 255.15
      - the top's logic
    * - edge rows
      - 2.16 um (8 rows) along the north and south die edges
@@ -108,19 +108,19 @@ Pins
      - straight outside the pin of ``u_eng<i>``, at its x
    * - ``pt_out_data[255:0]``, ``pcs_*`` (262), ``pt_out_data[511:256]``
      - east, in that order from south to north
-     - M4 and M6 (437 and 337 pins)
-     - spread over the spine's height, from y = 206.5 um to 244.1 um
+     - M4 and M6
+     - spread over the spine's height (y = 206.28 um to 255.15 um)
    * - ``pt_in_data[255:0]``, ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``, ``pt_in_data[511:256]``
      - west, in that order from south to north
      - M4 and M6
      - as on the east edge
 
-The spine has 785 free M4 tracks and 588 free M6 tracks between its outer rows. ``floorplan.tcl`` sorts these 1,373 slots by height and gives each edge's ports evenly spaced slots in the order above, so the 774 east pins take every 1.8th slot and the 589 west pins every 2.3rd. Every east and west pin thus faces the spine, and none stands beside an engine, where the first pass funnelled the pass-through and PCS pins into the corner beside ``u_eng7``. Each cluster port lies on the die edge at the x of the engine pin that it feeds, so its net crosses only the edge band, where its port buffer sits. Power straps are built after the pins and leave every pin clear.
+``floorplan.tcl`` takes as slots every M4 and M6 track of the spine that lies more than 0.2 um inside its edges and sorts them by height. Each edge's ports get evenly spaced slots in the order above. With N slots and n ports, port k (counting from 0) takes slot (k + 0.5) N / n, rounded down, and the stage stops with an error when an edge has more ports than slots. The 774 east pins and the 589 west pins are spread over the spine's full height, and their spacing grows with the spine's height. Every east and west pin thus faces the spine, and none stands beside an engine, where the first pass funnelled the pass-through and PCS pins into the corner beside ``u_eng7``. Each cluster port lies on the die edge at the x of the engine pin that it feeds, so its net crosses only the edge band, where its port buffer sits. Power straps are built after the pins and leave every pin clear.
 
 Power grid and bumps
 --------------------
 
-The bump array has a pitch of 50 um in both directions and is centred on the die. It has as many columns and rows as fit with each 16 um pad fully on the die, five columns from x = 14.048 um and nine rows from y = 25.315 um, which ``pdn.tcl`` derives from the die size. Rows alternate between the rails, with VDD on the first row, so 25 bumps carry VDD and 20 carry VSS. The VDD row at y = 225.315 um runs along the middle of the spine.
+The bump array has a pitch of 50 um in both directions and is centred on the die. It has as many columns and rows as fit with each 16 um pad fully on the die, five columns from x = 14.048 um and nine rows from y = 30.715 um, which ``pdn.tcl`` derives from the die size. Rows alternate between the rails, with VDD on the first row, so 25 bumps carry VDD and 20 carry VSS. The VDD row at y = 230.715 um runs along the middle of the spine.
 
 .. list-table::
    :header-rows: 1

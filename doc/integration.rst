@@ -6,7 +6,7 @@ Getxo-ILA is delivered as one hardened block, ``ila_top``, that contains eight p
 Clock and reset
 ---------------
 
-The block has one clock port, ``clk``. In functional operation it takes the core clock at 1.125 GHz (888.8 ps). For scan shift the chip's clock controller drives the 100 MHz tester clock onto the same port. The two clocks never reach the block at once, and no phase relation between them is needed. ``clk`` enters on the west edge, centred on the spine.
+The block has one clock port, ``clk``. In functional operation it takes the core clock at 1.125 GHz (888.8 ps). For scan shift the chip's clock controller drives the 100 MHz tester clock onto the same port. The two clocks never reach the block at once, and no phase relation between them is needed. ``clk`` enters on the west edge, near the middle of the spine.
 
 ``rst_n`` is active low and asynchronous to ``clk``. It must stay low for at least four cycles of ``clk``. The block is in reset from at most four cycles after ``rst_n`` falls until at most four cycles after it rises, and it accepts requests from the first cycle after that. The block can be reset alone while the coprocessor, the PCS, the clusters and the pass-through ends keep running. The pass-through bus keeps its two-cycle latency through the reset.
 
@@ -60,7 +60,7 @@ The top's netlist instantiates ``ila_engine`` eight times, and the engine netlis
 Floorplan abstract and pins
 ---------------------------
 
-The block is a rectangle of 228.096 um x 450.63 um. It uses every metal layer. M1 to M7 carry signals and M8 and M9 carry only the power grid, so no chip route may cross the block.
+The block is a rectangle of 228.096 um x 461.43 um. It uses every metal layer. M1 to M7 carry signals and M8 and M9 carry only the power grid, so no chip route may cross the block.
 
 .. list-table::
    :header-rows: 1
@@ -75,10 +75,10 @@ The block is a rectangle of 228.096 um x 450.63 um. It uses every metal layer. M
      - south, each on its own engine's segment, from west to east
      - M5
    * - ``pcs_*``, ``pt_out_data``
-     - east, a field centred on the spine (y = 225.315 um)
+     - east, spread evenly over the spine's height (y = 206.28 um to 255.15 um)
      - M4 and M6
    * - ``pt_in_data``, ``clk``, ``rst_n``, ``scan_*``
-     - west, a field about 43 um tall centred on the spine
+     - west, spread evenly over the spine's height
      - M4 and M6
 
 The port budgets are 400 ps at the cluster ports, 310 ps at the PCS ports and 445 ps at the pass-through ports, of the 888.8 ps period outside the block.
@@ -86,7 +86,7 @@ The port budgets are 400 ps at the cluster ports, 310 ps at the PCS ports and 44
 Power
 -----
 
-The block has one supply, VDD at 0.7 V nominal, and one ground, VSS. They are fed from the chip's bump array through 45 bumps at 50 um pitch, five columns at x = 14.05 um to 214.05 um and nine rows at y = 25.315 um to 425.315 um in block coordinates. Rows alternate between rails. VDD takes the rows at y = 25.315, 125.315, 225.315, 325.315 and 425.315 um, and VSS the other four. Within the block the static drop is at most 2.4% of the supply at peak power, which is 3% at 1.25 times peak. That is the die's share of the rail budget, so the package and board drop must fit in the chip's remainder.
+The block has one supply, VDD at 0.7 V nominal, and one ground, VSS. They are fed from the chip's bump array through 45 bumps at 50 um pitch, five columns at x = 14.05 um to 214.05 um and nine rows at y = 30.715 um to 430.715 um in block coordinates. Rows alternate between rails. VDD takes the rows at y = 30.715, 130.715, 230.715, 330.715 and 430.715 um, and VSS the other four. Within the block the static drop is at most 2.4% of the supply at peak power, which is 3% at 1.25 times peak. That is the die's share of the rail budget, so the package and board drop must fit in the chip's remainder.
 
 Scan
 ----

@@ -265,7 +265,9 @@ The SRAMs form one column on the engine's west side, with the reorder buffer nex
 Top
 ^^^
 
-The plan estimated the top's scan netlist at 2,400 um2 and gave the spine 89 rows (24.03 um). The first synthesis has 3,986 um2, and the rule gives 1.15 x 3,986 / 0.53 = 8,648 um2, which is 37.9 um over the die width. The spine is therefore 141 rows (38.07 um) over the full width, 8,684 um2. A first placement in the 89-row spine held only 63.6% of the top's cells there and missed setup by 58.9 ps at the pass-through outputs. Utilization of the top is its routed standard-cell area over the spine's area.
+The plan estimated the top's scan netlist at 2,400 um2 and gave the spine 89 rows (24.03 um). The first synthesis has 3,986 um2, and the rule gives 1.15 x 3,986 / 0.53 = 8,649 um2, which is 37.9 um over the die width, or 141 rows (38.07 um). A first placement in the 89-row spine held only 63.6% of the top's cells there and missed setup by 58.9 ps at the pass-through outputs. The 141-row spine was then bound by its horizontal layers. M6 stood at 90% or more of its capacity over most of the spine after placement, and after the clock tree and hold repair, with about 54% of the spine's area in cells, global routing had not ended after 35 minutes. The spine is therefore 181 rows (48.87 um) over the full width, 11,147 um2, which gives its horizontal buses 28% more tracks.
+
+Utilization of the top is its routed standard-cell area over the spine's area. It is measured on the routed database (``make check-utilization``), and the outline proposed at RTL freeze follows from it.
 
 .. list-table::
    :header-rows: 1
@@ -280,16 +282,19 @@ The plan estimated the top's scan netlist at 2,400 um2 and gave the spine 89 row
      - 4.32 um, no cells
      - 10 steps, against the 12 um limit
    * - spine
-     - 228.096 x 38.07 um
-     - 141 rows
+     - 228.096 x 48.87 um
+     - 181 rows, against 141 by the first-cut rule
    * - edge rows
-     - 2.16 um on every die edge
-     - 8 rows and 5 steps, for the top's port buffers
+     - 2.16 um along the north and south edges
+     - 8 rows, for the cluster ports' buffers
+   * - edge columns
+     - 2.16 um on the east and west edges
+     - 5 steps, no rows beside the engines
    * - die
-     - 228.096 x 450.63 um
-     - 2 x 2.16 + 4 x 52.704 + 3 x 4.32 = 228.096 (528 steps), 2 x 2.16 + 2 x 204.12 + 38.07 = 450.63 (1,669 rows)
+     - 228.096 x 461.43 um
+     - 2 x 2.16 + 4 x 52.704 + 3 x 4.32 = 228.096 (528 steps), 2 x 2.16 + 2 x 204.12 + 48.87 = 461.43 (1,709 rows)
 
-The south-row engines are placed R0 at y = 2.16 um, with the cluster edge at the die's south edge. The north-row engines are placed MX at y = 244.35 um, so their cluster edge is at the north edge and both rows face the spine, which runs from y = 206.28 um to 244.35 um. Engine i of a row starts at x = 2.16 + 57.024 i um.
+The south-row engines are placed R0 at y = 2.16 um, with the cluster edge at the die's south edge. The north-row engines are placed MX at y = 255.15 um, so their cluster edge is at the north edge and both rows face the spine, which runs from y = 206.28 um to 255.15 um. Engine i of a row starts at x = 2.16 + 57.024 i um. Every east and west pin faces the spine, so the edge columns beside the engines serve no port and hold no rows, which keeps the placer from spilling the east end's cells into them.
 
 Pins
 ^^^^
@@ -306,13 +311,13 @@ Pins
      - M5, two-track spacing (0.096 um)
      - 36.5 um of the 52.704 um segment
    * - ``pcs_*`` (262) and ``pt_out_data`` (512)
-     - east, centred on the spine
-     - 250 on M4 inside the spine, 524 on M6 (0.128 um)
-     - 67.1 um, reaching 21.5 um beside each outer engine
-   * - ``pt_in_data`` (512), ``clk``, ``rst_n``, ``scan_*`` (73)
-     - west, centred on the spine
-     - 250 on M4 inside the spine, 337 on M6
-     - 43.1 um
+     - east, on the spine
+     - M4 and M6, evenly spaced over the spine's tracks of both layers
+     - the spine's height, y = 206.28 um to 255.15 um
+   * - ``pt_in_data`` (512), ``clk``, ``rst_n``, ``scan_*`` (75)
+     - west, on the spine
+     - M4 and M6, as on the east edge
+     - the spine's height
    * - engine spine edge, 399 pins
      - spine edge of the engine
      - M5, two-track spacing
@@ -323,7 +328,7 @@ The spine cannot carry the 512-bit bus, the 200-bit response bus and the request
 Power grid
 ----------
 
-ASAP7 runs at 0.7 V typical. The bump array has a 50 um pitch in both directions and is centred on the die, with as many rows and columns as fit with each 16 um pad fully on the die. That is five columns from x = 14.05 um and nine rows from y = 25.315 um, 45 bumps. Rows alternate between rails. VDD takes the rows at y = 25.315, 125.315, 225.315, 325.315 and 425.315 um (25 bumps), and VSS the rows at 75.315, 175.315, 275.315 and 375.315 um (20 bumps). The VDD row at 225.315 um lies on the spine.
+ASAP7 runs at 0.7 V typical. The bump array has a 50 um pitch in both directions and is centred on the die, with as many rows and columns as fit with each 16 um pad fully on the die. That is five columns from x = 14.05 um and nine rows from y = 30.715 um, 45 bumps. Rows alternate between rails. VDD takes the rows at y = 30.715, 130.715, 230.715, 330.715 and 430.715 um (25 bumps), and VSS the rows at 80.715, 180.715, 280.715 and 380.715 um (20 bumps). The VDD row at 230.715 um runs along the middle of the spine.
 
 M8 and M9 carry only power. M8 straps run horizontally under each bump row, on that row's rail. M9 straps run vertically in VDD and VSS pairs under each bump column and beside the east and west edges. M6 and M7 carry sparse straps over the whole die and the via stacks down to the engines' M5 straps. Each engine's grid has follow-pin rails on M1 and M2 and vertical M5 straps, which are its supply pins. The M5 straps cross the SRAMs' M4 supply stripes, and extra straps run along each SRAM's pin edge, where the clock buffers gather.
 
