@@ -23,7 +23,7 @@ $(ENGINE_DIR)/groute.stamp: FORCE
 $(ENGINE_DIR)/route.stamp: FORCE
 	@scripts/stamp.sh $@ flow/common/platform.tcl flow/ila_engine/route.tcl
 $(ENGINE_DIR)/eco.stamp: FORCE
-	@scripts/stamp.sh $@ flow/common/platform.tcl flow/ila_engine/eco.tcl constraints/ila_engine.func.sdc
+	@scripts/stamp.sh $@ flow/common/platform.tcl flow/common/parasitics.tcl flow/ila_engine/eco.tcl constraints/ila_engine.func.sdc
 $(ENGINE_DIR)/finish.stamp: FORCE
 	@scripts/stamp.sh $@ flow/common/platform.tcl flow/ila_engine/finish.tcl constraints/ila_engine.func.sdc $(ENGINE_PLATFORM)/KLayout/asap7.lyt
 $(ENGINE_DIR)/views.stamp: FORCE

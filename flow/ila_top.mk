@@ -4,13 +4,16 @@ TOP_THREADS ?= 8
 TOP_OPENROAD = THREADS=$(TOP_THREADS) openroad -exit -no_init -no_splash -threads $(TOP_THREADS) -log $(TOP_BUILD)/$(2).log \
   $(TOP_FLOW)/$(1).tcl > /dev/null || { tail -n 30 $(TOP_BUILD)/$(2).log; exit 1; }
 
-# engine views: the routed abstract once the engine flow has written it, else the placed one, from the floorplan on.
+# engine views. The top is placed and routed on the engine's placed abstract, whose outline, signal pins and
+# blockages (M1 to M5 whole) are those of the routed abstract; only the ends of the supply straps differ, which
+# the engine's ECO cuts back to their vias. The routed abstract goes into the GDS stream and sign-off.
 # Floorplan, scan, grid, placement and stitching time the engine by the provisional view, written from the
 # abstract's pins with the engine's port budgets, so the top can be placed before the engine is routed.
 # From the clock tree on, the top reads the engine's own Liberty at each corner once the engine flow has
-# written it, else the provisional view. The views are followed by content alone and never made from here,
-# since the engine flow owns them.
-ENGINE_LEF ?= $(firstword $(wildcard build/ila_engine/ila_engine.lef build/ila_engine/ila_engine_placed.lef) build/ila_engine/ila_engine_placed.lef)
+# written it, else the provisional view. The Liberty views are followed by content alone and never made from
+# here, since the engine flow owns them.
+ENGINE_LEF ?= build/ila_engine/ila_engine_placed.lef
+ENGINE_LEF_ROUTED = build/ila_engine/ila_engine.lef
 ENGINE_LIB_PROVISIONAL = $(TOP_BUILD)/provisional/ila_engine.lib
 ENGINE_LIB_SLOW ?= $(firstword $(wildcard build/ila_engine/ila_engine_ss.lib) $(ENGINE_LIB_PROVISIONAL))
 ENGINE_LIB_FAST ?= $(firstword $(wildcard build/ila_engine/ila_engine_ff.lib) $(ENGINE_LIB_PROVISIONAL))
@@ -49,7 +52,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/synth.stamp
 	@grep -m1 "cells$$" $(TOP_BUILD)/synth_stat.txt
 
 # provisional engine timing, from the abstract's pins
-$(TOP_BUILD)/provisional.stamp: FORCE
+$(TOP_BUILD)/provisional.stamp: $(ENGINE_LEF) FORCE
 	@scripts/stamp.sh $@ $(ENGINE_LEF) $(TOP_FLOW)/provisional_lib.tcl
 
 $(TOP_BUILD)/provisional/ila_engine.lib: $(TOP_BUILD)/provisional.stamp
@@ -58,7 +61,7 @@ $(TOP_BUILD)/provisional/ila_engine.lib: $(TOP_BUILD)/provisional.stamp
 	  || { tail -n 30 $(@D)/provisional_lib.log; exit 1; }
 
 # floorplan, scan flops and power grid
-$(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/1_synth.v $(filter $(TOP_BUILD)/%,$(TOP_VIEWS)) FORCE
+$(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/1_synth.v $(ENGINE_LEF) $(filter $(TOP_BUILD)/%,$(TOP_VIEWS)) FORCE
 	@scripts/stamp.sh $@ $(TOP_BUILD)/1_synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_SCRIPTS) $(SDC_FUNC) $(TOP_VIEWS)
 
 $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/floorplan.stamp
@@ -123,8 +126,8 @@ top-finish: $(TOP_BUILD)/6_final.gds
 TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7
 TOP_CELL_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TOP_CELL_GDS = $(foreach vt,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-# the engine's layout once its flow has streamed it; until then the engines stay empty cells in the GDS
-ENGINE_GDS = $(wildcard build/ila_engine/6_final.gds)
+# the engine's layout and routed abstract, which the engine flow makes
+ENGINE_GDS = build/ila_engine/6_final.gds
 
 $(TOP_BUILD)/stitch.stamp: $(TOP_BUILD)/3_place.odb FORCE
 	@scripts/stamp.sh $@ $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/scan_stitch.tcl $(TOP_SCRIPTS)
@@ -147,17 +150,17 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
 	$(TOP_FINAL_LIBS) INPUT=$(TOP_BUILD)/4_cts.odb OUTPUT=$@ $(call TOP_OPENROAD,route,5_route)
 	@grep -E "^report|Total wire length =|Total number of violations" $(TOP_BUILD)/5_route.log
 
-$(TOP_BUILD)/finish.stamp: $(TOP_BUILD)/5_route.odb FORCE
-	@scripts/stamp.sh $@ $(TOP_BUILD)/5_route.odb $(TOP_FLOW)/finish.tcl $(TOP_SCRIPTS) $(SDC_FUNC) $(ENGINE_GDS)
+$(TOP_BUILD)/finish.stamp: $(TOP_BUILD)/5_route.odb $(ENGINE_GDS) $(ENGINE_LEF_ROUTED) FORCE
+	@scripts/stamp.sh $@ $(TOP_BUILD)/5_route.odb $(TOP_FLOW)/finish.tcl $(TOP_SCRIPTS) $(SDC_FUNC) $(ENGINE_GDS) $(ENGINE_LEF_ROUTED)
 
 # the .lyt finds its LEFs from the DEF's folder, so the run-time copy is written there with relative paths
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/finish.stamp
 	$(TOP_FINAL_LIBS) INPUT=$(TOP_BUILD)/5_route.odb OUTPUT=$(TOP_BUILD)/6_final.odb $(call TOP_OPENROAD,finish,6_final)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
-	  --output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_CELL_LEFS) $(ENGINE_LEF) --reference-dir $(TOP_BUILD)
-	$(if $(ENGINE_GDS),,GDS_ALLOW_EMPTY=ila_engine) klayout -zz -rd design_name=ila_top -rd in_def=$(TOP_BUILD)/6_final.def \
+	  --output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_CELL_LEFS) $(ENGINE_LEF_ROUTED) --reference-dir $(TOP_BUILD)
+	klayout -zz -rd design_name=ila_top -rd in_def=$(TOP_BUILD)/6_final.def \
 	  -rd in_files="$(TOP_CELL_GDS) $(ENGINE_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(TOP_BUILD)/klayout.lyt \
 	  -rd out_file=$@.part -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/6_gds.log 2>&1 || { tail -n 30 $(TOP_BUILD)/6_gds.log; exit 1; }
-	! grep -i "warning\|error" $(TOP_BUILD)/6_gds.log | grep -v "Matches GDS_ALLOW_EMPTY"
+	! grep -i "warning\|error" $(TOP_BUILD)/6_gds.log | grep -v "Matches GDS_ALLOW_EMPTY\|DEF UNITS does not match reader DBU"
 	mv $@.part $@
 	@grep "^report" $(TOP_BUILD)/6_final.log

@@ -4,6 +4,8 @@ set dir $::env(ENGINE_DIR)
 read_db $dir/5_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/ila_engine.func.sdc
+# wire resistance for the repair's buffering; timing itself reads the extracted parasitics
+source flow/common/parasitics.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set block [ord::get_db_block]
 set start [clock seconds]

@@ -5,13 +5,16 @@ link_design ila_top
 read_sdc $::env(SDC_FUNC)
 
 # die and rows
-# the spine is 141 rows, 1.15 times the scan netlist's cell area over 0.53 of the die width, and the die
-# height follows from the engines, the spine and the edge rows
+# The spine was first sized at 141 rows, 1.15 times the scan netlist's cell area over 0.53 of the die width.
+# Its horizontal layers then bound: M6 stood at 90% or more over the spine after placement, and after the
+# clock tree and hold repair (54% of the spine in cells) global routing had not ended after 35 minutes.
+# The spine is therefore 181 rows, which gives its buses 28% more horizontal tracks. The die height follows
+# from the engines, the spine and the edge rows.
 # the outermost row on the north and south edges stays empty, because its rail would lie on the die edge where no via fits
 set row 0.27
 set edge 2.16
 set channel 4.32
-set spine_rows 141
+set spine_rows 181
 set spine [expr {$spine_rows * $row}]
 set engine_master [[ord::get_db] findMaster ila_engine]
 set engine_width [ord::dbu_to_microns [$engine_master getWidth]]
