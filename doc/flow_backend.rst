@@ -88,18 +88,18 @@ Routing
 
 Signals are routed on M2 to M5 and the clock on M4 and M5, with a global adjustment of 0.25 on every layer, and nothing is routed above M5. Global routing runs up to 30 extra rounds and keeps any overflow it cannot remove (``-allow_congestion``), so that the run reaches its report. A run is judged at ``engine-groute``: with overflow left, or with setup far from met, detailed routing is not started. After global routing, electrical, setup and hold repair run again on the routed estimate with the margins above, and the moved nets are routed again incrementally. The detailed router (``engine-route``) runs with 8 threads on the saved guides and takes its layers from ``set_routing_layers``. Its violations are written to ``5_2_route_drc.rpt``.
 
-With the pins east of the SRAMs and the SRAMs on the track grid, global routing ends without overflow after three extra rounds, at 32.6% of the resources used. Before, it left 642 overflows after 100 rounds at the SRAMs' outer corners, and the detailed router stopped in its first pass at the context memory's off-grid pins (DRT-0255). The detailed router now gets past its first pass (6,848 violations after 18 minutes, 834 after the second pass and 440 after the third), but it had not converged when this was written, so finishing and the views have not yet run on a routed database.
+With the pins east of the SRAMs and the SRAMs on the track grid, global routing ends without overflow after three extra rounds. Before, it left 642 overflows after 100 rounds at the SRAMs' outer corners, and the detailed router stopped in its first pass at the context memory's off-grid pins (DRT-0255). The detailed router now reaches zero violations in 21 passes and 8,916 s on 8 threads: 6,881 after the first pass, 834, 509, 34 after the fourth, and the last 9 to 34 were spacing between the M5 supply straps' ends and the wires of the port pins beside them at the die edge, which the later passes cleared one by one (``runs/engine_route.rst``).
 
 ECO
 ---
 
-``eco.tcl`` works on the routed database in three steps, and every change it makes is a new or resized cell or a supply shape.
+``eco.tcl`` extracts the routed database and times it at both corners, with ``scan_en`` free for hold. Its changes are written as three steps, and every change is a new or resized cell or a supply shape.
 
-1. Supply shapes. The detailed router's last report (``5_2_route_drc.rpt``) is read for markers against ``VDD`` or ``VSS``. Every M5 strap is cut back to its outermost via: pdngen ran each strap 0.25 um beyond its last via towards the die edge, beside the cluster and spine pins' wires. At a strap end with a marker, the strap is cut back to a via at least 0.2 um from it, and the stacks beyond are removed; a stack with a marker on its M3 or M4 pad is removed too. Each rail keeps its stacks on the other straps.
+1. Supply shapes. The detailed router's last report (``5_2_route_drc.rpt``) is read for markers against ``VDD`` or ``VSS``. A strap end with a marker is cut back to a via at least 0.2 um from it, and the stacks beyond it are removed, as is each stack with a marker on its M3 or M4 pad. Each rail keeps its stacks on the other straps.
 2. Useful skew. The enables of the output stage's clock gates (``u_release.u_skid_gate`` and ``u_output_gate`` and their copies) come from ``clu_rsp_ready``. Each gate's clock pin lies a buffer level ahead of its registers, about 90 ps before the mean arrival from which the port budgets count, and at the top these paths read 45 ps to 60 ps worse again, from the clock's variation between the top's registers and the engine. The registers behind the skid gates launch only into the output register, and those behind the output gates only into the cluster port. Each gate's clock pin therefore gets ``BUFx2`` buffers, one at a time, until its enable has 60 ps (skid gates) or 40 ps (output gates) of setup slack at SS, or until its registers' launch slack would fall below 300 ps or 80 ps. ``insert_buffer`` stops in the detailed placer here (signal 8), so the buffers are made in the database.
-3. Repair. The stage extracts the database and times it at both corners, with ``scan_en`` free for hold. It repairs setup (margin 2 ps) where it misses, and hold (margin 4 ps), without buffer removal, pin swaps or gate cloning. Only new and resized cells are legalized, with every other cell locked, and the wires of their nets are removed and routed again by an incremental global route and the detailed router.
+3. Repair. Setup (margin 2 ps) where it misses, and hold (margin 4 ps), on the extracted parasitics, without buffer removal, pin swaps or gate cloning. Only new and resized cells are legalized, with every other cell locked, and the wires of their nets are removed and routed again by an incremental global route and the detailed router.
 
-With nothing to change in any step, the database is saved unchanged as ``5_3_eco.odb``.
+On the routed engine, the useful skew took the skid gates from -16.8 ps to between +62.6 ps and +74.1 ps and the output gates to between +45.2 ps and +57.7 ps, and hold repair then added 517 buffers (625 new or resized cells, 1,060 nets routed again). The detailed router's first pass on that database reached 329,119 violations at 30% of the die and 507,690 at 60%, on nets that the stage had not touched, such as the scan-enable nets of the request queue, and it did so again with the supply step doing nothing. The cause is not found. The changes are therefore off (``ENGINE_ECO=0``, the default), and the stage saves the routed database unchanged, with its setup miss of -16.8 ps at SS on the skid gates' enables. ``make engine-views ENGINE_ECO=1`` runs them.
 
 Finishing
 ---------

@@ -22,10 +22,12 @@ $(ENGINE_DIR)/groute.stamp: FORCE
 	@scripts/stamp.sh $@ flow/common/platform.tcl flow/common/parasitics.tcl flow/ila_engine/global_route.tcl constraints/ila_engine.func.sdc
 $(ENGINE_DIR)/route.stamp: FORCE
 	@scripts/stamp.sh $@ flow/common/platform.tcl flow/ila_engine/route.tcl
+# ENGINE_ECO=1 turns on the ECO's changes (eco.tcl says why they are off)
+ENGINE_ECO ?= 0
 $(ENGINE_DIR)/eco.stamp: FORCE
-	@scripts/stamp.sh $@ flow/common/platform.tcl flow/common/parasitics.tcl flow/ila_engine/eco.tcl constraints/ila_engine.func.sdc
+	@scripts/stamp.sh $@ flow/common/platform.tcl flow/common/parasitics.tcl flow/ila_engine/eco.tcl constraints/ila_engine.func.sdc <(echo '$(ENGINE_ECO)')
 $(ENGINE_DIR)/finish.stamp: FORCE
-	@scripts/stamp.sh $@ flow/common/platform.tcl flow/ila_engine/finish.tcl constraints/ila_engine.func.sdc $(ENGINE_PLATFORM)/KLayout/asap7.lyt
+	@scripts/stamp.sh $@ flow/common/platform.tcl flow/ila_engine/finish.tcl constraints/ila_engine.func.sdc $(ENGINE_PLATFORM)/KLayout/asap7.lyt scripts/def_join_ends.py
 $(ENGINE_DIR)/views.stamp: FORCE
 	@scripts/stamp.sh $@ flow/ila_engine/views.tcl constraints/ila_engine.func.sdc
 
@@ -48,17 +50,23 @@ $(ENGINE_DIR)/5_route.odb: $(ENGINE_DIR)/5_1_grt.odb $(ENGINE_DIR)/route.stamp
 
 # extraction and timing on the routed database, and repair with routing of the changed nets where it misses
 $(ENGINE_DIR)/5_3_eco.odb: $(ENGINE_DIR)/5_route.odb $(ENGINE_DIR)/eco.stamp
-	$(ENGINE_TIME) $(ENGINE_OPENROAD) flow/ila_engine/eco.tcl > $(ENGINE_DIR)/5_3_eco.log 2>&1 || { tail -n 30 $(ENGINE_DIR)/5_3_eco.log; exit 1; }
+	$(ENGINE_TIME) ENGINE_ECO=$(ENGINE_ECO) $(ENGINE_OPENROAD) flow/ila_engine/eco.tcl > $(ENGINE_DIR)/5_3_eco.log 2>&1 || { tail -n 30 $(ENGINE_DIR)/5_3_eco.log; exit 1; }
 	@grep -E "^report" $(ENGINE_DIR)/5_3_eco.log
 
 # The .lyt finds its LEFs from the DEF's folder, so the run-time copy is written there with relative paths.
+# KLayout also reads every LEF in that folder, so the DEF is streamed from a folder of its own, away from the
+# engine's abstracts.
 # The DEF's 1,000 units a micron are read exactly into the kit's 4,000, so klayout's warning on them is allowed.
+# KLayout drops the end of a wire whose last segment is a few nanometres long, and warns that it joins the
+# path, so such points are first removed where the run is straight (scripts/def_join_ends.py).
 $(ENGINE_DIR)/6_final.gds: $(ENGINE_DIR)/5_3_eco.odb $(ENGINE_DIR)/finish.stamp
 	$(ENGINE_TIME) $(ENGINE_OPENROAD) flow/ila_engine/finish.tcl > $(ENGINE_DIR)/6_final.log 2>&1 || { tail -n 30 $(ENGINE_DIR)/6_final.log; exit 1; }
+	mkdir -p $(ENGINE_DIR)/stream
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ENGINE_PLATFORM)/KLayout/asap7.lyt \
-	  --output $(ENGINE_DIR)/klayout.lyt --lef-files $(ENGINE_CELL_LEFS) --reference-dir $(ENGINE_DIR)
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=ila_engine -rd in_def=$(ENGINE_DIR)/6_final.def \
-	  -rd in_files="$(ENGINE_CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(ENGINE_DIR)/klayout.lyt \
+	  --output $(ENGINE_DIR)/stream/klayout.lyt --lef-files $(ENGINE_CELL_LEFS) --reference-dir $(ENGINE_DIR)/stream
+	python3 scripts/def_join_ends.py $(ENGINE_DIR)/6_final.def $(ENGINE_DIR)/stream/6_final.def
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=ila_engine -rd in_def=$(ENGINE_DIR)/stream/6_final.def \
+	  -rd in_files="$(ENGINE_CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(ENGINE_DIR)/stream/klayout.lyt \
 	  -rd out_file=$(ENGINE_DIR)/6_final.part.gds -r $(FLOW_HOME)/util/def2stream.py > $(ENGINE_DIR)/6_gds.log 2>&1 || { tail -n 30 $(ENGINE_DIR)/6_gds.log; exit 1; }
 	! grep -i "warning\|error" $(ENGINE_DIR)/6_gds.log | grep -v "Matches GDS_ALLOW_EMPTY\|DEF UNITS does not match reader DBU"
 	mv $(ENGINE_DIR)/6_final.part.gds $@

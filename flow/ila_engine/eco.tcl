@@ -32,11 +32,32 @@ proc report_eco {stage} {
   puts "report $stage run time: [expr {[clock seconds] - $::start}] s"
 }
 
+# routed parasitics, one spef read for each corner
+define_process_corner -ext_model_index 0 X
+extract 5_3_routed
+report_eco "routed"
+set setup_miss [expr {[sta::worst_slack -corner ss -max] < 0}]
+unset_case_analysis [get_ports scan_en]
+set hold_miss [expr {min([sta::worst_slack -corner ss -min], [sta::worst_slack -corner ff -min]) < 0}]
+set_case_analysis 0 [get_ports scan_en]
+report_checks -path_delay max -corner ss -group_path_count 5 -endpoint_path_count 1 -format end
+
+# The first use of the changes below (useful skew, 517 hold buffers, 625 new or resized cells, 1,060 nets
+# routed again) ended the detailed router's first pass with 507,690 violations, on nets it had not touched,
+# and the cause is not yet found. Until it is, the stage saves the routed database unchanged unless
+# ENGINE_ECO=1 is given.
+# Extraction drops the router's patches from the database in memory, so an unchanged database is copied.
+if {![info exists ::env(ENGINE_ECO)] || $::env(ENGINE_ECO) ne "1"} {
+  puts "report eco: changes off, routed database saved unchanged"
+  file copy -force $dir/5_route.odb $dir/5_3_eco.odb
+  exit
+}
+
 # Supply shapes that the detailed router could not keep clear of signal wires (its last report, 34 markers in
-# the run of this stage's first use): 30 on M5, where a strap ended 0.25 um beyond its last via at the die
-# edge, beside a port pin's wire, and 4 on M3, at the pad of a stack from the rails to a strap. Every M5 strap
-# is cut back to its outermost vias, and each stack with a marker on its M3 or M4 pad is removed; the rail
-# keeps its stacks on the other straps.
+# a run whose router stopped early): 30 on M5, where a strap ended 0.25 um beyond its last via at the die
+# edge, beside a port pin's wire, and 4 on M3, at the pad of a stack from the rails to a strap. A strap end
+# with a marker is cut back to a via at least 0.2 um from it, and each stack with a marker on its M3 or M4
+# pad is removed; the rail keeps its stacks on the other straps. Straps without a marker stay as they are.
 proc supply_markers {file} {
   set markers {}
   set stream [open $file]
@@ -95,8 +116,7 @@ foreach net {VDD VSS} {
       odb::dbSBox_destroy $shape
       incr removed
     }
-    # M5 straps cut back to their outermost vias, and at an end with a marker to a via at least 0.2 um from it,
-    # with the stacks between removed
+    # M5 strap ends with a marker, cut back to a via at least 0.2 um from it, with the stacks between removed
     foreach strap $straps {
       set low [$strap yMin]
       set high [$strap yMax]
@@ -138,7 +158,7 @@ foreach net {VDD VSS} {
           }
         }
       }
-      if {$first eq "" || ($first == [$strap yMin] && $last == [$strap yMax])} continue
+      if {$first eq "" || ($first == [$strap yMin] && $last == [$strap yMax]) || (![llength $cut] && $low == [$strap yMin] && $high == [$strap yMax])} continue
       odb::dbSBox_create $wire [$strap getTechLayer] [$strap xMin] $first [$strap xMax] $last [$strap getWireShapeType]
       odb::dbSBox_destroy $strap
       incr trimmed
@@ -147,15 +167,6 @@ foreach net {VDD VSS} {
 }
 puts "report supply: [llength $markers] markers, $trimmed M5 straps cut back to their vias, $removed stack shapes removed"
 
-# routed parasitics, one spef read for each corner
-define_process_corner -ext_model_index 0 X
-extract 5_3_routed
-report_eco "routed"
-set setup_miss [expr {[sta::worst_slack -corner ss -max] < 0}]
-unset_case_analysis [get_ports scan_en]
-set hold_miss [expr {min([sta::worst_slack -corner ss -min], [sta::worst_slack -corner ff -min]) < 0}]
-set_case_analysis 0 [get_ports scan_en]
-report_checks -path_delay max -corner ss -group_path_count 5 -endpoint_path_count 1 -format end
 
 # Useful skew for the output stage's clock gates. Their enables come from clu_rsp_ready through the output
 # logic, and each gate's clock pin lies a buffer level ahead of its registers, 90 ps before the mean arrival
@@ -233,7 +244,7 @@ foreach {pattern target floor} {u_release.u_skid_gate* 60 300 u_release.u_output
 set setup_miss [expr {[sta::worst_slack -corner ss -max] < 0}]
 if {!$setup_miss && !$hold_miss && ![llength $skew_buffers]} {
   puts "report eco: nothing to repair"
-  write_db $dir/5_3_eco.odb
+  file copy -force $dir/5_route.odb $dir/5_3_eco.odb
   exit
 }
 
