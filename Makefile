@@ -45,6 +45,7 @@ signoff:
 	$(MAKE) --no-print-directory top-finish > build/top-finish.log 2>&1 & top=$$!; \
 	  signoff run signoff/ila_engine.toml -j 6 --record; echo "signoff run ila_engine: exit $$?" >> $(SIGNOFF_STATUS); \
 	  wait $$top; echo "top flow to GDS: exit $$?" >> $(SIGNOFF_STATUS); cat build/top-finish.log
+	$(MAKE) --no-print-directory engine-picture-routed top-picture-routed; echo "layout pictures: exit $$?" >> $(SIGNOFF_STATUS)
 	signoff run signoff/ila_top.toml -j 12 --record; echo "signoff run ila_top: exit $$?" >> $(SIGNOFF_STATUS)
 	for check in check-reset-x check-passthrough check-vt check-utilization check-scan-shift check-flat-timing check-ir-map; do \
 	  $(MAKE) --no-print-directory $$check; echo "$$check: exit $$?" >> $(SIGNOFF_STATUS); \

@@ -78,3 +78,9 @@ $(ENGINE_DIR)/ila_engine.lef $(ENGINE_DIR)/ila_engine_ss.lib $(ENGINE_DIR)/ila_e
 	for corner in ff tt ss; do \
 	  VIEW_CORNER=$$corner $(ENGINE_OPENROAD) flow/ila_engine/views.tcl > $(ENGINE_DIR)/views_$$corner.log 2>&1 || { tail -n 30 $(ENGINE_DIR)/views_$$corner.log; exit 1; }; \
 	done
+
+# picture of the routed engine, from its GDS
+.PHONY: engine-picture-routed
+engine-picture-routed: $(ENGINE_DIR)/6_final.gds
+	mkdir -p runs/pictures
+	$(PYTHON_EXE) scripts/layout_picture.py $< runs/pictures/ila_engine_routed.png 300 1120

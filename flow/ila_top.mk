@@ -167,3 +167,9 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/finish.stamp
 	! grep -i "warning\|error" $(TOP_BUILD)/6_gds.log | grep -v "Matches GDS_ALLOW_EMPTY\|DEF UNITS does not match reader DBU"
 	mv $@.part $@
 	@grep "^report" $(TOP_BUILD)/6_final.log
+
+# picture of the routed top, from its GDS
+.PHONY: top-picture-routed
+top-picture-routed: $(TOP_BUILD)/6_final.gds
+	mkdir -p runs/pictures
+	$(PYTHON_EXE) scripts/layout_picture.py $< runs/pictures/ila_top_routed.png 500 1010
