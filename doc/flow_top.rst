@@ -161,9 +161,11 @@ Back end
 
 ``scan_stitch.tcl`` stitches the top's own scan flops into chains 32 to 36. It first checks that every ``SE`` pin reaches ``scan_en`` through buffers and that each engine chain passes straight through the top, from ``scan_in[4i+k]`` to pin ``scan_in[k]`` of ``u_eng<i>`` and from its ``scan_out[k]`` to ``scan_out[4i+k]``. The flops are then cut into five horizontal bands of equal count, taken in the order of the chains' ``scan_in`` pins. Each chain runs east through the lower half of its band and back west through the upper half, in columns of 4.32 um crossed alternately north and south, so both of its ends lie near the scan pins on the west edge. Each ``scan_in`` gets a new input buffer, and each ``scan_out`` leaves its tie cell for an output buffer on the chain's last flop. A synchronizer flop never ends a chain. ``build/ila_top/scan_chains.txt`` lists every chain's flops from ``scan_in`` to ``scan_out``.
 
-``cts.tcl`` first splits every clock gate into copies of 16 registers each, placed among their registers, as the engine flow does. Without the split, the packer's entry gates each clocked about 160 registers through a subtree of their own, which the tree builder clocked 80 ps before the free registers at FF, and hold repair stopped at the buffer limit (RSZ-0060, 7,959 buffers). The tree is built from LVT ``BUFx4``, ``BUFx8`` and ``BUFx12`` buffers with sink clustering. The engines' clock pins are macro sinks, which the builder starts earlier by the insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path``) of the engine's Liberty, so that the engines' flops are clocked with the top's. The stage reports each engine pin's arrival plus that insertion delay against the mean arrival of the top's flops. The func SDC is then read again with ``::clock_tree_built`` set, so the port budgets count from the built tree, and setup and hold are repaired at both corners with margins of 10 ps and 6 ps, with ``scan_en`` free so that the shift paths get their hold buffers.
+``cts.tcl`` first splits every clock gate into copies of 16 registers each, placed among their registers, as the engine flow does. Without the split, the packer's entry gates each clocked about 160 registers through a subtree of their own, which the tree builder clocked 80 ps before the free registers at FF, and hold repair stopped at the buffer limit (RSZ-0060, 7,959 buffers).
 
-``route.tcl`` routes globally on M2 to M7 (clock on M4 to M7), repairs on the routed estimate, routes the moved nets again and runs the detailed router. ``finish.tcl`` fills every row with plain fillers, joins the new cells to the supplies, writes the database, the DEF and the netlist, extracts parasitics and reports the final timing. The make rule streams the GDS with the platform's ``def2stream.py`` and a run-time copy of ``asap7.lyt`` in ``build/ila_top/``. The engine's ``6_final.gds`` is merged as the macro's layout once the engine flow has written it. Until then the engines stay empty cells in the GDS (``GDS_ALLOW_EMPTY``).
+The engines' clock pins are then taken off the clock net, and the tree is built for the top's own registers alone, from LVT ``BUFx4``, ``BUFx8`` and ``BUFx12`` buffers with sink clustering. Left on the net, the engines went onto a macro tree of their own, which the builder started 310 ps to 339 ps after the root, and it delayed the top's registers to 697 ps to meet the engines' insertion delay, with 6,280 hold buffers. After the tree, a trunk of ``BUFx12`` buffers drives the engine pins: a root at the die's centre, one buffer for each half, and one for each column of engines between its north and south pins. The earlier side is then delayed by a chain of ``BUFx4`` at its root, one buffer at a time, until the mean arrival of the top's registers and that of the engines' flops (pin arrival plus the ``max_clock_tree_path`` of the engine's slow Liberty) agree within 12 ps at SS. The func SDC is then read again with ``::clock_tree_built`` set, so the port budgets count from the built tree. Setup is repaired with ``scan_en`` held at 0, as sign-off reads ``func``, and hold with ``scan_en`` free, so that the shift paths get their buffers, both with margins of 10 ps and 6 ps.
+
+``route.tcl`` routes globally on M2 to M7 (clock on M4 to M7) with the derating of ``routing_layers.tcl``, repairs on the routed estimate and routes the moved nets again, into ``5_1_grt.odb``. Global routing is not timing driven (``-critical_nets_percentage 0``): timing-driven, it recomputed the whole top's parasitics and slack in every rip-up round and had not ended after 55 minutes. ``droute.tcl`` runs the detailed router on 8 threads. On this pass it stops after its first iteration (``-droute_end_iter 1``), because the first iteration had reached only a fifth of the die after 16 minutes, and the engine's router had needed 21 passes and 2.5 hours. What is left is in ``5_2_route_drc.rpt`` and in sign-off. ``finish.tcl`` fills every row with plain fillers of all three Vts, joins the new cells to the supplies, writes the database, the DEF and the netlist, extracts parasitics and reports the final timing. The make rule joins short wire ends (``scripts/def_join_ends.py``) and streams the GDS with the platform's ``def2stream.py``, a run-time copy of ``asap7.lyt`` in ``build/ila_top/stream/`` and the engine's ``6_final.gds`` as the engines' layout.
 
 Constraints
 -----------

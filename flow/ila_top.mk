@@ -117,9 +117,10 @@ top-check-faults: $(TOP_BUILD)/3_place.odb
 FORCE:
 
 # back end
-.PHONY: top-stitch top-cts top-route top-finish
+.PHONY: top-stitch top-cts top-groute-final top-route top-finish
 top-stitch: $(TOP_BUILD)/3_stitch.odb
 top-cts: $(TOP_BUILD)/4_cts.odb
+top-groute-final: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_route.odb
 top-finish: $(TOP_BUILD)/6_final.gds
 
@@ -146,9 +147,16 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.stamp
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/4_cts.odb FORCE
 	@scripts/stamp.sh $@ $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/routing_layers.tcl $(TOP_SCRIPTS) $(SDC_FUNC)
 
-$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
-	$(TOP_FINAL_LIBS) INPUT=$(TOP_BUILD)/4_cts.odb OUTPUT=$@ $(call TOP_OPENROAD,route,5_route)
-	@grep -E "^report|Total wire length =|Total number of violations" $(TOP_BUILD)/5_route.log
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/route.stamp
+	$(TOP_FINAL_LIBS) INPUT=$(TOP_BUILD)/4_cts.odb OUTPUT=$@ $(call TOP_OPENROAD,route,5_1_grt)
+	@grep -E "^report" $(TOP_BUILD)/5_1_grt.log
+
+$(TOP_BUILD)/droute.stamp: $(TOP_BUILD)/5_1_grt.odb FORCE
+	@scripts/stamp.sh $@ $(TOP_BUILD)/5_1_grt.odb $(TOP_FLOW)/droute.tcl $(TOP_FLOW)/routing_layers.tcl $(TOP_SCRIPTS)
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/droute.stamp
+	$(TOP_FINAL_LIBS) INPUT=$(TOP_BUILD)/5_1_grt.odb OUTPUT=$@ $(call TOP_OPENROAD,droute,5_route)
+	@grep -E "^report|Total wire length =|Number of violations" $(TOP_BUILD)/5_route.log
 
 $(TOP_BUILD)/finish.stamp: $(TOP_BUILD)/5_route.odb $(ENGINE_GDS) $(ENGINE_LEF_ROUTED) FORCE
 	@scripts/stamp.sh $@ $(TOP_BUILD)/5_route.odb $(TOP_FLOW)/finish.tcl $(TOP_SCRIPTS) $(SDC_FUNC) $(ENGINE_GDS) $(ENGINE_LEF_ROUTED) scripts/def_join_ends.py

@@ -66,10 +66,19 @@ Detailed routing ran with 8 threads on a machine that other jobs kept loaded bey
     eolKeepOut           0    105     28      0     32      0      0
     [INFO DRT-0267] cpu time = 02:52:01, elapsed time = 00:24:57, memory = 9120.59 (MB), peak = 11136.59 (MB)
 
+Detailed route to the end
+-------------------------
+
+The third run of the detailed router (flow of commit ``9642ff0``, 8 threads, nothing else on more than 6 threads beside it) ran until it reached zero violations, after 21 passes and 8,916 s. The first three passes took 23, 39 and 20 minutes. From the fourth pass on, the router worked through its stubborn tiles, a few minutes each, and the last 9 to 34 violations were spacing on M5 between the ends of the supply straps and the wires of the port pins beside them at the die edge::
+
+    6881 834 509 46 34 34 16 16 15 15 15 11 11 9 9 9 5 9 9 7 7 0
+    Total wire length = 176972 um.
+    report detailed route run time: 8916 s
+
+Between global and detailed routing the run differs from the previous one: global-route repair left -21.0 ps at SS (total -148.7 ps) against -6.1 ps, on the same skid-gate enables, so repair after global routing does not give the same result from run to run.
+
 Open items
 ----------
 
-- Detailed routing had not converged when the time set aside for this pass ran out (the fourth pass had started at 20:49, with 440 violations left). There is therefore no ``5_route.odb``, and the ECO stage, finishing, the GDS and the routed views have not run on this pass.
-- The ECO stage (``eco.tcl``) has not run yet. Finishing was tried on the globally routed database, which found the filler fault (DPL-0050), and the GDS stream and the abstract were tried on that database too. Extraction and the Liberty views have not been tried.
-- The worst setup path after global routing, ``clu_rsp_ready`` into the skid gates of ``u_release`` (-6.1 ps at SS), still misses. Its input budget leaves 445 ps of the 888.8 ps period, and the gate's own setup time is 54 ps to 62 ps.
-- Sign-off (``signoff run signoff/ila_engine.toml --out build/so-engine-full -j 8``) ended ``SIGNOFF OPEN ila_engine (not signed off)``. Lock, size, design, coverage, bench and mutants pass, and gatesim passes 10 of 11 runs (the synthesized netlist). The other items (gatesim on the final netlist, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, one of the six corners items, parasitics, slack, clocks, electrical, sdc, constrained, exceptions and record) could not run, since ``build/ila_engine/6_final.odb`` does not exist.
+- The engine's sign-off and its remaining misses are recorded in ``runs/engine_signoff.rst``.
+- The ECO stage's changes are off, see ``doc/flow_backend.rst``: with useful skew on the output stage's clock gates and 517 hold buffers, the detailed router's first pass on the changed database reached 507,690 violations on nets that the stage had not touched. The cause is not found.

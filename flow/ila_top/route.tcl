@@ -42,14 +42,4 @@ global_route -end_incremental -critical_nets_percentage 0 -allow_congestion -con
 estimate_parasitics -global_routing
 report_stage "global route repair"
 global_connect
-write_db $dir/5_1_grt.odb
-
-# detailed route
-# The engine's router needed 21 passes and 2.5 hours to reach zero violations, most of them in the first three.
-# The top stops after three passes, so that the first full pass reaches its GDS and sign-off; what is left
-# is in 5_2_route_drc.rpt and in the sign-off drc.
-detailed_route -output_drc $dir/5_2_route_drc.rpt -output_maze $dir/5_2_maze.log -drc_report_iter_step 1 -verbose 1 \
-  -droute_end_iter 3
-puts "report detailed route run time: [expr {[clock seconds] - $start}] s"
-check_placement -verbose
 write_db $::env(OUTPUT)
