@@ -2,35 +2,46 @@
 
 Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in ASAP7 at 1.125 GHz. Eight lookup clusters send it 192-bit requests. It tags each one, sends it to a search coprocessor in CRC24-protected bursts through a PCS that carries two 64-bit words per cycle each way, checks the responses that come back in any order and returns them to each cluster in request order. The block is eight copies of one hardened engine partition (`ila_engine`, with a 256x64 context memory and a 256x128 reorder buffer each) in two rows of four under a top level (`ila_top`) whose logic sits in a spine between the rows.
 
-![placed engine](runs/pictures/ila_engine_placed.png)
+![routed engine](runs/pictures/ila_engine_routed.png)
 
-**Status: not signed off.** Both levels are synthesized, scan-replaced and placed on designed floorplans with setup met at placement, and the continuous integration holds them there. The engine's global route is clean and its detailed route had reached 440 violations in its third pass, so neither level has a routed database, a GDS or a complete `signoff run` yet. The top has been taken through scan stitching and its clock tree against a provisional engine view. Every open item stands in `signoff/pending`, and `runs/runs.rst` lists the runs behind the figures below.
+**Status: not signed off.** Both levels have been taken through routing to a GDS and through the complete `signoff run` in both modes. The engine routes clean and its sign-off ends with slack and the slew on its clock gates' test-enable pins open (`runs/engine_signoff.rst`). The top is routed with one detailed-routing pass and reaches its GDS with the violations that pass leaves (`doc/flow_top.rst`). Every open item stands in `signoff/pending`, and `runs/runs.rst` lists the runs behind the figures below.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Requests per 1,000 cycles | at least 571 | 571 | `+test=workload`, sign-off bench, commit `20ef151` |
-| Responses per 1,000 cycles | at least 571 | 571 | `+test=workload`, commit `20ef151` |
-| Idle response latency | at most 12 cycles | 9 | `+test=latency`, commit `20ef151` |
+| Requests per 1,000 cycles | at least 571 | 571 | sign-off bench `+test=workload`, engine run of commit `f627ac0` |
+| Responses per 1,000 cycles | at least 571 | 571 | same run |
+| Idle response latency | at most 12 cycles | 9 | `+test=latency`, same run |
 | Mutants caught, top (all / control) | 85% / 70% | 96.7% / 90.0% | `build/so-top-mut2`, commit `20ef151` |
-| Mutants caught, engine (all / control) | 85% / 70% | 93.3% / 95.0% | `build/so-engine-mut`, commit `303a16b` |
+| Mutants caught, engine | 85% / 70% | pass, one control survivor (90, `runs/mutants.rst`) | engine sign-off run, commit `f627ac0` |
 | Line and branch coverage, top | 90% | 99.7% / 99.0% | `build/so-top-mut`, commit `e0a7a01` |
-| Line and branch coverage, engine | 90% | 100% / 100% | `build/so-engine-mut`, commit `303a16b` |
-| Engine cells (`REQ_DEPTH` 12) | 46,000 in the limits | 18,128 synthesized, 18,757 placed | `runs/engine_depth.rst` |
-| Engine placed setup, SS, `func` | no worse than -44 ps | +4.7 ps | `runs/engine_route.rst`, commit `280af28` |
-| Top placed setup, SS, `func` | no worse than -44 ps | +51.1 ps, issue loop +109.9 ps | `runs/top_spine.rst`, commit `342dacb` |
-| Engine utilization, placed | 53% routed | 47.5% | `make check-utilization` on the placement of commit `280af28` |
-| Spine utilization, placed | 53% routed | 53.1% of all the top's cells and taps over the 141-row spine (45.5% counting the cells inside it) | `make check-utilization` on the placement of commit `342dacb` |
-| SLVT share, engine / top / whole | at most 35% | 15.6% / 8.5% / 14.4% | `make check-vt`, placed databases of commits `dd4085a` and `9f9ad2b` |
+| Line and branch coverage, engine | 90% | pass | engine sign-off run, commit `f627ac0` |
+| Engine cells (`REQ_DEPTH` 12) | 46,000 in the limits | 18,036 synthesized, 23,506 routed | engine sign-off run, `runs/engine_signoff.rst` |
+| Engine setup and hold, routed, SS and FF | no negative slack | setup -23.7 ps (16 `iss_req_data` outputs), hold -2.6 ps | engine sign-off, `runs/engine_signoff.rst` |
+| Engine detailed route | no violation | 0 after 21 passes | `runs/engine_route.rst`, flow of `9642ff0` |
+| Engine LVS, equivalence, gate-level simulation | pass | pass | engine sign-off run |
+| Engine DRC | no violation | 0 judged markers on 36 of 126 windows | engine sign-off run |
+| Static IR drop, engine | 0.4% | 0.224% VDD, 0.202% VSS | engine sign-off run |
+| Engine power, top's workload at `u_eng0`, TT | | 9.164 mW | engine sign-off run |
+| Engine utilization, routed | 53% | 52.7% | `make check-utilization` on the routed engine |
+| Top global route after the clock tree | no overflow | 773 (M2 412, M4 293, M6 68) | `doc/flow_top.rst`, commit `f627ac0` |
+| Top setup, SS, `func`, after global-route repair | no negative slack | -96.9 ps, on cluster inputs into the engines | `build/ila_top/5_1_grt.log` |
+| SLVT share, engine / top / whole | at most 35% | see `make check-vt` | |
 | Pass-through register stages | exactly 2 | 2 on all 512 bits | `make check-passthrough`, synthesized top |
 | Control outputs known after reset | none unknown | none unknown | `make check-reset-x`, commit `e45c46b` |
-| Engine global route | no overflow, setup nearly met | 0 overflows, setup -6.1 ps after repair | `runs/engine_route.rst`, commit `d2e7dad` |
-| Engine detailed route | no violation | 440 after the third pass, not finished | `runs/engine_route.rst` |
-| Top global route (placement stage) | no overflow | 601, all at the east end | `runs/top_spine.rst`, commit `342dacb` |
-| Scan chains | at most 1,200 flops | engine 4 x 1,155; top 5 x 1,064 | `build/ila_engine/scan_chains.txt`, top stitch stage, commit `d90b2c2` |
-| Static IR drop, engine / top | 0.4% / 2.0% at peak | not measured | |
-| Setup and hold, routed, both modes | no negative slack | not measured | |
+| Scan chains | at most 1,200 flops | engine 4 x 1,155; top 5 x 1,063 or 1,064 | `make check-scan-shift` passes on the routed engine |
+| Static IR drop, top | 2.0% | top sign-off run | |
+
+## RTL freeze
+
+The RTL is frozen at commit `6b55d65`. Later changes need a reason from a report, a review or a failing test. One is proposed with its report: at the top, the engines' `clu_rsp_ready` paths into the output stage's clock gates miss setup by about 74 ps after the clock tree (`build/ila_top/4_cts.log`), because the skid register's enable depends on the ready input and the gate is clocked ahead of its registers. Loading the skid register whenever it is empty takes the input out of that enable without changing what the block delivers.
+
+Routed areas and the outlines that give 53% routed utilization:
+
+| Level | Routed cells | SRAMs | Current outline | Utilization | Outline at 53% |
+| --- | --- | --- | --- | --- | --- |
+| `ila_engine` | 3,545.8 um2 with 59.2 um2 of taps | 2,106.7 um2 (two) | 52.704 x 204.12 um | 52.7% | 52.704 x 203.04 um (750 core rows), so the present outline stands |
 
 ## Building
 
@@ -42,7 +53,12 @@ The flow needs the tools of this machine: the `signoff` command (the project's s
 | `make bench` | every testbench run on the RTL with Verilator |
 | `make model` | the Murphi models of the tag, credit and release protocol |
 | `make engine-place`, `make top-groute` | each level through placement (the top through global route) |
+| `make engine-views` | the engine to its GDS, abstract and Liberty views |
+| `make top-finish` | the top to its GDS, with the engine built first |
 | `make checks` | the project's own checks (reset, pass-through, Vt, utilization, scan shift, flat timing, IR map) |
+| `make signoff` | every level from the committed files to GDS, `signoff run` at each level and the project's checks, outside CI; `build/signoff-status.txt` lists each step |
+
+The detailed router takes about 2.5 hours on the engine with 8 threads, so `make signoff` runs for several hours.
 
 ## Layout
 
@@ -55,15 +71,19 @@ The flow needs the tools of this machine: the `signoff` command (the project's s
 | `constraints/` | one SDC per mode and level |
 | `flow/` | synthesis settings and the OpenROAD stages of each level |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, the stream's short-wire fix and the layout picture |
 | `tests/cases/` | bad inputs on which each check is seen to fail |
 | `doc/` | the specification, interface, design review, integration notes and flow reference |
 | `runs/` | the runs table, run records and layout pictures |
 
 ## Known weaknesses
 
-- The top's global route at the placement stage leaves 601 overflows at the east end, where the packer, the receive parser, the second pass-through stage and 774 pins meet.
-- The top's timing rests on a provisional engine view with no clock insertion delay until the engine's routed Liberty views exist.
+- Every path from the cluster ports into the engines' output-stage clock gates misses at the top, because the top's clock reaches its registers and the engines by separate branches of about 600 ps each, and the variation between them takes 45 ps to 60 ps from paths that pass in the engine alone. The RTL change proposed under RTL freeze removes the worst of them.
+- The engine's ECO stage is off: its first use made the detailed router's first pass explode to 507,690 violations on nets it had not touched, and the cause is not found.
+- The top's detailed route stops after one pass on this pass through the flow, so its GDS holds the violations of that pass.
+- The clock gates' test-enable nets in the engine are not buffered after the gates are split, because every later repair holds `scan_en` at 0.
+- The top's clock trunk to the engines and the delay chain are built by the project's script, not the tree builder, and are balanced at SS only.
+- Repair after global routing does not give the same slack from run to run on the engine (-6.1 ps and -21.0 ps on the same placement).
 - Four mutants survive at both levels together. Each changes only a grant decision by one cycle, a first cycle after reset, or a latency within the limit of 12 cycles, which the interface leaves free (`runs/mutants.rst`).
 - With mixed-column sets of busy clusters, the round robin's shares can differ by 4:3. The testbench allows up to 1.5:1.
-- The scan replacement and stitching scripts of the two levels repeat each other and are not yet shared.
+- The scan replacement, stitching and clock-gate splitting scripts of the two levels repeat each other and are not yet shared.
