@@ -14,15 +14,15 @@ Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in A
 | Responses per 1,000 cycles | at least 571 | 571 | same run |
 | Idle response latency | at most 12 cycles | 9 | `+test=latency`, same run |
 | Mutants caught, top (all / control) | 85% / 70% | 96.7% / 90.0% | `build/so-top-mut2`, commit `20ef151` |
-| Mutants caught, engine | 85% / 70% | pass, one control survivor (90, `runs/mutants.rst`) | engine sign-off run, commit `f627ac0` |
+| Mutants caught, engine (all / control) | 85% / 70% | 100% / 95% (30 of 30, 19 of 20; survivor 90 in `runs/mutants.rst`) | engine sign-off run, commit `f627ac0` |
 | Line and branch coverage, top | 90% | 99.7% / 99.0% | `build/so-top-mut`, commit `e0a7a01` |
-| Line and branch coverage, engine | 90% | pass | engine sign-off run, commit `f627ac0` |
+| Line and branch coverage, engine | 90% | 100% / 100% (217 lines, 110 branches) | engine sign-off run, commit `f627ac0` |
 | Engine cells (`REQ_DEPTH` 12) | 46,000 in the limits | 18,036 synthesized, 23,506 routed | engine sign-off run, `runs/engine_signoff.rst` |
 | Engine setup and hold, routed, SS and FF | no negative slack | setup -23.7 ps (16 `iss_req_data` outputs), hold -2.6 ps | engine sign-off, `runs/engine_signoff.rst` |
 | Engine detailed route | no violation | 0 after 21 passes | `runs/engine_route.rst`, flow of `9642ff0` |
 | Engine LVS, equivalence, gate-level simulation | pass | pass | engine sign-off run |
 | Engine DRC | no violation | 0 judged markers on 36 of 126 windows | engine sign-off run |
-| Static IR drop, engine | 0.4% | 0.224% VDD, 0.202% VSS | engine sign-off run |
+| Static IR drop, engine | 0.4% | 0.224% VDD, 0.202% VSS; at most 0.224% within 5 um of each SRAM's pin edge | engine sign-off run; `make check-ir-map` |
 | Engine power, top's workload at `u_eng0`, TT | | 9.164 mW | engine sign-off run |
 | Engine utilization, routed | 53% | 52.7% | `make check-utilization` on the routed engine |
 | Top global route after the clock tree | no overflow | 773 (M2 412, M4 293, M6 68) | `doc/flow_top.rst`, commit `f627ac0` |
@@ -83,7 +83,7 @@ The detailed router takes about 2.5 hours on the engine with 8 threads, so `make
 - The top's detailed route stops after one pass on this pass through the flow, so its GDS holds the violations of that pass.
 - The clock gates' test-enable nets in the engine are not buffered after the gates are split, because every later repair holds `scan_en` at 0.
 - The top's clock trunk to the engines and the delay chain are built by the project's script, not the tree builder, and are balanced at SS only.
-- Repair after global routing does not give the same slack from run to run on the engine (-6.1 ps and -21.0 ps on the same placement).
+- Repair after global routing gave -6.1 ps and -21.0 ps on the engine in two runs whose placements differed only in supply connections, so that stage is sensitive to small changes.
 - Four mutants survive at both levels together. Each changes only a grant decision by one cycle, a first cycle after reset, or a latency within the limit of 12 cycles, which the interface leaves free (`runs/mutants.rst`).
 - With mixed-column sets of busy clusters, the round robin's shares can differ by 4:3. The testbench allows up to 1.5:1.
 - The scan replacement, stitching and clock-gate splitting scripts of the two levels repeat each other and are not yet shared.
