@@ -1,0 +1,41 @@
+Top clock tree and routing
+==========================
+
+The top was taken from placement to its GDS on the engine's own views for the first time. Placement, scan stitching and the placed figures are in ``runs/top_spine.rst``. This record covers the clock tree, the spine's second resize and routing.
+
+Clock tree
+----------
+
+With the engine's Liberty views, the tree builder put the eight engine clock pins on a macro tree of their own, clocked them 310 ps to 339 ps after the root, and then delayed the top's registers to 697 ps to meet the engines' insertion delay (371 ps at SS). Hold repair added 6,280 buffers, and setup was -602 ps, from ``scan_en`` into the engines' test-enable arcs (758.8 ps of setup in the view), which sign-off holds at 0 in ``func``. Both figures are from a preview on engine views written from the globally routed engine, so they are estimates.
+
+``cts.tcl`` now takes the engine pins off the net before the tree, drives them afterwards by a trunk of ``BUFx12`` buffers (root at the die's centre, one for each half, one for each column), and delays the earlier side by ``BUFx4`` buffers until the two sides meet at SS. Setup is repaired with ``scan_en`` held at 0, hold with it free. Lines from ``build/ila_top/4_cts.log``, on the routed engine's views::
+
+   report balance: top registers 369.0 ps, engine flops 616.0 ps, 0 delay buffers
+   report balance: top registers 615.5 ps, engine flops 613.5 ps, 9 delay buffers
+   [INFO RSZ-0032] Inserted 4278 hold buffers.
+   report cells 37012 (taps left out)
+   report setup ss: worst -74.3 ps, total -904.8 ps
+   report hold ff: worst 4.4 ps, total 0.0 ps
+
+The engines' pins are reached 260 ps to 270 ps after the clock port, and 82 ps of that is the port itself, whose SDC driving cell (``BUFx2``) sees the net to the die's centre. The engine's own tree adds 349 ps, so the top's registers are delayed from 369 ps to 615 ps to meet it.
+
+The worst setup paths after the tree run from the cluster ports into the engines, ``clu<i>_rsp_ready`` and ``clu<i>_req_valid``. The top adds only its port buffer (about 23 ps) to the 400 ps budget, but the clock reaches the top's reference register and the engine by separate branches of about 600 ps each, and the variation between them (5% early and late, 10% on the engine's single view) costs 45 ps to 60 ps that the engine's own run does not see.
+
+Spine of 181 rows
+-----------------
+
+After the tree (36,947 cells, 54% of the 141-row spine in cells), the top's global route had not ended after 35 minutes. Over the 141-row spine M6 had stood at 90% or more after placement already. The spine is now 181 rows (48.87 um) and the die 461.43 um tall (DR-25). The first global route there had been timing driven, and a stack taken during it showed FastRoute recomputing the whole top's parasitics and slack inside every rip-up round (``CalculatePartialSlack``), so global routing is no longer timing driven. It then ends in 7.4 minutes::
+
+   Total          5504989        773983           14.06%            11 /  0 / 773
+   M2              462621        131564           28.44%             5 /  0 / 412
+   M4              491002        210420           42.86%             4 /  0 / 293
+   M6             1131306        163366           14.44%             2 /  0 / 68
+   report global route repair setup ss: worst -96.9 ps, total -3627.7 ps
+   report global route repair hold ff: worst 1.8 ps, total 0.0 ps
+
+773 overflows remain, on the horizontal layers M2, M4 and M6, and the repair after global routing took 1,000 s.
+
+Detailed route
+--------------
+
+The first detailed route, with up to three passes, had reached a fifth of the die after 16 minutes of its first pass. The engine's router had needed 21 passes and 2.5 hours, so the stage was split from global routing (``droute.tcl``) and stops after its first pass, leaving its violations to the GDS and sign-off.
