@@ -156,3 +156,24 @@ One row for each run that reached a stage and decided something. Slack is the wo
      - 6,881 after the first pass, 834, 509, 34, then 0 after 21 passes (8,916 s on 8 threads)
      - 176,972 um of wire
      - ``engine_route.rst``
+   * - top, spine of 181 rows, engine's own views, engine clock trunk
+     - ``f627ac0``
+     - detailed route, first iteration
+     - -96.9 ps after global-route repair (-74.3 ps after the tree)
+     - -3,627.7 ps
+     - +1.8 ps
+     - 773
+     - 18,109 after the first iteration
+     - 37,012 cells after the tree, 4,278 hold buffers
+     - ``top_route.rst``
+   * - engine, sign-off
+     - ``f627ac0`` (flow of ``fa28ebb``)
+     - sign-off, OPEN
+     - -23.7 ps
+     - -126.1 ps (outputs)
+     - -2.6 ps
+     - 0
+     - 0 router violations, 0 judged DRC markers
+     - 23,506 cells, 3,486.6 um2, 52.7% routed
+     - ``engine_signoff.rst``
+

@@ -39,3 +39,14 @@ Detailed route
 --------------
 
 The first detailed route, with up to three passes, had reached a fifth of the die after 16 minutes of its first pass. The engine's router had needed 21 passes and 2.5 hours, so the stage was split from global routing (``droute.tcl``) and stops after its first pass, leaving its violations to the GDS and sign-off.
+
+Its first iteration took 39.7 minutes on 8 threads (4 hours 35 minutes of CPU) and left 18,109 violations::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   EOL                  0    708      0    256      0    267      0     49      0     19      0      1
+   Metal Spacing       15    406      0   1135      0    669      0    183      0     60      0      3
+   Short                0   1507     58    587     14    872     16    184      4    118      1      2
+   eolKeepOut           0   3537      0    898      0   1323      0    168      0     63      0      3
+   Total wire length = 456713 um.
+
+The router then started a second iteration although the stage asks for one (``-droute_end_iter 1``), so the bound does not stop it where expected.

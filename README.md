@@ -4,7 +4,7 @@ Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in A
 
 ![routed engine](runs/pictures/ila_engine_routed.png)
 
-**Status: not signed off.** Both levels have been taken through routing to a GDS and through the complete `signoff run` in both modes. The engine routes clean and its sign-off ends with slack and the slew on its clock gates' test-enable pins open (`runs/engine_signoff.rst`). The top is routed with one detailed-routing pass and reaches its GDS with the violations that pass leaves (`doc/flow_top.rst`). Every open item stands in `signoff/pending`, and `runs/runs.rst` lists the runs behind the figures below.
+**Status: not signed off.** The engine is routed clean, streamed to GDS with its abstract and Liberty views, and its complete `signoff run` in both modes ends OPEN, with slack and the slew on its clock gates' test-enable pins open (`runs/engine_signoff.rst`). The top is placed, clock-tree synthesized and globally routed on the engine's own views (`runs/top_route.rst`). Its detailed route, GDS and complete sign-off run are not part of this record yet. Every open item stands in `signoff/pending`, and `runs/runs.rst` lists the runs behind the figures below.
 
 ## Targets and results
 
