@@ -49,4 +49,4 @@ Its first iteration took 39.7 minutes on 8 threads (4 hours 35 minutes of CPU) a
    eolKeepOut           0   3537      0    898      0   1323      0    168      0     63      0      3
    Total wire length = 456713 um.
 
-The router then started a second iteration although the stage asks for one (``-droute_end_iter 1``), so the bound does not stop it where expected.
+The router then started a second iteration: the bound (``-droute_end_iter 1``) counts from zero and gives two.

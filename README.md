@@ -80,7 +80,7 @@ The detailed router takes about 2.5 hours on the engine with 8 threads, so `make
 
 - Every path from the cluster ports into the engines' output-stage clock gates misses at the top, because the top's clock reaches its registers and the engines by separate branches of about 600 ps each, and the variation between them takes 45 ps to 60 ps from paths that pass in the engine alone. The RTL change proposed under RTL freeze removes the worst of them.
 - The engine's ECO stage is off: its first use made the detailed router's first pass explode to 507,690 violations on nets it had not touched, and the cause is not found.
-- The top's detailed route stops after one pass on this pass through the flow, so its GDS holds the violations of that pass.
+- The top's detailed route stops after two passes on this pass through the flow, so its GDS holds the violations those passes leave.
 - The clock gates' test-enable nets in the engine are not buffered after the gates are split, because every later repair holds `scan_en` at 0.
 - The top's clock trunk to the engines and the delay chain are built by the project's script, not the tree builder, and are balanced at SS only.
 - Repair after global routing gave -6.1 ps and -21.0 ps on the engine in two runs whose placements differed only in supply connections, so that stage is sensitive to small changes.
