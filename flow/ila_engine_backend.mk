@@ -48,9 +48,11 @@ $(ENGINE_DIR)/5_route.odb: $(ENGINE_DIR)/5_1_grt.odb $(ENGINE_DIR)/route.stamp
 	$(ENGINE_TIME) $(ENGINE_OPENROAD) flow/ila_engine/route.tcl > $(ENGINE_DIR)/5_route.log 2>&1 || { tail -n 30 $(ENGINE_DIR)/5_route.log; exit 1; }
 	@grep -E "^report|Total wire length =|Number of violations" $(ENGINE_DIR)/5_route.log
 
-# extraction and timing on the routed database, and repair with routing of the changed nets where it misses
+# extraction and timing on the routed database, and repair with routing of the changed nets where it misses;
+# an unchanged database is a copy, which keeps the routed database's date, so the target is touched
 $(ENGINE_DIR)/5_3_eco.odb: $(ENGINE_DIR)/5_route.odb $(ENGINE_DIR)/eco.stamp
 	$(ENGINE_TIME) ENGINE_ECO=$(ENGINE_ECO) $(ENGINE_OPENROAD) flow/ila_engine/eco.tcl > $(ENGINE_DIR)/5_3_eco.log 2>&1 || { tail -n 30 $(ENGINE_DIR)/5_3_eco.log; exit 1; }
+	@touch $@
 	@grep -E "^report" $(ENGINE_DIR)/5_3_eco.log
 
 # The .lyt finds its LEFs from the DEF's folder, so the run-time copy is written there with relative paths.

@@ -162,18 +162,19 @@ $(TOP_BUILD)/finish.stamp: $(TOP_BUILD)/5_route.odb $(ENGINE_GDS) $(ENGINE_LEF_R
 	@scripts/stamp.sh $@ $(TOP_BUILD)/5_route.odb $(TOP_FLOW)/finish.tcl $(TOP_SCRIPTS) $(SDC_FUNC) $(ENGINE_GDS) $(ENGINE_LEF_ROUTED) scripts/def_join_ends.py
 
 # the .lyt finds its LEFs from the DEF's folder, so the run-time copy is written there with relative paths, in a
-# folder of its own, since KLayout also reads every LEF beside the DEF
+# folder of its own, since KLayout also reads every LEF beside the DEF. The SRAMs inside the engines have no
+# layout (GDS_ALLOW_EMPTY).
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/finish.stamp
 	$(TOP_FINAL_LIBS) INPUT=$(TOP_BUILD)/5_route.odb OUTPUT=$(TOP_BUILD)/6_final.odb $(call TOP_OPENROAD,finish,6_final)
 	mkdir -p $(TOP_BUILD)/stream
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(TOP_BUILD)/stream/klayout.lyt --lef-files $(TOP_CELL_LEFS) $(ENGINE_LEF_ROUTED) --reference-dir $(TOP_BUILD)/stream
 	python3 scripts/def_join_ends.py $(TOP_BUILD)/6_final.def $(TOP_BUILD)/stream/6_final.def
-	klayout -zz -rd design_name=ila_top -rd in_def=$(TOP_BUILD)/stream/6_final.def \
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=ila_top -rd in_def=$(TOP_BUILD)/stream/6_final.def \
 	  -rd in_files="$(TOP_CELL_GDS) $(ENGINE_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(TOP_BUILD)/stream/klayout.lyt \
-	  -rd out_file=$@.part -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/6_gds.log 2>&1 || { tail -n 30 $(TOP_BUILD)/6_gds.log; exit 1; }
+	  -rd out_file=$(TOP_BUILD)/6_final.part.gds -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/6_gds.log 2>&1 || { tail -n 30 $(TOP_BUILD)/6_gds.log; exit 1; }
 	! grep -i "warning\|error" $(TOP_BUILD)/6_gds.log | grep -v "Matches GDS_ALLOW_EMPTY\|DEF UNITS does not match reader DBU"
-	mv $@.part $@
+	mv $(TOP_BUILD)/6_final.part.gds $@
 	@grep "^report" $(TOP_BUILD)/6_final.log
 
 # picture of the routed top, from its GDS
