@@ -4,7 +4,7 @@ Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in A
 
 ![routed engine](runs/pictures/ila_engine_routed.png)
 
-**Status: not signed off.** The engine is routed clean, streamed to GDS with its abstract and Liberty views, and its complete `signoff run` in both modes ends OPEN, with slack and the slew on its clock gates' test-enable pins open (`runs/engine_signoff.rst`). The top is placed, clock-tree synthesized and globally routed on the engine's own views (`runs/top_route.rst`). Its detailed route, GDS and complete sign-off run are not part of this record yet. Every open item stands in `signoff/pending`, and `runs/runs.rst` lists the runs behind the figures below.
+**Status: not signed off.** The engine is routed clean, streamed to GDS with its abstract and Liberty views, and its complete `signoff run` in both modes ends OPEN, with slack and the slew on its clock gates' test-enable pins open (`runs/engine_signoff.rst`). The top is placed, clock-tree synthesized and routed on the engine's own views with two detailed-routing passes, which leave 5,777 violations, and is streamed to GDS (`runs/top_route.rst`). Every open item stands in `signoff/pending`, and `runs/runs.rst` lists the runs behind the figures below.
 
 ## Targets and results
 
@@ -26,11 +26,14 @@ Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in A
 | Engine power, top's workload at `u_eng0`, TT | | 9.164 mW | engine sign-off run |
 | Engine utilization, routed | 53% | 52.7% | `make check-utilization` on the routed engine |
 | Top global route after the clock tree | no overflow | 773 (M2 412, M4 293, M6 68) | `doc/flow_top.rst`, commit `f627ac0` |
-| Top setup, SS, `func`, after global-route repair | no negative slack | -96.9 ps, on cluster inputs into the engines | `build/ila_top/5_1_grt.log` |
-| SLVT share, engine / top / whole | at most 35% | see `make check-vt` | |
-| Pass-through register stages | exactly 2 | 2 on all 512 bits | `make check-passthrough`, synthesized top |
-| Control outputs known after reset | none unknown | none unknown | `make check-reset-x`, commit `e45c46b` |
-| Scan chains | at most 1,200 flops | engine 4 x 1,155; top 5 x 1,063 or 1,064 | `make check-scan-shift` passes on the routed engine |
+| Top setup, SS, `func`, after global-route repair | no negative slack | -96.9 ps, on cluster inputs into the engines | `runs/top_route.rst` |
+| Top detailed route | no violation | 5,777 after two passes (18,109 after the first) | `runs/top_route.rst`, commit `3b7696a` |
+| Top setup and hold, routed, flow's extraction | no negative slack | setup -69.4 ps at SS, hold +3.3 ps at FF | `build/ila_top/6_final.log`, commit `3b7696a` |
+| Top utilization, routed spine | 53% | 45.2% | `make check-utilization` on the routed top |
+| SLVT share, engine / top / whole | at most 35% | 5.2% / 9.0% / 5.8% of cells | `make check-vt` on the routed databases |
+| Pass-through register stages | exactly 2 | 2 on all 512 bits (1,024 plain flops) | `make check-passthrough` on the routed top |
+| Control outputs known after reset | none unknown | none unknown at either level | `make check-reset-x`, commit `47c0803` |
+| Scan chains | at most 1,200 flops | engine 4 x 1,155; top 5 x 1,063 or 1,064 | `make check-scan-shift` passes on both routed netlists (37 chains at the top, the engines' included) |
 | Static IR drop, top | 2.0% | top sign-off run | |
 
 ## RTL freeze
@@ -42,6 +45,9 @@ Routed areas and the outlines that give 53% routed utilization:
 | Level | Routed cells | SRAMs | Current outline | Utilization | Outline at 53% |
 | --- | --- | --- | --- | --- | --- |
 | `ila_engine` | 3,545.8 um2 with 59.2 um2 of taps | 2,106.7 um2 (two) | 52.704 x 204.12 um | 52.7% | 52.704 x 203.04 um (750 core rows), so the present outline stands |
+| `ila_top` spine | 5,038.3 um2 with 37.7 um2 of taps (the top's own cells, port buffers included) | none at this level (16 inside the engines) | spine 228.096 x 48.87 um (181 rows), die 228.096 x 461.43 um | 45.2% | spine 228.096 x 41.85 um (155 rows), die 228.096 x 454.41 um |
+
+Both figures come from `make check-utilization` on the routed databases (engine of commit `fa28ebb`, top of commit `3b7696a`). The top's outline at 53% is not proposed for the next pass: the spine is held by its horizontal routing tracks, not by its cell area, and a spine of 141 rows did not complete global routing after the clock tree (DR-25). At 454.41 um the bump array of the same rule would have its nine rows from y = 27.205 um to 427.205 um at 50 um pitch, VDD on the first, and its five columns from x = 14.048 um. The present die keeps its rows from y = 30.715 um (`signoff/ila_top.sources.toml`).
 
 ## Building
 
