@@ -50,3 +50,43 @@ Its first iteration took 39.7 minutes on 8 threads (4 hours 35 minutes of CPU) a
    Total wire length = 456713 um.
 
 The router then started a second iteration: the bound (``-droute_end_iter 1``) counts from zero and gives two.
+
+The second iteration ended with 5,777 violations after 6,326 s in all (1 hour 40 minutes for the two, 11 hours 44 minutes of CPU)::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    212      0    165      0     20      0      6      0
+   EOL                  0    190      0     80      0    189      0     60      0      7      0      2
+   Metal Spacing        9    112      0    554      0    283      0    134      0     33      0      2
+   Short                0    408     12    181      7    481      3     75      1     42      0      0
+   eolKeepOut           0    843      0    283      0    969      0    173      0     33      0      6
+
+OpenROAD left the stage with an error status after it had written ``5_route.odb`` (42,266 of 42,268 nets with wires, the two others being the supplies), and the log shows no message for it.
+
+Finishing and streaming
+-----------------------
+
+``finish.tcl`` placed 244,216 fillers and reports, on its own extraction (lines from ``build/ila_top/6_final.log``)::
+
+   report cells 37434 (taps, fill and engines left out), 244216 fillers
+   report setup ss: worst -69.4 ps, total -1956.3 ps
+   report hold ff: worst 3.3 ps, total 0.0 ps
+
+The first stream stopped on two faults of the make rule, both fixed: the SRAMs inside the engines have no layout and needed ``GDS_ALLOW_EMPTY``, and KLayout could not tell the format of a file named ``6_final.gds.part``.
+
+Own checks on the routed top
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-scan-shift``
+     - PASS, 37 chains through the top's and the engines' final netlists, longest 1,155 flops
+   * - ``check-passthrough``
+     - PASS, every bit through exactly two plain flops (1,024 flops)
+   * - ``check-vt``
+     - PASS, SLVT 5.2% of the engine's cells, 9.0% of the top's, 5.8% of the whole block's 225,482
+   * - ``check-utilization``
+     - PASS, routed engine 52.7%, routed spine 45.2% (5,038.3 um2 of the top's cells over 11,147 um2); at 53% the spine would be 155 rows (41.85 um)
+
