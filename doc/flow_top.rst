@@ -247,32 +247,34 @@ The east end still holds the packer, the receive parser, the second pass-through
 Back-end results
 ^^^^^^^^^^^^^^^^
 
-The back end has run on the placed design above with the provisional engine view, so the engines were balanced as sinks without insertion delay. Chains 32 to 36 hold 1,063 or 1,064 flops each with 2,096 um to 2,251 um of scan wire (Manhattan), and chains 35 and 36 deliver their ``scan_in`` data true, the other three inverted.
+The back end ran on the 181-row spine with the engine's own views (routed engine of commit ``fa28ebb``, top of commit ``3b7696a``). ``runs/top_route.rst`` records it.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - After the clock tree
-   * - clock gates
-     - 22, split into 140
-   * - clock latency at SS (top's registers)
-     - 176 ps to 400 ps, mean 367 ps
-   * - engine clock pins at SS
-     - 351 ps to 384 ps
-   * - hold buffers
-     - 10,088 (735 um2), for 3,435 endpoints
-   * - cells (taps left out)
-     - 43,155
-   * - cell area
-     - 5,433 um2, 4,428 um2 of it in the spine (51.0%)
-   * - setup at SS
-     - -3.5 ps worst, -12.1 ps total
-   * - hold at FF
-     - -0.0 ps worst
-   * - issue loop at SS
-     - +49.3 ps
-
-The worst setup paths run from ``scan_en`` to the split clock gates of the packer, which the flow times in func because it leaves ``scan_en`` free, and which sign-off holds at 0 in that mode. The hold buffers take 735 um2. 7,205 of them lie outside the spine, on the cluster inputs that run from their ports through the north and south bands straight to the engines' pins, where the provisional view asks 10 ps of hold against the engine's clock pin. The other 2,883 are in the spine, on the engines' spine inputs, the shift paths from each flop's ``QN`` to the next ``SI`` and data paths between gated and free registers. Until the engine's own Liberty replaces the provisional view, these hold figures are estimates.
-
-Routing has not completed. ``route.tcl`` was started on the tree's database, reached global routing (pin access done, 1,074 clock nets found) and had not finished global routing with its repair after 62 minutes on the shared machine, so it was stopped before detailed routing. Finishing, the GDS and sign-off of the top have not run, and neither the engine's routed views nor its GDS exist yet. The hold buffers of the tree stage are the first suspect for the slow global route, since they added 11,700 cells to the 31,476 that the placed design routed globally in 6 minutes.
+     - Value
+   * - cells after placement (taps left out)
+     - 31,407, 10.3% SLVT, spine 37.5% at placement
+   * - scan chains 32 to 36
+     - 1,063 or 1,064 flops each, 2,103 um to 2,286 um of scan wire
+   * - clock tree
+     - engine pins 260 ps to 270 ps at SS, the top's registers delayed by 9 buffers to 615.5 ps against the engines' flops at 613.5 ps
+   * - hold buffers after the tree
+     - 4,278, for 1,752 endpoints
+   * - setup at SS after the tree
+     - -74.3 ps, on cluster inputs into the engines
+   * - global-route overflow
+     - 773 (M2 412, M4 293, M6 68)
+   * - setup at SS after global-route repair
+     - -96.9 ps worst, -3,627.7 ps total
+   * - detailed-route violations
+     - 18,109 after the first pass, 5,777 after the second
+   * - cells after finishing (taps, fill and engines left out)
+     - 37,434, with 244,216 fillers
+   * - setup at SS, flow's extraction
+     - -69.4 ps worst, -1,956.3 ps total
+   * - hold at FF, flow's extraction
+     - +3.3 ps
+   * - routed spine utilization
+     - 45.2% (``make check-utilization``)
