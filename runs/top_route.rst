@@ -90,3 +90,20 @@ Own checks on the routed top
    * - ``check-utilization``
      - PASS, routed engine 52.7%, routed spine 45.2% (5,038.3 um2 of the top's cells over 11,147 um2); at 53% the spine would be 155 rows (41.85 um)
 
+Sign-off
+--------
+
+``signoff run signoff/ila_top.toml -j 12 --record`` on the routed top (files of commit ``aea5902``, started at 03:42). Its items as they were reported, in order::
+
+   PASS  lock, size, design, bench, coverage, mutants
+   PASS  gatesim 20 of 21, equiv 6 of 7, structure 6 of 7, crossings 3 of 4, placement 4 of 5, grid 7 of 8,
+         macros 7 of 8, power 3 of 4, parasitics 3 of 4, corners 11 of 12, clocks 10 of 11, sdc 20 of 21,
+         constrained 19 of 20, exceptions 3 of 4 (each fails only on a pending row with nothing left under it)
+   OPEN  slack        setup/func/SS -0.07078 ns, clu1_rsp_ready to u_eng1/clu_rsp_ready; 75 of 13750 endpoints miss
+   OPEN  electrical   slew/func/SS 79 pins over; worst u_issue.return_tmo_channel[15]$_DFF_P_/D 0.7085 ns
+   OPEN  ir           drop/VDD 2.308 % (at most 2), drop/VSS 6.221 % (at most 2), 43.5 mV at (224.208, 223.83)
+   OPEN  routing      3 of 38 items passed
+   OPEN  lvs          wells: 3016 n-wells reach no tap; shorts: 395 shorts
+
+The rows of the pending list under which nothing failed were removed, and the others now give the run's figures and causes. Hold passes at every corner. The VSS drop is the largest miss of the grid: the spine carries the M8 strap of the VDD bump row through its middle, and the VSS rows lie 25 um and 50 um beyond its edges, so the spine's VSS current crosses the engines on M6 and M7 to reach them. The n-wells without a tap all lie in the north row of engines (for example at 208.494, 344.79 um), although the engine passes the same check on its own; their cause is not found.
+
