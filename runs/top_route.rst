@@ -107,3 +107,13 @@ Sign-off
 
 The rows of the pending list under which nothing failed were removed, and the others now give the run's figures and causes. Hold passes at every corner. The VSS drop is the largest miss of the grid: the spine carries the M8 strap of the VDD bump row through its middle, and the VSS rows lie 25 um and 50 um beyond its edges, so the spine's VSS current crosses the engines on M6 and M7 to reach them. The n-wells without a tap all lie in the north row of engines (for example at 208.494, 344.79 um), although the engine passes the same check on its own; their cause is not found.
 
+The run ended ``SIGNOFF FAIL ila_top`` after 3,691 s, with these items after the ones above::
+
+   OPEN  drc          3 of 18 items passed (342 'M4 may not bend' and 322 M4 spacing at the west-edge pins, x 0.25 um to 5.7 um)
+   OPEN  rtl          registers: 3587 of 5087 registers' next states differ from the RTL; macros: 30 of 3320 macro inputs differ
+   OPEN  levels       ila_engine: no run of its own has judged this GDS
+   PASS  goals        3 of 3 items passed
+   figures: power_mw=28.388 setup_slack_ns=-0.07078 hold_slack_ns=0.003293 cell_area_um2=5000.6 wire_length_um=4.5514e+05
+
+The ``rtl`` misses stand beside a passing ``equiv`` and are not understood yet. ``levels`` fails because the engine was streamed again (with the same flow and inputs) after its own run, so that run judged an earlier copy of the GDS. ``make check-ir-map IR_LEVEL=ila_top`` fails as not measured: the top's IR run has no instance pins inside the engines, where the SRAMs are.
+
