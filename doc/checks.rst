@@ -30,7 +30,7 @@ Checks
      - final netlists, written from each level's ``6_final.odb`` unless ``ENGINE_NETLIST`` or ``TOP_NETLIST`` is given, the kit's cell models, ``tb/scan_shift_tb.v``
      - Every chain delivers a random pattern at ``scan_out`` exactly its traced length later, inversions included
    * - ``check-flat-timing``
-     - ``build/signoff/LEVEL/layout/final.v``, ``parasitics/slow.spef`` and ``fast.spef`` and ``report.json`` of both levels
+     - ``build/signoff/LEVEL/layout/final.v``, ``parasitics/SS.spef`` and ``FF.spef`` and ``report.json`` of both levels
      - Setup and hold slack of at least zero in ``func`` and ``shift`` at the slow and fast corners, with both levels as gates
    * - ``check-ir-map``
      - ``build/signoff/ila_engine/ir/VDD.voltage.csv`` and ``VSS.voltage.csv``, ``build/ila_engine/6_final.odb`` (``IR_LEVEL=ila_top`` reads the top's run and database)

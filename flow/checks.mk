@@ -90,8 +90,8 @@ check-flat-timing-case: build/ila_engine/1_synth.v build/ila_top/1_synth.v
 	for level in ila_engine ila_top; do \
 	  mkdir -p $(FLAT_CASE)/synth/$$level/layout $(FLAT_CASE)/synth/$$level/parasitics; \
 	  cp build/$$level/1_synth.v $(FLAT_CASE)/synth/$$level/layout/final.v; \
-	  cp tests/cases/flat_timing/clock_only.spef $(FLAT_CASE)/synth/$$level/parasitics/slow.spef; \
-	  cp tests/cases/flat_timing/clock_only.spef $(FLAT_CASE)/synth/$$level/parasitics/fast.spef; \
+	  cp tests/cases/flat_timing/clock_only.spef $(FLAT_CASE)/synth/$$level/parasitics/SS.spef; \
+	  cp tests/cases/flat_timing/clock_only.spef $(FLAT_CASE)/synth/$$level/parasitics/FF.spef; \
 	  echo '{"figures": {}}' > $(FLAT_CASE)/synth/$$level/report.json; \
 	done
 	! SIGNOFF_OUT=$(FLAT_CASE)/synth CHECK_OUT=$(FLAT_CASE) scripts/check_flat_timing.sh > $(FLAT_CASE)/synth.log 2>&1

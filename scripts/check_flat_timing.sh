@@ -13,7 +13,7 @@ verdict() {
 
 command -v sta >/dev/null || verdict "FAIL sta not found"
 for level in ila_engine ila_top; do
-  for file in layout/final.v parasitics/slow.spef parasitics/fast.spef report.json; do
+  for file in layout/final.v parasitics/SS.spef parasitics/FF.spef report.json; do
     [ -f $signoff_out/$level/$file ] || verdict "FAIL missing file $signoff_out/$level/$file"
   done
 done

@@ -20,9 +20,9 @@ foreach sram {fakeram_256x64 fakeram_256x128} {
 read_verilog $out/ila_engine/layout/final.v
 read_verilog $out/ila_top/layout/final.v
 link_design ila_top
-read_spef $out/ila_top/parasitics/$corner.spef
+read_spef $out/ila_top/parasitics/$process.spef
 foreach engine $engines {
-  read_spef -path $engine $out/ila_engine/parasitics/$corner.spef
+  read_spef -path $engine $out/ila_engine/parasitics/$process.spef
 }
 
 set ::env(SIGNOFF_MODE) $mode

@@ -4,7 +4,7 @@ Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in A
 
 ![routed engine](runs/pictures/ila_engine_routed.png)
 
-**Status: not signed off.** The engine is routed clean, streamed to GDS with its abstract and Liberty views, and its complete `signoff run` in both modes ends OPEN, with slack and the slew on its clock gates' test-enable pins open (`runs/engine_signoff.rst`). The top is placed, clock-tree synthesized and routed on the engine's own views with two detailed-routing passes, which leave 5,777 violations, and is streamed to GDS (`runs/top_route.rst`). Every open item stands in `signoff/pending`, and `runs/runs.rst` lists the runs behind the figures below.
+**Status: not signed off.** Both levels are routed, streamed to GDS and run through the complete `signoff run` in both modes. The engine routes clean and its run ends OPEN, with slack and the slew on its clock gates' test-enable pins open (`runs/engine_signoff.rst`). The top's detailed route was stopped after two passes with 5,777 violations, and its run ends FAIL on routing, DRC, LVS, IR, slack, slew, its RTL comparison and the levels check, besides pending rows that had nothing left under them and have since been removed (`runs/top_route.rst`). Every open item stands in `signoff/pending`, and `runs/runs.rst` lists the runs behind the figures below.
 
 ## Targets and results
 
@@ -34,7 +34,9 @@ Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in A
 | Pass-through register stages | exactly 2 | 2 on all 512 bits (1,024 plain flops) | `make check-passthrough` on the routed top |
 | Control outputs known after reset | none unknown | none unknown at either level | `make check-reset-x`, commit `47c0803` |
 | Scan chains | at most 1,200 flops | engine 4 x 1,155; top 5 x 1,063 or 1,064 | `make check-scan-shift` passes on both routed netlists (37 chains at the top, the engines' included) |
-| Static IR drop, top | 2.0% | top sign-off run | |
+| Static IR drop, top, from the bumps | 2.0% | VDD 2.308%, VSS 6.221% | top sign-off run, files of commit `aea5902` (`runs/top_route.rst`) |
+| Top setup and hold, sign-off | no negative slack | setup -70.8 ps (75 cluster-input endpoints), hold +3.3 ps | top sign-off run |
+| Top power, TT, engines as their Liberty gives them | | 28.388 mW | top sign-off run |
 
 ## RTL freeze
 
