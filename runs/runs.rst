@@ -176,4 +176,14 @@ One row for each run that reached a stage and decided something. Slack is the wo
      - 0 router violations, 0 judged DRC markers
      - 23,506 cells, 3,486.6 um2, 52.7% routed
      - ``engine_signoff.rst``
+   * - top, two detailed-routing passes, finished and signed off
+     - ``3b7696a`` (run on the files of ``aea5902``)
+     - sign-off, FAIL
+     - -70.8 ps
+     - -1,956.3 ps (flow's extraction)
+     - +3.3 ps
+     - 773 at global route
+     - 5,777 router violations; DRC 15 of 18 rule items fail
+     - 37,434 cells, 5,000.6 um2, spine 45.2% routed
+     - ``top_route.rst``
 
