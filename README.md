@@ -94,4 +94,4 @@ The detailed router takes about 2.5 hours on the engine with 8 threads, so `make
 - Repair after global routing gave -6.1 ps and -21.0 ps on the engine in two runs whose placements differed only in supply connections, so that stage is sensitive to small changes.
 - Four mutants survive at both levels together. Each changes only a grant decision by one cycle, a first cycle after reset, or a latency within the limit of 12 cycles, which the interface leaves free (`runs/mutants.rst`).
 - With mixed-column sets of busy clusters, the round robin's shares can differ by 4:3. The testbench allows up to 1.5:1.
-- The scan replacement, stitching and clock-gate splitting scripts of the two levels repeat each other and are not yet shared.
+- The scan replacement, stitching and clock-gate splitting scripts and the GDS stream rules of the two levels repeat each other and are not yet shared.
