@@ -37,6 +37,7 @@ Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in A
 | Static IR drop, top, from the bumps | 2.0% | VDD 2.308%, VSS 6.221% | top sign-off run, files of commit `aea5902` (`runs/top_route.rst`) |
 | Top setup and hold, sign-off | no negative slack | setup -70.8 ps (75 cluster-input endpoints), hold +3.3 ps | top sign-off run |
 | Top power, TT, engines as their Liberty gives them | | 28.388 mW | top sign-off run |
+| Flat setup and hold across both levels, func, SS | no negative slack | setup -24.6 ps, hold -8.5 ps | `make check-flat-timing` on both sign-off runs (FF and shift not finished, `signoff/pending`) |
 
 ## RTL freeze
 
