@@ -47,7 +47,7 @@ signoff:
 	  wait $$top; echo "top flow to GDS: exit $$?" >> $(SIGNOFF_STATUS); cat build/top-finish.log
 	$(MAKE) --no-print-directory engine-picture-routed top-picture-routed; echo "layout pictures: exit $$?" >> $(SIGNOFF_STATUS)
 	signoff run signoff/ila_top.toml -j 12 --record; echo "signoff run ila_top: exit $$?" >> $(SIGNOFF_STATUS)
-	for check in check-reset-x check-passthrough check-vt check-utilization check-scan-shift check-flat-timing check-ir-map; do \
+	for check in check-reset-x check-passthrough check-vt check-utilization check-scan-shift check-flat-timing check-ir-map check-wells; do \
 	  $(MAKE) --no-print-directory $$check; echo "$$check: exit $$?" >> $(SIGNOFF_STATUS); \
 	done
 	$(MAKE) --no-print-directory check-ir-map IR_LEVEL=ila_top; echo "check-ir-map IR_LEVEL=ila_top: exit $$?" >> $(SIGNOFF_STATUS)

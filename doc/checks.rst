@@ -1,9 +1,9 @@
 Design checks
 =============
 
-The sign-off command judges function, timing, layout and power of each level on its own. Seven scripts of the project cover what it does not measure: reset behaviour in four-state simulation, the pass-through register count, the Vt mix, utilization, scan shift, flat timing across the hierarchy and the drop at the SRAM pin edges. Each is run by a make target from the project's root, prints one line ``check-NAME: PASS ...`` or ``check-NAME: FAIL ...`` and exits non-zero on a failure. A check whose tool, input file or report section is missing, whose input has a line it cannot parse, or that runs out of time, fails. OpenROAD and OpenSTA run with two threads. Logs go to ``build/checks/``.
+The sign-off command judges function, timing, layout and power of each level on its own. Eight scripts of the project cover what it does not measure, or stand in where it cannot serve the design: reset behaviour in four-state simulation, the pass-through register count, the Vt mix, utilization, scan shift, flat timing across the hierarchy, the drop at the SRAM pin edges and the well taps of the top's flattened layout. Each is run by a make target from the project's root, prints one line ``check-NAME: PASS ...`` or ``check-NAME: FAIL ...`` and exits non-zero on a failure. A check whose tool, input file or report section is missing, whose input has a line it cannot parse, or that runs out of time, fails. OpenROAD and OpenSTA run with two threads. Logs go to ``build/checks/``.
 
-``make checks`` runs all seven. ``make check-cases`` runs each check on the bad input kept for it under ``tests/cases/`` and passes only when every check fails there for the expected reason.
+``make checks`` runs all eight. ``make check-cases`` runs each check on the bad input kept for it under ``tests/cases/`` and passes only when every check fails there for the expected reason.
 
 Checks
 ------
@@ -36,6 +36,10 @@ Checks
      - ``build/signoff/ila_engine/ir/VDD.voltage.csv`` and ``VSS.voltage.csv``, ``build/ila_engine/6_final.odb`` (``IR_LEVEL=ila_top`` reads the top's run and database)
      - The worst drop of each rail among the instance pins within 5 um of each SRAM's pin edge is at most the level's ``ir_drop_pct`` (0.4% at the engine, 2.0% at the top)
 
+   * - ``check-wells``
+     - ``build/ila_engine/6_final.gds`` and ``build/ila_top/6_final.gds``
+     - Every n-well of each layout, flattened through the engine instances, touches the n-well of a tap cell
+
 Reset in four-state simulation
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -67,6 +71,11 @@ Drop at the SRAM pin edges
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The pin edge of each SRAM is the side that most of its signal pins are nearest to, after the instance's orientation. At the top, every engine instance carries its own two SRAMs. The VDD drop is the highest VDD voltage in the file (where the sources sit) less the pin's voltage, and the VSS drop is the pin's voltage. The file's coordinates are taken as microns, or as database units where they overrun the die.
+
+Well taps
+^^^^^^^^^
+
+The top's sign-off ``lvs`` run counts every n-well inside the eight engines as reaching no tap, while it traces the engines as black boxes, so its ``wells`` item cannot judge this design (``signoff/pending``, a row marked ``tool:``). ``scripts/check_wells.py`` stands in for that item. It reads each GDS in KLayout, merges the NWELL layer (1/0 of the platform's layer map) over the whole hierarchy, takes the NWELL shapes of every ``TAPCELL_ASAP7_75t_*`` instance at any depth, and fails on each merged n-well that touches none of them, on a layout without n-wells, and on a file that it cannot read.
 
 Results
 -------
@@ -133,6 +142,10 @@ Failing cases
    * - ``check-ir-map-case``
      - a folder without ``VSS.voltage.csv``, then ``tests/cases/ir_map/uniform_drop.tcl`` with 5 mV on VDD and 1 mV on VSS over the placed engine
      - missing file, then 0.714% at both SRAMs
+
+   * - ``check-wells-case``
+     - ``tests/cases/wells/drop_taps.py`` takes every tap cell out of a copy of the engine's GDS
+     - 379 n-wells reach no tap
 
 Not yet run
 -----------

@@ -4,7 +4,7 @@ CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads 2
 .PHONY: checks check-reset-x check-reset-x-case
 
 # every check; make -k shows them all
-checks: check-reset-x check-passthrough check-vt check-utilization check-scan-shift check-flat-timing check-ir-map
+checks: check-reset-x check-passthrough check-vt check-utilization check-scan-shift check-flat-timing check-ir-map check-wells
 
 # reset
 check-reset-x:
@@ -100,10 +100,12 @@ check-flat-timing-case: build/ila_engine/1_synth.v build/ila_top/1_synth.v
 
 # drop around each sram pin edge, from the engine's sign-off ir run
 IR_LEVEL ?= ila_engine
-.PHONY: check-ir-map check-ir-map-case
+.PHONY: check-ir-map check-ir-map-case check-ir-map-top-case
+# at the top, the drop counts from the kit's 0.7 V, at which the bumps feed the grid
+IR_SUPPLY = $(if $(filter ila_top,$(IR_LEVEL)),SUPPLY=0.7)
 check-ir-map:
 	mkdir -p $(CHECKS_DIR)
-	LEVEL=$(IR_LEVEL) $(CHECK_OPENROAD) scripts/check_ir_map.tcl > $(CHECKS_DIR)/ir_map.log 2>&1; status=$$?; \
+	LEVEL=$(IR_LEVEL) $(IR_SUPPLY) $(CHECK_OPENROAD) scripts/check_ir_map.tcl > $(CHECKS_DIR)/ir_map.log 2>&1; status=$$?; \
 	  grep -v "^\[" $(CHECKS_DIR)/ir_map.log; grep -q "^check-ir-map: PASS" $(CHECKS_DIR)/ir_map.log && [ $$status = 0 ]
 
 # the cases are a folder without VSS, then a uniform 5 mV drop over the placed engine
@@ -118,9 +120,17 @@ check-ir-map-case: build/ila_engine/3_place.odb
 	grep -v "^\[" $(IR_CASE)/uniform.log
 	grep -q "^check-ir-map: FAIL drop at the sram pin edges above 0.4%" $(IR_CASE)/uniform.log
 
+# the top's case is its sign-off IR run with the engine instances' rows taken out
+check-ir-map-top-case: build/ila_top/6_final.odb
+	rm -rf $(IR_CASE)/top_no_engines && mkdir -p $(IR_CASE)/top_no_engines
+	for net in VDD VSS; do grep -v "^u_eng" build/signoff/ila_top/ir/$$net.voltage.csv > $(IR_CASE)/top_no_engines/$$net.voltage.csv; done
+	! LEVEL=ila_top SUPPLY=0.7 IR_DIR=$(IR_CASE)/top_no_engines $(CHECK_OPENROAD) scripts/check_ir_map.tcl > $(IR_CASE)/top_no_engines.log 2>&1
+	grep -v "^\[" $(IR_CASE)/top_no_engines.log | tail -3
+	grep -q "^check-ir-map: FAIL .*u_eng0/u_ctx.u_ctx_ram.u_ram has no instance pins" $(IR_CASE)/top_no_engines.log
+
 # every case must fail its check
 .PHONY: check-cases
-check-cases: check-reset-x-case check-passthrough-case check-vt-case check-utilization-case check-scan-shift-case check-flat-timing-case check-ir-map-case check-placed-case
+check-cases: check-reset-x-case check-passthrough-case check-vt-case check-utilization-case check-scan-shift-case check-flat-timing-case check-ir-map-case check-ir-map-top-case check-placed-case check-wells-case
 
 # macros and supplies of the placed engine, as CI holds them
 .PHONY: check-placed check-placed-case
@@ -135,3 +145,18 @@ check-placed-case:
 	grep -q "^FAIL macros .* overlap" $(CHECKS_DIR)/placed_case.log
 	grep -q "^FAIL .*/VDD has no supply net" $(CHECKS_DIR)/placed_case.log
 	grep "^check-placed: FAIL 2 faults" $(CHECKS_DIR)/placed_case.log
+
+# every n-well reaches a tap, in the layouts flattened (stands in for the top's sign-off wells item)
+.PHONY: check-wells check-wells-case
+check-wells: build/ila_engine/6_final.gds build/ila_top/6_final.gds
+	mkdir -p $(CHECKS_DIR)
+	$(PYTHON_EXE) scripts/check_wells.py $^ > $(CHECKS_DIR)/wells.log 2>&1; status=$$?; cat $(CHECKS_DIR)/wells.log; exit $$status
+
+# the case is the engine's layout with its tap cells taken out
+WELLS_CASE := $(CHECKS_DIR)/wells_case
+check-wells-case: build/ila_engine/6_final.gds
+	rm -rf $(WELLS_CASE) && mkdir -p $(WELLS_CASE)
+	$(PYTHON_EXE) tests/cases/wells/drop_taps.py $< $(WELLS_CASE)/no_taps.gds
+	! $(PYTHON_EXE) scripts/check_wells.py $(WELLS_CASE)/no_taps.gds > $(WELLS_CASE)/check.log 2>&1
+	cat $(WELLS_CASE)/check.log
+	grep -q "^check-wells: FAIL [0-9]* n-wells of $(WELLS_CASE)/no_taps.gds reach no tap" $(WELLS_CASE)/check.log

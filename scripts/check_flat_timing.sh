@@ -18,11 +18,16 @@ for level in ila_engine ila_top; do
   done
 done
 
-# flat slack in ns for each mode and corner
+# flat slack in ns for each mode and corner, the four runs side by side on two threads each
 for mode in func shift; do
   for corner in slow fast; do
     MODE=$mode CORNER=$corner SIGNOFF_OUT=$signoff_out timeout 1800 sta -no_init -no_splash -exit -threads 2 \
-      scripts/flat_timing.tcl > $out/$mode.$corner.log 2>&1
+      scripts/flat_timing.tcl > $out/$mode.$corner.log 2>&1 &
+  done
+done
+wait
+for mode in func shift; do
+  for corner in slow fast; do
     grep -q "^flat $mode $corner setup -\?[0-9.]* hold -\?[0-9.]*$" $out/$mode.$corner.log \
       || verdict "FAIL no slack from the flat $mode $corner run, see $out/$mode.$corner.log"
   done
@@ -40,7 +45,7 @@ for mode in ("func", "shift"):
         line = open(f"{out}/{mode}.{corner}.log").read()
         match = re.search(rf"^flat {mode} {corner} setup (\S+) hold (\S+)$", line, re.M)
         for check, flat in (("setup", float(match.group(1))), ("hold", float(match.group(2)))):
-            key = f"{check}_slack_{mode}_{corner}_ns"
+            key = f"{check}_slack_{mode}_{ {'slow': 'SS', 'fast': 'FF'}[corner] }_ns"
             levels = [own[level].get(key) for level in ("ila_top", "ila_engine")]
             shown = ["-" if value is None else f"{value:.4f}" for value in levels]
             print(f"{mode:6} {corner:6} {check:6} {flat:9.4f} {shown[0]:>9} {shown[1]:>10}")

@@ -1,7 +1,11 @@
-# usage: LEVEL=ila_engine|ila_top [IR_DIR=build/signoff/LEVEL/ir] [ENGINE_DB=...] [TOP_DB=...] [BAND=5] [SUPPLY=volts] openroad -no_init -exit scripts/check_ir_map.tcl
+# usage: LEVEL=ila_engine|ila_top [IR_DIR=build/signoff/LEVEL/ir] [ENGINE_IR_DIR=build/signoff/ila_engine/ir] [ENGINE_DB=...] [TOP_DB=...] [BAND=5] [SUPPLY=volts] openroad -no_init -exit scripts/check_ir_map.tcl
+# At the engine, the drop is read from the engine's own sign-off IR run. At the top, whose IR run has no
+# instance pins inside the engines, each SRAM copy's drop is the engine's own drop at that SRAM's pin edge
+# plus the top's drop at that engine instance's supply pin, on each rail.
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "ila_engine"}]
 set ir_dir [expr {[info exists ::env(IR_DIR)] ? $::env(IR_DIR) : "build/signoff/$level/ir"}]
 set band [expr {[info exists ::env(BAND)] ? $::env(BAND) : 5.0}]
+set engine_ir_dir [expr {[info exists ::env(ENGINE_IR_DIR)] ? $::env(ENGINE_IR_DIR) : "build/signoff/ila_engine/ir"}]
 
 proc verdict {text} {
   puts "check-ir-map: $text"
@@ -25,6 +29,9 @@ close $file
 
 foreach net {VDD VSS} {
   need $ir_dir/$net.voltage.csv
+  if {$level ne "ila_engine"} {
+    need $engine_ir_dir/$net.voltage.csv
+  }
 }
 set engine_db [expr {[info exists ::env(ENGINE_DB)] ? $::env(ENGINE_DB) : "build/ila_engine/6_final.odb"}]
 set level_db [expr {$level eq "ila_engine" ? $engine_db : [expr {[info exists ::env(TOP_DB)] ? $::env(TOP_DB) : "build/ila_top/6_final.odb"}]}]
@@ -91,63 +98,22 @@ if {[llength $srams] == 0} {
   verdict "FAIL no sram in $engine_db"
 }
 
-# at the top every engine instance carries its own copy of each sram
-set regions {}
-if {$level eq "ila_engine"} {
-  set regions $srams
-  set die [$engine getDieArea]
-} else {
-  set top [open_block $level_db]
-  set die [$top getDieArea]
-  set engine_die [$engine getDieArea]
-  foreach inst [$top getInsts] {
-    if {[[$inst getMaster] getName] ne "ila_engine"} {
-      continue
-    }
-    set orient [$inst getOrient]
-    foreach sram $srams {
-      lassign $sram name x0 y0 x1 y1 edge
-      lassign [place_point $orient [$inst getBBox] [$engine_die dx] [$engine_die dy] $x0 $y0] ax ay
-      lassign [place_point $orient [$inst getBBox] [$engine_die dx] [$engine_die dy] $x1 $y1] bx by
-      lappend regions [list [$inst getName]/$name [expr {min($ax, $bx)}] [expr {min($ay, $by)}] [expr {max($ax, $bx)}] [expr {max($ay, $by)}] [place_side $orient $edge]]
-    }
-  }
-}
-
-# band of the given width outside each pin edge, along the macro, in um
-set bands {}
-foreach region $regions {
-  lassign $region name x0 y0 x1 y1 edge
-  foreach var {x0 y0 x1 y1} {
-    set $var [expr {[set $var] / double($dbu)}]
-  }
-  switch $edge {
-    W { set box [list [expr {$x0 - $band}] $y0 $x0 $y1] }
-    E { set box [list $x1 $y0 [expr {$x1 + $band}] $y1] }
-    S { set box [list $x0 [expr {$y0 - $band}] $x1 $y0] }
-    N { set box [list $x0 $y1 $x1 [expr {$y1 + $band}]] }
-  }
-  lappend bands [list $name $edge {*}$box]
-}
-
-# voltages of instance pins; the file gives microns, or database units if they overrun the die.
-# the supply is the highest voltage on VDD, where the sources sit, unless SUPPLY is given
-set die_width [expr {[$die dx] / double($dbu)}]
-set supply ""
-foreach net {VDD VSS} {
-  set file [open $ir_dir/$net.voltage.csv]
-  set header [gets $file]
-  set columns [split [string map {" " ""} $header] ,]
+# voltages of instance pins of one rail: a flat list of instance, x, y and voltage. The file gives microns,
+# or database units if they overrun the die.
+proc read_rail {file die_width dbu} {
+  need $file
+  set channel [open $file]
+  set columns [split [string map {" " ""} [gets $channel]] ,]
   foreach {key column} {instance Instance x Xlocation y Ylocation voltage Voltage} {
     set index [lsearch -exact $columns $column]
     if {$index < 0} {
-      verdict "FAIL $ir_dir/$net.voltage.csv has no column '$column' in its header"
+      verdict "FAIL $file has no column '$column' in its header"
     }
     set at($key) $index
   }
   set rows {}
   set largest 0.0
-  while {[gets $file line] >= 0} {
+  while {[gets $channel line] >= 0} {
     set fields [split $line ,]
     set instance [lindex $fields $at(instance)]
     if {$instance eq ""} {
@@ -157,38 +123,135 @@ foreach net {VDD VSS} {
     set y [lindex $fields $at(y)]
     set voltage [lindex $fields $at(voltage)]
     if {![string is double -strict $x] || ![string is double -strict $y] || ![string is double -strict $voltage]} {
-      verdict "FAIL unparsed line in $ir_dir/$net.voltage.csv: $line"
+      verdict "FAIL unparsed line in $file: $line"
     }
     set largest [expr {max($largest, $x)}]
-    lappend rows $x $y $voltage
-    if {$net eq "VDD" && ($supply eq "" || $voltage > $supply)} {
+    lappend rows $instance $x $y $voltage
+  }
+  close $channel
+  if {[llength $rows] == 0} {
+    verdict "FAIL no instance pins in $file"
+  }
+  if {$largest > 2 * $die_width} {
+    set scaled {}
+    foreach {instance x y voltage} $rows {
+      lappend scaled $instance [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $voltage
+    }
+    set rows $scaled
+  }
+  return $rows
+}
+
+# the supply is the highest voltage on VDD, where the sources sit, unless SUPPLY is given
+proc supply_of {vdd_rows} {
+  if {[info exists ::env(SUPPLY)]} {
+    return $::env(SUPPLY)
+  }
+  set supply ""
+  foreach {instance x y voltage} $vdd_rows {
+    if {$supply eq "" || $voltage > $supply} {
       set supply $voltage
     }
   }
-  close $file
-  if {[info exists ::env(SUPPLY)]} {
-    set supply $::env(SUPPLY)
-  }
-  if {[llength $rows] == 0} {
-    verdict "FAIL no instance pins in $ir_dir/$net.voltage.csv"
-  }
-  set scale [expr {$largest > 2 * $die_width ? 1.0 / $dbu : 1.0}]
+  return $supply
+}
 
-  foreach entry $bands {
-    lassign $entry name edge bx0 by0 bx1 by1
-    set count 0
-    set worst 0.0
-    foreach {x y voltage} $rows {
-      set x [expr {$x * $scale}]
-      set y [expr {$y * $scale}]
-      if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
-        incr count
-        set drop [expr {$net eq "VDD" ? $supply - $voltage : $voltage}]
-        set worst [expr {max($worst, $drop)}]
-      }
+# bands of the given width outside each sram's pin edge, along the macro, in um
+proc bands_of {regions dbu band} {
+  set bands {}
+  foreach region $regions {
+    lassign $region name x0 y0 x1 y1 edge
+    foreach var {x0 y0 x1 y1} {
+      set $var [expr {[set $var] / double($dbu)}]
     }
-    dict set result $name $net [list $count $worst]
+    switch $edge {
+      W { set box [list [expr {$x0 - $band}] $y0 $x0 $y1] }
+      E { set box [list $x1 $y0 [expr {$x1 + $band}] $y1] }
+      S { set box [list $x0 [expr {$y0 - $band}] $x1 $y0] }
+      N { set box [list $x0 $y1 $x1 [expr {$y1 + $band}]] }
+    }
+    lappend bands [list $name $edge {*}$box]
   }
+  return $bands
+}
+
+# worst drop and pin count of each rail in each band: name -> net -> {count drop}
+proc measure {bands rails supply} {
+  set result {}
+  foreach net {VDD VSS} {
+    foreach entry $bands {
+      lassign $entry name edge bx0 by0 bx1 by1
+      set count 0
+      set worst 0.0
+      foreach {instance x y voltage} [dict get $rails $net] {
+        if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
+          incr count
+          set worst [expr {max($worst, $net eq "VDD" ? $supply - $voltage : $voltage)}]
+        }
+      }
+      dict set result $name $net [list $count $worst]
+    }
+  }
+  return $result
+}
+
+# the engine's own drop at each sram's pin edge, in engine coordinates
+set engine_die [$engine getDieArea]
+set engine_dir [expr {$level eq "ila_engine" ? $ir_dir : $engine_ir_dir}]
+set engine_rails {}
+foreach net {VDD VSS} {
+  dict set engine_rails $net [read_rail $engine_dir/$net.voltage.csv [expr {[$engine_die dx] / double($dbu)}] $dbu]
+}
+set engine_supply [supply_of [dict get $engine_rails VDD]]
+set bands [bands_of $srams $dbu $band]
+set engine_result [measure $bands $engine_rails $engine_supply]
+
+if {$level eq "ila_engine"} {
+  set supply $engine_supply
+  set result $engine_result
+} else {
+  # at the top, every engine instance carries its own copy of each sram, and adds the top's drop at its pins
+  set top [open_block $level_db]
+  set top_die [$top getDieArea]
+  set rails {}
+  foreach net {VDD VSS} {
+    dict set rails $net [read_rail $ir_dir/$net.voltage.csv [expr {[$top_die dx] / double($dbu)}] $dbu]
+  }
+  set supply [supply_of [dict get $rails VDD]]
+  set result {}
+  set bands_top {}
+  foreach inst [$top getInsts] {
+    if {[[$inst getMaster] getName] ne "ila_engine"} {
+      continue
+    }
+    set inst_name [$inst getName]
+    foreach net {VDD VSS} {
+      set count 0
+      set worst 0.0
+      foreach {instance x y voltage} [dict get $rails $net] {
+        if {[string map {\\ {}} $instance] eq $inst_name} {
+          incr count
+          set worst [expr {max($worst, $net eq "VDD" ? $supply - $voltage : $voltage)}]
+        }
+      }
+      set at_pin($net) [list $count $worst]
+    }
+    foreach entry $bands {
+      lassign $entry name edge
+      foreach net {VDD VSS} {
+        lassign [dict get $engine_result $name $net] count drop
+        lassign $at_pin($net) pin_count pin_drop
+        # a copy is measured only where both the engine's band and the top's pin have a value
+        dict set result $inst_name/$name $net [list [expr {min($count, $pin_count)}] [expr {$drop + $pin_drop}]]
+      }
+      lappend bands_top [list $inst_name/$name [place_side [$inst getOrient] $edge]]
+    }
+  }
+  if {[llength $bands_top] == 0} {
+    verdict "FAIL no ila_engine instance in $level_db"
+  }
+  set bands $bands_top
+  puts "drop of each copy = the engine's own drop at the sram's pin edge ($engine_ir_dir) + the top's drop at the engine's supply pin ($ir_dir)"
 }
 
 # table per sram and verdict
@@ -201,7 +264,7 @@ foreach entry $bands {
   set worst [expr {100.0 * max($vdd_drop, $vss_drop) / $supply}]
   puts [format "%-36s %4s %8d %10.3f %8d %10.3f %7.3f%%" $name $edge $vdd_count [expr {1000 * $vdd_drop}] $vss_count [expr {1000 * $vss_drop}] $worst]
   if {$vdd_count == 0 || $vss_count == 0} {
-    lappend misses "$name has no instance pins within $band um of its pin edge"
+    lappend misses "$name has no instance pins within $band um of its pin edge[expr {$level eq "ila_engine" ? "" : ", or its engine no row in the top's run"}]"
   } elseif {$worst > $limit} {
     lappend misses [format "%s %.3f%%" $name $worst]
   }

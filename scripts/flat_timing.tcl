@@ -40,6 +40,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+# the cluster inputs, whose paths into the engines miss at the top in the hierarchical run
+puts "cluster inputs, worst setup endpoints:"
+report_checks -path_delay max -from [get_ports clu*] -group_path_count 3 -format end -digits 1
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 puts [format "flat %s %s setup %.4f hold %.4f" $mode $corner [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
