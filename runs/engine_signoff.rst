@@ -54,6 +54,11 @@ Second run
    * - worst hold slack, FF
      - -2.6 ps
 
+Third run, on the present GDS
+-----------------------------
+
+The engine's GDS was streamed again after the second run, with the same flow and inputs, once ``scripts/def_join_ends.py`` had changed, so the top's ``levels`` check found no run of the engine's own on that file. ``signoff run signoff/ila_engine.toml -j 6 --record`` was run again on the unchanged database and the present ``6_final.gds`` (commit ``468e619``, 1,372 s on the slowest check). It ends ``SIGNOFF OPEN ila_engine`` with 25 checks passed and ``slack`` and ``electrical`` open, and every figure that it wrote to ``runs/signoff.csv`` equals the second run's (``setup_slack_ns`` -0.023696, ``hold_slack_ns`` -0.002551, ``power_mw`` 9.164). ``record`` is not applicable in a run that writes the record.
+
 Open
 ----
 

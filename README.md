@@ -64,7 +64,7 @@ The flow needs the tools of this machine: the `signoff` command (the project's s
 | `make engine-place`, `make top-groute` | each level through placement (the top through global route) |
 | `make engine-views` | the engine to its GDS, abstract and Liberty views |
 | `make top-finish` | the top to its GDS, with the engine built first |
-| `make checks` | the project's own checks (reset, pass-through, Vt, utilization, scan shift, flat timing, IR map) |
+| `make checks` | the project's own checks (reset, pass-through, Vt, utilization, scan shift, flat timing, IR map, well taps); `make check-cases` runs each on its bad input |
 | `make signoff` | every level from the committed files to GDS, `signoff run` at each level and the project's checks, outside CI; `build/signoff-status.txt` lists each step |
 
 The detailed router takes about 2.5 hours on the engine with 8 threads, so `make signoff` runs for several hours.
