@@ -80,37 +80,29 @@ The top's sign-off ``lvs`` run counts every n-well inside the eight engines as r
 Results
 -------
 
+From ``make signoff`` on a clean clone of commit ``81af667``, on the routed databases, the final GDS files and the sign-off runs of that same make run (``runs/top_route.rst``):
+
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-     - Input
    * - ``check-reset-x``
-     - PASS. 127 requests accepted, 115 issued and 68 responses released at the engine, 157 requests accepted and 38 responses released at the top
-     - RTL at commit e45c46b
+     - PASS at both levels: every control output known in 400 cycles after reset, with toggling inputs for 350 of them at the engine and 300 at the top
    * - ``check-passthrough``
-     - PASS, 1,024 flops
-     - ``build/ila_top/1_synth.v`` and ``build/ila_top/3_place.odb`` of commit 1080f69
+     - PASS, 1,024 plain flops on the 512 bits (``build/ila_top/6_final.odb``)
    * - ``check-vt``
-     - PASS. Engine 15.6% (2,932 of 18,757), top 8.5% (2,692 of 31,583), whole 14.4%
-     - ``build/ila_engine/3_place.odb`` and ``build/ila_top/3_place.odb``, placed, commit 1080f69
+     - PASS. SLVT 5.2% of the engine's cells, 9.0% of the top's, 5.8% of the whole block's
    * - ``check-utilization``
-     - FAIL. Engine 47.6% (3,004 um2 of cells and 2,107 um2 of SRAM in 10,730 um2), spine 84.6% (4,635 um2 in 5,481 um2)
-     - the same databases
+     - PASS. Routed engine 52.7%, routed spine 45.2% (5,038.3 um2 of the top's cells over 11,147 um2)
    * - ``check-scan-shift``
-     - FAIL, missing ``build/ila_engine/6_final.odb``
-     - none yet
+     - PASS. 4 chains of 1,155 flops in the engine; 37 chains through the top's and the engines' final netlists, the longest 1,155 flops
    * - ``check-flat-timing``
-     - FAIL, missing ``build/signoff/ila_engine/layout/final.v``
-     - none yet
+     - FAIL. Setup -24.6 ps at SS in ``func`` (``u_eng3``'s ``iss_lookup_channel`` into ``u_issue.pending``); hold -8.5 ps at SS and -21.0 ps at FF in ``func`` and -8.2 ps at FF in ``shift`` (``pcs_rx_data`` and ``pt_in_data`` into their first registers). The cluster inputs miss by 17.6 ps flat at SS, against 70.8 ps at the top. The table below puts it beside each level's own figures.
    * - ``check-ir-map``
-     - FAIL, missing ``build/signoff/ila_engine/ir/VDD.voltage.csv``
-     - none yet
-
-The spine holds the top's cells only at 143 rows (38.61 um), against 89 in the floorplan, which makes the die 451.17 um high. The top's placement leaves part of its logic outside the spine, so the top's own placement report, which counts cells inside the spine, reads 63.6%. The engine would reach 53% at 678 core rows with its width kept, or at 110 steps (47.52 um) with its height kept. Both figures are before the clock tree and repair.
-
-Before the final views existed, the scan shift check was run on the stitched engine (``build/ila_engine/3_stitch.odb``, written out as ``build/checks/scan_shift_stitch/ila_engine.v``). It passed on four chains of 1,155 flops each.
+     - PASS at the engine, 0.224% at the context SRAM's pin edge. FAIL at the top (``IR_LEVEL=ila_top``), 4.723% at ``u_eng6``'s context SRAM, 31.5 mV of its 33.1 mV being the top's drop at the node where its IR run puts the engine's power
+   * - ``check-wells``
+     - PASS. 3,115 n-wells at the top and 377 in the engine, each touching a tap's n-well
 
 Failing cases
 -------------
@@ -132,7 +124,7 @@ Failing cases
      - engine 100% SLVT
    * - ``check-utilization-case``
      - ``tests/cases/utilization/add_cells.tcl`` adds buffers worth a tenth of the engine's core
-     - engine 57.6%
+     - engine 57.5% on the routed engine
    * - ``check-scan-shift-case``
      - ``tests/cases/scan_shift/bad_engine.v``, with ``SE`` tied low on chain 1 and a shut clock gate on chain 2
      - wrong or unknown bits on ``scan_out[1]`` and ``scan_out[2]`` only
@@ -147,7 +139,19 @@ Failing cases
      - ``tests/cases/wells/drop_taps.py`` takes every tap cell out of a copy of the engine's GDS
      - 379 n-wells reach no tap
 
-Not yet run
------------
+Flat timing beside each level's own run, in ns (``make signoff``, commit ``81af667``)::
 
-Scan shift, flat timing and the IR map need the final databases and the sign-off runs of both levels, which do not exist yet. Their scripts were tried on stand-ins only: scan shift on the stitched engine, flat timing on the synthesized netlists, and the IR map on a drop analysis of the placed engine that was not the sign-off run. The top-level path of the IR map, which places each engine's SRAMs through the instance's orientation, was tried on the placed top with a made-up voltage grid and found all 16 SRAM edges. The top-level path of scan shift, with chains through the engine instances, has not run on any input.
+   mode   corner check       flat   ila_top ila_engine
+   func   slow   setup    -0.0246   -0.0708    -0.0237
+   func   slow   hold     -0.0085    0.0194     0.0000
+   func   fast   setup     0.1398    0.1205     0.0743
+   func   fast   hold     -0.0210    0.0033    -0.0026
+   shift  slow   setup     0.8263    0.8263     5.7614
+   shift  slow   hold      0.0142    0.0194     0.0000
+   shift  fast   setup     0.8572    0.8572     5.8709
+   shift  fast   hold     -0.0082    0.0033    -0.0026
+
+What was not run
+----------------
+
+Each check ran on the final inputs above. The top-level path of the IR map composes two runs (the engine's own drop and the top's drop at each engine's node) and is not a drop analysis of the flattened die. The well-tap check reads the NWELL layer and the tap cells only; it extracts no device.

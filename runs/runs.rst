@@ -186,4 +186,33 @@ One row for each run that reached a stage and decided something. Slack is the wo
      - 5,777 router violations; DRC 15 of 18 rule items fail
      - 37,434 cells, 5,000.6 um2, spine 45.2% routed
      - ``top_route.rst``
-
+   * - engine, sign-off again on the present GDS
+     - ``468e619``
+     - sign-off, OPEN
+     - -23.7 ps
+     - -126.1 ps (outputs)
+     - -2.6 ps
+     - 0
+     - 0 router violations, 0 judged DRC markers
+     - 23,506 cells, 3,486.6 um2
+     - ``engine_signoff.rst``
+   * - top, four more detailed-route passes on the routed database (stopped)
+     - ``831dfd8``
+     - detailed route, second pass of the new call
+     - -
+     - -
+     - -
+     - -
+     - 6,339 after each of two passes, from 5,777
+     - -
+     - ``top_route.rst``
+   * - both levels, ``make signoff`` on a clean clone
+     - ``81af667``
+     - sign-off, OPEN at both levels
+     - engine -23.7 ps, top -70.8 ps (flat -24.6 ps)
+     - top -1,998 ps at SS
+     - engine -2.6 ps, top +3.3 ps (flat -21.0 ps)
+     - -
+     - top 5,777 router violations, DRC 15 of 18 rule items fail; engine clean
+     - top 5,000.6 um2, 101.7 mW with the engines; engine 3,486.6 um2, 9.164 mW
+     - ``top_route.rst``

@@ -25,7 +25,7 @@ ila_top,exceptions,6
 ila_top,hold_slack_ns,0.003293
 ila_top,max_delays_ns,0.8888
 ila_top,period_ns,0.8888
-ila_top,power_mw,28.3878
+ila_top,power_mw,101.7
 ila_top,setup_slack_ns,-0.07078
 ila_top,synth_cells,26377
 ila_top,timed_endpoints,31834

@@ -117,3 +117,62 @@ The run ended ``SIGNOFF FAIL ila_top`` after 3,691 s, with these items after the
 
 The ``rtl`` misses stand beside a passing ``equiv`` and are not understood yet. ``levels`` fails because the engine was streamed again (with the same flow and inputs) after its own run, so that run judged an earlier copy of the GDS. ``make check-ir-map IR_LEVEL=ila_top`` fails as not measured: the top's IR run has no instance pins inside the engines, where the SRAMs are.
 
+
+More detailed-route passes on the routed top
+--------------------------------------------
+
+A scratch run read ``5_route.odb`` and ran ``detailed_route -droute_end_iter 3`` on it (8 threads, the same guides and layers as ``droute.tcl``, with the bound raised to 3; log in ``build/ila_top_drt2/run.log``, not kept in the repository). The router kept the wires that it read, but each call starts its schedule from the first iteration again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Time
+   * - before (the two bounded passes of ``droute.tcl``)
+     - 5,777
+     - 105 min
+   * - first of the new call
+     - 6,339
+     - 44 min
+   * - second
+     - 6,339
+     - 39 min
+
+The second pass changed nothing, so the run was stopped in its third pass and the stage that would have kept its result was not committed. The top stays at the database of the two bounded passes.
+
+Where the violations are
+------------------------
+
+Of the 5,777 violations in ``5_2_route_drc.rpt``, 5,653 lie in the spine and 2,711 within 10 um of the die's west edge, where 1,092 pins of the pass-through and PCS inputs sit on M4 and M6 from x = 0 to 0.192 um (the others spread over the spine, 391 of them within 10 um of the east edge). 1,196 of the 5,777 involve VDD or VSS, such as ``Short VSS pt_in_data[20]`` on M4 at x = 0.248 um. The grid's first M5 pair of the spine lies at an offset of 0.3 um (``pdn.tcl``), and every rail row of the spine joins it through a stack of V2, V3 and V4 with M3 and M4 landing shapes: in the west 1.5 um of the spine there are 90 such stacks on each supply, under the pin column. The router cannot move either the pins or the grid, which is why the new passes made no progress there, and the same shapes give the sign-off ``drc`` markers at x = 0.25 um to 5.7 um (M4 bends and spacing) and the supply shorts of ``lvs``. The next pass starts the spine's M5 pairs clear of the pin columns at both ends and gives the pins more room along the edges; this has not been tried.
+
+Register names and the rtl check
+--------------------------------
+
+The top's ``rtl`` check leaves 318 of the RTL's registers and 299 of the netlist's without a partner, and 3,587 registers' next states differ while ``equiv`` passes (``build/signoff/ila_top/rtl/points.txt``). Most of the unpartnered names belong to unpacked register arrays: ``reg [8:0] count [0:15]`` of ``top_issue`` is ``u_issue.count[0][0]`` to ``u_issue.count[15][8]`` in the RTL as sign-off reads it, and ``u_issue.count[0][0]`` to ``u_issue.count[1][71]`` in the netlist, because synthesis's memory passes widened the array to two words of 72 bits before mapping it to flops; ``returned``, ``pending`` and ``u_cfg.increment`` fare the same. A trial synthesis of the top with ``yosys proc -norom``, ``flatten``, ``memory_collect``, ``memory_map`` and ``opt_clean`` ahead of ``synth`` (a scratch copy of ``flow/common/synth.tcl``) named the 144 flops ``u_issue.count[0][0]`` to ``u_issue.count[15][8]``, with 26,372 cells against 26,385 and 5,313 flops against 5,317. It is not in the flow, since it would rebuild the top from synthesis; the check was not run on that netlist.
+
+Sign-off from make signoff
+--------------------------
+
+``make signoff`` ran on a clean clone of commit ``81af667`` beside the project's other folders, with ``build/`` a link to a copy of the flow's databases: the stamps found every stage's inputs unchanged, so it ran the engine's sign-off, the pictures, the top's sign-off and the project's checks (91.5 minutes; ``build/signoff-status.txt``). The top's run, now reading the engine's own run of its present GDS, ends::
+
+   SIGNOFF OPEN ila_top (not signed off): 21 passed; open: rtl, routing, ir, drc, lvs, slack, electrical, levels
+   power   total 101.7 mW on the run test=workload, mode func, corner TT; each ila_engine counts with the 9.164 mW of its own run
+   ir      drop/VDD 4.4989 % (at most 2), 31.5 mV at u_eng6 (154.389, 99.443)
+   ir      drop/VSS 6.28 % (at most 2), 44 mV at clkbuf_leaf_221_clk_regs (224.208, 223.83)
+   levels  ila_engine build/signoff/ila_engine/report.json says OPEN
+   figures: synth_cells=26377 cell_area_um2=5000.6 wire_length_um=4.5514e+05 power_mw=101.7 period_ns=0.8888
+
+Slack, slew, routing, DRC, LVS and the RTL comparison give the same figures as the run on the files of ``aea5902``. Power and the VDD drop changed because the engines now count with their own run's power: the IR run gives each engine one node on each supply, at its middle, where its 9.164 mW meets the top's grid, and the drop there (31.5 mV) is now the worst on VDD. Whether that node stands for the current through the engine's M5 pins was not determined. The pending list now covers every failing item, so the verdict is ``OPEN``, not ``FAIL``.
+
+The project's checks in the same run::
+
+   check-reset-x: PASS no control output of ila_engine or ila_top is unknown after reset
+   check-passthrough: PASS every pt_in_data bit reaches pt_out_data through exactly two plain flops (1024 flops)
+   check-vt: PASS SLVT at most 35.0% of cells at every level and over the whole
+   check-utilization: PASS engine 52.7%, spine 45.2%, both at most 53%
+   check-scan-shift: PASS ila_engine (4 chains, longest 1155 flops), ila_top (37 chains, longest 1155 flops)
+   check-flat-timing: FAIL setup -24.6 ps at SS in func, hold -21.0 ps at FF in func, -8.2 ps at FF in shift
+   check-ir-map: PASS engine 0.224%
+   check-wells: PASS every n-well reaches a tap in both GDS files
+   check-ir-map IR_LEVEL=ila_top: FAIL 4.723% at u_eng6/u_ctx.u_ctx_ram.u_ram (33.1 mV on VDD, 31.5 mV of it at the engine's node)

@@ -4,7 +4,7 @@ Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in A
 
 ![routed engine](runs/pictures/ila_engine_routed.png)
 
-**Status: not signed off.** Both levels are routed, streamed to GDS and run through the complete `signoff run` in both modes. The engine routes clean and its run ends OPEN, with slack and the slew on its clock gates' test-enable pins open (`runs/engine_signoff.rst`). The top's detailed route was stopped after two passes with 5,777 violations, and its run ends FAIL on routing, DRC, LVS, IR, slack, slew, its RTL comparison and the levels check, besides pending rows that had nothing left under them and have since been removed (`runs/top_route.rst`). Every open item stands in `signoff/pending`, and `runs/runs.rst` lists the runs behind the figures below.
+**Status: not signed off.** Both levels are routed, streamed to GDS and run through the complete `signoff run` in both modes by `make signoff` on a clean clone of commit `81af667`, whose build folder was a copy of the flow's databases, so that only stages whose inputs had changed would have run (none had; 91.5 minutes). Both runs end `SIGNOFF OPEN`, with every failing item in `signoff/pending`. The engine routes clean and passes 25 checks, with slack and the slew on its clock gates' test-enable pins open (`runs/engine_signoff.rst`). The top passes 21 checks. Its detailed route stops after two passes with 5,777 violations, half of them under the west-edge pins, where the grid's M2-to-M5 stacks sit, and routing, DRC, LVS shorts, slew, IR, slack, its RTL comparison and the levels check stay open (`runs/top_route.rst`). The top's LVS well-tap item counts the engines' n-wells against the top's own taps; the project's well-tap check stands in for it. `runs/runs.rst` lists the runs behind the figures below.
 
 ## Targets and results
 
@@ -18,7 +18,7 @@ Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in A
 | Line and branch coverage, top | 90% | 99.7% / 99.0% | `build/so-top-mut`, commit `e0a7a01` |
 | Line and branch coverage, engine | 90% | 100% / 100% (217 lines, 110 branches) | engine sign-off run, commit `f627ac0` |
 | Engine cells (`REQ_DEPTH` 12) | 46,000 in the limits | 18,036 synthesized, 23,506 routed | engine sign-off run, `runs/engine_signoff.rst` |
-| Engine setup and hold, routed, SS and FF | no negative slack | setup -23.7 ps (16 `iss_req_data` outputs), hold -2.6 ps | engine sign-off, `runs/engine_signoff.rst` |
+| Engine setup and hold, routed, SS and FF | no negative slack | setup -23.7 ps (16 `iss_req_data` outputs), hold -2.6 ps | engine sign-off, commit `f627ac0`, the same in `make signoff` at `81af667` (`runs/engine_signoff.rst`) |
 | Engine detailed route | no violation | 0 after 21 passes | `runs/engine_route.rst`, flow of `9642ff0` |
 | Engine LVS, equivalence, gate-level simulation | pass | pass | engine sign-off run |
 | Engine DRC | no violation | 0 judged markers on 36 of 126 windows | engine sign-off run |
@@ -34,10 +34,12 @@ Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in A
 | Pass-through register stages | exactly 2 | 2 on all 512 bits (1,024 plain flops) | `make check-passthrough` on the routed top |
 | Control outputs known after reset | none unknown | none unknown at either level | `make check-reset-x`, commit `47c0803` |
 | Scan chains | at most 1,200 flops | engine 4 x 1,155; top 5 x 1,063 or 1,064 | `make check-scan-shift` passes on both routed netlists (37 chains at the top, the engines' included) |
-| Static IR drop, top, from the bumps | 2.0% | VDD 2.308%, VSS 6.221% | top sign-off run, files of commit `aea5902` (`runs/top_route.rst`) |
-| Top setup and hold, sign-off | no negative slack | setup -70.8 ps (75 cluster-input endpoints), hold +3.3 ps | top sign-off run |
-| Top power, TT, engines as their Liberty gives them | | 28.388 mW | top sign-off run |
-| Flat setup and hold across both levels, func, SS | no negative slack | setup -24.6 ps, hold -8.5 ps | `make check-flat-timing` on both sign-off runs (FF and shift not finished, `signoff/pending`) |
+| Static IR drop, top, from the bumps | 2.0% | VDD 4.499% (at an engine's supply node), VSS 6.280% (the spine's east end) | top sign-off run of `make signoff`, commit `81af667` (`runs/top_route.rst`) |
+| Top setup and hold, sign-off | no negative slack | setup -70.8 ps (75 cluster-input endpoints), hold +3.3 ps | top sign-off run of `make signoff`, commit `81af667` |
+| Top power, TT, each engine with the 9.164 mW of its own run | | 101.7 mW | top sign-off run of `make signoff`, commit `81af667` |
+| Flat setup and hold across both levels, func and shift, SS and FF | no negative slack | setup -24.6 ps (SS, func; engine outputs into `u_issue.pending`), hold -21.0 ps (FF, func; inputs into their first registers) | `make check-flat-timing` on both sign-off runs of `make signoff`, commit `81af667` (`signoff/pending`) |
+| Static IR drop at the SRAM pin edges, top | 2.0% | 4.723% at `u_eng6`'s context SRAM (the engine's own drop plus the top's at each engine's supply node) | `make check-ir-map IR_LEVEL=ila_top` in `make signoff`, commit `81af667` |
+| Well taps, both levels, flattened | every n-well tapped | 3,115 of 3,115 n-wells at the top, 377 of 377 in the engine | `make check-wells` in `make signoff`, commit `81af667` (stands in for the top's sign-off wells item) |
 
 ## RTL freeze
 
@@ -89,7 +91,10 @@ The detailed router takes about 2.5 hours on the engine with 8 threads, so `make
 
 - Every path from the cluster ports into the engines' output-stage clock gates misses at the top, because the top's clock reaches its registers and the engines by separate branches of about 600 ps each, and the variation between them takes 45 ps to 60 ps from paths that pass in the engine alone. The RTL change proposed under RTL freeze removes the worst of them.
 - The engine's ECO stage is off: its first use made the detailed router's first pass explode to 507,690 violations on nets it had not touched, and the cause is not found.
-- The top's detailed route stops after two passes on this pass through the flow, so its GDS holds the violations those passes leave.
+- The top's detailed route stops after two passes, so its GDS holds the 5,777 violations those passes leave. Half of them lie within 10 um of the west edge, where the spine's first M5 pair drops an M2-to-M5 stack from every rail row under the column of 1,092 pins; two more passes on the routed database changed nothing there. The spine's M5 pairs must start clear of the pin columns in the next pass.
+- The top's grid drops 4.5% on VDD and 6.3% on VSS from the bumps, against 2%. The VDD figure lies at the node where the top's IR run puts each engine's 9.164 mW (one node for each engine, at its middle), and it was not determined whether that stands for the current through the engine's M5 pins. In the spine, where VDD dropped 2.3% before the engines counted with their own power, there is no VSS strap on M8 (its VSS bump rows lie 25 um to 50 um beyond it), and the edge rows and east end draw through the thin lower grid.
+- Synthesis widens the top's register arrays (such as `u_issue.count`) before it maps them to flops, so their flops lose the names of their array elements and sign-off's RTL comparison cannot pair them. Mapping the arrays first restored the names in a trial synthesis, which is not yet in the flow.
+- Flat timing over both levels finds misses that neither level's own run shows: setup at SS from the engines into `u_issue.pending` and from `u_reset.tmo_hold` into the engines (up to 24.6 ps), and hold on the top's inputs, whose budgets count from the mean clock arrival, which the engines' earlier flops pull down in a flat analysis.
 - The clock gates' test-enable nets in the engine are not buffered after the gates are split, because every later repair holds `scan_en` at 0.
 - The top's clock trunk to the engines and the delay chain are built by the project's script, not the tree builder, and are balanced at SS only.
 - Repair after global routing gave -6.1 ps and -21.0 ps on the engine in two runs whose placements differed only in supply connections, so that stage is sensitive to small changes.
