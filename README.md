@@ -87,6 +87,19 @@ The detailed router takes about 2.5 hours on the engine with 8 threads, so `make
 | `doc/` | the specification, interface, design review, integration notes and flow reference |
 | `runs/` | the runs table, run records and layout pictures |
 
+## Next pass
+
+Each change below answers a report of this pass; none is in the flow yet, because each rebuilds a level from the stage it touches.
+
+| Change | Reason | Rebuilds |
+| --- | --- | --- |
+| Start the spine's M5 pairs clear of the pin columns at the west and east edges (`flow/ila_top/pdn.tcl`) | 2,711 of the top's 5,777 route violations, the west-edge DRC markers and the supply shorts in LVS lie where the grid's M2-to-M5 stacks sit under 1,092 pins (`runs/top_route.rst`) | the top from its grid |
+| Add VSS straps on M8 through the spine, and strengthen the spine's edge rows | VSS drop 6.28% from the bumps, 44 mV at the spine's east end (`signoff/pending`) | the top from its grid |
+| Map the register arrays to flops ahead of synthesis's memory passes (`flow/common/synth.tcl`) | the top's `rtl` check pairs no flop of `u_issue.count` and its like; a trial synthesis restored the names (`runs/top_route.rst`) | both levels from synthesis |
+| Load the engine's skid register whenever it is empty (the RTL change proposed under RTL freeze) | cluster inputs into the skid clock gates miss by 70.8 ps at the top and 17.6 ps flat | both levels from synthesis |
+| Repair the engine's scan-enable nets with `scan_en` free once the clock gates are split | 244 test-enable pins over the slew limit (`runs/engine_signoff.rst`) | the engine from its clock tree, then the top from its clock tree |
+| Let the top's detailed route run to convergence rather than two passes | 5,777 violations left; a second call restarts the router's schedule and made no progress | the top from its detailed route |
+
 ## Known weaknesses
 
 - Every path from the cluster ports into the engines' output-stage clock gates misses at the top, because the top's clock reaches its registers and the engines by separate branches of about 600 ps each, and the variation between them takes 45 ps to 60 ps from paths that pass in the engine alone. The RTL change proposed under RTL freeze removes the worst of them.
