@@ -13,9 +13,9 @@ Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in A
 | Requests per 1,000 cycles | at least 571 | 571 | sign-off bench `+test=workload`, engine run of commit `f627ac0` |
 | Responses per 1,000 cycles | at least 571 | 571 | same run |
 | Idle response latency | at most 12 cycles | 9 | `+test=latency`, same run |
-| Mutants caught, top (all / control) | 85% / 70% | 96.7% / 90.0% | `build/so-top-mut2`, commit `20ef151` |
+| Mutants caught, top (all / control) | 85% / 70% | 96.7% / 90.0% (29 of 30, 18 of 20) | top sign-off run of `make signoff`, commit `81af667` (first in `build/so-top-mut2`, commit `20ef151`) |
 | Mutants caught, engine (all / control) | 85% / 70% | 100% / 95% (30 of 30, 19 of 20; survivor 90 in `runs/mutants.rst`) | engine sign-off run, commit `f627ac0` |
-| Line and branch coverage, top | 90% | 99.7% / 99.0% | `build/so-top-mut`, commit `e0a7a01` |
+| Line and branch coverage, top | 90% | 99.7% / 99.0% (740 of 742 lines, 288 of 291 branches) | top sign-off run of `make signoff`, commit `81af667` |
 | Line and branch coverage, engine | 90% | 100% / 100% (217 lines, 110 branches) | engine sign-off run, commit `f627ac0` |
 | Engine cells (`REQ_DEPTH` 12) | 46,000 in the limits | 18,036 synthesized, 23,506 routed | engine sign-off run, `runs/engine_signoff.rst` |
 | Engine setup and hold, routed, SS and FF | no negative slack | setup -23.7 ps (16 `iss_req_data` outputs), hold -2.6 ps | engine sign-off, commit `f627ac0`, the same in `make signoff` at `81af667` (`runs/engine_signoff.rst`) |
@@ -24,16 +24,16 @@ Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in A
 | Engine DRC | no violation | 0 judged markers on 36 of 126 windows | engine sign-off run |
 | Static IR drop, engine | 0.4% | 0.224% VDD, 0.202% VSS; at most 0.224% within 5 um of each SRAM's pin edge | engine sign-off run; `make check-ir-map` |
 | Engine power, top's workload at `u_eng0`, TT | | 9.164 mW | engine sign-off run |
-| Engine utilization, routed | 53% | 52.7% | `make check-utilization` on the routed engine |
+| Engine utilization, routed | 53% | 52.7% | `make check-utilization` in `make signoff`, commit `81af667` |
 | Top global route after the clock tree | no overflow | 773 (M2 412, M4 293, M6 68) | `doc/flow_top.rst`, commit `f627ac0` |
 | Top setup, SS, `func`, after global-route repair | no negative slack | -96.9 ps, on cluster inputs into the engines | `runs/top_route.rst` |
 | Top detailed route | no violation | 5,777 after two passes (18,109 after the first) | `runs/top_route.rst`, commit `3b7696a` |
 | Top setup and hold, routed, flow's extraction | no negative slack | setup -69.4 ps at SS, hold +3.3 ps at FF | `build/ila_top/6_final.log`, commit `3b7696a` |
-| Top utilization, routed spine | 53% | 45.2% | `make check-utilization` on the routed top |
-| SLVT share, engine / top / whole | at most 35% | 5.2% / 9.0% / 5.8% of cells | `make check-vt` on the routed databases |
-| Pass-through register stages | exactly 2 | 2 on all 512 bits (1,024 plain flops) | `make check-passthrough` on the routed top |
-| Control outputs known after reset | none unknown | none unknown at either level | `make check-reset-x`, commit `47c0803` |
-| Scan chains | at most 1,200 flops | engine 4 x 1,155; top 5 x 1,063 or 1,064 | `make check-scan-shift` passes on both routed netlists (37 chains at the top, the engines' included) |
+| Top utilization, routed spine | 53% | 45.2% | `make check-utilization` in `make signoff`, commit `81af667` |
+| SLVT share, engine / top / whole | at most 35% | 5.2% / 9.0% / 5.8% of cells | `make check-vt` in `make signoff`, commit `81af667` |
+| Pass-through register stages | exactly 2 | 2 on all 512 bits (1,024 plain flops) | `make check-passthrough` in `make signoff`, commit `81af667` |
+| Control outputs known after reset | none unknown | none unknown at either level | `make check-reset-x` in `make signoff`, commit `81af667` |
+| Scan chains | at most 1,200 flops | engine 4 x 1,155; top 5 x 1,063 or 1,064 | `make check-scan-shift` in `make signoff`, commit `81af667` passes on both routed netlists (37 chains at the top, the engines' included) |
 | Static IR drop, top, from the bumps | 2.0% | VDD 4.499% (at an engine's supply node), VSS 6.280% (the spine's east end) | top sign-off run of `make signoff`, commit `81af667` (`runs/top_route.rst`) |
 | Top setup and hold, sign-off | no negative slack | setup -70.8 ps (75 cluster-input endpoints), hold +3.3 ps | top sign-off run of `make signoff`, commit `81af667` |
 | Top power, TT, each engine with the 9.164 mW of its own run | | 101.7 mW | top sign-off run of `make signoff`, commit `81af667` |
