@@ -165,7 +165,7 @@ Back end
 
 The engines' clock pins are then taken off the clock net, and the tree is built for the top's own registers alone, from LVT ``BUFx4``, ``BUFx8`` and ``BUFx12`` buffers with sink clustering. Left on the net, the engines went onto a macro tree of their own, which the builder started 310 ps to 339 ps after the root, and it delayed the top's registers to 697 ps to meet the engines' insertion delay, with 6,280 hold buffers. After the tree, a trunk of ``BUFx12`` buffers drives the engine pins: a root at the die's centre, one buffer for each half, and one for each column of engines between its north and south pins. The earlier side is then delayed by a chain of ``BUFx4`` at its root, one buffer at a time, until the mean arrival of the top's registers and that of the engines' flops (pin arrival plus the ``max_clock_tree_path`` of the engine's slow Liberty) agree within 12 ps at SS. The func SDC is then read again with ``::clock_tree_built`` set, so the port budgets count from the built tree. Setup is repaired with ``scan_en`` held at 0, as sign-off reads ``func``, and hold with ``scan_en`` free, so that the shift paths get their buffers, both with margins of 10 ps and 6 ps.
 
-``route.tcl`` routes globally on M2 to M7 (clock on M4 to M7) with the derating of ``routing_layers.tcl``, repairs on the routed estimate and routes the moved nets again, into ``5_1_grt.odb``. Global routing is not timing driven (``-critical_nets_percentage 0``): timing-driven, it recomputed the whole top's parasitics and slack in every rip-up round and had not ended after 55 minutes. ``droute.tcl`` runs the detailed router on 8 threads. It is bounded (``-droute_end_iter 1``), because the first iteration of an unbounded run had reached only a fifth of the die after 16 minutes, and the engine's router had needed 21 passes and 2.5 hours. The bound counts from zero, so the router runs two iterations. The first, on the 181-row spine, took 39.7 minutes and left 18,109 violations, most of them end-of-line keep-outs and shorts on M2 to M4. What is left goes to ``5_2_route_drc.rpt`` and to sign-off. Half of the 5,777 violations that remain lie within 10 um of the west edge, under the column of 1,092 pins, where the grid's first M5 pair of the spine (offset 0.3 um in ``pdn.tcl``) drops a V2-V3-V4 stack from every rail row; further passes on the routed database did not reduce them (``runs/top_route.rst``), and the next pass moves that pair clear of the pins. ``finish.tcl`` fills every row with plain fillers of all three Vts, joins the new cells to the supplies, writes the database, the DEF and the netlist, extracts parasitics and reports the final timing. The make rule joins short wire ends (``scripts/def_join_ends.py``) and streams the GDS with the platform's ``def2stream.py``, a run-time copy of ``asap7.lyt`` in ``build/ila_top/stream/`` and the engine's ``6_final.gds`` as the engines' layout.
+``route.tcl`` routes globally on M2 to M7 (clock on M4 to M7) with the derating of ``routing_layers.tcl``, repairs on the routed estimate and routes the moved nets again, into ``5_1_grt.odb``. Global routing is not timing driven (``-critical_nets_percentage 0``): timing-driven, it recomputed the whole top's parasitics and slack in every rip-up round and had not ended after 55 minutes. ``droute.tcl`` runs the detailed router on 8 threads. It is bounded (``-droute_end_iter 1``), because the first iteration of an unbounded run had reached only a fifth of the die after 16 minutes, and the engine's router had needed 21 passes and 2.5 hours. The bound counts from zero, so the router runs two iterations. The first, on the 181-row spine, took 39.7 minutes and left 18,109 violations, most of them end-of-line keep-outs and shorts on M2 to M4. What is left goes to ``5_2_route_drc.rpt`` and to sign-off. Half of the 5,777 violations that remain lie within 10 um of the west edge, by the column of 1,092 pins, where the grid's first two M5 pairs of the spine (x = 0.3 um and 5.7 um in ``pdn.tcl``) drop a V2-V3-V4 stack from every rail row under the pins and into their fan-out; further passes on the routed database did not reduce them (``runs/top_route.rst``), and the next pass keeps those stacks out of the spine's first 8 um and spreads the pins. ``finish.tcl`` fills every row with plain fillers of all three Vts, joins the new cells to the supplies, writes the database, the DEF and the netlist, extracts parasitics and reports the final timing. The make rule joins short wire ends (``scripts/def_join_ends.py``) and streams the GDS with the platform's ``def2stream.py``, a run-time copy of ``asap7.lyt`` in ``build/ila_top/stream/`` and the engine's ``6_final.gds`` as the engines' layout.
 
 Constraints
 -----------

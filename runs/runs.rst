@@ -216,3 +216,13 @@ One row for each run that reached a stage and decided something. Slack is the wo
      - top 5,777 router violations, DRC 15 of 18 rule items fail; engine clean
      - top 5,000.6 um2, 101.7 mW with the engines; engine 3,486.6 um2, 9.164 mW
      - ``top_route.rst``
+   * - top, grid stacks within 1.5 um of the spine's edges removed on a copy of the routed database, two more passes (experiment)
+     - ``cb17708``
+     - detailed route, two passes of a new call
+     - -
+     - -
+     - -
+     - -
+     - 6,168 after each pass (43 within 1 um of the west edge, from 169)
+     - -
+     - ``top_route.rst``

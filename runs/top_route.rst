@@ -144,7 +144,9 @@ The second pass changed nothing, so the run was stopped in its third pass and th
 Where the violations are
 ------------------------
 
-Of the 5,777 violations in ``5_2_route_drc.rpt``, 5,653 lie in the spine and 2,711 within 10 um of the die's west edge, where 1,092 pins of the pass-through and PCS inputs sit on M4 and M6 from x = 0 to 0.192 um (the others spread over the spine, 391 of them within 10 um of the east edge). 1,196 of the 5,777 involve VDD or VSS, such as ``Short VSS pt_in_data[20]`` on M4 at x = 0.248 um. The grid's first M5 pair of the spine lies at an offset of 0.3 um (``pdn.tcl``), and every rail row of the spine joins it through a stack of V2, V3 and V4 with M3 and M4 landing shapes: in the west 1.5 um of the spine there are 90 such stacks on each supply, under the pin column. The router cannot move either the pins or the grid, which is why the new passes made no progress there, and the same shapes give the sign-off ``drc`` markers at x = 0.25 um to 5.7 um (M4 bends and spacing) and the supply shorts of ``lvs``. The next pass starts the spine's M5 pairs clear of the pin columns at both ends and gives the pins more room along the edges; this has not been tried.
+Of the 5,777 violations in ``5_2_route_drc.rpt``, 5,653 lie in the spine and 2,711 within 10 um of the die's west edge, where 1,092 pins of the pass-through and PCS inputs sit on M4 and M6 from x = 0 to 0.192 um (391 more lie within 10 um of the east edge). By distance from the west edge, 169 of those 2,711 lie within 1 um and 1,700 at 5 um to 7 um. The grid's M5 pairs of the spine stand at x = 0.3 um, 5.7 um and every 5.4 um on (``pdn.tcl``), and each rail row joins each pair through a stack of V2, V3 and V4 with M3 and M4 landing shapes. Within 1 um these stacks lie under the pin column itself (such as ``Short VSS pt_in_data[20]`` on M4 at x = 0.248 um); at 5 um to 7 um the wires that fan out from the pins on M2 to M4 meet the stacks of the second pair.
+
+An experiment on a copy of ``5_route.odb`` removed the stacks' vias and M3 and M4 shapes within 1.5 um of both edges of the spine (1,440 shapes), then ran two detailed-route passes (``build/ila_top_edge``, 8 threads, 80 minutes, not kept in the flow). It left 6,168 violations after each pass, against 6,339 in the same kind of call without the change; within 1 um of the west edge they fell from 169 to 43, and those with a supply net within 10 um from 413 to 286, while the 1,687 at 5 um to 7 um stayed. The stacks under the pin column thus explain the pin shorts there, and the fan-out region needs room as well: the next pass keeps the stacks out of the first 8 um of the spine at both ends and spreads the west-edge pins, which has not been tried beyond this experiment. The same shapes give the sign-off ``drc`` markers at x = 0.25 um to 5.7 um (M4 bends and spacing) and the supply shorts of ``lvs``.
 
 Register names and the rtl check
 --------------------------------

@@ -4,7 +4,7 @@ Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in A
 
 ![routed engine](runs/pictures/ila_engine_routed.png)
 
-**Status: not signed off.** Both levels are routed, streamed to GDS and run through the complete `signoff run` in both modes by `make signoff` on a clean clone of commit `81af667`, whose build folder was a copy of the flow's databases, so that only stages whose inputs had changed would have run (none had; 91.5 minutes). Both runs end `SIGNOFF OPEN`, with every failing item in `signoff/pending`. The engine routes clean and passes 25 checks, with slack and the slew on its clock gates' test-enable pins open (`runs/engine_signoff.rst`). The top passes 21 checks. Its detailed route stops after two passes with 5,777 violations, half of them under the west-edge pins, where the grid's M2-to-M5 stacks sit, and routing, DRC, LVS shorts, slew, IR, slack, its RTL comparison and the levels check stay open (`runs/top_route.rst`). The top's LVS well-tap item counts the engines' n-wells against the top's own taps; the project's well-tap check stands in for it. `runs/runs.rst` lists the runs behind the figures below.
+**Status: not signed off.** Both levels are routed, streamed to GDS and run through the complete `signoff run` in both modes by `make signoff` on a clean clone of commit `81af667`, whose build folder was a copy of the flow's databases, so that only stages whose inputs had changed would have run (none had; 91.5 minutes). Both runs end `SIGNOFF OPEN`, with every failing item in `signoff/pending`. The engine routes clean and passes 25 checks, with slack and the slew on its clock gates' test-enable pins open (`runs/engine_signoff.rst`). The top passes 21 checks. Its detailed route stops after two passes with 5,777 violations, half of them by the west-edge pins, where the grid's M2-to-M5 stacks sit, and routing, DRC, LVS shorts, slew, IR, slack, its RTL comparison and the levels check stay open (`runs/top_route.rst`). The top's LVS well-tap item counts the engines' n-wells against the top's own taps; the project's well-tap check stands in for it. `runs/runs.rst` lists the runs behind the figures below.
 
 ## Targets and results
 
@@ -93,7 +93,7 @@ Each change below answers a report of this pass; none is in the flow yet, becaus
 
 | Change | Reason | Rebuilds |
 | --- | --- | --- |
-| Start the spine's M5 pairs clear of the pin columns at the west and east edges (`flow/ila_top/pdn.tcl`) | 2,711 of the top's 5,777 route violations, the west-edge DRC markers and the supply shorts in LVS lie where the grid's M2-to-M5 stacks sit under 1,092 pins (`runs/top_route.rst`) | the top from its grid |
+| Keep the grid's M2-to-M5 stacks out of the first 8 um of the spine at the west and east edges, and spread the west-edge pins (`flow/ila_top/pdn.tcl`, `floorplan.tcl`) | 2,711 of the top's 5,777 route violations, the west-edge DRC markers and the supply shorts in LVS lie by 1,092 pins, under them and in their fan-out, where those stacks sit; removing the stacks within 1.5 um cleared most of the pin shorts in an experiment (`runs/top_route.rst`) | the top from its floorplan |
 | Add VSS straps on M8 through the spine, and strengthen the spine's edge rows | VSS drop 6.28% from the bumps, 44 mV at the spine's east end (`signoff/pending`) | the top from its grid |
 | Map the register arrays to flops ahead of synthesis's memory passes (`flow/common/synth.tcl`) | the top's `rtl` check pairs no flop of `u_issue.count` and its like; a trial synthesis restored the names (`runs/top_route.rst`) | both levels from synthesis |
 | Load the engine's skid register whenever it is empty (the RTL change proposed under RTL freeze) | cluster inputs into the skid clock gates miss by 70.8 ps at the top and 17.6 ps flat | both levels from synthesis |
@@ -104,7 +104,7 @@ Each change below answers a report of this pass; none is in the flow yet, becaus
 
 - Every path from the cluster ports into the engines' output-stage clock gates misses at the top, because the top's clock reaches its registers and the engines by separate branches of about 600 ps each, and the variation between them takes 45 ps to 60 ps from paths that pass in the engine alone. The RTL change proposed under RTL freeze removes the worst of them.
 - The engine's ECO stage is off: its first use made the detailed router's first pass explode to 507,690 violations on nets it had not touched, and the cause is not found.
-- The top's detailed route stops after two passes, so its GDS holds the 5,777 violations those passes leave. Half of them lie within 10 um of the west edge, where the spine's first M5 pair drops an M2-to-M5 stack from every rail row under the column of 1,092 pins; two more passes on the routed database changed nothing there. The spine's M5 pairs must start clear of the pin columns in the next pass.
+- The top's detailed route stops after two passes, so its GDS holds the 5,777 violations those passes leave. Half of them lie within 10 um of the west edge, by the column of 1,092 pins, where the spine's first two M5 pairs drop an M2-to-M5 stack from every rail row under the pins and into their fan-out; two more passes on the routed database changed nothing, and removing the stacks within 1.5 um of the edges cleared most of the pin shorts but not the fan-out region.
 - The top's grid drops 4.5% on VDD and 6.3% on VSS from the bumps, against 2%. The VDD figure lies at the node where the top's IR run puts each engine's 9.164 mW (one node for each engine, at its middle), and it was not determined whether that stands for the current through the engine's M5 pins. In the spine, where VDD dropped 2.3% before the engines counted with their own power, there is no VSS strap on M8 (its VSS bump rows lie 25 um to 50 um beyond it), and the edge rows and east end draw through the thin lower grid.
 - Synthesis widens the top's register arrays (such as `u_issue.count`) before it maps them to flops, so their flops lose the names of their array elements and sign-off's RTL comparison cannot pair them. Mapping the arrays first restored the names in a trial synthesis, which is not yet in the flow.
 - Flat timing over both levels finds misses that neither level's own run shows: setup at SS from the engines into `u_issue.pending` and from `u_reset.tmo_hold` into the engines (up to 24.6 ps), and hold on the top's inputs, whose budgets count from the mean clock arrival, which the engines' earlier flops pull down in a flat analysis.
