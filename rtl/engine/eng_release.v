@@ -151,7 +151,10 @@ module eng_release (
   assign output_free = ~clu_rsp_valid | clu_rsp_ready;
   assign push_candidate = pipe_valid | write_hit | timeout_expired;
   assign output_load = output_free & (skid_valid | push_candidate);
-  assign skid_load = ~output_free & ~skid_valid & push_candidate;
+  // The skid register loads whenever it is empty, so that clu_rsp_ready, which arrives late from the cluster, does
+  // not reach its clock gate. Its data is read only once skid_valid is set, which needs a push while the output
+  // register is held.
+  assign skid_load = ~skid_valid & push_candidate;
 
   always @(posedge clk) begin
     if (!rst_n) begin
