@@ -2,6 +2,14 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# register arrays become flops one element at a time, before synthesis can widen them, so that each flop keeps
+# the name of its array element
+yosys proc -norom
+flatten
+memory_collect
+memory_map
+opt_clean
+
 # parameters of the top module
 foreach {name value} [env_var_or_empty VERILOG_TOP_PARAMS] {
   puts "parameter $name = $value"
