@@ -37,9 +37,16 @@ set_input_delay {*}$outside -max 400 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 
 # spine outputs: captured by top registers
-set spine_outputs [get_ports {iss_lookup_valid iss_lookup_channel[*] iss_cfg_valid iss_req_valid iss_req_data[*] crd_rsp_valid crd_rsp_channel[*] crd_tmo_valid crd_tmo_channel[*] evt_stale evt_duplicate evt_timeout}]
+# Each group's budget is the time that the top takes after the engine's pin, from the top's routed sign-off
+# timing (doc/constraints.rst). The grant lookups go through the issue logic, the request words straight to
+# the transmit slots.
+set lookup_outputs [get_ports {iss_lookup_valid iss_lookup_channel[*] iss_cfg_valid}]
+set request_outputs [get_ports {iss_req_valid iss_req_data[*]}]
+set spine_outputs [get_ports {crd_rsp_valid crd_rsp_channel[*] crd_tmo_valid crd_tmo_channel[*] evt_stale evt_duplicate evt_timeout}]
+set_output_delay {*}$outside -max 640 $lookup_outputs
+set_output_delay {*}$outside -max 300 $request_outputs
 set_output_delay {*}$outside -max 600 $spine_outputs
-set_output_delay {*}$outside -min 0 $spine_outputs
+set_output_delay {*}$outside -min 0 [concat $lookup_outputs $request_outputs $spine_outputs]
 
 # scan ports
 set_input_delay {*}$outside -max 400 [get_ports {scan_en scan_in[*]}]

@@ -58,7 +58,45 @@ The minimum delays are 0 ps, which leaves the engine's hold checks at its own po
 Spine interface
 ---------------
 
-The spine ports face the top's spine. Each is register to register with the top, because every engine output comes from a register and every spine input comes from a top register. The cycle is split between the levels. An input leaves the top 400 ps for its clock-to-output and the wire to the engine, which can run 110 um along the spine with repeaters, and leaves the engine 462 ps after uncertainty for its decode and fan-out (``rst_n`` and the grants reach every queue entry). An output leaves the engine 262 ps after uncertainty for clock-to-output, an output buffer and the wire to its pin, and leaves the top 600 ps for the wire and its own logic before the capture register.
+The spine ports face the top's spine. Each is register to register with the top, because every engine output comes from a register and every spine input comes from a top register. The cycle is split between the levels. An input leaves the top 400 ps for its clock-to-output and the wire to the engine, which can run 110 um along the spine with repeaters, and leaves the engine 462 ps after uncertainty for its decode and fan-out (``rst_n`` and the grants reach every queue entry).
+
+An output's budget is the time that the top takes after the engine's pin before its capture register, counted from the engine's mean clock arrival. It is derived from the two levels' routed sign-off timing: the top reads the engine's Liberty view, so its slack through an engine pin does not depend on the engine's budget, while the engine's own slack at the port moves one for one with it. The budget at which the top's need is exactly met is therefore the present budget, less the top's slack through the pin, plus the engine's own slack at the port. The figures below come from the sign-off runs of ``make signoff`` at commit ``81af667`` (SS, ``func``, worst over the eight engines), with the top's clock tree of that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget in that run
+     - Engine's slack at the port
+     - Top's slack through the pin
+     - Budget the top needs
+     - Budget now
+   * - ``iss_lookup_valid``, ``iss_lookup_channel``
+     - 600 ps
+     - +36.6 ps
+     - -60.5 ps
+     - 697 ps
+     - 640 ps
+   * - ``iss_cfg_valid``
+     - 600 ps
+     - +31.2 ps
+     - -30.1 ps
+     - 661 ps
+     - 640 ps
+   * - ``iss_req_valid``, ``iss_req_data``
+     - 600 ps
+     - -26.0 ps
+     - +345.2 ps
+     - 229 ps
+     - 300 ps
+   * - ``crd_rsp_*``, ``crd_tmo_*``, ``evt_*``
+     - 600 ps
+     - +39.2 ps or more
+     - +300.4 ps or more
+     - 339 ps or less
+     - 600 ps
+
+The request words go straight into the transmit slots, so they have time to spare at the top, and their budget is 300 ps, 71 ps above the top's need. The lookup outputs run through the issue logic into ``u_issue.pending``, and the top missed them by 60.5 ps in that run. On the worst path (``u_eng3`` into ``u_issue.pending[8]``) the derating of the clock branches and of the engine's arc alone takes about 80 ps, because the engine's clock (261 ps to its pin) and the top's registers' clock (519 ps) share nothing but the port: 12 ps on the engine's branch, 27 ps on the registers' branch and 41 ps on the engine's 446 ps arc, which the top's SDC derates by 1.10. The engine takes 40 ps of that at 640 ps, which its 36.6 ps of slack nearly covers. The rest is the top's clock tree's to recover, and flat timing judges the sum. The credit and event outputs keep 600 ps, since both levels have room there.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +109,15 @@ The spine ports face the top's spine. Each is register to register with the top,
      - input
      - 400 ps
      - 462 ps
-   * - ``iss_lookup_valid``, ``iss_lookup_channel``, ``iss_cfg_valid``, ``iss_req_valid``, ``iss_req_data``, ``crd_*``, ``evt_*``
+   * - ``iss_lookup_valid``, ``iss_lookup_channel``, ``iss_cfg_valid``
+     - output
+     - 640 ps
+     - 222 ps
+   * - ``iss_req_valid``, ``iss_req_data``
+     - output
+     - 300 ps
+     - 562 ps
+   * - ``crd_*``, ``evt_*``
      - output
      - 600 ps
      - 262 ps
