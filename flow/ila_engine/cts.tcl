@@ -99,6 +99,17 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 foreach {pin net} $sram_clocks {
   $pin connect $net
 }
+
+# An SRAM's clock pin loads its gate's output alone, and the single-strength gate gave it 384 ps of slew
+# against the 320 ps limit, which repair leaves alone on clock nets, so those gates are three times stronger.
+set sram_gate [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+foreach {pin net} $sram_clocks {
+  foreach term [$net getITerms] {
+    if {[[$term getMTerm] getName] eq "GCLK" && [[$term getInst] getMaster] ne $sram_gate} {
+      [$term getInst] swapMaster $sram_gate
+    }
+  }
+}
 puts "clock tree: [expr {[clock seconds] - $start}] s"
 
 # port budgets now count from the built tree
@@ -108,10 +119,12 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 
-# scan_en is freed for hold repair only, so that the shift paths get their hold buffers. Setup is
-# repaired in func alone: against the 888.8 ps clock the enable's own tree fails at every clock gate.
+# scan_en is freed for electrical and hold repair, so that the nets to the split clock gates' SE pins
+# are buffered and the shift paths get their hold buffers. Setup is repaired in func alone: against the
+# 888.8 ps clock the enable's own tree fails at every clock gate.
 # The hold margin of 6 ps is what flat timing of the top takes from hold inside the engine.
 unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 6
 set_case_analysis 0 [get_ports scan_en]
 puts "repair: [expr {[clock seconds] - $start}] s"

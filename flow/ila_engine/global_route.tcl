@@ -30,7 +30,10 @@ report_stage "global route"
 # repair on the routed estimate, then route the moved nets again
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
+
+# scan_en free for the scan-enable nets' slew and the shift paths' hold
 unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 6
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
