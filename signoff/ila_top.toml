@@ -39,3 +39,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched after placement"
+
+# power over the sustained full-rate window of the workload run, whose bench prints its bounds
+[power]
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"

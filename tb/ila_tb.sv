@@ -82,6 +82,13 @@ class ila_bench;
   int     worst_latency;
   int     latency_samples;
 
+  // activity of the workload's window
+  bit     measuring;
+  longint pt_toggles;
+  int     pt_toggle_min;
+  int     pt_toggle_max;
+  longint presented_cycles [ENGINES];
+
   // reset and drain tracking
 
   // a rise not yet seen is far off but leaves room for the offsets added to it, which would wrap at the
@@ -598,6 +605,11 @@ class ila_bench;
         worst_latency = latency;
       end
       $display("latency cluster %0d tag %04h: %0d cycles", cluster, t.tag, latency);
+      // the bypass path of the specification: 8 cycles with word 0 in bits 63:0 of pcs_rx_data, 9 in bits 127:64
+      if (latency != 8 + t.plan_argument) begin
+        fail($sformatf("cluster %0d tag %04h idle latency %0d cycles with word 0 in the %s half, expected %0d",
+                       cluster, t.tag, latency, t.plan_argument ? "upper" : "lower", 8 + t.plan_argument));
+      end
     end
   endfunction
 
@@ -728,6 +740,7 @@ class ila_bench;
 
   function void clock_edge();
     logic [511:0] pt_next;
+    int           toggled;
     logic [63:0]  word;
     logic [127:0] rx_data;
     logic [1:0]   rx_ctl;
@@ -766,6 +779,12 @@ class ila_bench;
       for (int i = 0; i < 16; i++) begin
         pt_next[32 * i +: 32] = $urandom;
       end
+    end
+    if (measuring) begin
+      toggled = $countones(pt_next ^ pt_in_data);
+      pt_toggles += toggled;
+      pt_toggle_min = toggled < pt_toggle_min ? toggled : pt_toggle_min;
+      pt_toggle_max = toggled > pt_toggle_max ? toggled : pt_toggle_max;
     end
     pt_in_data = pt_next;
 
@@ -806,6 +825,7 @@ class ila_bench;
       end
       req_valid[i] = presenting[i];
       req_data[i] = presenting[i] ? presented[i].request : {$urandom, 160'h0};
+      presented_cycles[i] += measuring && presenting[i];
     end
 
     // cluster responses
@@ -1030,7 +1050,14 @@ class ila_bench;
     longint start_link;
     longint start_delivered;
     longint start_answered;
+    longint start_accepted [ENGINES];
+    longint start_engine_delivered [ENGINES];
     longint window;
+    longint accepted;
+    longint delivered;
+    longint slowest;
+    longint fastest;
+    realtime start_time;
 
     max_cycles = 50000;
     minimum_delivered = 16000;
@@ -1049,10 +1076,52 @@ class ila_bench;
     start_link = link_total;
     start_delivered = delivered_total;
     start_answered = answered_total;
+    for (int i = 0; i < ENGINES; i++) begin
+      start_accepted[i] = accepted_count[i];
+      start_engine_delivered[i] = delivered_count[i];
+      presented_cycles[i] = 0;
+    end
+    pt_toggles = 0;
+    pt_toggle_min = 512;
+    pt_toggle_max = 0;
+    start_time = $realtime;
+    measuring = 1;
     step(int'(window));
+    measuring = 0;
     $display("coprocessor answered %0d in the window", answered_total - start_answered);
     $display("FIGURE req_per_kcycle %0d", (link_total - start_link) * 1000 / window);
     $display("FIGURE rsp_per_kcycle %0d", (delivered_total - start_delivered) * 1000 / window);
+
+    // activity of the window, which is the peak that power is judged at
+    $display("window from %0.1f ns to %0.1f ns, %0d cycles", start_time, $realtime, window);
+    $display("FIGURE peak_from_ns %0d", longint'(start_time));
+    $display("FIGURE peak_to_ns %0d", longint'($realtime));
+    $display("pt_in_data toggles %0d to %0d bits per cycle, %0d in all", pt_toggle_min, pt_toggle_max, pt_toggles);
+    $display("FIGURE pt_toggle_bits_per_cycle %0d", pt_toggles / window);
+    if (pt_toggle_min != 256 || pt_toggle_max != 256) begin
+      fail($sformatf("pt_in_data toggled %0d to %0d bits per cycle in the window, expected 256", pt_toggle_min,
+                     pt_toggle_max));
+    end
+    slowest = window;
+    fastest = 0;
+    for (int i = 0; i < ENGINES; i++) begin
+      accepted = accepted_count[i] - start_accepted[i];
+      delivered = delivered_count[i] - start_engine_delivered[i];
+      $display("cluster %0d: presenting in %0d of %0d cycles, %0d accepted and %0d delivered per 1,000 cycles", i,
+               presented_cycles[i], window, accepted * 1000 / window, delivered * 1000 / window);
+      slowest = delivered < slowest ? delivered : slowest;
+      fastest = delivered > fastest ? delivered : fastest;
+      if (presented_cycles[i] != window) begin
+        fail($sformatf("cluster %0d presented a request in %0d of the window's %0d cycles", i, presented_cycles[i],
+                       window));
+      end
+    end
+    $display("FIGURE engine_min_rsp_per_kcycle %0d", slowest * 1000 / window);
+    $display("FIGURE engine_max_rsp_per_kcycle %0d", fastest * 1000 / window);
+    if (slowest * ENGINES * 10 < (delivered_total - start_delivered) * 9) begin
+      fail($sformatf("an engine delivered %0d responses in the window, below 90%% of an even share of %0d", slowest,
+                     delivered_total - start_delivered));
+    end
 
     auto_busy = 0;
     wait_idle(6000, "workload");
