@@ -25,13 +25,13 @@ Checks
      - SLVT at most 35% of the cells of the engine, of the top and of the whole block (eight engines and the top)
    * - ``check-utilization``
      - the same databases
-     - At most 53% in the engine (cells and SRAMs over the core) and in the spine (the top's cells over the band between the engine rows, across the die)
+     - Between 52.5% and 53.5% in the engine (cells and SRAMs over the core) and in the spine (the top's cells over the band between the engine rows, across the die)
    * - ``check-scan-shift``
      - final netlists, written from each level's ``6_final.odb`` unless ``ENGINE_NETLIST`` or ``TOP_NETLIST`` is given, the kit's cell models, ``tb/scan_shift_tb.v``
      - Every chain delivers a random pattern at ``scan_out`` exactly its traced length later, inversions included
    * - ``check-flat-timing``
-     - ``build/signoff/LEVEL/layout/final.v``, ``parasitics/SS.spef`` and ``FF.spef`` and ``report.json`` of both levels
-     - Setup and hold slack of at least zero in ``func`` and ``shift`` at the slow and fast corners, with both levels as gates
+     - ``build/signoff/LEVEL/layout/final.v``, ``parasitics/SS.spef`` and ``FF.spef`` and ``report.json`` of both levels, the kit's Liberty
+     - Setup and hold slack of at least zero in ``func`` and ``shift`` at the slow and fast corners, with both levels as gates and the top's port budgets as at its own sign-off
    * - ``check-ir-map``
      - ``build/signoff/ila_engine/ir/VDD.voltage.csv`` and ``VSS.voltage.csv``, ``build/ila_engine/6_final.odb`` (``IR_LEVEL=ila_top`` reads the top's run and database)
      - The worst drop of each rail among the instance pins within 5 um of each SRAM's pin edge is at most the level's ``ir_drop_pct`` (0.4% at the engine, 2.0% at the top)
@@ -55,7 +55,7 @@ The script traces each ``pt_out_data`` bit back through drivers in OpenROAD. Buf
 Vt mix and utilization
 ^^^^^^^^^^^^^^^^^^^^^^
 
-Cells are counted by master. Taps (LEF class CORE WELLTAP), fill and decap (CORE SPACER) and macros are left out of the Vt count. Utilization counts taps with the cells and leaves fill and decap out. The spine is the band between the highest engine edge of the south row and the lowest of the north row, over the die's width. The script also gives the outline that would hold each level at 53%, in 0.432 um steps and 0.27 um rows: for the engine with its width kept and with its height kept, and for the top as the spine's height and the resulting die height. A database from before routing lacks the clock tree, hold buffers and repair, which add 8% to 24% to the cell area, and the script says so.
+Cells are counted by master. Taps (LEF class CORE WELLTAP), fill and decap (CORE SPACER) and macros are left out of the Vt count. Utilization counts taps with the cells and leaves fill and decap out, and it must lie within the band of the Specification (Floorplan), 52.5% to 53.5%, at both levels. A level below the band fails as one above it does. The spine is the band between the highest engine edge of the south row and the lowest of the north row, over the die's width. The script also gives the outline that would hold each level at 53%, in 0.432 um steps and 0.27 um rows: for the engine with its width kept and with its height kept, and for the top as the spine's height and the resulting die height. A database from before routing lacks the clock tree, hold buffers and repair, which add 8% to 24% to the cell area, and the script says so.
 
 Scan shift
 ^^^^^^^^^^
@@ -65,7 +65,13 @@ Scan shift
 Flat timing
 ^^^^^^^^^^^
 
-``scripts/flat_timing.tcl`` runs in OpenSTA, one session per mode and corner as at sign-off. It reads the kit's Liberty of that corner, both final netlists, the top's SPEF and the engine's SPEF once per instance (``read_spef -path u_eng<i>``), then the top's SDC of the mode with ``SIGNOFF_MODE`` set and clocks propagated. The SDC derates the engine abstract by 10% because it has one timing view. In flat timing the engine is gates, so the script sets the common 5% on all cells again and keeps 10% on the SRAMs. The table puts the flat slack beside each level's own figure from its ``report.json``.
+``scripts/flat_timing.tcl`` runs in OpenSTA, one session per mode and corner as at sign-off, on two threads, with ``FLAT_JOBS`` sessions side by side (four by default). It reads the kit's Liberty of that corner, both final netlists, the top's SPEF and the engine's SPEF once per instance (``read_spef -path u_eng<i>``), then the top's SDC of the mode with ``SIGNOFF_MODE`` set and clocks propagated. The SDC derates the engine abstract by 10% because it has one timing view. In flat timing the engine is gates, so the script sets the common 5% on all cells again and keeps 10% on the SRAMs. The table puts the flat slack beside each level's own figure from its ``report.json``.
+
+The top's port budgets count from the register nearest the mean clock arrival at the top's own registers, as at the top's sign-off. There the engines are abstracts, and ``at_mean_arrival`` of the sign-off's SDC helper leaves block instances out of the mean. In a flat session the engines are gates, so the helper would also count their flops and SRAMs, whose clock arrives earlier than the top's, and every input budget would start that much earlier. This gave hold misses at ``pcs_rx_data`` and ``pt_in_data`` that the top's own run does not have (-21.0 ps at FF in ``func``, ``make signoff`` at commit ``81af667``). The script therefore reads the top's SDC with ``at_mean_arrival clk`` replaced by its own ``top_mean_arrival clk``. That procedure takes the helper's register latencies, keeps the registers outside the ``u_eng<i>`` instances, and picks the one nearest their mean as the helper does. The SDC must call ``at_mean_arrival clk`` exactly once, else the run stops. Each log gives the reference register, the mean over the top's registers and the mean over all registers, and the check fails when a log lacks that line.
+
+Only the reference of the budgets changes. A path that still misses flat is a miss of the design and fails the check, which passes only when setup and hold are at least zero in ``func`` and ``shift`` at both corners.
+
+OpenSTA clocks no register behind a kit clock gate whose ``ENA`` or ``SE`` is held at 1, because the gate's first falling arc from ``CLK`` to ``GCLK`` carries the condition ``(ENA) + (!ENA * SE)``. The sign-off's timing checks those registers (see ``signoff help timing``). So that ``shift``, where ``scan_en`` is held high, times them too, the check writes copies of the kit's sequential Liberty files into its output folder (``liberty/``) with that condition taken off the first arc of each clock gate, and fails unless exactly ten conditions are taken out of each file.
 
 Drop at the SRAM pin edges
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -94,7 +100,7 @@ From ``make signoff`` on a clean clone of commit ``81af667``, on the routed data
    * - ``check-vt``
      - PASS. SLVT 5.2% of the engine's cells, 9.0% of the top's, 5.8% of the whole block's
    * - ``check-utilization``
-     - PASS. Routed engine 52.7%, routed spine 45.2% (5,038.3 um2 of the top's cells over 11,147 um2)
+     - PASS against the ceiling of 53% that the check had then. Routed engine 52.7%, routed spine 45.2% (5,038.3 um2 of the top's cells over 11,147 um2), which the band of 52.5% to 53.5% fails
    * - ``check-scan-shift``
      - PASS. 4 chains of 1,155 flops in the engine; 37 chains through the top's and the engines' final netlists, the longest 1,155 flops
    * - ``check-flat-timing``
@@ -124,13 +130,16 @@ Failing cases
      - engine 100% SLVT
    * - ``check-utilization-case``
      - ``tests/cases/utilization/add_cells.tcl`` adds buffers worth a tenth of the engine's core
-     - engine 57.5% on the routed engine
+     - engine 57.3%, above the band, on the placed engine of the present pass
+   * - ``check-utilization-spine-case``
+     - ``tests/cases/utilization/spine_181_rows.tcl`` moves the north row of engines and the die's north edge up until the spine has 181 rows, as in the first full pass
+     - spine 36.2%, below the band, on the top's database after the grid (4,033.7 um2 of cells over 11,147.1 um2), since no routed top of the 155-row spine exists yet
    * - ``check-scan-shift-case``
      - ``tests/cases/scan_shift/bad_engine.v``, with ``SE`` tied low on chain 1 and a shut clock gate on chain 2
      - wrong or unknown bits on ``scan_out[1]`` and ``scan_out[2]`` only
    * - ``check-flat-timing-case``
      - an empty sign-off folder, then both synthesized netlists with no clock tree and ``tests/cases/flat_timing/clock_only.spef``
-     - missing file, then negative slack (-10.6 ns setup in ``func`` at the slow corner)
+     - missing file, then negative slack (-10.57 ns setup in ``func`` at the slow corner), with the port budgets counted from a register of the top (``u_rxparse.g_entry[0].header[0]``) and the mean over the top's 5,313 registers
    * - ``check-ir-map-case``
      - a folder without ``VSS.voltage.csv``, then ``tests/cases/ir_map/uniform_drop.tcl`` with 5 mV on VDD and 1 mV on VSS over the placed engine
      - missing file, then 0.714% at both SRAMs
@@ -154,4 +163,4 @@ Flat timing beside each level's own run, in ns (``make signoff``, commit ``81af6
 What was not run
 ----------------
 
-Each check ran on the final inputs above. The top-level path of the IR map composes two runs (the engine's own drop and the top's drop at each engine's node) and is not a drop analysis of the flattened die. The well-tap check reads the NWELL layer and the tap cells only; it extracts no device.
+Each check ran on the final inputs above. The band of ``check-utilization`` and the top's reference in ``check-flat-timing`` came after that run. Their failing cases were run on the present pass (``check-utilization-case``, ``check-utilization-spine-case`` and ``check-flat-timing-case`` in the table above), and the checks themselves will first judge the design on the routed databases and sign-off runs of the next full pass. The top-level path of the IR map composes two runs (the engine's own drop and the top's drop at each engine's node) and is not a drop analysis of the flattened die. The well-tap check reads the NWELL layer and the tap cells only; it extracts no device.

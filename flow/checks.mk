@@ -51,7 +51,7 @@ check-scan-shift-case:
 	! grep -q "scan_out\[[03]\]" $(CHECKS_DIR)/scan_shift_case.log
 
 # vt mix and utilization, on each level's final database, else its placed one
-.PHONY: check-vt check-vt-case check-utilization check-utilization-case
+.PHONY: check-vt check-vt-case check-utilization check-utilization-case check-utilization-spine-case
 check-vt:
 	mkdir -p $(CHECKS_DIR)
 	$(CHECK_OPENROAD) scripts/check_vt.tcl > $(CHECKS_DIR)/vt.log 2>&1; status=$$?; \
@@ -70,11 +70,21 @@ check-utilization:
 	  grep -v "^\[" $(CHECKS_DIR)/utilization.log; grep -q "^check-utilization: PASS" $(CHECKS_DIR)/utilization.log && [ $$status = 0 ]
 
 # the case adds buffers worth a tenth of the core to the engine
-check-utilization-case: build/ila_engine/3_place.odb
+check-utilization-case: $(ENGINE_DIR)/3_place.odb
 	mkdir -p $(CHECKS_DIR)/utilization_case
-	DB=build/ila_engine/3_place.odb BAD=$(CHECKS_DIR)/utilization_case/engine.odb $(CHECK_OPENROAD) tests/cases/utilization/add_cells.tcl > $(CHECKS_DIR)/utilization_case/add.log 2>&1
+	DB=$< BAD=$(CHECKS_DIR)/utilization_case/engine.odb $(CHECK_OPENROAD) tests/cases/utilization/add_cells.tcl > $(CHECKS_DIR)/utilization_case/add.log 2>&1
 	! ENGINE_DB=$(CHECKS_DIR)/utilization_case/engine.odb $(CHECK_OPENROAD) scripts/check_utilization.tcl > $(CHECKS_DIR)/utilization_case/check.log 2>&1
-	grep -E "^check-utilization: FAIL utilization above 53.0%.* ila_engine [0-9.]+%" $(CHECKS_DIR)/utilization_case/check.log
+	grep -E "^check-utilization: FAIL utilization outside 52.5% to 53.5%.* ila_engine [0-9.]+%" $(CHECKS_DIR)/utilization_case/check.log
+
+# the spine case gives the top back the 181 rows of its first full pass
+UTILIZATION_CASE_TOP ?= $(TOP_BUILD)/6_final.odb
+check-utilization-spine-case: $(UTILIZATION_CASE_TOP)
+	mkdir -p $(CHECKS_DIR)/utilization_case
+	DB=$< BAD=$(CHECKS_DIR)/utilization_case/top.odb $(CHECK_OPENROAD) tests/cases/utilization/spine_181_rows.tcl > $(CHECKS_DIR)/utilization_case/spine.log 2>&1
+	grep "^spine of 181 rows" $(CHECKS_DIR)/utilization_case/spine.log
+	! TOP_DB=$(CHECKS_DIR)/utilization_case/top.odb $(CHECK_OPENROAD) scripts/check_utilization.tcl > $(CHECKS_DIR)/utilization_case/spine_check.log 2>&1
+	grep -v "^\[" $(CHECKS_DIR)/utilization_case/spine_check.log
+	grep -qE "^check-utilization: FAIL utilization outside 52.5% to 53.5%.* ila_top [0-9.]+%" $(CHECKS_DIR)/utilization_case/spine_check.log
 
 # flat timing over both levels from their sign-off runs
 .PHONY: check-flat-timing check-flat-timing-case
@@ -83,19 +93,21 @@ check-flat-timing:
 
 # the cases are an empty sign-off folder, then the synthesized netlists with no tree and a clock-only spef
 FLAT_CASE := $(CHECKS_DIR)/flat_timing_case
-check-flat-timing-case: build/ila_engine/1_synth.v build/ila_top/1_synth.v
+check-flat-timing-case: $(ENGINE_DIR)/1_synth.v $(TOP_BUILD)/1_synth.v
 	rm -rf $(FLAT_CASE) && mkdir -p $(FLAT_CASE)/empty
 	! SIGNOFF_OUT=$(FLAT_CASE)/empty CHECK_OUT=$(FLAT_CASE) scripts/check_flat_timing.sh > $(FLAT_CASE)/empty.log 2>&1
 	grep "^check-flat-timing: FAIL missing file $(FLAT_CASE)/empty/ila_engine/layout/final.v" $(FLAT_CASE)/empty.log
 	for level in ila_engine ila_top; do \
 	  mkdir -p $(FLAT_CASE)/synth/$$level/layout $(FLAT_CASE)/synth/$$level/parasitics; \
-	  cp build/$$level/1_synth.v $(FLAT_CASE)/synth/$$level/layout/final.v; \
 	  cp tests/cases/flat_timing/clock_only.spef $(FLAT_CASE)/synth/$$level/parasitics/SS.spef; \
 	  cp tests/cases/flat_timing/clock_only.spef $(FLAT_CASE)/synth/$$level/parasitics/FF.spef; \
 	  echo '{"figures": {}}' > $(FLAT_CASE)/synth/$$level/report.json; \
 	done
+	cp $(ENGINE_DIR)/1_synth.v $(FLAT_CASE)/synth/ila_engine/layout/final.v
+	cp $(TOP_BUILD)/1_synth.v $(FLAT_CASE)/synth/ila_top/layout/final.v
 	! SIGNOFF_OUT=$(FLAT_CASE)/synth CHECK_OUT=$(FLAT_CASE) scripts/check_flat_timing.sh > $(FLAT_CASE)/synth.log 2>&1
 	cat $(FLAT_CASE)/synth.log
+	grep -q "^func slow: port budgets from u_" $(FLAT_CASE)/synth.log
 	grep -q "^check-flat-timing: FAIL flat slack below zero" $(FLAT_CASE)/synth.log
 
 # drop around each sram pin edge, from the engine's sign-off ir run
@@ -130,7 +142,7 @@ check-ir-map-top-case: build/ila_top/6_final.odb
 
 # every case must fail its check
 .PHONY: check-cases
-check-cases: check-reset-x-case check-passthrough-case check-vt-case check-utilization-case check-scan-shift-case check-flat-timing-case check-ir-map-case check-ir-map-top-case check-placed-case check-wells-case
+check-cases: check-reset-x-case check-passthrough-case check-vt-case check-utilization-case check-utilization-spine-case check-scan-shift-case check-flat-timing-case check-ir-map-case check-ir-map-top-case check-placed-case check-wells-case
 
 # macros and supplies of the placed engine, as CI holds them
 .PHONY: check-placed check-placed-case
@@ -160,3 +172,19 @@ check-wells-case: build/ila_engine/6_final.gds
 	! $(PYTHON_EXE) scripts/check_wells.py $(WELLS_CASE)/no_taps.gds > $(WELLS_CASE)/check.log 2>&1
 	cat $(WELLS_CASE)/check.log
 	grep -q "^check-wells: FAIL [0-9]* n-wells of $(WELLS_CASE)/no_taps.gds reach no tap" $(WELLS_CASE)/check.log
+
+# the top's synthesis with its hierarchy kept, for the unit table of the specification
+# The flow's own script is used with its two flattening steps taken out, so that the stat gives each unit.
+UNITS_DIR := $(CHECKS_DIR)/top_units
+.PHONY: top-synth-units
+top-synth-units:
+	rm -rf $(UNITS_DIR) && mkdir -p $(UNITS_DIR)
+	sed -e '/^flatten$$/d' -e 's/synth -flatten -top/synth -top/' flow/common/synth.tcl > $(UNITS_DIR)/synth.tcl
+	! grep -n flatten $(UNITS_DIR)/synth.tcl
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/config.mk \
+	  WORK_HOME=$(abspath $(UNITS_DIR))/orfs NUM_CORES=1 TOP_RTL="$(abspath $(TOP_RTL))" \
+	  SYNTH_SCRIPT=$(abspath $(UNITS_DIR))/synth.tcl DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*" \
+	  $(abspath $(UNITS_DIR))/orfs/results/asap7/ila_top/base/1_2_yosys.v > $(UNITS_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(UNITS_DIR)/synth.log; exit 1; }
+	cp $(UNITS_DIR)/orfs/reports/asap7/ila_top/base/synth_stat.txt $(UNITS_DIR)/synth_stat.txt
+	awk '/^=== design hierarchy/ { show = 1 } show' $(UNITS_DIR)/synth_stat.txt | head -n 50

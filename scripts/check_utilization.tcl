@@ -1,5 +1,8 @@
 # usage: [ENGINE_DB=...] [TOP_DB=...] openroad -no_init -exit scripts/check_utilization.tcl
+# band around the routed target
 set target 53.0
+set low 52.5
+set high 53.5
 set width_step 0.432
 set row 0.27
 
@@ -81,7 +84,7 @@ if {$block eq ""} {
     [expr {[$die dx] / double($dbu)}] [expr {$rows * $row + $engine_margin}] $rows \
     [expr {$steps * $width_step}] [expr {[$die dy] / double($dbu)}] $steps]
   lappend rows_out [format "%-10s %12.1f %10.1f %12.1f %12.1f %7.1f%%  %s" ila_engine $engine_cells $engine_taps $engine_srams $engine_core $engine_utilization $engine_outline]
-  if {$engine_utilization > $target} {
+  if {$engine_utilization < $low || $engine_utilization > $high} {
     lappend misses [format "ila_engine %.1f%%" $engine_utilization]
   }
 }
@@ -125,7 +128,7 @@ if {$block eq ""} {
   set die_height [expr {double([$die dy]) / $dbu - $spine_height + $spine_rows * $row}]
   set top_outline [format "spine %.3f x %.3f um (%d rows), die %.3f x %.3f um" $spine_width [expr {$spine_rows * $row}] $spine_rows $spine_width $die_height]
   lappend rows_out [format "%-10s %12.1f %10.1f %12s %12.1f %7.1f%%  %s" ila_top $top_cells $top_taps - $spine_area $top_utilization $top_outline]
-  if {$top_utilization > $target} {
+  if {$top_utilization < $low || $top_utilization > $high} {
     lappend misses [format "ila_top %.1f%%" $top_utilization]
   }
 }
@@ -140,6 +143,6 @@ if {![string match "*6_final.odb" $engine_db] || ![string match "*6_final.odb" $
 
 set inputs "$engine_db, $top_db"
 if {[llength $misses] > 0} {
-  verdict "FAIL utilization above $target% or no input: [join $misses {, }] ($inputs)"
+  verdict "FAIL utilization outside $low% to $high% or no input: [join $misses {, }] ($inputs)"
 }
-verdict [format "PASS engine %.1f%%, spine %.1f%%, both at most %.0f%% (%s)" $engine_utilization $top_utilization $target $inputs]
+verdict [format "PASS engine %.1f%%, spine %.1f%%, both within %.1f%% to %.1f%% (%s)" $engine_utilization $top_utilization $low $high $inputs]
