@@ -39,9 +39,9 @@ The queue presents ``iss_lookup_valid`` and ``iss_lookup_channel`` of its head, 
 Response side
 ^^^^^^^^^^^^^
 
-A response on the bus is captured in the engine input register. In the next cycle the tag check runs against the ring (see Tags in the Interface document), the result is written to the reorder buffer, the valid bit and status are set, and a credit return is registered onto ``crd_rsp_*`` unless the local flag is set. Stale and duplicate responses are dropped with a one-cycle pulse on ``evt_stale`` or ``evt_duplicate``.
+A response on the bus is captured in the engine input register. In the next cycle the tag check runs against the ring (see Tags in the Interface document), and an accepted response is registered into the write stage, with a credit return onto ``crd_rsp_*`` unless the local flag is set. In the write stage the result is written to the reorder buffer and the valid bit and status are set. Stale and duplicate responses are dropped with a one-cycle pulse on ``evt_stale`` or ``evt_duplicate``.
 
-``eng_release`` watches the valid bit of the oldest tag. When it is set, the release reads the reorder buffer in the next cycle and loads the output register with status, prefetched context and result. The output register holds while ``clu_rsp_ready`` is low.
+``eng_release`` watches the valid bit of the oldest tag. When it is set, the release reads the reorder buffer in the next cycle and loads the output register with status, prefetched context and result. The output register holds while ``clu_rsp_ready`` is low. In the cycle after a tag is allocated into an empty ring, the registered valid bit of the oldest slot may still show the slot's previous tag. That value is free, because no release or timeout can act on the new tag before its context word is prefetched, which takes two cycles at least.
 
 Both memories are single port. The reorder buffer gives the response write priority, because the response bus cannot be stalled, and the release read takes the free cycles. Responses for one engine fill at most two cycles in three. The context memory gives the request write priority, and the prefetch takes the other cycle.
 
@@ -81,6 +81,8 @@ Issue loop
 ``top_issue`` decides in one cycle and registers the grant. Its inputs are the engines' registered ``iss_*`` outputs and state local to the unit, and it sits in the middle of the spine. A grant in cycle t refers to what the engine presented in cycle t-1. The engine granted in cycle t still shows its old head in cycle t and is masked in the decision made in that cycle.
 
 An engine is eligible when it presents a held configuration packet or a lookup whose channel has ``outstanding[c] < limit[c]``, and is not masked. The held configuration packet goes first and needs no credit. Every grant also needs a free packer entry, counted as the FIFO's entries less those reserved by grants still on their way, and a free request-path slot. ``outstanding[c]`` rises at each lookup grant and falls at each ``crd_rsp_*`` or ``crd_tmo_*`` return for c. The response bus serves one engine per cycle, which gives at most one ``crd_rsp_*`` return per cycle, but all eight engines can time out in the same cycle. Each counter therefore adds its grant and subtracts a count of up to nine returns. A return that finds the count at zero leaves it at zero. This happens only with a coprocessor that breaks the contract (see Design review).
+
+Returns pass two registers before they reach the counters, and the limit compare is made a cycle ahead, from the count and the grant just made. The cycle in which a return first lets a grant through is not fixed, and the compare may take a return into account a cycle later than the counter does. A return counted late can only delay a grant by that cycle, never allow one that the count forbids, and the block's rate is set by the link, not by this loop. Two things are fixed, and the testbench checks both. A grant never takes ``outstanding[c]`` past ``limit[c]``, which is checked at every link request, and every grant and return is counted exactly once, which is checked by reading ``outstanding[c]`` back against the model at the end of the runs. The registered return counts need no particular reset value, because in the first cycle after reset every count and pending grant is zero, and a return that finds the count at zero leaves it there.
 
 The loop is the block's critical path. It is estimated at 1,035 ps with RVT cells and 820 ps with LVT cells. With the 5% late derate, the LVT estimate becomes 861 ps against 861.8 ps of period less setup uncertainty, so the loop is built with SLVT cells where the first placement shows negative slack.
 
@@ -155,13 +157,11 @@ Latency is counted from the cycle in which the response's word 0 is on ``pcs_rx_
    * - 6
      - engine input register
    * - 7
-     - tag check and reorder-buffer write
+     - write stage, after the tag check
    * - 8
-     - reorder-buffer read
-   * - 9
-     - output register, so ``clu<i>_rsp_valid`` is high in cycle 10
+     - reorder buffer, and output register by the bypass, so ``clu<i>_rsp_valid`` is high in cycle 9
 
-The path through the reorder buffer takes 10 cycles, the planned figure against 12 allowed. It is 10 when word 0 arrives in the upper half of ``pcs_rx_data``, 9 when it arrives in the lower half, and 11 when the oldest response is the first of two in its burst. The release also has a bypass. A response that passes the tag check for the oldest tag in cycle 7 is loaded into the output register in the same cycle, so ``clu<i>_rsp_valid`` rises in cycle 8 and the latency case takes 8 cycles. The bypass is the margin for a stage that timing may add.
+The latency case takes 9 cycles when word 0 arrives in the upper half of ``pcs_rx_data``, as in the table, and 8 when it arrives in the lower half, where the closing control word comes one cycle earlier. The planned figure is 10 against 12 allowed. The release loads the output register straight from the write stage when the written tag is the oldest one and the output stage has room (the bypass). Otherwise the release reads the reorder buffer in the cycle after the write and loads the output register in the cycle after that, two cycles behind the bypass. The first response of a burst of two also waits for the three words of the second before the verdict. The testbench holds the idle latency to exactly 8 and 9 cycles in the two halves.
 
 Throughput
 ----------
@@ -179,31 +179,56 @@ The block has one clock port, ``clk``, and one SDC clock of that name in both mo
 
 After setup uncertainty a register-to-register path has 861.8 ps. The top's port budgets leave 551.8 ps inside the block at the PCS ports (310 ps outside), 461.8 ps at the cluster ports (400 ps) and 416.8 ps at the pass-through ports (445 ps). The pass-through bus has one full period from the west stage to the east stage, about 220 um of wire.
 
-The engine's budgets follow from the top. Every engine output comes from a register, and every spine input comes from a top register.
+The engine's budgets follow from the top. Every engine output comes from a register, and every spine input comes from a top register, so each spine path is split between the two levels. The split is derived in the Engine constraints document (Cluster interface, Spine interface) from the top's port budgets and from both levels' routed sign-off timing, and flat timing of the two levels judges the sum (Design checks). Minimum delays are 0 ps, so each level keeps the hold checks at its own side of a port. The engine's share is the 861.8 ps left after setup uncertainty less the port delay.
 
 .. list-table::
    :header-rows: 1
 
    * - Engine ports (``func``)
-     - Input delay
-     - Output delay
-     - Reason
-   * - ``clu_*``
+     - Direction
+     - Port delay (max)
+     - Engine's share
+     - Basis
+   * - ``clu_req_valid``, ``clu_req_data``, ``clu_rsp_ready``
+     - input
      - 445 ps
-     - 445 ps
+     - 416.8 ps
      - the top's 400 ps plus its edge-row buffer and wire
-   * - spine inputs (``iss_grant_*``, ``rsp_*``, ``cfg_timeout``, ``tmo_hold``, ``rst_n``)
+   * - ``clu_req_ready``, ``clu_rsp_valid``, ``clu_rsp_data``
+     - output
+     - 460 ps
+     - 401.8 ps
+     - the top's 400 ps plus its edge-row buffer into the port load
+   * - ``rst_n``, ``iss_grant_lookup``, ``iss_grant_cfg``, ``rsp_valid``, ``rsp_data``, ``cfg_timeout``, ``tmo_hold``
+     - input
      - 400 ps
-     - 
-     - top register and up to 115 um of spine wire
-   * - spine outputs (``iss_*``, ``crd_*``, ``evt_*``)
-     - 
+     - 461.8 ps
+     - a top register and up to 110 um of repeated spine wire
+   * - ``iss_lookup_valid``, ``iss_lookup_channel``, ``iss_cfg_valid``
+     - output
+     - 640 ps
+     - 221.8 ps
+     - the issue decision into ``u_issue.pending``
+   * - ``iss_req_valid``, ``iss_req_data``
+     - output
+     - 300 ps
+     - 561.8 ps
+     - straight into the request-path stage of the column
+   * - ``crd_*``, ``evt_*``
+     - output
      - 600 ps
-     - the issue loop and the request-path stages need most of the cycle
-   * - ``scan_in``, ``scan_out``
+     - 261.8 ps
+     - credit counters and event counts, with room at both levels
+   * - ``scan_en``, ``scan_in``
+     - input
      - 400 ps
+     - 461.8 ps
+     - as the spine inputs
+   * - ``scan_out``
+     - output
      - 600 ps
-     - as the spine ports
+     - 261.8 ps
+     - as the credit outputs
 
 The clock tree of the top balances each engine's clock pin, using the insertion delay of the engine's Liberty, against the top's own registers.
 
@@ -255,6 +280,8 @@ Floorplan
 
 Widths are multiples of 0.432 um, which fits both the 0.054 um site and the M5 pitch, and heights are whole rows of 0.27 um. The routed utilization target of 53% applies to both levels. The clock tree, hold buffers, taps and repair add 8% to 24% to the scan netlist's cell area, so the first cut sizes each outline as (1.15 x scan-netlist cell area + SRAM area) / 0.53. The outlines are fixed at RTL freeze from the routed area of the first full pass.
 
+A routed level meets the target when its utilization lies between 52.5% and 53.5% (``make check-utilization``). Below the band the outline is larger than its cells need, and above it the routing has less room than was planned. The band is wider than the grain of the outline, since one row of the 155-row spine moves the spine's utilization by 0.34 points and one row of the engine moves the engine's by 0.07 points. What is left, about half a point on either side of 53%, allows for the cell area to move between passes with hold repair and buffering. The 181-row spine of the first full pass, which was sized by its routing tracks, lies outside the band at 45.2%.
+
 Engine
 ^^^^^^
 
@@ -267,7 +294,7 @@ Top
 
 The plan estimated the top's scan netlist at 2,400 um2 and gave the spine 89 rows (24.03 um). The first synthesis has 3,986 um2, and the rule gives 1.15 x 3,986 / 0.53 = 8,649 um2, which is 37.9 um over the die width, or 141 rows (38.07 um). A first placement in the 89-row spine held only 63.6% of the top's cells there and missed setup by 58.9 ps at the pass-through outputs. The 141-row spine was then bound by its horizontal layers. M6 stood at 90% or more of its capacity over most of the spine after placement, and after the clock tree and hold repair, with about 54% of the spine's area in cells, global routing had not ended after 35 minutes. The spine is therefore 181 rows (48.87 um) over the full width, 11,147 um2, which gives its horizontal buses 28% more tracks.
 
-Utilization of the top is its routed standard-cell area over the spine's area. It is measured on the routed database (``make check-utilization``), and the outline proposed at RTL freeze follows from it.
+Utilization of the top is its routed standard-cell area over the spine's area. It is measured on the routed database (``make check-utilization``), and the outline proposed at RTL freeze follows from it. The outline fixed at freeze has a spine of 155 rows (41.85 um) in a die of 228.096 x 454.41 um, which puts the 5,038.3 um2 of routed cells of the first full pass at 52.8%.
 
 .. list-table::
    :header-rows: 1
@@ -282,8 +309,8 @@ Utilization of the top is its routed standard-cell area over the spine's area. I
      - 4.32 um, no cells
      - 10 steps, against the 12 um limit
    * - spine
-     - 228.096 x 48.87 um
-     - 181 rows, against 141 by the first-cut rule
+     - 228.096 x 41.85 um
+     - 155 rows, fixed at freeze (181 in the first full pass, 141 by the first-cut rule)
    * - edge rows
      - 2.16 um along the north and south edges
      - 8 rows, for the cluster ports' buffers
@@ -291,10 +318,10 @@ Utilization of the top is its routed standard-cell area over the spine's area. I
      - 2.16 um on the east and west edges
      - 5 steps, no rows beside the engines
    * - die
-     - 228.096 x 461.43 um
-     - 2 x 2.16 + 4 x 52.704 + 3 x 4.32 = 228.096 (528 steps), 2 x 2.16 + 2 x 204.12 + 48.87 = 461.43 (1,709 rows)
+     - 228.096 x 454.41 um
+     - 2 x 2.16 + 4 x 52.704 + 3 x 4.32 = 228.096 (528 steps), 2 x 2.16 + 2 x 204.12 + 41.85 = 454.41 (1,683 rows)
 
-The south-row engines are placed R0 at y = 2.16 um, with the cluster edge at the die's south edge. The north-row engines are placed MX at y = 255.15 um, so their cluster edge is at the north edge and both rows face the spine, which runs from y = 206.28 um to 255.15 um. Engine i of a row starts at x = 2.16 + 57.024 i um. Every east and west pin faces the spine, so the edge columns beside the engines serve no port and hold no rows, which keeps the placer from spilling the east end's cells into them.
+The south-row engines are placed R0 at y = 2.16 um, with the cluster edge at the die's south edge. The north-row engines are placed MX at y = 248.13 um, so their cluster edge is at the north edge and both rows face the spine, which runs from y = 206.28 um to 248.13 um. Engine i of a row starts at x = 2.16 + 57.024 i um. Every east and west pin faces the spine, so the edge columns beside the engines serve no port and hold no rows, which keeps the placer from spilling the east end's cells into them.
 
 Pins
 ^^^^
@@ -313,7 +340,7 @@ Pins
    * - ``pcs_*`` (262) and ``pt_out_data`` (512)
      - east, on the spine
      - M4 and M6, evenly spaced over the spine's tracks of both layers
-     - the spine's height, y = 206.28 um to 255.15 um
+     - the spine's height, y = 206.28 um to 248.13 um
    * - ``pt_in_data`` (512), ``clk``, ``rst_n``, ``scan_*`` (75)
      - west, on the spine
      - M4 and M6, as on the east edge
@@ -345,16 +372,16 @@ Budgets
      - Top
    * - cells
      - 23,000 at ``REQ_DEPTH`` = 12, about 360 per queue entry
-     - 18,000
+     - 26,400, by unit below
    * - flops
      - 4,300 (1,075 per chain), 4,612 at ``REQ_DEPTH`` = 14 (1,153 per chain)
-     - 4,940 by tally, at most 4,800 (1,200 per chain)
+     - 5,313, in five chains of at most 1,200
    * - SLVT share
      - at most 35% of cells
      - at most 35% of cells, and of the whole block
    * - utilization, routed
-     - 53% of the core, cells and SRAMs
-     - 53% of the spine, cells only
+     - 52.5% to 53.5% of the core, cells and SRAMs
+     - 52.5% to 53.5% of the spine, cells only
    * - timing
      - 888.8 ps at SS with scan, clock gates, OCV and uncertainty
      - the same, and placed slack no worse than -44 ps (5% of the period) before routing starts
@@ -368,7 +395,57 @@ Budgets
      - 500 per 1,000 cycles for one engine
      - 571 per 1,000 cycles each way
 
-The block has 8 x 23,000 + 18,000 = 202,000 cells. The top's flops add up as follows: 1,024 in ``top_pass``, 1,272 in the packer FIFO, 170 in the packer's output and CRC, 640 in the request path, 730 in ``top_rxparse``, 400 in ``top_rsproute``, 190 in ``top_issue``, 500 in ``top_cfg`` with its answer queue and 12 in ``top_reset``. That is about 4,940, above the 4,800 that four chains of 1,200 hold. The top's scan flops are counted at the first synthesis. Above 4,800 the packer FIFO is cut to its minimum of six entries, which saves 318 and leaves about 4,620 (1,155 per chain).
+The block has 8 x 23,000 + 26,400 = 210,400 cells. The top's figure is its synthesis by the flow (``make top-synth``, ``synth_stat.txt``): 26,364 standard cells, of which 5,313 are flops, besides the eight engine instances. The plan gave 18,000 without a breakdown, and two costs stand out against it. Every flop maps to ``DFFHQNx1``, which has only an inverted output, and 2,989 of the netlist's 3,479 inverters sit at a flop's output. The six CRC24 networks (64 and 128 bits wide, three on each link side) take 3,508 cells. The 5,313 scan flops do not fit four chains of 1,200, so the top has five chains (see Modes and test), and the packer FIFO keeps its eight entries.
+
+The table gives each unit with its submodules from a synthesis of the same RTL by the flow's script with its two flattening steps left out (``make top-synth-units``). The units add up to 28,162 cells, 1,798 (7%) more than the flat netlist, because the flat synthesis shares and removes logic across unit boundaries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Main content
+   * - ``top_txpack``
+     - 7,969
+     - 1,575
+     - the eight-entry FIFO of 159 bits, two word slots (538 cells), CRC24 (1,754 cells)
+   * - ``top_issue``
+     - 5,895
+     - 399
+     - 16 outstanding counts with their limit compares, the round robin and the slot rule
+   * - ``top_rxparse``
+     - 5,764
+     - 808
+     - the response entries, framing and CRC24 (1,754 cells)
+   * - ``top_cfg``
+     - 3,395
+     - 518
+     - registers, error counters and the answer queue
+   * - ``top_pass``
+     - 2,048
+     - 1,024
+     - two 512-bit stages, one inverter for each flop
+   * - ``top_reqpath``
+     - 1,963
+     - 637
+     - four 160-bit stages
+   * - ``top_rsproute``
+     - 963
+     - 328
+     - the route and spine registers of the response bus
+   * - ``top_reset``
+     - 154
+     - 22
+     - the synchronizer, the reset registers and the drain counter
+   * - ``ila_top``
+     - 11
+     - 0
+     - ties and glue outside the units
+   * - sum
+     - 28,162
+     - 5,311
+     -
 
 Verification
 ------------
@@ -383,7 +460,7 @@ The tag, credit and release protocol is model-checked in Murphi before the RTL, 
    * - Run
      - Covers
    * - ``+test=workload``
-     - all clusters busy, responses fully out of order, PCS always ready, limits raised by configuration first, half the pass-through bits toggling. Prints ``FIGURE req_per_kcycle`` and ``FIGURE rsp_per_kcycle`` over 4,000 periods of seven cycles and gives the activity for power.
+     - all clusters busy, responses fully out of order, PCS always ready, limits raised by configuration first, half the pass-through bits toggling. Prints ``FIGURE req_per_kcycle`` and ``FIGURE rsp_per_kcycle`` over a window of 4,000 periods of seven cycles. In that window ``pt_in_data`` must toggle exactly 256 bits in every cycle, every cluster must present a request in every cycle, and no engine may deliver less than 90% of an even share. The window is the peak activity for power, and its bounds and each engine's rate are printed (``FIGURE peak_from_ns``, ``peak_to_ns``, ``pt_toggle_bits_per_cycle``, ``engine_min_rsp_per_kcycle``, ``engine_max_rsp_per_kcycle``).
    * - ``+test=latency``
      - idle latency of the oldest tag alone in its burst, on every engine and in both word positions. Prints ``FIGURE idle_latency_cycles``.
    * - ``+test=issue``
@@ -405,7 +482,7 @@ The tag, credit and release protocol is model-checked in Murphi before the RTL, 
 
 The runs program short values of ``timeout`` and ``drain`` to fit the testbench's time budget, except where the reset value is the subject. The RTL carries three assertions: no grant for an item not presented (engine), no request-path slot written twice, and no packer FIFO overflow.
 
-Sign-off runs the testbench on the RTL, the synthesized netlist and the final netlist, measures line and branch coverage and draws mutants. A surviving mutant gets a better test, and the design is not changed to remove it. The project's own scripts cover the rest:
+Sign-off runs the testbench on the RTL, the synthesized netlist and the final netlist, measures line and branch coverage and draws mutants. A surviving mutant gets a better test, and the design is not changed to remove it. A mutant that changes only what this specification leaves free is answered where the specification says so and why: the oldest slot's valid bit in the cycle after an allocation into an empty ring (Response side), and the cycle in which a credit return first counts in the grant decision and the reset value of the registered return counts (Issue loop). The project's own scripts cover the rest:
 
 - scan shift simulation of every one of the 37 chains on the final netlist at 100 MHz, checking continuity and length,
 - a short four-state simulation in Icarus in which no control output (``clu<i>_req_ready``, ``clu<i>_rsp_valid``, ``pcs_tx_ctl``, ``pcs_tx_data``) is unknown after reset,
