@@ -33,7 +33,7 @@ The top level ``ila_top`` places eight copies of the hardened engine in two rows
    * - ``top-groute``
      - ``flow/ila_top/groute.tcl``
      - ``5_1_groute.odb``, ``congestion.rpt``
-     - Global route of the placed design on M2 to M7, timing on its parasitics and the two pictures
+     - Global route of the placed design on M2 to M7, timing on its parasitics, the spine's track use and four pictures
    * - ``top-check``, ``top-check-faults``
      - ``scripts/check_floorplan.tcl``
      -
@@ -60,7 +60,7 @@ The top reads the engine's abstract from the floorplan on: the routed abstract `
 Floorplan
 ---------
 
-The spine was first sized by the plan's first-cut rule, applied to the top's first synthesized netlist. Its scan netlist has 3,986 um2 of cells, against the plan's estimate of 2,400 um2. The rule sizes the spine as 1.15 x 3,986 / 0.53 = 8,649 um2, which is 37.92 um over the die width of 228.096 um and was rounded up to 141 rows (38.07 um). That spine was bound by its horizontal layers. M6 stood at 90% or more of its capacity over most of the spine already after placement, and after the clock tree and hold repair (36,947 cells, about 54% of the spine's area) the top's global route had not ended after 35 minutes. The spine is therefore 181 rows (48.87 um, 11,147 um2), which gives its horizontal buses 28% more tracks. Its routed utilization is measured on the routed database (``make check-utilization``), and the outline proposed at RTL freeze follows from it. The die is 2 x 2.16 + 2 x 204.12 + 48.87 = 461.43 um tall (1,709 rows) and 228.096 um wide (528 steps of 0.432 um). ``floorplan.tcl`` derives the die from the engine's size, the edge rows, the channels and the spine's row count.
+The spine is 155 rows (41.85 um, 9,546 um2), the outline fixed at RTL freeze, in which the first full pass's routed cells would fill 53%. Two earlier spines set the bounds. One of 141 rows was bound by its horizontal layers once the clock tree and hold buffers were in (``runs/top_spine.rst``), and the first full pass used 181 rows (``runs/top_route.rst``). The die is 2 x 2.16 + 2 x 204.12 + 41.85 = 454.41 um tall (1,683 rows) and 228.096 um wide (528 steps of 0.432 um). ``floorplan.tcl`` derives the die from the engine's size, the edge rows, the channels and the spine's row count.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +71,7 @@ The spine was first sized by the plan's first-cut rule, applied to the top's fir
      - Contents
    * - engines ``u_eng0`` to ``u_eng3``
      - 52.704 um x 204.12 um
-     - north row, x = 2.16 + 57.024 c, y = 255.15, MX
+     - north row, x = 2.16 + 57.024 c, y = 248.13, MX
      - engine, cluster edge on the die's north edge
    * - engines ``u_eng4`` to ``u_eng7``
      - 52.704 um x 204.12 um
@@ -82,15 +82,15 @@ The spine was first sized by the plan's first-cut rule, applied to the top's fir
      - between neighbouring engines
      - no rows, hard placement blockage
    * - spine
-     - full width x 48.87 um (181 rows)
-     - y = 206.28 to 255.15
-     - the top's logic
+     - full width x 41.85 um (155 rows)
+     - y = 206.28 to 248.13
+     - the top's logic, on 153 rows
    * - edge rows
      - 2.16 um (8 rows) along the north and south die edges
      - north and south bands
-     - the cluster ports' buffers
+     - the cluster ports' buffers, on 6 rows
 
-Here c is the engine's column (0 to 3, west to east). The floorplan finds the engines by their master and their instance names. The outermost row of the north and south bands stays empty, because its rail would lie on the die edge, where no via fits, so each band holds seven rows of cells. Rows are cut under the engines, and the pieces left in the channels and in the columns beside the outer engines are removed: every east and west pin faces the spine, so those columns serve no port, and the placer had spilled 1,542 of the east end's cells into the east column, where global routing then left most of its overflow (``runs/top_spine.rst``). Taps are placed every 25 um on every remaining row, with an endcap at each end.
+Here c is the engine's column (0 to 3, west to east). The floorplan finds the engines by their master and their instance names. The outermost row of the north and south bands stays empty, because its rail would lie on the die edge, where no via fits. Every row that abuts an engine is removed for the same reason, since its outer rail lies on the engine's edge, where the engine's blockages leave no room for a via. The grid could then reach that rail only in the channels, and in the first placement of this spine the cells of its first row dropped 62 mV on VDD at the east end (``runs/top_floorplan_155.rst``). Rows are cut under the engines, and the pieces left in the channels and in the columns beside the outer engines are removed: every east and west pin faces the spine, so those columns serve no port, and the placer had spilled 1,542 of the east end's cells into the east column, where global routing then left most of its overflow (``runs/top_spine.rst``). Taps are placed every 25 um on every remaining row, with an endcap at each end.
 
 Pins
 ----
@@ -109,52 +109,56 @@ Pins
    * - ``pt_out_data[255:0]``, ``pcs_*`` (262), ``pt_out_data[511:256]``
      - east, in that order from south to north
      - M4 and M6
-     - spread over the spine's height (y = 206.28 um to 255.15 um)
+     - spread over the spine's height (y = 206.28 um to 248.13 um)
    * - ``pt_in_data[255:0]``, ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``, ``pt_in_data[511:256]``
      - west, in that order from south to north
      - M4 and M6
      - as on the east edge
 
-``floorplan.tcl`` takes as slots every M4 and M6 track of the spine that lies more than 0.2 um inside its edges and sorts them by height. Each edge's ports get evenly spaced slots in the order above. With N slots and n ports, port k (counting from 0) takes slot (k + 0.5) N / n, rounded down, and the stage stops with an error when an edge has more ports than slots. The 774 east pins and the 589 west pins are spread over the spine's full height, and their spacing grows with the spine's height. Every east and west pin thus faces the spine, and none stands beside an engine, where the first pass funnelled the pass-through and PCS pins into the corner beside ``u_eng7``. Each cluster port lies on the die edge at the x of the engine pin that it feeds, so its net crosses only the edge band, where its port buffer sits. Power straps are built after the pins and leave every pin clear.
+``floorplan.tcl`` shares each edge's ports between M4 and M6 in proportion to their tracks that lie more than 0.2 um inside the spine (872 and 654), and spreads each layer's share evenly over its tracks. With N tracks and n ports on a layer, the layer's k-th slot (counting from 0) is track (k + 0.5) N / n, rounded down. The slots of both layers are then sorted by height and given to the ports in the order above, and the stage stops with an error when an edge has more ports than tracks. The 589 west pins thus take every second or third track of their layer, so the fan-out of each pin has a free track beside it. The 774 east pins take about every second track. Every east and west pin faces the spine, and none stands beside an engine, where the first pass funnelled the pass-through and PCS pins into the corner beside ``u_eng7``. Each cluster port lies on the die edge at the x of the engine pin that it feeds, so its net crosses only the edge band, where its port buffer sits.
+
+The grid keeps its stacks and its spine straps out of the spine's first and last 8 um (Power grid document, Top grid), where the pins, their port buffers and the pass-through stages stand. Up to the stages' outputs the pins' nets meet no supply shape but the M1 and M2 rails and one M7 pair at each end.
 
 Power grid and bumps
 --------------------
 
-The bump array has a pitch of 50 um in both directions and is centred on the die. It has as many columns and rows as fit with each 16 um pad fully on the die, five columns from x = 14.048 um and nine rows from y = 30.715 um, which ``pdn.tcl`` derives from the die size. Rows alternate between the rails, with VDD on the first row, so 25 bumps carry VDD and 20 carry VSS. The VDD row at y = 230.715 um runs along the middle of the spine.
+The grid stage builds the top's grid and the bumps' feed points. M8 and M9 are dense meshes of both nets over the whole die, and M7 and the engines' M6 straps feed every engine's M5 pins, where those layers are nearly free. In the spine every M6 strap stands under an M8 strap of its own net, so the grid takes only 16 straps of 0.16 um there, and the buses keep the rest of M6 (Spine routing). The Power grid document gives the bump array, every layer's straps, their sizing from the peak current and the drop that they give. ``check_power_grid`` finds every shape of both nets connected. ``pdn.tcl`` writes the feed points into ``signoff/ila_top.sources.toml`` from the finished grid, and the integrator includes the file in ``signoff/ila_top.toml`` as the ``[power]`` sources of VDD and VSS.
+
+Placement
+---------
+
+``place.tcl`` puts a BUFx2 on every port. It then sets the two pass-through stages with their port buffers into strips at their own edges of the spine, each flop between its buffer and its pin and in the order of the pins, three or four pairs to a row, within 7.8 um of the edge. They are held during global placement and legalized with the rest. Left to the placer, the second stage slid west along the bus, because its flops have only one connection on each side, and the busy east end pushed them up to 100 um from ``pt_out_data``. Global placement is timing and routability driven at a target density of 0.7, and it is followed by repair of slew, capacitance and setup, legalization and ``global_connect`` for the new buffers. A fanout limit of 24 makes the repair build trees for the synchronous reset and the scan enable, which reach thousands of flops. Signals route on M2 to M7 and clocks on M4 to M7 (``routing_layers.tcl``). Global routing derates M2 by 0.3, M3 by 0.25, M4 by 0.2 and M5 by 0.15, and M6 and M7 not at all, because they have no cell pins to leave room for (Spine routing). The func SDC is read with ``scan_en`` free, so the scan-enable tree is buffered and timed with the core clock.
+
+Spine routing
+-------------
+
+Three buses run along the spine. The pass-through bus crosses it once, 512 wires between the first stage at the west edge and the second at the east edge. The 200-bit response bus runs west from the receive parser at the east end to every engine's spine edge, and the request path's 156-bit word moves east one column a cycle through the stages of ``top_reqpath`` to the packer. The credit, configuration and issue nets come on top. The layers are planned as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
-     - Straps
-     - Where
-   * - M9
-     - 1.6 um, VDD 2.4 um west and VSS 2.4 um east of each bump column, and one VDD and VSS pair beside each of the west and east edges
-     - full height
-   * - M8
-     - 1.6 um, three under each bump row (at -5.6, 0 and +5.6 um), on that row's rail
-     - full width
-   * - M7
-     - 0.544 um, VDD and VSS 0.544 um apart, a pair every 10.8 um
-     - full height, over the engines too
+     - Tracks in the spine
+     - Use
+   * - M2
+     - 930 free of 1,084 (the rails take the rest)
+     - local nets and cell pins, derated by 0.3 for pin access
+   * - M4
+     - 872
+     - buses, derated by 0.2
    * - M6
-     - 0.288 um, VDD and VSS 0.096 um apart, a pair every 10.8 um, and one more pair in the north band, 1.416 um below the die edge
-     - full width, over the engines too
-   * - M5
-     - 0.12 um, VDD and VSS 0.072 um apart, a pair every 5.4 um
-     - spine, edge rows and channels
-   * - M1, M2
-     - 0.018 um rails on every row
-     - spine and edge rows
+     - 598 free of 654 (the grid's 16 straps take 56)
+     - buses, not derated
+   * - M6 over the engines
+     - 737 in each 25 um band beside the spine
+     - reserve for what the spine cannot hold, reached by M7, which is vertical and almost free
+   * - M3, M5, M7
+     - vertical
+     - drops to the cells and the engines' spine-edge pins
 
-Each engine's supply pins are its M5 straps, which a macro grid joins to the M6 straps that cross it. M6 joins M7 with a cut pitch of 0.078 um and M8 joins M9 with a cut pitch of 0.114 um, because the default via arrays break the V6 spacing and the M9 via rules. The straps take about 7% of the M6 tracks and 17% of the M7 tracks, in the spine as over the engines. ``check_power_grid`` finds every shape of both nets connected.
+Placement sets the order along the spine: the pass-through stages stand in their edge strips, so the bus crosses the spine once between flops, and the receive parser and the packer sit at the east end beside the PCS pins, where the response bus starts and the request word ends.
 
-``pdn.tcl`` also writes ``signoff/ila_top.sources.toml`` from the finished grid. For every bump it lists the points where the bump's own rail passes under the pad, on each M8 strap and where the rail's M9 strap crosses it, 285 points in all. The integrator includes the file in ``signoff/ila_top.toml`` as the ``[power]`` sources of VDD and VSS.
-
-Placement
----------
-
-``place.tcl`` puts a BUFx2 on every port. It then sets the two pass-through stages with their port buffers into strips at their own edges of the spine, each flop between its buffer and its pin and in the order of the pins, three or four pairs to a row, within 7.8 um of the edge. They are held during global placement and legalized with the rest. Left to the placer, the second stage slid west along the bus, because its flops have only one connection on each side, and the busy east end pushed them up to 100 um from ``pt_out_data``. Global placement is timing and routability driven at a target density of 0.7, and it is followed by repair of slew, capacitance and setup, legalization and ``global_connect`` for the new buffers. A fanout limit of 24 makes the repair build trees for the synchronous reset and the scan enable, which reach thousands of flops. Signals route on M2 to M7 and clocks on M4 to M7 (``routing_layers.tcl``). Global routing derates M2 by 0.3, M3 by 0.25, M4 by 0.2, M5 by 0.15 and M6 and M7 by 0.1: the spine's horizontal buses bind on M2, M4 and M6, and M6 and M7 have no cell pins to leave room for. The func SDC is read with ``scan_en`` free, so the scan-enable tree is buffered and timed with the core clock.
+``groute.tcl`` counts, at each tenth of the die width, the global-route guides that cross a vertical cut on M2, M4 and M6 in the spine and on M6 in the bands over the engines, against the tracks that no supply strap covers at the cut. It prints one line a layer, and the pictures show M6 and M4 for every gcell at 50% of its capacity or more. Deratings of 0.45 on M2 and 0.35 on M4, which act on the spine alone because the engines block both layers, drew traffic onto the engines' M6 (up to 102 wires at a cut, against 23) but left 21 overflows, so they were not kept. With M6 and M7 not derated the buses move up from M2, whose worst tenth fell from 87% to 83% of its free tracks.
 
 Back end
 --------
@@ -163,7 +167,13 @@ Back end
 
 ``cts.tcl`` first splits every clock gate into copies of 16 registers each, placed among their registers, as the engine flow does. Without the split, the packer's entry gates each clocked about 160 registers through a subtree of their own, which the tree builder clocked 80 ps before the free registers at FF, and hold repair stopped at the buffer limit (RSZ-0060, 7,959 buffers).
 
-The engines' clock pins are then taken off the clock net, and the tree is built for the top's own registers alone, from LVT ``BUFx4``, ``BUFx8`` and ``BUFx12`` buffers with sink clustering. Left on the net, the engines went onto a macro tree of their own, which the builder started 310 ps to 339 ps after the root, and it delayed the top's registers to 697 ps to meet the engines' insertion delay, with 6,280 hold buffers. After the tree, a trunk of ``BUFx12`` buffers drives the engine pins: a root at the die's centre, one buffer for each half, and one for each column of engines between its north and south pins. The earlier side is then delayed by a chain of ``BUFx4`` at its root, one buffer at a time, until the mean arrival of the top's registers and that of the engines' flops (pin arrival plus the ``max_clock_tree_path`` of the engine's slow Liberty) agree within 12 ps at SS. The func SDC is then read again with ``::clock_tree_built`` set, so the port budgets count from the built tree. Setup is repaired with ``scan_en`` held at 0, as sign-off reads ``func``, and hold with ``scan_en`` free, so that the shift paths get their buffers, both with margins of 10 ps and 6 ps.
+The clock is then distributed by a trunk that the engines' clock pins and the top's registers share as far as each column of engines. A ``BUFx12`` beside the ``clk`` port drives one in the middle of the spine, which drives one for each half and one for each column, placed in the spine at the x of the column's engine pins. Each column buffer drives three branches. The first is a ``BUFx12`` for the column's two engines, which drives one ``BUFx12`` beside each engine pin. The other two are the roots of the trees for the registers nearest that column, one for the free registers and one for the clock gates. The tree builder builds only those roots and the nets behind the clock gates (``-clk_nets``), from LVT ``BUFx4``, ``BUFx8`` and ``BUFx12`` with sink clustering. Left with the engine pins on its net, it had put them on a macro tree of their own 310 ps to 339 ps after the root and delayed the top's registers to 697 ps, and without the list it buffers the trunk again. One buffer beside each engine pin keeps the pin's slew near 30 ps at SS, where one buffer for both pins of a column gave 77 ps.
+
+The branches are balanced at SS without derates. An engine branch counts its pin arrival plus the midpoint of the ``min_clock_tree_path`` and ``max_clock_tree_path`` of the engine's slow view, and a register branch counts the mean arrival of its registers. The latest branch of the first round is the target. Every branch more than half a buffer from it gains or loses ``BUFx4`` delay buffers ahead of its root, about 25 ps each, for up to five rounds. The delay buffers stand after the column buffer, so the trunk stays common to both levels, and the timer removes its variation from every path between an engine and the top's registers (clock reconvergence pessimism). Ports gain nothing from it. Their delays count from a reference register (``at_mean_arrival``), and OpenSTA removes no reconvergence pessimism between that register and the register or engine at the other end, so on port paths the derates act on the whole insertion delay of both ends. Only a shorter tree, in the top or in the engine, makes that smaller.
+
+After the tree the func SDC is read again with ``::clock_tree_built`` set, so that the port budgets count from the built tree. Electrical and hold repair read the repair view (``flow/ila_top/repair.sdc``, described with the constraints), so that the nets from ``scan_en`` to the split clock gates' ``SE`` pins are buffered and the shift paths get their hold buffers. Setup is repaired on the func SDC. The margins are 10 ps for setup and 6 ps for hold. The stage reports slack in func and in shift as sign-off reads them, the hold misses before their repair by endpoint pin, the slack through each group of engine pins, and the worst slew at the clock gates' ``SE`` pins in shift.
+
+``make clock-report`` (``scripts/clock_report.tcl``) reads the clock-tree database at SS and at FF, one corner per session, with the engine's view of that corner. It reports the arrival at each engine's clock pin, the engines' flops (pin plus the view's clock-tree path), the top's free and gated registers, and for each engine the part of its clock that it shares with the top's registers, up to the last common buffer. Arrivals are the midpoint of the early and late arrival, as the port budgets count them. It fails when the clock port drives registers, gates or engines itself, when an engine shares no buffer with the top's registers, and when the engine's view is missing or has no clock-tree path. ``make check-clock-report-case`` runs it on each of these faults (``tests/cases/clock_report/``) and expects each failure.
 
 ``route.tcl`` routes globally on M2 to M7 (clock on M4 to M7) with the derating of ``routing_layers.tcl``, repairs on the routed estimate and routes the moved nets again, into ``5_1_grt.odb``. Global routing is not timing driven (``-critical_nets_percentage 0``): timing-driven, it recomputed the whole top's parasitics and slack in every rip-up round and had not ended after 55 minutes. ``droute.tcl`` runs the detailed router on 8 threads. It is bounded (``-droute_end_iter 1``), because the first iteration of an unbounded run had reached only a fifth of the die after 16 minutes, and the engine's router had needed 21 passes and 2.5 hours. The bound counts from zero, so the router runs two iterations. The first, on the 181-row spine, took 39.7 minutes and left 18,109 violations, most of them end-of-line keep-outs and shorts on M2 to M4. What is left goes to ``5_2_route_drc.rpt`` and to sign-off. Half of the 5,777 violations that remain lie within 10 um of the west edge, by the column of 1,092 pins, where the grid's first two M5 pairs of the spine (x = 0.3 um and 5.7 um in ``pdn.tcl``) drop a V2-V3-V4 stack from every rail row under the pins and into their fan-out; further passes on the routed database did not reduce them (``runs/top_route.rst``), and the next pass keeps those stacks out of the spine's first 8 um and spreads the pins. ``finish.tcl`` fills every row with plain fillers of all three Vts, joins the new cells to the supplies, writes the database, the DEF and the netlist, extracts parasitics and reports the final timing. The make rule joins short wire ends (``scripts/def_join_ends.py``) and streams the GDS with the platform's ``def2stream.py``, a run-time copy of ``asap7.lyt`` in ``build/ila_top/stream/`` and the engine's ``6_final.gds`` as the engines' layout.
 
@@ -175,62 +185,66 @@ The func SDC holds the specification's clock, uncertainty, derates and port budg
 Results
 -------
 
-The figures below are from the placement and global route of the 141-row spine, against the first pass on the plan's 89-row spine. Both use the engine's placed abstract and the provisional engine Liberty view, and ideal clocks up to global route, so every timing figure at the engine's pins is an estimate. ``runs/top_spine.rst`` records the change.
+The figures below are from the placement and global route of the 155-row spine (``build/top_next``, six threads), against the 141-row spine that came before the first full pass. Both use the engine's placed abstract and the provisional engine Liberty view, and ideal clocks up to global route, so every timing figure at the engine's pins is an estimate. ``runs/top_floorplan_155.rst`` records the run, and ``runs/top_spine.rst`` the earlier ones.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Plan
-     - 89-row spine
      - 141-row spine
+     - 155-row spine
    * - cells after synthesis (engines left out)
      - 18,000
-     - 26,309
      - 26,385
+     - 26,372
    * - scan flops
      - 4,400
      - 5,317
-     - 5,317
+     - 5,313
    * - cells after placement (taps left out)
      -
-     - 31,583, 8.5% SLVT
      - 31,476, 10.3% SLVT
+     - 31,195, 9.3% SLVT
    * - cell area after placement
      -
-     - 4,439 um2, 3,483 um2 in the spine
      - 4,400 um2, 3,952 um2 in the spine
+     - 4,375 um2, 4,153 um2 in the spine
    * - spine utilization at placement
      - 53% after routing
-     - 63.6%
      - 45.5%
+     - 43.5% of 9,546 um2
    * - setup at SS, placement
      - -44 ps or better
-     - -58.9 ps worst, -636 ps total
      - +51.1 ps worst
-   * - issue loop at SS, placement
-     -
-     - +92.2 ps
-     - +109.9 ps
+     - +65.1 ps worst
    * - hold at FF, placement (ideal clock)
      -
-     - -5.1 ps worst
      - -5.1 ps worst, -7,757 ps total
+     - -5.1 ps worst, -7,351 ps total
    * - setup at SS, global route
      -
-     - -74.8 ps worst, -1,620 ps total
      - +8.5 ps worst
+     - +60.1 ps worst
    * - global-route overflow
      - 0
-     - 4,894
-     - 601 (M3 224, M7 129, M5 109, M6 75, M4 40, M2 24)
+     - 601
+     - 0
+   * - spine tracks in use at the worst tenth (M2, M4, M6)
+     -
+     - not counted
+     - 83%, 67%, 92%
+   * - M6 over the engines, 25 um beside the spine
+     -
+     - not counted
+     - at most 34 of 737 tracks (5%)
 
-The rest of the cell area (448 um2) is the cluster ports' buffers in the north and south bands and the buffers of the east and west pins in the edge columns. The worst placed path is now inside the packer (``u_txpack.read_pointer[0]`` to ``u_txpack.stage_word0[63]``, +51.1 ps). The pass-through stages sit at their edges, and no pass-through path is among the worst. The issue loop's worst path starts at ``u_eng7``'s ``iss_lookup_channel`` in the south-east engine and ends at ``u_issue.lookup_granted`` with 109.9 ps of slack, and the worst path through a grant register (``u_issue.grant_cfg[7]`` to ``u_issue.pending[14]``) has 235.6 ps. Hold is reported before the clock tree and against the provisional view's 10 ps hold at the engine pins.
+Hold is reported before the clock tree and against the provisional view's 10 ps hold at the engine pins.
 
 Congestion
 ^^^^^^^^^^
 
-Global routing on M2 to M7 leaves 601 overflowing tracks after ten rip-up rounds, with 17% of the routing resources in use. Of these, 524 lie beside and over the east ends of ``u_eng3`` and ``u_eng7`` (x above 205 um), most of them vertical on M3, M5 and M7, and 61 in the eastern tenth of the spine. The nets that cross them are the packer's and the receive parser's own nets, ``pcs_tx_data``, the pass-through bus arriving at the second stage and ``pt_out_data``. The rest of the spine has 13. ``build/ila_top/congestion.rpt`` lists every gcell, and the flow prints the overflow by region, by tenth of the width and by crossing net.
+Global routing on M2 to M7 ends with no overflow after three rip-up rounds, with 12.3% of the routing resources in use. M6 is the fullest layer in the spine, at 92% of its free tracks at 80% of the width, where the packer, the receive parser and the second pass-through stage sit, and M6 over the engines carries at most 34 wires beside the spine, which the M6 map shows over the north engines' edge in the east half. The spine has no layer to spare for the clock tree and the hold buffers, which come next, other than M6 over the engines. Where gcells overflow, ``congestion.rpt`` beside the database lists them, and the flow prints the overflow by region, by tenth of the width and by crossing net.
 
 .. list-table::
    :header-rows: 1
@@ -241,8 +255,8 @@ Global routing on M2 to M7 leaves 601 overflowing tracks after ten rip-up rounds
      - placed cells of the spine, with the registers of each unit highlighted: pass-through green, packer yellow, receive parser cyan, response route magenta, request path red, issue dark green, configuration purple, other cells grey
    * - ``runs/pictures/ila_top_congestion.png``
      - M6 gcells at 90% of their capacity or more after global routing, over the whole die
-
-The east end still holds the packer, the receive parser, the second pass-through stage and 774 pins, and a target density of 0.6, which would have spread it further west, made the global placer diverge (GPL-0305).
+   * - ``runs/pictures/ila_top_congestion_m6.png``, ``ila_top_congestion_m4.png``
+     - M6 and M4 gcells at 50% or more; the map counts supply straps and the engines' blockages as used, so the engines' M6 pairs show as full lines and M4 over the engines as full
 
 Back-end results
 ^^^^^^^^^^^^^^^^

@@ -5,16 +5,13 @@ link_design ila_top
 read_sdc $::env(SDC_FUNC)
 
 # die and rows
-# The spine was first sized at 141 rows, 1.15 times the scan netlist's cell area over 0.53 of the die width.
-# Its horizontal layers then bound: M6 stood at 90% or more over the spine after placement, and after the
-# clock tree and hold repair (54% of the spine in cells) global routing had not ended after 35 minutes.
-# The spine is therefore 181 rows, which gives its buses 28% more horizontal tracks. The die height follows
-# from the engines, the spine and the edge rows.
+# The spine is 155 rows, which would hold the first full pass's routed cells at 53%. With the engines and the
+# edge rows it gives the outline fixed at RTL freeze.
 # the outermost row on the north and south edges stays empty, because its rail would lie on the die edge where no via fits
 set row 0.27
 set edge 2.16
 set channel 4.32
-set spine_rows 181
+set spine_rows 155
 set spine [expr {$spine_rows * $row}]
 set engine_master [[ord::get_db] findMaster ila_engine]
 set engine_width [ord::dbu_to_microns [$engine_master getWidth]]
@@ -58,12 +55,20 @@ if {[llength $engines] != 8} {
 # The pieces in the columns beside the outer engines are removed too: every east and west pin faces the spine,
 # so they serve no port, and the placer had spilled 1,542 of the packer's and repair cells into the east
 # column, where global routing left most of its overflow.
+# A row that abuts an engine is removed as well, because its outer rail lies on the engine's edge, where the
+# engine's blockages leave no room for a via. The grid could then reach that rail only in the channels, and the
+# first spine row on it dropped 62 mV at the east end.
 cut_rows -halo_width_x 0 -halo_width_y 0
 set die_right [ord::microns_to_dbu $die_width]
 set column [ord::microns_to_dbu [expr {$edge + 0.01}]]
+set engine_edges {}
+foreach inst $engines {
+  lappend engine_edges [[$inst getBBox] yMin] [[$inst getBBox] yMax]
+}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {([$box xMin] > 0 && [$box xMax] < $die_right) || [$box dx] < $column} {
+  if {([$box xMin] > 0 && [$box xMax] < $die_right) || [$box dx] < $column
+      || [$box yMin] in $engine_edges || [$box yMax] in $engine_edges} {
     odb::dbRow_destroy $row
   }
 }
@@ -101,30 +106,41 @@ foreach inst $engines {
 }
 
 # east and west pins
-# each edge spreads its ports evenly over the free M4 and M6 tracks of the spine, in the order given,
-# so that no group funnels into a corner beside the outer engines
+# each edge spreads its ports over the M4 and M6 tracks of the spine in the order given, so that no group
+# funnels into a corner beside the outer engines. The ports are shared between the two layers by their track
+# counts and spread evenly over each, so that on the west edge no two pins of a layer lie on neighbouring
+# tracks and every fan-out wire has a free track beside it. The grid keeps its stacks and M6 straps out of the
+# spine's first and last 8 um (pdn.tcl), so these tracks are clear up to the first cells.
 proc spread_pins {ports x bottom top} {
-  set slots {}
+  set tracks {}
   foreach layer {M4 M6} {
     set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
     foreach y [$grid getGridY] {
       set y [ord::dbu_to_microns $y]
       if {$y > $bottom + 0.2 && $y < $top - 0.2} {
-        lappend slots [list $y $layer]
+        dict lappend tracks $layer $y
       }
     }
   }
-  set slots [lsort -real -index 0 $slots]
   set count [llength $ports]
-  if {$count > [llength $slots]} {
-    error "$count pins for [llength $slots] tracks"
+  set total [expr {[llength [dict get $tracks M4]] + [llength [dict get $tracks M6]]}]
+  if {$count > $total} {
+    error "$count pins for $total tracks"
   }
-  set index 0
-  foreach port $ports {
-    lassign [lindex $slots [expr {int(($index + 0.5) * [llength $slots] / $count)}]] y layer
+  set slots {}
+  set left $count
+  foreach layer {M4 M6} {
+    set layer_tracks [dict get $tracks $layer]
+    set share [expr {$layer eq "M6" ? $left : int(round(double($count) * [llength $layer_tracks] / $total))}]
+    for {set index 0} {$index < $share} {incr index} {
+      lappend slots [list [lindex $layer_tracks [expr {int(($index + 0.5) * [llength $layer_tracks] / $share)}]] $layer]
+    }
+    set left [expr {$left - $share}]
+  }
+  foreach port $ports slot [lsort -real -index 0 $slots] {
+    lassign $slot y layer
     set width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
     place_pin -pin_name $port -layer $layer -location "$x $y" -pin_size "0.192 $width" -force_to_die_boundary
-    incr index
   }
 }
 proc port_names {pattern} {

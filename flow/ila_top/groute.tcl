@@ -7,6 +7,7 @@ set dir [file dirname $::env(OUTPUT)]
 # global route
 # on the first-cut spine thirty rip-up rounds took over 25 minutes without converging, so the rounds are bounded
 source flow/ila_top/routing_layers.tcl
+file delete -force $dir/congestion.rpt
 global_route -allow_congestion -congestion_iterations 10 -verbose \
   -congestion_report_file $dir/congestion.rpt
 write_db $::env(OUTPUT)
@@ -27,9 +28,10 @@ foreach inst [$block getInsts] {
     set spine_top [expr {max($spine_top, [ord::dbu_to_microns [$box yMin]])}]
   }
 }
-set file [open $dir/congestion.rpt]
+# the router writes no report when nothing overflows
 set overflow {}
 set crossing {}
+set file [open [expr {[file exists $dir/congestion.rpt] ? "$dir/congestion.rpt" : "/dev/null"}]]
 while {[gets $file line] >= 0} {
   if {[regexp {^violation type: (\S+)} $line -> direction]} continue
   if {[regexp {srcs: (.*)} $line -> sources]} continue
@@ -48,6 +50,9 @@ while {[gets $file line] >= 0} {
   }
 }
 close $file
+if {[dict size $overflow] == 0} {
+  puts "report overflow: none"
+}
 foreach key [lsort [dict keys $overflow]] {
   puts "report overflow $key: [dict get $overflow $key]"
 }
@@ -89,7 +94,100 @@ gui::set_display_controls "Instances/*" visible false
 gui::set_display_controls "Instances/Macro" visible true
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 gui::set_heatmap Routing Layer M6
+gui::set_heatmap Routing rebuild
 gui::set_heatmap Routing DisplayMin 90
 gui::set_heatmap Routing ShowLegend 1
 save_image -area $die_area -width 300 $pictures/ila_top_congestion.png
+
+# tracks across the spine
+# Each cut is a vertical line at a tenth of the die width. Every guide of a net that crosses the cut on a
+# horizontal layer counts as one wire there, and a track is free unless a supply shape covers it at the cut.
+# The bands are the engine rows' first 25 um beside the spine, where the top routes over the engines on M6.
+set tech [ord::get_db_tech]
+set width [ord::dbu_to_microns [$die dx]]
+set regions [list spine $spine_bottom $spine_top "over the engines" [expr {$spine_bottom - 25}] [expr {$spine_top + 25}]]
+set supplies {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} continue
+      dict lappend supplies [[$shape getTechLayer] getName] [list [ord::dbu_to_microns [$shape xMin]] \
+        [ord::dbu_to_microns [$shape yMin]] [ord::dbu_to_microns [$shape xMax]] [ord::dbu_to_microns [$shape yMax]]]
+    }
+  }
+}
+set cuts {}
+for {set tenth 1} {$tenth < 10} {incr tenth} {
+  lappend cuts [expr {$tenth * $width / 10}]
+}
+set wires {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  foreach guide [$net getGuides] {
+    set layer [[$guide getLayer] getName]
+    if {$layer ni {M2 M4 M6}} continue
+    set box [$guide getBox]
+    set x0 [ord::dbu_to_microns [$box xMin]]
+    set x1 [ord::dbu_to_microns [$box xMax]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    foreach cut $cuts {
+      if {$x0 < $cut && $x1 > $cut} {
+        dict incr wires "$layer $y $cut"
+      }
+    }
+  }
+}
+if {[dict size $wires] == 0} {
+  error "no global-route guide crosses a cut of the spine"
+}
+foreach {region bottom top} $regions {
+  foreach layer [expr {$region eq "spine" ? {M2 M4 M6} : {M6}}] {
+    set spacing [ord::dbu_to_microns [[$tech findLayer $layer] getSpacing]]
+    set tracks {}
+    foreach y [[$block findTrackGrid [$tech findLayer $layer]] getGridY] {
+      set y [ord::dbu_to_microns $y]
+      if {$y > $bottom && $y < $top && ($region eq "spine" || $y < $spine_bottom || $y > $spine_top)} {
+        lappend tracks $y
+      }
+    }
+    set line {}
+    set worst 0.0
+    foreach cut $cuts {
+      set free 0
+      foreach y $tracks {
+        set blocked 0
+        if {[dict exists $supplies $layer]} {
+          foreach shape [dict get $supplies $layer] {
+            lassign $shape sx0 sy0 sx1 sy1
+            if {$sx0 <= $cut && $sx1 >= $cut && $y > $sy0 - $spacing && $y < $sy1 + $spacing} {
+              set blocked 1
+              break
+            }
+          }
+        }
+        if {!$blocked} { incr free }
+      }
+      set used 0
+      dict for {key count} $wires {
+        lassign $key wire_layer y wire_cut
+        if {$wire_layer eq $layer && $wire_cut == $cut && $y > $bottom && $y < $top
+            && ($region eq "spine" || $y < $spine_bottom || $y > $spine_top)} {
+          incr used $count
+        }
+      }
+      lappend line "$used/$free"
+      set worst [expr {max($worst, 100.0 * $used / max($free, 1))}]
+    }
+    puts [format "report tracks %s %s, wires/free tracks at each tenth of the width: %s (worst %.0f %%)" \
+      $layer $region [join $line " "] $worst]
+  }
+}
+
+# the map counts supply straps as used, so the engines' M6 pairs show as full lines
+foreach layer {M6 M4} {
+  gui::set_heatmap Routing Layer $layer
+  gui::set_heatmap Routing rebuild
+  gui::set_heatmap Routing DisplayMin 50
+  save_image -area $die_area -width 300 $pictures/ila_top_congestion_[string tolower $layer].png
+}
 exit

@@ -33,7 +33,14 @@ foreach inst [$block getInsts] {
 # between its flop and its pin. Left to the placer, the stages slide along the bus, and the busy east end
 # pushed the second stage up to 100 um away from pt_out_data. They are held during global placement
 # and legalized with the rest.
-set spine_rows [expr {($spine_top - $spine_bottom) / [ord::microns_to_dbu 0.27]}]
+set spine_rows {}
+foreach row [$block getRows] {
+  set y [[$row getBBox] yMin]
+  if {$y >= $spine_bottom && $y < $spine_top && $y ni $spine_rows} {
+    lappend spine_rows $y
+  }
+}
+set spine_rows [lsort -integer $spine_rows]
 set margin [ord::microns_to_dbu 0.432]
 set pass_cells {}
 foreach {stage port east} {u_pass.west_stage pt_in_data 0 u_pass.pt_out_data pt_out_data 1} {
@@ -55,8 +62,8 @@ foreach {stage port east} {u_pass.west_stage pt_in_data 0 u_pass.pt_out_data pt_
   set index 0
   foreach entry [lsort -integer -index 0 $bits] {
     lassign $entry -> flop buffer
-    set row [expr {$index * $spine_rows / 512}]
-    set y [expr {$spine_bottom + $row * [ord::microns_to_dbu 0.27]}]
+    set row [expr {$index * [llength $spine_rows] / 512}]
+    set y [lindex $spine_rows $row]
     set slot [expr {[dict exists $used $row] ? [dict get $used $row] : 0}]
     set flop_width [[$flop getMaster] getWidth]
     set buffer_width [[$buffer getMaster] getWidth]
