@@ -13,9 +13,19 @@ name = ["rst_n", "iss_grant_*", "rsp_*", "cfg_timeout*", "tmo_hold", "scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.400]
 
-# spine outputs, captured by top registers
+# spine outputs, captured by top registers, by what the top does after the pin (doc/constraints.rst)
 [[timing.port]]
-name = ["iss_lookup_*", "iss_cfg_valid", "iss_req_*", "crd_*", "evt_*", "scan_out*"]
+name = ["iss_lookup_*", "iss_cfg_valid"]
+modes = ["func"]
+output_ns = [0.0, 0.640]
+
+[[timing.port]]
+name = ["iss_req_*"]
+modes = ["func"]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["crd_*", "evt_*", "scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.600]
 
