@@ -9,16 +9,15 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the sram and the engine abstract have one timing view each, so they get twice the margin
-set single_view [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */ila_engine}]
+# The srams have one typical view, so they get twice the margin. The engine has a view of its own at each
+# corner, written without derates, so it takes the common 5% like any other cell.
+set single_view [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 set_timing_derate -early 0.90 -cell_delay $single_view
 set_timing_derate -late 1.10 -cell_delay $single_view
 
 # test
-# the chains shift in this mode, so sign-off holds scan_en high; the flow leaves it free
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  set_case_analysis 1 [get_ports scan_en]
-}
+# scan_en is high while the chains shift, so every chain shifts and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]
 
 # drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]

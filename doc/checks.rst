@@ -65,7 +65,7 @@ Scan shift
 Flat timing
 ^^^^^^^^^^^
 
-``scripts/flat_timing.tcl`` runs in OpenSTA, one session per mode and corner as at sign-off, on two threads, with ``FLAT_JOBS`` sessions side by side (four by default). It reads the kit's Liberty of that corner, both final netlists, the top's SPEF and the engine's SPEF once per instance (``read_spef -path u_eng<i>``), then the top's SDC of the mode with ``SIGNOFF_MODE`` set and clocks propagated. The SDC derates the engine abstract by 10% because it has one timing view. In flat timing the engine is gates, so the script sets the common 5% on all cells again and keeps 10% on the SRAMs. The table puts the flat slack beside each level's own figure from its ``report.json``.
+``scripts/flat_timing.tcl`` runs in OpenSTA, one session per mode and corner as at sign-off, on two threads, with ``FLAT_JOBS`` sessions side by side (four by default). It reads the kit's Liberty of that corner, both final netlists, the top's SPEF and the engine's SPEF once per instance (``read_spef -path u_eng<i>``), then the top's SDC of the mode with ``SIGNOFF_MODE`` set and clocks propagated. In flat timing the engine is gates, so the script sets the common 5% on all cells again and keeps 10% on the SRAMs. The table puts the flat slack beside each level's own figure from its ``report.json``.
 
 The top's port budgets count from the register nearest the mean clock arrival at the top's own registers, as at the top's sign-off. There the engines are abstracts, and ``at_mean_arrival`` of the sign-off's SDC helper leaves block instances out of the mean. In a flat session the engines are gates, so the helper would also count their flops and SRAMs, whose clock arrives earlier than the top's, and every input budget would start that much earlier. This gave hold misses at ``pcs_rx_data`` and ``pt_in_data`` that the top's own run does not have (-21.0 ps at FF in ``func``, ``make signoff`` at commit ``81af667``). The script therefore reads the top's SDC with ``at_mean_arrival clk`` replaced by its own ``top_mean_arrival clk``. That procedure takes the helper's register latencies, keeps the registers outside the ``u_eng<i>`` instances, and picks the one nearest their mean as the helper does. The SDC must call ``at_mean_arrival clk`` exactly once, else the run stops. Each log gives the reference register, the mean over the top's registers and the mean over all registers, and the check fails when a log lacks that line.
 

@@ -96,7 +96,7 @@ An output's budget is the time that the top takes after the engine's pin before 
      - 339 ps or less
      - 600 ps
 
-The request words go straight into the transmit slots, so they have time to spare at the top, and their budget is 300 ps, 71 ps above the top's need. The lookup outputs run through the issue logic into ``u_issue.pending``, and the top missed them by 60.5 ps in that run. On the worst path (``u_eng3`` into ``u_issue.pending[8]``) the derating of the clock branches and of the engine's arc alone takes about 80 ps, because the engine's clock (261 ps to its pin) and the top's registers' clock (519 ps) share nothing but the port: 12 ps on the engine's branch, 27 ps on the registers' branch and 41 ps on the engine's 446 ps arc, which the top's SDC derates by 1.10. The engine takes 40 ps of that at 640 ps, which its 36.6 ps of slack nearly covers. The rest is the top's clock tree's to recover, and flat timing judges the sum. The credit and event outputs keep 600 ps, since both levels have room there.
+The request words go straight into the transmit slots, so they have time to spare at the top, and their budget is 300 ps, 71 ps above the top's need. The lookup outputs run through the issue logic into ``u_issue.pending``, and the top missed them by 60.5 ps in that run. On the worst path (``u_eng3`` into ``u_issue.pending[8]``) the derating of the clock branches and of the engine's arc alone takes about 80 ps, because the engine's clock (261 ps to its pin) and the top's registers' clock (519 ps) share nothing but the port: 12 ps on the engine's branch, 27 ps on the registers' branch and 41 ps on the engine's 446 ps arc, which the top's SDC then derated by 1.10. The top now derates the engine by the common 1.05, since the engine has a view of its own at each corner (Top constraints below). The engine takes 40 ps of that at 640 ps, which its 36.6 ps of slack nearly covers. The rest is the top's clock tree's to recover, and flat timing judges the sum. The credit and event outputs keep 600 ps, since both levels have room there.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +151,90 @@ Exceptions
      - The SRAMs have one typical view, so the derate covers the corners that the view lacks.
 
 There is no false path, multicycle path or clock group in either mode. The placement flow removes the func case analysis on ``scan_en`` after reading the SDC and times the enable from the clock edge, so that its fan-out is buffered and the shift paths are repaired with the functional ones.
+
+Top constraints
+===============
+
+The top ``ila_top`` has the same clock port ``clk`` and the same two modes as the engine, each in an SDC of its own in ``constraints/``. Sign-off reads these two files, and they are the SDC handed to integration. Every port delay counts from the mean clock arrival at the top's own registers (``at_mean_arrival clk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - File
+     - Clock
+     - Period
+     - Uncertainty (setup, hold)
+     - ``scan_en``
+   * - func
+     - ``ila_top.func.sdc``
+     - ``clk``
+     - 888.8 ps
+     - 27 ps, 8 ps
+     - held at 0
+   * - shift
+     - ``ila_top.shift.sdc``
+     - ``clk``
+     - 10 ns
+     - 27 ps, 8 ps
+     - held at 1
+
+Derates
+-------
+
+Cells and nets are derated by 0.95 early and 1.05 late in both modes, and the two SRAM masters by 0.90 and 1.10 because they have one typical view. The engine instances take the common 0.95 and 1.05 like any other cell. The engine has a view of its own at SS, TT and FF, which ``write_timing_model`` writes without the engine's derates. A view written from the routed engine with ``set_timing_derate`` and one written without it are identical, and their ``max_clock_tree_path`` equals the engine's latency without derates (``runs/top_clock_shared_trunk.rst``), so the top's derate is the only one on the engine's arcs.
+
+Port budgets
+------------
+
+Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output is loaded with 10 fF. The minimum delays are 0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - func (max)
+     - shift (max)
+   * - ``pcs_*``
+     - 310 ps
+     - 4,000 ps
+   * - ``clu<i>_*``
+     - 400 ps
+     - 4,000 ps
+   * - ``pt_in_data``, ``pt_out_data``
+     - 445 ps
+     - 4,000 ps
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 89 ps
+     - 4,000 ps
+
+The scan ports are idle in func, and 10% of the period leaves the scan-enable tree room to span the die. In shift the functional ports hold still, and 40% of the 10 ns period leaves 2 ns for the paths through the port buffers. These budgets lie outside the specification's limits, so ``signoff/ila_top.ports.toml`` states them for sign-off. ``rst_n`` is asynchronous and reaches only the first flop of the synchronizer in ``top_reset``. It is bounded to one core period in both modes and has no hold check.
+
+Repair view
+-----------
+
+The flow needs ``scan_en`` free where it repairs. Electrical repair must buffer the enable's nets, which reach every scan flop and the clock gates' ``SE`` pins, and hold repair must see the shift paths (``QN`` to ``SI``). The func SDC holds ``scan_en`` at 0, so those nets and paths are constant in it. For electrical and hold repair the flow therefore reads ``flow/ila_top/repair.sdc``, which reads the func SDC and removes the case analysis on ``scan_en``. The enable is then timed with the func port budget like any other input, and hold, which does not depend on the period, is repaired for the shift paths together with the functional ones. Setup is repaired on the func SDC as sign-off reads it, because with ``scan_en`` free the engines' test-enable arcs would take the repair's effort against the 888.8 ps clock. Sign-off never reads the repair view.
+
+Exceptions
+^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Exception
+     - Reason
+   * - func
+     - ``set_case_analysis 0 [get_ports scan_en]``
+     - The scan enable is low in functional operation, so the scan multiplexers and the clock-gate test enables are static.
+   * - shift
+     - ``set_case_analysis 1 [get_ports scan_en]``
+     - The scan enable is high through shift, so every chain shifts and every clock gate is open.
+   * - both
+     - SRAM cell derate of 0.90 and 1.10
+     - The SRAMs have one typical view, so the derate covers the corners that the view lacks.
+   * - both
+     - ``set_max_delay 888.8 -ignore_clock_latency`` and ``set_false_path -hold`` from ``rst_n``
+     - ``rst_n`` is asynchronous to ``clk`` and reaches only the synchronizer's first flop.
+
+There is no multicycle path or clock group in either mode.

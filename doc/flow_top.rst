@@ -127,7 +127,7 @@ The grid stage builds the top's grid and the bumps' feed points. M8 and M9 are d
 Placement
 ---------
 
-``place.tcl`` puts a BUFx2 on every port. It then sets the two pass-through stages with their port buffers into strips at their own edges of the spine, each flop between its buffer and its pin and in the order of the pins, three or four pairs to a row, within 7.8 um of the edge. They are held during global placement and legalized with the rest. Left to the placer, the second stage slid west along the bus, because its flops have only one connection on each side, and the busy east end pushed them up to 100 um from ``pt_out_data``. Global placement is timing and routability driven at a target density of 0.7, and it is followed by repair of slew, capacitance and setup, legalization and ``global_connect`` for the new buffers. A fanout limit of 24 makes the repair build trees for the synchronous reset and the scan enable, which reach thousands of flops. Signals route on M2 to M7 and clocks on M4 to M7 (``routing_layers.tcl``). Global routing derates M2 by 0.3, M3 by 0.25, M4 by 0.2 and M5 by 0.15, and M6 and M7 not at all, because they have no cell pins to leave room for (Spine routing). The func SDC is read with ``scan_en`` free, so the scan-enable tree is buffered and timed with the core clock.
+``place.tcl`` puts a BUFx2 on every port. It then sets the two pass-through stages with their port buffers into strips at their own edges of the spine, each flop between its buffer and its pin and in the order of the pins, three or four pairs to a row, within 7.8 um of the edge. They are held during global placement and legalized with the rest. Left to the placer, the second stage slid west along the bus, because its flops have only one connection on each side, and the busy east end pushed them up to 100 um from ``pt_out_data``. Global placement is timing and routability driven at a target density of 0.7, and it is followed by repair of slew, capacitance and setup, legalization and ``global_connect`` for the new buffers. A fanout limit of 24 makes the repair build trees for the synchronous reset and the scan enable, which reach thousands of flops. Signals route on M2 to M7 and clocks on M4 to M7 (``routing_layers.tcl``). Global routing derates M2 by 0.3, M3 by 0.25, M4 by 0.2 and M5 by 0.15, and M6 and M7 not at all, because they have no cell pins to leave room for (Spine routing). Placement reads the repair view (``flow/ila_top/repair.sdc``), which leaves ``scan_en`` free, so the scan-enable tree is buffered and timed with the core clock.
 
 Spine routing
 -------------
@@ -169,7 +169,7 @@ Back end
 
 The clock is then distributed by a trunk that the engines' clock pins and the top's registers share as far as each column of engines. A ``BUFx12`` beside the ``clk`` port drives one in the middle of the spine, which drives one for each half and one for each column, placed in the spine at the x of the column's engine pins. Each column buffer drives three branches. The first is a ``BUFx12`` for the column's two engines, which drives one ``BUFx12`` beside each engine pin. The other two are the roots of the trees for the registers nearest that column, one for the free registers and one for the clock gates. The tree builder builds only those roots and the nets behind the clock gates (``-clk_nets``), from LVT ``BUFx4``, ``BUFx8`` and ``BUFx12`` with sink clustering. Left with the engine pins on its net, it had put them on a macro tree of their own 310 ps to 339 ps after the root and delayed the top's registers to 697 ps, and without the list it buffers the trunk again. One buffer beside each engine pin keeps the pin's slew near 30 ps at SS, where one buffer for both pins of a column gave 77 ps.
 
-The branches are balanced at SS without derates. An engine branch counts its pin arrival plus the midpoint of the ``min_clock_tree_path`` and ``max_clock_tree_path`` of the engine's slow view, and a register branch counts the mean arrival of its registers. The latest branch of the first round is the target. Every branch more than half a buffer from it gains or loses ``BUFx4`` delay buffers ahead of its root, about 25 ps each, for up to five rounds. The delay buffers stand after the column buffer, so the trunk stays common to both levels, and the timer removes its variation from every path between an engine and the top's registers (clock reconvergence pessimism). Ports gain nothing from it. Their delays count from a reference register (``at_mean_arrival``), and OpenSTA removes no reconvergence pessimism between that register and the register or engine at the other end, so on port paths the derates act on the whole insertion delay of both ends. Only a shorter tree, in the top or in the engine, makes that smaller.
+The branches are balanced at SS without derates. An engine branch counts its pin arrival plus the midpoint of the ``min_clock_tree_path`` and ``max_clock_tree_path`` of the engine's slow view, and a register branch counts the mean arrival of its registers. The latest branch of the first round is the target. Every branch more than half a buffer from it gains or loses ``BUFx4`` delay buffers ahead of its root, about 25 ps each, for up to five rounds. The delay buffers stand after the column buffer, so the trunk stays common to both levels, and the timer removes its variation from every path between an engine and the top's registers (clock reconvergence pessimism). Ports gain nothing from it. Their delays count from a reference register (``at_mean_arrival``), and OpenSTA removes no reconvergence pessimism between that register and the register or engine at the other end, so on port paths the derates act on the whole insertion delay of both ends. Only a shorter tree, in the top or in the engine, makes that smaller. On the 155-row top with the engine's own views, the engines' flops and the top's registers meet within 2.5 ps at SS and 7.7 ps at FF, and each engine shares 183 ps to 186 ps of its clock with the top's registers at SS (``runs/top_clock_shared_trunk.rst``).
 
 After the tree the func SDC is read again with ``::clock_tree_built`` set, so that the port budgets count from the built tree. Electrical and hold repair read the repair view (``flow/ila_top/repair.sdc``, described with the constraints), so that the nets from ``scan_en`` to the split clock gates' ``SE`` pins are buffered and the shift paths get their hold buffers. Setup is repaired on the func SDC. The margins are 10 ps for setup and 6 ps for hold. The stage reports slack in func and in shift as sign-off reads them, the hold misses before their repair by endpoint pin, the slack through each group of engine pins, and the worst slew at the clock gates' ``SE`` pins in shift.
 
@@ -180,7 +180,7 @@ After the tree the func SDC is read again with ``::clock_tree_built`` set, so th
 Constraints
 -----------
 
-The func SDC holds the specification's clock, uncertainty, derates and port budgets. ``scan_en`` is held low by case analysis only in sign-off, because the flow must repair the shift paths too. The scan ports are idle in func and get 89 ps (10% of the period) each way, so the scan-enable tree can span the die. In shift the clock is 10 ns. Scan ports get 4,000 ps each way (40% of the period), which leaves 2 ns for the paths through the port buffers, and the functional ports get the same budget, since they hold still while the chains shift. ``scan_en`` is held high by case analysis in sign-off. These budgets lie outside the specification's limits, so ``signoff/ila_top.ports.toml`` states them for sign-off, and the integrator includes it beside the limits. ``rst_n`` reaches only the synchronizer's first flop in both modes. It is bounded to one core period by ``set_max_delay -ignore_clock_latency`` and has no hold check.
+The two SDC files of the top, ``constraints/ila_top.func.sdc`` and ``constraints/ila_top.shift.sdc``, hold the specification's clock, uncertainty, derates and port budgets, and each holds ``scan_en`` at its mode's value. The flow reads ``flow/ila_top/repair.sdc`` beside them for electrical and hold repair. The top's part of ``doc/constraints.rst`` gives their figures and the reason for each exception.
 
 Results
 -------

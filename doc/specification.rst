@@ -175,7 +175,7 @@ An engine completes at most one transaction every two cycles, because each trans
 Clocking
 --------
 
-The block has one clock port, ``clk``, and one SDC clock of that name in both modes. In ``func`` the period is 888.8 ps. In ``shift`` the chip's clock controller drives the 100 MHz tester clock onto the same port (10 ns), asynchronous to the core clock. The two clocks do not meet inside the block. Uncertainty is 27 ps for setup and 8 ps for hold in both modes. Cells and nets are derated by 5% early and late. The SRAMs are derated by 10%, because their Liberty has one timing view, and so is the engine abstract at the top. Setup is signed off at SS, 0.63 V and 100 C, and hold at SS and FF.
+The block has one clock port, ``clk``, and one SDC clock of that name in both modes. In ``func`` the period is 888.8 ps. In ``shift`` the chip's clock controller drives the 100 MHz tester clock onto the same port (10 ns), asynchronous to the core clock. The two clocks do not meet inside the block. Uncertainty is 27 ps for setup and 8 ps for hold in both modes. Cells and nets are derated by 5% early and late. The SRAMs are derated by 10%, because their Liberty has one timing view. The engine has a view at each corner and takes the common 5% at the top. Setup is signed off at SS, 0.63 V and 100 C, and hold at SS and FF.
 
 After setup uncertainty a register-to-register path has 861.8 ps. The top's port budgets leave 551.8 ps inside the block at the PCS ports (310 ps outside), 461.8 ps at the cluster ports (400 ps) and 416.8 ps at the pass-through ports (445 ps). The pass-through bus has one full period from the west stage to the east stage, about 220 um of wire.
 

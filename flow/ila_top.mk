@@ -27,6 +27,9 @@ export ENGINE_LEF
 TOP_PLACE_LIBS = ENGINE_LIB_SLOW=$(ENGINE_LIB_PROVISIONAL) ENGINE_LIB_FAST=$(ENGINE_LIB_PROVISIONAL)
 TOP_FINAL_LIBS = ENGINE_LIB_SLOW=$(ENGINE_LIB_SLOW) ENGINE_LIB_FAST=$(ENGINE_LIB_FAST)
 export SDC_FUNC := constraints/ila_top.func.sdc
+# the flow's own view for electrical and hold repair, with scan_en free, which sign-off never reads
+export SDC_REPAIR := $(TOP_FLOW)/repair.sdc
+export SDC_SHIFT := constraints/ila_top.shift.sdc
 
 .PHONY: top-synth top-floorplan top-scan top-pdn top-place top-groute top-check top-check-faults
 top-synth: $(TOP_BUILD)/1_synth.v
@@ -82,7 +85,7 @@ $(TOP_BUILD)/2_3_pdn.odb: $(TOP_BUILD)/pdn.stamp
 
 # placement
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/2_3_pdn.odb FORCE
-	@scripts/stamp.sh $@ $(TOP_BUILD)/2_3_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_SCRIPTS) $(SDC_FUNC)
+	@scripts/stamp.sh $@ $(TOP_BUILD)/2_3_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_SCRIPTS) $(SDC_FUNC) $(SDC_REPAIR)
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.stamp
 	$(TOP_PLACE_LIBS) INPUT=$(TOP_BUILD)/2_3_pdn.odb OUTPUT=$@ $(call TOP_OPENROAD,place,3_place)
@@ -117,11 +120,12 @@ top-check-faults: $(TOP_BUILD)/3_place.odb
 FORCE:
 
 # back end
-.PHONY: top-stitch top-cts top-groute-final top-route top-finish
+.PHONY: top-stitch top-cts top-groute-final top-route top-eco top-finish
 top-stitch: $(TOP_BUILD)/3_stitch.odb
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-groute-final: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_route.odb
+top-eco: $(TOP_BUILD)/5_3_eco.odb
 top-finish: $(TOP_BUILD)/6_final.gds
 
 TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7
@@ -138,14 +142,14 @@ $(TOP_BUILD)/3_stitch.odb: $(TOP_BUILD)/stitch.stamp
 	@grep "^chain" $(TOP_BUILD)/3_stitch.log
 
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/3_stitch.odb $(filter $(TOP_BUILD)/%,$(TOP_SIGNOFF_VIEWS)) FORCE
-	@scripts/stamp.sh $@ $(TOP_BUILD)/3_stitch.odb $(TOP_FLOW)/cts.tcl $(TOP_SCRIPTS) $(SDC_FUNC) $(TOP_SIGNOFF_VIEWS)
+	@scripts/stamp.sh $@ $(TOP_BUILD)/3_stitch.odb $(TOP_FLOW)/cts.tcl $(TOP_SCRIPTS) $(SDC_FUNC) $(SDC_REPAIR) $(SDC_SHIFT) $(TOP_SIGNOFF_VIEWS)
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.stamp
 	$(TOP_FINAL_LIBS) INPUT=$(TOP_BUILD)/3_stitch.odb OUTPUT=$@ $(call TOP_OPENROAD,cts,4_cts)
 	@grep "^report" $(TOP_BUILD)/4_cts.log
 
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/4_cts.odb FORCE
-	@scripts/stamp.sh $@ $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/routing_layers.tcl $(TOP_SCRIPTS) $(SDC_FUNC)
+	@scripts/stamp.sh $@ $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/routing_layers.tcl $(TOP_SCRIPTS) $(SDC_FUNC) $(SDC_REPAIR)
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/route.stamp
 	$(TOP_FINAL_LIBS) INPUT=$(TOP_BUILD)/4_cts.odb OUTPUT=$@ $(call TOP_OPENROAD,route,5_1_grt)
@@ -158,14 +162,24 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/droute.stamp
 	$(TOP_FINAL_LIBS) INPUT=$(TOP_BUILD)/5_1_grt.odb OUTPUT=$@ $(call TOP_OPENROAD,droute,5_route)
 	@grep -E "^report|Total wire length =|Number of violations" $(TOP_BUILD)/5_route.log
 
-$(TOP_BUILD)/finish.stamp: $(TOP_BUILD)/5_route.odb $(ENGINE_GDS) $(ENGINE_LEF_ROUTED) FORCE
-	@scripts/stamp.sh $@ $(TOP_BUILD)/5_route.odb $(TOP_FLOW)/finish.tcl $(TOP_SCRIPTS) $(SDC_FUNC) $(ENGINE_GDS) $(ENGINE_LEF_ROUTED) scripts/def_join_ends.py
+# extraction and timing on the routed database, and repair with routing of the changed nets where it misses;
+# an unchanged database is a copy, which keeps the routed database's date, so the target is touched
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/5_route.odb FORCE
+	@scripts/stamp.sh $@ $(TOP_BUILD)/5_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/routing_layers.tcl $(TOP_SCRIPTS) $(SDC_FUNC) $(TOP_SIGNOFF_VIEWS)
+
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/eco.stamp
+	$(TOP_FINAL_LIBS) INPUT=$(TOP_BUILD)/5_route.odb OUTPUT=$@ $(call TOP_OPENROAD,eco,5_3_eco)
+	@touch $@
+	@grep -E "^report" $(TOP_BUILD)/5_3_eco.log
+
+$(TOP_BUILD)/finish.stamp: $(TOP_BUILD)/5_3_eco.odb $(ENGINE_GDS) $(ENGINE_LEF_ROUTED) FORCE
+	@scripts/stamp.sh $@ $(TOP_BUILD)/5_3_eco.odb $(TOP_FLOW)/finish.tcl $(TOP_SCRIPTS) $(SDC_FUNC) $(ENGINE_GDS) $(ENGINE_LEF_ROUTED) scripts/def_join_ends.py
 
 # the .lyt finds its LEFs from the DEF's folder, so the run-time copy is written there with relative paths, in a
 # folder of its own, since KLayout also reads every LEF beside the DEF. The SRAMs inside the engines have no
 # layout (GDS_ALLOW_EMPTY).
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/finish.stamp
-	$(TOP_FINAL_LIBS) INPUT=$(TOP_BUILD)/5_route.odb OUTPUT=$(TOP_BUILD)/6_final.odb $(call TOP_OPENROAD,finish,6_final)
+	$(TOP_FINAL_LIBS) INPUT=$(TOP_BUILD)/5_3_eco.odb OUTPUT=$(TOP_BUILD)/6_final.odb $(call TOP_OPENROAD,finish,6_final)
 	mkdir -p $(TOP_BUILD)/stream
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(TOP_BUILD)/stream/klayout.lyt --lef-files $(TOP_CELL_LEFS) $(ENGINE_LEF_ROUTED) --reference-dir $(TOP_BUILD)/stream

@@ -1,6 +1,7 @@
 source flow/ila_top/libraries.tcl
 read_db $::env(INPUT)
-read_sdc $::env(SDC_FUNC)
+# the repair view leaves scan_en free, so that repair builds the enable's tree and times it with the core clock
+read_sdc $::env(SDC_REPAIR)
 source flow/common/parasitics.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 

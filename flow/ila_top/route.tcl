@@ -8,14 +8,21 @@ set_max_fanout 24 [current_design]
 set dir [file dirname $::env(OUTPUT)]
 set start [clock seconds]
 
+# slack as sign-off reads func, and hold in the repair view, which adds the shift paths
+proc slack {stage check side corner} {
+  puts "report $stage $check $corner: worst [format %.1f [sta::worst_slack -corner $corner -$side]] ps, total [format %.1f [sta::total_negative_slack -corner $corner -$side]] ps"
+}
+
 proc report_stage {stage} {
+  read_sdc $::env(SDC_FUNC)
+  estimate_parasitics -global_routing
   foreach corner {ss ff} {
-    foreach {check side} {setup max hold min} {
-      if {$check eq "setup"} { set_case_analysis 0 [get_ports scan_en] }
-      puts "report $stage $check $corner: worst [format %.1f [sta::worst_slack -corner $corner -$side]] ps, total [format %.1f [sta::total_negative_slack -corner $corner -$side]] ps"
-      if {$check eq "setup"} { unset_case_analysis [get_ports scan_en] }
-    }
+    slack $stage setup max $corner
+    slack $stage hold min $corner
   }
+  read_sdc $::env(SDC_REPAIR)
+  estimate_parasitics -global_routing
+  slack $stage "hold with scan_en free" min ff
   puts "report $stage run time: [expr {[clock seconds] - $::start}] s"
 }
 
@@ -30,11 +37,14 @@ estimate_parasitics -global_routing
 report_stage "global route"
 
 # repair on the routed estimate, then route the moved nets again
+# Electrical and hold repair read the repair view, with scan_en free, so that its nets and the shift paths
+# count. Setup is repaired on func as sign-off reads it.
 repair_design -slew_margin 10 -cap_margin 10
-# setup with scan_en held low as sign-off reads func, hold with it free so that the shift paths count
-set_case_analysis 0 [get_ports scan_en]
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
-unset_case_analysis [get_ports scan_en]
+read_sdc $::env(SDC_REPAIR)
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 6
 global_route -start_incremental
 detailed_placement
