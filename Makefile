@@ -12,6 +12,8 @@ include flow/ila_engine.mk
 include flow/ila_top.mk
 -include flow/ila_engine_backend.mk
 -include flow/checks.mk
+-include flow/clock_report.mk
+include flow/handoff.mk
 
 # continuous integration: function checks beside the engine flow through placement, then the early checks
 CI_OUT := build/ci

@@ -10,6 +10,8 @@ Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in A
    interface
    design_review
    integration
+   power_grid
+   ir_report
    models
    constraints
    flow

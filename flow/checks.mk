@@ -142,7 +142,7 @@ check-ir-map-top-case: build/ila_top/6_final.odb
 
 # every case must fail its check
 .PHONY: check-cases
-check-cases: check-reset-x-case check-passthrough-case check-vt-case check-utilization-case check-utilization-spine-case check-scan-shift-case check-flat-timing-case check-ir-map-case check-ir-map-top-case check-placed-case check-wells-case
+check-cases: check-reset-x-case check-passthrough-case check-vt-case check-utilization-case check-utilization-spine-case check-scan-shift-case check-flat-timing-case check-ir-map-case check-ir-map-top-case check-placed-case check-wells-case check-handoff-case
 
 # macros and supplies of the placed engine, as CI holds them
 .PHONY: check-placed check-placed-case
