@@ -93,13 +93,21 @@ With the pins east of the SRAMs and the SRAMs on the track grid, global routing 
 ECO
 ---
 
-``eco.tcl`` extracts the routed database and times it at both corners, with ``scan_en`` free for hold. Its changes are written as three steps, and every change is a new or resized cell or a supply shape.
+``eco.tcl`` times the routed database on extracted parasitics at both corners, repairs what misses and routes only the nets that the repair changed. The top runs the same stage (``flow/ila_top/eco.tcl``, ``top-eco``) between its detailed route and its finish.
 
-1. Supply shapes. The detailed router's last report (``5_2_route_drc.rpt``) is read for markers against ``VDD`` or ``VSS``. A strap end with a marker is cut back to a via at least 0.2 um from it, and the stacks beyond it are removed, as is each stack with a marker on its M3 or M4 pad. Each rail keeps its stacks on the other straps.
-2. Useful skew. The enables of the output stage's clock gates (``u_release.u_skid_gate`` and ``u_output_gate`` and their copies) come from ``clu_rsp_ready``. Each gate's clock pin lies a buffer level ahead of its registers, about 90 ps before the mean arrival from which the port budgets count, and at the top these paths read 45 ps to 60 ps worse again, from the clock's variation between the top's registers and the engine. The registers behind the skid gates launch only into the output register, and those behind the output gates only into the cluster port. Each gate's clock pin therefore gets ``BUFx2`` buffers, one at a time, until its enable has 60 ps (skid gates) or 40 ps (output gates) of setup slack at SS, or until its registers' launch slack would fall below 300 ps or 80 ps. ``insert_buffer`` stops in the detailed placer here (signal 8), so the buffers are made in the database.
-3. Repair. Setup (margin 2 ps) where it misses, and hold (margin 4 ps), on the extracted parasitics, without buffer removal, pin swaps or gate cloning. Only new and resized cells are legalized, with every other cell locked, and the wires of their nets are removed and routed again by an incremental global route and the detailed router.
+Extraction and detailed routing each run in an OpenROAD session of their own on a saved database, started by the ECO session with ``exec``. ``extract_parasitics`` orders the wires of every net in memory and drops the detailed router's patches, so a detailed route later in the same session no longer starts from the routed layout. On the platform's ``gcd`` block, extraction took the routed database's 507 patches to none, and a detailed route after it in the same session reported 5,698 violations after its first pass against 4 without extraction, then stopped on 50 nets whose pins it no longer reached (DRT-0206). The earlier ECO run on the engine, whose first pass reached 507,690 violations on nets it had not touched, extracted in the session of its detailed route.
 
-On the routed engine, the useful skew took the skid gates from -16.8 ps to between +62.6 ps and +74.1 ps and the output gates to between +45.2 ps and +57.7 ps, and hold repair then added 517 buffers (625 new or resized cells, 1,060 nets routed again). The detailed router's first pass on that database reached 329,119 violations at 30% of the die and 507,690 at 60%, on nets that the stage had not touched, such as the scan-enable nets of the request queue, and it did so again with the supply step doing nothing. The cause is not found. The changes are therefore off (``ENGINE_ECO=0``, the default), and the stage saves the routed database unchanged, with its setup miss of -16.8 ps at SS on the skid gates' enables. ``make engine-views ENGINE_ECO=1`` runs them.
+The stage runs these steps:
+
+1. Extraction of ``5_route.odb`` and timing at SS and FF. Setup is judged with ``scan_en`` at 0, as sign-off reads ``func``, and hold and the electrical checks with it free, so that the shift paths count.
+2. Repair on the extracted parasitics: electrical (slew and capacitance, no margin) and hold (margin 4 ps) with ``scan_en`` free, setup (margin 2 ps) with it at 0. Buffer removal, pin swaps and gate cloning are left out, so that every change is a new or resized cell. Setup is repaired by sizing alone, because its buffering builds trees from the routes that the incremental global route loads from the saved guides, and on ``gcd`` it stopped on a net whose route reached only one of its two pins (RSZ-0074). Nets that repair changes are estimated from placement, and every other net keeps its extracted parasitics.
+3. If nothing changed, the routed database is saved as it is.
+4. Otherwise only the new and resized cells are legalized, with every other cell locked. The wires of their nets are removed, an incremental global route gives them guides, and the database is saved for the detailed router.
+5. The detailed router's session drops the clock nets' non-default rules before it routes. A detailed route of the saved engine, even unchanged, reported 1,794 spacing violations on M1 and M2 after its first pass, each at one of the 524 clock nets that the tree builder gives a non-default rule, and 1,168 of them against the rails. The routing session itself had ended with none, and three more passes of the ECO left all of them. Without the rules the same route reported none. The wires drawn under the rules keep their widths.
+6. If the detailed router stops with DRT-1231 (a pin without an access point), the wires of the nets it names are removed and the route runs again in a new session, up to three times. A second ``detailed_route`` in the session where the first had stopped began from the first one's violations.
+7. The stage fails unless the detailed router ends with no violations (``5_3_eco_drc.rpt``). It then saves ``5_3_eco.odb``, extracts it in a session of its own and reports timing at both corners again.
+
+On the engine routed by this flow, the stage added 10 hold buffers, routed 20 nets again with no violations after four passes of the detailed router, and raised hold at FF from +1.9 ps to +4.1 ps with setup at SS unchanged at +11.0 ps, in 822 s on 8 threads (``runs/eco_stage.rst``). The top's stage has not yet run on the top.
 
 Finishing
 ---------

@@ -22,10 +22,8 @@ $(ENGINE_DIR)/groute.stamp: FORCE
 	@scripts/stamp.sh $@ flow/common/platform.tcl flow/common/parasitics.tcl flow/ila_engine/global_route.tcl constraints/ila_engine.func.sdc
 $(ENGINE_DIR)/route.stamp: FORCE
 	@scripts/stamp.sh $@ flow/common/platform.tcl flow/ila_engine/route.tcl
-# ENGINE_ECO=1 turns on the ECO's changes (eco.tcl says why they are off)
-ENGINE_ECO ?= 0
 $(ENGINE_DIR)/eco.stamp: FORCE
-	@scripts/stamp.sh $@ flow/common/platform.tcl flow/common/parasitics.tcl flow/ila_engine/eco.tcl constraints/ila_engine.func.sdc <(echo '$(ENGINE_ECO)')
+	@scripts/stamp.sh $@ flow/common/platform.tcl flow/common/parasitics.tcl flow/ila_engine/eco.tcl constraints/ila_engine.func.sdc
 $(ENGINE_DIR)/finish.stamp: FORCE
 	@scripts/stamp.sh $@ flow/common/platform.tcl flow/ila_engine/finish.tcl constraints/ila_engine.func.sdc $(ENGINE_PLATFORM)/KLayout/asap7.lyt scripts/def_join_ends.py
 $(ENGINE_DIR)/views.stamp: FORCE
@@ -51,7 +49,7 @@ $(ENGINE_DIR)/5_route.odb: $(ENGINE_DIR)/5_1_grt.odb $(ENGINE_DIR)/route.stamp
 # extraction and timing on the routed database, and repair with routing of the changed nets where it misses;
 # an unchanged database is a copy, which keeps the routed database's date, so the target is touched
 $(ENGINE_DIR)/5_3_eco.odb: $(ENGINE_DIR)/5_route.odb $(ENGINE_DIR)/eco.stamp
-	$(ENGINE_TIME) ENGINE_ECO=$(ENGINE_ECO) $(ENGINE_OPENROAD) flow/ila_engine/eco.tcl > $(ENGINE_DIR)/5_3_eco.log 2>&1 || { tail -n 30 $(ENGINE_DIR)/5_3_eco.log; exit 1; }
+	$(ENGINE_TIME) $(ENGINE_OPENROAD) flow/ila_engine/eco.tcl > $(ENGINE_DIR)/5_3_eco.log 2>&1 || { tail -n 30 $(ENGINE_DIR)/5_3_eco.log; exit 1; }
 	@touch $@
 	@grep -E "^report" $(ENGINE_DIR)/5_3_eco.log
 

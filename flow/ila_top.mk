@@ -5,8 +5,8 @@ TOP_OPENROAD = THREADS=$(TOP_THREADS) openroad -exit -no_init -no_splash -thread
   $(TOP_FLOW)/$(1).tcl > /dev/null || { tail -n 30 $(TOP_BUILD)/$(2).log; exit 1; }
 
 # engine views. The top is placed and routed on the engine's placed abstract, whose outline, signal pins and
-# blockages (M1 to M5 whole) are those of the routed abstract; only the ends of the supply straps differ, which
-# the engine's ECO cuts back to their vias. The routed abstract goes into the GDS stream and sign-off.
+# blockages (M1 to M5 whole) are those of the routed abstract. The routed abstract goes into the GDS stream and
+# sign-off.
 # Floorplan, scan, grid, placement and stitching time the engine by the provisional view, written from the
 # abstract's pins with the engine's port budgets, so the top can be placed before the engine is routed.
 # From the clock tree on, the top reads the engine's own Liberty at each corner once the engine flow has
