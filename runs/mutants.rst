@@ -31,6 +31,16 @@ The sign-off mutant check draws 30 mutants over all modules and 20 more in contr
      - not rerun by sign-off
      - not rerun by sign-off
      - 90 (2 and 15 killed in a rebuild of the mutated netlist with the new testbench)
+   * - top
+     - ``d750184`` (RTL with the skid change of ``d13fbc1``)
+     - 96.7%
+     - 95.0%
+     - 21, 90
+   * - engine
+     - ``d750184`` (RTL with the skid change of ``d13fbc1``)
+     - 100%
+     - 95.0%
+     - 90
 
 Survivors 0, 27, 101 and 109 of the top and 2 and 15 of the engine are now caught by ``+test=issue``, ``+test=timeout`` and ``+test=single``: mixed-column sets of busy clusters with shares checked, timeouts on every channel and engine with exact counts, responses accepted while ``clu_rsp_ready`` holds the output, responses against their own tag's timeout at every offset, and the timeout count measured across timeouts.
 
@@ -41,4 +51,4 @@ The remaining survivors change nothing that the Interface document constrains:
 - Top 105 (a receive entry's CRC verdict taken one cycle later) raises the idle latency from 9 to 10 cycles, within the limit of 12, and loses or reorders nothing.
 - Engine 90 (the allocation ignored in the oldest slot's valid bit) acts for one cycle with an empty ring, when the new tag is neither issued nor has its context word, so neither a release nor a timeout can act on it.
 
-No test checks grant timing or latency to the cycle, so survivors 21 and 105 stay open as a weakness of the testbench.
+The last two rows come from ``signoff run --only lock,design,bench,coverage,mutants`` at each level on the testbench of ``d750184``, whose latency run checks the idle latency exactly (8 cycles with word 0 in the lower half of ``pcs_rx_data``, 9 in the upper), so top 105 is now caught. The specification now states each remaining survivor's behaviour as free and why: the cycle in which a credit return first lets a grant through (top 21, while no grant ever takes a channel past its limit, which is checked at every link request, and the outstanding counts are compared with the model at the end of every run but the latency run), the return count's reset value (top 90, a return at zero leaves zero), and the oldest slot's valid bit for one cycle after an allocation into an empty ring (engine 90, since the tag's context word takes at least two cycles to arrive).

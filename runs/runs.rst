@@ -226,3 +226,63 @@ One row for each run that reached a stage and decided something. Slack is the wo
      - 6,168 after each pass (43 within 1 um of the west edge, from 169)
      - -
      - ``top_route.rst``
+   * - engine, second pass from synthesis (skid change, array mapping, derived budgets, scan-enable repair)
+     - ``4390a21``
+     - detailed route
+     - +11.0 ps (flow's extraction)
+     - 0
+     - +1.9 ps
+     - 0
+     - 0 router violations after 23 passes
+     - 22,733 cells, 3,426.8 um2
+     - ``engine_pass2.rst``
+   * - engine, sign-off of the routed second pass, ECO changes off
+     - ``8554484``
+     - sign-off, OPEN (26 checks pass; slack open)
+     - +15.4 ps
+     - 0
+     - -0.317 ps (2 endpoints)
+     - -
+     - 0 router violations, 0 judged DRC markers
+     - 22,733 cells, 3,426.8 um2, 52.1%, 9.136 mW
+     - ``engine_pass2.rst``
+   * - top, 155-row outline, new grid and pins, through global route
+     - ``4e8a45c``
+     - global route
+     - +60.1 ps
+     - 0
+     - -5.1 ps (ideal clock)
+     - 0
+     - -
+     - 31,195 cells, spine 43.5% placed
+     - ``top_floorplan_155.rst``
+   * - top, one bounded detailed-route pass before the clock tree (judging pin access)
+     - ``4e8a45c``
+     - detailed route, first pass only
+     - -
+     - -
+     - -
+     - -
+     - 14,531 (36 within 8 um of the west edge, 187 of the east edge)
+     - -
+     - ``top_floorplan_155.rst``
+   * - top, shared clock trunk on the 155-row placement, engine's routed views
+     - ``aa8a2e6``
+     - clock tree, then global route
+     - -22.7 ps after the tree; -90.5 ps after global-route repair
+     - -190.5 ps after the tree
+     - +4.4 ps after the tree, -4.1 ps after global-route repair
+     - 530 (M2 345, M4 97, M6 88)
+     - -
+     - 4,160 hold buffers
+     - ``top_clock_shared_trunk.rst``
+   * - top, RTL comparison alone on the placed 155-row top
+     - ``8421212``
+     - placement, ``rtl`` check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 7 of 7 items pass
+     - ``top_rtl_compare.rst``

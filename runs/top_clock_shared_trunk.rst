@@ -73,4 +73,11 @@ Thousands of hold buffers remain, and the skew between the top's registers is no
    report global route repair setup ss: worst -90.5 ps, total -4716.0 ps
    report global route repair hold ff: worst -4.1 ps, total -65.0 ps
 
-The cause was not looked into. Every other figure here is from the clock-tree stage on placement parasitics, with the engine's views of its routed database without ECO. Nothing was routed in detail, and neither sign-off nor flat timing was run on these databases. The SDC files and the repair view of these runs were run-time copies in ``build/top_clock/sdc`` with the content of ``constraints/ila_top.func.sdc``, ``constraints/ila_top.shift.sdc`` and ``flow/ila_top/repair.sdc``.
+The same global route left 530 overflows, where the placed top without the tree had none (``runs/top_floorplan_155.rst``)::
+
+   M2              421020        134063           31.84%             5 /  0 / 345
+   M4              448756        185545           41.35%             4 /  0 / 97
+   M6             1383405        190923           13.80%             3 /  0 / 88
+   Total          5777991        796750           13.79%            12 /  0 / 530
+
+The first pass, on the 181-row spine, had 773 at this stage. The hold buffers (4,160) and the clock tree take their tracks from the spine's M2 and M4, and M6 over the spine was at 92% of its free tracks in the worst tenth of the width before them. Neither the overflow nor the setup loss of the repair was looked into. Every other figure here is from the clock-tree stage on placement parasitics, with the engine's views of its routed database without ECO. Nothing was routed in detail, and neither sign-off nor flat timing was run on these databases. The SDC files and the repair view of these runs were run-time copies in ``build/top_clock/sdc`` with the content of ``constraints/ila_top.func.sdc``, ``constraints/ila_top.shift.sdc`` and ``flow/ila_top/repair.sdc``.

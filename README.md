@@ -2,61 +2,58 @@
 
 Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in ASAP7 at 1.125 GHz. Eight lookup clusters send it 192-bit requests. It tags each one, sends it to a search coprocessor in CRC24-protected bursts through a PCS that carries two 64-bit words per cycle each way, checks the responses that come back in any order and returns them to each cluster in request order. The block is eight copies of one hardened engine partition (`ila_engine`, with a 256x64 context memory and a 256x128 reorder buffer each) in two rows of four under a top level (`ila_top`) whose logic sits in a spine between the rows.
 
-![routed engine](runs/pictures/ila_engine_routed.png)
+![placed top, 155-row spine](runs/pictures/ila_top_placed.png)
 
-**Status: not signed off.** Both levels are routed, streamed to GDS and run through the complete `signoff run` in both modes by `make signoff` on a clean clone of commit `81af667`, whose build folder was a copy of the flow's databases, so that only stages whose inputs had changed would have run (none had; 91.5 minutes). Both runs end `SIGNOFF OPEN`, with every failing item in `signoff/pending`. The engine routes clean and passes 25 checks, with slack and the slew on its clock gates' test-enable pins open (`runs/engine_signoff.rst`). The top passes 21 checks. Its detailed route stops after two passes with 5,777 violations, half of them by the west-edge pins, where the grid's M2-to-M5 stacks sit, and routing, DRC, LVS shorts, slew, IR, slack, its RTL comparison and the levels check stay open (`runs/top_route.rst`). The top's LVS well-tap item counts the engines' n-wells against the top's own taps; the project's well-tap check stands in for it. `runs/runs.rst` lists the runs behind the figures below.
+The picture is the top placed on its 228.096 x 454.41 um outline, with the spine's units in colour between the two rows of four engines (outlines only) and the east and west pins in green (`runs/top_floorplan_155.rst`).
+
+**Status: not signed off.** This is the second pass. The engine was rebuilt from synthesis with the skid-register change, the array mapping, the derived spine budgets and the scan-enable repair, and routes with no violation. Its sign-off run on the routed database passes every check but `slack`: hold at FF misses by 0.317 ps on 2 of 9,713 endpoints (`clu_req_data[123]` into its first register), in the run whose ECO stage's changes were off. The ECO stage now works and is on: on the same routed database it adds 10 hold buffers and routes their 20 nets to no violation, taking hold at FF from +1.9 ps to +4.1 ps in the flow's view (`runs/engine_pass2.rst`, `runs/eco_stage.rst`). The top was rebuilt from synthesis on the outline fixed at RTL freeze, with a new grid, pins and clock tree, and reaches global route with no overflow after placement and 530 overflows after the clock tree and its 4,160 hold buffers; it is not yet routed in detail, so its last whole sign-off run is still that of `make signoff` at commit `81af667` (`SIGNOFF OPEN`). Every open item stands in `signoff/pending` with its figure and run, and `runs/runs.rst` lists the runs behind the figures below.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Requests per 1,000 cycles | at least 571 | 571 | sign-off bench `+test=workload`, engine run of commit `f627ac0` |
-| Responses per 1,000 cycles | at least 571 | 571 | same run |
+| Requests per 1,000 cycles | at least 571 | 571 | sign-off bench `+test=workload`, engine run of `runs/engine_pass2.rst` |
+| Responses per 1,000 cycles | at least 571 | 571, 71 at each engine | same run |
 | Idle response latency | at most 12 cycles | 9 | `+test=latency`, same run |
-| Mutants caught, top (all / control) | 85% / 70% | 96.7% / 90.0% (29 of 30, 18 of 20) | top sign-off run of `make signoff`, commit `81af667` (first in `build/so-top-mut2`, commit `20ef151`) |
-| Mutants caught, engine (all / control) | 85% / 70% | 100% / 95% (30 of 30, 19 of 20; survivor 90 in `runs/mutants.rst`) | engine sign-off run, commit `f627ac0` |
-| Line and branch coverage, top | 90% | 99.7% / 99.0% (740 of 742 lines, 288 of 291 branches) | top sign-off run of `make signoff`, commit `81af667` |
-| Line and branch coverage, engine | 90% | 100% / 100% (217 lines, 110 branches) | engine sign-off run, commit `f627ac0` |
-| Engine cells (`REQ_DEPTH` 12) | 46,000 in the limits | 18,036 synthesized, 23,506 routed | engine sign-off run, `runs/engine_signoff.rst` |
-| Engine setup and hold, routed, SS and FF | no negative slack | setup -23.7 ps (16 `iss_req_data` outputs), hold -2.6 ps | engine sign-off, commit `f627ac0`, the same in `make signoff` at `81af667` (`runs/engine_signoff.rst`) |
-| Engine detailed route | no violation | 0 after 21 passes | `runs/engine_route.rst`, flow of `9642ff0` |
-| Engine LVS, equivalence, gate-level simulation | pass | pass | engine sign-off run |
-| Engine DRC | no violation | 0 judged markers on 36 of 126 windows | engine sign-off run |
-| Static IR drop, engine | 0.4% | 0.224% VDD, 0.202% VSS; at most 0.224% within 5 um of each SRAM's pin edge | engine sign-off run; `make check-ir-map` |
-| Engine power, top's workload at `u_eng0`, TT | | 9.164 mW | engine sign-off run |
-| Engine utilization, routed | 53% | 52.7% | `make check-utilization` in `make signoff`, commit `81af667` |
-| Top global route after the clock tree | no overflow | 773 (M2 412, M4 293, M6 68) | `doc/flow_top.rst`, commit `f627ac0` |
-| Top setup, SS, `func`, after global-route repair | no negative slack | -96.9 ps, on cluster inputs into the engines | `runs/top_route.rst` |
-| Top detailed route | no violation | 5,777 after two passes (18,109 after the first) | `runs/top_route.rst`, commit `3b7696a` |
-| Top setup and hold, routed, flow's extraction | no negative slack | setup -69.4 ps at SS, hold +3.3 ps at FF | `build/ila_top/6_final.log`, commit `3b7696a` |
-| Top utilization, routed spine | 53% | 45.2% | `make check-utilization` in `make signoff`, commit `81af667` |
+| Pass-through toggles in the workload window | half the bits | 256 of 512 in every cycle from 1,848 ns to 26,712 ns | same run |
+| Mutants caught, top (all / control) | 85% / 70% | 96.7% / 95.0% (29 of 30, 19 of 20) | `signoff run --only ...,mutants` on the top at `d750184`'s testbench (`runs/mutants.rst`) |
+| Mutants caught, engine (all / control) | 85% / 70% | 100% / 95% (30 of 30, 19 of 20) | engine run of `runs/engine_pass2.rst` |
+| Line and branch coverage, top | 90% | 99.7% / 99.0% (740 of 742, 288 of 291) | top function run at `d750184` |
+| Line and branch coverage, engine | 90% | 100% / 100% | engine run of `runs/engine_pass2.rst` |
+| Engine cells | 46,000 planned in the limits | 18,115 synthesized, 22,733 routed | engine run of `runs/engine_pass2.rst` |
+| Engine setup and hold, SS and FF, both modes | no negative slack | setup +15.4 ps, hold -0.317 ps at FF (2 endpoints) | engine run of `runs/engine_pass2.rst` |
+| Engine detailed route | no violation | 0 after 23 passes | `build/ila_engine/5_route.log`, commit `4390a21` |
+| Engine DRC, LVS, equivalence, RTL comparison, gate-level simulation | pass | pass | engine run of `runs/engine_pass2.rst` |
+| Engine slew, capacitance | within limits | pass, worst slew 0.288 ns at `u_release.u_skid_gate.u_icg/SE` | same run |
+| Static IR drop, engine | 0.4% | 0.323% VDD, 0.177% VSS | same run |
+| Engine power, top's workload window at `u_eng0`, TT | | 9.136 mW | same run |
+| Engine utilization, routed | 52.5% to 53.5% | 52.1% (miss) | `scripts/check_utilization.tcl` on the routed engine of `runs/engine_pass2.rst` |
+| Top outline | at most 103,650 um2 | 228.096 x 454.41 um (103,650 um2) in the flow; 228.096 x 461.43 um in the last sign-off run | `runs/top_floorplan_155.rst`; `make signoff` at `81af667` |
+| Top global route after placement | no overflow | 0 | `runs/top_floorplan_155.rst` |
+| Top global route after the clock tree and hold repair | no overflow | 530 (M2 345, M4 97, M6 88), 773 in the first pass | `runs/top_clock_shared_trunk.rst` |
+| Top setup after the clock tree, SS, placement parasitics | no negative slack | -22.7 ps (`u_eng3`'s `iss_lookup_channel` into `u_issue.pending`), -74.3 ps in the first pass | `runs/top_clock_shared_trunk.rst` |
+| Top RTL comparison | pass | pass on the placed top (7 of 7 items) | `runs/top_rtl_compare.rst` |
+| Static IR drop, top grid, from the bumps at peak | 2.0% | estimate 0.945% VDD, 1.546% VSS (1.181% and 1.933% at 1.25 times peak) | `scripts/grid_ir.tcl` on the placed top, `runs/top_floorplan_155.rst` |
+| Top detailed route | no violation | 14,531 after one bounded pass before the clock tree (36 within 8 um of the west edge, 2,711 in the first pass) | `runs/top_floorplan_155.rst` |
+| Top setup and hold, sign-off | no negative slack | setup -70.8 ps, hold +3.3 ps | top sign-off run of `make signoff`, commit `81af667` |
+| Flat setup and hold across both levels | no negative slack | setup -24.6 ps, hold -21.0 ps | `make check-flat-timing` in `make signoff`, commit `81af667` (not run on this pass) |
 | SLVT share, engine / top / whole | at most 35% | 5.2% / 9.0% / 5.8% of cells | `make check-vt` in `make signoff`, commit `81af667` |
-| Pass-through register stages | exactly 2 | 2 on all 512 bits (1,024 plain flops) | `make check-passthrough` in `make signoff`, commit `81af667` |
+| Pass-through register stages | exactly 2 | 2 on all 512 bits | `make check-passthrough` in `make signoff`, commit `81af667` |
 | Control outputs known after reset | none unknown | none unknown at either level | `make check-reset-x` in `make signoff`, commit `81af667` |
-| Scan chains | at most 1,200 flops | engine 4 x 1,155; top 5 x 1,063 or 1,064 | `make check-scan-shift` in `make signoff`, commit `81af667` passes on both routed netlists (37 chains at the top, the engines' included) |
-| Static IR drop, top, from the bumps | 2.0% | VDD 4.499% (at an engine's supply node), VSS 6.280% (the spine's east end) | top sign-off run of `make signoff`, commit `81af667` (`runs/top_route.rst`) |
-| Top setup and hold, sign-off | no negative slack | setup -70.8 ps (75 cluster-input endpoints), hold +3.3 ps | top sign-off run of `make signoff`, commit `81af667` |
-| Top power, TT, each engine with the 9.164 mW of its own run | | 101.7 mW | top sign-off run of `make signoff`, commit `81af667` |
-| Flat setup and hold across both levels, func and shift, SS and FF | no negative slack | setup -24.6 ps (SS, func; engine outputs into `u_issue.pending`), hold -21.0 ps (FF, func; inputs into their first registers) | `make check-flat-timing` on both sign-off runs of `make signoff`, commit `81af667` (`signoff/pending`) |
-| Static IR drop at the SRAM pin edges, top | 2.0% | 4.723% at `u_eng6`'s context SRAM (the engine's own drop plus the top's at each engine's supply node) | `make check-ir-map IR_LEVEL=ila_top` in `make signoff`, commit `81af667` |
-| Well taps, both levels, flattened | every n-well tapped | 3,115 of 3,115 n-wells at the top, 377 of 377 in the engine | `make check-wells` in `make signoff`, commit `81af667` (stands in for the top's sign-off wells item) |
+| Scan chains | at most 1,200 flops | engine 4 x 1,155; top 5 chains of its own | `make check-scan-shift` in `make signoff`, commit `81af667` |
+| Well taps, both levels, flattened | every n-well tapped | 3,115 of 3,115 at the top, 377 of 377 in the engine | `make check-wells` in `make signoff`, commit `81af667` |
+
+Figures from `make signoff` at `81af667` are those of the first pass and are kept until the top's second pass is routed and signed off.
 
 ## RTL freeze
 
-The RTL is frozen at commit `6b55d65`. Later changes need a reason from a report, a review or a failing test. One is proposed with its report: at the top, the engines' `clu_rsp_ready` paths into the output stage's clock gates miss setup by about 74 ps after the clock tree (`build/ila_top/4_cts.log`), because the skid register's enable depends on the ready input and the gate is clocked ahead of its registers. Loading the skid register whenever it is empty takes the input out of that enable without changing what the block delivers.
+The RTL is frozen at commit `6b55d65`. Later changes need a reason from a report, a review or a failing test. One has been made since, with its report as the reason: the engine's skid register loads whenever it is empty (commit `d13fbc1`), because the cluster's `clu_rsp_ready` reached the skid clock gates and missed setup by 70.8 ps at the top (`runs/top_route.rst`). Every testbench run, coverage and mutants pass on it at both levels.
 
-Routed areas and the outlines that give 53% routed utilization:
-
-| Level | Routed cells | SRAMs | Current outline | Utilization | Outline at 53% |
-| --- | --- | --- | --- | --- | --- |
-| `ila_engine` | 3,545.8 um2 with 59.2 um2 of taps | 2,106.7 um2 (two) | 52.704 x 204.12 um | 52.7% | 52.704 x 203.04 um (750 core rows), so the present outline stands |
-| `ila_top` spine | 5,038.3 um2 with 37.7 um2 of taps (the top's own cells, port buffers included) | none at this level (16 inside the engines) | spine 228.096 x 48.87 um (181 rows), die 228.096 x 461.43 um | 45.2% | spine 228.096 x 41.85 um (155 rows), die 228.096 x 454.41 um |
-
-Both figures come from `make check-utilization` on the routed databases (engine of commit `fa28ebb`, top of commit `3b7696a`). The top's outline at 53% is not proposed for the next pass: the spine is held by its horizontal routing tracks, not by its cell area, and a spine of 141 rows did not complete global routing after the clock tree (DR-25). At 454.41 um the bump array of the same rule would have its nine rows from y = 27.205 um to 427.205 um at 50 um pitch, VDD on the first, and its five columns from x = 14.048 um. The present die keeps its rows from y = 30.715 um (`signoff/ila_top.sources.toml`).
+The outlines are fixed as goals in the locked limits: the engine at most 10,758 um2 (52.704 x 204.12 um) and the top at most 103,650 um2 (228.096 x 454.41 um, a spine of 155 rows). The flow builds both. At the engine's outline the second pass's routed cells fill 52.1%, below the specification's band of 52.5% to 53.5%, which would need a core of 742 rows (52.704 x 200.88 um).
 
 ## Building
 
-The flow needs the tools of this machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and, for `make model` only, rumur (installed from Debian by the model's make file). `build/` is the only output folder.
+The flow needs the tools of this machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Xvfb (`xvfb-run`, from Debian's `xvfb` and `xauth`, for the top's congestion pictures at global route) and, for `make model` only, rumur (installed from Debian by the model's make file). `build/` is the only output folder.
 
 | Command | Result |
 | --- | --- |
@@ -67,6 +64,8 @@ The flow needs the tools of this machine: the `signoff` command (the project's s
 | `make engine-views` | the engine to its GDS, abstract and Liberty views |
 | `make top-finish` | the top to its GDS, with the engine built first |
 | `make checks` | the project's own checks (reset, pass-through, Vt, utilization, scan shift, flat timing, IR map, well taps); `make check-cases` runs each on its bad input |
+| `make clock-report` | insertion delay and skew of the top's clock at the engines' pins and the top's registers, at SS and FF |
+| `make handoff` | each level's hand-off views with a manifest, read back by the tools that consume them (`make check-handoff-case` on damaged copies) |
 | `make signoff` | every level from the committed files to GDS, `signoff run` at each level and the project's checks, outside CI; `build/signoff-status.txt` lists each step |
 
 The detailed router takes about 2.5 hours on the engine with 8 threads, so `make signoff` runs for several hours.
@@ -89,28 +88,19 @@ The detailed router takes about 2.5 hours on the engine with 8 threads, so `make
 
 ## Next pass
 
-Each change below answers a report of this pass; none is in the flow yet, because each rebuilds a level from the stage it touches.
-
 | Change | Reason | Rebuilds |
 | --- | --- | --- |
-| Keep the grid's M2-to-M5 stacks out of the first 8 um of the spine at the west and east edges, and spread the west-edge pins (`flow/ila_top/pdn.tcl`, `floorplan.tcl`) | 2,711 of the top's 5,777 route violations, the west-edge DRC markers and the supply shorts in LVS lie by 1,092 pins, under them and in their fan-out, where those stacks sit; removing the stacks within 1.5 um cleared most of the pin shorts in an experiment (`runs/top_route.rst`) | the top from its floorplan |
-| Add VSS straps on M8 through the spine, and strengthen the spine's edge rows | VSS drop 6.28% from the bumps, 44 mV at the spine's east end (`signoff/pending`) | the top from its grid |
-| Map the register arrays to flops ahead of synthesis's memory passes (`flow/common/synth.tcl`) | the top's `rtl` check pairs no flop of `u_issue.count` and its like; a trial synthesis restored the names (`runs/top_route.rst`) | both levels from synthesis |
-| Load the engine's skid register whenever it is empty (the RTL change proposed under RTL freeze) | cluster inputs into the skid clock gates miss by 70.8 ps at the top and 17.6 ps flat | both levels from synthesis |
-| Repair the engine's scan-enable nets with `scan_en` free once the clock gates are split | 244 test-enable pins over the slew limit (`runs/engine_signoff.rst`) | the engine from its clock tree, then the top from its clock tree |
-| Let the top's detailed route run to convergence rather than two passes | 5,777 violations left; a second call restarts the router's schedule and made no progress | the top from its detailed route |
+| Remove the 530 overflows after the clock tree (fewer hold buffers at the inputs' first registers, the spine's M2 and M4 use by the hold buffers), then the detailed route of the top on the 155-row floorplan, to convergence, then the ECO stage | the top's routing, DRC, LVS shorts and slew items of `make signoff` at `81af667`; the first bounded pass on the new floorplan left 36 violations by the west edge where there were 2,711 | the top from its detailed route |
+| Diagnose the top's global-route repair, which took setup from -40.2 ps to -90.5 ps | `runs/top_clock_shared_trunk.rst` | the top from its global route |
+| Read the pin model of `scripts/grid_ir.tcl` in `check-ir-map` at the top | the command's IR run puts each engine's current at one node (`signoff/pending`, `ila_top:ir`) | none |
 
 ## Known weaknesses
 
-- Every path from the cluster ports into the engines' output-stage clock gates misses at the top, because the top's clock reaches its registers and the engines by separate branches of about 600 ps each, and the variation between them takes 45 ps to 60 ps from paths that pass in the engine alone. The RTL change proposed under RTL freeze removes the worst of them.
-- The engine's ECO stage is off: its first use made the detailed router's first pass explode to 507,690 violations on nets it had not touched, and the cause is not found.
-- The top's detailed route stops after two passes, so its GDS holds the 5,777 violations those passes leave. Half of them lie within 10 um of the west edge, by the column of 1,092 pins, where the spine's first two M5 pairs drop an M2-to-M5 stack from every rail row under the pins and into their fan-out; two more passes on the routed database changed nothing, and removing the stacks within 1.5 um of the edges cleared most of the pin shorts but not the fan-out region.
-- The top's grid drops 4.5% on VDD and 6.3% on VSS from the bumps, against 2%. The VDD figure lies at the node where the top's IR run puts each engine's 9.164 mW (one node for each engine, at its middle), and it was not determined whether that stands for the current through the engine's M5 pins. In the spine, where VDD dropped 2.3% before the engines counted with their own power, there is no VSS strap on M8 (its VSS bump rows lie 25 um to 50 um beyond it), and the edge rows and east end draw through the thin lower grid.
-- Synthesis widens the top's register arrays (such as `u_issue.count`) before it maps them to flops, so their flops lose the names of their array elements and sign-off's RTL comparison cannot pair them. Mapping the arrays first restored the names in a trial synthesis, which is not yet in the flow.
-- Flat timing over both levels finds misses that neither level's own run shows: setup at SS from the engines into `u_issue.pending` and from `u_reset.tmo_hold` into the engines (up to 24.6 ps), and hold on the top's inputs, whose budgets count from the mean clock arrival, which the engines' earlier flops pull down in a flat analysis.
-- The clock gates' test-enable nets in the engine are not buffered after the gates are split, because every later repair holds `scan_en` at 0.
-- The top's clock trunk to the engines and the delay chain are built by the project's script, not the tree builder, and are balanced at SS only.
-- Repair after global routing gave -6.1 ps and -21.0 ps on the engine in two runs whose placements differed only in supply connections, so that stage is sensitive to small changes.
-- Four mutants survive at both levels together. Each changes only a grant decision by one cycle, a first cycle after reset, or a latency within the limit of 12 cycles, which the interface leaves free (`runs/mutants.rst`).
+- The ECO stage's detailed route drops the clock nets' non-default rules, because a restarted router reported 1,794 spacing markers at them on the unchanged routed engine, which the routing session had not. Why the saved rules give markers was not found; sign-off's routing check holds those nets to the LEF's spacing (`runs/eco_stage.rst`).
+- The top is placed, clocked and globally routed on the new outline but not routed in detail. M6 over the spine is at 92% of its free tracks in the worst tenth of the width before the clock tree and hold buffers, which is the main risk to the detailed route.
+- The top's drop figures for the new grid are estimates on the placed database from the project's own model, with M8 and M9 at M7's sheet resistance. Sign-off's own IR run on the top puts each engine's current at one node (`signoff/pending`).
+- About 4,160 hold buffers remain at the top after the clock tree. Most come from the inputs into their first registers, whose 0 ps hold budget counts from a reference register with no reconvergence credit, and from scan hops between branches; the count moves by several hundred with one delay buffer (`runs/top_clock_shared_trunk.rst`).
+- The engine's Liberty view counts every output arc from the engine's latest clock-tree path, about 24 ps later than the launching flop's own, so the top sees the engine's outputs pessimistically.
+- Repair after global routing is sensitive to small changes at both levels.
 - With mixed-column sets of busy clusters, the round robin's shares can differ by 4:3. The testbench allows up to 1.5:1.
 - The scan replacement, stitching and clock-gate splitting scripts and the GDS stream rules of the two levels repeat each other and are not yet shared.
