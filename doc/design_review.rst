@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work in independent passes that were given only the requirements and the plan. Each pass worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets, the clock and power plans, and the design's own hazards), recomputed its budgets and reported only faults that it could show with a failing case. A second review of the revised plan added DR-12 to DR-17. DR-18 to DR-22 were found while the specification was written, DR-23 by the testbench, DR-24 by the first placement of the top and DR-25 by its global route after the clock tree. The fixes are part of the plan, the Interface document and the specification.
+The plan was reviewed before any design work in independent passes that were given only the requirements and the plan. Each pass worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets, the clock and power plans, and the design's own hazards), recomputed its budgets and reported only faults that it could show with a failing case. A second review of the revised plan added DR-12 to DR-17. DR-18 to DR-22 were found while the specification was written, DR-23 by the testbench, DR-24 by the first placement of the top and DR-25 by its global route after the clock tree. DR-26 to DR-31 come from a review of the second pass's changes to the top's grid, clock structure and spine (the 155-row outline fixed at RTL freeze), given only the specification and a description of the change with its figures. The fixes are part of the plan, the Interface document and the specification.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,33 @@ The plan was reviewed before any design work in independent passes that were giv
      - high
      - A spine of 181 rows (48.87 um), which gives its horizontal buses 28% more tracks, and a die of 228.096 x 461.43 um. The bump array is derived again from the die, with the VDD row at y = 230.715 um along the middle of the spine. The columns beside the outer engines hold no rows, because the placer spilled 1,542 east-end cells into them. The spine's routed utilization is measured on the routed database, and the outline proposed at RTL freeze follows from it.
      - top global and detailed route, ``make check-utilization`` on the routed database
+   * - DR-26
+     - The east end of the 155-row spine needs 774 pins (262 ``pcs_*`` and 512 ``pt_out_data``). With no two pins of a layer on neighbouring tracks, its 871 M4 and 653 M6 tracks hold 763, so 11 pins must sit on neighbouring tracks. The first detailed pass left 104 violations within 1 um of the east edge, mostly M4 end-of-line keep-outs between neighbouring pins.
+     - high
+     - Open. Pins staggered at two depths along the east edge, so that neighbours on adjacent tracks keep their end-of-line space. A taller spine would fall below the utilization band.
+     - first detailed pass (``runs/top_floorplan_155.rst``)
+   * - DR-27
+     - At mid-spine the long buses are 512 + 200 + 160 = 872 bits against 614 free M6 tracks, so they cannot all run on the spine's M6. M6 stands at 92% in the worst tenth of the width after placement, and after the clock tree and hold buffers global routing leaves 530 overflows (M2 345, M4 97, M6 88).
+     - high
+     - Open. The 512-bit pass-through bus on M6 over the engine rows, where 93% of M6 is free and the bus has no stage between its two register banks, with the pins and the stages placed to match; global route judged again after the clock tree and hold repair.
+     - global route after the clock tree (``runs/top_clock_shared_trunk.rst``)
+   * - DR-28
+     - Between an engine and a register of ``top_issue`` or ``top_cfg``, which serve all eight engines, the clock is shared only to the half or middle buffer of the trunk, so about 290 ps of each side is unshared and its 5% derate takes about 30 ps, which the spine budgets of 640 ps and 221.8 ps do not leave. After the clock tree the top misses by 22.7 ps from ``u_eng3``'s ``iss_lookup_channel`` into ``u_issue.pending``.
+     - high
+     - Open. Clock ``top_issue``'s registers later by about 40 ps (useful skew), which its grant outputs can spare, and give the shared clock per path rather than per column.
+     - ``make clock-report``, top timing after the clock tree
+   * - DR-29
+     - The top takes 4,160 hold buffers, about 290 um2 or three points of the spine's utilization and as many nets, which matches the step from no overflow to 530 after the clock tree.
+     - high
+     - Open. Less skew among the top's registers that face the engines and the inputs, and one longer delay cell for each path in place of chains.
+     - hold repair count in the clock-tree stage
+   * - DR-30
+     - The worst drop lies at the spine's west and east ends, where the 8 um keep-out leaves cells on the M1 and M2 rails alone, and where the pass-through stages, the PCS registers and the clock root stand. The estimate spreads power by cell area on the placed database, without the clock tree and the hold buffers.
+     - medium
+     - Open. The estimate repeated on the database after the clock tree with the workload's activity, and the clock root kept more than 8 um from the edge.
+     - ``scripts/grid_ir.tcl``, sign-off's IR item on the routed top
+   * - DR-31
+     - The top's M5 pairs every 5.4 um cross the spine's full height, and the pattern shifts by 3.024 um from one engine column to the next, so a strap that reaches the engine's edge can cover some of the engine's spine-edge pin slots in one column or another. The M6 strap along each spine edge lies over the pin line.
+     - medium
+     - Open. The M5 straps stopped short of the engine edge and the edge M6 straps moved inward, then pin access checked at the first detailed pass.
+     - first detailed pass at the engines' spine-edge pins
