@@ -62,9 +62,9 @@ The ``sdc`` item held the request words' 300 ps budget to the former 600 ps of t
    * - routed cells, cell area
      - 23,506
      - 22,733, 3,426.8 um2
-   * - utilization
+   * - utilization (``scripts/check_utilization.tcl``)
      - 52.7%
-     - 52.1% (sign-off's figure, SRAMs and taps included)
+     - 52.1%
    * - static IR, VDD / VSS
      - 0.224% / 0.202%
      - 0.323% / 0.177%
@@ -73,3 +73,46 @@ The ``sdc`` item held the request words' 300 ps budget to the former 600 ps of t
      - 9.136 mW (1,848 ns to 26,712 ns)
 
 The hold miss is the input ``clu_req_data[123]`` into its first register, 0.3 ps short at FF after the flow's own extraction had left it 1.9 ps over. Its fix belongs to the ECO stage (``runs/eco_stage.rst``).
+
+Sign-off with the ECO stage
+---------------------------
+
+With the ECO stage on (commit ``9bda59e``), ``make engine-views`` ran it on ``build/ila_engine/5_route.odb``, then finish and views, and ``signoff run signoff/ila_engine.toml -j 10 --record`` ran on the result with the pending list cleared of the engine's rows:
+
+.. code-block:: text
+
+   report eco: 10 new or resized cells, 20 nets routed again
+   report eco route: 0 violations
+   report eco hold ff: worst 4.1 ps, total 0.0 ps
+   report eco run time: 829 s
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS ila_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO off
+     - ECO on, sign-off PASS
+   * - setup, SS, ``func``
+     - +15.4 ps
+     - +13.0 ps (``rst_n`` into ``u_reqq.u_request_gate.u_icg_copy1``)
+   * - hold, FF
+     - -0.317 ps (2 endpoints)
+     - +2.7 ps (``clu_req_data[30]`` into its first register)
+   * - routed cells, cell area
+     - 22,733, 3,426.8 um2
+     - 22,743, 3,427.5 um2
+   * - static IR, VDD / VSS
+     - 0.323% / 0.177%
+     - 0.323% / 0.177%
+   * - power, TT
+     - 9.136 mW
+     - 9.136 mW
+   * - mutants, coverage
+     - 30 of 30 and 19 of 20, 100% lines and branches
+     - the same
+
+The figures are recorded in ``runs/signoff.csv``. ``scripts/check_utilization.tcl`` on ``build/ila_engine/6_final.odb`` gives 52.1%, below the specification's band of 52.5% to 53.5%, which the outline fixed at RTL freeze cannot meet with this pass's cells (a core of 742 rows would). The picture ``runs/pictures/ila_engine_routed.png`` is of this GDS.

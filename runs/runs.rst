@@ -246,6 +246,16 @@ One row for each run that reached a stage and decided something. Slack is the wo
      - 0 router violations, 0 judged DRC markers
      - 22,733 cells, 3,426.8 um2, 52.1%, 9.136 mW
      - ``engine_pass2.rst``
+   * - engine, ECO stage on, sign-off of the routed second pass
+     - ``9bda59e``
+     - sign-off, PASS
+     - +13.0 ps
+     - 0
+     - +2.7 ps
+     - 0
+     - 0 router violations, 0 judged DRC markers
+     - 22,743 cells, 3,427.5 um2, 52.1%, 9.136 mW
+     - ``engine_pass2.rst``
    * - top, 155-row outline, new grid and pins, through global route
      - ``4e8a45c``
      - global route

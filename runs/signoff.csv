@@ -1,19 +1,24 @@
 name,figure,value
+ila_engine,bench_engine_max_rsp_per_kcycle,71
+ila_engine,bench_engine_min_rsp_per_kcycle,71
 ila_engine,bench_idle_latency_cycles,9
+ila_engine,bench_peak_from_ns,1848
+ila_engine,bench_peak_to_ns,26712
+ila_engine,bench_pt_toggle_bits_per_cycle,256
 ila_engine,bench_req_per_kcycle,571
 ila_engine,bench_rsp_per_kcycle,571
-ila_engine,cell_area_um2,3486.65
+ila_engine,cell_area_um2,3427.5
 ila_engine,core_area_um2,10729.5
 ila_engine,die_area_um2,10757.9
 ila_engine,excepted_endpoints,0
 ila_engine,exceptions,2
-ila_engine,hold_slack_ns,-0.002551
+ila_engine,hold_slack_ns,0.002658
 ila_engine,period_ns,0.8888
-ila_engine,power_mw,9.16401
-ila_engine,setup_slack_ns,-0.023696
-ila_engine,synth_cells,18036
+ila_engine,power_mw,9.13601
+ila_engine,setup_slack_ns,0.012978
+ila_engine,synth_cells,18115
 ila_engine,timed_endpoints,20158
-ila_engine,wire_length_um,176972
+ila_engine,wire_length_um,174192
 ila_top,bench_idle_latency_cycles,9
 ila_top,bench_req_per_kcycle,571
 ila_top,bench_rsp_per_kcycle,571

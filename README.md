@@ -6,28 +6,28 @@ Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in A
 
 The picture is the top placed on its 228.096 x 454.41 um outline, with the spine's units in colour between the two rows of four engines (outlines only) and the east and west pins in green (`runs/top_floorplan_155.rst`).
 
-**Status: not signed off.** This is the second pass. The engine was rebuilt from synthesis with the skid-register change, the array mapping, the derived spine budgets and the scan-enable repair, and routes with no violation. Its sign-off run on the routed database passes every check but `slack`: hold at FF misses by 0.317 ps on 2 of 9,713 endpoints (`clu_req_data[123]` into its first register), in the run whose ECO stage's changes were off. The ECO stage now works and is on: on the same routed database it adds 10 hold buffers and routes their 20 nets to no violation, taking hold at FF from +1.9 ps to +4.1 ps in the flow's view (`runs/engine_pass2.rst`, `runs/eco_stage.rst`). The top was rebuilt from synthesis on the outline fixed at RTL freeze, with a new grid, pins and clock tree, and reaches global route with no overflow after placement and 530 overflows after the clock tree and its 4,160 hold buffers; it is not yet routed in detail, so its last whole sign-off run is still that of `make signoff` at commit `81af667` (`SIGNOFF OPEN`). Every open item stands in `signoff/pending` with its figure and run, and `runs/runs.rst` lists the runs behind the figures below.
+**Status: the engine is signed off, the top is not.** This is the second pass. The engine was rebuilt from synthesis with the skid-register change, the array mapping, the derived spine budgets and the scan-enable repair, routes with no violation, and its ECO stage, now working, adds 10 hold buffers on the routed database. `signoff run` on it ends `SIGNOFF PASS ila_engine` (28 checks, commit `9bda59e`, `runs/engine_pass2.rst`); the project's utilization check still finds it at 52.1%, below the band of 52.5% to 53.5%. The top was rebuilt from synthesis on the outline fixed at RTL freeze, with a new grid, pins and clock tree, and reaches global route with no overflow after placement and 530 overflows after the clock tree and its 4,160 hold buffers; it is not yet routed in detail, so its last whole sign-off run is still that of `make signoff` at commit `81af667` (`SIGNOFF OPEN`), and the project's checks that need the routed top were not run on this pass. Every open item stands in `signoff/pending` with its figure and run, and `runs/runs.rst` lists the runs behind the figures below.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Requests per 1,000 cycles | at least 571 | 571 | sign-off bench `+test=workload`, engine run of `runs/engine_pass2.rst` |
+| Requests per 1,000 cycles | at least 571 | 571 | sign-off bench `+test=workload`, engine sign-off run at `9bda59e` (`runs/engine_pass2.rst`) |
 | Responses per 1,000 cycles | at least 571 | 571, 71 at each engine | same run |
 | Idle response latency | at most 12 cycles | 9 | `+test=latency`, same run |
 | Pass-through toggles in the workload window | half the bits | 256 of 512 in every cycle from 1,848 ns to 26,712 ns | same run |
 | Mutants caught, top (all / control) | 85% / 70% | 96.7% / 95.0% (29 of 30, 19 of 20) | `signoff run --only ...,mutants` on the top at `d750184`'s testbench (`runs/mutants.rst`) |
-| Mutants caught, engine (all / control) | 85% / 70% | 100% / 95% (30 of 30, 19 of 20) | engine run of `runs/engine_pass2.rst` |
+| Mutants caught, engine (all / control) | 85% / 70% | 100% / 95% (30 of 30, 19 of 20) | engine sign-off run at `9bda59e` |
 | Line and branch coverage, top | 90% | 99.7% / 99.0% (740 of 742, 288 of 291) | top function run at `d750184` |
-| Line and branch coverage, engine | 90% | 100% / 100% | engine run of `runs/engine_pass2.rst` |
-| Engine cells | 46,000 planned in the limits | 18,115 synthesized, 22,733 routed | engine run of `runs/engine_pass2.rst` |
-| Engine setup and hold, SS and FF, both modes | no negative slack | setup +15.4 ps, hold -0.317 ps at FF (2 endpoints) | engine run of `runs/engine_pass2.rst` |
-| Engine detailed route | no violation | 0 after 23 passes | `build/ila_engine/5_route.log`, commit `4390a21` |
-| Engine DRC, LVS, equivalence, RTL comparison, gate-level simulation | pass | pass | engine run of `runs/engine_pass2.rst` |
+| Line and branch coverage, engine | 90% | 100% / 100% | engine sign-off run at `9bda59e` |
+| Engine cells | 46,000 planned in the limits | 18,115 synthesized, 22,743 routed | engine sign-off run at `9bda59e` |
+| Engine setup and hold, SS and FF, both modes | no negative slack | setup +13.0 ps, hold +2.7 ps | engine sign-off run at `9bda59e` (-0.317 ps hold with the ECO off) |
+| Engine detailed route | no violation | 0 after 23 passes | engine flow at `4390a21` (`runs/engine_pass2.rst`) |
+| Engine DRC, LVS, equivalence, RTL comparison, gate-level simulation | pass | pass | engine sign-off run at `9bda59e` |
 | Engine slew, capacitance | within limits | pass, worst slew 0.288 ns at `u_release.u_skid_gate.u_icg/SE` | same run |
 | Static IR drop, engine | 0.4% | 0.323% VDD, 0.177% VSS | same run |
 | Engine power, top's workload window at `u_eng0`, TT | | 9.136 mW | same run |
-| Engine utilization, routed | 52.5% to 53.5% | 52.1% (miss) | `scripts/check_utilization.tcl` on the routed engine of `runs/engine_pass2.rst` |
+| Engine utilization, routed | 52.5% to 53.5% | 52.1% (miss) | `scripts/check_utilization.tcl` on the signed-off engine (`runs/engine_pass2.rst`) |
 | Top outline | at most 103,650 um2 | 228.096 x 454.41 um (103,650 um2) in the flow; 228.096 x 461.43 um in the last sign-off run | `runs/top_floorplan_155.rst`; `make signoff` at `81af667` |
 | Top global route after placement | no overflow | 0 | `runs/top_floorplan_155.rst` |
 | Top global route after the clock tree and hold repair | no overflow | 530 (M2 345, M4 97, M6 88), 773 in the first pass | `runs/top_clock_shared_trunk.rst` |
@@ -103,4 +103,4 @@ The detailed router takes about 2.5 hours on the engine with 8 threads, so `make
 - The engine's Liberty view counts every output arc from the engine's latest clock-tree path, about 24 ps later than the launching flop's own, so the top sees the engine's outputs pessimistically.
 - Repair after global routing is sensitive to small changes at both levels.
 - With mixed-column sets of busy clusters, the round robin's shares can differ by 4:3. The testbench allows up to 1.5:1.
-- The scan replacement, stitching and clock-gate splitting scripts and the GDS stream rules of the two levels repeat each other and are not yet shared.
+- The scan replacement, stitching, clock-gate splitting, ECO and view scripts and the GDS stream rules of the two levels repeat each other and are not yet shared.
