@@ -17,22 +17,22 @@ Sign-off's ``power`` check runs the workload on each level's final netlist in ``
 
    * - Activity of the window
      - Required
-     - Release run
+     - Engine sign-off run at ``9bda59e``
    * - ``pt_in_data`` bits toggled per cycle (``pt_toggle_bits_per_cycle``)
      - 256 of 512 in every cycle
-     - pending
+     - 256 in every cycle of 1,848 ns to 26,712 ns
    * - cycles in which each cluster presents a request
      - all of the window's 28,000
-     - pending
+     - all (the test fails otherwise)
    * - requests and responses per 1,000 cycles (``req_per_kcycle``, ``rsp_per_kcycle``)
      - at least 571
-     - pending
+     - 571 and 571
    * - responses per 1,000 cycles of the slowest and fastest engine (``engine_min_rsp_per_kcycle``, ``engine_max_rsp_per_kcycle``)
      - slowest at least 90% of an eighth of the total
-     - pending
+     - 71 and 71
    * - pins with activity from the simulation
      - at least 95% (sign-off)
-     - pending
+     - 100% of 78,263 pins of the engine
 
 The SRAMs have only a typical Liberty model, and the specification sets their power for IR analysis. Each macro therefore adds the figure of the specification to its Liberty power: 1.6 mW for each ``fakeram_256x64`` and 2.6 mW for each ``fakeram_256x128`` (``power.macro_mw`` in the locked limits). That is 4.2 mW an engine and 33.6 mW for the block. Every power and drop figure that rests on them is an estimate.
 
@@ -40,28 +40,28 @@ The SRAMs have only a typical Liberty model, and the specification sets their po
    :header-rows: 1
 
    * - Power at peak, TT
-     - ``ila_engine``
+     - ``ila_engine``, sign-off run at ``9bda59e``
      - ``ila_top``
    * - standard cells
-     - pending
+     - 3.914 mW
      - pending
    * - of which clock network
-     - pending
+     - 1.938 mW
      - pending
    * - SRAMs, Liberty
-     - pending
+     - 1.022 mW
      - in the engines
    * - SRAMs, added
      - 4.2 mW
      - in the engines
    * - engines
      -
-     - pending (8 times the engine's total)
+     - 73.1 mW (8 times the engine's total)
    * - total
-     - pending
+     - 9.136 mW
      - pending
 
-The pending figures come from the release run of ``make signoff``, from ``report.json`` and ``power/instances.tsv`` of each level's folder under ``build/signoff/``.
+The engine's figures come from ``report.json`` of its sign-off run at commit ``9bda59e`` (``runs/engine_pass2.rst``). The top's are pending, because the top of the 155-row outline is not yet routed, and come from the top's next whole sign-off run.
 
 Method
 ------
@@ -127,20 +127,20 @@ Engine
    :header-rows: 1
 
    * - ``ila_engine``
-     - Peak, release run
+     - Peak, sign-off run at ``9bda59e``
      - 1.25 times peak
      - Limit at 1.25 times peak
    * - VDD
-     - pending
-     - pending
+     - 0.323% (2.263 mV at ``clkbuf_leaf_51_clk_regs``, 19.44, 5.94 um)
+     - 0.404% (2.829 mV)
      - 0.5% (3.5 mV)
    * - VSS
-     - pending
-     - pending
+     - 0.177% (1.236 mV at ``clkbuf_leaf_48_clk``, 40.932, 58.05 um)
+     - 0.221% (1.545 mV)
      - 0.5% (3.5 mV)
-   * - worst within 5 um of an SRAM pin edge (``make check-ir-map``)
-     - pending
-     - pending
+   * - worst within 5 um of an SRAM pin edge (``make check-ir-map`` on the same run)
+     - 0.323% (2.263 mV VDD at ``u_ctx.u_ctx_ram.u_ram``'s east edge; 0.122% at ``u_rob.u_rob_ram.u_ram``)
+     - 0.404%
      - 0.5%
 
 Top
