@@ -116,3 +116,21 @@ With the ECO stage on (commit ``9bda59e``), ``make engine-views`` ran it on ``bu
      - the same
 
 The figures are recorded in ``runs/signoff.csv``. ``scripts/check_utilization.tcl`` on ``build/ila_engine/6_final.odb`` gives 52.1%, below the specification's band of 52.5% to 53.5%, which the outline fixed at RTL freeze cannot meet with this pass's cells (a core of 742 rows would). The picture ``runs/pictures/ila_engine_routed.png`` is of this GDS.
+
+Hand-off views
+--------------
+
+``make handoff HANDOFF_LEVELS=ila_engine`` at commit ``a628b3c`` collected the signed-off engine's 11 files with the sign-off run (PASS, none of its sources changed since) and read each back:
+
+.. code-block:: text
+
+   readback: lef ila_engine 52.704 x 204.12 um, 779 signal pins
+   readback: lib ila_engine ss, 779 signal pins, clock tree 203.4 to 253.5 ps
+   readback: lib ila_engine ff, 779 signal pins, clock tree 117.4 to 161.6 ps
+   readback: spef ila_engine ss, every loaded net of 23073 annotated
+   readback: sdc ila_engine func, clocks clk, setup 13.0 ps, hold 4.0 ps at ss, check_setup findings allowed: 0
+   readback: gds ila_engine 52.704 x 204.12 um, 147 cells, 35 layers
+   check-handoff: PASS every view of ila_engine read back
+   handoff: FAIL ila_top: not collected (HANDOFF_LEVELS is ila_engine)
+
+The target as a whole fails, as it must while the top has no routed database.
