@@ -1,6 +1,6 @@
 TOP_BUILD := build/ila_top
 TOP_FLOW := flow/ila_top
-TOP_THREADS ?= 8
+TOP_THREADS ?= 12
 TOP_OPENROAD = THREADS=$(TOP_THREADS) openroad -exit -no_init -no_splash -threads $(TOP_THREADS) -log $(TOP_BUILD)/$(2).log \
   $(TOP_FLOW)/$(1).tcl > /dev/null || { tail -n 30 $(TOP_BUILD)/$(2).log; exit 1; }
 

@@ -169,8 +169,14 @@ set port_box [[$block findBTerm clk] getBBox]
 set trunk_port [clock_net clk_trunk_port]
 clock_buffer clkbuf_trunk_port BUFx12_ASAP7_75t_L [list [$port_box xMax] [$port_box yMin]] $clock_net $trunk_port
 set middle [expr {([lindex $column_xs 0] + [lindex $column_xs end]) / 2}]
+# The port's buffer stands at the west edge, about 110 um from the middle. On that wire global routing gave
+# 66.8 ps and 201 ps of slew at SS where the placement estimate on M5 gave 23.5 ps, so a repeater halfway
+# splits it into two wires of a quarter of the delay each.
+set trunk_repeat [clock_net clk_trunk_repeat]
+clock_buffer clkbuf_trunk_repeat BUFx12_ASAP7_75t_L [list [expr {([$port_box xMax] + $middle) / 2}] $spine_y] \
+  $trunk_port $trunk_repeat
 set trunk_middle [clock_net clk_trunk_middle]
-clock_buffer clkbuf_trunk_middle BUFx12_ASAP7_75t_L [list $middle $spine_y] $trunk_port $trunk_middle
+clock_buffer clkbuf_trunk_middle BUFx12_ASAP7_75t_L [list $middle $spine_y] $trunk_repeat $trunk_middle
 set roots [dict create]
 foreach side {west east} pair [list [lrange $column_xs 0 1] [lrange $column_xs 2 3]] {
   set side_net [clock_net clk_trunk_$side]
@@ -382,6 +388,68 @@ for {set index 0} {$index < 8} {incr index} {
     [expr {[get_property $pin arrival_max_rise] + $engine_internal}]]
 }
 
+# useful skew
+# Between an engine and a register of top_issue or top_cfg the clock is shared only to the trunk's middle or
+# half buffer, and the 5% derates on the rest took the first tree's margin (-22.7 ps from u_eng3's
+# iss_lookup_channel into u_issue.pending, DR-28), while those registers' own outputs had 156 ps to spare.
+# After electrical repair, a register that misses setup at SS or has less than the target gets up to three
+# BUFx4 (about 25 ps each at SS, 13 ps at FF) ahead of its clock pin, as many as bring it to the target and
+# as the paths from its own output can spare with the margin left. Registers on a port's path keep their
+# clock, since the port budgets count from the registers' mean and sign-off holds such registers near it. Registers of one leaf net with the same
+# count share the buffers. Setup repair follows, and hold repair takes the paths that the later clock shortens.
+# On the second tree, one buffer at most, ahead of electrical repair, moved 5 registers and left 51 below
+# 20 ps (-47.9 ps after repair).
+proc useful_skew {buffer delay margin target most} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 5000 -endpoint_path_count 1 -slack_max $target] {
+    lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  set port_ends [dict create]
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -corner ss -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    dict set port_ends [get_full_name [get_property $path endpoint]] 1
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -corner ss -group_path_count 100000 \
+      -endpoint_path_count 100000 -unique_paths_to_endpoint] {
+    set origin [get_full_name [get_property $path startpoint]]
+    if {[regexp {^(.+)/CLK$} $origin -> name]} {
+      dict set port_ends $name/D 1
+    }
+  }
+  set groups [dict create]
+  set skipped 0
+  foreach entry $ends {
+    lassign $entry end slack
+    if {![regexp {^(.+)/D$} $end -> name]} continue
+    set cell [get_cells -quiet $name]
+    if {$cell eq "" || ![string match SDFH* [get_property $cell ref_name]]} continue
+    set out [get_pins -quiet $name/QN]
+    set clk [get_pins -quiet $name/CLK]
+    if {$out eq "" || $clk eq "" || [dict exists $port_ends $end]} {
+      incr skipped
+      continue
+    }
+    set out_slack [get_property $out slack_max]
+    set count [expr {min($most, int(ceil(($target - $slack) / $delay)), int(floor(($out_slack - $margin) / $delay)))}]
+    if {$count < 1} {
+      incr skipped
+      continue
+    }
+    dict lappend groups [list [get_full_name [get_nets -of_objects $clk]] $count] $clk
+  }
+  set index 0
+  set registers 0
+  dict for {key pins} $groups {
+    lassign $key net count
+    for {set step 0} {$step < $count} {incr step} {
+      insert_buffer -load_pins $pins -buffer_cell $buffer -buffer_name clkbuf_skew_$index -net_name clk_skew_$index
+      incr index
+    }
+    incr registers [llength $pins]
+  }
+  puts "report useful skew: $registers registers behind $index buffers, $skipped registers below the target left as they are"
+}
+
 # repair against the built tree, at both corners
 # Electrical and hold repair read the flow's view with scan_en free, so that the split clock gates' SE nets
 # are buffered and the shift paths get their hold buffers. Setup is repaired on func as sign-off reads it:
@@ -392,6 +460,9 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
+useful_skew BUFx4_ASAP7_75t_L 25 10 20 3
+estimate_parasitics -placement
+puts "report func setup ss after useful skew: worst [format %.1f [sta::worst_slack -corner ss -max]] ps"
 repair_timing -setup -setup_margin 10 -repair_tns 100
 read_sdc $::env(SDC_REPAIR)
 estimate_parasitics -placement
@@ -409,9 +480,20 @@ dict for {kind slacks} $misses {
   puts [format "report hold before repair, %s: %d endpoints, worst %.1f ps" $kind [llength $slacks] [tcl::mathfunc::min {*}$slacks]]
 }
 
+# The platform bars the HB delay cells (*xp*), which give 35 to 42 ps at FF in 0.102 um2 (HB4xp67) where
+# BUFx2 gives 14 to 21 ps in 0.073 um2. With BUFx2 alone the 4,160 hold buffers of the first tree on the
+# 155-row spine crowded 1,920 cells into the first 12 um of the spine, behind the pass-through bus's first
+# stage, and global routing overflowed there alone (530 overflows). They are allowed for hold repair only.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 set before [llength [get_cells -quiet hold*]]
 repair_timing -hold -hold_margin 6 -max_buffer_percent 40
+set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 puts "report hold buffers: [expr {[llength [get_cells -quiet hold*]] - $before}]"
+set hold_masters [dict create]
+foreach cell [get_cells -quiet hold*] {
+  dict incr hold_masters [get_property $cell ref_name]
+}
+puts "report hold buffers by cell: $hold_masters"
 puts "repair: [expr {[clock seconds] - $start}] s"
 
 detailed_placement

@@ -122,7 +122,10 @@ repair_design -slew_margin 0 -cap_margin 0
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 2 -skip_buffering -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
+# HB delay cells for hold only, as in cts.tcl
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 4 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 
 set changed {}
 set held {}

@@ -68,7 +68,8 @@ foreach {stage port east} {u_pass.west_stage pt_in_data 0 u_pass.pt_out_data pt_
     set slot [expr {[dict exists $used $row] ? [dict get $used $row] : 0}]
     set flop_width [[$flop getMaster] getWidth]
     set buffer_width [[$buffer getMaster] getWidth]
-    set pair [expr {$flop_width + $buffer_width + 4 * [ord::microns_to_dbu 0.054]}]
+    # each pair leaves room for one HB4xp67 (7 sites), where hold repair puts the delay of the bit's input
+    set pair [expr {$flop_width + $buffer_width + 11 * [ord::microns_to_dbu 0.054]}]
     if {$east} {
       set x [expr {[$die xMax] - $margin - ($slot + 1) * $pair}]
       set cells [list $flop $x $buffer [expr {$x + $pair - $buffer_width}]]

@@ -45,10 +45,16 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
 read_sdc $::env(SDC_REPAIR)
 estimate_parasitics -global_routing
+# HB delay cells for hold only, as in cts.tcl
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 6
-global_route -start_incremental
+set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+# The repaired database is routed afresh. On the first tree's database the incremental route after repair
+# gave -90.5 ps at SS, and a new global route of the same saved database -38.7 ps: the incremental route
+# detoured the nets it had taken up.
 detailed_placement
-global_route -end_incremental -critical_nets_percentage 0 -allow_congestion -congestion_report_file $dir/5_1_congestion_repair.rpt
+grt::clear_route_guides
+global_route -congestion_iterations 10 -critical_nets_percentage 0 -allow_congestion -congestion_report_file $dir/5_1_congestion_repair.rpt -verbose
 estimate_parasitics -global_routing
 report_stage "global route repair"
 global_connect
