@@ -112,13 +112,29 @@ check-flat-timing-case: $(ENGINE_DIR)/1_synth.v $(TOP_BUILD)/1_synth.v
 
 # drop around each sram pin edge, from the engine's sign-off ir run
 IR_LEVEL ?= ila_engine
-.PHONY: check-ir-map check-ir-map-case check-ir-map-top-case
+.PHONY: check-ir-map check-ir-map-case check-ir-map-top-case check-ir-map-top-pins-case
 # at the top, the drop counts from the kit's 0.7 V, at which the bumps feed the grid
 IR_SUPPLY = $(if $(filter ila_top,$(IR_LEVEL)),SUPPLY=0.7)
-check-ir-map:
+# At the top, sign-off's IR run puts each engine's current at one node (the 'tool:' row ila_top:ir), so the
+# top's drop at each engine comes from grid_ir.tcl's pin model on the routed top instead: each engine's power
+# from its sign-off run drawn along its M5 pin straps, and the top's cells at their own power from the top's
+# sign-off run, at 1.0 times peak.
+IR_TOP_DIR := $(CHECKS_DIR)/ir_top_pins
+IR_DIR_OPTION = $(if $(filter ila_top,$(IR_LEVEL)),IR_DIR=$(IR_TOP_DIR))
+check-ir-map: $(if $(filter ila_top,$(IR_LEVEL)),check-ir-map-top-grid)
 	mkdir -p $(CHECKS_DIR)
-	LEVEL=$(IR_LEVEL) $(IR_SUPPLY) $(CHECK_OPENROAD) scripts/check_ir_map.tcl > $(CHECKS_DIR)/ir_map.log 2>&1; status=$$?; \
+	LEVEL=$(IR_LEVEL) $(IR_SUPPLY) $(IR_DIR_OPTION) $(CHECK_OPENROAD) scripts/check_ir_map.tcl > $(CHECKS_DIR)/ir_map.log 2>&1; status=$$?; \
 	  grep -v "^\[" $(CHECKS_DIR)/ir_map.log; grep -q "^check-ir-map: PASS" $(CHECKS_DIR)/ir_map.log && [ $$status = 0 ]
+
+.PHONY: check-ir-map-top-grid
+check-ir-map-top-grid:
+	rm -rf $(IR_TOP_DIR) && mkdir -p $(IR_TOP_DIR)
+	engine_mw=$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' build/signoff/ila_engine/report.json) && \
+	  test -s build/signoff/ila_top/power/instances.tsv && \
+	  DB=build/ila_top/6_final.odb SOURCES=signoff/ila_top.sources.toml OUT=$(IR_TOP_DIR) SCALE=1.0 ENGINE_MODEL=pins \
+	  ENGINE_MW=$$engine_mw TOP_MW=0 POWER_TSV=build/signoff/ila_top/power/instances.tsv LIMIT_PCT=2.0 \
+	  $(CHECK_OPENROAD) scripts/grid_ir.tcl > $(IR_TOP_DIR)/grid_ir.log 2>&1; status=$$?; \
+	  grep -E "^(model|power file|report ir|PASS|FAIL)" $(IR_TOP_DIR)/grid_ir.log; test -s $(IR_TOP_DIR)/sink_engines.txt && [ $$status = 0 ]
 
 # the cases are a folder without VSS, then a uniform 5 mV drop over the placed engine
 IR_CASE := $(CHECKS_DIR)/ir_map_case
@@ -140,9 +156,21 @@ check-ir-map-top-case: build/ila_top/6_final.odb
 	grep -v "^\[" $(IR_CASE)/top_no_engines.log | tail -3
 	grep -q "^check-ir-map: FAIL .*u_eng0/u_ctx.u_ctx_ram.u_ram has no instance pins" $(IR_CASE)/top_no_engines.log
 
+# the pin model's case is the top's grid_ir run with u_eng0's sinks taken out of both rails
+check-ir-map-top-pins-case:
+	test -s $(IR_TOP_DIR)/sink_engines.txt
+	rm -rf $(IR_CASE)/top_pins_no_eng0 && mkdir -p $(IR_CASE)/top_pins_no_eng0
+	cp $(IR_TOP_DIR)/sink_engines.txt $(IR_CASE)/top_pins_no_eng0/
+	for net in VDD VSS; do \
+	  awk 'NR == FNR { if ($$2 == "u_eng0") drop[$$1] = 1; next } { split($$0, f, ","); if (!(f[1] in drop)) print }' \
+	    $(IR_TOP_DIR)/sink_engines.txt $(IR_TOP_DIR)/$$net.voltage.csv > $(IR_CASE)/top_pins_no_eng0/$$net.voltage.csv; done
+	! LEVEL=ila_top SUPPLY=0.7 IR_DIR=$(IR_CASE)/top_pins_no_eng0 $(CHECK_OPENROAD) scripts/check_ir_map.tcl > $(IR_CASE)/top_pins_no_eng0.log 2>&1
+	grep -v "^\[" $(IR_CASE)/top_pins_no_eng0.log | tail -3
+	grep -q "^check-ir-map: FAIL .*u_eng0/u_ctx.u_ctx_ram.u_ram has no instance pins" $(IR_CASE)/top_pins_no_eng0.log
+
 # every case must fail its check
 .PHONY: check-cases
-check-cases: check-reset-x-case check-passthrough-case check-vt-case check-utilization-case check-utilization-spine-case check-scan-shift-case check-flat-timing-case check-ir-map-case check-ir-map-top-case check-placed-case check-wells-case check-handoff-case
+check-cases: check-reset-x-case check-passthrough-case check-vt-case check-utilization-case check-utilization-spine-case check-scan-shift-case check-flat-timing-case check-ir-map-case check-ir-map-top-case check-ir-map-top-pins-case check-placed-case check-wells-case check-handoff-case
 
 # macros and supplies of the placed engine, as CI holds them
 .PHONY: check-placed check-placed-case

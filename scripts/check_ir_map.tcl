@@ -218,6 +218,27 @@ if {$level eq "ila_engine"} {
     dict set rails $net [read_rail $ir_dir/$net.voltage.csv [expr {[$top_die dx] / double($dbu)}] $dbu]
   }
   set supply [supply_of [dict get $rails VDD]]
+  # Sign-off's IR run puts each engine's current at one node of the engine instance. grid_ir.tcl's pin model
+  # draws it along the engine's M5 pin straps instead, through sinks that sink_engines.txt names, and the top's
+  # drop at an engine is then the worst of its sinks on each rail.
+  set owners [dict create]
+  set model "one node of each engine instance"
+  if {[file exists $ir_dir/sink_engines.txt]} {
+    set model "the engine's M5 pin sinks (sink_engines.txt)"
+    set channel [open $ir_dir/sink_engines.txt]
+    while {[gets $channel line] >= 0} {
+      if {[llength $line] != 3} {
+        verdict "FAIL unparsed line in $ir_dir/sink_engines.txt: $line"
+      }
+      lassign $line sink engine net
+      dict set owners $sink [list $engine $net]
+    }
+    close $channel
+    if {[dict size $owners] == 0} {
+      verdict "FAIL no sinks in $ir_dir/sink_engines.txt"
+    }
+  }
+  puts "top's drop at each engine taken at $model"
   set result {}
   set bands_top {}
   foreach inst [$top getInsts] {
@@ -229,7 +250,9 @@ if {$level eq "ila_engine"} {
       set count 0
       set worst 0.0
       foreach {instance x y voltage} [dict get $rails $net] {
-        if {[string map {\\ {}} $instance] eq $inst_name} {
+        set instance [string map {\\ {}} $instance]
+        if {[dict size $owners] ? [dict exists $owners $instance] && [dict get $owners $instance] eq [list $inst_name $net]
+            : $instance eq $inst_name} {
           incr count
           set worst [expr {max($worst, $net eq "VDD" ? $supply - $voltage : $voltage)}]
         }

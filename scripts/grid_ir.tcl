@@ -8,9 +8,10 @@ set limit_pct [expr {[info exists ::env(LIMIT_PCT)] ? $::env(LIMIT_PCT) : 2.0}]
 set volts 0.7
 file mkdir $out
 
-# power of the last sign-off run, at TT
-set engine_watts [expr {$scale * 9.164e-3}]
-set top_watts [expr {$scale * 28.388e-3}]
+# power at TT: each engine's and the top cells' own, from the sign-off runs (ENGINE_MW, TOP_MW), else the
+# figures of the placed top's estimate
+set engine_watts [expr {$scale * ([info exists ::env(ENGINE_MW)] ? $::env(ENGINE_MW) : 9.164) * 1e-3}]
+set top_watts [expr {$scale * ([info exists ::env(TOP_MW)] ? $::env(TOP_MW) : 28.388) * 1e-3}]
 if {$engine_model ni {pins node}} {
   error "ENGINE_MODEL is $engine_model, not pins or node"
 }
@@ -156,6 +157,15 @@ foreach entry $sinks {
 foreach probe $probes {
   puts $file "[$probe getName] 0.0"
 }
+close $file
+# which engine and rail each sink stands for, for check-ir-map's pin model at the top
+set file [open $out/sink_engines.txt w]
+foreach entry $sinks {
+  lassign $entry sink engine net
+  puts $file "[$sink getName] $engine $net"
+}
+close $file
+set file [open $out/sinks.txt a]
 foreach inst $engines {
   puts $file "[$inst getName] [expr {$engine_model eq "node" ? $engine_watts : 0.0}]"
 }
