@@ -150,13 +150,13 @@ The plan was reviewed before any design work in independent passes that were giv
    * - DR-28
      - Between an engine and a register of ``top_issue`` or ``top_cfg``, which serve all eight engines, the clock is shared only to the half or middle buffer of the trunk, so about 290 ps of each side is unshared and its 5% derate takes about 30 ps, which the spine budgets of 640 ps and 221.8 ps do not leave. After the clock tree the top misses by 22.7 ps from ``u_eng3``'s ``iss_lookup_channel`` into ``u_issue.pending``.
      - high
-     - Open. Clock ``top_issue``'s registers later by about 40 ps (useful skew), which its grant outputs can spare, and give the shared clock per path rather than per column.
-     - ``make clock-report``, top timing after the clock tree
+     - Fixed in the flow (``e8c2e11``): after electrical repair, each register that misses setup at SS or has less than 20 ps gets up to three ``BUFx4`` (about 25 ps each) ahead of its clock pin, as many as the paths from its own output can spare with 10 ps left; registers on a port's path keep their clock. On the third attempt 54 registers moved behind 43 buffers and setup after the tree is +2.2 ps at SS (from -22.7 ps), -15.1 ps at global route after repair (``runs/top_pass3.rst``). The shared clock per path was not built.
+     - ``make clock-report``, top timing after the clock tree and at global route
    * - DR-29
      - The top takes 4,160 hold buffers, about 290 um2 or three points of the spine's utilization and as many nets, which matches the step from no overflow to 530 after the clock tree.
      - high
-     - Open. Less skew among the top's registers that face the engines and the inputs, and one longer delay cell for each path in place of chains.
-     - hold repair count in the clock-tree stage
+     - Fixed in the flow (``e8c2e11``): hold repair may use the ``HBxp67`` delay cells, which the platform's cell list had barred, and each pass-through pair leaves room for one. The third attempt took 2,220 ``HB4xp67`` (from 4,160 ``BUFx2``), and global route after the tree and its repair has no overflow (from 530) (``runs/top_pass3.rst``). The skew that the inputs' hold budgets meet is unchanged.
+     - hold repair count in the clock-tree stage, global route after it
    * - DR-30
      - The worst drop lies at the spine's west and east ends, where the 8 um keep-out leaves cells on the M1 and M2 rails alone, and where the pass-through stages, the PCS registers and the clock root stand. The estimate spreads power by cell area on the placed database, without the clock tree and the hold buffers.
      - medium

@@ -102,6 +102,15 @@ $(TOP_BUILD)/5_1_groute.odb: $(TOP_BUILD)/groute.stamp
 	  > $(TOP_BUILD)/5_1_groute.log 2>&1 || { tail -n 30 $(TOP_BUILD)/5_1_groute.log; exit 1; }
 	@grep -E "^report " $(TOP_BUILD)/5_1_groute.log || true
 
+# the same pictures and track counts on the global route after the clock tree and its repair
+.PHONY: top-congestion-cts
+top-congestion-cts: $(TOP_BUILD)/5_1_grt.odb
+	mkdir -p runs/pictures
+	$(TOP_FINAL_LIBS) INPUT=$< OUTPUT=$(TOP_BUILD)/5_1_grt_pictures.odb PICTURES=runs/pictures PICTURE_TAG=cts THREADS=$(TOP_THREADS) \
+	  timeout 3600 xvfb-run -a openroad -gui -no_init -no_splash -threads $(TOP_THREADS) $(TOP_FLOW)/groute.tcl \
+	  > $(TOP_BUILD)/5_1_grt_pictures.log 2>&1 || { tail -n 30 $(TOP_BUILD)/5_1_grt_pictures.log; exit 1; }
+	@grep -E "^report " $(TOP_BUILD)/5_1_grt_pictures.log || true
+
 top-check: $(TOP_BUILD)/3_place.odb
 	$(TOP_PLACE_LIBS) LEVEL=ila_top DB=$(TOP_BUILD)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
 

@@ -75,6 +75,8 @@ report_checks -path_delay max -corner ss -digits 1 -fields {slew cap fanout}
 # Over the engines M2 to M5 are blocked, so the congestion map shows M6, where the spine's buses spill over,
 # and only its gcells at 90% of capacity or more.
 set pictures $::env(PICTURES)
+# PICTURE_TAG names the pictures of a later database, such as the one after the clock tree
+set tag [expr {[info exists ::env(PICTURE_TAG)] ? "_$::env(PICTURE_TAG)" : ""}]
 set die_area "0 0 [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]"
 set spine_area "0 [expr {$spine_bottom - 3}] [ord::dbu_to_microns [$die dx]] [expr {$spine_top + 3}]"
 gui::set_display_controls "*" visible false
@@ -87,7 +89,7 @@ foreach unit {u_pass u_txpack u_rxparse u_rsproute u_reqpath u_issue u_cfg} {
   incr group
 }
 gui::clear_selections
-save_image -area $spine_area -width 1000 $pictures/ila_top_placed.png
+save_image -area $spine_area -width 1000 $pictures/ila_top${tag}_placed.png
 catch {gui::clear_highlights -1}
 
 gui::set_display_controls "Instances/*" visible false
@@ -97,7 +99,7 @@ gui::set_heatmap Routing Layer M6
 gui::set_heatmap Routing rebuild
 gui::set_heatmap Routing DisplayMin 90
 gui::set_heatmap Routing ShowLegend 1
-save_image -area $die_area -width 300 $pictures/ila_top_congestion.png
+save_image -area $die_area -width 300 $pictures/ila_top${tag}_congestion.png
 
 # tracks across the spine
 # Each cut is a vertical line at a tenth of the die width. Every guide of a net that crosses the cut on a
@@ -188,6 +190,6 @@ foreach layer {M6 M4} {
   gui::set_heatmap Routing Layer $layer
   gui::set_heatmap Routing rebuild
   gui::set_heatmap Routing DisplayMin 50
-  save_image -area $die_area -width 300 $pictures/ila_top_congestion_[string tolower $layer].png
+  save_image -area $die_area -width 300 $pictures/ila_top${tag}_congestion_[string tolower $layer].png
 }
 exit
