@@ -296,3 +296,23 @@ One row for each run that reached a stage and decided something. Slack is the wo
      - -
      - 7 of 7 items pass
      - ``top_rtl_compare.rst``
+   * - top, second attempt on the 155-row spine after the tree: HB delay cells, trunk repeater, one skew buffer ahead of electrical repair (``build/ila_top``)
+     - ``e8c2e11`` (first version of the skew step)
+     - clock tree, then global route
+     - -47.9 ps after the tree; -60.7 ps at global route, -96.0 ps after its repair
+     - -841.4 ps after the tree
+     - +4.5 ps after the tree, -9.7 ps after global-route repair
+     - 0
+     - -
+     - 34,932 cells, 2,177 hold cells
+     - ``top_pass3.rst``
+   * - top, third attempt: useful skew after electrical repair, up to three buffers (``build/top_try``)
+     - ``e8c2e11``
+     - clock tree, global route, detailed route not finished
+     - +2.2 ps after the tree; -23.0 ps at global route, -15.1 ps after its repair
+     - 0 after the tree; -78.5 ps after global-route repair
+     - +4.5 ps after the tree, -0.3 ps after global-route repair
+     - 0
+     - 23,287 after the router's first iteration, 7,115 after its second
+     - 35,007 cells, 2,220 hold cells
+     - ``top_pass3.rst``

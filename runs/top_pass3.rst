@@ -90,3 +90,22 @@ with 0 overflows on every layer before and after the repair (M2 28.3%, M4 40.0%,
    report tracks M6 over the engines, wires/free tracks at each tenth of the width: 2/737 13/737 13/737 20/737 15/737 54/737 35/737 70/737 50/737 (worst 9 %)
 
 Its timing lines read the SDC without the built tree and are not used. The spine's M6 stands at 91% of its free tracks in the worst tenth and M2 at 99%, while M6 over the engines is at 9% at most; the buses were not moved onto the engines' M6 (DR-27), since global route found room for them in the spine.
+
+Placement pictures
+------------------
+
+``make top-groute TOP_BUILD=build/top_try TOP_THREADS=3`` redrew ``runs/pictures/ila_top_placed.png`` and the placed top's congestion maps from this pass's placement, which the global route after the clock tree starts from::
+
+   report overflow: none
+   report tracks M2 spine, wires/free tracks at each tenth of the width: 70/930 294/930 722/930 817/930 614/930 788/930 738/930 704/930 527/930 (worst 88 %)
+   report tracks M6 spine, wires/free tracks at each tenth of the width: 301/598 405/598 464/598 517/598 466/598 546/598 536/598 540/598 551/598 (worst 92 %)
+
+Detailed route
+--------------
+
+``make top-route TOP_BUILD=build/top_try`` started at 18:33 on 12 threads, with ``droute.tcl`` routing to convergence. Its log (``build/top_try/5_route.log``) gives, per iteration of the router::
+
+   [INFO DRT-0199]   Number of violations = 23287.     (first iteration, 32 min 10 s)
+   [INFO DRT-0199]   Number of violations = 7115.      (second, 53 min 24 s)
+
+The first iteration's markers were mostly on M2 (4,311 end-of-line keep-outs, 2,362 shorts, 830 spacing) and M3, with 955 shorts on M6; after the second, M2 held 1,311 end-of-line keep-outs and 479 shorts, M4 1,018 keep-outs, and M6 50 shorts. The engine's router had gone from 7,150 to 826 in its first two iterations (``runs/engine_pass2.rst``), on a tenth of the area. The third iteration was still running when this record was written; the router writes its marker report only every fifth iteration, so where the markers lie was not read.

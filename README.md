@@ -4,9 +4,9 @@ Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in A
 
 ![placed top, 155-row spine](runs/pictures/ila_top_placed.png)
 
-The picture is the top placed on its 228.096 x 454.41 um outline, with the spine's units in colour between the two rows of four engines (outlines only) and the east and west pins in green (`runs/top_floorplan_155.rst`).
+The picture is the top placed on its 228.096 x 454.41 um outline, with the spine's units in colour between the two rows of four engines (outlines only) and the east and west pins in green (this pass's placement at `e8c2e11`, `runs/top_pass3.rst`).
 
-**Status: the engine is signed off, the top is not.** This is the second pass. The engine was rebuilt from synthesis with the skid-register change, the array mapping, the derived spine budgets and the scan-enable repair, routes with no violation, and its ECO stage, now working, adds 10 hold buffers on the routed database. `signoff run` on it ends `SIGNOFF PASS ila_engine` (28 checks, commit `9bda59e`, `runs/engine_pass2.rst`); the project's utilization check still finds it at 52.1%, below the band of 52.5% to 53.5%. The top was rebuilt from synthesis on the outline fixed at RTL freeze, with a new grid, pins and clock tree, and reaches global route with no overflow after placement and 530 overflows after the clock tree and its 4,160 hold buffers; it is not yet routed in detail, so its last whole sign-off run is still that of `make signoff` at commit `81af667` (`SIGNOFF OPEN`), and the project's checks that need the routed top were not run on this pass. Every open item stands in `signoff/pending` with its figure and run, and `runs/runs.rst` lists the runs behind the figures below.
+**Status: the engine is signed off, the top is not.** The engine was rebuilt from synthesis on the second pass, routes with no violation and its ECO stage adds 10 hold buffers on the routed database; `signoff run` on it ends `SIGNOFF PASS ila_engine` (28 checks, commit `9bda59e`, `runs/engine_pass2.rst`). The project's utilization check still finds it at 52.1%, below the band of 52.5% to 53.5%. The top is built from synthesis on the outline fixed at RTL freeze. On the third pass its hold repair uses delay cells, its clock trunk has a repeater and its arbitration registers get useful skew (commit `e8c2e11`): global route after the clock tree now has no overflow (530 on the second pass) and setup reads +2.2 ps after the tree and -15.1 ps at global route (`runs/top_pass3.rst`). Its detailed route to convergence was running when this pass ended (23,287 violations after the router's first iteration, 7,115 after its second), so the top has no routed database, its last whole sign-off run is still that of `make signoff` at commit `81af667` (`SIGNOFF OPEN`), and the project's checks that need the routed top were not run on this pass. Every open item stands in `signoff/pending` with its figure and run, and `runs/runs.rst` lists the runs behind the figures below.
 
 ## Targets and results
 
@@ -30,11 +30,13 @@ The picture is the top placed on its 228.096 x 454.41 um outline, with the spine
 | Engine utilization, routed | 52.5% to 53.5% | 52.1% (miss) | `scripts/check_utilization.tcl` on the signed-off engine (`runs/engine_pass2.rst`) |
 | Top outline | at most 103,650 um2 | 228.096 x 454.41 um (103,650 um2) in the flow; 228.096 x 461.43 um in the last sign-off run | `runs/top_floorplan_155.rst`; `make signoff` at `81af667` |
 | Top global route after placement | no overflow | 0 | `runs/top_floorplan_155.rst` |
-| Top global route after the clock tree and hold repair | no overflow | 530 (M2 345, M4 97, M6 88), 773 in the first pass | `runs/top_clock_shared_trunk.rst` |
-| Top setup after the clock tree, SS, placement parasitics | no negative slack | -22.7 ps (`u_eng3`'s `iss_lookup_channel` into `u_issue.pending`), -74.3 ps in the first pass | `runs/top_clock_shared_trunk.rst` |
+| Top global route after the clock tree and hold repair | no overflow | 0 (530 on the second pass, 773 on the first) | `build/top_try` at `e8c2e11`, `runs/top_pass3.rst` |
+| Top hold buffers after the clock tree | | 2,220 `HB4xp67` (4,160 `BUFx2` on the second pass) | same run |
+| Top setup after the clock tree, SS, placement parasitics | no negative slack | +2.2 ps (-22.7 ps on the second pass, -74.3 ps on the first) | same run |
+| Top setup at global route after its repair, SS | no negative slack | -15.1 ps (-90.5 ps on the second pass) | same run |
 | Top RTL comparison | pass | pass on the placed top (7 of 7 items) | `runs/top_rtl_compare.rst` |
 | Static IR drop, top grid, from the bumps at peak | 2.0% | estimate 0.945% VDD, 1.546% VSS (1.181% and 1.933% at 1.25 times peak) | `scripts/grid_ir.tcl` on the placed top, `runs/top_floorplan_155.rst` |
-| Top detailed route | no violation | 14,531 after one bounded pass before the clock tree (36 within 8 um of the west edge, 2,711 in the first pass) | `runs/top_floorplan_155.rst` |
+| Top detailed route | no violation | not finished: 23,287 after the router's first iteration and 7,115 after its second, on the third pass's database after the clock tree | `make top-route` in `build/top_try` at `e8c2e11`, `runs/top_pass3.rst` |
 | Top setup and hold, sign-off | no negative slack | setup -70.8 ps, hold +3.3 ps | top sign-off run of `make signoff`, commit `81af667` |
 | Flat setup and hold across both levels | no negative slack | setup -24.6 ps, hold -21.0 ps | `make check-flat-timing` in `make signoff`, commit `81af667` (not run on this pass) |
 | SLVT share, engine / top / whole | at most 35% | 5.2% / 9.0% / 5.8% of cells | `make check-vt` in `make signoff`, commit `81af667` |
@@ -64,11 +66,12 @@ The flow needs the tools of this machine: the `signoff` command (the project's s
 | `make engine-views` | the engine to its GDS, abstract and Liberty views |
 | `make top-finish` | the top to its GDS, with the engine built first |
 | `make checks` | the project's own checks (reset, pass-through, Vt, utilization, scan shift, flat timing, IR map, well taps); `make check-cases` runs each on its bad input |
+| `make top-congestion-cts` | congestion pictures and track counts of the top's global route after the clock tree (`runs/pictures/ila_top_cts_*.png`) |
 | `make clock-report` | insertion delay and skew of the top's clock at the engines' pins and the top's registers, at SS and FF |
 | `make handoff` | each level's hand-off views with a manifest, read back by the tools that consume them (`make check-handoff-case` on damaged copies) |
 | `make signoff` | every level from the committed files to GDS, `signoff run` at each level and the project's checks, outside CI; `build/signoff-status.txt` lists each step |
 
-The detailed router takes about 2.5 hours on the engine with 8 threads, so `make signoff` runs for several hours.
+The detailed router takes about 2.5 hours on the engine with 8 threads, and its first two iterations on the top took 32 and 53 minutes with 12 threads, so `make signoff` runs for many hours.
 
 ## Layout
 
@@ -90,16 +93,18 @@ The detailed router takes about 2.5 hours on the engine with 8 threads, so `make
 
 | Change | Reason | Rebuilds |
 | --- | --- | --- |
-| Remove the 530 overflows after the clock tree (fewer hold buffers at the inputs' first registers, the spine's M2 and M4 use by the hold buffers), then the detailed route of the top on the 155-row floorplan, to convergence, then the ECO stage | the top's routing, DRC, LVS shorts and slew items of `make signoff` at `81af667`; the first bounded pass on the new floorplan left 36 violations by the west edge where there were 2,711 | the top from its detailed route |
-| Diagnose the top's global-route repair, which took setup from -40.2 ps to -90.5 ps | `runs/top_clock_shared_trunk.rst` | the top from its global route |
-| Read the pin model of `scripts/grid_ir.tcl` in `check-ir-map` at the top | the command's IR run puts each engine's current at one node (`signoff/pending`, `ila_top:ir`) | none |
+| The top's detailed route to convergence, then its ECO stage, GDS, sign-off and the project's checks on it | the router's iterations take 30 to 55 minutes each on the top at 12 threads, and the route was not finished on the third pass | the top from its detailed route |
+| Find where the top's detailed-route markers lie (the report of its fifth iteration) and relieve the spine's M2, where most of them are | 4,311 M2 end-of-line keep-outs after the first iteration, M2 at 99% of its free tracks in the worst tenth of the spine at global route | the top from its global route |
+| Stagger the east pins (DR-26) if the detailed route leaves markers at the east edge | 774 pins on 763 non-adjacent tracks | the top from its floorplan |
 
 ## Known weaknesses
 
 - The ECO stage's detailed route drops the clock nets' non-default rules, because a restarted router reported 1,794 spacing markers at them on the unchanged routed engine, which the routing session had not. Why the saved rules give markers was not found; sign-off's routing check holds those nets to the LEF's spacing (`runs/eco_stage.rst`).
-- The top is placed, clocked and globally routed on the new outline but not routed in detail. M6 over the spine is at 92% of its free tracks in the worst tenth of the width before the clock tree and hold buffers, which is the main risk to the detailed route.
+- The top is placed, clocked and globally routed on the new outline but not routed in detail. After the clock tree the spine's M2 is at 99% and its M6 at 91% of their free tracks in the worst tenth of the width, which is the main risk to the detailed route.
+- Global routing of the top moves long nets and the clock trunk's nets by tens of picoseconds from one run to the next (-60.7 ps before and -96.0 ps after repair on one database, -23.0 ps and -15.1 ps on another; `runs/top_pass3.rst`), so slack at global route is a rough guide at the top.
 - The top's drop figures for the new grid are estimates on the placed database from the project's own model, with M8 and M9 at M7's sheet resistance. Sign-off's own IR run on the top puts each engine's current at one node (`signoff/pending`).
-- About 4,160 hold buffers remain at the top after the clock tree. Most come from the inputs into their first registers, whose 0 ps hold budget counts from a reference register with no reconvergence credit, and from scan hops between branches; the count moves by several hundred with one delay buffer (`runs/top_clock_shared_trunk.rst`).
+- About 2,220 hold cells remain at the top after the clock tree, each an `HB4xp67`. Most come from the inputs into their first registers, whose 0 ps hold budget counts from a reference register with no reconvergence credit, and from scan hops between branches and out of the registers that useful skew clocks later (`runs/top_pass3.rst`).
+- Useful skew spreads the top's registers over 81 ps at SS (`make clock-report`); the registers on port paths keep their clock, but the spread was not yet checked against sign-off's clocks item on a routed top.
 - The engine's Liberty view counts every output arc from the engine's latest clock-tree path, about 24 ps later than the launching flop's own, so the top sees the engine's outputs pessimistically.
 - Repair after global routing is sensitive to small changes at both levels.
 - With mixed-column sets of busy clusters, the round robin's shares can differ by 4:3. The testbench allows up to 1.5:1.
