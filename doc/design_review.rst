@@ -140,13 +140,13 @@ The plan was reviewed before any design work in independent passes that were giv
    * - DR-26
      - The east end of the 155-row spine needs 774 pins (262 ``pcs_*`` and 512 ``pt_out_data``). With no two pins of a layer on neighbouring tracks, its 871 M4 and 653 M6 tracks hold 763, so 11 pins must sit on neighbouring tracks. The first detailed pass left 104 violations within 1 um of the east edge, mostly M4 end-of-line keep-outs between neighbouring pins.
      - high
-     - Open. Pins staggered at two depths along the east edge, so that neighbours on adjacent tracks keep their end-of-line space. A taller spine would fall below the utilization band.
-     - first detailed pass (``runs/top_floorplan_155.rst``)
+     - Open. Pins staggered at two depths along the east edge, so that neighbours on adjacent tracks keep their end-of-line space. A taller spine would fall below the utilization band. On the third pass the detailed route after the clock tree had 11 markers within 5 um of the east edge after its sixth iteration, and was still running (``runs/top_pass3.rst``); the stagger was not made.
+     - first detailed pass (``runs/top_floorplan_155.rst``), detailed route of the third pass
    * - DR-27
      - At mid-spine the long buses are 512 + 200 + 160 = 872 bits against 614 free M6 tracks, so they cannot all run on the spine's M6. M6 stands at 92% in the worst tenth of the width after placement, and after the clock tree and hold buffers global routing leaves 530 overflows (M2 345, M4 97, M6 88).
      - high
-     - Open. The 512-bit pass-through bus on M6 over the engine rows, where 93% of M6 is free and the bus has no stage between its two register banks, with the pins and the stages placed to match; global route judged again after the clock tree and hold repair.
-     - global route after the clock tree (``runs/top_clock_shared_trunk.rst``)
+     - Open. The 512-bit pass-through bus on M6 over the engine rows, where 93% of M6 is free and the bus has no stage between its two register banks, with the pins and the stages placed to match; global route judged again after the clock tree and hold repair. On the third pass, with delay cells for hold repair, global route after the tree has no overflow with the buses in the spine (M6 91%, M2 99% of free tracks in the worst tenth) and the detailed route's markers fell to 906 after six iterations, 11 of them on M6, most in two dense places of cells rather than along the buses (``runs/top_pass3.rst``); the buses were not moved.
+     - global route after the clock tree (``runs/top_clock_shared_trunk.rst``, ``runs/top_pass3.rst``)
    * - DR-28
      - Between an engine and a register of ``top_issue`` or ``top_cfg``, which serve all eight engines, the clock is shared only to the half or middle buffer of the trunk, so about 290 ps of each side is unshared and its 5% derate takes about 30 ps, which the spine budgets of 640 ps and 221.8 ps do not leave. After the clock tree the top misses by 22.7 ps from ``u_eng3``'s ``iss_lookup_channel`` into ``u_issue.pending``.
      - high

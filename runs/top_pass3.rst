@@ -107,5 +107,15 @@ Detailed route
 
    [INFO DRT-0199]   Number of violations = 23287.     (first iteration, 32 min 10 s)
    [INFO DRT-0199]   Number of violations = 7115.      (second, 53 min 24 s)
+   [INFO DRT-0199]   Number of violations = 6018.      (third, 40 min 47 s)
+   [INFO DRT-0199]   Number of violations = 1807.      (fourth, 35 min 45 s)
+   [INFO DRT-0199]   Number of violations = 1163.      (fifth, 23 min 47 s)
+   [INFO DRT-0199]   Number of violations = 906.       (sixth, 16 min 36 s)
 
-The first iteration's markers were mostly on M2 (4,311 end-of-line keep-outs, 2,362 shorts, 830 spacing) and M3, with 955 shorts on M6; after the second, M2 held 1,311 end-of-line keep-outs and 479 shorts, M4 1,018 keep-outs, and M6 50 shorts. The engine's router had gone from 7,150 to 826 in its first two iterations (``runs/engine_pass2.rst``), on a tenth of the area. The third iteration was still running when this record was written; the router writes its marker report only every fifth iteration, so where the markers lie was not read.
+The first iteration's markers were mostly on M2 (4,311 end-of-line keep-outs, 2,362 shorts, 830 spacing) and M3, with 955 shorts on M6; after the second, M2 held 1,311 end-of-line keep-outs and 479 shorts, M4 1,018 keep-outs, and M6 50 shorts. After the fourth, M2 held 321 end-of-line keep-outs and 133 shorts, M4 219 keep-outs, M3 198 spacing markers, and M6 7 shorts. The engine's router had gone from 7,150 to 826 in its first two iterations (``runs/engine_pass2.rst``), on a tenth of the area. The router writes its marker report every fifth iteration. Read by position (``build/top_try/5_2_route_drc.rpt-5.rpt``, after the sixth iteration), the 906 markers lie:
+
+* 628 in the spine, nearly all in two places. At x = 84 um to 91 um along the spine's south half lie ``top_issue``'s arbitration gates, with 74 um2 of cells in 140 um2 and 16 of the 43 useful-skew buffers. At x = 189 um to 200 um lie the packer's entry registers (``u_txpack.g_entry``): 336 scan flops, 218 ``HB4xp67`` hold cells and the small trees of 26 clock-gate copies, 270 um2 of cells in 363 um2 (74%), against 47% over the spine as a whole.
+* about 270 within 5 um of the north and south die edges, at the cluster ports' pins and buffers (M5 and M3 spacing, M4 and M5 end-of-line keep-outs).
+* 40 within 20 um of the east edge (11 within 5 um), and none within 20 um of the west edge.
+
+Both spine places point at the density that the later stages add to a placement spread at 0.7: hold cells and clock-gate trees in the packer, skew buffers and repair in the arbiter.
