@@ -119,3 +119,5 @@ The first iteration's markers were mostly on M2 (4,311 end-of-line keep-outs, 2,
 * 40 within 20 um of the east edge (11 within 5 um), and none within 20 um of the west edge.
 
 Both spine places point at the density that the later stages add to a placement spread at 0.7: hold cells and clock-gate trees in the packer, skew buffers and repair in the arbiter.
+
+The databases of ``build/top_try`` were made by the flow at ``e8c2e11``. ``583cc58`` changed a comment of ``route.tcl`` after them; the stamps count content, so the next ``make`` of the top runs again from its global route, which gives the same database at the same thread count if the route is repeatable, and then the detailed route from its start.
