@@ -120,4 +120,4 @@ The first iteration's markers were mostly on M2 (4,311 end-of-line keep-outs, 2,
 
 Both spine places point at the density that the later stages add to a placement spread at 0.7: hold cells and clock-gate trees in the packer, skew buffers and repair in the arbiter.
 
-The databases of ``build/top_try`` were made by the flow at ``e8c2e11``. ``583cc58`` changed a comment of ``route.tcl`` after them; the stamps count content, so the next ``make`` of the top runs again from its global route, which gives the same database at the same thread count if the route is repeatable, and then the detailed route from its start.
+The databases of ``build/top_try`` were made by the flow at ``e8c2e11``, and the top's stage scripts are left as they were then, since the stamps count content and a changed script would start the top again from that stage. One comment there is not borne out: ``route.tcl`` says that the incremental route after repair detoured the nets it had taken up, while the second attempt shows a fresh route moving long and clock nets as much (-96.0 ps after repair against -60.7 ps before). It is to be corrected with the top's next change from global route.

@@ -93,7 +93,7 @@ The detailed router takes about 2.5 hours on the engine with 8 threads, and its 
 
 | Change | Reason | Rebuilds |
 | --- | --- | --- |
-| The top's detailed route to convergence on the third pass's database, then its ECO stage, GDS, sign-off and the project's checks on it | the router went from 23,287 markers to 906 in six iterations of 17 to 53 minutes each at 12 threads and was still running when the pass ended | the top from its global route (a comment of `route.tcl` changed after the run) |
+| The top's detailed route to convergence on the third pass's database, then its ECO stage, GDS, sign-off and the project's checks on it | the router went from 23,287 markers to 906 in six iterations of 17 to 53 minutes each at 12 threads and was still running when the pass ended | the top from its detailed route |
 | If the route's markers stay in the spine's two dense places, relieve them: the packer's entry registers (74% of the area in cells, with 218 hold cells and 26 clock-gate trees) and the arbiter with 16 skew buffers | 628 of the 906 markers after the router's sixth iteration (`runs/top_pass3.rst`) | the top from its placement |
 | Stagger the east pins (DR-26) if the detailed route leaves markers at the east edge | 774 pins on 763 non-adjacent tracks | the top from its floorplan |
 
