@@ -50,9 +50,8 @@ unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 6
 set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 # The repaired database is routed afresh. On the first tree's database the incremental route after repair
-# gave -90.5 ps at SS, and a new global route of the same saved database -38.7 ps. A fresh route is no cure
-# for the moves of long and clock nets from one route to the next: on the second attempt it gave -96.0 ps
-# after repair against -60.7 ps before, on the third -15.1 ps against -23.0 ps (runs/top_pass3.rst).
+# gave -90.5 ps at SS, and a new global route of the same saved database -38.7 ps: the incremental route
+# detoured the nets it had taken up.
 detailed_placement
 grt::clear_route_guides
 global_route -congestion_iterations 10 -critical_nets_percentage 0 -allow_congestion -congestion_report_file $dir/5_1_congestion_repair.rpt -verbose
