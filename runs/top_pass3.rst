@@ -111,6 +111,8 @@ Detailed route
    [INFO DRT-0199]   Number of violations = 1807.      (fourth, 35 min 45 s)
    [INFO DRT-0199]   Number of violations = 1163.      (fifth, 23 min 47 s)
    [INFO DRT-0199]   Number of violations = 906.       (sixth, 16 min 36 s)
+   [INFO DRT-0199]   Number of violations = 659.       (seventh, 11 min 45 s)
+   [INFO DRT-0199]   Number of violations = 585.       (eighth)
 
 The first iteration's markers were mostly on M2 (4,311 end-of-line keep-outs, 2,362 shorts, 830 spacing) and M3, with 955 shorts on M6; after the second, M2 held 1,311 end-of-line keep-outs and 479 shorts, M4 1,018 keep-outs, and M6 50 shorts. After the fourth, M2 held 321 end-of-line keep-outs and 133 shorts, M4 219 keep-outs, M3 198 spacing markers, and M6 7 shorts. The engine's router had gone from 7,150 to 826 in its first two iterations (``runs/engine_pass2.rst``), on a tenth of the area. The router writes its marker report every fifth iteration. Read by position (``build/top_try/5_2_route_drc.rpt-5.rpt``, after the sixth iteration), the 906 markers lie:
 
