@@ -145,7 +145,7 @@ The plan was reviewed before any design work in independent passes that were giv
    * - DR-27
      - At mid-spine the long buses are 512 + 200 + 160 = 872 bits against 614 free M6 tracks, so they cannot all run on the spine's M6. M6 stands at 92% in the worst tenth of the width after placement, and after the clock tree and hold buffers global routing leaves 530 overflows (M2 345, M4 97, M6 88).
      - high
-     - Open. The 512-bit pass-through bus on M6 over the engine rows, where 93% of M6 is free and the bus has no stage between its two register banks, with the pins and the stages placed to match; global route judged again after the clock tree and hold repair. On the third pass, with delay cells for hold repair, global route after the tree has no overflow with the buses in the spine (M6 91%, M2 99% of free tracks in the worst tenth) and the detailed route's markers fell to 906 after six iterations (585 after eight), 11 of the 906 on M6, most in two dense places of cells rather than along the buses (``runs/top_pass3.rst``); the buses were not moved.
+     - Open. The 512-bit pass-through bus on M6 over the engine rows, where 93% of M6 is free and the bus has no stage between its two register banks, with the pins and the stages placed to match; global route judged again after the clock tree and hold repair. On the third pass, with delay cells for hold repair, global route after the tree has no overflow with the buses in the spine (M6 91%, M2 99% of free tracks in the worst tenth) and the detailed route's markers fell to 906 after six iterations, 11 of them on M6 and most in two dense places of cells rather than along the buses, and to 296 after eleven, 85 of them in the spine (``runs/top_pass3.rst``); the buses were not moved.
      - global route after the clock tree (``runs/top_clock_shared_trunk.rst``, ``runs/top_pass3.rst``)
    * - DR-28
      - Between an engine and a register of ``top_issue`` or ``top_cfg``, which serve all eight engines, the clock is shared only to the half or middle buffer of the trunk, so about 290 ps of each side is unshared and its 5% derate takes about 30 ps, which the spine budgets of 640 ps and 221.8 ps do not leave. After the clock tree the top misses by 22.7 ps from ``u_eng3``'s ``iss_lookup_channel`` into ``u_issue.pending``.

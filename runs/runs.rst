@@ -313,6 +313,6 @@ One row for each run that reached a stage and decided something. Slack is the wo
      - 0 after the tree; -78.5 ps after global-route repair
      - +4.5 ps after the tree, -0.3 ps after global-route repair
      - 0
-     - 23,287 after the router's first iteration, 585 after its eighth
+     - 23,287 after the router's first iteration, 296 after its eleventh
      - 35,007 cells, 2,220 hold cells
      - ``top_pass3.rst``

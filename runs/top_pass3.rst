@@ -113,6 +113,9 @@ Detailed route
    [INFO DRT-0199]   Number of violations = 906.       (sixth, 16 min 36 s)
    [INFO DRT-0199]   Number of violations = 659.       (seventh, 11 min 45 s)
    [INFO DRT-0199]   Number of violations = 585.       (eighth)
+   [INFO DRT-0199]   Number of violations = 517.       (ninth, 12 min 45 s)
+   [INFO DRT-0199]   Number of violations = 415.       (tenth, 15 min 34 s)
+   [INFO DRT-0199]   Number of violations = 296.       (eleventh, 17 min 53 s)
 
 The first iteration's markers were mostly on M2 (4,311 end-of-line keep-outs, 2,362 shorts, 830 spacing) and M3, with 955 shorts on M6; after the second, M2 held 1,311 end-of-line keep-outs and 479 shorts, M4 1,018 keep-outs, and M6 50 shorts. After the fourth, M2 held 321 end-of-line keep-outs and 133 shorts, M4 219 keep-outs, M3 198 spacing markers, and M6 7 shorts. The engine's router had gone from 7,150 to 826 in its first two iterations (``runs/engine_pass2.rst``), on a tenth of the area. The router writes its marker report every fifth iteration. Read by position (``build/top_try/5_2_route_drc.rpt-5.rpt``, after the sixth iteration), the 906 markers lie:
 
@@ -123,3 +126,6 @@ The first iteration's markers were mostly on M2 (4,311 end-of-line keep-outs, 2,
 Both spine places point at the density that the later stages add to a placement spread at 0.7: hold cells and clock-gate trees in the packer, skew buffers and repair in the arbiter.
 
 The databases of ``build/top_try`` were made by the flow at ``e8c2e11``, and the top's stage scripts are left as they were then, since the stamps count content and a changed script would start the top again from that stage. One comment there is not borne out: ``route.tcl`` says that the incremental route after repair detoured the nets it had taken up, while the second attempt shows a fresh route moving long and clock nets as much (-96.0 ps after repair against -60.7 ps before). It is to be corrected with the top's next change from global route.
+
+After the eleventh iteration (``build/top_try/5_2_route_drc.rpt-10.rpt``) the spine held 85 of the 296 markers, all in its two dense places (56 by the packer's entries, 29 by the arbiter), and none elsewhere. The other 211 lie 0.2 um to 0.3 um from the north and south die edges, spread along them, at the cluster ports' pins on M3 and M5 (103 metal spacing, 47 end-of-line markers, 23 shorts on M5 and M4, 15 cut spacing on V3 and V4). They fell only from about 270 after the sixth iteration, so the cluster pins' placement at the die edge, on the same layer and track as the engine's own pin and beside whatever the grid draws there, is the next cause to read, as the west-edge pins were on the first pass.
+

@@ -6,7 +6,7 @@ Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in A
 
 The picture is the top placed on its 228.096 x 454.41 um outline, with the spine's units in colour between the two rows of four engines (outlines only) and the east and west pins in green (this pass's placement at `e8c2e11`, `runs/top_pass3.rst`).
 
-**Status: the engine is signed off, the top is not.** The engine was rebuilt from synthesis on the second pass, routes with no violation and its ECO stage adds 10 hold buffers on the routed database; `signoff run` on it ends `SIGNOFF PASS ila_engine` (28 checks, commit `9bda59e`, `runs/engine_pass2.rst`). The project's utilization check still finds it at 52.1%, below the band of 52.5% to 53.5%. The top is built from synthesis on the outline fixed at RTL freeze. On the third pass its hold repair uses delay cells, its clock trunk has a repeater and its arbitration registers get useful skew (commit `e8c2e11`): global route after the clock tree now has no overflow (530 on the second pass) and setup reads +2.2 ps after the tree and -15.1 ps at global route (`runs/top_pass3.rst`). Its detailed route to convergence was running when this pass ended (23,287 violations after the router's first iteration, 585 after its eighth), so the top has no routed database, its last whole sign-off run is still that of `make signoff` at commit `81af667` (`SIGNOFF OPEN`), and the project's checks that need the routed top were not run on this pass. Every open item stands in `signoff/pending` with its figure and run, and `runs/runs.rst` lists the runs behind the figures below.
+**Status: the engine is signed off, the top is not.** The engine was rebuilt from synthesis on the second pass, routes with no violation and its ECO stage adds 10 hold buffers on the routed database; `signoff run` on it ends `SIGNOFF PASS ila_engine` (28 checks, commit `9bda59e`, `runs/engine_pass2.rst`). The project's utilization check still finds it at 52.1%, below the band of 52.5% to 53.5%. The top is built from synthesis on the outline fixed at RTL freeze. On the third pass its hold repair uses delay cells, its clock trunk has a repeater and its arbitration registers get useful skew (commit `e8c2e11`): global route after the clock tree now has no overflow (530 on the second pass) and setup reads +2.2 ps after the tree and -15.1 ps at global route (`runs/top_pass3.rst`). Its detailed route to convergence was running when this pass ended (23,287 violations after the router's first iteration, 296 after its eleventh), so the top has no routed database, its last whole sign-off run is still that of `make signoff` at commit `81af667` (`SIGNOFF OPEN`), and the project's checks that need the routed top were not run on this pass. Every open item stands in `signoff/pending` with its figure and run, and `runs/runs.rst` lists the runs behind the figures below.
 
 ## Targets and results
 
@@ -36,7 +36,7 @@ The picture is the top placed on its 228.096 x 454.41 um outline, with the spine
 | Top setup at global route after its repair, SS | no negative slack | -15.1 ps (-90.5 ps on the second pass) | same run |
 | Top RTL comparison | pass | pass on the placed top (7 of 7 items) | `runs/top_rtl_compare.rst` |
 | Static IR drop, top grid, from the bumps at peak | 2.0% | estimate 0.945% VDD, 1.546% VSS (1.181% and 1.933% at 1.25 times peak) | `scripts/grid_ir.tcl` on the placed top, `runs/top_floorplan_155.rst` |
-| Top detailed route | no violation | not finished: 23,287 after the router's first iteration, then 7,115, 6,018, 1,807, 1,163, 906, 659 and 585 after the next seven, on the third pass's database after the clock tree | `make top-route` in `build/top_try` at `e8c2e11`, `runs/top_pass3.rst` |
+| Top detailed route | no violation | not finished: 23,287 after the router's first iteration, then 7,115, 6,018, 1,807, 1,163, 906, 659, 585, 517, 415 and 296 after the next ten, on the third pass's database after the clock tree | `make top-route` in `build/top_try` at `e8c2e11`, `runs/top_pass3.rst` |
 | Top setup and hold, sign-off | no negative slack | setup -70.8 ps, hold +3.3 ps | top sign-off run of `make signoff`, commit `81af667` |
 | Flat setup and hold across both levels | no negative slack | setup -24.6 ps, hold -21.0 ps | `make check-flat-timing` in `make signoff`, commit `81af667` (not run on this pass) |
 | SLVT share, engine / top / whole | at most 35% | 5.2% / 9.0% / 5.8% of cells | `make check-vt` in `make signoff`, commit `81af667` |
@@ -93,7 +93,8 @@ The detailed router takes about 2.5 hours on the engine with 8 threads, and its 
 
 | Change | Reason | Rebuilds |
 | --- | --- | --- |
-| The top's detailed route to convergence on the third pass's database, then its ECO stage, GDS, sign-off and the project's checks on it | the router went from 23,287 markers to 585 in eight iterations of 12 to 53 minutes each at 12 threads and was still running when the pass ended | the top from its detailed route |
+| The top's detailed route to convergence on the third pass's database, then its ECO stage, GDS, sign-off and the project's checks on it | the router went from 23,287 markers to 296 in eleven iterations of 11 to 53 minutes each at 12 threads and was still running when the pass ended | the top from its detailed route |
+| Read and fix the cluster pins at the north and south die edges, where 211 of the 296 markers remain | 0.2 um to 0.3 um from the edge, on M3 and M5, falling only slowly (`runs/top_pass3.rst`) | the top from its floorplan |
 | If the route's markers stay in the spine's two dense places, relieve them: the packer's entry registers (74% of the area in cells, with 218 hold cells and 26 clock-gate trees) and the arbiter with 16 skew buffers | 628 of the 906 markers after the router's sixth iteration (`runs/top_pass3.rst`) | the top from its placement |
 | Stagger the east pins (DR-26) if the detailed route leaves markers at the east edge | 774 pins on 763 non-adjacent tracks | the top from its floorplan |
 
