@@ -45,6 +45,40 @@ foreach x [list 0 [expr {$die_width - $keepout}]] {
   }
 }
 
+# cluster pin keep-out
+# Each cluster port's pin lies on the die edge straight outside its engine's pin, on M3 or M5, and its wires
+# cross the edge band to the port buffer and on to the engine. The band's M5 straps and their V2 to V4 stacks
+# stood among those wires: after eleven passes of the third attempt's detailed route, all 211 markers within
+# 2.3 um of the north and south die edges lay within 0.3 um of such a strap. No M5 strap of the band stands
+# over an engine's cluster pins or 1 um beside them; the band's rails there are fed from the straps in the
+# rest of the band, at most about 17 um away.
+set cluster_margin 1.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin_x0 {}
+  set pin_x1 {}
+  foreach iterm [$inst getITerms] {
+    if {![string match clu_* [[$iterm getMTerm] getName]]} continue
+    set box [$iterm getBBox]
+    lappend pin_x0 [$box xMin]
+    lappend pin_x1 [$box xMax]
+  }
+  if {[llength $pin_x0] == 0} {
+    error "no cluster pins on [$inst getName]"
+  }
+  set box [$inst getBBox]
+  if {[$box yMax] < [$die yMax] / 2} {
+    set y0 [$die yMin]
+    set y1 [$box yMin]
+  } else {
+    set y0 [$box yMax]
+    set y1 [$die yMax]
+  }
+  set margin [ord::microns_to_dbu $cluster_margin]
+  lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
+    [expr {[tcl::mathfunc::min {*}$pin_x0] - $margin}] $y0 [expr {[tcl::mathfunc::max {*}$pin_x1] + $margin}] $y1]
+}
+
 # rails
 # doc/power_grid.rst derives the widths and pitches below from the engines' and the spine's peak current
 define_pdn_grid -name top -voltage_domains CORE -pins M9

@@ -88,8 +88,11 @@ foreach {stage port east} {u_pass.west_stage pt_in_data 0 u_pass.pt_out_data pt_
 }
 
 # global placement
-# the spine is sized for about half its area in cells, and a density of 0.7 spreads them over it
-global_placement -timing_driven -routability_driven -density 0.7 -pad_left 1 -pad_right 1
+# The spine is sized for about half its area in cells. At a density of 0.7 the packer's entry registers stood
+# at 74% of their area once the tree's gates and 218 hold cells had joined them, and they and the issue
+# arbiter held 622 of the 906 markers after the third attempt's sixth pass of detailed routing; 0.6 leaves
+# them more room.
+global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1
 foreach inst $pass_cells {
   $inst setPlacementStatus PLACED
 }

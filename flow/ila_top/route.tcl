@@ -49,9 +49,11 @@ estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 6
 set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
-# The repaired database is routed afresh. On the first tree's database the incremental route after repair
-# gave -90.5 ps at SS, and a new global route of the same saved database -38.7 ps: the incremental route
-# detoured the nets it had taken up.
+# The repaired database is routed afresh, so that the database handed to detailed route carries one global
+# route of every net. A fresh route does not by itself recover slack: on the first tree's database the
+# incremental route after repair read -90.5 ps at SS and a new route of the saved database -38.7 ps, but on
+# the second attempt's the fresh route read -96.0 ps after repair against -60.7 ps before it, since global
+# routing moves long and clock nets by tens of picoseconds from one route to the next.
 detailed_placement
 grt::clear_route_guides
 global_route -congestion_iterations 10 -critical_nets_percentage 0 -allow_congestion -congestion_report_file $dir/5_1_congestion_repair.rpt -verbose
