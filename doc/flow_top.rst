@@ -115,7 +115,7 @@ Pins
      - M4 and M6
      - as on the east edge
 
-``floorplan.tcl`` shares each edge's ports between M4 and M6 in proportion to their tracks that lie more than 0.2 um inside the spine (872 and 654), and spreads each layer's share evenly over its tracks. With N tracks and n ports on a layer, the layer's k-th slot (counting from 0) is track (k + 0.5) N / n, rounded down. The slots of both layers are then sorted by height and given to the ports in the order above, and the stage stops with an error when an edge has more ports than tracks. The 589 west pins thus take every second or third track of their layer, so the fan-out of each pin has a free track beside it. The 774 east pins take about every second track. Every east and west pin faces the spine, and none stands beside an engine, where the first pass funnelled the pass-through and PCS pins into the corner beside ``u_eng7``. Each cluster port lies on the die edge at the x of the engine pin that it feeds, so its net crosses only the edge band, where its port buffer sits.
+``floorplan.tcl`` shares each edge's ports between M4 and M6 in proportion to their tracks that lie more than 0.2 um inside the spine (872 and 654), and spreads each layer's share evenly over its tracks. With N tracks and n ports on a layer, the layer's k-th slot (counting from 0) is track (k + 0.5) N / n, rounded down. The slots of both layers are then sorted by height and given to the ports in the order above, and the stage stops with an error when an edge has more ports than tracks. The 589 west pins thus take every second or third track of their layer, so the fan-out of each pin has a free track beside it. The 774 east pins take about every second track. Every east and west pin faces the spine, and none stands beside an engine, where the first pass funnelled the pass-through and PCS pins into the corner beside ``u_eng7``. Each cluster port lies on the die edge at the x of the engine pin that it feeds, so its net crosses only the edge band, where its port buffer sits, unless that x lies within 0.3 um of one of the grid's M5 pairs, which repeat across the bands: such a pin takes the nearest track of its layer outside those zones that no other pin of its layer on that edge holds (802 of the 3,040 pins, by up to 0.96 um). Straight outside the engine pins, the third attempt's detailed route kept 211 markers at the pins beside the pairs' outer ends and their stacks on the outermost rails, which no iteration could clear (``runs/top_pass4.rst``). The pairs' positions come from ``flow/ila_top/grid_plan.tcl``, which the grid stage reads too.
 
 The grid keeps its stacks and its spine straps out of the spine's first and last 8 um (Power grid document, Top grid), where the pins, their port buffers and the pass-through stages stand. Up to the stages' outputs the pins' nets meet no supply shape but the M1 and M2 rails and one M7 pair at each end.
 

@@ -18,7 +18,7 @@ ENGINE_LIB_PROVISIONAL = $(TOP_BUILD)/provisional/ila_engine.lib
 ENGINE_LIB_SLOW ?= $(firstword $(wildcard build/ila_engine/ila_engine_ss.lib) $(ENGINE_LIB_PROVISIONAL))
 ENGINE_LIB_FAST ?= $(firstword $(wildcard build/ila_engine/ila_engine_ff.lib) $(ENGINE_LIB_PROVISIONAL))
 TOP_RTL ?= $(sort $(wildcard rtl/top/*.v rtl/engine/*.v rtl/lib/*.v))
-TOP_SCRIPTS = $(TOP_FLOW)/libraries.tcl flow/common/platform.tcl flow/common/parasitics.tcl
+TOP_SCRIPTS = $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/grid_plan.tcl flow/common/platform.tcl flow/common/parasitics.tcl
 TOP_VIEWS = $(ENGINE_LEF) $(ENGINE_LIB_PROVISIONAL) $(ENGINE_LIB_PROVISIONAL)
 TOP_SIGNOFF_VIEWS = $(ENGINE_LIB_SLOW) $(ENGINE_LIB_FAST)
 

@@ -1,4 +1,5 @@
 source flow/ila_top/libraries.tcl
+source flow/ila_top/grid_plan.tcl
 read_lef $::env(ENGINE_LEF)
 read_verilog $::env(NETLIST)
 link_design ila_top
@@ -89,7 +90,27 @@ tapcell -distance 25 -halo_width_x 0 -halo_width_y 0 \
   -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 
 # cluster pins
-# each cluster port sits on the die edge straight outside its engine's own pin, on the same layer
+# Each cluster port sits on the die edge outside its engine's own pin, on the same layer, straight outside it
+# unless that x lies within 0.3 um of one of the grid's M5 pairs (grid_plan.tcl), which also stand in the
+# north and south bands. Such a pin moves to the nearest track of its layer outside those zones that no
+# other pin of its layer on that edge takes. Straight outside, 211 of the third attempt's markers lay at the
+# pins beside the pairs' outer ends and their V2-to-V4 stacks on the outermost rail, fixed shapes that the
+# router could not clear; its wires cross the band to the port buffer in any case.
+set pin_clearance 0.3
+set pin_zones {}
+foreach extent [grid_m5_pair_extents $die_width] {
+  lassign $extent x0 x1
+  lappend pin_zones [list [expr {$x0 - $pin_clearance}] [expr {$x1 + $pin_clearance}]]
+}
+proc in_pin_zone {x} {
+  foreach zone $::pin_zones {
+    if {$x >= [lindex $zone 0] && $x <= [lindex $zone 1]} {
+      return 1
+    }
+  }
+  return 0
+}
+set cluster_pins {}
 foreach inst $engines {
   regexp {([0-7])$} [$inst getName] -> index
   set north [expr {$index < 4}]
@@ -99,11 +120,90 @@ foreach inst $engines {
     set box [$iterm getBBox]
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
-    set width [ord::dbu_to_microns [$layer getWidth]]
-    place_pin -pin_name clu${index}_[string range $name 4 end] -layer [$layer getName] \
-      -location "$x [expr {$north ? $die_height : 0}]" -pin_size "$width 0.192" -force_to_die_boundary
+    lappend cluster_pins [list clu${index}_[string range $name 4 end] $layer $north $x]
   }
 }
+# The pins that keep their place are taken first, then each moved one takes the nearest free track. Taken
+# positions are kept for each layer and edge in buckets of one pitch, so that a track is checked against
+# its neighbours alone.
+proc pin_bucket {x pitch} {
+  return [expr {int(floor($x / $pitch))}]
+}
+proc pin_free {buckets x pitch} {
+  set bucket [pin_bucket $x $pitch]
+  foreach near [list [expr {$bucket - 1}] $bucket [expr {$bucket + 1}]] {
+    if {![dict exists $buckets $near]} continue
+    foreach other [dict get $buckets $near] {
+      if {abs($other - $x) < $pitch - 1e-6} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+proc pin_take {takenVar key x pitch} {
+  upvar 1 $takenVar taken
+  set bucket [pin_bucket $x $pitch]
+  set list {}
+  if {[dict exists $taken $key $bucket]} {
+    set list [dict get $taken $key $bucket]
+  }
+  dict set taken $key $bucket [concat $list $x]
+}
+set taken [dict create]
+set moved {}
+foreach pin $cluster_pins {
+  lassign $pin port layer north x
+  if {[in_pin_zone $x]} {
+    lappend moved $pin
+  } else {
+    pin_take taken "[$layer getName] $north" $x [ord::dbu_to_microns [$layer getPitch]]
+  }
+}
+set free_tracks [dict create]
+foreach pin $moved {
+  set layer [lindex $pin 1]
+  if {[dict exists $free_tracks [$layer getName]]} continue
+  set tracks {}
+  foreach track [[$block findTrackGrid $layer] getGridX] {
+    set track [ord::dbu_to_microns $track]
+    if {![in_pin_zone $track]} {
+      lappend tracks $track
+    }
+  }
+  dict set free_tracks [$layer getName] [lsort -real $tracks]
+}
+set shifts {}
+foreach pin $moved {
+  lassign $pin port layer north x
+  set key "[$layer getName] $north"
+  set pitch [ord::dbu_to_microns [$layer getPitch]]
+  set buckets [expr {[dict exists $taken $key] ? [dict get $taken $key] : [dict create]}]
+  set tracks [dict get $free_tracks [$layer getName]]
+  set first [expr {max(0, [lsearch -sorted -real -bisect $tracks [expr {$x - 3.0}]])}]
+  set best {}
+  foreach track [lrange $tracks $first end] {
+    if {$track > $x + 3.0} break
+    if {![pin_free $buckets $track $pitch]} continue
+    if {$best eq "" || abs($track - $x) < abs($best - $x)} {
+      set best $track
+    }
+  }
+  if {$best eq ""} {
+    error "no free [$layer getName] track within 3 um of $port at x = $x"
+  }
+  pin_take taken $key $best $pitch
+  lappend shifts [expr {abs($best - $x)}]
+  lset cluster_pins [lsearch -exact -index 0 $cluster_pins $port] 3 $best
+}
+foreach pin $cluster_pins {
+  lassign $pin port layer north x
+  set width [ord::dbu_to_microns [$layer getWidth]]
+  place_pin -pin_name $port -layer [$layer getName] \
+    -location "$x [expr {$north ? $die_height : 0}]" -pin_size "$width 0.192" -force_to_die_boundary
+}
+puts [format "report cluster pins: %d of %d moved off the M5 pairs, by up to %.3f um" \
+  [llength $moved] [llength $cluster_pins] [tcl::mathfunc::max 0 {*}$shifts]]
 
 # east and west pins
 # each edge spreads its ports over the M4 and M6 tracks of the spine in the order given, so that no group

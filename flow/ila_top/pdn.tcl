@@ -1,4 +1,5 @@
 source flow/ila_top/libraries.tcl
+source flow/ila_top/grid_plan.tcl
 read_db $::env(INPUT)
 
 # supplies
@@ -36,47 +37,13 @@ set edge_band [expr {$spine_bottom - $engine_height}]
 # so no M5 or M6 strap of the spine stands there. The router had left 2,711 violations within 10 um of the
 # west edge where the grid's V2 to V4 stacks lay under the pins and in their fan-out. Temporary blockages
 # keep pdngen out, and the cells there draw from the M1 and M2 rails.
-set keepout 8.0
+set keepout $grid_keepout
 set blockages {}
 foreach x [list 0 [expr {$die_width - $keepout}]] {
   foreach layer {M5 M6} {
     lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
       [ord::microns_to_dbu $x] [ord::microns_to_dbu $spine_bottom] [ord::microns_to_dbu [expr {$x + $keepout}]] [ord::microns_to_dbu $spine_top]]
   }
-}
-
-# cluster pin keep-out
-# Each cluster port's pin lies on the die edge straight outside its engine's pin, on M3 or M5, and its wires
-# cross the edge band to the port buffer and on to the engine. The band's M5 straps and their V2 to V4 stacks
-# stood among those wires: after eleven passes of the third attempt's detailed route, all 211 markers within
-# 2.3 um of the north and south die edges lay within 0.3 um of such a strap. No M5 strap of the band stands
-# over an engine's cluster pins or 1 um beside them; the band's rails there are fed from the straps in the
-# rest of the band, at most about 17 um away.
-set cluster_margin 1.0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set pin_x0 {}
-  set pin_x1 {}
-  foreach iterm [$inst getITerms] {
-    if {![string match clu_* [[$iterm getMTerm] getName]]} continue
-    set box [$iterm getBBox]
-    lappend pin_x0 [$box xMin]
-    lappend pin_x1 [$box xMax]
-  }
-  if {[llength $pin_x0] == 0} {
-    error "no cluster pins on [$inst getName]"
-  }
-  set box [$inst getBBox]
-  if {[$box yMax] < [$die yMax] / 2} {
-    set y0 [$die yMin]
-    set y1 [$box yMin]
-  } else {
-    set y0 [$box yMax]
-    set y1 [$die yMax]
-  }
-  set margin [ord::microns_to_dbu $cluster_margin]
-  lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
-    [expr {[tcl::mathfunc::min {*}$pin_x0] - $margin}] $y0 [expr {[tcl::mathfunc::max {*}$pin_x1] + $margin}] $y1]
 }
 
 # rails
@@ -86,16 +53,12 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # m5 and m7
-# Both have a VSS and VDD pair every 5.4 um on the same centres, so every M5-to-M6 via lies under an
-# M6-to-M7 via. The pairs are centred on the die, which leaves the same room beside both keep-outs.
-set pair_pitch 5.4
-set pair_span 0.576
-set m5_width 0.216
-set m7_width 0.288
-set pairs [expr {int(($die_width - 2 * $keepout - $pair_span - $m5_width) / $pair_pitch) + 1}]
-set pair_offset [expr {fmod(($die_width - ($pairs - 1) * $pair_pitch - $pair_span) / 2, $pair_pitch)}]
-add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing [expr {$pair_span - $m5_width}] -pitch $pair_pitch -offset $pair_offset
-add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$pair_span - $m7_width}] -pitch $pair_pitch -offset $pair_offset
+# a VSS and VDD pair every 5.4 um on both layers, on the same centres (grid_plan.tcl)
+lassign [grid_pairs $die_width] pairs pair_offset
+add_pdn_stripe -grid top -layer M5 -width $grid_m5_width -spacing [expr {$grid_pair_span - $grid_m5_width}] \
+  -pitch $grid_pair_pitch -offset $pair_offset
+add_pdn_stripe -grid top -layer M7 -width $grid_m7_width -spacing [expr {$grid_pair_span - $grid_m7_width}] \
+  -pitch $grid_pair_pitch -offset $pair_offset
 
 # m8
 # VSS and VDD alternate every 3 um at 2 um, the widest strap, with the 1 um spacing that the rules then ask
