@@ -115,6 +115,69 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Engine outputs that drive a long wire get a buffer beside the pin. On the fifth build's global route the
+# worst path left u_eng3's iss_lookup_channel[0], whose pin drove 33.7 fF of wire to a buffer 140 um away:
+# the engine's view gives 462.5 ps from the clock at that load against 406 ps at 1.44 fF, and the wire took
+# 72.6 ps more at a slew of 257 ps. A buffer beside each such pin with less than 20 ps of setup slack took
+# that path from -29.3 ps to -9.1 ps there (14 pins). Each buffer goes 0.6 um into the spine from its pin.
+set pin_buffer_cell BUFx12f_ASAP7_75t_SL
+set pin_buffer_slack 20.0
+set pin_buffer_reach 30.0
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set reach 0
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} continue
+      set load_box [$load getBBox]
+      set reach [expr {max($reach, abs(([$load_box xMin] + [$load_box xMax]) / 2 - $px)
+        + abs(([$load_box yMin] + [$load_box yMax]) / 2 - $py))}]
+    }
+    if {[ord::dbu_to_microns $reach] >= $pin_buffer_reach} {
+      lappend candidates [list [$inst getName]/[[$iterm getMTerm] getName] [$net getName] $px $py [ord::dbu_to_microns $reach]]
+    }
+  }
+}
+# slacks are read for every candidate first, then the buffers go in
+set_case_analysis 0 [get_ports scan_en]
+set slacks {}
+foreach candidate $candidates {
+  dict set slacks [lindex $candidate 0] [get_property [get_pins [lindex $candidate 0]] slack_max]
+}
+unset_case_analysis [get_ports scan_en]
+# insert_buffer legalizes each new buffer, which stops with signal 8 in Opendp::pointOffMacro unless the
+# detailed placer has run in the session: it runs once here with every cell locked, and moves nothing
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend placed $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst $placed {
+  $inst setPlacementStatus PLACED
+}
+set buffered 0
+foreach candidate $candidates {
+  lassign $candidate pin_name net_name px py reach
+  set slack [dict get $slacks $pin_name]
+  if {![string is double -strict $slack] || $slack >= $pin_buffer_slack} continue
+  set spine_side [expr {$py > [[$block getDieArea] yMax] / 2 ? -1 : 1}]
+  insert_buffer -net [get_nets $net_name] -buffer_cell $pin_buffer_cell \
+    -location [list [ord::dbu_to_microns $px] [ord::dbu_to_microns [expr {$py + $spine_side * [ord::microns_to_dbu 0.6]}]]] \
+    -buffer_name pinbuf_$buffered -net_name pinbuf_net_$buffered
+  puts [format "report eco pin buffer: %s, %.1f ps, loads up to %.1f um away" $pin_name $slack $reach]
+  incr buffered
+}
+puts "report eco pin buffers: $buffered of [llength $candidates] engine outputs reaching $pin_buffer_reach um or more"
+
 # Repair on the extracted parasitics, with every change a new or resized cell, so that only its nets need
 # new wires. Setup is repaired by sizing alone, since its buffering stops on the routes that the incremental
 # global route loads from the saved guides (RSZ-0074 on the platform's gcd block).
