@@ -316,3 +316,23 @@ One row for each run that reached a stage and decided something. Slack is the wo
      - 23,287 after the router's first iteration, 296 after its eleventh
      - 35,007 cells, 2,220 hold cells
      - ``top_pass3.rst``
+   * - top, trial: band M5 straps kept off the cluster pins, placement density 0.6 (``build/top_p4``)
+     - ``9da8129``
+     - clock tree, global route, first detailed-route iteration; stopped
+     - -25.5 ps after the tree; -46.6 ps at global route, -10.4 ps after its repair
+     - -112.6 ps after the tree; -11.3 ps after global-route repair
+     - +5.0 ps after the tree, +2.3 ps after global-route repair
+     - 0
+     - 19,280 after the router's first iteration
+     - 35,498 cells, 2,639 hold cells; grid drop 11.4% at the south band's east end (placed, ``grid_ir.tcl``)
+     - ``top_pass4.rst``
+   * - top, fifth build: cluster pins moved off the M5 pairs, placement density 0.6 (``build/top_p5``)
+     - ``1281a42``
+     - clock tree, global route, detailed route not finished
+     - -18.5 ps after the tree; -38.0 ps at global route, -29.3 ps after its repair
+     - -314.7 ps after the tree; -193.1 ps after global-route repair
+     - +4.8 ps after the tree, +3.0 ps after global-route repair
+     - 0
+     - 19,473 after the router's first iteration, 19 after its ninth
+     - 35,120 cells, 2,342 hold cells; grid drop 1.458% (placed, ``grid_ir.tcl``)
+     - ``top_pass4.rst``

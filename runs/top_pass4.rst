@@ -110,3 +110,68 @@ with 0 overflows on every layer after the repair (M2 30.2%, M4 42.1%, M6 14.2%).
    report ir VSS edge-row cells: 4.31 mV (0.616 %) at input1092 (92.0430, 1.3500)
    report ir VSS worst: 10.21 mV (1.458 %), limit 2.0 %
    PASS grid drop within 2.0 % at 1.0 times the sign-off power
+
+``make top-groute TOP_BUILD=build/top_p5 TOP_THREADS=3`` redrew the placement pictures and congestion maps (``runs/pictures/ila_top_placed.png``, ``ila_top_congestion*.png``)::
+
+   report overflow: none
+   report tracks M2 spine, wires/free tracks at each tenth of the width: 378/930 623/930 777/930 580/930 645/930 689/930 593/930 632/930 692/930 (worst 84 %)
+   report tracks M4 spine, wires/free tracks at each tenth of the width: 267/872 453/872 507/872 477/872 569/872 560/872 503/872 545/872 526/872 (worst 65 %)
+   report tracks M6 spine, wires/free tracks at each tenth of the width: 325/598 409/598 459/598 481/598 497/598 539/598 545/598 555/598 540/598 (worst 93 %)
+
+Worst path at global route
+--------------------------
+
+Read on ``build/top_p5/5_1_grt.odb`` after a new global route in a session of its own (SS, ``func``): every one of the eight worst endpoints is a ``u_issue.pending`` register, and the worst (-29.3 ps) starts at ``u_eng3``'s ``iss_lookup_channel[0]``. That pin drives 33.7 fF to a single buffer at x = 71.8 um, 140 um west of the pin (x = 211.5 um): the engine's view gives 462.5 ps from the clock at that load against 406 ps at 1.44 fF, and the wire adds 72.6 ps with a slew of 257 ps at the buffer. The arbitration logic that the eight engines' lookup pins feed stands at x = 64 um to 71 um, while the engines' pins lie at x = 40.4 um, 97.4 um, 154.5 um and 211.5 um. The capture register sits behind two skew buffers. The spine's cells are unevenly spread: by 5 um columns the spine is 16% to 44% full west of x = 95 um and 52% to 64% east of it, with the packer (``u_txpack``, mean x = 184 um) and the receive parser at the east end beside the PCS pins.
+
+The ECO stage now puts a ``BUFx12f`` beside each engine output that reaches 30 um or more with less than 20 ps of setup slack (``af9b36e``). Tried on this database with an incremental global route in a session of its own, it buffered 14 pins and took the ``u_eng3`` path from -29.3 ps to -9.1 ps; the worst endpoint then read -9.6 ps (``u_pass.west_stage[64]``, then ``u_txpack.pcs_tx_data[7]``). ``insert_buffer`` stops with signal 8 in ``Opendp::pointOffMacro`` unless the detailed placer has run in the session, so the stage runs it once first with every cell locked.
+
+Detailed route
+--------------
+
+``make top-route TOP_BUILD=build/top_p5`` started at 01:11 on 12 threads. Markers after each iteration (``5_route.log``, ``5_2_route_drc.rpt-N.rpt``), with the third attempt's for comparison:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Markers
+     - Time
+     - Third attempt
+   * - 1
+     - 19,473
+     - 26.8 min
+     - 23,287
+   * - 2
+     - 3,863
+     - 38.3 min
+     - 7,115
+   * - 3
+     - 3,173
+     - 33.8 min
+     - 6,018
+   * - 4
+     - 469
+     - 23.9 min
+     - 1,807
+   * - 5
+     - 94
+     - 11.8 min
+     - 1,163
+   * - 6
+     - 33
+     - 19.5 min
+     - 906
+   * - 7
+     - 22
+     - 14.6 min
+     - 659
+   * - 8
+     - 19
+     - 6.3 min
+     - 585
+   * - 9
+     - 19
+     - about 6 min
+     - 517
+
+The north and south bands held 7 markers after the second iteration, 1 after the third and none from the fourth on (211 after the third attempt's eleventh), and no marker lies within 20 um of the west edge from the fourth on. After the ninth iteration the 19 markers lie in six spots of the spine, each a few cells wide: at (114.0, 222.6) um between the clock net ``clknet_0_u_rxparse.g_entry[1].header_clk`` and a signal net (M2 and M3 spacing, shorts on M2, M3, M5 and a V2 cut short), four M2 shorts between signal nets at (192.8 to 193.1, 228.3) um, end-of-line markers on M3 at (196.85, 236.35) um, and single M3 spacing markers against ``VSS`` or ``VDD`` at (121.96, 230.83), (127.22, 242.75) and (187.34, 215.98) um.
