@@ -333,6 +333,6 @@ One row for each run that reached a stage and decided something. Slack is the wo
      - -314.7 ps after the tree; -193.1 ps after global-route repair
      - +4.8 ps after the tree, +3.0 ps after global-route repair
      - 0
-     - 19,473 after the router's first iteration, 19 after its ninth
+     - 19,473 after the router's first iteration, 19 after its ninth, 7 after its tenth
      - 35,120 cells, 2,342 hold cells; grid drop 1.458% (placed, ``grid_ir.tcl``)
      - ``top_pass4.rst``

@@ -173,5 +173,11 @@ Detailed route
      - 19
      - about 6 min
      - 517
+   * - 10
+     - 7
+     - about 37 min
+     - 415
 
 The north and south bands held 7 markers after the second iteration, 1 after the third and none from the fourth on (211 after the third attempt's eleventh), and no marker lies within 20 um of the west edge from the fourth on. After the ninth iteration the 19 markers lie in six spots of the spine, each a few cells wide: at (114.0, 222.6) um between the clock net ``clknet_0_u_rxparse.g_entry[1].header_clk`` and a signal net (M2 and M3 spacing, shorts on M2, M3, M5 and a V2 cut short), four M2 shorts between signal nets at (192.8 to 193.1, 228.3) um, end-of-line markers on M3 at (196.85, 236.35) um, and single M3 spacing markers against ``VSS`` or ``VDD`` at (121.96, 230.83), (127.22, 242.75) and (187.34, 215.98) um.
+
+After the tenth iteration the 7 markers are all ``Recheck`` markers on one net, ``net10724``, at (126.9 to 127.1, 243.1 to 243.2) um, the spot that held one M3 spacing marker against ``VSS`` after the ninth. The route was still running when this record was written.
