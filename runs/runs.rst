@@ -328,11 +328,11 @@ One row for each run that reached a stage and decided something. Slack is the wo
      - ``top_pass4.rst``
    * - top, fifth build: cluster pins moved off the M5 pairs, placement density 0.6 (``build/top_p5``)
      - ``1281a42``
-     - clock tree, global route, detailed route not finished
-     - -18.5 ps after the tree; -38.0 ps at global route, -29.3 ps after its repair
+     - detailed route (0 violations); ECO stage not finished
+     - -18.5 ps after the tree; -29.3 ps after global-route repair; -63.4 ps extracted after detailed route
      - -314.7 ps after the tree; -193.1 ps after global-route repair
-     - +4.8 ps after the tree, +3.0 ps after global-route repair
+     - +4.8 ps after the tree, +3.0 ps after global-route repair, -0.4 ps extracted after detailed route
      - 0
-     - 19,473 after the router's first iteration, 19 after its ninth, 7 after its tenth
+     - 19,473 after the router's first iteration, 0 after its eleventh
      - 35,120 cells, 2,342 hold cells; grid drop 1.458% (placed, ``grid_ir.tcl``)
      - ``top_pass4.rst``

@@ -180,4 +180,22 @@ Detailed route
 
 The north and south bands held 7 markers after the second iteration, 1 after the third and none from the fourth on (211 after the third attempt's eleventh), and no marker lies within 20 um of the west edge from the fourth on. After the ninth iteration the 19 markers lie in six spots of the spine, each a few cells wide: at (114.0, 222.6) um between the clock net ``clknet_0_u_rxparse.g_entry[1].header_clk`` and a signal net (M2 and M3 spacing, shorts on M2, M3, M5 and a V2 cut short), four M2 shorts between signal nets at (192.8 to 193.1, 228.3) um, end-of-line markers on M3 at (196.85, 236.35) um, and single M3 spacing markers against ``VSS`` or ``VDD`` at (121.96, 230.83), (127.22, 242.75) and (187.34, 215.98) um.
 
-After the tenth iteration the 7 markers are all ``Recheck`` markers on one net, ``net10724``, at (126.9 to 127.1, 243.1 to 243.2) um, the spot that held one M3 spacing marker against ``VSS`` after the ninth. The route was still running when this record was written.
+After the tenth iteration the 7 markers are all ``Recheck`` markers on one net, ``net10724``, at (126.9 to 127.1, 243.1 to 243.2) um, the spot that held one M3 spacing marker against ``VSS`` after the ninth. The eleventh iteration ended with none (``5_route.log``)::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 446889 um.
+   report detailed route run time: 13296 s
+
+This is the top's first detailed route with no violation on the 155-row outline: 3 h 42 min on 12 threads, eleven iterations (``build/top_p5/5_route.odb``, ``5_2_route_drc.rpt`` empty).
+
+ECO stage
+---------
+
+``make top-finish TOP_BUILD=build/top_p5`` started the ECO stage on the routed database at 04:53. Lines of ``5_3_eco.log`` on the extracted routed database (``5_3_routed.spef``)::
+
+   report routed setup ss: worst -63.4 ps, total -1999.3 ps
+   report routed hold ff: worst -0.4 ps, total -0.4 ps
+   report routed electrical: 132 slew and 0 capacitance violations
+   report eco pin buffers: 20 of 767 engine outputs reaching 30.0 um or more
+
+The extracted route reads 34.1 ps worse at SS than the global-route estimate (-29.3 ps), on the same ``iss_lookup_channel`` paths: all 20 buffered pins are engine lookup and configuration outputs, 17 of them with negative slack (``u_eng3``'s ``iss_lookup_channel[0]`` at -63.4 ps, 160.9 um from its farthest load). After the pin buffers, electrical repair (9 buffers and 12 resized cells on 112 nets) and sizing for setup (33 cells, 27 of them a change of Vt), the stage's estimate read -13.4 ps at SS on 8 endpoints, led by ``u_issue.pending[1]`` (RSZ-0062, setup not fully repaired), and hold repair added 200 delay cells. Its detailed route of the changed nets was running when this record was written; the stage fails unless that route ends with no violation, and its timing after the route is read from a new extraction.

@@ -6,7 +6,7 @@ Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in A
 
 The picture is the top placed on its 228.096 x 454.41 um outline, with the spine's units in colour between the two rows of four engines (outlines only) and the east and west pins in green (the fifth build's placement, `build/top_p5` at `1281a42`, `runs/top_pass4.rst`).
 
-**Status: the engine is signed off, the top is not.** The engine was rebuilt from synthesis on the second pass, routes with no violation and its ECO stage adds 10 hold buffers on the routed database; `signoff run` on it ends `SIGNOFF PASS ila_engine` (28 checks, commit `9bda59e`, `runs/engine_pass2.rst`). The project's utilization check still finds it at 52.1%, below the band of 52.5% to 53.5%. The top is built from synthesis on the outline fixed at RTL freeze. On the third pass its hold repair uses delay cells, its clock trunk has a repeater and its arbitration registers get useful skew (commit `e8c2e11`, `runs/top_pass3.rst`). On the fourth pass the cluster pins move off the grid's M5 pairs at the north and south die edges, where the third attempt's route had kept 211 of its last 296 markers, and placement spreads at a density of 0.6 (commit `1281a42`, `runs/top_pass4.rst`): the fifth build has no global-route overflow, setup reads -18.5 ps after the tree and -29.3 ps at global route, and its detailed route stood at 7 markers after ten iterations, all on one net, none at the die edges, when this pass ended. The top thus has no routed database yet, its last whole sign-off run is still that of `make signoff` at commit `81af667` (`SIGNOFF OPEN`), and the project's checks that need the routed top were not run on this pass. Every open item stands in `signoff/pending` with its figure and run, and `runs/runs.rst` lists the runs behind the figures below.
+**Status: the engine is signed off, the top is not.** The engine was rebuilt from synthesis on the second pass, routes with no violation and its ECO stage adds 10 hold buffers on the routed database; `signoff run` on it ends `SIGNOFF PASS ila_engine` (28 checks, commit `9bda59e`, `runs/engine_pass2.rst`). The project's utilization check still finds it at 52.1%, below the band of 52.5% to 53.5%. The top is built from synthesis on the outline fixed at RTL freeze. On the third pass its hold repair uses delay cells, its clock trunk has a repeater and its arbitration registers get useful skew (commit `e8c2e11`, `runs/top_pass3.rst`). On the fourth pass the cluster pins move off the grid's M5 pairs at the north and south die edges, where the third attempt's route had kept 211 of its last 296 markers, and placement spreads at a density of 0.6 (commit `1281a42`, `runs/top_pass4.rst`): the fifth build has no global-route overflow, setup reads -18.5 ps after the tree and -29.3 ps at global route, and its detailed route ends with no violation after eleven iterations. Extracted, that route reads -63.4 ps at SS and -0.4 ps of hold at FF; the ECO stage, which now buffers the engines' far-reaching outputs, was running when this pass ended, so the top has no GDS from this pass, its last whole sign-off run is still that of `make signoff` at commit `81af667` (`SIGNOFF OPEN`), and the project's checks that need the routed top were not run on this pass. Every open item stands in `signoff/pending` with its figure and run, and `runs/runs.rst` lists the runs behind the figures below.
 
 ## Targets and results
 
@@ -36,8 +36,9 @@ The picture is the top placed on its 228.096 x 454.41 um outline, with the spine
 | Top setup at global route after its repair, SS | no negative slack | -29.3 ps on `u_eng3`'s `iss_lookup_channel[0]` into `u_issue.pending` (-15.1 ps on the third attempt); the ECO stage's pin buffers took that path to -9.1 ps in a trial on this database | same run |
 | Top RTL comparison | pass | pass on the placed top (7 of 7 items) | `runs/top_rtl_compare.rst` |
 | Static IR drop, top grid, from the bumps at peak | 2.0% | estimate 0.945% VDD, 1.546% VSS (1.181% and 1.933% at 1.25 times peak) | `scripts/grid_ir.tcl` on the placed top, `runs/top_floorplan_155.rst` |
-| Top detailed route | no violation | not finished: 19,473 after the router's first iteration, then 3,863, 3,173, 469, 94, 33, 22, 19, 19 and 7 after the next nine (the 7 are recheck markers on one net), none at the die edges from the fourth on (the third attempt had 296 after eleven, 211 of them at the cluster pins) | `make top-route` in `build/top_p5` at `1281a42`, `runs/top_pass4.rst` |
+| Top detailed route | no violation | 0 after eleven iterations (19,473 after the first, then 3,863, 3,173, 469, 94, 33, 22, 19, 19, 7 and 0), 3 h 42 min on 12 threads (the third attempt had 296 after eleven, 211 of them at the cluster pins) | `make top-route` in `build/top_p5` at `1281a42`, `runs/top_pass4.rst` |
 | Top setup and hold, sign-off | no negative slack | setup -70.8 ps, hold +3.3 ps | top sign-off run of `make signoff`, commit `81af667` |
+| Top setup and hold, extracted routed database before the ECO | no negative slack | setup -63.4 ps at SS, hold -0.4 ps at FF, 132 slew violations | ECO stage of `build/top_p5`, `runs/top_pass4.rst` |
 | Flat setup and hold across both levels | no negative slack | setup -24.6 ps, hold -21.0 ps | `make check-flat-timing` in `make signoff`, commit `81af667` (not run on this pass) |
 | SLVT share, engine / top / whole | at most 35% | 5.2% / 9.0% / 5.8% of cells | `make check-vt` in `make signoff`, commit `81af667` |
 | Pass-through register stages | exactly 2 | 2 on all 512 bits | `make check-passthrough` in `make signoff`, commit `81af667` |
@@ -93,7 +94,7 @@ The detailed router takes about 2.5 hours on the engine with 8 threads, and its 
 
 | Change | Reason | Rebuilds |
 | --- | --- | --- |
-| The fifth build's detailed route to convergence, then its ECO stage (with the new pin buffers), GDS, sign-off and the project's checks on it | 7 markers on one net after ten iterations, the later iterations taking 6 to 37 minutes each; the router writes nothing until it ends, so a route that the session's end stops is lost | the top from its detailed route |
+| The fifth build's ECO stage (with the new pin buffers) to its end, then GDS, sign-off and the project's checks on it | its routed database has no violation and reads -63.4 ps at SS extracted, -13.4 ps in the ECO's estimate after its repair (`runs/top_pass4.rst`) | the top from its ECO stage |
 | Put the buffers beside the engines' far-reaching outputs into the route stage, and place the issue arbiter in the middle of the spine | the arbiter stands at x = 64 um to 71 um while the engines' lookup pins reach x = 211.5 um; the worst path's pin drove 140 um of wire (`runs/top_pass4.rst`) | the top from its placement |
 | Spread the spine's east half | by 5 um columns the spine is 16% to 44% full west of x = 95 um and 52% to 64% east of it, where the remaining markers stand | the top from its placement |
 | Stagger the east pins (DR-26) if the detailed route leaves markers at the east edge | 774 pins on 763 non-adjacent tracks | the top from its floorplan |
@@ -101,7 +102,7 @@ The detailed router takes about 2.5 hours on the engine with 8 threads, and its 
 ## Known weaknesses
 
 - The ECO stage's detailed route drops the clock nets' non-default rules, because a restarted router reported 1,794 spacing markers at them on the unchanged routed engine, which the routing session had not. Why the saved rules give markers was not found; sign-off's routing check holds those nets to the LEF's spacing (`runs/eco_stage.rst`).
-- The top is placed, clocked and globally routed on the new outline but its detailed route has not finished: the fifth build's route stood at 7 markers after ten iterations when this pass ended, and the router, which writes its database only at the end, was still running. The spine's M2 is at 84% and its M6 at 93% of their free tracks in the worst tenth of the width at placement.
+- The top's detailed route takes 3 h 42 min on 12 threads (fifth build) and writes its database only at the end, so a pass must start it early. The spine's M2 is at 84% and its M6 at 93% of their free tracks in the worst tenth of the width at placement.
 - Global routing of the top moves long nets and the clock trunk's nets by tens of picoseconds from one run to the next (-60.7 ps before and -96.0 ps after repair on one database, -23.0 ps and -15.1 ps on another; `runs/top_pass3.rst`), so slack at global route is a rough guide at the top.
 - The top's drop figures for the new grid are estimates on the placed database from the project's own model, with M8 and M9 at M7's sheet resistance. Sign-off's own IR run on the top puts each engine's current at one node (`signoff/pending`).
 - About 2,340 hold cells remain at the top after the clock tree (2,342 on the fifth build), each an `HB4xp67`. Most come from the inputs into their first registers, whose 0 ps hold budget counts from a reference register with no reconvergence credit, and from scan hops between branches and out of the registers that useful skew clocks later (`runs/top_pass3.rst`).
