@@ -174,7 +174,7 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/droute.stamp
 # extraction and timing on the routed database, and repair with routing of the changed nets where it misses;
 # an unchanged database is a copy, which keeps the routed database's date, so the target is touched
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/5_route.odb FORCE
-	@scripts/stamp.sh $@ $(TOP_BUILD)/5_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/routing_layers.tcl $(TOP_SCRIPTS) $(SDC_FUNC) $(TOP_SIGNOFF_VIEWS)
+	@scripts/stamp.sh $@ $(TOP_BUILD)/5_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_round2.tcl $(TOP_FLOW)/routing_layers.tcl $(TOP_SCRIPTS) $(SDC_FUNC) $(TOP_SIGNOFF_VIEWS)
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/eco.stamp
 	$(TOP_FINAL_LIBS) INPUT=$(TOP_BUILD)/5_route.odb OUTPUT=$@ $(call TOP_OPENROAD,eco,5_3_eco)

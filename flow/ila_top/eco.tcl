@@ -77,10 +77,6 @@ set dir [file dirname $::env(OUTPUT)]
 set script [info script]
 set start [clock seconds]
 
-# repair estimates the nets it changes from placement, and every other net keeps its extracted parasitics
-source flow/common/parasitics.tcl
-estimate_parasitics -placement
-
 proc extract {database spef} {
   exec env ECO_EXTRACT=$database ECO_SPEF=$spef openroad -no_init -exit -log [file rootname $spef]_extract.log $::script
   foreach corner {ss ff} {
@@ -88,32 +84,148 @@ proc extract {database spef} {
   }
 }
 
+# Worst and total slack from the paths themselves: after netlist edits in the session, sta::worst_slack
+# kept -1303.2 ps at SS where no path was worse than -36.8 ps.
+proc slack_sum {corner kind} {
+  set worst 1e9
+  set total 0.0
+  foreach path [find_timing_paths -path_delay $kind -corner $corner -group_path_count 100000 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    set worst [expr {min($worst, $slack)}]
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+    }
+  }
+  return [format "worst %.1f ps, total %.1f ps" $worst $total]
+}
+
 # setup with scan_en low as sign-off reads func, hold with it free so that the shift paths count
 proc report_eco {stage} {
   set_case_analysis 0 [get_ports scan_en]
   foreach corner {ss ff} {
-    puts "report $stage setup $corner: worst [format %.1f [sta::worst_slack -corner $corner -max]] ps, total [format %.1f [sta::total_negative_slack -corner $corner -max]] ps"
+    puts "report $stage setup $corner: [slack_sum $corner max]"
   }
   unset_case_analysis [get_ports scan_en]
   foreach corner {ss ff} {
-    puts "report $stage hold $corner: worst [format %.1f [sta::worst_slack -corner $corner -min]] ps, total [format %.1f [sta::total_negative_slack -corner $corner -min]] ps"
+    puts "report $stage hold $corner: [slack_sum $corner min]"
   }
   puts "report $stage electrical: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
   puts "report $stage run time: [expr {[clock seconds] - $::start}] s"
 }
 
+# the masters before any change, so that new and resized cells can be found afterwards
+proc masters_now {} {
+  set masters [dict create]
+  foreach inst [$::block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Legalizes the new and resized cells with every other cell locked, routes their nets again and saves the
+# routed database as OUTPUT. Returns the number of changed cells.
+proc route_changes {masters round output} {
+  set changed {}
+  set held {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend held $inst
+    }
+  }
+  if {![llength $changed]} {
+    return 0
+  }
+  foreach inst $held {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set nets {}
+  foreach inst $changed {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "report eco round $round: [llength $changed] new or resized cells, [llength $nets] nets routed again"
+  global_route -end_incremental -critical_nets_percentage 0 -allow_congestion
+  global_connect
+
+  # detailed route of the saved database, again while it stops with DRT-1231
+  set prefix $::dir/5_3_eco$round
+  write_db ${prefix}_placed.odb
+  for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {
+      exec env ECO_ROUTE=${prefix}_placed.odb ECO_ROUTED=${prefix}_routed.odb ECO_DRC=${prefix}_drc.rpt \
+        openroad -no_init -exit -log ${prefix}_route$attempt.log $::script
+    } message options]
+    if {!$failed} break
+    set code [dict get $options -errorcode]
+    if {$attempt > 3 || [lindex $code 0] ne "CHILDSTATUS" || [lindex $code 2] != 3} {
+      error "eco detailed route: $message"
+    }
+    puts "report eco round $round route: attempt $attempt stopped with DRT-1231"
+  }
+  set stream [open ${prefix}_drc.rpt]
+  set violations [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
+  puts "report eco round $round route: $violations violations"
+  if {$violations} {
+    error "eco detailed route ended with $violations violations, see ${prefix}_drc.rpt"
+  }
+  file rename -force ${prefix}_routed.odb $output
+  return [llength $changed]
+}
+
+# the cell of a name in the slow corner's library, for replace_cell
+proc slow_cell {name} {
+  foreach cell [get_lib_cells */$name] {
+    if {[string match *_SS_* [get_name [get_property $cell library]]]} {
+      return $cell
+    }
+  }
+  error "no slow view of $name"
+}
+
+proc pin_slack {pin kind} {
+  set slack [get_property [get_pins $pin] [expr {$kind eq "max" ? "slack_max" : "slack_min"}]]
+  return [expr {[string is double -strict $slack] ? $slack : 1e9}]
+}
+
+if {[info exists ::env(ECO_ROUND2)]} {
+  source flow/ila_top/eco_round2.tcl
+  exit
+}
+
+# Round 1 repairs on the extracted parasitics of the routed database. The repair commands estimate every
+# net again from placement as they start, so their figures are estimates and the extraction after the
+# round gives the true ones: on the fifth build the round's last estimate was -13.4 ps at SS, and its
+# extraction -48.9 ps, with 102 slew violations on nets that routing had taken longer than the estimate.
+source flow/common/parasitics.tcl
+estimate_parasitics -placement
+
 # routed timing
 extract $::env(INPUT) $dir/5_3_routed.spef
 report_eco "routed"
 
-# global routing follows every change from here, and the masters before any change let new and resized
-# cells be found afterwards
+# global routing follows every change from here
 source flow/ila_top/routing_layers.tcl
 global_route -start_incremental
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+set masters [masters_now]
 
 # Engine outputs that drive a long wire get a buffer beside the pin. On the fifth build's global route the
 # worst path left u_eng3's iss_lookup_channel[0], whose pin drove 33.7 fF of wire to a buffer 140 um away:
@@ -190,79 +302,26 @@ unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 4 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 
-set changed {}
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend held $inst
+if {![route_changes $masters 1 $dir/5_3_eco1.odb]} {
+  puts "report eco round 1: nothing to repair"
+  file copy -force $::env(INPUT) $dir/5_3_eco1.odb
+}
+extract $dir/5_3_eco1.odb $dir/5_3_eco1.spef
+report_eco "eco round 1"
+
+# Round 2 works on the extracted parasitics alone, in a session of its own that reads round 1's routed
+# database (flow/ila_top/eco_round2.tcl), and saves OUTPUT.
+set failed [catch {
+  exec env ECO_ROUND2=1 INPUT=$dir/5_3_eco1.odb ECO_SPEF=$dir/5_3_eco1.spef OUTPUT=$::env(OUTPUT) \
+    openroad -no_init -exit -threads $::env(THREADS) -log $dir/5_3_eco2.log $script
+} message]
+set stream [open $dir/5_3_eco2.log]
+foreach line [split [read $stream] \n] {
+  if {[string match "report *" $line]} {
+    puts $line
   }
 }
-if {![llength $changed]} {
-  puts "report eco: nothing to repair, routed database saved unchanged"
-  file copy -force $::env(INPUT) $::env(OUTPUT)
-  exit
-}
-
-# only new and resized cells move in legalization
-foreach inst $held {
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# the nets of the changed cells are routed again
-set nets {}
-foreach inst $changed {
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $nets $net] < 0} {
-      lappend nets $net
-    }
-  }
-}
-foreach net $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "report eco: [llength $changed] new or resized cells, [llength $nets] nets routed again"
-global_route -end_incremental -critical_nets_percentage 0 -allow_congestion
-global_connect
-
-# detailed route of the saved database, again while it stops with DRT-1231
-write_db $dir/5_3_eco_placed.odb
-for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {
-    exec env ECO_ROUTE=$dir/5_3_eco_placed.odb ECO_ROUTED=$dir/5_3_eco_routed.odb ECO_DRC=$dir/5_3_eco_drc.rpt \
-      openroad -no_init -exit -log $dir/5_3_eco_route$attempt.log $script
-  } message options]
-  if {!$failed} break
-  set code [dict get $options -errorcode]
-  if {$attempt > 3 || [lindex $code 0] ne "CHILDSTATUS" || [lindex $code 2] != 3} {
-    error "eco detailed route: $message"
-  }
-  puts "report eco route: attempt $attempt stopped with DRT-1231"
-}
-
-set stream [open $dir/5_3_eco_drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $stream]]
 close $stream
-puts "report eco route: $violations violations"
-if {$violations} {
-  error "eco detailed route ended with $violations violations, see 5_3_eco_drc.rpt"
+if {$failed} {
+  error "eco round 2: $message"
 }
-file rename -force $dir/5_3_eco_routed.odb $::env(OUTPUT)
-
-# timing after the ECO, from the saved database
-extract $::env(OUTPUT) $dir/5_3_eco.spef
-report_eco "eco"
-set_case_analysis 0 [get_ports scan_en]
-report_checks -path_delay max -corner ss -group_path_count 3 -digits 1
-unset_case_analysis [get_ports scan_en]
-report_checks -path_delay min -corner ff -group_path_count 3 -digits 1

@@ -1,0 +1,268 @@
+# Round 2 of the top's ECO stage, sourced by eco.tcl in a session of its own (ECO_ROUND2), which has read
+# round 1's routed database (INPUT), the libraries and the func SDC. It reads round 1's extraction (ECO_SPEF)
+# and changes only what that extraction shows, checking each change on the same parasitics, without the
+# repair commands, which estimate every net again from placement. Three kinds of change:
+# - a delay cell on the clock pin of a register whose setup misses and whose outputs have room (useful skew),
+#   with the register that its outputs reach delayed too where they bind, and scan-input hold kept;
+# - a faster hold cell on a missing path where hold allows it;
+# - a stronger driver on each net over the slew limit.
+# New nets have no parasitics until the round's extraction, so each change keeps a margin.
+foreach corner {ss ff} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+source flow/ila_top/routing_layers.tcl
+global_route -start_incremental
+set masters [masters_now]
+
+# insert_buffer legalizes each new buffer, which stops with signal 8 in Opendp::pointOffMacro unless the
+# detailed placer has run in the session: it runs once here with every cell locked, and moves nothing
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend placed $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst $placed {
+  $inst setPlacementStatus PLACED
+}
+report_eco "eco round 2 start"
+
+set setup_target 3.0
+set hold_target 5.0
+set slew_target 250.0
+
+# Registers on port paths keep their clock: sign-off holds them within 30 ps of the mean arrival.
+set_case_analysis 0 [get_ports scan_en]
+set port_registers [dict create]
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -corner ss -group_path_count 100000 \
+    -endpoint_path_count 1] {
+  regexp {^(.+)/[^/]+$} [get_full_name [get_property $path endpoint]] -> name
+  dict set port_registers $name 1
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -corner ss -group_path_count 100000 \
+    -endpoint_path_count 100000 -unique_paths_to_endpoint] {
+  regexp {^(.+)/[^/]+$} [get_full_name [get_property $path startpoint]] -> name
+  dict set port_registers $name 1
+}
+
+# A delay cell between a register's clock pin and its leaf net, the fastest of these that brings its D to
+# the target without taking its outputs below it. The cell goes if none helps.
+set delay_cells {BUFx2_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
+set skewed [dict create]
+proc skew_register {name target} {
+  set d0 [pin_slack $name/D max]
+  set q0 [pin_slack $name/QN max]
+  set best_score [expr {min(min($d0, $target), $q0)}]
+  set clk [get_pins $name/CLK]
+  set old_net [get_nets -of_objects $clk]
+  set index [dict size $::skewed]
+  insert_buffer -load_pins $clk -buffer_cell [lindex $::delay_cells 0] -buffer_name clkbuf_eco_$index \
+    -net_name clk_eco_$index
+  set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clk] -filter "direction == output"]]
+  set best ""
+  foreach cell $::delay_cells {
+    replace_cell $buffer [slow_cell $cell]
+    set d [pin_slack $name/D max]
+    set score [expr {min(min($d, $target), [pin_slack $name/QN max])}]
+    if {$score > $best_score + 0.1} {
+      set best $cell
+      set best_score $score
+    }
+    if {$d >= $target} break
+  }
+  if {$best eq ""} {
+    # back to the leaf net
+    set inst [sta::sta_to_db_inst $buffer]
+    set net [[$inst findITerm Y] getNet]
+    set iterm [sta::sta_to_db_pin $clk]
+    $iterm disconnect
+    $iterm connect [sta::sta_to_db_net $old_net]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    return 0
+  }
+  replace_cell $buffer [slow_cell $best]
+  dict lappend ::skewed $name [list [get_full_name $buffer] $best]
+  puts [format "report eco skew: %s D %.1f, QN %.1f -> D %.1f, QN %.1f behind %s" $name $d0 $q0 \
+    [pin_slack $name/D max] [pin_slack $name/QN max] $best]
+  return 1
+}
+
+proc register_of {pin} {
+  if {[regexp {^(.+)/(D|SI)$} $pin -> name] && [string match SDFH* [get_property [get_cells $name] ref_name]]} {
+    return $name
+  }
+  return ""
+}
+
+# the paths are read before any change, since a change leaves the path objects invalid
+proc missing_ends {} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max 0] {
+    lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack] \
+      [lmap point [get_property $path points] {get_full_name [get_property $point pin]}]]
+  }
+  return $ends
+}
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set moved 0
+  foreach end [missing_ends] {
+    lassign $end end_pin slack
+    set name [register_of $end_pin]
+    if {$name eq "" || [dict exists $port_registers $name]} continue
+    set need [expr {$setup_target - $slack}]
+    incr moved [skew_register $name $setup_target]
+    # where the register's outputs bind, the register that they reach moves first in the next pass
+    if {[pin_slack $name/D max] < 0} {
+      set out [find_timing_paths -through [get_pins $name/QN] -path_delay max -corner ss]
+      set next [register_of [get_full_name [get_property $out endpoint]]]
+      if {$next ne "" && ![dict exists $port_registers $next]} {
+        incr moved [skew_register $next [expr {[get_property $out slack] + $need}]]
+      }
+    }
+  }
+  puts "report eco skew pass $pass: $moved delay cells"
+  if {!$moved} break
+}
+
+# Hold with scan_en free: a skewed register whose D misses loses its last delay cell to the next faster one,
+# and one whose scan input misses gets a hold cell in front of it.
+unset_case_analysis [get_ports scan_en]
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set scan_holds 0
+dict for {name buffers} $skewed {
+  lassign [lindex $buffers end] buffer cell
+  set position [lsearch -exact $delay_cells $cell]
+  while {[pin_slack $name/D min] < $hold_target && $position > 0} {
+    incr position -1
+    replace_cell [get_cells $buffer] [slow_cell [lindex $delay_cells $position]]
+    puts "report eco skew: $name back to [lindex $delay_cells $position] for hold"
+  }
+  if {[pin_slack $name/SI min] < $hold_target} {
+    set si [get_pins $name/SI]
+    insert_buffer -load_pins $si -buffer_cell [lindex $hold_cells 0] -buffer_name hold_eco_$scan_holds \
+      -net_name hold_eco_net_$scan_holds
+    set hold [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $si] -filter "direction == output"]]
+    foreach cell $hold_cells {
+      replace_cell $hold [slow_cell $cell]
+      if {[pin_slack $name/SI min] >= $hold_target} break
+    }
+    puts [format "report eco scan hold: %s SI %.1f ps behind %s" $name [pin_slack $name/SI min] $cell]
+    incr scan_holds
+  }
+}
+
+# A hold cell on a missing setup path gives way to the next faster one while the path's hold allows.
+set_case_analysis 0 [get_ports scan_en]
+set faster 0
+foreach end [missing_ends] {
+  foreach pin_name [lindex $end 2] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+    set inst [get_cells -of_objects $pin]
+    set cell [get_property $inst ref_name]
+    if {![regexp {^HB([2-4])xp67_ASAP7_75t_(L|R|SL)$} $cell -> size vt]} continue
+    unset_case_analysis [get_ports scan_en]
+    while {$size > 1} {
+      replace_cell $inst [slow_cell HB[expr {$size - 1}]xp67_ASAP7_75t_$vt]
+      if {[pin_slack [get_full_name $pin] min] < $hold_target} {
+        replace_cell $inst [slow_cell HB${size}xp67_ASAP7_75t_$vt]
+        break
+      }
+      incr size -1
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    if {"HB${size}xp67_ASAP7_75t_$vt" ne $cell} {
+      puts "report eco hold cell: [get_full_name $inst] $cell -> HB${size}xp67_ASAP7_75t_$vt"
+      incr faster
+    }
+  }
+}
+
+# A stronger inverter or buffer of the same kind on each net over the slew limit, the first that brings
+# every pin of the net below the target; its input net is held to the limit too.
+with_output_to_variable violators {report_check_types -max_slew -violators}
+set drivers {}
+foreach line [split $violators \n] {
+  if {[regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> pin_name]} {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver ne "" && [lsearch -exact $drivers [get_full_name $driver]] < 0} {
+      lappend drivers [get_full_name $driver]
+    }
+  }
+}
+# slew at the net's cell pins; the engines' pins have no limit in their views
+proc net_slew {net} {
+  set worst 0
+  foreach pin [get_pins -of_objects $net] {
+    if {[[sta::sta_to_db_inst [get_cells -of_objects $pin]] isBlock]} continue
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+set sized 0
+foreach driver_name $drivers {
+  set driver [get_pins $driver_name]
+  set inst [get_cells -of_objects $driver]
+  set cell [get_property $inst ref_name]
+  if {![regexp {^(INV|BUF)x([0-9]+)(f?)_ASAP7_75t_(L|R|SL)$} $cell -> kind drive suffix vt]} {
+    puts "report eco slew: [get_full_name $inst] ($cell) left as it is"
+    continue
+  }
+  set net [get_nets -of_objects $driver]
+  set input_net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == input"]]
+  set before [net_slew $net]
+  set options {}
+  foreach option [get_lib_cells */${kind}x*_ASAP7_75t_$vt] {
+    set name [get_name $option]
+    if {[regexp "^${kind}x(\[0-9\]+)f?_ASAP7_75t_$vt\$" $name -> size] && $size > $drive && [lsearch $options $name] < 0} {
+      lappend options $name
+    }
+  }
+  set options [lsort -command {apply {{a b} {
+    regexp {x([0-9]+)} $a -> x; regexp {x([0-9]+)} $b -> y; expr {$x - $y}
+  }}} $options]
+  set chosen $cell
+  foreach option $options {
+    replace_cell $inst [slow_cell $option]
+    if {[net_slew $net] <= $slew_target && [net_slew $input_net] <= 300.0} {
+      set chosen $option
+      break
+    }
+  }
+  if {$chosen eq $cell} {
+    replace_cell $inst [slow_cell $cell]
+    puts [format "report eco slew: %s (%s) at %.1f ps has no stronger cell that serves" [get_full_name $inst] $cell $before]
+    continue
+  }
+  puts [format "report eco slew: %s %s -> %s, %.1f -> %.1f ps" [get_full_name $inst] $cell $chosen $before [net_slew $net]]
+  incr sized
+}
+unset_case_analysis [get_ports scan_en]
+puts "report eco round 2 changes: [dict size $skewed] registers skewed, $scan_holds scan hold cells, $faster faster hold cells, $sized drivers sized"
+report_eco "eco round 2 estimate"
+set_case_analysis 0 [get_ports scan_en]
+report_checks -path_delay max -corner ss -group_path_count 40 -endpoint_path_count 1 -slack_max 0 -format end -digits 1
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -violators
+if {[info exists ::env(ECO_TRIAL)]} {
+  return
+}
+
+if {![route_changes $masters 2 $::env(OUTPUT)]} {
+  puts "report eco round 2: nothing to change"
+  file copy -force $::env(INPUT) $::env(OUTPUT)
+}
+
+# timing after the ECO, from the saved database
+extract $::env(OUTPUT) $dir/5_3_eco.spef
+report_eco "eco"
+set_case_analysis 0 [get_ports scan_en]
+report_checks -path_delay max -corner ss -group_path_count 3 -digits 1
+unset_case_analysis [get_ports scan_en]
+report_checks -path_delay min -corner ff -group_path_count 3 -digits 1
