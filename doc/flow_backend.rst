@@ -93,7 +93,7 @@ With the pins east of the SRAMs and the SRAMs on the track grid, global routing 
 ECO
 ---
 
-``eco.tcl`` times the routed database on extracted parasitics at both corners, repairs what misses and routes only the nets that the repair changed. The top runs the same stage (``flow/ila_top/eco.tcl``, ``top-eco``) between its detailed route and its finish.
+``eco.tcl`` times the routed database on extracted parasitics at both corners, repairs what misses and routes only the nets that the repair changed. The top runs the same stage as its first round (``flow/ila_top/eco.tcl``, ``top-eco``) between its detailed route and its finish, and a second round after it (below).
 
 Extraction and detailed routing each run in an OpenROAD session of their own on a saved database, started by the ECO session with ``exec``. ``extract_parasitics`` orders the wires of every net in memory and drops the detailed router's patches, so a detailed route later in the same session no longer starts from the routed layout. On the platform's ``gcd`` block, extraction took the routed database's 507 patches to none, and a detailed route after it in the same session reported 5,698 violations after its first pass against 4 without extraction, then stopped on 50 nets whose pins it no longer reached (DRT-0206). The earlier ECO run on the engine, whose first pass reached 507,690 violations on nets it had not touched, extracted in the session of its detailed route.
 
@@ -107,7 +107,19 @@ The stage runs these steps:
 6. If the detailed router stops with DRT-1231 (a pin without an access point), the wires of the nets it names are removed and the route runs again in a new session, up to three times. A second ``detailed_route`` in the session where the first had stopped began from the first one's violations.
 7. The stage fails unless the detailed router ends with no violations (``5_3_eco_drc.rpt``). It then saves ``5_3_eco.odb``, extracts it in a session of its own and reports timing at both corners again.
 
-On the engine routed by this flow, the stage added 10 hold buffers, routed 20 nets again with no violations after four passes of the detailed router, and raised hold at FF from +1.9 ps to +4.1 ps with setup at SS unchanged at +11.0 ps, in 822 s on 8 threads (``runs/eco_stage.rst``). The top's stage has not yet run on the top.
+On the engine routed by this flow, the stage added 10 hold buffers, routed 20 nets again with no violations after four passes of the detailed router, and raised hold at FF from +1.9 ps to +4.1 ps with setup at SS unchanged at +11.0 ps, in 822 s on 8 threads (``runs/eco_stage.rst``). The top's first round adds a ``BUFx12f`` beside each engine output whose loads lie 30 um or more away and whose setup slack is under 20 ps, ahead of the repair. Its files are named ``5_3_eco1_*`` and its result ``5_3_eco1.odb``.
+
+Top: second round
+~~~~~~~~~~~~~~~~~
+
+The repair commands of step 2 estimate parasitics from placement when they start, for the untouched nets too: on the fifth build of the top, ``repair_timing``'s first line read -25.2 ps where the extraction had read -63.4 ps, the round's last estimate was -13.4 ps and its extraction -48.9 ps, with 102 slew violations left on nets that span the spine. The second round (``flow/ila_top/eco_round2.tcl``) therefore uses no repair command. It runs in a session of its own on the first round's routed database and reads that round's extraction, and it checks each change on that extraction before it keeps it:
+
+1. Useful skew. For each register whose setup misses at SS and which is not on a port path (sign-off keeps those within 30 ps of the mean arrival), a delay cell goes between its clock pin and its leaf net, the fastest of ``BUFx2``, ``HB1xp67``, ``HB2xp67`` and ``HB3xp67`` that brings its D to +3 ps without taking its outputs lower; if none helps, the cell is taken out again. Where the register's outputs then bind, the register that they reach gets a delay cell too. Up to four passes.
+2. Hold with ``scan_en`` free. A skewed register whose D misses hold at FF by the 5 ps margin takes the next faster delay cell, and one whose scan input misses gets a hold cell in front of it.
+3. A hold cell on a missing setup path takes the next smaller size of its Vt while the path's hold stays above 5 ps.
+4. Slew. Each driver over the limit becomes the first stronger inverter or buffer of its kind and Vt that brings its net's cell pins to 250 ps and keeps its input net within 300 ps.
+
+The new and resized cells are then legalized, routed and extracted as in steps 4 to 7, into ``5_3_eco.odb``. New nets have no parasitics until that extraction, and the resized drivers' nets are routed again, so the margins above cover both. ``sta::worst_slack`` kept -1303.2 ps after such edits where no path was worse than -36.8 ps, so the stage's reports take worst and total slack from the paths themselves. Its figures on the fifth build are in ``runs/top_pass5.rst``.
 
 Finishing
 ---------

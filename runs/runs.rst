@@ -336,3 +336,23 @@ One row for each run that reached a stage and decided something. Slack is the wo
      - 19,473 after the router's first iteration, 0 after its eleventh
      - 35,120 cells, 2,342 hold cells; grid drop 1.458% (placed, ``grid_ir.tcl``)
      - ``top_pass4.rst``
+   * - top, fifth build with the ECO stage's first round, sign-off run (``build/ila_top``)
+     - ``f5ff21f``
+     - GDS, ``signoff run`` (SIGNOFF FAIL: open ir, slack, electrical; wells 'tool:')
+     - -48.9 ps
+     - -954.8 ps (stage's extraction)
+     - +3.9 ps
+     - 0
+     - 0 router violations; sign-off DRC passes (212 of 1,058 windows)
+     - 35,508 cells; VDD 1.86%, VSS 2.51% at the spine's east end (sign-off ``ir``)
+     - ``top_pass5.rst``
+   * - top, fifth build with the ECO stage's second round (``build/ila_top``)
+     - ``e75d2ac``
+     - GDS; no sign-off run
+     - -2.9 ps (stage's extraction)
+     - -7.1 ps
+     - +3.9 ps
+     - 0
+     - 0 router violations
+     - 35,559 cells; 2 slew violations
+     - ``top_pass5.rst``

@@ -19,19 +19,24 @@ ila_engine,setup_slack_ns,0.012978
 ila_engine,synth_cells,18115
 ila_engine,timed_endpoints,20158
 ila_engine,wire_length_um,174192
+ila_top,bench_engine_max_rsp_per_kcycle,71
+ila_top,bench_engine_min_rsp_per_kcycle,71
 ila_top,bench_idle_latency_cycles,9
+ila_top,bench_peak_from_ns,1848
+ila_top,bench_peak_to_ns,26712
+ila_top,bench_pt_toggle_bits_per_cycle,256
 ila_top,bench_req_per_kcycle,571
 ila_top,bench_rsp_per_kcycle,571
-ila_top,cell_area_um2,5000.56
-ila_top,core_area_um2,105127
-ila_top,die_area_um2,105250
+ila_top,cell_area_um2,4955.3
+ila_top,core_area_um2,103526
+ila_top,die_area_um2,103649
 ila_top,excepted_endpoints,4
 ila_top,exceptions,6
-ila_top,hold_slack_ns,0.003293
+ila_top,hold_slack_ns,0.003929
 ila_top,max_delays_ns,0.8888
 ila_top,period_ns,0.8888
-ila_top,power_mw,101.7
-ila_top,setup_slack_ns,-0.07078
-ila_top,synth_cells,26377
-ila_top,timed_endpoints,31834
-ila_top,wire_length_um,455143
+ila_top,power_mw,101.506
+ila_top,setup_slack_ns,-0.048878
+ila_top,synth_cells,26364
+ila_top,timed_endpoints,31818
+ila_top,wire_length_um,447517

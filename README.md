@@ -6,7 +6,7 @@ Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in A
 
 The picture is the top placed on its 228.096 x 454.41 um outline, with the spine's units in colour between the two rows of four engines (outlines only) and the east and west pins in green (the fifth build's placement, `build/top_p5` at `1281a42`, `runs/top_pass4.rst`).
 
-**Status: the engine is signed off, the top is not.** The engine was rebuilt from synthesis on the second pass, routes with no violation and its ECO stage adds 10 hold buffers on the routed database; `signoff run` on it ends `SIGNOFF PASS ila_engine` (28 checks, commit `9bda59e`, `runs/engine_pass2.rst`). The project's utilization check still finds it at 52.1%, below the band of 52.5% to 53.5%. The top is built from synthesis on the outline fixed at RTL freeze. On the third pass its hold repair uses delay cells, its clock trunk has a repeater and its arbitration registers get useful skew (commit `e8c2e11`, `runs/top_pass3.rst`). On the fourth pass the cluster pins move off the grid's M5 pairs at the north and south die edges, where the third attempt's route had kept 211 of its last 296 markers, and placement spreads at a density of 0.6 (commit `1281a42`, `runs/top_pass4.rst`): the fifth build has no global-route overflow, setup reads -18.5 ps after the tree and -29.3 ps at global route, and its detailed route ends with no violation after eleven iterations. Extracted, that route reads -63.4 ps at SS and -0.4 ps of hold at FF; the ECO stage, which now buffers the engines' far-reaching outputs, was running when this pass ended, so the top has no GDS from this pass, its last whole sign-off run is still that of `make signoff` at commit `81af667` (`SIGNOFF OPEN`), and the project's checks that need the routed top were not run on this pass. Every open item stands in `signoff/pending` with its figure and run, and `runs/runs.rst` lists the runs behind the figures below.
+**Status: the engine is signed off, the top is not.** The engine ends `SIGNOFF PASS ila_engine` (commit `9bda59e`, `runs/engine_pass2.rst`); its utilization (52.1%) misses the band of 52.5% to 53.5%. The top's fifth build routes with no violation on the locked outline and has a GDS. Its first sign-off run (after the ECO stage's first round, flow at `f5ff21f`, `runs/top_pass5.rst`) passes routing, DRC, LVS shorts, the RTL comparison and the die-area goal, and leaves setup -48.9 ps at SS, 102 slew violations and the IR drop at the spine's ends (VSS 2.51%, VDD 1.86% against 2.0%) open, with the n-well count as a 'tool:' row. The ECO stage's second round (`e75d2ac`) brings its own extraction to -2.9 ps and 2 slew violations; that database has had no sign-off run, and the project's checks, the hand-off views and release 1.0 were not made on it. Every open item stands in `signoff/pending`, and `runs/runs.rst` lists the runs behind the figures below.
 
 ## Targets and results
 
@@ -38,6 +38,9 @@ The picture is the top placed on its 228.096 x 454.41 um outline, with the spine
 | Static IR drop, top grid, from the bumps at peak | 2.0% | estimate 0.945% VDD, 1.546% VSS (1.181% and 1.933% at 1.25 times peak) | `scripts/grid_ir.tcl` on the placed top, `runs/top_floorplan_155.rst` |
 | Top detailed route | no violation | 0 after eleven iterations (19,473 after the first, then 3,863, 3,173, 469, 94, 33, 22, 19, 19, 7 and 0), 3 h 42 min on 12 threads (the third attempt had 296 after eleven, 211 of them at the cluster pins) | `make top-route` in `build/top_p5` at `1281a42`, `runs/top_pass4.rst` |
 | Top setup and hold, sign-off | no negative slack | setup -70.8 ps, hold +3.3 ps | top sign-off run of `make signoff`, commit `81af667` |
+| Top setup and hold, first sign-off run of the routed top | no negative slack | setup -48.9 ps at SS (102 endpoints), hold +3.9 ps at FF; 102 slew violations | `signoff run` on `build/ila_top` after the ECO's first round, `runs/top_pass5.rst` |
+| Top setup after the ECO's second round, stage's extraction | no negative slack | -2.9 ps at SS, hold +3.9 ps at FF, 2 slew violations | `make top-finish` at `e75d2ac`, `runs/top_pass5.rst` |
+| Static IR drop, top, sign-off, routed | 2.0% | VDD 1.86%, VSS 2.51% (miss, spine's east end) | first sign-off run of the routed top, `runs/top_pass5.rst` |
 | Top setup and hold, extracted routed database before the ECO | no negative slack | setup -63.4 ps at SS, hold -0.4 ps at FF, 132 slew violations | ECO stage of `build/top_p5`, `runs/top_pass4.rst` |
 | Flat setup and hold across both levels | no negative slack | setup -24.6 ps, hold -21.0 ps | `make check-flat-timing` in `make signoff`, commit `81af667` (not run on this pass) |
 | SLVT share, engine / top / whole | at most 35% | 5.2% / 9.0% / 5.8% of cells | `make check-vt` in `make signoff`, commit `81af667` |
