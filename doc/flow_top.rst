@@ -117,7 +117,7 @@ Pins
 
 ``floorplan.tcl`` shares each edge's ports between M4 and M6 in proportion to their tracks that lie more than 0.2 um inside the spine (872 and 654), and spreads each layer's share evenly over its tracks. With N tracks and n ports on a layer, the layer's k-th slot (counting from 0) is track (k + 0.5) N / n, rounded down. The slots of both layers are then sorted by height and given to the ports in the order above, and the stage stops with an error when an edge has more ports than tracks. The 589 west pins thus take every second or third track of their layer, so the fan-out of each pin has a free track beside it. The 774 east pins take about every second track. Every east and west pin faces the spine, and none stands beside an engine, where the first pass funnelled the pass-through and PCS pins into the corner beside ``u_eng7``. Each cluster port lies on the die edge at the x of the engine pin that it feeds, so its net crosses only the edge band, where its port buffer sits, unless that x lies within 0.3 um of one of the grid's M5 pairs, which repeat across the bands: such a pin takes the nearest track of its layer outside those zones that no other pin of its layer on that edge holds (802 of the 3,040 pins, by up to 0.96 um). Straight outside the engine pins, the third attempt's detailed route kept 211 markers at the pins beside the pairs' outer ends and their stacks on the outermost rails, which no iteration could clear (``runs/top_pass4.rst``). The pairs' positions come from ``flow/ila_top/grid_plan.tcl``, which the grid stage reads too.
 
-The grid keeps its stacks and its spine straps out of the spine's first and last 8 um (Power grid document, Top grid), where the pins, their port buffers and the pass-through stages stand. Up to the stages' outputs the pins' nets meet no supply shape but the M1 and M2 rails and one M7 pair at each end.
+The grid keeps its stacks and its spine straps out of the spine's first and last 8 um (Power grid document, Top grid), where the pins stand and their nets fan out. Inside that keep-out the cells draw from the M1 and M2 rails alone, so the pass-through stages, whose half-toggling bits draw the most current at the ends, start just inside it (below). Up to the port buffers the pins' nets meet no supply shape but the M1 and M2 rails and one M7 pair at each end.
 
 Power grid and bumps
 --------------------
@@ -127,7 +127,7 @@ The grid stage builds the top's grid and the bumps' feed points. M8 and M9 are d
 Placement
 ---------
 
-``place.tcl`` puts a BUFx2 on every port. It then sets the two pass-through stages with their port buffers into strips at their own edges of the spine, each flop between its buffer and its pin and in the order of the pins, three or four pairs to a row, within 7.8 um of the edge. They are held during global placement and legalized with the rest. Left to the placer, the second stage slid west along the bus, because its flops have only one connection on each side, and the busy east end pushed them up to 100 um from ``pt_out_data``. Global placement is timing and routability driven at a target density of 0.7, and it is followed by repair of slew, capacitance and setup, legalization and ``global_connect`` for the new buffers. A fanout limit of 24 makes the repair build trees for the synchronous reset and the scan enable, which reach thousands of flops. Signals route on M2 to M7 and clocks on M4 to M7 (``routing_layers.tcl``). Global routing derates M2 by 0.3, M3 by 0.25, M4 by 0.2 and M5 by 0.15, and M6 and M7 not at all, because they have no cell pins to leave room for (Spine routing). Placement reads the repair view (``flow/ila_top/repair.sdc``), which leaves ``scan_en`` free, so the scan-enable tree is buffered and timed with the core clock.
+``place.tcl`` puts a BUFx2 on every port. It then sets the two pass-through stages with their port buffers into strips at their own edges of the spine, each flop between its buffer and its pin and in the order of the pins, three or four pairs to a row, from 8.5 um to about 16 um from the edge, just inside the grid's pin keep-out. With the strips at the edge, the first routed top's sign-off run put the worst drop of both rails on cells 0.3 um from the east edge (VSS 17.6 mV against 14 mV, ``runs/top_pass5.rst``), 8 um from the nearest M5 strap. They are held during global placement and legalized with the rest. Left to the placer, the second stage slid west along the bus, because its flops have only one connection on each side, and the busy east end pushed them up to 100 um from ``pt_out_data``. Global placement is timing and routability driven at a target density of 0.6, and it is followed by repair of slew, capacitance and setup, legalization and ``global_connect`` for the new buffers. A fanout limit of 24 makes the repair build trees for the synchronous reset and the scan enable, which reach thousands of flops. Signals route on M2 to M7 and clocks on M4 to M7 (``routing_layers.tcl``). Global routing derates M2 by 0.3, M3 by 0.25, M4 by 0.2 and M5 by 0.15, and M6 and M7 not at all, because they have no cell pins to leave room for (Spine routing). Placement reads the repair view (``flow/ila_top/repair.sdc``), which leaves ``scan_en`` free, so the scan-enable tree is buffered and timed with the core clock.
 
 Spine routing
 -------------

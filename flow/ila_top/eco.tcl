@@ -310,18 +310,42 @@ extract $dir/5_3_eco1.odb $dir/5_3_eco1.spef
 report_eco "eco round 1"
 
 # Round 2 works on the extracted parasitics alone, in a session of its own that reads round 1's routed
-# database (flow/ila_top/eco_round2.tcl), and saves OUTPUT.
-set failed [catch {
-  exec env ECO_ROUND2=1 INPUT=$dir/5_3_eco1.odb ECO_SPEF=$dir/5_3_eco1.spef OUTPUT=$::env(OUTPUT) \
-    openroad -no_init -exit -threads $::env(THREADS) -log $dir/5_3_eco2.log $script
-} message]
-set stream [open $dir/5_3_eco2.log]
-foreach line [split [read $stream] \n] {
-  if {[string match "report *" $line]} {
-    puts $line
+# database (flow/ila_top/eco_round2.tcl). Its own extraction can show what its choices could not see, so the
+# round repeats on its result while that extraction misses setup at SS or holds a slew violation, up to
+# round 4. The last round's database is OUTPUT and its extraction 5_3_eco.spef.
+set last_round 4
+set previous $dir/5_3_eco1
+for {set round 2} {$round <= $last_round} {incr round} {
+  set failed [catch {
+    exec env ECO_ROUND2=1 ECO_ROUND=$round INPUT=$previous.odb ECO_SPEF=$previous.spef OUTPUT=$dir/5_3_eco$round.odb \
+      ECO_OUT_SPEF=$dir/5_3_eco$round.spef openroad -no_init -exit -threads $::env(THREADS) -log $dir/5_3_eco$round.log $script
+  } message]
+  set stream [open $dir/5_3_eco$round.log]
+  set setup ""
+  set slew ""
+  set unchanged 0
+  foreach line [split [read $stream] \n] {
+    if {[string match "report *" $line]} {
+      puts $line
+    }
+    regexp "^report eco round $round setup ss: worst (\\S+) ps" $line -> setup
+    regexp "^report eco round $round electrical: (\\d+) slew" $line -> slew
+    if {$line eq "report eco round $round: nothing to change"} {
+      set unchanged 1
+    }
+  }
+  close $stream
+  if {$failed} {
+    error "eco round $round: $message"
+  }
+  if {![string is double -strict $setup] || ![string is integer -strict $slew]} {
+    error "eco round $round: no setup or slew figure of its extraction in $dir/5_3_eco$round.log"
+  }
+  set previous $dir/5_3_eco$round
+  if {($setup >= 0 && $slew == 0) || $unchanged} break
+  if {$round == $last_round} {
+    puts "report eco: round $round still reads setup $setup ps at SS and $slew slew violations"
   }
 }
-close $stream
-if {$failed} {
-  error "eco round 2: $message"
-}
+file copy -force $previous.odb $::env(OUTPUT)
+file copy -force $previous.spef $dir/5_3_eco.spef

@@ -1,12 +1,14 @@
-# Round 2 of the top's ECO stage, sourced by eco.tcl in a session of its own (ECO_ROUND2), which has read
-# round 1's routed database (INPUT), the libraries and the func SDC. It reads round 1's extraction (ECO_SPEF)
-# and changes only what that extraction shows, checking each change on the same parasitics, without the
-# repair commands, which estimate every net again from placement. Three kinds of change:
+# Round 2 and later of the top's ECO stage, sourced by eco.tcl in a session of its own (ECO_ROUND2, round
+# number ECO_ROUND), which has read the previous round's routed database (INPUT), the libraries and the func
+# SDC. It reads the previous round's extraction (ECO_SPEF) and changes only what that extraction shows,
+# checking each change on the same parasitics, without the repair commands, which estimate every net again
+# from placement. It saves OUTPUT and its extraction (ECO_OUT_SPEF). Three kinds of change:
 # - a delay cell on the clock pin of a register whose setup misses and whose outputs have room (useful skew),
 #   with the register that its outputs reach delayed too where they bind, and scan-input hold kept;
 # - a faster hold cell on a missing path where hold allows it;
 # - a stronger driver on each net over the slew limit.
 # New nets have no parasitics until the round's extraction, so each change keeps a margin.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 2}]
 foreach corner {ss ff} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
@@ -27,7 +29,7 @@ detailed_placement
 foreach inst $placed {
   $inst setPlacementStatus PLACED
 }
-report_eco "eco round 2 start"
+report_eco "eco round $round start"
 
 set setup_target 3.0
 set hold_target 5.0
@@ -48,24 +50,28 @@ foreach path [find_timing_paths -to [all_outputs] -path_delay max -corner ss -gr
 }
 
 # A delay cell between a register's clock pin and its leaf net, the fastest of these that brings its D to
-# the target without taking its outputs below it. The cell goes if none helps.
+# the target without taking its outputs below the target and a margin. The cell goes if none helps.
+# The new clock stub has no parasitics while the cell is chosen, so the extraction delays both edges by more
+# than the choice saw: with no margin on the outputs' side, three paths out of skewed registers read -2.9 ps
+# to -1.1 ps on the round's own extraction (runs/top_pass5.rst).
+set output_margin 5.0
 set delay_cells {BUFx2_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
 set skewed [dict create]
 proc skew_register {name target} {
   set d0 [pin_slack $name/D max]
   set q0 [pin_slack $name/QN max]
-  set best_score [expr {min(min($d0, $target), $q0)}]
+  set best_score [expr {min(min($d0, $target), $q0 - $::output_margin)}]
   set clk [get_pins $name/CLK]
   set old_net [get_nets -of_objects $clk]
   set index [dict size $::skewed]
-  insert_buffer -load_pins $clk -buffer_cell [lindex $::delay_cells 0] -buffer_name clkbuf_eco_$index \
-    -net_name clk_eco_$index
+  insert_buffer -load_pins $clk -buffer_cell [lindex $::delay_cells 0] -buffer_name clkbuf_eco${::round}_$index \
+    -net_name clk_eco${::round}_$index
   set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clk] -filter "direction == output"]]
   set best ""
   foreach cell $::delay_cells {
     replace_cell $buffer [slow_cell $cell]
     set d [pin_slack $name/D max]
-    set score [expr {min(min($d, $target), [pin_slack $name/QN max])}]
+    set score [expr {min(min($d, $target), [pin_slack $name/QN max] - $::output_margin)}]
     if {$score > $best_score + 0.1} {
       set best $cell
       set best_score $score
@@ -143,8 +149,8 @@ dict for {name buffers} $skewed {
   }
   if {[pin_slack $name/SI min] < $hold_target} {
     set si [get_pins $name/SI]
-    insert_buffer -load_pins $si -buffer_cell [lindex $hold_cells 0] -buffer_name hold_eco_$scan_holds \
-      -net_name hold_eco_net_$scan_holds
+    insert_buffer -load_pins $si -buffer_cell [lindex $hold_cells 0] -buffer_name hold_eco${round}_$scan_holds \
+      -net_name hold_eco${round}_net_$scan_holds
     set hold [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $si] -filter "direction == output"]]
     foreach cell $hold_cells {
       replace_cell $hold [slow_cell $cell]
@@ -244,8 +250,8 @@ foreach driver_name $drivers {
   incr sized
 }
 unset_case_analysis [get_ports scan_en]
-puts "report eco round 2 changes: [dict size $skewed] registers skewed, $scan_holds scan hold cells, $faster faster hold cells, $sized drivers sized"
-report_eco "eco round 2 estimate"
+puts "report eco round $round changes: [dict size $skewed] registers skewed, $scan_holds scan hold cells, $faster faster hold cells, $sized drivers sized"
+report_eco "eco round $round estimate"
 set_case_analysis 0 [get_ports scan_en]
 report_checks -path_delay max -corner ss -group_path_count 40 -endpoint_path_count 1 -slack_max 0 -format end -digits 1
 unset_case_analysis [get_ports scan_en]
@@ -254,14 +260,14 @@ if {[info exists ::env(ECO_TRIAL)]} {
   return
 }
 
-if {![route_changes $masters 2 $::env(OUTPUT)]} {
-  puts "report eco round 2: nothing to change"
+if {![route_changes $masters $round $::env(OUTPUT)]} {
+  puts "report eco round $round: nothing to change"
   file copy -force $::env(INPUT) $::env(OUTPUT)
 }
 
 # timing after the ECO, from the saved database
-extract $::env(OUTPUT) $dir/5_3_eco.spef
-report_eco "eco"
+extract $::env(OUTPUT) $::env(ECO_OUT_SPEF)
+report_eco "eco round $round"
 set_case_analysis 0 [get_ports scan_en]
 report_checks -path_delay max -corner ss -group_path_count 3 -digits 1
 unset_case_analysis [get_ports scan_en]

@@ -34,6 +34,11 @@ foreach inst [$block getInsts] {
 # between its flop and its pin. Left to the placer, the stages slide along the bus, and the busy east end
 # pushed the second stage up to 100 um away from pt_out_data. They are held during global placement
 # and legalized with the rest.
+# The strips start 0.432 um inside the grid's pin keep-out (grid_plan.tcl), where the spine's M5 pairs begin.
+# Inside the keep-out the cells draw from the M1 and M2 rails alone, and with the strips at the die edge the
+# first routed top dropped 17.6 mV on VSS and 13.0 mV on VDD at the east end against a limit of 14 mV, at
+# cells 0.3 um from the edge (runs/top_pass5.rst); each bit's wire from its pin now crosses the keep-out.
+source flow/ila_top/grid_plan.tcl
 set spine_rows {}
 foreach row [$block getRows] {
   set y [[$row getBBox] yMin]
@@ -42,7 +47,8 @@ foreach row [$block getRows] {
   }
 }
 set spine_rows [lsort -integer $spine_rows]
-set margin [ord::microns_to_dbu 0.432]
+set site [ord::microns_to_dbu 0.054]
+set margin [expr {$site * int(ceil($grid_keepout / 0.054)) + [ord::microns_to_dbu 0.432]}]
 set pass_cells {}
 foreach {stage port east} {u_pass.west_stage pt_in_data 0 u_pass.pt_out_data pt_out_data 1} {
   set bits {}
