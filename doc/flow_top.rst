@@ -1,7 +1,7 @@
 Top-level flow
 ==============
 
-The top level ``ila_top`` places eight copies of the hardened engine in two rows of four and holds its own logic in a spine between the rows. Synthesis runs in OpenROAD-flow-scripts with the shared script and settings of ``flow/common``, up to the netlist alone. ``ila_engine`` is a black box there, taken with its ports from its own RTL, so synthesis needs no view of the engine and runs on a checkout where the engine has not been built. The engine's abstract (LEF) and Liberty are read from the floorplan on. Floorplan, scan, power grid, placement, global routing and the back end are the project's own OpenROAD stages in ``flow/ila_top/``. Each stage saves a database under ``build/ila_top/`` and is rerun when the content of its inputs changes. OpenROAD runs with ``TOP_THREADS`` threads (default 8).
+The top level ``ila_top`` places eight copies of the hardened engine in two rows of four and holds its own logic in a spine between the rows. Synthesis runs in OpenROAD-flow-scripts with the shared script and settings of ``flow/common``, up to the netlist alone. ``ila_engine`` is a black box there, taken with its ports from its own RTL, so synthesis needs no view of the engine and runs on a checkout where the engine has not been built. The engine's abstract (LEF) and Liberty are read from the floorplan on. Floorplan, scan, power grid, placement, global routing and the back end are the project's own OpenROAD stages in ``flow/ila_top/``. Each stage saves a database under ``build/ila_top/`` and is rerun when the content of its inputs changes. OpenROAD runs with ``TOP_THREADS`` threads (default 12).
 
 .. list-table::
    :header-rows: 1
@@ -84,13 +84,13 @@ The spine is 155 rows (41.85 um, 9,546 um2), the outline fixed at RTL freeze, in
    * - spine
      - full width x 41.85 um (155 rows)
      - y = 206.28 to 248.13
-     - the top's logic, on 153 rows
+     - the top's logic, on 153 rows from x = 6.048 um to 222.048 um
    * - edge rows
      - 2.16 um (8 rows) along the north and south die edges
      - north and south bands
      - the cluster ports' buffers, on 6 rows
 
-Here c is the engine's column (0 to 3, west to east). The floorplan finds the engines by their master and their instance names. The outermost row of the north and south bands stays empty, because its rail would lie on the die edge, where no via fits. Every row that abuts an engine is removed for the same reason, since its outer rail lies on the engine's edge, where the engine's blockages leave no room for a via. The grid could then reach that rail only in the channels, and in the first placement of this spine the cells of its first row dropped 62 mV on VDD at the east end (``runs/top_floorplan_155.rst``). Rows are cut under the engines, and the pieces left in the channels and in the columns beside the outer engines are removed: every east and west pin faces the spine, so those columns serve no port, and the placer had spilled 1,542 of the east end's cells into the east column, where global routing then left most of its overflow (``runs/top_spine.rst``). Taps are placed every 25 um on every remaining row, with an endcap at each end.
+Here c is the engine's column (0 to 3, west to east). The floorplan finds the engines by their master and their instance names. The outermost row of the north and south bands stays empty, because its rail would lie on the die edge, where no via fits. Every row that abuts an engine is removed for the same reason, since its outer rail lies on the engine's edge, where the engine's blockages leave no room for a via. The grid could then reach that rail only in the channels, and in the first placement of this spine the cells of its first row dropped 62 mV on VDD at the east end (``runs/top_floorplan_155.rst``). Rows are cut under the engines, and the pieces left in the channels and in the columns beside the outer engines are removed: every east and west pin faces the spine, so those columns serve no port, and the placer had spilled 1,542 of the east end's cells into the east column, where global routing then left most of its overflow (``runs/top_spine.rst``). The spine's rows start 6.048 um in from the west and east die edges: the grid keeps its straps out of the first and last 8 um for the pins' fan-out, so a cell there draws from the M1 and M2 rails alone, and with the rows out to the edges the port buffers at the east end set both rails' worst drop (Power grid document, Top grid). Taps are placed every 25 um on every remaining row, with an endcap at each end.
 
 Pins
 ----

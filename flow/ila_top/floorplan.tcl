@@ -74,6 +74,31 @@ foreach row [$block getRows] {
   }
 }
 
+# spine ends
+# The grid keeps its M5 and M6 straps out of the spine's first and last 8 um, where the pins fan out
+# (grid_plan.tcl), so a cell there draws from the M1 and M2 rails alone, at about 28 ohm a micron of rail.
+# On the first routed top the port buffers and registers at the east end dropped VSS by 17.6 mV against
+# 14 mV, 8 um from the nearest strap (runs/top_pass5.rst), and on the placed top the project's model put the
+# end's cells 3 to 8 mV above the strapped spine beside them. The spine's rows therefore start 6 um in from
+# both die edges: no cell stands more than 2.5 um of rail from its strap, and the pins' nets cross the
+# first 6 um on wires alone.
+set spine_bottom [expr {$edge + $engine_height}]
+set spine_top [expr {$spine_bottom + $spine}]
+set spine_end [ord::microns_to_dbu 6.0]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < [ord::microns_to_dbu $spine_bottom] || [$box yMax] > [ord::microns_to_dbu $spine_top]} continue
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set start [expr {$site_width * int(ceil(double($spine_end) / $site_width))}]
+  set sites [expr {([$box xMax] - [$box xMin] - 2 * $start) / $site_width}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site [expr {[$box xMin] + $start}] $y $orient HORIZONTAL $sites $site_width
+}
+
 # channel blockages
 foreach left $engines {
   set left_box [$left getBBox]
