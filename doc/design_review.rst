@@ -160,7 +160,7 @@ The plan was reviewed before any design work in independent passes that were giv
    * - DR-30
      - The worst drop lies at the spine's west and east ends, where the 8 um keep-out leaves cells on the M1 and M2 rails alone, and where the pass-through stages, the PCS registers and the clock root stand. The estimate spreads power by cell area on the placed database, without the clock tree and the hold buffers.
      - medium
-     - Open. The estimate repeated on the database after the clock tree with the workload's activity, and the clock root kept more than 8 um from the edge.
+     - Fixed in the flow (``912fef6``, with ``aac78d9``): the spine's rows start 6 um in from both die edges and the pass-through stages start inside the first M5 pair, so no cell draws through more than 2.5 um of rail there; the clock root moves inward with the rows. The estimate now gives each placed cell its power from the workload's activity (``scripts/placed_power.tcl``): on the placed top, VSS 14.23 mV at the east end with the rows to the edge and 6.29 mV with them 6 um in (``runs/top_pass6.rst``). The routed figure is sign-off's IR item.
      - ``scripts/grid_ir.tcl``, sign-off's IR item on the routed top
    * - DR-31
      - The top's M5 pairs every 5.4 um cross the spine's full height, and the pattern shifts by 3.024 um from one engine column to the next, so a strap that reaches the engine's edge can cover some of the engine's spine-edge pin slots in one column or another. The M6 strap along each spine edge lies over the pin line.
