@@ -356,3 +356,23 @@ One row for each run that reached a stage and decided something. Slack is the wo
      - 0 router violations
      - 35,559 cells; 2 slew violations
      - ``top_pass5.rst``
+   * - engine, sixth pass: rebuilt from the committed files on a new machine (``build/ila_engine``)
+     - ``dba34fe`` (engine flow as at ``9bda59e``)
+     - GDS, views, ``signoff run`` (SIGNOFF PASS)
+     - +13.0 ps
+     - 0.0 ps
+     - +2.7 ps
+     - 0
+     - 0 after 23 passes
+     - 22,743 cells
+     - ``top_pass6.rst``
+   * - top, sixth build: rows and pass-through stages clear of the spine's unstrapped ends, ECO rounds repeated (``build/ila_top``)
+     - ``912fef6``
+     - GDS after ECO round 4; ``signoff run`` (see the record)
+     - -1.8 ps after the tree; -11.3 ps after global-route repair; -25.0 ps extracted after detailed route; +1.9 ps after the ECO (stage's extraction)
+     - -64.6 ps after global-route repair; 0.0 ps after the ECO
+     - +5.0 ps after the tree, -3.2 ps after global-route repair, +4.0 ps after the ECO
+     - 0
+     - 17,244 after the router's first iteration, 0 after its tenth
+     - 35,462 cells, 2,543 hold cells; IR before the ECO VDD 1.332%, VSS 1.185% (sign-off ``ir``)
+     - ``top_pass6.rst``

@@ -89,3 +89,114 @@ Top: clock tree and global route
    report global route repair hold ff: worst -3.2 ps, total -7.9 ps
 
 The fifth build read -18.5 ps after the tree and -29.3 ps after global-route repair, with 2,342 hold buffers.
+
+Top: detailed route
+-------------------
+
+``5_route.log`` (started 16:32 on 12 threads, database written 18:42; 8,217 s): markers after each iteration 17,244, 2,895, 1,990, 425, 94, 16, 16, 1, 1 and 0, total wire 431,861 um, ``5_2_route_drc.rpt`` empty. The fifth build needed eleven iterations from 19,473. The fifth iteration ran on one thread for about 40 minutes at one spot before the others finished it.
+
+Top: the drop on the routed database
+------------------------------------
+
+While the ECO stage ran, ``finish.tcl`` was run on a copy of ``5_route.odb`` in a folder of its own (fill, DEF, netlist and extraction, 3 threads), and ``signoff run`` with a copy of ``signoff/ila_top.toml`` that points at that database ran ``--only power,ir`` on it (``-j 3``, signoff 1.6d). Lines of its report::
+
+   PASS  power        100.9 mW on the run test=workload, mode func, corner TT (100 % of 120070 pins annotated)
+   PASS  ir           drop/VDD 1.332 % (at most 2), 9.32 mV at u_eng5 (97.365, 99.443)
+   PASS  ir           drop/VSS 1.1854 % (at most 2), 8.3 mV at u_eng2 (154.512, 354.923)
+
+Read from its ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``, the worst standard cells are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst cell, this build (before the ECO)
+     - Worst cell, fifth build (``runs/top_pass5.rst``)
+   * - VDD
+     - 3.41 mV at ``place8898`` (103.464, 213.30); at the ends 3.23 mV at ``output3776`` (221.697, 222.48)
+     - 13.0 mV at ``output3850`` (227.799, 213.84)
+   * - VSS
+     - 7.43 mV at ``output3776`` (221.697, 222.75)
+     - 17.6 mV at ``hold11992`` (227.637, 218.97)
+
+Both rails pass, and both figures are now set by the engines' one-node connections (the same 9.32 mV and 8.30 mV as in the fifth build), not by the spine's ends. This database is not the signed-off one: the ECO stage adds and resizes a few hundred cells, and the sign-off run on the final database gives the figure of record (below).
+
+Top: ECO stage
+--------------
+
+``5_3_eco.log`` (18:42 to 19:29, 12 threads), with the round 2 to 4 sessions' own logs ``5_3_eco2.log`` to ``5_3_eco4.log``::
+
+   report routed setup ss: worst -25.0 ps, total -354.9 ps
+   report routed hold ff: worst 2.8 ps, total 0.0 ps
+   report routed electrical: 104 slew and 0 capacitance violations
+   report eco pin buffers: 20 of 754 engine outputs reaching 30.0 um or more
+   report eco round 1: 99 new or resized cells, 206 nets routed again
+   report eco round 1 setup ss: worst -30.5 ps, total -384.3 ps
+   report eco round 1 electrical: 89 slew and 0 capacitance violations
+   report eco round 2 changes: 32 registers skewed, 2 scan hold cells, 0 faster hold cells, 85 drivers sized
+   report eco round 2 estimate setup ss: worst 0.7 ps, total 0.0 ps
+   report eco round 2: 119 new or resized cells, 217 nets routed again
+   report eco round 2 setup ss: worst 1.9 ps, total 0.0 ps
+   report eco round 2 hold ff: worst 4.0 ps, total 0.0 ps
+   report eco round 2 electrical: 1 slew and 0 capacitance violations
+   report eco slew: _40778_ INVx4_ASAP7_75t_R -> INVx6_ASAP7_75t_R, 320.6 -> 220.7 ps          (round 3)
+   report eco round 3 electrical: 1 slew and 0 capacitance violations
+   report eco slew: _40777_ INVx4_ASAP7_75t_R -> INVx6_ASAP7_75t_R, 323.0 -> 219.2 ps          (round 4)
+   report eco round 4 setup ss: worst 1.9 ps, total 0.0 ps
+   report eco round 4 hold ff: worst 4.0 ps, total 0.0 ps
+   report eco round 4 electrical: 0 slew and 0 capacitance violations
+
+Each round's detailed route ended with no violation. Round 1's repair commands again made the extraction worse (-25.0 ps to -30.5 ps), as in the fifth pass. Round 2, with the 5 ps margin on the outputs' side, ended at +1.9 ps on its own extraction (the fifth pass's round 2: -2.9 ps). Rounds 3 and 4 show why the repetition is needed: the stronger inverter of round 3 loaded its input net, which then broke the limit (323.0 ps) on the extraction although round 3's estimate had held it within 300 ps, and round 4 sized that driver too. The stage would stop after round 4 whatever its extraction read.
+
+``finish.tcl`` on it (``6_final.log``)::
+
+   report cells 35462 (taps, fill and engines left out), 166130 fillers
+   report setup ss: worst 1.9 ps, total 0.0 ps
+   report hold ff: worst 4.0 ps, total 0.0 ps
+
+GDS streamed at 19:31 (``build/ila_top/6_final.gds``).
+
+Top: sign-off run and the project's checks
+------------------------------------------
+
+``signoff run signoff/ila_top.toml -j 12 --record`` on ``build/ila_top`` (19:35 to 20:10, signoff 1.6d), summary::
+
+   SIGNOFF FAIL ila_top (not signed off): 25 passed; failed: ir, slack, electrical; open: lvs; not applicable: frozen, antenna, rebuilt, faults, record
+
+``ir``, ``slack`` and ``electrical`` failed only on their pending rows, which no longer had a miss under them ("nothing fails under the pending row ... remove the row"); the rows are removed. Every other item passes but ``lvs`` wells, the 'tool:' row (the same 3,016 n-wells inside the engines' abstracts). Figures written by the run: setup +1.882 ps, hold +3.977 ps, 31,818 timed endpoints, power 100.96 mW at TT, die 103,650 um2, cell area 4,954.3 um2, wire 432,230 um, 26,364 synthesized cells. IR: VDD 1.332% (9.32 mV at ``u_eng5``), VSS 1.1854% (8.30 mV at ``u_eng2``); the worst standard cells read 3.41 mV VDD at ``place8898`` and 7.43 mV VSS at ``output3776`` (221.697, 222.75), the same as before the ECO. DRC ran on 212 of 1,058 windows and passes; ``rtl`` passes (7 of 7, 1,975 s).
+
+The project's checks on the same databases, each by its make target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-reset-x``
+     - PASS
+   * - ``check-passthrough``
+     - PASS, 1,024 flops on ``build/ila_top/6_final.odb``
+   * - ``check-vt``
+     - PASS
+   * - ``check-scan-shift``
+     - PASS, 1,155 flops in the longest chain at both levels
+   * - ``check-wells``
+     - PASS on both GDS files
+   * - ``check-ir-map`` (engine)
+     - PASS, at most 0.4% within 5 um of every SRAM pin edge (engine sign-off run of this pass)
+   * - ``check-ir-map IR_LEVEL=ila_top``
+     - PASS: pin model with the sign-off runs' power; VSS 7.81 mV (1.116%) worst at the east end, VDD 3.84 mV (0.549%); each SRAM pin edge within 2.0%
+   * - ``check-utilization``
+     - FAIL: engine 52.1%, top spine 52.2%, against 52.5% to 53.5%
+   * - ``check-flat-timing``
+     - FAIL: setup -23.5 ps at SS in ``func`` (``u_reset.engine_rst_n[0]`` into ``u_eng3``'s request clock-gate copies) and hold -3.7 ps at FF; each level alone passes
+
+``make handoff`` then collected both levels' views and read each back (``check-handoff: PASS every view of ila_engine ila_top read back``). The release runs (``signoff run --release``) and a ``make signoff`` from a clean checkout were not made on this pass.
+
+What is open
+------------
+
+* ``lvs`` wells at the top: 'tool:' row, ``check-wells`` stands in and passes.
+* Flat timing across both levels: -23.5 ps setup and -3.7 ps hold.
+* Utilization: both levels below the specification's band.
+* Release 1.0.

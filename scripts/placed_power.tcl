@@ -36,6 +36,10 @@ source flow/common/parasitics.tcl
 estimate_parasitics -placement
 namespace eval ::so {}
 source $::env(ACTIVITY)
+if {![array exists ::so::activity] || [array size ::so::activity] == 0} {
+  error "$::env(ACTIVITY) sets no activity"
+}
+puts "report activity: [array size ::so::activity] pins and ports"
 
 set scene [sta::cmd_scene]
 set file [open $::env(OUT) w]

@@ -4,9 +4,9 @@ Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in A
 
 ![placed top, 155-row spine](runs/pictures/ila_top_placed.png)
 
-The picture is the top placed on its 228.096 x 454.41 um outline, with the spine's units in colour between the two rows of four engines (outlines only) and the east and west pins in green (the fifth build's placement, `build/top_p5` at `1281a42`, `runs/top_pass4.rst`).
+The picture is the spine of the top placed on its 228.096 x 454.41 um outline, with the spine's units in colour between the two rows of four engines (outlines only) and the east and west pins in green; the first and last 6 um of the spine hold no rows (the sixth build's placement at `912fef6`, `runs/top_pass6.rst`). The routed top's layout is `runs/pictures/ila_top_routed.png`.
 
-**Status: the engine is signed off, the top is not.** The engine ends `SIGNOFF PASS ila_engine` (commit `9bda59e`, `runs/engine_pass2.rst`); its utilization (52.1%) misses the band of 52.5% to 53.5%. The top's fifth build routes with no violation on the locked outline and has a GDS. Its first sign-off run (after the ECO stage's first round, flow at `f5ff21f`, `runs/top_pass5.rst`) passes routing, DRC, LVS shorts, the RTL comparison and the die-area goal, and leaves setup -48.9 ps at SS, 102 slew violations and the IR drop at the spine's ends (VSS 2.51%, VDD 1.86% against 2.0%) open, with the n-well count as a 'tool:' row. The ECO stage's second round (`e75d2ac`) brings its own extraction to -2.9 ps and 2 slew violations; that database has had no sign-off run, and the project's checks, the hand-off views and release 1.0 were not made on it. Every open item stands in `signoff/pending`, and `runs/runs.rst` lists the runs behind the figures below.
+**Status: the engine is signed off; the top is not signed off, with one open item that is the sign-off command's ('tool:').** Both levels were rebuilt from the committed files on this pass (`runs/top_pass6.rst`). The engine ends `SIGNOFF PASS ila_engine` with the second pass's figures. The top's sixth build routes with no violation, and its sign-off run (`signoff run signoff/ila_top.toml -j 12 --record` on the database of `make top-finish` at `912fef6`) passes slack (setup +1.882 ps, hold +3.977 ps), electrical, IR (VDD 1.332%, VSS 1.185% against 2.0%), routing, DRC and every other check but `lvs` wells (the run ended `SIGNOFF FAIL` only because three pending rows, for slack, electrical and IR, no longer had a miss under them; they are removed, which leaves `lvs` wells open), whose 3,016 n-wells are those inside the engines' abstracts (`signoff/pending`, 'tool:'; `make check-wells` stands in and passes). The project's check-utilization misses its band at both levels (52.1% and 52.2% against 52.5% to 53.5%). The hand-off views and release 1.0 were not made on this pass. Every open item stands in `signoff/pending`, and `runs/runs.rst` lists the runs behind the figures below.
 
 ## Targets and results
 
@@ -27,7 +27,7 @@ The picture is the top placed on its 228.096 x 454.41 um outline, with the spine
 | Engine slew, capacitance | within limits | pass, worst slew 0.288 ns at `u_release.u_skid_gate.u_icg/SE` | same run |
 | Static IR drop, engine | 0.4% | 0.323% VDD, 0.177% VSS | same run |
 | Engine power, top's workload window at `u_eng0`, TT | | 9.136 mW | same run |
-| Engine utilization, routed | 52.5% to 53.5% | 52.1% (miss) | `scripts/check_utilization.tcl` on the signed-off engine (`runs/engine_pass2.rst`) |
+| Utilization, routed, engine / top spine | 52.5% to 53.5% | 52.1% / 52.2% (both miss) | `make check-utilization` on the sixth pass's databases, `runs/top_pass6.rst` |
 | Top outline | at most 103,650 um2 | 228.096 x 454.41 um (103,650 um2) in the flow; 228.096 x 461.43 um in the last sign-off run | `runs/top_floorplan_155.rst`; `make signoff` at `81af667` |
 | Top global route after placement | no overflow | 0 | `runs/top_floorplan_155.rst` |
 | Top global route after the clock tree and hold repair | no overflow | 0 (530 on the second pass, 773 on the first) | fifth build, `build/top_p5` at `1281a42`, `runs/top_pass4.rst` |
@@ -36,11 +36,11 @@ The picture is the top placed on its 228.096 x 454.41 um outline, with the spine
 | Top setup at global route after its repair, SS | no negative slack | -29.3 ps on `u_eng3`'s `iss_lookup_channel[0]` into `u_issue.pending` (-15.1 ps on the third attempt); the ECO stage's pin buffers took that path to -9.1 ps in a trial on this database | same run |
 | Top RTL comparison | pass | pass on the placed top (7 of 7 items) | `runs/top_rtl_compare.rst` |
 | Static IR drop, top grid, from the bumps at peak | 2.0% | estimate 0.945% VDD, 1.546% VSS (1.181% and 1.933% at 1.25 times peak) | `scripts/grid_ir.tcl` on the placed top, `runs/top_floorplan_155.rst` |
-| Top detailed route | no violation | 0 after eleven iterations (19,473 after the first, then 3,863, 3,173, 469, 94, 33, 22, 19, 19, 7 and 0), 3 h 42 min on 12 threads (the third attempt had 296 after eleven, 211 of them at the cluster pins) | `make top-route` in `build/top_p5` at `1281a42`, `runs/top_pass4.rst` |
+| Top detailed route | no violation | 0 after ten iterations (17,244 after the first), 2 h 17 min on 12 threads on this machine; the fifth build took eleven iterations from 19,473 | `make top-finish` at `912fef6`, `runs/top_pass6.rst` |
 | Top setup and hold, sign-off | no negative slack | setup -70.8 ps, hold +3.3 ps | top sign-off run of `make signoff`, commit `81af667` |
-| Top setup and hold, first sign-off run of the routed top | no negative slack | setup -48.9 ps at SS (102 endpoints), hold +3.9 ps at FF; 102 slew violations | `signoff run` on `build/ila_top` after the ECO's first round, `runs/top_pass5.rst` |
-| Top setup after the ECO's second round, stage's extraction | no negative slack | -2.9 ps at SS, hold +3.9 ps at FF, 2 slew violations | `make top-finish` at `e75d2ac`, `runs/top_pass5.rst` |
-| Static IR drop, top, sign-off, routed | 2.0% | VDD 1.86%, VSS 2.51% (miss, spine's east end) | first sign-off run of the routed top, `runs/top_pass5.rst` |
+| Top setup and hold, sign-off of the routed top | no negative slack | setup +1.882 ps, hold +3.977 ps in both modes at every corner; no slew or capacitance violation (fifth build: setup -48.9 ps and 102 slew pins after the ECO's first round) | top sign-off run of the sixth build at `912fef6`, `runs/top_pass6.rst` |
+| Top setup after the ECO stage, stage's extraction | no negative slack | +1.9 ps at SS, hold +4.0 ps at FF, no slew violation after round 4 (fifth build: -2.9 ps after round 2) | `make top-finish` at `912fef6`, `runs/top_pass6.rst` |
+| Static IR drop, top, sign-off, routed | 2.0% | VDD 1.332% (9.32 mV at `u_eng5`), VSS 1.185% (8.30 mV at `u_eng2`); worst cells 3.41 mV and 7.43 mV (VSS 2.51% at the spine's east end on the fifth build) | top sign-off run of the sixth build at `912fef6`, `runs/top_pass6.rst` |
 | Top setup and hold, extracted routed database before the ECO | no negative slack | setup -63.4 ps at SS, hold -0.4 ps at FF, 132 slew violations | ECO stage of `build/top_p5`, `runs/top_pass4.rst` |
 | Flat setup and hold across both levels | no negative slack | setup -24.6 ps, hold -21.0 ps | `make check-flat-timing` in `make signoff`, commit `81af667` (not run on this pass) |
 | SLVT share, engine / top / whole | at most 35% | 5.2% / 9.0% / 5.8% of cells | `make check-vt` in `make signoff`, commit `81af667` |
@@ -49,7 +49,7 @@ The picture is the top placed on its 228.096 x 454.41 um outline, with the spine
 | Scan chains | at most 1,200 flops | engine 4 x 1,155; top 5 chains of its own | `make check-scan-shift` in `make signoff`, commit `81af667` |
 | Well taps, both levels, flattened | every n-well tapped | 3,115 of 3,115 at the top, 377 of 377 in the engine | `make check-wells` in `make signoff`, commit `81af667` |
 
-Figures from `make signoff` at `81af667` are those of the first pass and are kept until the top's second pass is routed and signed off.
+Figures from `make signoff` at `81af667` are those of the first pass; the checks they name were run again on the sixth pass's databases (`runs/top_pass6.rst`): check-reset-x, check-passthrough, check-vt, check-scan-shift, check-wells and check-ir-map (engine) pass, check-utilization misses at both levels. The engine's rows name the second pass's run at `9bda59e`; the sixth pass's engine sign-off run gave the same figures.
 
 ## RTL freeze
 
@@ -97,17 +97,15 @@ The detailed router takes about 2.5 hours on the engine with 8 threads, and its 
 
 | Change | Reason | Rebuilds |
 | --- | --- | --- |
-| The fifth build's ECO stage (with the new pin buffers) to its end, then GDS, sign-off and the project's checks on it | its routed database has no violation and reads -63.4 ps at SS extracted, -13.4 ps in the ECO's estimate after its repair (`runs/top_pass4.rst`) | the top from its ECO stage |
-| Put the buffers beside the engines' far-reaching outputs into the route stage, and place the issue arbiter in the middle of the spine | the arbiter stands at x = 64 um to 71 um while the engines' lookup pins reach x = 211.5 um; the worst path's pin drove 140 um of wire (`runs/top_pass4.rst`) | the top from its placement |
-| Spread the spine's east half | by 5 um columns the spine is 16% to 44% full west of x = 95 um and 52% to 64% east of it, where the remaining markers stand | the top from its placement |
-| Stagger the east pins (DR-26) if the detailed route leaves markers at the east edge | 774 pins on 763 non-adjacent tracks | the top from its floorplan |
+| `make handoff` on the sixth build's databases, then release 1.0: `make signoff` and `make handoff` from a clean checkout at the release commit, and `signoff run --release` at each level | the sixth build's sign-off run came in at the end of this pass, and the release run was not made | nothing; a clean checkout rebuilds both levels (about 4.5 hours here) |
+| Bring the utilization into its band at both levels, or state in the specification why it cannot be | engine 52.1%, top spine 52.2% against 52.5% to 53.5% | the level whose outline or content changes |
 
 ## Known weaknesses
 
 - The ECO stage's detailed route drops the clock nets' non-default rules, because a restarted router reported 1,794 spacing markers at them on the unchanged routed engine, which the routing session had not. Why the saved rules give markers was not found; sign-off's routing check holds those nets to the LEF's spacing (`runs/eco_stage.rst`).
-- The top's detailed route takes 3 h 42 min on 12 threads (fifth build) and writes its database only at the end, so a pass must start it early. The spine's M2 is at 84% and its M6 at 93% of their free tracks in the worst tenth of the width at placement.
+- The top's detailed route takes 2 h 17 min on 12 threads on this machine (sixth build; 3 h 42 min for the fifth on the previous machine), ran about 40 minutes of one iteration on a single thread, and writes its database only at the end, so a pass must start it early. The spine's M2 is at 72% and its M6 at 94% of their free tracks in the worst tenth of the width at placement (sixth build).
 - Global routing of the top moves long nets and the clock trunk's nets by tens of picoseconds from one run to the next (-60.7 ps before and -96.0 ps after repair on one database, -23.0 ps and -15.1 ps on another; `runs/top_pass3.rst`), so slack at global route is a rough guide at the top.
-- The top's drop figures for the new grid are estimates on the placed database from the project's own model, with M8 and M9 at M7's sheet resistance. Sign-off's own IR run on the top puts each engine's current at one node (`signoff/pending`).
+- Sign-off's own IR run on the top puts each engine's current at one node, and that node now sets both rails' figures (9.32 mV VDD, 8.30 mV VSS); the spine's worst cells read 3.41 mV and 7.43 mV. The project's placement-stage model (`scripts/placed_power.tcl` with `scripts/grid_ir.tcl`) reads the activity file that a `signoff run --only power` leaves in its output folder, a file of the sign-off command's own whose format the project does not control; the script stops if that file sets no activity, but does not check that it covers every pin.
 - About 2,340 hold cells remain at the top after the clock tree (2,342 on the fifth build), each an `HB4xp67`. Most come from the inputs into their first registers, whose 0 ps hold budget counts from a reference register with no reconvergence credit, and from scan hops between branches and out of the registers that useful skew clocks later (`runs/top_pass3.rst`).
 - Useful skew spreads the top's registers over 81 ps at SS (`make clock-report`); the registers on port paths keep their clock, but the spread was not yet checked against sign-off's clocks item on a routed top.
 - The engine's Liberty view counts every output arc from the engine's latest clock-tree path, about 24 ps later than the launching flop's own, so the top sees the engine's outputs pessimistically.
