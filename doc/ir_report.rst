@@ -61,7 +61,7 @@ The SRAMs have only a typical Liberty model, and the specification sets their po
      - 9.136 mW
      - pending
 
-The engine's figures come from ``report.json`` of its sign-off run at commit ``9bda59e`` (``runs/engine_pass2.rst``). The top's are pending, because the top of the 155-row outline is not yet routed, and come from the top's next whole sign-off run.
+The engine's figures come from ``report.json`` of its sign-off run at commit ``9bda59e`` (``runs/engine_pass2.rst``). The top's sign-off run of the sixth build (``runs/top_pass6.rst``) gives 100.96 mW in all at TT; its split into cells and clock network was not copied into this table on this pass. The release run was not made, so the top's column stays pending here and its drop below comes from that sign-off run.
 
 Method
 ------
@@ -154,12 +154,12 @@ Top
      - 1.25 times peak
      - Limit at 1.25 times peak
    * - VDD
-     - pending
-     - pending
+     - 1.332% (9.32 mV at ``u_eng5``'s one node; worst cell 3.41 mV at ``place8898``), sign-off run of the sixth build
+     - 1.665% (11.66 mV)
      - 2.5% (17.5 mV)
    * - VSS
-     - pending
-     - pending
+     - 1.185% (8.30 mV at ``u_eng2``'s one node; worst cell 7.43 mV at ``output3776``, 221.697, 222.75 um), same run
+     - 1.482% (10.38 mV)
      - 2.5% (17.5 mV)
 
 Both levels
@@ -173,12 +173,12 @@ Both levels
      - At the SRAM pin edges, 1.25 times peak (``make check-ir-map IR_LEVEL=ila_top``)
      - Limit
    * - VDD
-     - pending
-     - pending
+     - 2.069% (1.665% + 0.404%)
+     - not scaled: at peak the top's pin model gives at most 2.0% at every SRAM pin edge (``make check-ir-map IR_LEVEL=ila_top`` on the sixth build, PASS)
      - 3.0% (21.0 mV)
    * - VSS
-     - pending
-     - pending
+     - 1.703% (1.482% + 0.221%)
+     - as for VDD
      - 3.0% (21.0 mV)
 
 The worst node of each rail and level is given with its instance and location from the ``ir`` item of the release run. ``build/checks/ir_map.log`` lists the drop at the pin edge of each SRAM instance of each engine copy, and the worst of them goes into the table.

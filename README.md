@@ -6,7 +6,7 @@ Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in A
 
 The picture is the spine of the top placed on its 228.096 x 454.41 um outline, with the spine's units in colour between the two rows of four engines (outlines only) and the east and west pins in green; the first and last 6 um of the spine hold no rows (the sixth build's placement at `912fef6`, `runs/top_pass6.rst`). The routed top's layout is `runs/pictures/ila_top_routed.png`.
 
-**Status: the engine is signed off; the top is not signed off, with one open item that is the sign-off command's ('tool:').** Both levels were rebuilt from the committed files on this pass (`runs/top_pass6.rst`). The engine ends `SIGNOFF PASS ila_engine` with the second pass's figures. The top's sixth build routes with no violation, and its sign-off run (`signoff run signoff/ila_top.toml -j 12 --record` on the database of `make top-finish` at `912fef6`) passes slack (setup +1.882 ps, hold +3.977 ps), electrical, IR (VDD 1.332%, VSS 1.185% against 2.0%), routing, DRC and every other check but `lvs` wells (the run ended `SIGNOFF FAIL` only because three pending rows, for slack, electrical and IR, no longer had a miss under them; they are removed, which leaves `lvs` wells open), whose 3,016 n-wells are those inside the engines' abstracts (`signoff/pending`, 'tool:'; `make check-wells` stands in and passes). The project's check-utilization misses its band at both levels (52.1% and 52.2% against 52.5% to 53.5%). The hand-off views and release 1.0 were not made on this pass. Every open item stands in `signoff/pending`, and `runs/runs.rst` lists the runs behind the figures below.
+**Status: the engine is signed off; the top is not signed off, with one open item that is the sign-off command's ('tool:').** Both levels were rebuilt from the committed files on this pass (`runs/top_pass6.rst`). The engine ends `SIGNOFF PASS ila_engine` with the second pass's figures. The top's sixth build routes with no violation, and its sign-off run (`signoff run signoff/ila_top.toml -j 12 --record` on the database of `make top-finish` at `912fef6`) passes slack (setup +1.882 ps, hold +3.977 ps), electrical, IR (VDD 1.332%, VSS 1.185% against 2.0%), routing, DRC and every other check but `lvs` wells (the run ended `SIGNOFF FAIL` only because three pending rows, for slack, electrical and IR, no longer had a miss under them; they are removed, which leaves `lvs` wells open), whose 3,016 n-wells are those inside the engines' abstracts (`signoff/pending`, 'tool:'; `make check-wells` stands in and passes). The project's check-utilization misses its band at both levels (52.1% and 52.2% against 52.5% to 53.5%). `make handoff` collected both levels' views from these runs and read each back (pass); release 1.0 was not made on this pass. `make check-flat-timing` misses across the levels (setup -23.5 ps, hold -3.7 ps). Every open item stands in `signoff/pending`, and `runs/runs.rst` lists the runs behind the figures below.
 
 ## Targets and results
 
