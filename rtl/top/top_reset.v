@@ -19,9 +19,21 @@ module top_reset (
     .sync_out (rst_sync_n)
   );
 
-  // one register beside each engine and one for the spine
+  // One register beside each engine and one for the spine. They hold equal values, and synthesis merges equal
+  // registers into one unless each is kept: merged, the one register drove all eight engines from one place and
+  // its reset missed setup into the far engines' clock gates in flat timing.
+  genvar engine;
+  generate
+    for (engine = 0; engine < 8; engine = engine + 1) begin : g_engine_reset
+      (* keep *)
+      always @(posedge clk) begin
+        engine_rst_n[engine] <= rst_sync_n;
+      end
+    end
+  endgenerate
+
+  (* keep *)
   always @(posedge clk) begin
-    engine_rst_n <= {8{rst_sync_n}};
     top_rst_n <= rst_sync_n;
   end
 
