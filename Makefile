@@ -38,12 +38,17 @@ ci-early:
 	signoff run signoff/ila_top.toml --early build/ila_top/1_synth.v --out $(CI_OUT)/top-early
 
 # sign-off, outside CI: each level from the committed files to its GDS and views, the sign-off command at each
-# level (the engine first, since the top's levels check reads its run) and the project's checks. Every step runs
-# whatever the one before it gave; the target fails if any of them failed, and build/signoff-status.txt lists each.
+# level (the engine first, since the top's levels check reads its run) and the project's checks. The top is placed
+# on the engine's placed abstract while the engine routes, and its clock tree waits for the engine's views. Every
+# step runs whatever the one before it gave; the target fails if any of them failed, and build/signoff-status.txt
+# lists each.
 SIGNOFF_STATUS := build/signoff-status.txt
 signoff:
 	mkdir -p build && : > $(SIGNOFF_STATUS)
-	$(MAKE) --no-print-directory engine-views; echo "engine flow to views: exit $$?" >> $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory engine-abstract; echo "engine flow to its placed abstract: exit $$?" >> $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory engine-views > build/engine-views.log 2>&1 & engine=$$!; \
+	  $(MAKE) --no-print-directory top-place; echo "top flow to placement: exit $$?" >> $(SIGNOFF_STATUS); \
+	  wait $$engine; echo "engine flow to views: exit $$?" >> $(SIGNOFF_STATUS); cat build/engine-views.log
 	$(MAKE) --no-print-directory top-finish > build/top-finish.log 2>&1 & top=$$!; \
 	  signoff run signoff/ila_engine.toml -j 6 --record; echo "signoff run ila_engine: exit $$?" >> $(SIGNOFF_STATUS); \
 	  wait $$top; echo "top flow to GDS: exit $$?" >> $(SIGNOFF_STATUS); cat build/top-finish.log
