@@ -44,10 +44,10 @@ The SRAMs have only a typical Liberty model, and the specification sets their po
      - ``ila_top``
    * - standard cells
      - 3.914 mW
-     - pending
+     - 28.25 mW
    * - of which clock network
      - 1.938 mW
-     - pending
+     - 6.50 mW
    * - SRAMs, Liberty
      - 1.022 mW
      - in the engines
@@ -59,9 +59,9 @@ The SRAMs have only a typical Liberty model, and the specification sets their po
      - 73.1 mW (8 times the engine's total)
    * - total
      - 9.136 mW
-     - pending
+     - 101.34 mW
 
-The engine's figures come from ``report.json`` of its sign-off run at commit ``9bda59e`` (``runs/engine_pass2.rst``). The top's sign-off run of the sixth build (``runs/top_pass6.rst``) gives 100.96 mW in all at TT; its split into cells and clock network was not copied into this table on this pass. The release run was not made, so the top's column stays pending here and its drop below comes from that sign-off run.
+The engine's figures come from ``report.json`` of its sign-off run at commit ``9bda59e`` (``runs/engine_pass2.rst``). The top's column comes from ``report.json`` of the seventh build's sign-off run (``runs/top_pass7.rst``): internal 14.52 mW, switching 13.67 mW and leakage 0.06 mW in the top's own cells, of which the clock network takes 6.50 mW, and 73.09 mW for the eight engines at the engine's 9.136 mW each. The sixth build read 100.96 mW. The release run was not made.
 
 Method
 ------
@@ -150,15 +150,15 @@ Top
    :header-rows: 1
 
    * - ``ila_top``
-     - Peak, release run
+     - Peak, seventh build's sign-off run
      - 1.25 times peak
      - Limit at 1.25 times peak
    * - VDD
-     - 1.332% (9.32 mV at ``u_eng5``'s one node; worst cell 3.41 mV at ``place8898``), sign-off run of the sixth build
+     - 1.332% (9.32 mV at ``u_eng5``'s one node; worst cell 3.70 mV at ``clkbuf_3_0_0_clk_column2_gates``), sign-off run of the seventh build (``runs/top_pass7.rst``)
      - 1.665% (11.66 mV)
      - 2.5% (17.5 mV)
    * - VSS
-     - 1.185% (8.30 mV at ``u_eng2``'s one node; worst cell 7.43 mV at ``output3776``, 221.697, 222.75 um), same run
+     - 1.185% (8.30 mV at ``u_eng2``'s one node; worst cell 7.79 mV at ``clkbuf_leaf_72_clk_column3_registers``, 216.162, 221.13 um), same run
      - 1.482% (10.38 mV)
      - 2.5% (17.5 mV)
 
@@ -174,14 +174,14 @@ Both levels
      - Limit
    * - VDD
      - 2.069% (1.665% + 0.404%)
-     - not scaled: at peak the top's pin model gives at most 2.0% at every SRAM pin edge (``make check-ir-map IR_LEVEL=ila_top`` on the sixth build, PASS)
+     - not scaled: at peak the top's pin model gives at most 2.0% at every SRAM pin edge (``make check-ir-map IR_LEVEL=ila_top`` on the seventh build, PASS)
      - 3.0% (21.0 mV)
    * - VSS
      - 1.703% (1.482% + 0.221%)
      - as for VDD
      - 3.0% (21.0 mV)
 
-The worst node of each rail and level is given with its instance and location from the ``ir`` item of the release run. ``build/checks/ir_map.log`` lists the drop at the pin edge of each SRAM instance of each engine copy, and the worst of them goes into the table.
+The worst node of each rail and level is given with its instance and location from the ``ir`` item of the sign-off run named; the release run was not made. ``build/checks/ir_map.log`` lists the drop at the pin edge of each SRAM instance of each engine copy, and the worst of them goes into the table.
 
 Earlier run
 -----------

@@ -376,3 +376,43 @@ One row for each run that reached a stage and decided something. Slack is the wo
      - 17,244 after the router's first iteration, 0 after its tenth
      - 35,462 cells, 2,543 hold cells; IR before the ECO VDD 1.332%, VSS 1.185% (sign-off ``ir``)
      - ``top_pass6.rst``
+   * - top, seventh pass, first attempt: 10 ps of hold margin at the engines' clock pins in the top's repair (uncommitted flow file), with the reset change (``build/ila_top``)
+     - ``0d78b22`` and the reset change of ``c5e4253``
+     - global route; detailed route stopped
+     - -44.6 ps after the tree; -60.8 ps after global-route repair
+     - -526.5 ps after the tree
+     - -3.7 ps after global-route repair
+     - 408 (341 in the south edge rows, 55 in the north)
+     -
+     - 36,244 cells after the tree, 3,550 hold cells
+     - ``top_pass7.rst``
+   * - engine, seventh pass, trial: inputs taken 10 ps early for hold repair (work tree, 3 threads)
+     - ``2c250ab`` (engine flow of ``0d78b22`` with ``flow/ila_engine/input_hold.sdc``)
+     - global route
+     - +2.0 ps after global-route repair
+     - 0.0 ps
+     - +2.0 ps (with the margin)
+     - 0
+     -
+     - 22,803 cells after the tree, 5,613 um2
+     - ``top_pass7.rst``
+   * - top, seventh build: one reset register beside each engine (``build/ila_top``)
+     - ``c5e4253``
+     - GDS after ECO round 4; ``signoff run`` (FAIL: electrical, one slew pin; levels, repeated and passed; lvs open)
+     - -25.2 ps after the tree; -30.9 ps after global-route repair; -63.8 ps extracted after detailed route; +0.320 ps at sign-off
+     - -320.2 ps after global-route repair; 0.0 ps at sign-off
+     - +4.0 ps after the tree, +3.5 ps after global-route repair, +1.996 ps at sign-off
+     - 0
+     - 16,297 after the router's first iteration, 0 after its eighth
+     - 35,751 cells, 2,446 hold cells after the tree; 101.34 mW; IR VDD 1.332%, VSS 1.185%
+     - ``top_pass7.rst``
+   * - engine, seventh pass: sign-off run again, since the top's RTL is among its sources (``build/ila_engine``)
+     - ``6a2c072``
+     - ``signoff run`` (SIGNOFF PASS)
+     - +13.0 ps
+     - 0.0 ps
+     - +2.7 ps
+     - 0
+     - pass
+     - 22,743 cells
+     - ``top_pass7.rst``

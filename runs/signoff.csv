@@ -27,16 +27,16 @@ ila_top,bench_peak_to_ns,26712
 ila_top,bench_pt_toggle_bits_per_cycle,256
 ila_top,bench_req_per_kcycle,571
 ila_top,bench_rsp_per_kcycle,571
-ila_top,cell_area_um2,4954.34
+ila_top,cell_area_um2,4980.92
 ila_top,core_area_um2,103526
 ila_top,die_area_um2,103649
 ila_top,excepted_endpoints,4
 ila_top,exceptions,6
-ila_top,hold_slack_ns,0.003977
+ila_top,hold_slack_ns,0.001996
 ila_top,max_delays_ns,0.8888
 ila_top,period_ns,0.8888
-ila_top,power_mw,100.958
-ila_top,setup_slack_ns,0.001882
-ila_top,synth_cells,26364
-ila_top,timed_endpoints,31818
-ila_top,wire_length_um,432229
+ila_top,power_mw,101.339
+ila_top,setup_slack_ns,0.00032
+ila_top,synth_cells,26335
+ila_top,timed_endpoints,31850
+ila_top,wire_length_um,430353

@@ -6,7 +6,7 @@ Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in A
 
 The picture is the spine of the top placed on its 228.096 x 454.41 um outline, with the spine's units in colour between the two rows of four engines (outlines only) and the east and west pins in green; the first and last 6 um of the spine hold no rows (the sixth build's placement at `912fef6`, `runs/top_pass6.rst`). The routed top's layout is `runs/pictures/ila_top_routed.png`.
 
-**Status: the engine is signed off; the top is not signed off, with one open item that is the sign-off command's ('tool:').** Both levels were rebuilt from the committed files on this pass (`runs/top_pass6.rst`). The engine ends `SIGNOFF PASS ila_engine` with the second pass's figures. The top's sixth build routes with no violation, and its sign-off run (`signoff run signoff/ila_top.toml -j 12 --record` on the database of `make top-finish` at `912fef6`) passes slack (setup +1.882 ps, hold +3.977 ps), electrical, IR (VDD 1.332%, VSS 1.185% against 2.0%), routing, DRC and every other check but `lvs` wells (the run ended `SIGNOFF FAIL` only because three pending rows, for slack, electrical and IR, no longer had a miss under them; they are removed, which leaves `lvs` wells open), whose 3,016 n-wells are those inside the engines' abstracts (`signoff/pending`, 'tool:'; `make check-wells` stands in and passes). The project's check-utilization misses its band at both levels (52.1% and 52.2% against 52.5% to 53.5%). `make handoff` collected both levels' views from these runs and read each back (pass); release 1.0 was not made on this pass. `make check-flat-timing` misses across the levels (setup -23.5 ps, hold -3.7 ps). Every open item stands in `signoff/pending`, and `runs/runs.rst` lists the runs behind the figures below.
+**Status: the engine is signed off; the top is not signed off.** On this pass (`runs/top_pass7.rst`) the top was rebuilt at `c5e4253`, where each engine's reset register is kept beside its engine instead of the one merged register that missed flat setup by 23.5 ps. Its sign-off run (`signoff run signoff/ila_top.toml -j 12 --record` on the database of `make top-finish` at `c5e4253`) passes slack (setup +0.320 ps, hold +1.996 ps), IR (VDD 1.332%, VSS 1.185% against 2.0%), routing, DRC, `rtl` and every other item but two: `electrical`, with one pin over the slew limit (`_32706_/C`, 0.369 ns against 0.32 ns, at the end of a 151 um net from the ECO stage's pin buffer at `u_eng7`), and `lvs` wells, whose 3,016 n-wells are those inside the engines' abstracts (`signoff/pending`, 'tool:'; `make check-wells` stands in and passes). The engine's sign-off run of this pass ends `SIGNOFF PASS ila_engine`. `make check-flat-timing` now passes setup (+0.3 ps) and misses hold by 3.2 ps at the engines' cluster inputs; `make check-utilization` misses its band (engine 52.1%, top spine 52.49%, against 52.5% to 53.5%). Two flow changes answer the misses and are judged short of a full build: the engine's hold repair keeps 10 ps on its inputs (global route on 3 threads: no overflow, setup +2.0 ps), and the top's ECO inserts a repeater where no driver serves (the slew pin's net, in a trial round). `make handoff` collected both levels' views from this pass's runs and read each back (pass). Release 1.0 was not made. Every open item stands in `signoff/pending`, and `runs/runs.rst` lists the runs behind the figures below.
 
 ## Targets and results
 
@@ -27,7 +27,7 @@ The picture is the spine of the top placed on its 228.096 x 454.41 um outline, w
 | Engine slew, capacitance | within limits | pass, worst slew 0.288 ns at `u_release.u_skid_gate.u_icg/SE` | same run |
 | Static IR drop, engine | 0.4% | 0.323% VDD, 0.177% VSS | same run |
 | Engine power, top's workload window at `u_eng0`, TT | | 9.136 mW | same run |
-| Utilization, routed, engine / top spine | 52.5% to 53.5% | 52.1% / 52.2% (both miss) | `make check-utilization` on the sixth pass's databases, `runs/top_pass6.rst` |
+| Utilization, routed, engine / top spine | 52.5% to 53.5% | 52.1% / 52.49% (both miss) | `make check-utilization` on the seventh pass's databases, `runs/top_pass7.rst` |
 | Top outline | at most 103,650 um2 | 228.096 x 454.41 um (103,650 um2) in the flow; 228.096 x 461.43 um in the last sign-off run | `runs/top_floorplan_155.rst`; `make signoff` at `81af667` |
 | Top global route after placement | no overflow | 0 | `runs/top_floorplan_155.rst` |
 | Top global route after the clock tree and hold repair | no overflow | 0 (530 on the second pass, 773 on the first) | fifth build, `build/top_p5` at `1281a42`, `runs/top_pass4.rst` |
@@ -36,20 +36,21 @@ The picture is the spine of the top placed on its 228.096 x 454.41 um outline, w
 | Top setup at global route after its repair, SS | no negative slack | -29.3 ps on `u_eng3`'s `iss_lookup_channel[0]` into `u_issue.pending` (-15.1 ps on the third attempt); the ECO stage's pin buffers took that path to -9.1 ps in a trial on this database | same run |
 | Top RTL comparison | pass | pass on the placed top (7 of 7 items) | `runs/top_rtl_compare.rst` |
 | Static IR drop, top grid, from the bumps at peak | 2.0% | estimate 0.945% VDD, 1.546% VSS (1.181% and 1.933% at 1.25 times peak) | `scripts/grid_ir.tcl` on the placed top, `runs/top_floorplan_155.rst` |
-| Top detailed route | no violation | 0 after ten iterations (17,244 after the first), 2 h 17 min on 12 threads on this machine; the fifth build took eleven iterations from 19,473 | `make top-finish` at `912fef6`, `runs/top_pass6.rst` |
+| Top detailed route | no violation | 0 after eight iterations (16,297 after the first), 2 h 8 min on 12 threads; the sixth build took ten iterations | `make top-finish` at `c5e4253`, `runs/top_pass7.rst` |
 | Top setup and hold, sign-off | no negative slack | setup -70.8 ps, hold +3.3 ps | top sign-off run of `make signoff`, commit `81af667` |
-| Top setup and hold, sign-off of the routed top | no negative slack | setup +1.882 ps, hold +3.977 ps in both modes at every corner; no slew or capacitance violation (fifth build: setup -48.9 ps and 102 slew pins after the ECO's first round) | top sign-off run of the sixth build at `912fef6`, `runs/top_pass6.rst` |
-| Top setup after the ECO stage, stage's extraction | no negative slack | +1.9 ps at SS, hold +4.0 ps at FF, no slew violation after round 4 (fifth build: -2.9 ps after round 2) | `make top-finish` at `912fef6`, `runs/top_pass6.rst` |
-| Static IR drop, top, sign-off, routed | 2.0% | VDD 1.332% (9.32 mV at `u_eng5`), VSS 1.185% (8.30 mV at `u_eng2`); worst cells 3.41 mV and 7.43 mV (VSS 2.51% at the spine's east end on the fifth build) | top sign-off run of the sixth build at `912fef6`, `runs/top_pass6.rst` |
+| Top setup and hold, sign-off of the routed top | no negative slack | setup +0.320 ps, hold +1.996 ps in both modes at every corner (sixth build: +1.882 ps, +3.977 ps) | top sign-off run of the seventh build at `c5e4253`, `runs/top_pass7.rst` |
+| Top slew and capacitance, sign-off | within limits | one pin over: `_32706_/C` 0.369 ns against 0.32 ns (sixth build: none) | same run |
+| Top setup after the ECO stage, stage's extraction | no negative slack | +0.3 ps at SS after round 3 from -63.8 ps routed, hold +2.0 ps at FF, one slew violation (sixth build: +1.9 ps, none) | `make top-finish` at `c5e4253`, `runs/top_pass7.rst` |
+| Static IR drop, top, sign-off, routed | 2.0% | VDD 1.332% (9.32 mV at `u_eng5`), VSS 1.185% (8.30 mV at `u_eng2`); worst cells 3.70 mV and 7.79 mV | top sign-off run of the seventh build at `c5e4253`, `runs/top_pass7.rst` |
 | Top setup and hold, extracted routed database before the ECO | no negative slack | setup -63.4 ps at SS, hold -0.4 ps at FF, 132 slew violations | ECO stage of `build/top_p5`, `runs/top_pass4.rst` |
-| Flat setup and hold across both levels | no negative slack | setup -24.6 ps, hold -21.0 ps | `make check-flat-timing` in `make signoff`, commit `81af667` (not run on this pass) |
+| Flat setup and hold across both levels | no negative slack | setup +0.3 ps, hold -3.2 ps at the engines' cluster inputs (sixth build: -23.5 ps, -3.7 ps) | `make check-flat-timing` on the seventh build and the engine, `runs/top_pass7.rst` |
 | SLVT share, engine / top / whole | at most 35% | 5.2% / 9.0% / 5.8% of cells | `make check-vt` in `make signoff`, commit `81af667` |
 | Pass-through register stages | exactly 2 | 2 on all 512 bits | `make check-passthrough` in `make signoff`, commit `81af667` |
 | Control outputs known after reset | none unknown | none unknown at either level | `make check-reset-x` in `make signoff`, commit `81af667` |
 | Scan chains | at most 1,200 flops | engine 4 x 1,155; top 5 chains of its own | `make check-scan-shift` in `make signoff`, commit `81af667` |
 | Well taps, both levels, flattened | every n-well tapped | 3,115 of 3,115 at the top, 377 of 377 in the engine | `make check-wells` in `make signoff`, commit `81af667` |
 
-Figures from `make signoff` at `81af667` are those of the first pass; the checks they name were run again on the sixth pass's databases (`runs/top_pass6.rst`): check-reset-x, check-passthrough, check-vt, check-scan-shift, check-wells and check-ir-map (engine) pass, check-utilization misses at both levels. The engine's rows name the second pass's run at `9bda59e`; the sixth pass's engine sign-off run gave the same figures.
+Figures from `make signoff` at `81af667` are those of the first pass; the checks they name were run again on the seventh pass's databases (`runs/top_pass7.rst`): check-reset-x, check-passthrough, check-vt, check-scan-shift, check-wells and check-ir-map at both levels pass, check-utilization misses at both levels and check-flat-timing misses hold by 3.2 ps. The engine's rows name the second pass's run at `9bda59e`; the sixth pass's engine sign-off run gave the same figures.
 
 ## RTL freeze
 
@@ -97,8 +98,9 @@ The detailed router takes about 2.5 hours on the engine with 8 threads, and its 
 
 | Change | Reason | Rebuilds |
 | --- | --- | --- |
-| `make handoff` on the sixth build's databases, then release 1.0: `make signoff` and `make handoff` from a clean checkout at the release commit, and `signoff run --release` at each level | the sixth build's sign-off run came in at the end of this pass, and the release run was not made | nothing; a clean checkout rebuilds both levels (about 4.5 hours here) |
-| Bring the utilization into its band at both levels, or state in the specification why it cannot be | engine 52.1%, top spine 52.2% against 52.5% to 53.5% | the level whose outline or content changes |
+| Release 1.0: `make signoff` and `make handoff` from a clean checkout at the release commit, then `signoff run --release` at each level | the engine's input hold margin and the ECO's repeater are judged at global route and in one trial round only, so the release run is their first full build; it is made at the start of a pass, since it takes about five hours here | both levels from empty |
+| The issue logic nearer the die's centre | `u_issue` sits 25 um to 66 um from the west edge in both builds, so `iss_lookup_*` from the east engines crosses 150 um; the issue loop read -1.8 ps after the tree on the sixth build and -25.2 ps on the seventh, and the ECO's register skew closed it both times | the top from placement |
+| Bring the utilization into its band at both levels, or state in the specification why it cannot be | engine 52.1%, top spine 52.49% against 52.5% to 53.5% | the level whose outline or content changes |
 
 ## Known weaknesses
 
@@ -109,6 +111,6 @@ The detailed router takes about 2.5 hours on the engine with 8 threads, and its 
 - About 2,340 hold cells remain at the top after the clock tree (2,342 on the fifth build), each an `HB4xp67`. Most come from the inputs into their first registers, whose 0 ps hold budget counts from a reference register with no reconvergence credit, and from scan hops between branches and out of the registers that useful skew clocks later (`runs/top_pass3.rst`).
 - Useful skew spreads the top's registers over 81 ps at SS (`make clock-report`); the registers on port paths keep their clock, but the spread was not yet checked against sign-off's clocks item on a routed top.
 - The engine's Liberty view counts every output arc from the engine's latest clock-tree path, about 24 ps later than the launching flop's own, so the top sees the engine's outputs pessimistically.
-- Repair after global routing is sensitive to small changes at both levels.
+- Repair after global routing is sensitive to small changes at both levels. Keeping the nine reset registers apart moved the issue logic's placement and cost the issue loop 23 ps after the tree (`runs/top_pass7.rst`).
 - With mixed-column sets of busy clusters, the round robin's shares can differ by 4:3. The testbench allows up to 1.5:1.
 - The scan replacement, stitching, clock-gate splitting, ECO and view scripts and the GDS stream rules of the two levels repeat each other and are not yet shared; within the top, the second ECO round repeats the first one's locked run of the detailed placer (`eco_round2.tcl` and `eco.tcl`).
