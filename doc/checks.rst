@@ -86,7 +86,9 @@ The top's sign-off ``lvs`` run counts every n-well inside the eight engines as r
 Results
 -------
 
-From ``make signoff`` on a clean clone of commit ``81af667``, on the routed databases, the final GDS files and the sign-off runs of that same make run (``runs/top_route.rst``):
+The latest results are those of the seventh pass, on the top's seventh build at ``c5e4253`` and the engine of the sixth pass with their sign-off runs (``runs/top_pass7.rst``): ``check-reset-x``, ``check-passthrough``, ``check-vt``, ``check-scan-shift``, ``check-wells`` and ``check-ir-map`` at both levels pass; ``check-utilization`` fails (engine 52.1%, top spine 52.49%); ``check-flat-timing`` fails on hold (-3.2 ps at FF at the engines' cluster inputs) and passes setup (+0.3 ps). The sixth pass's results are in ``runs/top_pass6.rst``.
+
+The table below is the first full run, ``make signoff`` on a clean clone of commit ``81af667``, on the routed databases, the final GDS files and the sign-off runs of that same make run (``runs/top_route.rst``):
 
 .. list-table::
    :header-rows: 1
