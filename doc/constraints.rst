@@ -55,6 +55,8 @@ The cluster ports (``clu_req_*`` and ``clu_rsp_*``) are on the engine's south ed
 
 The minimum delays are 0 ps, which leaves the engine's hold checks at its own ports.
 
+The flow repairs hold with the engine's inputs 10 ps earlier than that (``flow/ila_engine/input_hold.sdc``, read after the func SDC by the clock-tree, global-route and ECO stages; sign-off and the views read the func SDC alone). The top times each engine from its timing model, whose hold check at an input pin holds the engine's own clock tree, about 160 ps at FF, as a fixed value; the top's derate of the model acts on its delay arcs only, while flat timing derates that tree by 5% late. On the sixth build ``u_eng6/clu_req_data[170]`` held +6.1 ps in the top's timing and -3.7 ps flat (``runs/top_pass6.rst``). Given to the top's hold repair instead, the margin put 1,476 hold cells into the 2.16 um rows at the cluster edges, against 852, and global routing overflowed there (408, ``runs/top_pass7.rst``), so it is kept inside the engine, where the inputs' first registers have room.
+
 Spine interface
 ---------------
 

@@ -17,13 +17,13 @@ ENGINE_CELL_GDS = $(foreach vt,L R SL,$(ENGINE_PLATFORM)/gds/asap7sc7p5t_28_$(vt
 $(ENGINE_DIR)/stitch.stamp: FORCE
 	@scripts/stamp.sh $@ flow/common/platform.tcl flow/ila_engine/scan_stitch.tcl
 $(ENGINE_DIR)/cts.stamp: FORCE
-	@scripts/stamp.sh $@ flow/common/platform.tcl flow/common/parasitics.tcl flow/ila_engine/cts.tcl constraints/ila_engine.func.sdc
+	@scripts/stamp.sh $@ flow/common/platform.tcl flow/common/parasitics.tcl flow/ila_engine/cts.tcl constraints/ila_engine.func.sdc flow/ila_engine/input_hold.sdc
 $(ENGINE_DIR)/groute.stamp: FORCE
-	@scripts/stamp.sh $@ flow/common/platform.tcl flow/common/parasitics.tcl flow/ila_engine/global_route.tcl constraints/ila_engine.func.sdc
+	@scripts/stamp.sh $@ flow/common/platform.tcl flow/common/parasitics.tcl flow/ila_engine/global_route.tcl constraints/ila_engine.func.sdc flow/ila_engine/input_hold.sdc
 $(ENGINE_DIR)/route.stamp: FORCE
 	@scripts/stamp.sh $@ flow/common/platform.tcl flow/ila_engine/route.tcl
 $(ENGINE_DIR)/eco.stamp: FORCE
-	@scripts/stamp.sh $@ flow/common/platform.tcl flow/common/parasitics.tcl flow/ila_engine/eco.tcl constraints/ila_engine.func.sdc
+	@scripts/stamp.sh $@ flow/common/platform.tcl flow/common/parasitics.tcl flow/ila_engine/eco.tcl constraints/ila_engine.func.sdc flow/ila_engine/input_hold.sdc
 $(ENGINE_DIR)/finish.stamp: FORCE
 	@scripts/stamp.sh $@ flow/common/platform.tcl flow/ila_engine/finish.tcl constraints/ila_engine.func.sdc $(ENGINE_PLATFORM)/KLayout/asap7.lyt scripts/def_join_ends.py
 $(ENGINE_DIR)/views.stamp: FORCE

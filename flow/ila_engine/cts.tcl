@@ -115,6 +115,7 @@ puts "clock tree: [expr {[clock seconds] - $start}] s"
 # port budgets now count from the built tree
 set ::clock_tree_built 1
 read_sdc constraints/ila_engine.func.sdc
+source flow/ila_engine/input_hold.sdc
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
@@ -122,7 +123,8 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 # scan_en is freed for electrical and hold repair, so that the nets to the split clock gates' SE pins
 # are buffered and the shift paths get their hold buffers. Setup is repaired in func alone: against the
 # 888.8 ps clock the enable's own tree fails at every clock gate.
-# The hold margin of 6 ps is what flat timing of the top takes from hold inside the engine.
+# The hold margin of 6 ps is what flat timing of the top takes from hold inside the engine; the input paths
+# have 10 ps more (flow/ila_engine/input_hold.sdc).
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 6

@@ -77,6 +77,7 @@ set start [clock seconds]
 read_db $dir/5_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/ila_engine.func.sdc
+source flow/ila_engine/input_hold.sdc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set block [ord::get_db_block]
 

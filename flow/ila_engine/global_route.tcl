@@ -3,6 +3,7 @@ set dir $::env(ENGINE_DIR)
 read_db $dir/4_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/ila_engine.func.sdc
+source flow/ila_engine/input_hold.sdc
 source flow/common/parasitics.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set start [clock seconds]
