@@ -6,7 +6,7 @@
 # - a delay cell on the clock pin of a register whose setup misses and whose outputs have room (useful skew),
 #   with the register that its outputs reach delayed too where they bind, and scan-input hold kept;
 # - a faster hold cell on a missing path where hold allows it;
-# - a stronger driver on each net over the slew limit.
+# - a stronger driver on each net over the slew limit, or a repeater where none serves.
 # New nets have no parasitics until the round's extraction, so each change keeps a margin.
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 2}]
 foreach corner {ss ff} {
@@ -212,6 +212,7 @@ proc net_slew {net} {
   return $worst
 }
 set sized 0
+set repeaters 0
 foreach driver_name $drivers {
   set driver [get_pins $driver_name]
   set inst [get_cells -of_objects $driver]
@@ -243,14 +244,36 @@ foreach driver_name $drivers {
   }
   if {$chosen eq $cell} {
     replace_cell $inst [slow_cell $cell]
-    puts [format "report eco slew: %s (%s) at %.1f ps has no stronger cell that serves" [get_full_name $inst] $cell $before]
+    # No stronger driver serves a long net, such as a pin buffer's 151 um to the issue logic on the seventh
+    # build (369 ps at its load): a repeater of the driver's cell halfway from the driver to its loads' centre
+    # takes them over.
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    lassign [[sta::sta_to_db_inst $inst] getLocation] driver_x driver_y
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $loads]
+    set x [ord::dbu_to_microns [expr {round(($driver_x + $sum_x / $count) / 2.0)}]]
+    set y [ord::dbu_to_microns [expr {round(($driver_y + $sum_y / $count) / 2.0)}]]
+    insert_buffer -load_pins $loads -buffer_cell $cell -location [list $x $y] \
+      -buffer_name slewbuf_eco${round}_$repeaters -net_name slewbuf_eco${round}_net_$repeaters
+    # insert_buffer appends a number to the name that it is given, so the repeater is found as the loads' driver
+    set repeater [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]]
+    set after [net_slew [get_nets -of_objects [get_pins -of_objects $repeater -filter "direction == output"]]]
+    puts [format "report eco slew: %s (%s) at %.1f ps, repeater %s at (%.1f, %.1f): %.1f ps on the driver's net, %.1f ps on the repeater's" \
+      [get_full_name $inst] $cell $before [get_full_name $repeater] $x $y [net_slew $net] $after]
+    incr repeaters
     continue
   }
   puts [format "report eco slew: %s %s -> %s, %.1f -> %.1f ps" [get_full_name $inst] $cell $chosen $before [net_slew $net]]
   incr sized
 }
 unset_case_analysis [get_ports scan_en]
-puts "report eco round $round changes: [dict size $skewed] registers skewed, $scan_holds scan hold cells, $faster faster hold cells, $sized drivers sized"
+puts "report eco round $round changes: [dict size $skewed] registers skewed, $scan_holds scan hold cells, $faster faster hold cells, $sized drivers sized, $repeaters repeaters"
 report_eco "eco round $round estimate"
 set_case_analysis 0 [get_ports scan_en]
 report_checks -path_delay max -corner ss -group_path_count 40 -endpoint_path_count 1 -slack_max 0 -format end -digits 1
