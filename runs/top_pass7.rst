@@ -32,7 +32,7 @@ Second attempt, judged at global route: the margin inside the engine, where the 
    Total           935202        303155           32.42%             0 /  0 /  0
    Design area 5613 um^2 52% utilization.                           (5,593 um2)
 
-No overflow, setup and hold met with the margin, 20 um2 more. The change is committed after this pass's top runs (its stamps would otherwise have rebuilt the engine under the top's runs), and the next full build judges it through detailed route and flat timing.
+No overflow, setup and hold met with the margin, 20 um2 more. The change is committed after this pass's top runs (``b0afb1c``; its stamps would otherwise have rebuilt the engine under the top's runs), and the next full build judges it through detailed route and flat timing.
 
 Top: seventh build
 ------------------
@@ -114,7 +114,7 @@ The project's checks on the same databases and sign-off runs, each by its make t
 A repeater for the slew pin
 ---------------------------
 
-Round 2 of the ECO stage now inserts a repeater of the driver's cell halfway from the driver to its loads' centre where no stronger driver serves (``flow/ila_top/eco_round2.tcl``). Tried as a fifth round on this build's round-4 database, in a folder of its own on 3 threads::
+Round 2 of the ECO stage now (``fa7e3c2``) inserts a repeater of the driver's cell halfway from the driver to its loads' centre where no stronger driver serves (``flow/ila_top/eco_round2.tcl``). Tried as a fifth round on this build's round-4 database, in a folder of its own on 3 threads::
 
    report eco slew: pinbuf_2513871 (BUFx12f_ASAP7_75t_SL) at 369.1 ps, repeater slewbuf_eco5_013940 at (135.6, 214.4): 13.9 ps on the driver's net, 7.2 ps on the repeater's
    report eco round 5: 1 new or resized cells, 2 nets routed again

@@ -6,7 +6,7 @@ Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in A
 
 The picture is the spine of the top placed on its 228.096 x 454.41 um outline, with the spine's units in colour between the two rows of four engines (outlines only) and the east and west pins in green; the first and last 6 um of the spine hold no rows (the sixth build's placement at `912fef6`, `runs/top_pass6.rst`). The routed top's layout is `runs/pictures/ila_top_routed.png`.
 
-**Status: the engine is signed off; the top is not signed off.** On this pass (`runs/top_pass7.rst`) the top was rebuilt at `c5e4253`, where each engine's reset register is kept beside its engine instead of the one merged register that missed flat setup by 23.5 ps. Its sign-off run (`signoff run signoff/ila_top.toml -j 12 --record` on the database of `make top-finish` at `c5e4253`) passes slack (setup +0.320 ps, hold +1.996 ps), IR (VDD 1.332%, VSS 1.185% against 2.0%), routing, DRC, `rtl` and every other item but two: `electrical`, with one pin over the slew limit (`_32706_/C`, 0.369 ns against 0.32 ns, at the end of a 151 um net from the ECO stage's pin buffer at `u_eng7`), and `lvs` wells, whose 3,016 n-wells are those inside the engines' abstracts (`signoff/pending`, 'tool:'; `make check-wells` stands in and passes). The engine's sign-off run of this pass ends `SIGNOFF PASS ila_engine`. `make check-flat-timing` now passes setup (+0.3 ps) and misses hold by 3.2 ps at the engines' cluster inputs; `make check-utilization` misses its band (engine 52.1%, top spine 52.49%, against 52.5% to 53.5%). Two flow changes answer the misses and are judged short of a full build: the engine's hold repair keeps 10 ps on its inputs (global route on 3 threads: no overflow, setup +2.0 ps), and the top's ECO inserts a repeater where no driver serves (the slew pin's net, in a trial round). `make handoff` collected both levels' views from this pass's runs and read each back (pass). Release 1.0 was not made. Every open item stands in `signoff/pending`, and `runs/runs.rst` lists the runs behind the figures below.
+**Status: the engine is signed off; the top is not signed off.** On this pass (`runs/top_pass7.rst`) the top was rebuilt at `c5e4253`, where each engine's reset register is kept beside its engine instead of the one merged register that missed flat setup by 23.5 ps. Its sign-off run (`signoff run signoff/ila_top.toml -j 12 --record` on the database of `make top-finish` at `c5e4253`) passes slack (setup +0.320 ps, hold +1.996 ps), IR (VDD 1.332%, VSS 1.185% against 2.0%), routing, DRC, `rtl` and every other item but two: `electrical`, with one pin over the slew limit (`_32706_/C`, 0.369 ns against 0.32 ns, at the end of a 151 um net from the ECO stage's pin buffer at `u_eng7`), and `lvs` wells, whose 3,016 n-wells are those inside the engines' abstracts (`signoff/pending`, 'tool:'; `make check-wells` stands in and passes). The engine's sign-off run of this pass ends `SIGNOFF PASS ila_engine`. `make check-flat-timing` now passes setup (+0.3 ps) and misses hold by 3.2 ps at the engines' cluster inputs; `make check-utilization` misses its band (engine 52.1%, top spine 52.49%, against 52.5% to 53.5%). Two flow changes answer the misses and are judged short of a full build: the engine's hold repair keeps 10 ps on its inputs (`b0afb1c`; global route on 3 threads: no overflow, setup +2.0 ps), and the top's ECO inserts a repeater where no driver serves (`fa7e3c2`; the slew pin's net, in a trial round). `make handoff` collected both levels' views from this pass's runs and read each back (pass). Release 1.0 was not made. Every open item stands in `signoff/pending`, and `runs/runs.rst` lists the runs behind the figures below.
 
 ## Targets and results
 
