@@ -117,7 +117,7 @@ The repair commands of step 2 estimate parasitics from placement when they start
 1. Useful skew. For each register whose setup misses at SS and which is not on a port path (sign-off keeps those within 30 ps of the mean arrival), a delay cell goes between its clock pin and its leaf net, the fastest of ``BUFx2``, ``HB1xp67``, ``HB2xp67`` and ``HB3xp67`` that brings its D to +3 ps while its outputs keep 5 ps more than that; if none helps, the cell is taken out again. The new clock stub has no parasitics while the cell is chosen, and without the 5 ps the round's own extraction read -2.9 ps on three paths out of skewed registers (``runs/top_pass5.rst``). Where the register's outputs then bind, the register that they reach gets a delay cell too. Up to four passes.
 2. Hold with ``scan_en`` free. A skewed register whose D misses hold at FF by the 5 ps margin takes the next faster delay cell, and one whose scan input misses gets a hold cell in front of it.
 3. A hold cell on a missing setup path takes the next smaller size of its Vt while the path's hold stays above 5 ps.
-4. Slew. Each driver over the limit becomes the first stronger inverter or buffer of its kind and Vt that brings its net's cell pins to 250 ps and keeps its input net within 300 ps. Where none does, a repeater of the driver's cell, halfway from the driver to its loads' centre, takes the loads over: on the top's seventh build the pin buffer beside ``u_eng7``'s ``iss_lookup_valid`` (``BUFx12f``, the largest) drove 151 um to one load at 369 ps, the one slew pin of its sign-off run, and a trial round put a repeater at (135.6, 214.4) that left 13.9 ps and 7.2 ps on the two nets (``runs/top_pass7.rst``).
+4. Slew. Each driver over the limit becomes the first stronger inverter or buffer of its kind and Vt that brings its net's cell pins to 250 ps and keeps its input net within 300 ps. Where none does, a repeater of the driver's cell, halfway from the driver to its loads' centre, takes the loads over: on the top's seventh build the pin buffer beside ``u_eng7``'s ``iss_lookup_valid`` (``BUFx12f``, the largest) drove 151 um to one load at 369 ps, the one slew pin of its sign-off run, and a trial round put a repeater at (135.6, 214.4) that left 13.9 ps and 7.2 ps on the two nets by its estimate and no slew violation on its own extraction, with the slack of the round before (``runs/top_pass7.rst``).
 
 The new and resized cells are then legalized, routed and extracted as in steps 4 to 7, into ``5_3_eco2.odb`` and ``5_3_eco2.spef``. New nets have no parasitics until that extraction, and the resized drivers' nets are routed again, so the margins above cover both. Where the round's own extraction still misses setup at SS or holds a slew violation, the round runs again on its result (``5_3_eco3``, then ``5_3_eco4``), each in a session of its own; the stage stops after the fourth round, or earlier once a round is clean or finds nothing to change, and its last round's database and extraction become ``5_3_eco.odb`` and ``5_3_eco.spef``. The fifth build's round 2 ran once, before the repetition was added. ``sta::worst_slack`` kept -1303.2 ps after such edits where no path was worse than -36.8 ps, so the stage's reports take worst and total slack from the paths themselves. Its figures on the fifth build are in ``runs/top_pass5.rst``.
 

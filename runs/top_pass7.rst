@@ -118,3 +118,19 @@ Round 2 of the ECO stage now (``fa7e3c2``) inserts a repeater of the driver's ce
 
    report eco slew: pinbuf_2513871 (BUFx12f_ASAP7_75t_SL) at 369.1 ps, repeater slewbuf_eco5_013940 at (135.6, 214.4): 13.9 ps on the driver's net, 7.2 ps on the repeater's
    report eco round 5: 1 new or resized cells, 2 nets routed again
+   report eco round 5 route: 0 violations
+   report eco round 5 setup ss: worst 0.3 ps, total 0.0 ps
+   report eco round 5 hold ff: worst 2.0 ps, total 0.0 ps
+   report eco round 5 electrical: 0 slew and 0 capacitance violations
+
+On its own extraction the round leaves no slew violation and the slack of round 4. This trial database is not the flow's: ``make top-finish`` runs the stage's rounds 2 to 4 with the change, on 12 threads, and the next full build gives the figure of record.
+
+What is open
+------------
+
+* Flat hold -3.2 ps at the engines' cluster inputs: the engine's input margin (``b0afb1c``) is judged at global route only.
+* One slew pin at the top: the ECO's repeater (``fa7e3c2``) is judged in a trial round only.
+* ``lvs`` wells at the top: 'tool:' row, ``check-wells`` stands in and passes.
+* Utilization: engine 52.1%, top spine 52.49%, against 52.5% to 53.5%.
+* Release 1.0: no ``make signoff`` from a clean checkout and no ``signoff run --release`` on this pass.
+
