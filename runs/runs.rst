@@ -416,3 +416,43 @@ One row for each run that reached a stage and decided something. Slack is the wo
      - pass
      - 22,743 cells
      - ``top_pass7.rst``
+   * - engine, release 1.0: ``make signoff`` from a clean clone (8 threads)
+     - ``9c4bdce``
+     - GDS and views; ``signoff run --record`` (SIGNOFF PASS) and ``signoff run --release`` (SIGNOFF PASS)
+     - +2.0 ps after global-route repair; -1.6 ps routed before the ECO; +10.012 ps at sign-off
+     - 0.0 ps at sign-off
+     - +2.0 ps after global-route repair (with the 10 ps input margin); -2.9 ps routed; +4.102 ps at sign-off
+     - 0
+     - 7,583 after the router's first iteration, 0 after its 24th
+     - 23,030 cells, 2,763 hold cells after the tree; 9.181 mW; IR VDD 0.325%, VSS 0.177%
+     - ``release_1.0.rst``
+   * - engine, trial: outline of 744 rows (52.704 x 200.88 um) for 53% (clone of its own, 3 threads)
+     - ``9c4bdce`` with ``set height 200.88``
+     - global route
+     - +4.3 ps after the tree; +6.0 ps after global-route repair
+     - 0.0 ps
+     - +3.0 ps after global-route repair (with the margin)
+     - 0
+     - -
+     - 23,117 cells after the tree, 3,104 hold cells; 53.3% in ``check_utilization.tcl``
+     - ``release_1.0.rst``
+   * - top, trial: placed and globally routed on the 744-row engine's placed abstract (6 threads)
+     - ``9c4bdce`` with the engine above
+     - global route
+     - +31.8 ps placed; +6.8 ps at global route (provisional engine view)
+     - 0.0 ps
+     - -
+     - 0
+     - -
+     - 31,035 cells placed; die 228.096 x 447.93 um; spine M6 at 95% in its worst tenth
+     - ``release_1.0.rst``
+   * - top, trial: spine of 154 rows on the 744-row engine (3 threads)
+     - ``9c4bdce`` with ``set spine_rows 154`` and the engine above
+     - global route
+     - +42.9 ps placed; +31.0 ps at global route (provisional engine view)
+     - 0.0 ps
+     - -
+     - 0
+     - -
+     - 31,116 cells placed, 43.7% of the spine placed; spine M6 at 95% in its worst tenth
+     - ``release_1.0.rst``
