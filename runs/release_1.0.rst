@@ -26,7 +26,28 @@ The engine's sign-off run in ``make signoff`` (``signoff run signoff/ila_engine.
 Top
 ---
 
-(filled in below from ``make top-finish`` in ``make signoff``)
+``make top-place`` ran beside the engine flow, on the engine's placed abstract, and ``make top-finish`` after the engine's views, on 12 threads. Lines of ``3_place.log``, ``4_cts.log``, ``5_1_grt.log``, ``5_route.log`` and ``5_3_eco.log`` (the seventh build's figures in brackets, ``runs/top_pass7.rst``)::
+
+   report cells 31076 (taps left out), 5321 scan flops, SLVT 7.9 %                    (same)
+   report setup ss: worst 36.0 ps, total 0.0 ps                                       (same)
+   report hold buffers: 2052                                                          (2,446)
+   report cells 34760 (taps left out)                                                 (35,159)
+   report engine pins iss_lookup_valid iss_lookup_channel*: setup ss -29.0 ps, hold ff 81.1 ps   (-25.2 ps)
+   report func setup ss: worst -29.0 ps, total -283.8 ps; report func hold ff: worst 4.0 ps
+   report global route repair setup ss: worst -29.2 ps, total -301.1 ps               (-30.9 ps)
+   report global route repair hold ff: worst 4.5 ps, total 0.0 ps                     (3.5 ps)
+   Total          5778962        733152           12.69%             0 /  0 /  0      (no overflow)
+   detailed route: markers 16373, 2964, 2149, 193, 36, 19, 19, 0; 5,973 s             (16,297 ... 0 after eight; 7,690 s)
+   report routed setup ss: worst -58.5 ps; hold ff: worst 2.3 ps; 122 slew violations (-63.8 ps)
+   report eco pin buffers: 27 of 739 engine outputs reaching 30.0 um or more
+   report eco round 1 setup ss: worst -60.6 ps; hold ff 3.4 ps; 84 slew violations
+   report eco round 2 changes: 32 registers skewed, 12 scan hold cells, 0 faster hold cells, 84 drivers sized, 0 repeaters
+   report eco round 3 start setup ss: worst 1.0 ps; 3 slew violations
+   report eco round 3 changes: 0 registers skewed, 0 scan hold cells, 0 faster hold cells, 3 drivers sized, 0 repeaters
+   report eco round 3 route: 0 violations
+   report eco round 3 setup ss: worst 0.7 ps; hold ff: worst 2.8 ps; 0 slew and 0 capacitance violations
+
+The top's netlist and placement equal the seventh build's, since neither the top's RTL nor its flow before the clock tree changed. The engine's views did: with its cluster inputs repaired for hold 10 ps early, the engine's FF model asks less hold at its input pins, and the top's tree stage inserted 394 fewer hold cells. The issue loop again set setup after the tree (-29.0 ps), and the ECO stage's pin buffers and register skew closed it as on the sixth and seventh builds. The stage's slew repair brought every pin under the limit by sizing alone, so the repeater of ``fa7e3c2`` was not needed on this build; it stands tried only in the seventh pass's trial round.
 
 'tool:' row tried again
 -----------------------

@@ -12,21 +12,21 @@ The picture is the spine of the top placed on its 228.096 x 454.41 um outline, w
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Requests per 1,000 cycles | at least 571 | 571 | sign-off bench `+test=workload`, engine sign-off run at `9bda59e` (`runs/engine_pass2.rst`) |
+| Requests per 1,000 cycles | at least 571 | 571 | sign-off bench `+test=workload`, engine sign-off run of release 1.0 (`make signoff` at `9c4bdce`, `runs/release_1.0.rst`) |
 | Responses per 1,000 cycles | at least 571 | 571, 71 at each engine | same run |
 | Idle response latency | at most 12 cycles | 9 | `+test=latency`, same run |
 | Pass-through toggles in the workload window | half the bits | 256 of 512 in every cycle from 1,848 ns to 26,712 ns | same run |
 | Mutants caught, top (all / control) | 85% / 70% | 96.7% / 95.0% (29 of 30, 19 of 20) | `signoff run --only ...,mutants` on the top at `d750184`'s testbench (`runs/mutants.rst`) |
-| Mutants caught, engine (all / control) | 85% / 70% | 100% / 95% (30 of 30, 19 of 20) | engine sign-off run at `9bda59e` |
+| Mutants caught, engine (all / control) | 85% / 70% | 100% / 95% (30 of 30, 19 of 20) | engine sign-off run of release 1.0 (`make signoff` at `9c4bdce`, `runs/release_1.0.rst`) |
 | Line and branch coverage, top | 90% | 99.7% / 99.0% (740 of 742, 288 of 291) | top function run at `d750184` |
-| Line and branch coverage, engine | 90% | 100% / 100% | engine sign-off run at `9bda59e` |
-| Engine cells | 46,000 planned in the limits | 18,115 synthesized, 22,743 routed | engine sign-off run at `9bda59e` |
-| Engine setup and hold, SS and FF, both modes | no negative slack | setup +13.0 ps, hold +2.7 ps | engine sign-off run at `9bda59e` (-0.317 ps hold with the ECO off) |
-| Engine detailed route | no violation | 0 after 23 passes | engine flow at `4390a21` (`runs/engine_pass2.rst`) |
-| Engine DRC, LVS, equivalence, RTL comparison, gate-level simulation | pass | pass | engine sign-off run at `9bda59e` |
-| Engine slew, capacitance | within limits | pass, worst slew 0.288 ns at `u_release.u_skid_gate.u_icg/SE` | same run |
-| Static IR drop, engine | 0.4% | 0.323% VDD, 0.177% VSS | same run |
-| Engine power, top's workload window at `u_eng0`, TT | | 9.136 mW | same run |
+| Line and branch coverage, engine | 90% | 100% / 100% (217 of 217, 110 of 110) | same run |
+| Engine cells | 46,000 planned in the limits | 18,115 synthesized, 23,030 routed (taps, fill and SRAMs aside) | same run and the engine flow of `make signoff` at `9c4bdce` |
+| Engine setup and hold, SS and FF, both modes | no negative slack | setup +10.0 ps, hold +4.1 ps (second pass +13.0 ps, +2.7 ps) | engine sign-off run of release 1.0 (`make signoff` at `9c4bdce`, `runs/release_1.0.rst`) |
+| Engine detailed route | no violation | 0 after 24 iterations (7,583 after the first), 65 min on 8 threads | engine flow of `make signoff` at `9c4bdce` (`runs/release_1.0.rst`) |
+| Engine DRC, LVS, equivalence, RTL comparison, gate-level simulation | pass | pass | engine sign-off run of release 1.0 (`make signoff` at `9c4bdce`, `runs/release_1.0.rst`) |
+| Engine slew, capacitance | within limits | pass, worst slew 0.315 ns at `u_rob.g_status[14].u_status_gate.u_icg/ENA` | same run |
+| Static IR drop, engine | 0.4% | 0.325% VDD, 0.177% VSS | same run |
+| Engine power, top's workload window at `u_eng0`, TT | | 9.181 mW | same run |
 | Utilization, routed, engine / top spine | 52.5% to 53.5% | 52.1% / 52.49% (both miss) | `make check-utilization` on the seventh pass's databases, `runs/top_pass7.rst` |
 | Top outline | at most 103,650 um2 | 228.096 x 454.41 um (103,650 um2) in the flow; 228.096 x 461.43 um in the last sign-off run | `runs/top_floorplan_155.rst`; `make signoff` at `81af667` |
 | Top global route after placement | no overflow | 0 | `runs/top_floorplan_155.rst` |
