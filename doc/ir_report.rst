@@ -17,7 +17,7 @@ Sign-off's ``power`` check runs the workload on each level's final netlist in ``
 
    * - Activity of the window
      - Required
-     - Engine sign-off run at ``9bda59e``
+     - Engine sign-off run of release 1.0
    * - ``pt_in_data`` bits toggled per cycle (``pt_toggle_bits_per_cycle``)
      - 256 of 512 in every cycle
      - 256 in every cycle of 1,848 ns to 26,712 ns
@@ -32,7 +32,7 @@ Sign-off's ``power`` check runs the workload on each level's final netlist in ``
      - 71 and 71
    * - pins with activity from the simulation
      - at least 95% (sign-off)
-     - 100% of 78,263 pins of the engine
+     - 100% of 78,837 pins of the engine
 
 The SRAMs have only a typical Liberty model, and the specification sets their power for IR analysis. Each macro therefore adds the figure of the specification to its Liberty power: 1.6 mW for each ``fakeram_256x64`` and 2.6 mW for each ``fakeram_256x128`` (``power.macro_mw`` in the locked limits). That is 4.2 mW an engine and 33.6 mW for the block. Every power and drop figure that rests on them is an estimate.
 
@@ -40,14 +40,14 @@ The SRAMs have only a typical Liberty model, and the specification sets their po
    :header-rows: 1
 
    * - Power at peak, TT
-     - ``ila_engine``, sign-off run at ``9bda59e``
-     - ``ila_top``
+     - ``ila_engine``, release run
+     - ``ila_top``, release run
    * - standard cells
-     - 3.914 mW
-     - 28.25 mW
+     - 3.960 mW
+     - 28.24 mW
    * - of which clock network
-     - 1.938 mW
-     - 6.50 mW
+     - 1.939 mW
+     - 6.49 mW
    * - SRAMs, Liberty
      - 1.022 mW
      - in the engines
@@ -56,12 +56,12 @@ The SRAMs have only a typical Liberty model, and the specification sets their po
      - in the engines
    * - engines
      -
-     - 73.1 mW (8 times the engine's total)
+     - 73.45 mW (8 times the engine's total)
    * - total
-     - 9.136 mW
-     - 101.34 mW
+     - 9.181 mW
+     - 101.69 mW
 
-The engine's figures come from ``report.json`` of its sign-off run at commit ``9bda59e`` (``runs/engine_pass2.rst``). The top's column comes from ``report.json`` of the seventh build's sign-off run (``runs/top_pass7.rst``): internal 14.52 mW, switching 13.67 mW and leakage 0.06 mW in the top's own cells, of which the clock network takes 6.50 mW, and 73.09 mW for the eight engines at the engine's 9.136 mW each. The sixth build read 100.96 mW. The release run was not made.
+Both columns come from ``report.json`` of the sign-off runs of the release run (``runs/release_1.0.rst``). The engine's: internal 3.192 mW, switching 1.492 mW and leakage 0.297 mW from Liberty, of which the SRAMs' own views give 1.022 mW and the clock network 1.939 mW, and the specification's 4.2 mW for the SRAMs on top (5.222 mW of SRAM power in all). The top's: internal 14.51 mW, switching 13.67 mW and leakage 0.06 mW in the top's own cells, of which the clock network takes 6.49 mW, and 73.45 mW for the eight engines at the engine's 9.181 mW each. The seventh build read 101.34 mW.
 
 Method
 ------
@@ -127,20 +127,20 @@ Engine
    :header-rows: 1
 
    * - ``ila_engine``
-     - Peak, sign-off run at ``9bda59e``
+     - Peak, engine sign-off run of the release run
      - 1.25 times peak
      - Limit at 1.25 times peak
    * - VDD
-     - 0.323% (2.263 mV at ``clkbuf_leaf_51_clk_regs``, 19.44, 5.94 um)
-     - 0.404% (2.829 mV)
+     - 0.325% (2.275 mV at ``clkbuf_leaf_51_clk_regs``, 19.44, 5.94 um)
+     - 0.406% (2.844 mV)
      - 0.5% (3.5 mV)
    * - VSS
      - 0.177% (1.236 mV at ``clkbuf_leaf_48_clk``, 40.932, 58.05 um)
      - 0.221% (1.545 mV)
      - 0.5% (3.5 mV)
    * - worst within 5 um of an SRAM pin edge (``make check-ir-map`` on the same run)
-     - 0.323% (2.263 mV VDD at ``u_ctx.u_ctx_ram.u_ram``'s east edge; 0.122% at ``u_rob.u_rob_ram.u_ram``)
-     - 0.404%
+     - 0.325% (2.275 mV VDD at ``u_ctx.u_ctx_ram.u_ram``'s east edge; 0.115% at ``u_rob.u_rob_ram.u_ram``)
+     - 0.406%
      - 0.5%
 
 Top
@@ -150,16 +150,16 @@ Top
    :header-rows: 1
 
    * - ``ila_top``
-     - Peak, seventh build's sign-off run
+     - Peak, top sign-off run of the release run
      - 1.25 times peak
      - Limit at 1.25 times peak
    * - VDD
-     - 1.332% (9.32 mV at ``u_eng5``'s one node; worst cell 3.70 mV at ``clkbuf_3_0_0_clk_column2_gates``), sign-off run of the seventh build (``runs/top_pass7.rst``)
-     - 1.665% (11.66 mV)
+     - 1.339% (9.37 mV at ``u_eng5``'s one node, 97.365, 99.443 um; worst cell 3.68 mV at ``clkbuf_3_7__f_clk_column3_registers``, 212.544, 240.84 um), release run (``runs/release_1.0.rst``)
+     - 1.673% (11.71 mV)
      - 2.5% (17.5 mV)
    * - VSS
-     - 1.185% (8.30 mV at ``u_eng2``'s one node; worst cell 7.79 mV at ``clkbuf_leaf_72_clk_column3_registers``, 216.162, 221.13 um), same run
-     - 1.482% (10.38 mV)
+     - 1.191% (8.34 mV at ``u_eng2``'s one node, 154.512, 354.923 um; worst cell 7.78 mV at ``clkbuf_leaf_72_clk_column3_registers``, 216.162, 221.13 um), same run
+     - 1.489% (10.42 mV)
      - 2.5% (17.5 mV)
 
 Both levels
@@ -173,15 +173,15 @@ Both levels
      - At the SRAM pin edges, 1.25 times peak (``make check-ir-map IR_LEVEL=ila_top``)
      - Limit
    * - VDD
-     - 2.069% (1.665% + 0.404%)
-     - not scaled: at peak the top's pin model gives at most 2.0% at every SRAM pin edge (``make check-ir-map IR_LEVEL=ila_top`` on the seventh build, PASS)
+     - 2.079% (1.673% + 0.406%)
+     - 0.851% (0.681% at peak, VDD 4.77 mV at ``u_eng2/u_ctx.u_ctx_ram.u_ram``'s east edge, ``make check-ir-map IR_LEVEL=ila_top`` in the release run, PASS at peak against 2.0%)
      - 3.0% (21.0 mV)
    * - VSS
-     - 1.703% (1.482% + 0.221%)
-     - as for VDD
+     - 1.710% (1.489% + 0.221%)
+     - 0.845% (0.676% at peak, VSS 4.73 mV at ``u_eng5/u_ctx.u_ctx_ram.u_ram``'s east edge, same run)
      - 3.0% (21.0 mV)
 
-The worst node of each rail and level is given with its instance and location from the ``ir`` item of the sign-off run named; the release run was not made. ``build/checks/ir_map.log`` lists the drop at the pin edge of each SRAM instance of each engine copy, and the worst of them goes into the table.
+The worst node of each rail and level is given with its instance and location from the ``ir`` item of the sign-off run named, those of the release run. ``build/checks/ir_map.log`` lists the drop at the pin edge of each SRAM instance of each engine copy, and the worst of them goes into the table.
 
 Earlier run
 -----------

@@ -34,7 +34,7 @@ Request side
 
 ``clu_req_ready`` comes from a register. It is high in a cycle in which the skid register can take a request at the end of the cycle. The request in the skid register moves on when it can be placed. A lookup needs a free queue entry and a free tag, and a configuration packet needs the holding register and a free tag. A request moves out of the skid register in at most one cycle of two, because the context memory alternates between request writes and prefetch reads. An engine therefore accepts at most one request every two cycles, which is also the engine's share of the release rate.
 
-The queue presents ``iss_lookup_valid`` and ``iss_lookup_channel`` of its head, and the holding register presents ``iss_cfg_valid``. On a grant in cycle t the engine pops the item, drives ``iss_req_valid`` and ``iss_req_data`` in cycle t+1, and marks the tag as issued. An issued tag needs no bitmap. The oldest tag is unissued exactly when it is the queue head's tag or the held configuration packet's tag.
+The queue presents ``iss_lookup_valid`` and ``iss_lookup_channel`` of its head, and the holding register presents ``iss_cfg_valid``. On a grant in cycle t the engine pops the item, drives ``iss_req_valid`` and ``iss_req_data`` in cycle t+1, and marks the tag as issued. An issued tag needs no bitmap. The oldest tag is unissued exactly when it is the queue head's tag or the held configuration packet's tag. While the queue is empty, ``iss_lookup_channel`` and the head's tag index are free: the top reads the channel only together with ``iss_lookup_valid``, and the head's index counts toward the oldest tag only while the queue holds an entry, which a push loads again.
 
 Response side
 ^^^^^^^^^^^^^
@@ -482,7 +482,7 @@ The tag, credit and release protocol is model-checked in Murphi before the RTL, 
 
 The runs program short values of ``timeout`` and ``drain`` to fit the testbench's time budget, except where the reset value is the subject. The RTL carries three assertions: no grant for an item not presented (engine), no request-path slot written twice, and no packer FIFO overflow.
 
-Sign-off runs the testbench on the RTL, the synthesized netlist and the final netlist, measures line and branch coverage and draws mutants. A surviving mutant gets a better test, and the design is not changed to remove it. A mutant that changes only what this specification leaves free is answered where the specification says so and why: the oldest slot's valid bit in the cycle after an allocation into an empty ring (Response side), and the cycle in which a credit return first counts in the grant decision and the reset value of the registered return counts (Issue loop). The project's own scripts cover the rest:
+Sign-off runs the testbench on the RTL, the synthesized netlist and the final netlist, measures line and branch coverage and draws mutants. A surviving mutant gets a better test, and the design is not changed to remove it. A mutant that changes only what this specification leaves free is answered where the specification says so and why: the oldest slot's valid bit in the cycle after an allocation into an empty ring (Response side), the lookup channel and head index of an empty request queue (Engine units), and the cycle in which a credit return first counts in the grant decision and the reset value of the registered return counts (Issue loop). The project's own scripts cover the rest:
 
 - scan shift simulation of every one of the 37 chains on the final netlist at 100 MHz, checking continuity and length,
 - a short four-state simulation in Icarus in which no control output (``clu<i>_req_ready``, ``clu<i>_rsp_valid``, ``pcs_tx_ctl``, ``pcs_tx_data``) is unknown after reset,

@@ -456,3 +456,13 @@ One row for each run that reached a stage and decided something. Slack is the wo
      - -
      - 31,116 cells placed, 43.7% of the spine placed; spine M6 at 95% in its worst tenth
      - ``release_1.0.rst``
+   * - top, release 1.0: ``make signoff`` from a clean clone (12 threads)
+     - ``9c4bdce`` built, sign-off runs repeated at ``5380d49``
+     - GDS after ECO round 3; ``signoff run --record`` (SIGNOFF FAIL at ``9c4bdce`` on the stale slew row of the pending list, SIGNOFF OPEN at ``5380d49``: lvs wells, 'tool:'); ``signoff run --release``
+     - -29.0 ps after the tree; -29.2 ps after global-route repair; -58.5 ps extracted after detailed route; +2.635 ps at sign-off
+     - -301.1 ps after global-route repair; 0.0 ps at sign-off
+     - +4.0 ps after the tree, +4.5 ps after global-route repair, +2.786 ps at sign-off
+     - 0
+     - 16,373 after the router's first iteration, 0 after its eighth
+     - 2,052 hold cells after the tree; 101.69 mW; IR VDD 1.339%, VSS 1.191%; flat hold -2.9 ps
+     - ``release_1.0.rst``
