@@ -86,6 +86,14 @@ Second make signoff and make handoff at 5380d49
 
 ``make handoff`` (3 min 22 s): the top's abstract and its three timing models written from its final database, one corner a session (their own reports: setup 2.6 ps and hold 18.0 ps at SS, 157.8 ps and 9.1 ps at TT, 215.6 ps and 2.4 ps at FF); ``handoff: ila_engine 11 files, sign-off run build/signoff/ila_engine PASS, 0 of its sources changed since``, ``handoff: ila_top 11 files, sign-off run build/signoff/ila_top OPEN, 0 of its sources changed since``; ``manifest.json``: commit ``5380d496361bdb3bda3c0a967f00a80d84d5a921``, ``tree_clean`` true. The read-back passed for every view: the abstracts (engine 52.704 x 204.12 um, 779 signal pins; top 228.096 x 454.41 um, 4,403), the Liberty at SS, TT and FF (the engine's clock-tree paths 202.7 to 256.6 ps at SS and 116.1 to 159.5 ps at FF; the top's 260.2 to 620.6 ps and 162.9 to 371.2 ps), the SPEF at each corner (every loaded net annotated, 23,360 and 39,787), the SDC of both modes in OpenSTA, and the GDS in KLayout: ``check-handoff: PASS every view of ila_engine ila_top read back``.
 
+Release runs
+------------
+
+From the second clone at ``5380d49`` (``build/`` pointing at the release build, the locked limits beside it):
+
+- ``signoff run signoff/ila_engine.toml --release -j 3 --out build/release/ila_engine`` (16 min 28 s): ``SIGNOFF PASS ila_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with ``lock`` 2 of 2 and ``record`` 22 of 22.
+- ``signoff run signoff/ila_top.toml --release -j 10 --out build/release/ila_top`` (23 min 14 s): ``SIGNOFF FAIL ila_top (not signed off): 29 passed; failed: lvs``, with ``lock`` 2 of 2 and ``record`` 23 of 23. Under the release bars the open ``lvs`` wells item fails, as the pending list says it must; every other item passed with the figures above.
+
 The README's table against the release run
 ------------------------------------------
 

@@ -6,7 +6,7 @@ Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in A
 
 The picture is the spine of the top placed on its 228.096 x 454.41 um outline, with the spine's units in colour between the two rows of four engines (outlines only) and the east and west pins in green; the first and last 6 um of the spine hold no rows. It was taken by `make top-groute` on the release run's placed top (`build/ila_top/3_place.odb`, `runs/release_1.0.rst`), as were the congestion pictures `runs/pictures/ila_top_congestion*.png`. The routed layouts of the release run are `runs/pictures/ila_top_routed.png` and `runs/pictures/ila_engine_routed.png`.
 
-**Status: release 1.0 is commit `5380d49`. The engine is signed off; the top is not signed off.** The release run (`runs/release_1.0.rst`) is `make signoff` from an empty `build/` in a fresh clone at `9c4bdce`, both levels from synthesis, then, in the same clone fast-forwarded to `5380d49`, whose changes since `9c4bdce` are records and the pending list alone, `make signoff` again (every stage found its inputs unchanged and rebuilt nothing, so its sign-off runs and checks ran on the same databases), `make handoff`, and `signoff run --release` at each level. The figures below are the release run's.
+**Status: release 1.0 is commit `5380d49`. The engine is signed off; the top is not signed off.** The release run (`runs/release_1.0.rst`) is `make signoff` from an empty `build/` in a fresh clone at `9c4bdce`, both levels from synthesis, then, in the same clone fast-forwarded to `5380d49`, whose changes since `9c4bdce` are records and the pending list alone (at `9c4bdce` the top's sign-off run had failed `electrical` only on the seventh build's slew row, still in the pending list with no pin over the limit), `make signoff` again (every stage found its inputs unchanged and rebuilt nothing, so its sign-off runs and checks ran on the same databases), `make handoff`, and `signoff run --release` at each level. The figures below are the release run's.
 
 - `ila_engine`: `SIGNOFF PASS` (setup +10.012 ps, hold +4.102 ps, IR VDD 0.325%, VSS 0.177%), and `signoff run --release` passes with the lock compared.
 - `ila_top`: every item passes (setup +2.635 ps, hold +2.786 ps, worst slew 0.3196 ns, IR VDD 1.339%, VSS 1.191%, DRC, routing, `rtl`, `levels`) but `lvs` wells, whose 3,016 n-wells are those inside the engines' abstracts, which the item traces as black boxes (`signoff/pending`, 'tool:'; `make check-wells` stands in and passes). The run therefore ends `SIGNOFF OPEN`, and `--release` fails on that open item.
