@@ -118,7 +118,7 @@ Every other row agrees: the bench's rates, latency and toggles, the top's outlin
 
 ``signoff run signoff/ila_top.toml --only lvs -j 2`` on the seventh build's GDS (signoff 1.6d, 249 s) counts the same 3,016 n-wells without a tap, all inside the engines' abstracts, and passes the other six items (0 shorts, 0 of 40,482 nets open). The row ``ila_top:lvs:wells`` stays 'tool:' and ``make check-wells`` stands in.
 
-The engine's views were checked against the corrected 'closing' notes of the sign-off command: ``flow/ila_engine/views.tcl`` writes each corner's timing model in a session of its own with only that corner's Liberty loaded, and from the func SDC without ``set_driving_cell``; ``flow/ila_top/views.tcl`` does the same for the top's views in ``make handoff``. Nothing changed.
+The engine's views were checked against the sign-off command's help on closing (``signoff help closing``, which asks for each corner's view in a session of its own): ``flow/ila_engine/views.tcl`` writes each corner's timing model in a session of its own with only that corner's Liberty loaded, and from the func SDC without ``set_driving_cell``; ``flow/ila_top/views.tcl`` does the same for the top's views in ``make handoff``. Nothing changed.
 
 Trial for the next outline: the engine on 744 rows
 --------------------------------------------------
@@ -142,4 +142,4 @@ The engine's routed cells fill 52.1% of its core at the outline fixed at RTL fre
    top     report overflow: none; report setup ss: worst 31.0 ps                         (global route)
    top     report tracks M2 spine ... (worst 71 %); M4 (worst 64 %); M6 (worst 95 %)
 
-At the seventh build's routed cell area the 154-row spine would read 52.49% x 155 / 154 = 52.83%. The release run's routed top has 394 fewer hold cells and its spine reads 51.8%, which 154 rows would raise only to 52.1%; 152 rows would give 52.8%. The spine's height thus follows the top's hold cells, which the flat-hold change of the next pass moves again, so it is chosen after that change. With the release run's engine cells, the 744-row outline gives (3,507.6 + 2,106.7) / 10,558.7 = 53.2%. The engine's global route and the top's placement and global route show no obstacle at either spine height; the top's die shrinks by 6.48 um in height with the engine, and by 0.27 um more with the spine. The change needs a full build of both levels, which this session could not hold beside the release run; it is the first item of the next pass.
+At the seventh build's routed cell area the 154-row spine would read 52.49% x 155 / 154 = 52.83%. The release run's routed top has 394 fewer hold cells and its spine reads 51.8%, which 154 rows would raise only to 52.1%; 152 rows would give 52.8%. The spine's height thus follows the top's hold cells, which the flat-hold change of the next pass moves again, so it is chosen after that change. With the release run's engine cells, the 744-row outline gives (3,507.6 + 2,106.7) / 10,558.7 = 53.2%. The engine's global route and the top's placement and global route show no obstacle at either spine height; the top's die shrinks by 6.48 um in height with the engine, and by 0.27 um more with the spine. The change needs a full build of both levels, which could not run beside the release run on this machine; it is the first item of the next pass.
