@@ -6,10 +6,12 @@ link_design ila_engine
 read_sdc constraints/ila_engine.func.sdc
 set block [ord::get_db_block]
 
-# outline of 122 steps of 0.432 um by 756 rows. The core leaves out the first and last row,
-# so that the outer rails lie inside the die and keep their vias.
+# outline of 122 steps of 0.432 um by 746 rows. The core leaves out the first and last row,
+# so that the outer rails lie inside the die and keep their vias. The release 1.0 build's routed cells
+# filled 52.3% of the 754-row core of the outline fixed at RTL freeze (756 rows); a core of 744 rows gives
+# 53.0% at those cells (make check-utilization, doc/specification.rst, sizing of the outline).
 set width 52.704
-set height 204.12
+set height 201.42
 set row 0.27
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 $row $width [expr {$height - $row}]] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl

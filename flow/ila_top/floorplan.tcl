@@ -6,13 +6,15 @@ link_design ila_top
 read_sdc $::env(SDC_FUNC)
 
 # die and rows
-# The spine is 155 rows, which would hold the first full pass's routed cells at 53%. With the engines and the
-# edge rows it gives the outline fixed at RTL freeze.
+# The spine is 153 rows. The release 1.0 build's routed cells filled 51.8% of a 155-row spine with 2,052 hold
+# cells; the hold margin at the engines' input pins (repair.sdc) is expected to add up to about 400 hold
+# cells (0.0018% of the spine each), which puts 153 rows at 52.6% to 53.2% (doc/specification.rst, sizing
+# of the outline). Trials routed 154 and 155 rows globally without overflow.
 # the outermost row on the north and south edges stays empty, because its rail would lie on the die edge where no via fits
 set row 0.27
 set edge 2.16
 set channel 4.32
-set spine_rows 155
+set spine_rows 153
 set spine [expr {$spine_rows * $row}]
 set engine_master [[ord::get_db] findMaster ila_engine]
 set engine_width [ord::dbu_to_microns [$engine_master getWidth]]

@@ -55,7 +55,8 @@ if {[$block findInst u_eng0] ne "NULL"} {
     }
   }
 
-  place_pin -pin_name clu_req_valid -layer M5 -location {30.012 204.12} -pin_size {0.024 0.192} -force_to_die_boundary
+  set die_height [ord::dbu_to_microns [[$block getDieArea] dy]]
+  place_pin -pin_name clu_req_valid -layer M5 -location "30.012 $die_height" -pin_size {0.024 0.192} -force_to_die_boundary
 
   foreach swire [[[ord::get_db_block] findNet VDD] getSWires] {
     foreach shape [$swire getWires] {
