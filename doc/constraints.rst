@@ -55,7 +55,7 @@ The cluster ports (``clu_req_*`` and ``clu_rsp_*``) are on the engine's south ed
 
 The minimum delays are 0 ps, which leaves the engine's hold checks at its own ports.
 
-The flow repairs hold with the engine's inputs 10 ps earlier than that (``flow/ila_engine/input_hold.sdc``, read after the func SDC by the clock-tree, global-route and ECO stages; sign-off and the views read the func SDC alone). The top times each engine from its timing model, whose hold check at an input pin holds the engine's own clock tree, about 160 ps at FF, as a fixed value; the top's derate of the model acts on its delay arcs only, while flat timing derates that tree by 5% late. On the sixth build ``u_eng6/clu_req_data[170]`` held +6.1 ps in the top's timing and -3.7 ps flat (``runs/top_pass6.rst``). Given to the top's hold repair instead, the margin put 1,476 hold cells into the 2.16 um rows at the cluster edges, against 852, and global routing overflowed there (408, ``runs/top_pass7.rst``), so it is kept inside the engine, where the inputs' first registers have room.
+The flow repairs hold with the engine's inputs 10 ps earlier than that (``flow/ila_engine/input_hold.sdc``, read after the func SDC by the clock-tree, global-route and ECO stages; sign-off and the views read the func SDC alone). The top times each engine from its timing model, whose hold check at an input pin holds the engine's own clock tree, about 160 ps at FF, as a fixed value; the top's derate of the model acts on its delay arcs only, while flat timing derates that tree by 5% late. On the sixth build ``u_eng6/clu_req_data[170]`` held +6.1 ps in the top's timing and -3.7 ps flat (``runs/top_pass6.rst``). Given to the top's hold repair instead, the margin put 1,476 hold cells into the 2.16 um rows at the cluster edges, against 852, and global routing overflowed there (408, ``runs/top_pass7.rst``), so it is kept inside the engine, where the inputs' first registers have room. Release 1.0 showed that this margin does not reach flat timing: the engine's model credits the engine's hold buffers at its pins, so the top's hold repair inserted that much less in front of them (2,052 hold cells against the seventh build's 2,446) and flat hold stayed at -2.9 ps (``runs/release_1.0.rst``). The top's repair view therefore also keeps 8 ps more hold at the engines' clock pins (below), the 5% of the engine's tree at FF that the model leaves out; with the engine's own margin in front of it, the top inserts fewer hold cells there than the seventh build's 10 ps pin margin did.
 
 Spine interface
 ---------------
@@ -215,7 +215,7 @@ The scan ports are idle in func, and 10% of the period leaves the scan-enable tr
 Repair view
 -----------
 
-The flow needs ``scan_en`` free where it repairs. Electrical repair must buffer the enable's nets, which reach every scan flop and the clock gates' ``SE`` pins, and hold repair must see the shift paths (``QN`` to ``SI``). The func SDC holds ``scan_en`` at 0, so those nets and paths are constant in it. For electrical and hold repair the flow therefore reads ``flow/ila_top/repair.sdc``, which reads the func SDC and removes the case analysis on ``scan_en``. The enable is then timed with the func port budget like any other input, and hold, which does not depend on the period, is repaired for the shift paths together with the functional ones. Setup is repaired on the func SDC as sign-off reads it, because with ``scan_en`` free the engines' test-enable arcs would take the repair's effort against the 888.8 ps clock. Sign-off never reads the repair view.
+The flow needs ``scan_en`` free where it repairs. Electrical repair must buffer the enable's nets, which reach every scan flop and the clock gates' ``SE`` pins, and hold repair must see the shift paths (``QN`` to ``SI``). The func SDC holds ``scan_en`` at 0, so those nets and paths are constant in it. For electrical and hold repair the flow therefore reads ``flow/ila_top/repair.sdc``, which reads the func SDC and removes the case analysis on ``scan_en``. The enable is then timed with the func port budget like any other input, and hold, which does not depend on the period, is repaired for the shift paths together with the functional ones. The repair view also sets a hold uncertainty of 16 ps, the clock's 8 ps and 8 ps for the derate that the engine's timing model leaves out of its own tree (Cluster interface above), on the engines' clock pins, so that hold repair keeps that margin on the paths that the engines capture and on no other; its setup uncertainty there is set to the clock's 27 ps, since a pin's uncertainty stands in for the clock's. Setup is repaired on the func SDC as sign-off reads it, because with ``scan_en`` free the engines' test-enable arcs would take the repair's effort against the 888.8 ps clock. Sign-off never reads the repair view.
 
 Exceptions
 ^^^^^^^^^^

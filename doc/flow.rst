@@ -78,7 +78,7 @@ Each queue entry costs about 500 cells and 156 flops. Depth 14 comes nearest the
 Floorplan
 ---------
 
-The outline is 52.704 um x 204.12 um, 122 steps of 0.432 um by 756 rows of 0.27 um. The core covers the outline less the first and last row, so that the outer rails lie inside the die and keep their vias (754 rows of 976 sites).
+The outline is 52.704 um x 201.42 um, 122 steps of 0.432 um by 746 rows of 0.27 um. The core covers the outline less the first and last row, so that the outer rails lie inside the die and keep their vias (744 rows of 976 sites). The outline fixed at RTL freeze had 756 rows. Release 1.0's routed cells filled 52.3% of its core, and the specification's sizing of the outline derives the 746 rows from them.
 
 Both SRAMs sit in one column on the west edge. Their pins are all on the fakeram's left edge, so each is mirrored (MY) and its pins face the logic to the east. The fakeram's M4 pins lie on the M4 track pitch of 0.048 um from its origin, so each SRAM's origin is a multiple of 2.16 um, which is on both that pitch and the row grid. The context memory first stood at y = 5.4 um, half a track off. All 139 of its pins were then off the routing grid (DRT-0418), and the detailed router stopped in its first pass on five of their nets (DRT-0255). The bands between the SRAMs and their outer edges are 5.64 um (north) and 4.32 um (south). The floorplan finds each SRAM by its master name.
 

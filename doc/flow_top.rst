@@ -60,7 +60,7 @@ The top reads the engine's abstract from the floorplan on: the routed abstract `
 Floorplan
 ---------
 
-The spine is 155 rows (41.85 um, 9,546 um2), the outline fixed at RTL freeze, in which the first full pass's routed cells would fill 53%. Two earlier spines set the bounds. One of 141 rows was bound by its horizontal layers once the clock tree and hold buffers were in (``runs/top_spine.rst``), and the first full pass used 181 rows (``runs/top_route.rst``). The die is 2 x 2.16 + 2 x 204.12 + 41.85 = 454.41 um tall (1,683 rows) and 228.096 um wide (528 steps of 0.432 um). ``floorplan.tcl`` derives the die from the engine's size, the edge rows, the channels and the spine's row count.
+The spine is 153 rows (41.31 um, 9,423 um2). The outline fixed at RTL freeze had 155 rows, in which the first full pass's routed cells would fill 53%, but release 1.0's filled 51.8%, and the specification's sizing of the outline derives the 153 rows from them and from the hold cells that the margin at the engines' inputs adds. Trials on the release's placement routed spines of 154 and 155 rows globally without overflow (``runs/release_1.0.rst``). Two earlier spines set the bounds. One of 141 rows was bound by its horizontal layers once the clock tree and hold buffers were in (``runs/top_spine.rst``), and the first full pass used 181 rows (``runs/top_route.rst``). The die is 2 x 2.16 + 2 x 201.42 + 41.31 = 448.47 um tall (1,661 rows) and 228.096 um wide (528 steps of 0.432 um). ``floorplan.tcl`` derives the die from the engine's size, the edge rows, the channels and the spine's row count.
 
 .. list-table::
    :header-rows: 1
@@ -70,21 +70,21 @@ The spine is 155 rows (41.85 um, 9,546 um2), the outline fixed at RTL freeze, in
      - Position
      - Contents
    * - engines ``u_eng0`` to ``u_eng3``
-     - 52.704 um x 204.12 um
-     - north row, x = 2.16 + 57.024 c, y = 248.13, MX
+     - 52.704 um x 201.42 um
+     - north row, x = 2.16 + 57.024 c, y = 244.89, MX
      - engine, cluster edge on the die's north edge
    * - engines ``u_eng4`` to ``u_eng7``
-     - 52.704 um x 204.12 um
+     - 52.704 um x 201.42 um
      - south row, x = 2.16 + 57.024 c, y = 2.16, R0
      - engine, cluster edge on the die's south edge
    * - channels
-     - 4.32 um x 204.12 um, three in each row
+     - 4.32 um x 201.42 um, three in each row
      - between neighbouring engines
      - no rows, hard placement blockage
    * - spine
-     - full width x 41.85 um (155 rows)
-     - y = 206.28 to 248.13
-     - the top's logic, on 153 rows from x = 6.048 um to 222.048 um
+     - full width x 41.31 um (153 rows)
+     - y = 203.58 to 244.89
+     - the top's logic, on 151 rows from x = 6.048 um to 222.048 um
    * - edge rows
      - 2.16 um (8 rows) along the north and south die edges
      - north and south bands
@@ -109,7 +109,7 @@ Pins
    * - ``pt_out_data[255:0]``, ``pcs_*`` (262), ``pt_out_data[511:256]``
      - east, in that order from south to north
      - M4 and M6
-     - spread over the spine's height (y = 206.28 um to 248.13 um)
+     - spread over the spine's height (y = 203.58 um to 244.89 um)
    * - ``pt_in_data[255:0]``, ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``, ``pt_in_data[511:256]``
      - west, in that order from south to north
      - M4 and M6
@@ -180,7 +180,7 @@ After the tree the func SDC is read again with ``::clock_tree_built`` set, so th
 Constraints
 -----------
 
-The two SDC files of the top, ``constraints/ila_top.func.sdc`` and ``constraints/ila_top.shift.sdc``, hold the specification's clock, uncertainty, derates and port budgets, and each holds ``scan_en`` at its mode's value. The flow reads ``flow/ila_top/repair.sdc`` beside them for electrical and hold repair. The top's part of ``doc/constraints.rst`` gives their figures and the reason for each exception.
+The two SDC files of the top, ``constraints/ila_top.func.sdc`` and ``constraints/ila_top.shift.sdc``, hold the specification's clock, uncertainty, derates and port budgets, and each holds ``scan_en`` at its mode's value. The flow reads ``flow/ila_top/repair.sdc`` beside them for electrical and hold repair, with ``scan_en`` free and 8 ps more hold at the engines' clock pins. The top's part of ``doc/constraints.rst`` gives their figures and the reason for each exception.
 
 Results
 -------

@@ -179,7 +179,7 @@ The block has one clock port, ``clk``, and one SDC clock of that name in both mo
 
 After setup uncertainty a register-to-register path has 861.8 ps. The top's port budgets leave 551.8 ps inside the block at the PCS ports (310 ps outside), 461.8 ps at the cluster ports (400 ps) and 416.8 ps at the pass-through ports (445 ps). The pass-through bus has one full period from the west stage to the east stage, about 220 um of wire.
 
-The engine's budgets follow from the top. Every engine output comes from a register, and every spine input comes from a top register, so each spine path is split between the two levels. The split is derived in the Engine constraints document (Cluster interface, Spine interface) from the top's port budgets and from both levels' routed sign-off timing, and flat timing of the two levels judges the sum (Design checks). Minimum delays are 0 ps, so each level keeps the hold checks at its own side of a port. The engine's share is the 861.8 ps left after setup uncertainty less the port delay.
+The engine's budgets follow from the top. Every engine output comes from a register, and every spine input comes from a top register, so each spine path is split between the two levels. The split is derived in the Engine constraints document (Cluster interface, Spine interface) from the top's port budgets and from both levels' routed sign-off timing, and flat timing of the two levels judges the sum (Design checks). Minimum delays are 0 ps, so each level keeps the hold checks at its own side of a port. The engine's timing model holds the engine's own clock tree (about 157 ps at FF) as a fixed value, without the 5% late derate that flat timing gives it, so the top's hold repair keeps 16 ps of hold uncertainty at the engines' clock pins, 8 ps more than the clock's, on the paths into the engines. Sign-off keeps 8 ps, and flat timing judges the result. The engine's share is the 861.8 ps left after setup uncertainty less the port delay.
 
 .. list-table::
    :header-rows: 1
@@ -278,14 +278,14 @@ Clock gates are ``clock_gate`` wrappers around the kit's ICG cell, with the test
 Floorplan
 ---------
 
-Widths are multiples of 0.432 um, which fits both the 0.054 um site and the M5 pitch, and heights are whole rows of 0.27 um. The routed utilization target of 53% applies to both levels. The clock tree, hold buffers, taps and repair add 8% to 24% to the scan netlist's cell area, so the first cut sizes each outline as (1.15 x scan-netlist cell area + SRAM area) / 0.53. The outlines are fixed at RTL freeze from the routed area of the first full pass.
+Widths are multiples of 0.432 um, which fits both the 0.054 um site and the M5 pitch, and heights are whole rows of 0.27 um. The routed utilization target of 53% applies to both levels. The clock tree, hold buffers, taps and repair add 8% to 24% to the scan netlist's cell area, so the first cut sizes each outline as (1.15 x scan-netlist cell area + SRAM area) / 0.53. The outlines were fixed at RTL freeze from the routed area of the first full pass, and they were set again after release 1.0 from that release's routed area.
 
-A routed level meets the target when its utilization lies between 52.5% and 53.5% (``make check-utilization``). Below the band the outline is larger than its cells need, and above it the routing has less room than was planned. The band is wider than the grain of the outline, since one row of the 155-row spine moves the spine's utilization by 0.34 points and one row of the engine moves the engine's by 0.07 points. What is left, about half a point on either side of 53%, allows for the cell area to move between passes with hold repair and buffering. The 181-row spine of the first full pass, which was sized by its routing tracks, lies outside the band at 45.2%.
+A routed level meets the target when its utilization lies between 52.5% and 53.5% (``make check-utilization``). Below the band the outline is larger than its cells need, and above it the routing has less room than was planned. The band is wider than the grain of the outline, since one row of the 153-row spine moves the spine's utilization by 0.35 points and one row of the engine moves the engine's by 0.07 points. What is left, about half a point on either side of 53%, allows for the cell area to move between passes with hold repair and buffering. The 181-row spine of the first full pass, which was sized by its routing tracks, lies outside the band at 45.2%.
 
 Engine
 ^^^^^^
 
-The engine's scan netlist is estimated at 3,100 um2 of cells. Its SRAMs take 16.72 x 42.0 = 702.2 um2 (256x64) and 16.72 x 84.0 = 1,404.5 um2 (256x128), 2,106.7 um2 together. The rule gives (1.15 x 3,100 + 2,107) / 0.53 = 10,702 um2. The width is 122 steps (52.704 um), which holds the SRAM column and the pins of each edge. The height is then 10,702 / 52.704 = 203.1 um, which is rounded up to 756 rows (204.12 um). The outline is 10,758 um2, and the expected routed utilization is (1.15 x 3,100 + 2,107) / 10,758 = 52.7%. At ``REQ_DEPTH`` = 14 the cells grow by about 3% and the rule asks for 10,913 um2, two steps wider.
+The engine's scan netlist is estimated at 3,100 um2 of cells. Its SRAMs take 16.72 x 42.0 = 702.2 um2 (256x64) and 16.72 x 84.0 = 1,404.5 um2 (256x128), 2,106.7 um2 together. The rule gives (1.15 x 3,100 + 2,107) / 0.53 = 10,702 um2. The width is 122 steps (52.704 um), which holds the SRAM column and the pins of each edge. The height is then 10,702 / 52.704 = 203.1 um, which is rounded up to 756 rows (204.12 um). The outline is 10,758 um2, and the expected routed utilization is (1.15 x 3,100 + 2,107) / 10,758 = 52.7%. That outline was fixed at RTL freeze. Release 1.0's routed engine filled 52.3% of its 754-row core (3,507.6 um2 of cells and taps and 2,106.7 um2 of SRAMs over 10,729.5 um2), below the band, since the skid change and the repairs of later passes left fewer cells than the first full pass. The outline was therefore set again from that routed area, at the same width. (3,507.6 + 2,106.7) / 0.53 = 10,593 um2 of core is 744.4 rows of 52.704 x 0.27 um, and a core of 744 rows (an outline of 746 rows, 201.42 um, 10,615.6 um2) gives 53.0%. The core keeps an even number of rows, so that its first and last rails keep the polarity of the outline fixed at freeze. At ``REQ_DEPTH`` = 14 the cells grow by about 3%. At the freeze height the rule then asks for 10,913 um2, two steps wider, and on release 1.0's routed area a width of 124 steps at the present height holds them at 53.2%.
 
 The SRAMs form one column on the engine's west side, with the reorder buffer next to the spine edge and the context memory next to the cluster edge. Their signal pins are on M4 along the macro's west edge, and each macro is placed mirrored (MY) to face the logic.
 
@@ -294,7 +294,7 @@ Top
 
 The plan estimated the top's scan netlist at 2,400 um2 and gave the spine 89 rows (24.03 um). The first synthesis has 3,986 um2, and the rule gives 1.15 x 3,986 / 0.53 = 8,649 um2, which is 37.9 um over the die width, or 141 rows (38.07 um). A first placement in the 89-row spine held only 63.6% of the top's cells there and missed setup by 58.9 ps at the pass-through outputs. The 141-row spine was then bound by its horizontal layers. M6 stood at 90% or more of its capacity over most of the spine after placement, and after the clock tree and hold repair, with about 54% of the spine's area in cells, global routing had not ended after 35 minutes. The spine is therefore 181 rows (48.87 um) over the full width, 11,147 um2, which gives its horizontal buses 28% more tracks.
 
-Utilization of the top is its routed standard-cell area over the spine's area. It is measured on the routed database (``make check-utilization``), and the outline proposed at RTL freeze follows from it. The outline fixed at freeze has a spine of 155 rows (41.85 um) in a die of 228.096 x 454.41 um, which puts the 5,038.3 um2 of routed cells of the first full pass at 52.8%.
+Utilization of the top is its routed standard-cell area over the spine's area. It is measured on the routed database (``make check-utilization``), and the outline proposed at RTL freeze follows from it. The outline fixed at freeze has a spine of 155 rows (41.85 um) in a die of 228.096 x 454.41 um, which puts the 5,038.3 um2 of routed cells of the first full pass at 52.8%. Release 1.0's routed top filled 51.8% of that spine (4,940.7 um2 of 9,545.8 um2), with 2,052 hold cells after the tree, and the hold margin that the top keeps at the engines' input pins (Clocking) adds hold cells there again. The seventh build, whose top repaired those inputs without the engine's own margin, held 2,446 and 52.49%, which puts one hold cell at about 0.0019 points of the 155-row spine. With 2,100 to 2,450 hold cells a spine of 153 rows (41.31 um, 9,422.6 um2) lies at 52.5% to 53.2%. Release 1.0's cells alone would read 52.4% there (4,940.7 um2), and 152 rows would put the seventh build's at 53.5%. The spine keeps an odd number of rows, as at freeze, so that the north row's engines sit on rails of the same polarity.
 
 .. list-table::
    :header-rows: 1
@@ -303,14 +303,14 @@ Utilization of the top is its routed standard-cell area over the spine's area. I
      - Size
      - Derivation
    * - engine
-     - 52.704 x 204.12 um
-     - 122 steps, 756 rows
+     - 52.704 x 201.42 um
+     - 122 steps, 746 rows (756 at freeze)
    * - channel between engines
      - 4.32 um, no cells
      - 10 steps, against the 12 um limit
    * - spine
-     - 228.096 x 41.85 um
-     - 155 rows, fixed at freeze (181 in the first full pass, 141 by the first-cut rule)
+     - 228.096 x 41.31 um
+     - 153 rows from release 1.0's routed cells (155 fixed at freeze, 181 in the first full pass, 141 by the first-cut rule)
    * - edge rows
      - 2.16 um along the north and south edges
      - 8 rows, for the cluster ports' buffers
@@ -318,10 +318,10 @@ Utilization of the top is its routed standard-cell area over the spine's area. I
      - 2.16 um on the east and west edges
      - 5 steps, no rows beside the engines
    * - die
-     - 228.096 x 454.41 um
-     - 2 x 2.16 + 4 x 52.704 + 3 x 4.32 = 228.096 (528 steps), 2 x 2.16 + 2 x 204.12 + 41.85 = 454.41 (1,683 rows)
+     - 228.096 x 448.47 um (102,294 um2)
+     - 2 x 2.16 + 4 x 52.704 + 3 x 4.32 = 228.096 (528 steps), 2 x 2.16 + 2 x 201.42 + 41.31 = 448.47 (1,661 rows)
 
-The south-row engines are placed R0 at y = 2.16 um, with the cluster edge at the die's south edge. The north-row engines are placed MX at y = 248.13 um, so their cluster edge is at the north edge and both rows face the spine, which runs from y = 206.28 um to 248.13 um. Engine i of a row starts at x = 2.16 + 57.024 i um. Every east and west pin faces the spine, so the edge columns beside the engines serve no port and hold no rows, which keeps the placer from spilling the east end's cells into them.
+The south-row engines are placed R0 at y = 2.16 um, with the cluster edge at the die's south edge. The north-row engines are placed MX at y = 244.89 um, so their cluster edge is at the north edge and both rows face the spine, which runs from y = 203.58 um to 244.89 um. Engine i of a row starts at x = 2.16 + 57.024 i um. Every east and west pin faces the spine, so the edge columns beside the engines serve no port and hold no rows, which keeps the placer from spilling the east end's cells into them.
 
 Pins
 ^^^^
@@ -340,7 +340,7 @@ Pins
    * - ``pcs_*`` (262) and ``pt_out_data`` (512)
      - east, on the spine
      - M4 and M6, evenly spaced over the spine's tracks of both layers
-     - the spine's height, y = 206.28 um to 248.13 um
+     - the spine's height, y = 203.58 um to 244.89 um
    * - ``pt_in_data`` (512), ``clk``, ``rst_n``, ``scan_*`` (75)
      - west, on the spine
      - M4 and M6, as on the east edge
@@ -355,7 +355,7 @@ The spine cannot carry the 512-bit bus, the 200-bit response bus and the request
 Power grid
 ----------
 
-ASAP7 runs at 0.7 V typical. The bump array has a 50 um pitch in both directions and is centred on the die, with as many rows and columns as fit with each 16 um pad fully on the die. That is five columns from x = 14.05 um and nine rows from y = 30.715 um, 45 bumps. Rows alternate between rails. VDD takes the rows at y = 30.715, 130.715, 230.715, 330.715 and 430.715 um (25 bumps), and VSS the rows at 80.715, 180.715, 280.715 and 380.715 um (20 bumps). The VDD row at 230.715 um runs along the middle of the spine.
+ASAP7 runs at 0.7 V typical. The bump array has a 50 um pitch in both directions and is centred on the die, with as many rows and columns as fit with each 16 um pad fully on the die. On the 448.47 um die that is five columns from x = 14.048 um and nine rows from y = 24.235 um, 45 bumps. Rows alternate between rails. VDD takes the rows at y = 24.235, 124.235, 224.235, 324.235 and 424.235 um (25 bumps), and VSS the rows at 74.235, 174.235, 274.235 and 374.235 um (20 bumps). The VDD row at 224.235 um runs along the middle of the spine.
 
 M8 and M9 carry only power. M8 straps run horizontally under each bump row, on that row's rail. M9 straps run vertically in VDD and VSS pairs under each bump column and beside the east and west edges. M6 and M7 carry sparse straps over the whole die and the via stacks down to the engines' M5 straps. Each engine's grid has follow-pin rails on M1 and M2 and vertical M5 straps, which are its supply pins. The M5 straps cross the SRAMs' M4 supply stripes, and extra straps run along each SRAM's pin edge, where the clock buffers gather.
 
