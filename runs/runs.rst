@@ -466,3 +466,13 @@ One row for each run that reached a stage and decided something. Slack is the wo
      - 16,373 after the router's first iteration, 0 after its eighth
      - 2,052 hold cells after the tree; 101.69 mW; IR VDD 1.339%, VSS 1.191%; flat hold -2.9 ps
      - ``release_1.0.rst``
+   * - both levels, ninth pass: engine 746 rows, spine 153 rows, hold margin at the engines' inputs
+     - ``c84a65e``
+     - ``make signoff``: engine signed off, top fails ``slack``
+     - engine +5.776 ps; top -46.8 ps after the tree, -47.0 ps after global-route repair, -70.7 ps routed, -4.951 ps at sign-off
+     - top -20.8 ps after the ECO stage
+     - engine +4.017 ps; top -76.0 ps at SS, -49.7 ps at FF (ECO skew)
+     - 0 at both levels
+     - 0 after 30 (engine) and 8 (top) iterations
+     - engine 3,241 hold cells after the tree, 53.3%; top 1,784 hold cells, spine 52.3%
+     - ``pass9.rst``
