@@ -107,7 +107,7 @@ The stage runs these steps:
 6. If the detailed router stops with DRT-1231 (a pin without an access point), the wires of the nets it names are removed and the route runs again in a new session, up to three times. A second ``detailed_route`` in the session where the first had stopped began from the first one's violations.
 7. The stage fails unless the detailed router ends with no violations (``5_3_eco_drc.rpt``). It then saves ``5_3_eco.odb``, extracts it in a session of its own and reports timing at both corners again.
 
-On the engine routed by this flow, the stage added 10 hold buffers, routed 20 nets again with no violations after four passes of the detailed router, and raised hold at FF from +1.9 ps to +4.1 ps with setup at SS unchanged at +11.0 ps, in 822 s on 8 threads (``runs/eco_stage.rst``). The top's first round adds a ``BUFx12f`` beside each engine output whose loads lie 30 um or more away and whose setup slack is under 20 ps, ahead of the repair. Its files are named ``5_3_eco1_*`` and its result ``5_3_eco1.odb``.
+On the engine routed by this flow, the stage added 10 hold buffers, routed 20 nets again with no violations after four passes of the detailed router, and raised hold at FF from +1.9 ps to +4.1 ps with setup at SS unchanged at +11.0 ps, in 822 s on 8 threads (``runs/eco_stage.rst``). The top's first round is this stage with its files named ``5_3_eco1_*`` and its result ``5_3_eco1.odb``. Up to the ninth pass it also put a ``BUFx12f`` beside each engine output whose loads lay 30 um or more away and whose setup slack was under 20 ps, ahead of the repair. On the ninth pass's build those 31 buffers took the round from -70.7 ps to -150.8 ps at SS: the incremental route gave their new nets wires to the issue logic that the extraction put at 221.6 ps to the first gate (``u_eng2``'s ``iss_lookup_channel[0]``), so the round no longer adds them (``runs/pass10.rst``).
 
 Top: second round
 ~~~~~~~~~~~~~~~~~
@@ -115,11 +115,13 @@ Top: second round
 The repair commands of step 2 estimate parasitics from placement when they start, for the untouched nets too: on the fifth build of the top, ``repair_timing``'s first line read -25.2 ps where the extraction had read -63.4 ps, the round's last estimate was -13.4 ps and its extraction -48.9 ps, with 102 slew violations left on nets that span the spine. The second round (``flow/ila_top/eco_round2.tcl``) therefore uses no repair command. It runs in a session of its own on the first round's routed database and reads that round's extraction, and it checks each change on that extraction before it keeps it:
 
 1. Useful skew. For each register whose setup misses at SS and which is not on a port path (sign-off keeps those within 30 ps of the mean arrival), a delay cell goes between its clock pin and its leaf net, the fastest of ``BUFx2``, ``HB1xp67``, ``HB2xp67`` and ``HB3xp67`` that brings its D to +3 ps while its outputs keep 5 ps more than that; if none helps, the cell is taken out again. The new clock stub has no parasitics while the cell is chosen, and without the 5 ps the round's own extraction read -2.9 ps on three paths out of skewed registers (``runs/top_pass5.rst``). Where the register's outputs then bind, the register that they reach gets a delay cell too. Up to four passes.
-2. Hold with ``scan_en`` free. A skewed register whose D misses hold at FF by the 5 ps margin takes the next faster delay cell, and one whose scan input misses gets a hold cell in front of it.
-3. A hold cell on a missing setup path takes the next smaller size of its Vt while the path's hold stays above 5 ps.
-4. Slew. Each driver over the limit becomes the first stronger inverter or buffer of its kind and Vt that brings its net's cell pins to 250 ps and keeps its input net within 300 ps. Where none does, a repeater of the driver's cell, halfway from the driver to its loads' centre, takes the loads over: on the top's seventh build the pin buffer beside ``u_eng7``'s ``iss_lookup_valid`` (``BUFx12f``, the largest) drove 151 um to one load at 369 ps, the one slew pin of its sign-off run, and a trial round put a repeater at (135.6, 214.4) that left 13.9 ps and 7.2 ps on the two nets by its estimate and no slew violation on its own extraction, with the slack of the round before (``runs/top_pass7.rst``).
+2. Hold with ``scan_en`` free. A register skewed in the round whose D misses hold at FF by the 5 ps margin takes the next faster delay cell.
+3. Hold chains. Every endpoint that misses hold (``scan_en`` free, both corners) gets hold cells on its worst hold path. They go in front of the input pin on that path nearest the endpoint whose setup slack covers the missing hold and the +3 ps target, else in front of the pin with the most setup slack. The chain grows at that pin, one ``HB1xp67`` at a time sized up to ``HB4xp67``, up to six cells, until the worst hold path through the pin meets the margin; each step keeps the pin's setup slack at +3 ps or steps back, and a new cell that takes the pin below that even at the smallest size comes out again. An endpoint is taken up to eight times, each time on its worst hold path of the moment, since a register with many short paths into its D needs a chain on several of them. Up to the ninth pass only the round's own skewed registers were checked, with one hold cell for each scan input: the registers that rounds 2 to 4 had delayed by up to 190 ps ended with their scan inputs and scan enables up to 116 ps short, and sign-off missed hold by 76.0 ps (``runs/pass9.rst``).
+4. SLVT. Each endpoint that still misses setup at SS (``scan_en`` at 0) takes the SLVT twin of the cells on its worst path, one at a time from the endpoint back, while it misses +3 ps. A swap stays where it gains at least 0.1 ps and leaves the cell's output at least 5 ps of hold. The twin has the same footprint and pins. This serves the endpoints that skew cannot: on the ninth pass's build, sign-off missed setup by 4.951 ps at a clock gate's enable in ``u_rxparse``, which no round had changed.
+5. A hold cell on a missing setup path takes the next smaller size of its Vt while the path's hold stays above 5 ps.
+6. Slew. Each driver over the limit becomes the first stronger inverter or buffer of its kind and Vt that brings its net's cell pins to 250 ps and keeps its input net within 300 ps. Where none does, a repeater of the driver's cell, halfway from the driver to its loads' centre, takes the loads over: on the top's seventh build the pin buffer beside ``u_eng7``'s ``iss_lookup_valid`` (``BUFx12f``, the largest) drove 151 um to one load at 369 ps, the one slew pin of its sign-off run, and a trial round put a repeater at (135.6, 214.4) that left 13.9 ps and 7.2 ps on the two nets by its estimate and no slew violation on its own extraction, with the slack of the round before (``runs/top_pass7.rst``).
 
-The new and resized cells are then legalized, routed and extracted as in steps 4 to 7, into ``5_3_eco2.odb`` and ``5_3_eco2.spef``. New nets have no parasitics until that extraction, and the resized drivers' nets are routed again, so the margins above cover both. Where the round's own extraction still misses setup at SS or holds a slew violation, the round runs again on its result (``5_3_eco3``, then ``5_3_eco4``), each in a session of its own; the stage stops after the fourth round, or earlier once a round is clean or finds nothing to change, and its last round's database and extraction become ``5_3_eco.odb`` and ``5_3_eco.spef``. The fifth build's round 2 ran once, before the repetition was added. ``sta::worst_slack`` kept -1303.2 ps after such edits where no path was worse than -36.8 ps, so the stage's reports take worst and total slack from the paths themselves. Its figures on the fifth build are in ``runs/top_pass5.rst``.
+The new and resized cells are then legalized, routed and extracted as in steps 4 to 7, into ``5_3_eco2.odb`` and ``5_3_eco2.spef``. New nets have no parasitics until that extraction, and the resized drivers' nets are routed again, so the margins above cover both. Where the round's own extraction still misses setup at SS, misses hold at SS or FF, or holds a slew violation, the round runs again on its result (``5_3_eco3``, ``5_3_eco4``, then ``5_3_eco5``), each in a session of its own; the stage stops after the fifth round, or earlier once a round is clean or finds nothing to change, and its last round's database and extraction become ``5_3_eco.odb`` and ``5_3_eco.spef``. The fifth build's round 2 ran once, before the repetition was added. ``sta::worst_slack`` kept -1303.2 ps after such edits where no path was worse than -36.8 ps, so the stage's reports take worst and total slack from the paths themselves. Its figures on the fifth build are in ``runs/top_pass5.rst``.
 
 Finishing
 ---------

@@ -227,42 +227,12 @@ source flow/ila_top/routing_layers.tcl
 global_route -start_incremental
 set masters [masters_now]
 
-# Engine outputs that drive a long wire get a buffer beside the pin. On the fifth build's global route the
-# worst path left u_eng3's iss_lookup_channel[0], whose pin drove 33.7 fF of wire to a buffer 140 um away:
-# the engine's view gives 462.5 ps from the clock at that load against 406 ps at 1.44 fF, and the wire took
-# 72.6 ps more at a slew of 257 ps. A buffer beside each such pin with less than 20 ps of setup slack took
-# that path from -29.3 ps to -9.1 ps there (14 pins). Each buffer goes 0.6 um into the spine from its pin.
-set pin_buffer_cell BUFx12f_ASAP7_75t_SL
-set pin_buffer_slack 20.0
-set pin_buffer_reach 30.0
-set candidates {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    set net [$iterm getNet]
-    set box [$iterm getBBox]
-    set px [expr {([$box xMin] + [$box xMax]) / 2}]
-    set py [expr {([$box yMin] + [$box yMax]) / 2}]
-    set reach 0
-    foreach load [$net getITerms] {
-      if {$load eq $iterm} continue
-      set load_box [$load getBBox]
-      set reach [expr {max($reach, abs(([$load_box xMin] + [$load_box xMax]) / 2 - $px)
-        + abs(([$load_box yMin] + [$load_box yMax]) / 2 - $py))}]
-    }
-    if {[ord::dbu_to_microns $reach] >= $pin_buffer_reach} {
-      lappend candidates [list [$inst getName]/[[$iterm getMTerm] getName] [$net getName] $px $py [ord::dbu_to_microns $reach]]
-    }
-  }
-}
-# slacks are read for every candidate first, then the buffers go in
-set_case_analysis 0 [get_ports scan_en]
-set slacks {}
-foreach candidate $candidates {
-  dict set slacks [lindex $candidate 0] [get_property [get_pins [lindex $candidate 0]] slack_max]
-}
-unset_case_analysis [get_ports scan_en]
+# No buffer goes beside the engines' output pins here any more. Such buffers (BUFx12f, 0.6 um from each pin
+# whose loads lay 30 um or more away and whose setup slack was under 20 ps) helped the fifth build at global
+# route, but on the ninth pass's build the 31 of them took round 1 from -70.7 ps to -150.8 ps at SS: the
+# incremental route gave the buffers' new nets to the issue logic wires whose delay the extraction put at
+# 221.6 ps to the first gate (u_eng2's iss_lookup_channel[0], runs/pass9.rst). The issue registers now sit
+# at the spine's middle (place.tcl), which shortens those nets instead.
 # insert_buffer legalizes each new buffer, which stops with signal 8 in Opendp::pointOffMacro unless the
 # detailed placer has run in the session: it runs once here with every cell locked, and moves nothing
 set placed {}
@@ -276,19 +246,6 @@ detailed_placement
 foreach inst $placed {
   $inst setPlacementStatus PLACED
 }
-set buffered 0
-foreach candidate $candidates {
-  lassign $candidate pin_name net_name px py reach
-  set slack [dict get $slacks $pin_name]
-  if {![string is double -strict $slack] || $slack >= $pin_buffer_slack} continue
-  set spine_side [expr {$py > [[$block getDieArea] yMax] / 2 ? -1 : 1}]
-  insert_buffer -net [get_nets $net_name] -buffer_cell $pin_buffer_cell \
-    -location [list [ord::dbu_to_microns $px] [ord::dbu_to_microns [expr {$py + $spine_side * [ord::microns_to_dbu 0.6]}]]] \
-    -buffer_name pinbuf_$buffered -net_name pinbuf_net_$buffered
-  puts [format "report eco pin buffer: %s, %.1f ps, loads up to %.1f um away" $pin_name $slack $reach]
-  incr buffered
-}
-puts "report eco pin buffers: $buffered of [llength $candidates] engine outputs reaching $pin_buffer_reach um or more"
 
 # Repair on the extracted parasitics, with every change a new or resized cell, so that only its nets need
 # new wires. Setup is repaired by sizing alone, since its buffering stops on the routes that the incremental
@@ -311,9 +268,10 @@ report_eco "eco round 1"
 
 # Round 2 works on the extracted parasitics alone, in a session of its own that reads round 1's routed
 # database (flow/ila_top/eco_round2.tcl). Its own extraction can show what its choices could not see, so the
-# round repeats on its result while that extraction misses setup at SS or holds a slew violation, up to
-# round 4. The last round's database is OUTPUT and its extraction 5_3_eco.spef.
-set last_round 4
+# round repeats on its result while that extraction misses setup at SS, misses hold at SS or FF or holds a
+# slew violation, up to round 5. On the ninth pass's build the loop stopped on setup alone and left hold at
+# -116.2 ps (runs/pass9.rst). The last round's database is OUTPUT and its extraction 5_3_eco.spef.
+set last_round 5
 set previous $dir/5_3_eco1
 for {set round 2} {$round <= $last_round} {incr round} {
   set failed [catch {
@@ -322,6 +280,8 @@ for {set round 2} {$round <= $last_round} {incr round} {
   } message]
   set stream [open $dir/5_3_eco$round.log]
   set setup ""
+  set hold_ss ""
+  set hold_ff ""
   set slew ""
   set unchanged 0
   foreach line [split [read $stream] \n] {
@@ -329,6 +289,8 @@ for {set round 2} {$round <= $last_round} {incr round} {
       puts $line
     }
     regexp "^report eco round $round setup ss: worst (\\S+) ps" $line -> setup
+    regexp "^report eco round $round hold ss: worst (\\S+) ps" $line -> hold_ss
+    regexp "^report eco round $round hold ff: worst (\\S+) ps" $line -> hold_ff
     regexp "^report eco round $round electrical: (\\d+) slew" $line -> slew
     if {$line eq "report eco round $round: nothing to change"} {
       set unchanged 1
@@ -338,13 +300,14 @@ for {set round 2} {$round <= $last_round} {incr round} {
   if {$failed} {
     error "eco round $round: $message"
   }
-  if {![string is double -strict $setup] || ![string is integer -strict $slew]} {
-    error "eco round $round: no setup or slew figure of its extraction in $dir/5_3_eco$round.log"
+  if {![string is double -strict $setup] || ![string is double -strict $hold_ss] || ![string is double -strict $hold_ff]
+      || ![string is integer -strict $slew]} {
+    error "eco round $round: no setup, hold or slew figure of its extraction in $dir/5_3_eco$round.log"
   }
   set previous $dir/5_3_eco$round
-  if {($setup >= 0 && $slew == 0) || $unchanged} break
+  if {($setup >= 0 && $hold_ss >= 0 && $hold_ff >= 0 && $slew == 0) || $unchanged} break
   if {$round == $last_round} {
-    puts "report eco: round $round still reads setup $setup ps at SS and $slew slew violations"
+    puts "report eco: round $round still reads setup $setup ps at SS, hold $hold_ss ps at SS and $hold_ff ps at FF, and $slew slew violations"
   }
 }
 file copy -force $previous.odb $::env(OUTPUT)

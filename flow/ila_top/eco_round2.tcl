@@ -2,10 +2,14 @@
 # number ECO_ROUND), which has read the previous round's routed database (INPUT), the libraries and the func
 # SDC. It reads the previous round's extraction (ECO_SPEF) and changes only what that extraction shows,
 # checking each change on the same parasitics, without the repair commands, which estimate every net again
-# from placement. It saves OUTPUT and its extraction (ECO_OUT_SPEF). Three kinds of change:
+# from placement. It saves OUTPUT and its extraction (ECO_OUT_SPEF). The changes, in order:
+# - SLVT cells along each path that misses setup;
 # - a delay cell on the clock pin of a register whose setup misses and whose outputs have room (useful skew),
-#   with the register that its outputs reach delayed too where they bind, and scan-input hold kept;
-# - a faster hold cell on a missing path where hold allows it;
+#   with the register that its outputs reach delayed too where they bind;
+# - a faster delay cell for a skewed register whose D misses hold;
+# - a chain of hold cells on the worst hold path of each endpoint that misses hold;
+# - SLVT cells again, for what still misses setup;
+# - a faster hold cell on a missing setup path where hold allows it;
 # - a stronger driver on each net over the slew limit, or a repeater where none serves.
 # New nets have no parasitics until the round's extraction, so each change keeps a margin.
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 2}]
@@ -113,6 +117,46 @@ proc missing_ends {} {
   }
   return $ends
 }
+# SLVT along the worst path of each endpoint that misses setup at SS (scan_en low), one cell at a time from
+# the endpoint back, while the path misses the setup target. A swap is kept where it gains at least 0.1 ps at
+# the endpoint and leaves the cell's output no less hold than it had or the hold target, read with scan_en
+# low: these cells lie on functional paths, and the scan paths run from each flop's output straight to the
+# next one's scan input. An SLVT cell has its LVT or RVT twin's footprint and pins, so the swap needs no
+# placement or routing. It runs ahead of useful skew, which costs hold, and again after the hold cells below,
+# for the endpoints that skew cannot serve (clock gates' enables, registers on port paths, registers whose
+# outputs bind) and those that the hold cells took below the target. On the ninth pass's build, rounds 2 to
+# 4 had no change for those, and sign-off missed setup by 4.951 ps at a clock gate's enable in u_rxparse
+# (runs/pass9.rst).
+proc swap_to_slvt {when} {
+  set swapped 0
+  foreach end [missing_ends] {
+    lassign $end end_pin slack points
+    if {[pin_slack $end_pin max] >= $::setup_target} continue
+    foreach pin_name [lreverse $points] {
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+      set inst [get_cells -of_objects $pin]
+      set cell [get_property $inst ref_name]
+      if {![regexp {^(.+)_ASAP7_75t_(L|R)$} $cell -> base vt] || [string match SDFH* $base] || [string match ICG* $base]} continue
+      if {[get_lib_cells -quiet */${base}_ASAP7_75t_SL] eq ""} continue
+      set before [pin_slack $end_pin max]
+      set hold_before [pin_slack $pin_name min]
+      replace_cell $inst [slow_cell ${base}_ASAP7_75t_SL]
+      if {[pin_slack $end_pin max] < $before + 0.1 || [pin_slack $pin_name min] < min($hold_before, $::hold_target)} {
+        replace_cell $inst [slow_cell $cell]
+        continue
+      }
+      puts [format "report eco vt %s: %s %s -> SLVT, %s %.1f -> %.1f ps" $when [get_full_name $inst] $cell $end_pin \
+        $before [pin_slack $end_pin max]]
+      incr swapped
+      if {[pin_slack $end_pin max] >= $::setup_target} break
+    }
+  }
+  puts "report eco vt $when: $swapped cells to SLVT"
+  return $swapped
+}
+set swapped [swap_to_slvt before]
+
 for {set pass 1} {$pass <= 4} {incr pass} {
   set moved 0
   foreach end [missing_ends] {
@@ -134,32 +178,161 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   if {!$moved} break
 }
 
-# Hold with scan_en free: a skewed register whose D misses loses its last delay cell to the next faster one,
-# and one whose scan input misses gets a hold cell in front of it.
+# Hold with scan_en free: a register behind a delay cell of this round or an earlier one whose D misses hold
+# takes the next faster delay cell while that gains hold, whatever it costs its D's setup, which the SLVT
+# swaps after the hold cells then serve. On the ninth pass's build, registers skewed in rounds 2 to 4 ended with their D up to
+# 57.6 ps short of hold, where only a round's own registers had been stepped back (runs/pass9.rst).
 unset_case_analysis [get_ports scan_en]
-set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set scan_holds 0
-dict for {name buffers} $skewed {
-  lassign [lindex $buffers end] buffer cell
+set stepped 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_eco* [$inst getName]]} continue
+  set cell [[$inst getMaster] getName]
   set position [lsearch -exact $delay_cells $cell]
-  while {[pin_slack $name/D min] < $hold_target && $position > 0} {
-    incr position -1
-    replace_cell [get_cells $buffer] [slow_cell [lindex $delay_cells $position]]
-    puts "report eco skew: $name back to [lindex $delay_cells $position] for hold"
-  }
-  if {[pin_slack $name/SI min] < $hold_target} {
-    set si [get_pins $name/SI]
-    insert_buffer -load_pins $si -buffer_cell [lindex $hold_cells 0] -buffer_name hold_eco${round}_$scan_holds \
-      -net_name hold_eco${round}_net_$scan_holds
-    set hold [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $si] -filter "direction == output"]]
-    foreach cell $hold_cells {
-      replace_cell $hold [slow_cell $cell]
-      if {[pin_slack $name/SI min] >= $hold_target} break
+  if {$position <= 0} continue
+  set names {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend names [[$iterm getInst] getName]
     }
-    puts [format "report eco scan hold: %s SI %.1f ps behind %s" $name [pin_slack $name/SI min] $cell]
-    incr scan_holds
+  }
+  if {[llength $names] != 1} continue
+  set name [lindex $names 0]
+  set buffer [get_cells [$inst getName]]
+  while {[pin_slack $name/D min] < $hold_target && $position > 0} {
+    set before [pin_slack $name/D min]
+    replace_cell $buffer [slow_cell [lindex $delay_cells [expr {$position - 1}]]]
+    if {[pin_slack $name/D min] <= $before} {
+      replace_cell $buffer [slow_cell [lindex $delay_cells $position]]
+      break
+    }
+    incr position -1
+    incr stepped
+    puts [format "report eco skew: %s back to %s for hold, D hold %.1f -> %.1f ps, setup %.1f ps" $name \
+      [lindex $delay_cells $position] $before [pin_slack $name/D min] [pin_slack $name/D max]]
   }
 }
+puts "report eco skew: $stepped delay cells stepped back for hold"
+
+# Then every endpoint that misses hold gets a chain of hold cells on its worst hold path, the smallest that
+# brings it to the target: the scan inputs and scan enables of skewed registers above all, of this round or an
+# earlier one. On the ninth pass's build one hold cell per scan input was the limit, and the registers that
+# rounds 2 to 4 had delayed by up to 190 ps ended with their scan inputs 64 ps short behind an HB4xp67
+# (runs/pass9.rst). The chain goes in front of the input pin on the path nearest the endpoint whose setup
+# slack, read with scan_en free (no better than with it low), covers the missing hold and the setup target,
+# else in front of the pin with the most setup slack: a skewed register's D has its long paths too, and a
+# trial with the chain at the D pin gave up at the setup target with up to 38.6 ps of hold still missing. It
+# grows at that pin, up to six cells, until the worst hold path through the pin meets the target, and each step
+# keeps the pin's setup slack at the setup target or steps back and stops there; a new cell that takes the pin
+# below it even at the smallest size comes out again. (Guarded only ahead of each new cell, the chain put two
+# HB1xp67 cells, 50 ps, on u_issue.room_after[1]'s longest path in a trial on the ninth pass's build.) A
+# register with many short paths into its D needs a chain on several of them: an endpoint is taken up to eight times, each time on its
+# worst hold path of the moment. (Grown until the endpoint itself met the target, a chain on one branch took
+# six cells while another branch held the endpoint back, 18 cells for 28 ps on u_issue.room_after[14].)
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_chain 6
+set hold_attempts 8
+set hold_count 0
+set hold_ends {}
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  set pin_name [get_full_name [get_property $path endpoint]]
+  if {[lsearch -exact $hold_ends $pin_name] < 0} {
+    lappend hold_ends $pin_name
+  }
+}
+
+# the input pins of cells on an endpoint's worst hold path, from the endpoint back to the start
+proc hold_path_pins {pin_name} {
+  set path [find_timing_paths -to [get_pins $pin_name] -path_delay min]
+  set pins {}
+  foreach point [get_property $path points] {
+    set name [get_full_name [get_property $point pin]]
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    if {[regexp {/CLK$} $name] || [[sta::sta_to_db_inst [get_cells -of_objects $pin]] isBlock]} continue
+    set pins [linsert $pins 0 $name]
+  }
+  if {[lsearch -exact $pins $pin_name] < 0} {
+    set pins [linsert $pins 0 $pin_name]
+  }
+  return $pins
+}
+
+set hold_left {}
+foreach pin_name $hold_ends {
+  if {[get_pins -quiet $pin_name] eq ""} {
+    puts "report eco hold: $pin_name is a port, left as it is"
+    lappend hold_left $pin_name
+    continue
+  }
+  set before [pin_slack $pin_name min]
+  set added 0
+  set last ""
+  set places {}
+  for {set attempt 1} {$attempt <= $hold_attempts && [pin_slack $pin_name min] < $hold_target} {incr attempt} {
+    set need [expr {$hold_target - [pin_slack $pin_name min]}]
+    set place ""
+    set best_name ""
+    set best_slack -1e9
+    foreach candidate [hold_path_pins $pin_name] {
+      set slack [pin_slack $candidate max]
+      if {$slack >= $need + $setup_target} {
+        set place $candidate
+        break
+      }
+      if {$slack > $best_slack} {
+        set best_name $candidate
+        set best_slack $slack
+      }
+    }
+    if {$place eq ""} {
+      set place $best_name
+    }
+    if {$place eq ""} break
+    set load [get_pins $place]
+    set grown 0
+    while {[pin_slack $place min] < $hold_target && $grown < $hold_chain && [pin_slack $place max] >= $setup_target + 5.0} {
+      insert_buffer -load_pins $load -buffer_cell [lindex $hold_cells 0] -buffer_name hold_eco${round}_$hold_count \
+        -net_name hold_eco${round}_net_$hold_count
+      set hold [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]]
+      incr hold_count
+      if {[pin_slack $place max] < $setup_target} {
+        # even the smallest cell takes the pin below the setup target: out again
+        set inst [sta::sta_to_db_inst $hold]
+        set out_net [[$inst findITerm Y] getNet]
+        set in_net [[$inst findITerm A] getNet]
+        set iterm [sta::sta_to_db_pin $load]
+        $iterm disconnect
+        $iterm connect $in_net
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out_net
+        break
+      }
+      incr added
+      incr grown
+      set last HB1xp67_ASAP7_75t_L
+      foreach cell [lrange $hold_cells 1 end] {
+        if {[pin_slack $place min] >= $hold_target} break
+        replace_cell $hold [slow_cell $cell]
+        if {[pin_slack $place max] < $setup_target} {
+          replace_cell $hold [slow_cell $last]
+          break
+        }
+        set last $cell
+      }
+    }
+    lappend places $place
+  }
+  set after [pin_slack $pin_name min]
+  puts [format "report eco hold: %s %.1f -> %.1f ps behind %d hold cells at %s, the last %s" $pin_name $before $after \
+    $added [join $places ", "] $last]
+  if {$after < $hold_target} {
+    lappend hold_left $pin_name
+  }
+}
+puts "report eco hold: [llength $hold_ends] endpoints missed, [llength $hold_left] still under $hold_target ps"
+
+set_case_analysis 0 [get_ports scan_en]
+incr swapped [swap_to_slvt after]
 
 # A hold cell on a missing setup path gives way to the next faster one while the path's hold allows.
 set_case_analysis 0 [get_ports scan_en]
@@ -273,7 +446,7 @@ foreach driver_name $drivers {
   incr sized
 }
 unset_case_analysis [get_ports scan_en]
-puts "report eco round $round changes: [dict size $skewed] registers skewed, $scan_holds scan hold cells, $faster faster hold cells, $sized drivers sized, $repeaters repeaters"
+puts "report eco round $round changes: [dict size $skewed] registers skewed, $stepped delay cells stepped back, $swapped cells to SLVT, $hold_count hold cells, $faster faster hold cells, $sized drivers sized, $repeaters repeaters"
 report_eco "eco round $round estimate"
 set_case_analysis 0 [get_ports scan_en]
 report_checks -path_delay max -corner ss -group_path_count 40 -endpoint_path_count 1 -slack_max 0 -format end -digits 1
