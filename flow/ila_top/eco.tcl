@@ -70,6 +70,11 @@ source flow/ila_top/libraries.tcl
 read_db $::env(INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
+# the hold margin at the engines' input pins of the repair view (repair.sdc), for the derate that the engine's
+# timing model leaves out: without it, the stage's hold cells and slew sizing met hold at the engines' inputs
+# by the model alone, and flat timing missed by 1.6 ps at FF at u_eng2's clu_rsp_ready input (runs/pass10.rst)
+set_clock_uncertainty -setup 27 [get_pins u_eng*/clk]
+set_clock_uncertainty -hold 16 [get_pins u_eng*/clk]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set_max_fanout 24 [current_design]
 set block [ord::get_db_block]
