@@ -215,7 +215,7 @@ The scan ports are idle in func, and 10% of the period leaves the scan-enable tr
 Repair view
 -----------
 
-The flow needs ``scan_en`` free where it repairs. Electrical repair must buffer the enable's nets, which reach every scan flop and the clock gates' ``SE`` pins, and hold repair must see the shift paths (``QN`` to ``SI``). The func SDC holds ``scan_en`` at 0, so those nets and paths are constant in it. For electrical and hold repair the flow therefore reads ``flow/ila_top/repair.sdc``, which reads the func SDC and removes the case analysis on ``scan_en``. The enable is then timed with the func port budget like any other input, and hold, which does not depend on the period, is repaired for the shift paths together with the functional ones. The repair view also sets a hold uncertainty of 16 ps, the clock's 8 ps and 8 ps for the derate that the engine's timing model leaves out of its own tree (Cluster interface above), on the engines' clock pins, so that hold repair keeps that margin on the paths that the engines capture and on no other; its setup uncertainty there is set to the clock's 27 ps, since a pin's uncertainty stands in for the clock's. Setup is repaired on the func SDC as sign-off reads it, because with ``scan_en`` free the engines' test-enable arcs would take the repair's effort against the 888.8 ps clock. Sign-off never reads the repair view.
+The flow needs ``scan_en`` free where it repairs. Electrical repair must buffer the enable's nets, which reach every scan flop and the clock gates' ``SE`` pins, and hold repair must see the shift paths (``QN`` to ``SI``). The func SDC holds ``scan_en`` at 0, so those nets and paths are constant in it. For electrical and hold repair the flow therefore reads ``flow/ila_top/repair.sdc``, which reads the func SDC and removes the case analysis on ``scan_en``. The enable is then timed with the func port budget like any other input, and hold, which does not depend on the period, is repaired for the shift paths together with the functional ones. The repair view also sets a hold uncertainty of 16 ps, the clock's 8 ps and 8 ps for the derate that the engine's timing model leaves out of its own tree (Cluster interface above), on the engines' clock pins, so that hold repair keeps that margin on the paths that the engines capture and on no other; its setup uncertainty there is set to the clock's 27 ps, since a pin's uncertainty stands in for the clock's. The ECO stage reads the func SDC and sets the same two pin uncertainties after it (``flow/ila_top/eco.tcl``), since its rounds' hold cells and slew sizing otherwise met hold at the engines' inputs by the model alone (flat hold -1.6 ps at FF at ``u_eng2``'s ``clu_rsp_ready``, ``runs/pass10.rst``). Setup is repaired on the func SDC as sign-off reads it, because with ``scan_en`` free the engines' test-enable arcs would take the repair's effort against the 888.8 ps clock. Sign-off never reads the repair view.
 
 Exceptions
 ^^^^^^^^^^

@@ -99,7 +99,7 @@ Extraction and detailed routing each run in an OpenROAD session of their own on 
 
 The stage runs these steps:
 
-1. Extraction of ``5_route.odb`` and timing at SS and FF. Setup is judged with ``scan_en`` at 0, as sign-off reads ``func``, and hold and the electrical checks with it free, so that the shift paths count.
+1. Extraction of ``5_route.odb`` and timing at SS and FF. At the top, every round reads the func SDC with the repair view's hold uncertainty of 16 ps on the engines' clock pins (``doc/constraints.rst``). Setup is judged with ``scan_en`` at 0, as sign-off reads ``func``, and hold and the electrical checks with it free, so that the shift paths count.
 2. Repair on the extracted parasitics: electrical (slew and capacitance, no margin) and hold (margin 4 ps) with ``scan_en`` free, setup (margin 2 ps) with it at 0. Buffer removal, pin swaps and gate cloning are left out, so that every change is a new or resized cell. Setup is repaired by sizing alone, because its buffering builds trees from the routes that the incremental global route loads from the saved guides, and on ``gcd`` it stopped on a net whose route reached only one of its two pins (RSZ-0074). Nets that repair changes are estimated from placement, and every other net keeps its extracted parasitics.
 3. If nothing changed, the routed database is saved as it is.
 4. Otherwise only the new and resized cells are legalized, with every other cell locked. The wires of their nets are removed, an incremental global route gives them guides, and the database is saved for the detailed router.
