@@ -50,3 +50,23 @@ The issue registers at the spine's middle, in clones of their own on the ninth p
 - Held ``FIRM`` in a block of 32.4 x 21.1 um at the spine's middle during global placement, like the pass-through stages, the registers' centre moved from x = 43 um to 112.4 um. After the tree the issue loop read -75.5 ps (153 rows) and -73.3 ps (152 rows) at the engines' ``iss_lookup_*`` pins, against -46.8 ps in the ninth pass. Its worst path, ``u_eng7/iss_lookup_channel[0]`` into ``u_issue.lookup_granted``, has 474 ps from the engine's clock to its output and about 600 ps of grant logic in 14 levels in the top, with 99 ps of wire and buffers to the logic (66 ps in the ninth pass). The loop is bound by its logic depth, not by the distance to the engines, and the registers' other inputs came out longer.
 
 A spine of 152 rows with the flow unchanged (a clone of its own, 4 threads, through global route after the tree): 1,683 hold cells after the tree, setup -57.4 ps; global route overflows (``Total 5691066 805000 14.14% 5 / 0 / 56``, and 64 after repair) with setup at -256.6 ps and -140.8 ps after repair. With the 151-row trial of the ninth pass (274 overflows after repair), the spine is bound by routing at 153 rows.
+
+make signoff
+------------
+
+``make signoff`` ran from an empty ``build/`` in a fresh clone, the engine on 8 threads and the top on 12, started at ``afd8254`` and fast-forwarded to ``90cfaa1`` while the engine routed and to ``83d1da9`` while the top routed, before the top's ECO stage, the one stage that reads the changed files, ran.
+
+Engine: the stages up to global route give the ninth pass's figures (3,241 hold cells after the tree, 23,235 cells), but the detailed route does not repeat: 8,669 markers after its first iteration (ninth pass 8,474) and 0 after its 27th (30th), and 23,378 routed cells (23,357); ``6_final.log`` reads setup +8.3 ps at SS. ``signoff run signoff/ila_engine.toml -j 6 --record`` ends ``SIGNOFF PASS ila_engine: 27 passed``: setup +9.941 ps at SS (``u_ingress.request_data[185]`` into a clock gate's enable in ``u_reqq``), hold +4.012 ps at FF, IR VDD 0.229% and VSS 0.207%, die 10,616 um2. ``check-utilization`` reads 53.3% (3,533.1 um2 of cells), inside the band.
+
+Top: placement equals the ninth pass's (31,119 cells, spine 44.0%), but the tree stage, from the same placed database and the new engine's views, which follow its different detailed route, inserted 1,863 hold cells where the ninth pass had inserted 1,784, and the builds part from there: the issue loop read -44.5 ps after the tree (-46.8 ps), -60.8 ps at global route and -32.1 ps after its repair (-47.0 ps), and the detailed route reached 0 after its ninth iteration (18,527 markers after the first; 4,932 s). Lines of ``5_3_eco.log`` and its rounds' logs::
+
+   report routed setup ss: worst -50.3 ps; hold ff: worst 2.3 ps (with the engines' pin margin)
+   report eco round 1 setup ss: worst -51.3 ps; hold ff: worst 3.0 ps; 80 slew violations
+   report eco round 2 changes: 23 registers skewed, 0 delay cells stepped back, 0 cells to SLVT, 5 hold cells,
+                               0 faster hold cells, 80 drivers sized, 0 repeaters
+   report eco round 2 setup ss: worst 0.1 ps; hold ss: worst 19.1 ps; hold ff: worst 3.4 ps; 3 slew violations
+   report eco round 3 changes: 3 drivers sized
+   report eco round 3 setup ss: worst 0.1 ps; hold ss: worst 19.1 ps; hold ff: worst 3.3 ps; 0 slew violations
+   6_final.log: report cells 34891; setup ss 0.1 ps, hold ss 19.1 ps, hold ff 4.1 ps
+
+``signoff run signoff/ila_top.toml -j 12 --record`` ends ``SIGNOFF FAIL ila_top (not signed off): 26 passed; failed: slack; open: lvs``. The ``slack`` item fails only on the pending list: "nothing fails under the pending row ila_top:slack: remove the row". Every timing check in it passes: setup +0.138 ps at SS (``u_eng7/iss_lookup_channel[0]`` into ``u_issue.grant_lookup[3]``), hold +19.053 ps at SS and +4.125 ps at FF (``u_txpack`` scan hops), in ``func`` and ``shift``. ``lvs`` wells counts the same 2,976 n-wells inside the engines.

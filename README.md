@@ -6,7 +6,7 @@ Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in A
 
 The picture is the spine of the top placed on its 228.096 x 454.41 um outline, with the spine's units in colour between the two rows of four engines (outlines only) and the east and west pins in green; the first and last 6 um of the spine hold no rows. It was taken by `make top-groute` on the release run's placed top (`build/ila_top/3_place.odb`, `runs/release_1.0.rst`), as were the congestion pictures `runs/pictures/ila_top_congestion*.png`. The routed layouts of the release run are `runs/pictures/ila_top_routed.png` and `runs/pictures/ila_engine_routed.png`.
 
-**Status after release 1.0:** the ninth pass (`runs/pass9.rst`) builds a smaller outline for the utilization band, an engine of 746 rows (52.704 x 201.42 um) and a spine of 153 rows (die 228.096 x 448.47 um), with a hold margin at the engines' inputs in the top's repair. Its `make signoff` from an empty `build/` gives `SIGNOFF PASS` at the engine (setup +5.776 ps, hold +4.017 ps, 53.3% utilization) and `SIGNOFF FAIL` at the top on `slack` (setup -4.951 ps, hold -76.0 ps at SS), because the ECO stage's useful skew on `u_issue` left hold misses behind; `check-flat-timing`, `check-scan-shift` and `check-utilization` (spine 52.3%) fail with it. The table below and the hand-off are release 1.0's until a build of the new outline signs off.
+**Status after release 1.0:** the ninth and tenth passes (`runs/pass9.rst`, `runs/pass10.rst`) build a smaller outline for the utilization band, an engine of 746 rows (52.704 x 201.42 um) and a spine of 153 rows (die 228.096 x 448.47 um), with a hold margin at the engines' inputs in the top's repair, and the tenth pass reworks the top's ECO stage for hold (hold chains on each missing path, faster delay cells for skewed registers, SLVT swaps, rounds judged on hold too). The tenth pass's `make signoff` from an empty `build/` gives `SIGNOFF PASS` at the engine (setup +9.941 ps, hold +4.012 ps, 53.3% utilization). At the top every timing check passes (setup +0.138 ps, hold +4.125 ps at FF), but the run ends `SIGNOFF FAIL` on `slack` because the pending list still held the ninth pass's slack row, and `open` on `lvs` wells ('tool:'); `check-utilization` fails on the spine (52.2%), which 151 and 152 rows cannot route. The table below and the hand-off are release 1.0's until a build of the new outline signs off.
 
 **Status: release 1.0 is commit `5380d49`. The engine is signed off; the top is not signed off.** The release run (`runs/release_1.0.rst`) is `make signoff` from an empty `build/` in a fresh clone at `9c4bdce`, both levels from synthesis, then, in the same clone fast-forwarded to `5380d49`, whose changes since `9c4bdce` are records and the pending list alone (at `9c4bdce` the top's sign-off run had failed `electrical` only on the seventh build's slew row, still in the pending list with no pin over the limit), `make signoff` again (every stage found its inputs unchanged and rebuilt nothing, so its sign-off runs and checks ran on the same databases), `make handoff`, and `signoff run --release` at each level. The figures below are the release run's.
 
@@ -107,9 +107,9 @@ The flow needs the tools of this machine: the `signoff` command (the project's s
 
 | Change | Reason | Rebuilds |
 | --- | --- | --- |
-| A new outline at both levels for 53%: an engine of 744 to 747 rows (52.704 x 200.88 to 201.69 um, 53.2% to 53.0% at the release run's cells) and a spine of about 152 rows, chosen after the flat-hold change below, since the spine's cells follow the top's hold cells; the specification's sizing rule and the floorplan notes change to match | `make check-utilization` on the release run: engine 52.3%, spine 51.8%; a trial engine of 744 rows read 53.3% at global route with no overflow, and the top routed globally on it without overflow with spines of 155 and 154 rows (`runs/release_1.0.rst`) | both levels from the floorplan |
-| A hold margin at the top on the paths into the engines' inputs only, of the derate that the engine's timing model leaves out (about 8 ps at FF), or an FF model that carries it | flat hold -2.9 ps at the cluster inputs; the engine's own 10 ps input margin was taken back by the top's repair (2,052 hold cells against 2,446); a 10 ps pin uncertainty on every engine path overflowed the cluster-edge rows in the seventh pass | the top from the clock tree |
-| The issue logic nearer the die's centre | `u_issue` sits 25 um to 66 um from the west edge, beside `u_cfg`, its largest link; `iss_lookup_*` from the east engines crosses 150 um, the issue loop read -29.0 ps after the tree on the release run, and the ECO's pin buffers and register skew closed it for the third build running | the top from placement |
+| The top's sign-off run again on the tenth pass's build with the slack row gone from the pending list, then `make handoff` and `signoff run --release` | the run failed `slack` only on the stale row; every timing check passed (`runs/pass10.rst`) | nothing |
+| Part of the pass-through bus on M6 and M7 over the engines beside the spine, with the pins spread to match, so that the spine can shrink to 151 or 152 rows | spine 52.2% at 153 rows; 152 rows overflow at global route (64 after repair) and 151 rows too (274) | the top from the floorplan |
+| A shallower issue loop in the RTL (a register stage on the engines' lookup requests ahead of the grant logic), with the specification and tests | the loop is bound by its logic: 474 ps from the engine's clock to `iss_lookup_channel` and about 600 ps of grant logic in 14 levels; moving `u_issue` to the spine's middle made it worse (-75.5 ps against -46.8 ps after the tree), and the ECO stage's useful skew carries it to +0.138 ps at sign-off | the top from synthesis |
 
 ## Known weaknesses
 
@@ -122,6 +122,8 @@ The flow needs the tools of this machine: the `signoff` command (the project's s
 - The engine's Liberty view counts every output arc from the engine's latest clock-tree path, about 24 ps later than the launching flop's own, so the top sees the engine's outputs pessimistically.
 - Repair after global routing is sensitive to small changes at both levels. Keeping the nine reset registers apart moved the issue logic's placement and cost the issue loop 23 ps after the tree (`runs/top_pass7.rst`).
 - The top's worst slew at sign-off is 0.3196 ns against the limit of 0.32 ns (`place10369/Y` at SS), and the ECO stage's repeater for nets that no driver brings under the limit (`fa7e3c2`) has run only in a trial round on the seventh build, since the release build's slew repair needed sizing alone.
+- The top's setup margin at sign-off on the tenth pass's build is +0.138 ps, on the issue loop, which the ECO stage closes with useful skew on 23 of `u_issue`'s registers.
+- Builds do not repeat exactly at fixed thread counts: in the tenth pass the engine's detailed route (8 threads) took 27 iterations where the ninth pass's took 30 from the same global route, so the engine's views and, from the top's tree on, the top differ too (1,863 hold cells after the tree against 1,784; `runs/pass10.rst`); the cause in the router was not found.
 - The engine's FF timing model holds the engine's clock tree without the 5% late derate that flat timing gives it, so the top reads about 6 ps more hold at the engines' cluster inputs than flat timing does (release run: +2.8 ps against -2.9 ps).
 - With mixed-column sets of busy clusters, the round robin's shares can differ by 4:3. The testbench allows up to 1.5:1.
 - The scan replacement, stitching, clock-gate splitting, ECO and view scripts and the GDS stream rules of the two levels repeat each other and are not yet shared; within the top, the second ECO round repeats the first one's locked run of the detailed placer (`eco_round2.tcl` and `eco.tcl`).
