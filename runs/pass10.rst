@@ -70,3 +70,18 @@ Top: placement equals the ninth pass's (31,119 cells, spine 44.0%), but the tree
    6_final.log: report cells 34891; setup ss 0.1 ps, hold ss 19.1 ps, hold ff 4.1 ps
 
 ``signoff run signoff/ila_top.toml -j 12 --record`` ends ``SIGNOFF FAIL ila_top (not signed off): 26 passed; failed: slack; open: lvs``. The ``slack`` item fails only on the pending list: "nothing fails under the pending row ila_top:slack: remove the row". Every timing check in it passes: setup +0.138 ps at SS (``u_eng7/iss_lookup_channel[0]`` into ``u_issue.grant_lookup[3]``), hold +19.053 ps at SS and +4.125 ps at FF (``u_txpack`` scan hops), in ``func`` and ``shift``. ``lvs`` wells counts the same 2,976 n-wells inside the engines.
+
+``make signoff``'s checks (``build/signoff-status.txt``): ``check-reset-x``, ``check-passthrough``, ``check-vt``, ``check-scan-shift`` (37 chains at the top, 4 in the engine, longest 1,155), ``check-flat-timing``, ``check-ir-map`` at both levels and ``check-wells`` pass; ``check-utilization`` fails on the spine (52.2%, 4,915.7 um2 of cells and 29.5 um2 of taps over 9,422.6 um2; the engine 53.3% passes). Flat timing, from ``check-flat-timing``'s table (ns)::
+
+   mode   corner check       flat   ila_top ila_engine
+   func   slow   setup     0.0021    0.0001     0.0060
+   func   slow   hold      0.0151    0.0191     0.0151
+   func   fast   setup     0.2091    0.2226     0.0896
+   func   fast   hold      0.0030    0.0041     0.0040
+   shift  fast   hold      0.0030    0.0041     0.0040
+
+The ``ila_top`` column is the check's own session on the top alone; it reads setup +0.1 ps where sign-off reads +0.138 ps.
+
+The routed layouts of this build are ``runs/pictures/ila_top_routed.png`` and ``runs/pictures/ila_engine_routed.png``, written by ``make signoff``.
+
+Not run in this pass: ``make handoff`` and ``signoff run --release``.

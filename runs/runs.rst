@@ -476,3 +476,13 @@ One row for each run that reached a stage and decided something. Slack is the wo
      - 0 after 30 (engine) and 8 (top) iterations
      - engine 3,241 hold cells after the tree, 53.3%; top 1,784 hold cells, spine 52.3%
      - ``pass9.rst``
+   * - both levels, tenth pass: the top's ECO stage for hold
+     - ``afd8254`` built, ECO stage at ``83d1da9``
+     - ``make signoff``: engine signed off; top fails ``slack`` on the stale pending row alone, every timing check passes
+     - engine +9.941 ps; top -44.5 ps after the tree, -32.1 ps after global-route repair, -50.3 ps routed, +0.138 ps at sign-off
+     - 0.0 ps at sign-off at both levels
+     - engine +4.012 ps; top +4.125 ps at FF
+     - 0 at both levels
+     - 0 after 27 (engine) and 9 (top) iterations
+     - top 1,863 hold cells after the tree, spine 52.2%; flat setup +2.1 ps, hold +3.0 ps
+     - ``pass10.rst``
