@@ -84,4 +84,6 @@ The ``ila_top`` column is the check's own session on the top alone; it reads set
 
 The routed layouts of this build are ``runs/pictures/ila_top_routed.png`` and ``runs/pictures/ila_engine_routed.png``, written by ``make signoff``.
 
+In the same clone, fast-forwarded to ``1b7ea19``, whose changes since ``83d1da9`` are records and the pending list alone, ``signoff run signoff/ila_top.toml -j 12 --record`` ran again on the same databases and ends ``SIGNOFF OPEN ila_top (not signed off): 27 passed; open: lvs``. Its figures equal the first run's: setup +0.138 ps, hold +19.053 ps at SS and +4.125 ps at FF, worst slew 0.3189 ns at SS, IR VDD 1.803% and VSS 1.793%, and ``lvs`` wells counts the 2,976 n-wells inside the engines ('tool:', ``signoff/pending``; ``check-wells`` stands in and passes). This is the state of release 1.0's top, on the new outline. ``runs/signoff.csv`` holds this run's top figures and the engine's of the ``make signoff`` run.
+
 Not run in this pass: ``make handoff`` and ``signoff run --release``.

@@ -478,7 +478,7 @@ One row for each run that reached a stage and decided something. Slack is the wo
      - ``pass9.rst``
    * - both levels, tenth pass: the top's ECO stage for hold
      - ``afd8254`` built, ECO stage at ``83d1da9``
-     - ``make signoff``: engine signed off; top fails ``slack`` on the stale pending row alone, every timing check passes
+     - ``make signoff``: engine signed off; top fails ``slack`` on the stale pending row alone; top's ``signoff run --record`` again at ``1b7ea19``: SIGNOFF OPEN (lvs wells, 'tool:')
      - engine +9.941 ps; top -44.5 ps after the tree, -32.1 ps after global-route repair, -50.3 ps routed, +0.138 ps at sign-off
      - 0.0 ps at sign-off at both levels
      - engine +4.012 ps; top +4.125 ps at FF
