@@ -10,10 +10,16 @@ read_sdc $::env(SDC_FUNC)
 # cells; the hold margin at the engines' input pins (repair.sdc) is expected to add up to about 400 hold
 # cells (0.0018% of the spine each), which puts 153 rows at 52.6% to 53.2% (doc/specification.rst, sizing
 # of the outline). Trials routed 154 and 155 rows globally without overflow.
+# The spine is the band between the engine rows across the whole die, so the channels between the engines set
+# its width. They carry no cells and none of the top's signal routing, only the grid's M5 and M7 pairs, and
+# are 9 steps (3.888 um): the spine of 153 rows and 226.8 um then holds the tenth pass's routed cells at 52.8%,
+# where 10 steps (4.32 um) left 52.2%, below the band. With 8 steps (3.456 um) the pins of u_eng3 met the
+# M5 pairs so that global routing overflowed in the north band beside it (77) at placement; 9 steps routed
+# globally without overflow, with the spine's M6 at 95% in its worst tenth as with 10 (runs/pass11.rst).
 # the outermost row on the north and south edges stays empty, because its rail would lie on the die edge where no via fits
 set row 0.27
 set edge 2.16
-set channel 4.32
+set channel 3.888
 set spine_rows 153
 set spine [expr {$spine_rows * $row}]
 set engine_master [[ord::get_db] findMaster ila_engine]
