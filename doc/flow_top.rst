@@ -60,7 +60,7 @@ The top reads the engine's abstract from the floorplan on: the routed abstract `
 Floorplan
 ---------
 
-The spine is 153 rows (41.31 um, 9,423 um2). The outline fixed at RTL freeze had 155 rows, in which the first full pass's routed cells would fill 53%, but release 1.0's filled 51.8%, and the specification's sizing of the outline derives the 153 rows from them and from the hold cells that the margin at the engines' inputs adds. Trials on the release's placement routed spines of 154 and 155 rows globally without overflow (``runs/release_1.0.rst``). Two earlier spines set the bounds. One of 141 rows was bound by its horizontal layers once the clock tree and hold buffers were in (``runs/top_spine.rst``), and the first full pass used 181 rows (``runs/top_route.rst``). The die is 2 x 2.16 + 2 x 201.42 + 41.31 = 448.47 um tall (1,661 rows) and 228.096 um wide (528 steps of 0.432 um). ``floorplan.tcl`` derives the die from the engine's size, the edge rows, the channels and the spine's row count.
+The spine is 153 rows (41.31 um, 9,423 um2). The outline fixed at RTL freeze had 155 rows, in which the first full pass's routed cells would fill 53%, but release 1.0's filled 51.8%, and the specification's sizing of the outline derives the 153 rows from them and from the hold cells that the margin at the engines' inputs adds. Trials on the release's placement routed spines of 154 and 155 rows globally without overflow (``runs/release_1.0.rst``). Two earlier spines set the bounds. One of 141 rows was bound by its horizontal layers once the clock tree and hold buffers were in (``runs/top_spine.rst``), and the first full pass used 181 rows (``runs/top_route.rst``). The die is 2 x 2.16 + 2 x 201.42 + 41.31 = 448.47 um tall (1,661 rows) and 2 x 2.16 + 4 x 52.704 + 3 x 3.888 = 226.8 um wide (525 steps of 0.432 um). The channels between the engines are 9 steps (3.888 um): the spine spans the die, and with channels of 10 steps (228.096 um) the tenth pass's routed cells filled 52.2% of it, below the specification's band, while 152 and 151 rows overflowed at global route. Channels of 8 steps overflowed at global route after placement in the north band beside ``u_eng3``, where the cluster pins, moved off the grid's M5 pairs, crowd the band (77 overflows); 9 steps routed without overflow there, with the spine's M6 at 95% in its worst tenth as before (``runs/pass11.rst``). ``floorplan.tcl`` derives the die from the engine's size, the edge rows, the channels and the spine's row count.
 
 .. list-table::
    :header-rows: 1
@@ -71,20 +71,20 @@ The spine is 153 rows (41.31 um, 9,423 um2). The outline fixed at RTL freeze had
      - Contents
    * - engines ``u_eng0`` to ``u_eng3``
      - 52.704 um x 201.42 um
-     - north row, x = 2.16 + 57.024 c, y = 244.89, MX
+     - north row, x = 2.16 + 56.592 c, y = 244.89, MX
      - engine, cluster edge on the die's north edge
    * - engines ``u_eng4`` to ``u_eng7``
      - 52.704 um x 201.42 um
-     - south row, x = 2.16 + 57.024 c, y = 2.16, R0
+     - south row, x = 2.16 + 56.592 c, y = 2.16, R0
      - engine, cluster edge on the die's south edge
    * - channels
-     - 4.32 um x 201.42 um, three in each row
+     - 3.888 um x 201.42 um, three in each row
      - between neighbouring engines
      - no rows, hard placement blockage
    * - spine
      - full width x 41.31 um (153 rows)
      - y = 203.58 to 244.89
-     - the top's logic, on 151 rows from x = 6.048 um to 222.048 um
+     - the top's logic, on 151 rows from x = 6.048 um to 220.752 um
    * - edge rows
      - 2.16 um (8 rows) along the north and south die edges
      - north and south bands

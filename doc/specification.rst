@@ -296,6 +296,8 @@ The plan estimated the top's scan netlist at 2,400 um2 and gave the spine 89 row
 
 Utilization of the top is its routed standard-cell area over the spine's area. It is measured on the routed database (``make check-utilization``), and the outline proposed at RTL freeze follows from it. The outline fixed at freeze has a spine of 155 rows (41.85 um) in a die of 228.096 x 454.41 um, which puts the 5,038.3 um2 of routed cells of the first full pass at 52.8%. Release 1.0's routed top filled 51.8% of that spine (4,940.7 um2 of 9,545.8 um2), with 2,052 hold cells after the tree, and the hold margin that the top keeps at the engines' input pins (Clocking) adds hold cells there again. The seventh build, whose top repaired those inputs without the engine's own margin, held 2,446 and 52.49%, which puts one hold cell at about 0.0019 points of the 155-row spine. With 2,100 to 2,450 hold cells a spine of 153 rows (41.31 um, 9,422.6 um2) lies at 52.5% to 53.2%. Release 1.0's cells alone would read 52.4% there (4,940.7 um2), and 152 rows would put the seventh build's at 53.5%. The spine keeps an odd number of rows, as at freeze, so that the north row's engines sit on rails of the same polarity.
 
+The spine spans the die, so the channels between the engines set its width as well. The tenth pass's routed top filled 52.2% of the 153-row spine at 228.096 um (4,945.2 um2 of cells and taps over 9,422.6 um2), below the band, and spines of 152 and 151 rows overflowed at global route. The channels carry no cells and none of the top's signal routing, only the grid's M5 and M7 pairs, and were narrowed from 10 steps to 9 (3.888 um). The die is then 226.8 um wide, the spine 9,369.1 um2, and the tenth pass's cells would fill 52.8% of it. Channels of 8 steps (3.456 um, 53.1%) overflowed at global route after placement in the north band beside ``u_eng3``, where the shifted engines' cluster pins met the grid's M5 pairs; 9 steps routed globally after placement without overflow, with the spine's M6 at 95% in its worst tenth of the width as at 10 steps (``runs/pass11.rst``).
+
 .. list-table::
    :header-rows: 1
 
@@ -306,10 +308,10 @@ Utilization of the top is its routed standard-cell area over the spine's area. I
      - 52.704 x 201.42 um
      - 122 steps, 746 rows (756 at freeze)
    * - channel between engines
-     - 4.32 um, no cells
-     - 10 steps, against the 12 um limit
+     - 3.888 um, no cells
+     - 9 steps, against the 12 um limit (10 steps, 4.32 um, up to the tenth pass)
    * - spine
-     - 228.096 x 41.31 um
+     - 226.8 x 41.31 um (9,369.1 um2)
      - 153 rows from release 1.0's routed cells (155 fixed at freeze, 181 in the first full pass, 141 by the first-cut rule)
    * - edge rows
      - 2.16 um along the north and south edges
@@ -318,10 +320,10 @@ Utilization of the top is its routed standard-cell area over the spine's area. I
      - 2.16 um on the east and west edges
      - 5 steps, no rows beside the engines
    * - die
-     - 228.096 x 448.47 um (102,294 um2)
-     - 2 x 2.16 + 4 x 52.704 + 3 x 4.32 = 228.096 (528 steps), 2 x 2.16 + 2 x 201.42 + 41.31 = 448.47 (1,661 rows)
+     - 226.8 x 448.47 um (101,713 um2)
+     - 2 x 2.16 + 4 x 52.704 + 3 x 3.888 = 226.8 (525 steps), 2 x 2.16 + 2 x 201.42 + 41.31 = 448.47 (1,661 rows)
 
-The south-row engines are placed R0 at y = 2.16 um, with the cluster edge at the die's south edge. The north-row engines are placed MX at y = 244.89 um, so their cluster edge is at the north edge and both rows face the spine, which runs from y = 203.58 um to 244.89 um. Engine i of a row starts at x = 2.16 + 57.024 i um. Every east and west pin faces the spine, so the edge columns beside the engines serve no port and hold no rows, which keeps the placer from spilling the east end's cells into them.
+The south-row engines are placed R0 at y = 2.16 um, with the cluster edge at the die's south edge. The north-row engines are placed MX at y = 244.89 um, so their cluster edge is at the north edge and both rows face the spine, which runs from y = 203.58 um to 244.89 um. Engine i of a row starts at x = 2.16 + 56.592 i um. Every east and west pin faces the spine, so the edge columns beside the engines serve no port and hold no rows, which keeps the placer from spilling the east end's cells into them.
 
 Pins
 ^^^^

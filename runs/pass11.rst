@@ -1,0 +1,46 @@
+Eleventh pass: the spine's width, and make signoff on a new machine
+====================================================================
+
+The tenth pass's builds (``runs/pass10.rst``) were lost with the machine they ran on; this pass started on a new machine of the same kind with an empty ``/var/cache``. Every figure below comes from runs of this pass. Its one design change is the width of the channels between the engines (``97db530``): the spine runs across the whole die, and at 153 rows the tenth pass's routed cells filled 52.2% of it, below the specification's band of 52.5% to 53.5%, while spines of 152 and 151 rows overflowed at global route.
+
+The channels carry no cells (a hard placement blockage, under the 12 um limit) and none of the top's signal routing; the grid's M5 and M7 pairs cross them. Two widths were tried against the unchanged floorplan, each in a clone of its own at ``af6134d`` with only ``set channel`` changed, on the top's netlist and the engine's placed abstract and provisional view of this pass's ``make signoff`` clone (below), through ``make top-groute`` (global route after placement).
+
+Channel width, global route after placement
+-------------------------------------------
+
+Lines of ``3_place.log`` and ``5_1_groute.log``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channels
+     - Die width
+     - Spine cells after placement
+     - Setup at SS after placement / at global route
+     - Overflow
+     - Spine M2 / M4 / M6, worst tenth of the width
+   * - 10 steps (4.32 um), as before; placed in ``make signoff`` (12 threads), routed on 3
+     - 228.096 um
+     - 4,143 of 9,423 um2 (44.0%)
+     - +54.3 ps / -7.8 ps
+     - none (``Total 5687232 694935 12.22% 0 / 0 / 0``)
+     - 74% / 65% / 95%
+   * - 8 steps (3.456 um); placed on 3 threads, routed on 4
+     - 225.504 um
+     - 4,147 of 9,316 um2 (44.5%)
+     - +13.2 ps / -60.7 ps
+     - 77 (``4 / 2 / 77``), 69 of them horizontal, in the north band from x = 160 to 197 um, beside and over ``u_eng3``'s cluster edge; the nets across them are ``clu3_req_data`` (254 gcell crossings) and the port buffers' own
+     - 95% / 75% / 96%
+   * - 9 steps (3.888 um); 5 threads
+     - 226.8 um
+     - 4,147 of 9,369 um2 (44.3%)
+     - +48.4 ps / +40.6 ps
+     - none (``Total 5632627 693817 12.32% 0 / 0 / 0``)
+     - 70% / 64% / 95%
+
+With 8 steps the engines of the east columns move 1.7 um west against the grid's M5 pairs, which keep their 5.4 um pitch centred on the die, and the cluster pins that the floorplan moves off those pairs crowd the north band beside ``u_eng3`` (``flow/ila_top/floorplan.tcl``, cluster pins); the spine's M2 also reached 95% in its sixth tenth, where the placement of the packer's entries moved. With 9 steps the spine's layers stand as at 10 steps, and the M7 pairs over each engine, which feed its M5 pins through the M6 straps, stay 10 an engine as before. On the tenth pass's routed cells (4,945.2 um2 with taps) the 9-step spine of 9,369.1 um2 reads 52.8%. ``97db530`` sets 9 steps and commits the bump feed points that the grid stage writes for the new die (``signoff/ila_top.sources.toml``).
+
+make signoff
+------------
+
+``make signoff`` ran from an empty ``build/`` in a fresh clone at ``af6134d`` beside the locked limits (engine on 8 threads, top on 12). The engine and the top's placement at ``af6134d`` ran first; the clone was fast-forwarded to ``97db530`` while the engine routed, and the top was placed again on the new floorplan (``make top-place``, 12 threads) before ``make top-finish``. The records of the runs follow below as they end.
