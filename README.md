@@ -2,9 +2,9 @@
 
 Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in ASAP7 at 1.125 GHz. Eight lookup clusters send it 192-bit requests. It tags each one, sends it to a search coprocessor in CRC24-protected bursts through a PCS that carries two 64-bit words per cycle each way, checks the responses that come back in any order and returns them to each cluster in request order. The block is eight copies of one hardened engine partition (`ila_engine`, with a 256x64 context memory and a 256x128 reorder buffer each) in two rows of four under a top level (`ila_top`) whose logic sits in a spine between the rows.
 
-![placed top, 155-row spine](runs/pictures/ila_top_placed.png)
+![placed top, 153-row spine](runs/pictures/ila_top_placed.png)
 
-The picture is the spine of the top placed on its 228.096 x 454.41 um outline, with the spine's units in colour between the two rows of four engines (outlines only) and the east and west pins in green; the first and last 6 um of the spine hold no rows. It was taken by `make top-groute` on the release run's placed top (`build/ila_top/3_place.odb`, `runs/release_1.0.rst`), as were the congestion pictures `runs/pictures/ila_top_congestion*.png`. The routed layouts of the release run are `runs/pictures/ila_top_routed.png` and `runs/pictures/ila_engine_routed.png`.
+The picture is the spine of the top placed on its 226.8 x 448.47 um outline, with the spine's units in colour between the two rows of four engines (outlines only) and the east and west pins in green; the first and last 6 um of the spine hold no rows. It was taken by `make top-groute` (6 threads) on the placed top of the eleventh pass's `make signoff` (`build/ila_top/3_place.odb` at `97db530`, `runs/pass11.rst`), as were the congestion pictures `runs/pictures/ila_top_congestion*.png`. The routed layouts `runs/pictures/ila_top_routed.png` and `runs/pictures/ila_engine_routed.png` are those of the tenth pass's `make signoff` (`runs/pass10.rst`).
 
 **Status after release 1.0:** the ninth and tenth passes (`runs/pass9.rst`, `runs/pass10.rst`) build a smaller outline for the utilization band, an engine of 746 rows (52.704 x 201.42 um) and a spine of 153 rows (die 228.096 x 448.47 um), with a hold margin at the engines' inputs in the top's repair, and the tenth pass reworks the top's ECO stage for hold (hold chains on each missing path, faster delay cells for skewed registers, SLVT swaps, rounds judged on hold too). The tenth pass's `make signoff` from an empty `build/` gives `SIGNOFF PASS` at the engine (setup +9.941 ps, hold +4.012 ps, 53.3% utilization). At the top every timing check passes (setup +0.138 ps, hold +4.125 ps at FF); the run failed `slack` only because the pending list still held the ninth pass's slack row, and with the row gone the top's sign-off run on the same build ends `SIGNOFF OPEN` on `lvs` wells alone ('tool:'), as release 1.0's did. Of the project's checks only `check-utilization` fails, on the spine (52.2%), which 151 and 152 rows cannot route; `check-flat-timing` passes (setup +2.1 ps, hold +3.0 ps at FF), and so do `check-scan-shift` and the rest. The table below and the hand-off are release 1.0's until a build of the new outline signs off.
 
