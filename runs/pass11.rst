@@ -44,3 +44,17 @@ make signoff
 ------------
 
 ``make signoff`` ran from an empty ``build/`` in a fresh clone at ``af6134d`` beside the locked limits (engine on 8 threads, top on 12). The engine and the top's placement at ``af6134d`` ran first; the clone was fast-forwarded to ``97db530`` while the engine routed, and the top was placed again on the new floorplan (``make top-place``, 12 threads) before ``make top-finish``. The records of the runs follow below as they end.
+
+Engine
+~~~~~~
+
+``make engine-views`` (8 threads), lines of the stage logs::
+
+   1_synth.v: 41.5 s          3_place.odb: 90.2 s          4_cts.odb: 73.1 s        5_1_grt.odb: 237.7 s
+   5_route.odb: 4,822.2 s     markers 8,669, 1,559, ... 1 (25th and 26th iterations), 0 after the 27th
+   5_3_eco.odb: 636.5 s       eco setup ss +0.5 ps, hold ss +15.1 ps, hold ff +4.0 ps, 0 slew and 0 capacitance violations
+   6_final.gds: 44.6 s        report cells 23378 (taps, fill and srams left out); setup ss 8.3 ps, hold ff 4.0 ps
+
+The engine repeats the tenth pass's build: 23,378 routed cells, the detailed route's 27 iterations from 8,669 markers, and sign-off figures equal to the tenth pass's in ``runs/signoff.csv`` (``--record`` left the file unchanged).
+
+``signoff run signoff/ila_engine.toml -j 6 --record`` ends ``SIGNOFF PASS ila_engine: 28 passed`` (``lock`` among them, since this clone lies beside the locked limits; not applicable: frozen, antenna, rebuilt, levels, faults, record). The setup figure is +6.047 ps, on the output ``iss_cfg_valid`` from ``u_reqq.hold_full`` (item ``output_setup/func/SS``); the worst internal path is +9.941 ps (``u_ingress.request_data[185]`` into ``u_reqq.g_entry[8].u_entry_gate.u_icg/ENA``), the figure that ``runs/pass10.rst`` and the README quoted as the engine's setup, while ``runs/signoff.csv`` held 0.006047 for that build too. Hold +4.012 ps at FF, IR 0.229% (1.604 mV), utilization 53.3%, power 9.325 mW.
