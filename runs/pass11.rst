@@ -58,3 +58,25 @@ Engine
 The engine repeats the tenth pass's build: 23,378 routed cells, the detailed route's 27 iterations from 8,669 markers, and sign-off figures equal to the tenth pass's in ``runs/signoff.csv`` (``--record`` left the file unchanged).
 
 ``signoff run signoff/ila_engine.toml -j 6 --record`` ends ``SIGNOFF PASS ila_engine: 28 passed`` (``lock`` among them, since this clone lies beside the locked limits; not applicable: frozen, antenna, rebuilt, levels, faults, record). The setup figure is +6.047 ps, on the output ``iss_cfg_valid`` from ``u_reqq.hold_full`` (item ``output_setup/func/SS``); the worst internal path is +9.941 ps (``u_ingress.request_data[185]`` into ``u_reqq.g_entry[8].u_entry_gate.u_icg/ENA``), the figure that ``runs/pass10.rst`` and the README quoted as the engine's setup, while ``runs/signoff.csv`` held 0.006047 for that build too. Hold +4.012 ps at FF, IR 0.229% (1.604 mV), utilization 53.3%, power 9.325 mW.
+
+Engine release run
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ila_engine.toml --release -j 6 --out build/release/ila_engine`` from a second clone at ``9d4a2fd`` beside the locked limits, whose ``build/`` points at this pass's ``make signoff`` clone, while the top routed: ``SIGNOFF PASS ila_engine: 29 passed``, ``lock`` 2 of 2 and ``record`` 22 of 22 among them (not applicable: frozen, antenna, rebuilt, levels, faults).
+
+Top
+~~~
+
+``make top-finish`` (12 threads) on the 226.8 um die, lines of ``4_cts.log`` and ``5_1_grt.log`` (tenth pass in brackets)::
+
+   report useful skew: 51 registers behind 51 buffers
+   report hold buffers: 1699                                                            (1,863)
+   report cells 34476 (taps left out)
+   report engine pins iss_lookup_valid iss_lookup_channel*: setup ss -40.6 ps, hold ff 95.5 ps   (-44.5 ps)
+   report func setup ss: worst -40.6 ps; report func hold ff: worst 4.1 ps
+   Total 5632590 733369 13.02% 0 / 0 / 0                                                (no overflow)
+   report global route setup ss: worst -68.8 ps; hold ff: worst -8.2 ps
+   Total 5632176 735271 13.05% 0 / 0 / 0                                                (after repair)
+   report global route repair setup ss: worst -55.2 ps; hold ff: worst 4.3 ps             (-32.1 ps)
+
+The 9-step spine routes globally after the tree and its repair without overflow, where 152 rows had overflowed (56, and 64 after repair). The detailed route (``5_2_route_drc.rpt-N.rpt`` after each iteration) read 18,157, 3,204, 2,227, 373, 231, 162, 102 and 91 markers after its first seven iterations (about 70 minutes, tenth pass 18,527 after the first), then 44 after the eighth and 38 after the ninth. The eighth took 57 minutes and the ninth 22, on one thread for most of it: all but two of the markers lie in one spot of about 2 x 3 um at x = 149 to 152 um, y = 209 to 212 um, where the clock nets of ``u_txpack``'s entry gates (``u_txpack.g_entry[k].entry_clk`` and their ``clknet_0`` roots) and local nets meet the M2-to-M5 stacks of the grid's M5 pair at x = 150.9 um (VSS) and 151.5 um (VDD), with spacing markers on M2 to M6 and V3 and V4.
