@@ -80,3 +80,5 @@ Top
    report global route repair setup ss: worst -55.2 ps; hold ff: worst 4.3 ps             (-32.1 ps)
 
 The 9-step spine routes globally after the tree and its repair without overflow, where 152 rows had overflowed (56, and 64 after repair). The detailed route (``5_2_route_drc.rpt-N.rpt`` after each iteration) read 18,157, 3,204, 2,227, 373, 231, 162, 102 and 91 markers after its first seven iterations (about 70 minutes, tenth pass 18,527 after the first), then 44 after the eighth and 38 after the ninth. The eighth took 57 minutes and the ninth 22, on one thread for most of it: all but two of the markers lie in one spot of about 2 x 3 um at x = 149 to 152 um, y = 209 to 212 um, where the clock nets of ``u_txpack``'s entry gates (``u_txpack.g_entry[k].entry_clk`` and their ``clknet_0`` roots) and local nets meet the M2-to-M5 stacks of the grid's M5 pair at x = 150.9 um (VSS) and 151.5 um (VDD), with spacing markers on M2 to M6 and V3 and V4.
+
+The route then went on: 8, 6, 4 and 4 markers after the 10th to 13th iterations and 0 after the 14th, in 11,394 s (3 h 10 min; tenth pass 0 after the 9th, 4,932 s). ``report routed setup ss: worst -74.2 ps``, hold +20.2 ps at SS and +3.0 ps at FF, 96 slew violations (tenth pass -50.3 ps, 80 slew violations after round 1). The ECO stage's round 1 ended at setup -75.9 ps, hold +4.0 ps at FF and 68 slew violations; round 2 skewed ``u_issue``'s registers and put hold cells on ten of their scan inputs.
