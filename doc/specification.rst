@@ -296,7 +296,7 @@ The plan estimated the top's scan netlist at 2,400 um2 and gave the spine 89 row
 
 Utilization of the top is its routed standard-cell area over the spine's area. It is measured on the routed database (``make check-utilization``), and the outline proposed at RTL freeze follows from it. The outline fixed at freeze has a spine of 155 rows (41.85 um) in a die of 228.096 x 454.41 um, which puts the 5,038.3 um2 of routed cells of the first full pass at 52.8%. Release 1.0's routed top filled 51.8% of that spine (4,940.7 um2 of 9,545.8 um2), with 2,052 hold cells after the tree, and the hold margin that the top keeps at the engines' input pins (Clocking) adds hold cells there again. The seventh build, whose top repaired those inputs without the engine's own margin, held 2,446 and 52.49%, which puts one hold cell at about 0.0019 points of the 155-row spine. With 2,100 to 2,450 hold cells a spine of 153 rows (41.31 um, 9,422.6 um2) lies at 52.5% to 53.2%. Release 1.0's cells alone would read 52.4% there (4,940.7 um2), and 152 rows would put the seventh build's at 53.5%. The spine keeps an odd number of rows, as at freeze, so that the north row's engines sit on rails of the same polarity.
 
-The spine spans the die, so the channels between the engines set its width as well. The tenth pass's routed top filled 52.2% of the 153-row spine at 228.096 um (4,945.2 um2 of cells and taps over 9,422.6 um2), below the band, and spines of 152 and 151 rows overflowed at global route. The channels carry no cells and none of the top's signal routing, only the grid's M5 and M7 pairs, and were narrowed from 10 steps to 9 (3.888 um). The die is then 226.8 um wide, the spine 9,369.1 um2, and the tenth pass's cells would fill 52.8% of it. Channels of 8 steps (3.456 um, 53.1%) overflowed at global route after placement in the north band beside ``u_eng3``, where the shifted engines' cluster pins met the grid's M5 pairs; 9 steps routed globally after placement without overflow, with the spine's M6 at 95% in its worst tenth of the width as at 10 steps (``runs/pass11.rst``).
+The spine spans the die, so the channels between the engines set its width as well. The tenth pass's routed top filled 52.2% of the 153-row spine at 228.096 um (4,915.7 um2 of cells with taps over 9,422.6 um2), below the band, and spines of 152 and 151 rows overflowed at global route. The channels carry no cells and none of the top's signal routing, only the grid's M5 and M7 pairs, and were narrowed from 10 steps to 9 (3.888 um). The die is then 226.8 um wide and the spine 9,369.1 um2. The eleventh pass's routed top fills 52.46% of it (4,914.7 um2), 0.04 points below the band; the 52.8% that was expected when the width was set counted the taps twice. Channels of 8 steps (3.456 um, 9,315.6 um2, where the same cells would fill 52.76%) overflowed at global route after placement in the north band beside ``u_eng3``, where the shifted engines' cluster pins met the grid's M5 pairs; 9 steps routed without overflow, with the spine's M6 at 95% in its worst tenth of the width as at 10 steps (``runs/pass11.rst``).
 
 .. list-table::
    :header-rows: 1

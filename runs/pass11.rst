@@ -38,7 +38,7 @@ Lines of ``3_place.log`` and ``5_1_groute.log``:
      - none (``Total 5632627 693817 12.32% 0 / 0 / 0``)
      - 70% / 64% / 95%
 
-With 8 steps the engines of the east columns move 1.7 um west against the grid's M5 pairs, which keep their 5.4 um pitch centred on the die, and the cluster pins that the floorplan moves off those pairs crowd the north band beside ``u_eng3`` (``flow/ila_top/floorplan.tcl``, cluster pins); the spine's M2 also reached 95% in its sixth tenth, where the placement of the packer's entries moved. With 9 steps the spine's layers stand as at 10 steps, and the M7 pairs over each engine, which feed its M5 pins through the M6 straps, stay 10 an engine as before. On the tenth pass's routed cells (4,945.2 um2 with taps) the 9-step spine of 9,369.1 um2 reads 52.8%. ``97db530`` sets 9 steps and commits the bump feed points that the grid stage writes for the new die (``signoff/ila_top.sources.toml``).
+With 8 steps the engines of the east columns move 1.7 um west against the grid's M5 pairs, which keep their 5.4 um pitch centred on the die, and the cluster pins that the floorplan moves off those pairs crowd the north band beside ``u_eng3`` (``flow/ila_top/floorplan.tcl``, cluster pins); the spine's M2 also reached 95% in its sixth tenth, where the placement of the packer's entries moved. With 9 steps the spine's layers stand as at 10 steps, and the M7 pairs over each engine, which feed its M5 pins through the M6 straps, stay 10 an engine as before. On the tenth pass's routed cells the 9-step spine of 9,369.1 um2 was expected to read 52.8%, but that sum counted the tenth pass's 29.5 um2 of taps twice (``check-utilization``'s cell area already holds them): 4,915.7 um2 reads 52.47% there, and the routed top of this pass reads 52.46% (below). ``97db530`` sets 9 steps and commits the bump feed points that the grid stage writes for the new die (``signoff/ila_top.sources.toml``).
 
 make signoff
 ------------

@@ -12,10 +12,11 @@ read_sdc $::env(SDC_FUNC)
 # of the outline). Trials routed 154 and 155 rows globally without overflow.
 # The spine is the band between the engine rows across the whole die, so the channels between the engines set
 # its width. They carry no cells and none of the top's signal routing, only the grid's M5 and M7 pairs, and
-# are 9 steps (3.888 um): the spine of 153 rows and 226.8 um then holds the tenth pass's routed cells at 52.8%,
-# where 10 steps (4.32 um) left 52.2%, below the band. With 8 steps (3.456 um) the pins of u_eng3 met the
-# M5 pairs so that global routing overflowed in the north band beside it (77) at placement; 9 steps routed
-# globally without overflow, with the spine's M6 at 95% in its worst tenth as with 10 (runs/pass11.rst).
+# are 9 steps (3.888 um). With 10 steps (4.32 um) the tenth pass's routed cells filled 52.2% of the spine; on
+# the 226.8 um die of 9 steps the eleventh pass's fill 52.46%, still 0.04 points below the band. With 8 steps
+# (3.456 um) the pins of u_eng3 met the M5 pairs so that global routing overflowed in the north band beside it
+# (77) at placement; 9 steps routed without overflow, with the spine's M6 at 95% in its worst tenth as with 10,
+# and in detail to 0 violations (runs/pass11.rst).
 # the outermost row on the north and south edges stays empty, because its rail would lie on the die edge where no via fits
 set row 0.27
 set edge 2.16
