@@ -82,3 +82,34 @@ Top
 The 9-step spine routes globally after the tree and its repair without overflow, where 152 rows had overflowed (56, and 64 after repair). The detailed route (``5_2_route_drc.rpt-N.rpt`` after each iteration) read 18,157, 3,204, 2,227, 373, 231, 162, 102 and 91 markers after its first seven iterations (about 70 minutes, tenth pass 18,527 after the first), then 44 after the eighth and 38 after the ninth. The eighth took 57 minutes and the ninth 22, on one thread for most of it: all but two of the markers lie in one spot of about 2 x 3 um at x = 149 to 152 um, y = 209 to 212 um, where the clock nets of ``u_txpack``'s entry gates (``u_txpack.g_entry[k].entry_clk`` and their ``clknet_0`` roots) and local nets meet the M2-to-M5 stacks of the grid's M5 pair at x = 150.9 um (VSS) and 151.5 um (VDD), with spacing markers on M2 to M6 and V3 and V4.
 
 The route then went on: 8, 6, 4 and 4 markers after the 10th to 13th iterations and 0 after the 14th, in 11,394 s (3 h 10 min; tenth pass 0 after the 9th, 4,932 s). ``report routed setup ss: worst -74.2 ps``, hold +20.2 ps at SS and +3.0 ps at FF, 96 slew violations (tenth pass -50.3 ps, 80 slew violations after round 1). The ECO stage's round 1 ended at setup -75.9 ps, hold +4.0 ps at FF and 68 slew violations; round 2 skewed ``u_issue``'s registers and put hold cells on ten of their scan inputs.
+
+Rounds 3 and 4 of the ECO stage and the finish (``5_3_eco3.log``, ``5_3_eco4.log``, ``6_final.log``)::
+
+   report eco round 2 changes: 36 registers skewed, 1 delay cells stepped back, 1 cells to SLVT, 17 hold cells, 0 faster hold cells, 68 drivers sized, 0 repeaters
+   report eco round 2 setup ss: worst -8.7 ps; hold ss: worst 11.7 ps; hold ff: worst -2.3 ps; 4 slew violations
+   report eco round 3 changes: 0 registers skewed, 2 delay cells stepped back, 21 cells to SLVT, 2 hold cells, 0 faster hold cells, 3 drivers sized, 0 repeaters
+   report eco round 3 setup ss: worst 1.7 ps; hold ss: worst 12.2 ps; hold ff: worst 0.3 ps; 1 slew violation (output4379/A, 320.8 ps)
+   report eco round 4 changes: 0 ... 0 drivers sized, 0 repeaters        report eco slew: u_eng6 (ila_engine) left as it is
+   report eco round 4: nothing to change
+   6_final.log: report cells 34903 (taps, fill and engines left out); setup ss 1.7 ps, hold ss 12.2 ps, hold ff 0.3 ps
+
+The one slew violation that round 3 left is on ``net4379``, from ``u_eng6``'s ``scan_out[2]`` (the south row's third engine, on its spine edge) to ``output4379``, the buffer of ``scan_out[26]`` at the spine's west end, about 110 um away. Round 4 found no driver to size, since the driver is the engine's pin, and the stage's repeater served only nets with a cell as driver, so rounds 4 and 5 could change nothing and the stage ended with the violation.
+
+Top sign-off run
+~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ila_top.toml -j 12 --record`` in ``make signoff``: ``SIGNOFF FAIL ila_top (not signed off): 27 passed; failed: electrical; open: lvs`` (not applicable: frozen, antenna, rebuilt, faults, record).
+
+- ``electrical`` fails on that one pin: ``slew/func/SS`` and ``slew/shift/SS``, ``output4379/A`` at 0.3208 ns against 0.32 ns.
+- ``slack`` passes (30 of 30): setup +1.727 ps at SS (``u_rxparse.read_pointer[1]`` into ``u_rsproute.u_east_gate.u_icg_copy9/ENA``), hold +0.348 ps at FF and +12.179 ps at SS (``u_issue.count[11][6]`` into ``u_issue.room_after[3]``'s scan input), in both modes.
+- ``ir`` passes: VDD 1.806% and VSS 1.798% (12.6 mV at ``u_eng6`` and ``u_eng1``, where the command puts each engine's current).
+- ``drc`` (1,542 s), ``routing``, ``rtl``, ``levels``, ``goals`` (die 226.8 x 448.47 um, 101,713 um2, under the locked 103,650 um2) and ``lock`` pass; power 102.75 mW, 34,903 placed cells, 430,799 um of wire.
+- ``lvs`` is open on ``wells`` alone, retried as the tool's row asks: 2,976 n-wells, those inside the engines, as in the ninth and tenth passes (``signoff/pending``, 'tool:').
+
+Project checks
+~~~~~~~~~~~~~~
+
+Run by hand in the same clone once the top's GDS was written, beside the top's sign-off run, and again by ``make signoff`` after it (``build/signoff-status.txt``):
+
+- ``check-utilization`` fails: the engine 53.3% (3,533.1 um2 of cells and 58.3 um2 of taps within it, 2,106.7 um2 of SRAMs, core 10,587.2 um2), the top's spine 52.46% (4,914.7 um2 of 9,369.1 um2), 0.04 points below the band; the check names a spine of 152 rows at 53%.
+- ``check-wells`` (every n-well of both GDS files reaches a tap), ``check-vt``, ``check-passthrough`` (1,024 flops, two on every bit), ``check-reset-x`` and ``check-scan-shift`` (4 chains in the engine and 37 at the top, longest 1,155) pass.
