@@ -93,7 +93,7 @@ Rounds 3 and 4 of the ECO stage and the finish (``5_3_eco3.log``, ``5_3_eco4.log
    report eco round 4: nothing to change
    6_final.log: report cells 34903 (taps, fill and engines left out); setup ss 1.7 ps, hold ss 12.2 ps, hold ff 0.3 ps
 
-The one slew violation that round 3 left is on ``net4379``, from ``u_eng6``'s ``scan_out[2]`` (the south row's third engine, on its spine edge) to ``output4379``, the buffer of ``scan_out[26]`` at the spine's west end, about 110 um away. Round 4 found no driver to size, since the driver is the engine's pin, and the stage's repeater served only nets with a cell as driver, so rounds 4 and 5 could change nothing and the stage ended with the violation.
+The one slew violation that round 3 left is on ``net4379``, from ``u_eng6``'s ``scan_out[2]`` (the south row's third engine, on its spine edge) to ``output4379``, the buffer of ``scan_out[26]`` at the spine's west end, about 110 um away. Round 4 found no driver to size, since the driver is the engine's pin, and the stage's repeater served only nets with a cell as driver, so round 4 changed nothing and the stage ended there with the violation.
 
 Top sign-off run
 ~~~~~~~~~~~~~~~~

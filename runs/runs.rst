@@ -486,3 +486,13 @@ One row for each run that reached a stage and decided something. Slack is the wo
      - 0 after 27 (engine) and 9 (top) iterations
      - top 1,863 hold cells after the tree, spine 52.2%; flat setup +2.1 ps, hold +3.0 ps
      - ``pass10.rst``
+   * - both levels, eleventh pass: channels of 9 steps (die 226.8 um wide), new machine
+     - ``af6134d`` engine, top from ``97db530``
+     - ``make signoff``: engine signed off (``--release`` passes at ``9d4a2fd``); top fails ``electrical`` (one slew pin, 0.3208 ns), lvs wells open ('tool:')
+     - engine +6.047 ps; top -40.6 ps after the tree, -55.2 ps after global-route repair, -74.2 ps routed, +1.727 ps at sign-off
+     - 0.0 ps at sign-off at both levels
+     - engine +4.012 ps; top +0.348 ps at FF
+     - 0 at both levels
+     - 0 after 27 (engine) and 14 (top, 3 h 10 min) iterations
+     - top 1,699 hold cells after the tree, spine 52.46%
+     - ``pass11.rst``

@@ -6,7 +6,7 @@ Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in A
 
 The picture is the spine of the top placed on its 226.8 x 448.47 um outline, with the spine's units in colour between the two rows of four engines (outlines only) and the east and west pins in green; the first and last 6 um of the spine hold no rows. It was taken by `make top-groute` (6 threads) on the placed top of the eleventh pass's `make signoff` (`build/ila_top/3_place.odb` at `97db530`, `runs/pass11.rst`), as were the congestion pictures `runs/pictures/ila_top_congestion*.png`. The routed layouts `runs/pictures/ila_top_routed.png` and `runs/pictures/ila_engine_routed.png` are those of the tenth pass's `make signoff` (`runs/pass10.rst`).
 
-**Status after release 1.0:** the ninth and tenth passes (`runs/pass9.rst`, `runs/pass10.rst`) build a smaller outline for the utilization band, an engine of 746 rows (52.704 x 201.42 um) and a spine of 153 rows, with a hold margin at the engines' inputs in the top's repair, and the tenth pass reworks the top's ECO stage for hold. The tenth pass's `make signoff` signed off the engine (setup +6.047 ps at the output `iss_cfg_valid`, +9.941 ps inside, hold +4.012 ps, 53.3%), and at the top every item passed but `lvs` wells ('tool:', `SIGNOFF OPEN`, as at release 1.0; setup +0.138 ps, hold +4.125 ps at FF); of the project's checks only `check-utilization` failed, on the spine (52.2% at 228.096 um), which 151 and 152 rows cannot route. The eleventh pass (`runs/pass11.rst`) narrows the channels between the engines from 10 steps to 9, so that the spine is 226.8 um wide (die 226.8 x 448.47 um); its routed cells fill 52.46% there, still 0.04 points below the band (the 52.8% expected when the width was set counted the taps twice), and 8 steps overflowed at global route. Its `make signoff`, on a new machine from an empty `build/`, repeats the tenth pass's engine exactly (`SIGNOFF PASS`, and `signoff run --release` passes with the lock and the records compared), and the top on the new die routes globally without overflow and in detail to 0 violations after 14 iterations (3 h 10 min on 12 threads, most of it on one spot of clock buffers beside a grid stack in `u_txpack`); the top's ECO stage, sign-off run and the checks follow in `runs/pass11.rst`. The table below and the hand-off are release 1.0's until a build of the new outline signs off.
+**Status after release 1.0:** the ninth and tenth passes (`runs/pass9.rst`, `runs/pass10.rst`) build a smaller outline for the utilization band, an engine of 746 rows (52.704 x 201.42 um) and a spine of 153 rows, with a hold margin at the engines' inputs in the top's repair, and the tenth pass reworks the top's ECO stage for hold. The tenth pass's `make signoff` signed off the engine (setup +6.047 ps at the output `iss_cfg_valid`, +9.941 ps inside, hold +4.012 ps, 53.3%), and at the top every item passed but `lvs` wells ('tool:', `SIGNOFF OPEN`, as at release 1.0; setup +0.138 ps, hold +4.125 ps at FF); of the project's checks only `check-utilization` failed, on the spine (52.2% at 228.096 um), which 151 and 152 rows cannot route. The eleventh pass (`runs/pass11.rst`) narrows the channels between the engines from 10 steps to 9, so that the spine is 226.8 um wide (die 226.8 x 448.47 um); its routed cells fill 52.46% there, still 0.04 points below the band (the 52.8% expected when the width was set counted the taps twice), and 8 steps overflowed at global route. Its `make signoff`, on a new machine from an empty `build/`, repeats the tenth pass's engine exactly (`SIGNOFF PASS`, and `signoff run --release` passes with the lock and the records compared). The top on the new die routes globally without overflow and in detail to 0 violations after 14 iterations (3 h 10 min on 12 threads, most of it on one spot of clock buffers beside a grid stack in `u_txpack`), and its sign-off run passes `slack` (setup +1.727 ps, hold +0.348 ps at FF), IR (1.806% / 1.798%), DRC and the rest, but ends `SIGNOFF FAIL` on `electrical`: one net from an engine's `scan_out` to the west end's output buffer reaches 0.3208 ns against 0.32 ns, which the ECO stage could not repair because it sized only cells. The stage now puts a repeater on such a net (`flow/ila_top/eco_round2.tcl`, tried on that build's routed database). `lvs` wells stays open ('tool:'), and `check-utilization` still fails on the spine at 52.46%, 0.04 points below the band. The table below and the hand-off are release 1.0's until a build of the new outline signs off.
 
 **Status: release 1.0 is commit `5380d49`. The engine is signed off; the top is not signed off.** The release run (`runs/release_1.0.rst`) is `make signoff` from an empty `build/` in a fresh clone at `9c4bdce`, both levels from synthesis, then, in the same clone fast-forwarded to `5380d49`, whose changes since `9c4bdce` are records and the pending list alone (at `9c4bdce` the top's sign-off run had failed `electrical` only on the seventh build's slew row, still in the pending list with no pin over the limit), `make signoff` again (every stage found its inputs unchanged and rebuilt nothing, so its sign-off runs and checks ran on the same databases), `make handoff`, and `signoff run --release` at each level. The figures below are the release run's.
 
