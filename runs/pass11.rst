@@ -113,3 +113,20 @@ Run by hand in the same clone once the top's GDS was written, beside the top's s
 
 - ``check-utilization`` fails: the engine 53.3% (3,533.1 um2 of cells and 58.3 um2 of taps within it, 2,106.7 um2 of SRAMs, core 10,587.2 um2), the top's spine 52.46% (4,914.7 um2 of 9,369.1 um2), 0.04 points below the band; the check names a spine of 152 rows at 53%.
 - ``check-wells`` (every n-well of both GDS files reaches a tap), ``check-vt``, ``check-passthrough`` (1,024 flops, two on every bit), ``check-reset-x`` and ``check-scan-shift`` (4 chains in the engine and 37 at the top, longest 1,155) pass.
+- ``check-flat-timing`` passes in ``make signoff``: setup +1.7 ps at SS and hold +0.3 ps at FF in func, hold +0.3 ps at FF in shift, flat as at the top's own run. ``check-ir-map`` passes at the engine and at both levels (``IR_LEVEL=ila_top``; the project's pin model reads VSS 11.68 mV, 1.668%, at the spine's east end, and at most 2.0% within 5 um of every SRAM pin edge).
+
+``build/signoff-status.txt`` of ``make signoff`` lists every step with exit 0 but ``signoff run ila_top`` (exit 1) and ``check-utilization`` (exit 2).
+
+ECO round for engine-driven nets
+--------------------------------
+
+The ECO stage now puts a ``BUFx4`` repeater on a net that an engine's output pin drives over the slew limit, halfway from the pin to its loads' centre (``flow/ila_top/eco_round2.tcl``). A round 5 of the changed stage on this build's ``5_3_eco4.odb`` and its extraction, in a clone of its own (4 threads, ``ECO_ROUND2=1 ECO_ROUND=5``), lines of its log::
+
+   report eco round 5 start electrical: 1 slew and 0 capacitance violations
+   report eco slew: u_eng6 (BUFx4_ASAP7_75t_R) at 320.8 ps, repeater slewbuf_eco5_013142 at (80.2, 214.6): 239.2 ps on the driver's net, 23.9 ps on the repeater's
+   report eco round 5: 1 new or resized cells, 2 nets routed again
+   report eco round 5 route: 0 violations
+   report eco round 5 setup ss: worst 1.7 ps; hold ss: worst 12.2 ps; hold ff: worst 0.3 ps
+   report eco round 5 electrical: 0 slew and 0 capacitance violations
+
+The round's database was not finished, streamed or signed off, and the stage has not yet run whole with the change; the next build's ECO stage is its test.

@@ -390,38 +390,53 @@ foreach driver_name $drivers {
   set driver [get_pins $driver_name]
   set inst [get_cells -of_objects $driver]
   set cell [get_property $inst ref_name]
-  if {![regexp {^(INV|BUF)x([0-9]+)(f?)_ASAP7_75t_(L|R|SL)$} $cell -> kind drive suffix vt]} {
-    puts "report eco slew: [get_full_name $inst] ($cell) left as it is"
-    continue
-  }
   set net [get_nets -of_objects $driver]
-  set input_net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == input"]]
   set before [net_slew $net]
-  set options {}
-  foreach option [get_lib_cells */${kind}x*_ASAP7_75t_$vt] {
-    set name [get_name $option]
-    if {[regexp "^${kind}x(\[0-9\]+)f?_ASAP7_75t_$vt\$" $name -> size] && $size > $drive && [lsearch $options $name] < 0} {
-      lappend options $name
-    }
-  }
-  set options [lsort -command {apply {{a b} {
-    regexp {x([0-9]+)} $a -> x; regexp {x([0-9]+)} $b -> y; expr {$x - $y}
-  }}} $options]
   set chosen $cell
-  foreach option $options {
-    replace_cell $inst [slow_cell $option]
-    if {[net_slew $net] <= $slew_target && [net_slew $input_net] <= 300.0} {
-      set chosen $option
-      break
+  set repeat 1
+  if {[[sta::sta_to_db_inst $inst] isBlock]} {
+    # An engine's output pin cannot be sized, so its net gets a repeater at once, placed from the pin and not
+    # from the engine's origin. On the eleventh pass's build u_eng6's scan_out[2] reached the west end's
+    # output buffer at 320.8 ps, over the limit, and every round had left it.
+    set cell BUFx4_ASAP7_75t_R
+    set box [[sta::sta_to_db_pin $driver] getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    if {![regexp {^(INV|BUF)x([0-9]+)(f?)_ASAP7_75t_(L|R|SL)$} $cell -> kind drive suffix vt]} {
+      puts "report eco slew: [get_full_name $inst] ($cell) left as it is"
+      continue
+    }
+    lassign [[sta::sta_to_db_inst $inst] getLocation] driver_x driver_y
+    set input_net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == input"]]
+    set options {}
+    foreach option [get_lib_cells */${kind}x*_ASAP7_75t_$vt] {
+      set name [get_name $option]
+      if {[regexp "^${kind}x(\[0-9\]+)f?_ASAP7_75t_$vt\$" $name -> size] && $size > $drive && [lsearch $options $name] < 0} {
+        lappend options $name
+      }
+    }
+    set options [lsort -command {apply {{a b} {
+      regexp {x([0-9]+)} $a -> x; regexp {x([0-9]+)} $b -> y; expr {$x - $y}
+    }}} $options]
+    foreach option $options {
+      replace_cell $inst [slow_cell $option]
+      if {[net_slew $net] <= $slew_target && [net_slew $input_net] <= 300.0} {
+        set chosen $option
+        break
+      }
+    }
+    if {$chosen eq $cell} {
+      replace_cell $inst [slow_cell $cell]
+    } else {
+      set repeat 0
     }
   }
-  if {$chosen eq $cell} {
-    replace_cell $inst [slow_cell $cell]
+  if {$repeat} {
     # No stronger driver serves a long net, such as a pin buffer's 151 um to the issue logic on the seventh
-    # build (369 ps at its load): a repeater of the driver's cell halfway from the driver to its loads' centre
-    # takes them over.
+    # build (369 ps at its load): a repeater of the driver's cell (a BUFx4 behind an engine's pin) halfway
+    # from the driver to its loads' centre takes them over.
     set loads [get_pins -of_objects $net -filter "direction == input"]
-    lassign [[sta::sta_to_db_inst $inst] getLocation] driver_x driver_y
     set sum_x 0.0
     set sum_y 0.0
     foreach load $loads {
