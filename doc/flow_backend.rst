@@ -119,7 +119,7 @@ The repair commands of step 2 estimate parasitics from placement when they start
 3. Hold chains. Every endpoint that misses hold (``scan_en`` free, both corners) gets hold cells on its worst hold path. They go in front of the input pin on that path nearest the endpoint whose setup slack covers the missing hold and the +3 ps target, else in front of the pin with the most setup slack. The chain grows at that pin, one ``HB1xp67`` at a time sized up to ``HB4xp67``, up to six cells, until the worst hold path through the pin meets the margin; each step keeps the pin's setup slack at +3 ps or steps back, and a new cell that takes the pin below that even at the smallest size comes out again. An endpoint is taken up to eight times, each time on its worst hold path of the moment, since a register with many short paths into its D needs a chain on several of them. Up to the ninth pass only the round's own skewed registers were checked, with one hold cell for each scan input: the registers that rounds 2 to 4 had delayed by up to 190 ps ended with their scan inputs and scan enables up to 116 ps short, and sign-off missed hold by 76.0 ps (``runs/pass9.rst``).
 4. SLVT. Each endpoint that still misses setup at SS (``scan_en`` at 0) takes the SLVT twin of the cells on its worst path, one at a time from the endpoint back, while it misses +3 ps. A swap stays where it gains at least 0.1 ps and leaves the cell's output at least 5 ps of hold. The twin has the same footprint and pins. This serves the endpoints that skew cannot: on the ninth pass's build, sign-off missed setup by 4.951 ps at a clock gate's enable in ``u_rxparse``, which no round had changed.
 5. A hold cell on a missing setup path takes the next smaller size of its Vt while the path's hold stays above 5 ps.
-6. Slew. Each driver over the limit becomes the first stronger inverter or buffer of its kind and Vt that brings its net's cell pins to 250 ps and keeps its input net within 300 ps. Where none does, a repeater of the driver's cell, halfway from the driver to its loads' centre, takes the loads over: on the top's seventh build the pin buffer beside ``u_eng7``'s ``iss_lookup_valid`` (``BUFx12f``, the largest) drove 151 um to one load at 369 ps, the one slew pin of its sign-off run, and a trial round put a repeater at (135.6, 214.4) that left 13.9 ps and 7.2 ps on the two nets by its estimate and no slew violation on its own extraction, with the slack of the round before (``runs/top_pass7.rst``).
+6. Slew. Each driver over the limit becomes the first stronger inverter or buffer of its kind and Vt that brings its net's cell pins to 250 ps and keeps its input net within 300 ps. Where none does, a repeater of the driver's cell, halfway from the driver to its loads' centre, takes the loads over: on the top's seventh build the pin buffer beside ``u_eng7``'s ``iss_lookup_valid`` (``BUFx12f``, the largest) drove 151 um to one load at 369 ps, the one slew pin of its sign-off run, and a trial round put a repeater at (135.6, 214.4) that left 13.9 ps and 7.2 ps on the two nets by its estimate and no slew violation on its own extraction, with the slack of the round before (``runs/top_pass7.rst``). A net that an engine's output pin drives over the limit gets a ``BUFx4`` repeater at once, halfway from the pin to its loads' centre, since the pin cannot be sized: on the eleventh pass's build ``u_eng6``'s ``scan_out[2]`` reached the west end's output buffer at 320.8 ps, the one slew pin of its sign-off run, which the stage had left, and a trial round put the repeater at (80.2, 214.6), which left 239.2 ps and 23.9 ps on the two nets and routed clean (``runs/pass11.rst``).
 
 The new and resized cells are then legalized, routed and extracted as in steps 4 to 7, into ``5_3_eco2.odb`` and ``5_3_eco2.spef``. New nets have no parasitics until that extraction, and the resized drivers' nets are routed again, so the margins above cover both. Where the round's own extraction still misses setup at SS, misses hold at SS or FF, or holds a slew violation, the round runs again on its result (``5_3_eco3``, ``5_3_eco4``, then ``5_3_eco5``), each in a session of its own; the stage stops after the fifth round, or earlier once a round is clean or finds nothing to change, and its last round's database and extraction become ``5_3_eco.odb`` and ``5_3_eco.spef``. The fifth build's round 2 ran once, before the repetition was added. ``sta::worst_slack`` kept -1303.2 ps after such edits where no path was worse than -36.8 ps, so the stage's reports take worst and total slack from the paths themselves. Its figures on the fifth build are in ``runs/top_pass5.rst``.
 
