@@ -114,7 +114,7 @@ The flow needs the tools of this machine: the `signoff` command (the project's s
 ## Known weaknesses
 
 - The ECO stage's detailed route drops the clock nets' non-default rules, because a restarted router reported 1,794 spacing markers at them on the unchanged routed engine, which the routing session had not. Why the saved rules give markers was not found; sign-off's routing check holds those nets to the LEF's spacing (`runs/eco_stage.rst`).
-- The top's detailed route takes 1 h 40 min on 12 threads on this machine in the release run (2 h 17 min on the sixth build, 3 h 42 min for the fifth on the previous machine), ran about 40 minutes of one iteration on a single thread on the sixth build, and writes its database only at the end, so a pass must start it early. The spine's M2 is at 72% and its M6 at 94% of their free tracks in the worst tenth of the width at placement (sixth build).
+- The top's detailed route takes 1 h 40 min on 12 threads in the release run, 82 min in the tenth pass and 3 h 10 min in the eleventh (2 h 17 min on the sixth build, 3 h 42 min for the fifth on an earlier machine). It ran about 40 minutes of one iteration on a single thread on the sixth build, and in the eleventh pass its 8th and 9th iterations took 57 and 22 minutes, mostly on one thread, on about 40 markers among `u_txpack`'s entry clock buffers beside a grid stack (`runs/pass11.rst`). It writes its database only at the end, so a pass must start it early. The spine's M2 is at 72% and its M6 at 94% of their free tracks in the worst tenth of the width at placement (sixth build).
 - Global routing of the top moves long nets and the clock trunk's nets by tens of picoseconds from one run to the next (-60.7 ps before and -96.0 ps after repair on one database, -23.0 ps and -15.1 ps on another; `runs/top_pass3.rst`), so slack at global route is a rough guide at the top.
 - Sign-off's own IR run on the top puts each engine's current at one node, and that node now sets both rails' figures (9.32 mV VDD, 8.30 mV VSS); the spine's worst cells read 3.41 mV and 7.43 mV. The project's placement-stage model (`scripts/placed_power.tcl` with `scripts/grid_ir.tcl`) reads the activity file that a `signoff run --only power` leaves in its output folder, a file of the sign-off command's own whose format the project does not control; the script stops if that file sets no activity, but does not check that it covers every pin.
 - About 2,050 hold cells remain at the top after the clock tree (2,052 in the release run, 2,446 on the seventh build), each an `HB4xp67`. Most come from the inputs into their first registers, whose 0 ps hold budget counts from a reference register with no reconvergence credit, and from scan hops between branches and out of the registers that useful skew clocks later (`runs/top_pass3.rst`).
