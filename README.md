@@ -121,8 +121,8 @@ The flow needs the tools of this machine: the `signoff` command (the project's s
 - Useful skew spreads the top's registers over 81 ps at SS (`make clock-report`); the registers on port paths keep their clock, and sign-off's `clocks` item passes on the release run's routed top.
 - The engine's Liberty view counts every output arc from the engine's latest clock-tree path, about 24 ps later than the launching flop's own, so the top sees the engine's outputs pessimistically.
 - Repair after global routing is sensitive to small changes at both levels. Keeping the nine reset registers apart moved the issue logic's placement and cost the issue loop 23 ps after the tree (`runs/top_pass7.rst`).
-- The top's worst slew at sign-off is 0.3196 ns against the limit of 0.32 ns (`place10369/Y` at SS), and the ECO stage's repeater for nets that no driver brings under the limit (`fa7e3c2`) has run only in a trial round on the seventh build, since the release build's slew repair needed sizing alone.
-- The top's setup margin at sign-off on the tenth pass's build is +0.138 ps, on the issue loop, which the ECO stage closes with useful skew on 23 of `u_issue`'s registers.
+- The top's worst slew at sign-off was 0.3196 ns against the limit of 0.32 ns in the release run (`place10369/Y` at SS), and on the eleventh pass's build one pin was over it (`output4379/A`, 0.3208 ns, behind `u_eng6`'s `scan_out[2]`). The ECO stage's repeaters, for nets that no driver brings under the limit (`fa7e3c2`) and for nets that an engine's pin drives (`runs/pass11.rst`), have each run only in a trial round, not in a whole build.
+- The top's margins at sign-off are thin: setup +0.138 ps on the issue loop in the tenth pass, which the ECO stage closes with useful skew on `u_issue`'s registers, and +1.727 ps setup, +0.348 ps hold at FF in the eleventh.
 - Builds do not repeat exactly at fixed thread counts: in the tenth pass the engine's detailed route (8 threads) took 27 iterations where the ninth pass's took 30 from the same global route, so the engine's views and, from the top's tree on, the top differ too (1,863 hold cells after the tree against 1,784; `runs/pass10.rst`); the cause in the router was not found.
 - The engine's FF timing model holds the engine's clock tree without the 5% late derate that flat timing gives it, so the top reads about 6 ps more hold at the engines' cluster inputs than flat timing does (release run: +2.8 ps against -2.9 ps).
 - With mixed-column sets of busy clusters, the round robin's shares can differ by 4:3. The testbench allows up to 1.5:1.
