@@ -110,7 +110,7 @@ module top_rxparse (
     end
   end
 
-  // the crc field of a closing word counts as zero
+  // the crc field of a closing word counts as zero, and the sent field is inverted
   crc24_update #(
     .WIDTH (64)
   ) u_crc_first (
@@ -151,7 +151,7 @@ module top_rxparse (
       count_after0 = data_count;
     end
     framing0 = word0[60:57] != 4'b1000 || data_count != 3'd3 && data_count != 3'd6;
-    crc_bad0 = !framing0 && crc_first != word0[23:0];
+    crc_bad0 = !framing0 && ~crc_first != word0[23:0];
     good0 = !framing0 && !crc_bad0;
     allocate0 = data0 && (data_count == 3'd0 || data_count == 3'd3);
     target0 = allocate0 ? write_pointer : current_entry;
@@ -165,7 +165,7 @@ module top_rxparse (
     data1 = !rx_ctl[1] & open_after0;
     stray1 = !rx_ctl[1] & !open_after0;
     framing1 = word1[60:57] != 4'b1000 || count_after0 != 3'd3 && count_after0 != 3'd6;
-    crc_bad1 = !framing1 && crc_both != word1[23:0];
+    crc_bad1 = !framing1 && ~crc_both != word1[23:0];
     good1 = !framing1 && !crc_bad1;
     allocate1 = data1 && (count_after0 == 3'd0 || count_after0 == 3'd3);
     target1 = allocate1 ? pointer_after0 : entry_after0;

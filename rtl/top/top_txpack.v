@@ -24,6 +24,8 @@ module top_txpack #(
 
   localparam [23:0] CRC_START = 24'hFFFFFF;
   localparam [63:0] WORD_IDLE = 64'h8000_0000_0000_0000;
+  // sent field of an idle word that follows a control word: the inverted crc24 of the word alone
+  localparam [23:0] IDLE_CRC = 24'hD63DBA;
 
   // request fifo
   reg  [POINTER_BITS-1:0] write_pointer;
@@ -202,7 +204,7 @@ module top_txpack #(
     end
   end
 
-  // crc of the words ahead of a closing control word, whose own crc field is still zero here
+  // crc of the words since the last control word and of a control word, whose own crc field is still zero here
   crc24_update #(
     .WIDTH (64)
   ) u_crc_first (
@@ -230,13 +232,14 @@ module top_txpack #(
   // output register, held while the pcs is not ready
   always @(posedge clk) begin
     if (!rst_n) begin
-      pcs_tx_data <= {WORD_IDLE, WORD_IDLE};
+      pcs_tx_data <= {WORD_IDLE[63:24], IDLE_CRC, WORD_IDLE[63:24], IDLE_CRC};
       pcs_tx_ctl <= 2'b11;
       crc_run <= CRC_START;
     end
     else if (pcs_tx_ready) begin
-      pcs_tx_data[63:0] <= stage_kind0 == KIND_CLOSE ? {stage_word0[63:24], crc_first} : stage_word0;
-      pcs_tx_data[127:64] <= stage_kind1 == KIND_CLOSE ? {stage_word1[63:24], crc_both} : stage_word1;
+      pcs_tx_data[63:0] <= stage_kind0 != KIND_DATA ? {stage_word0[63:24], ~crc_first} : stage_word0;
+      pcs_tx_data[127:64] <= stage_kind1 == KIND_DATA ? stage_word1
+                             : {stage_word1[63:24], stage_kind0 == KIND_DATA ? ~crc_both : ~crc_fresh};
       pcs_tx_ctl <= {stage_kind1 != KIND_DATA, stage_kind0 != KIND_DATA};
       if (stage_kind1 != KIND_DATA) begin
         crc_run <= CRC_START;
