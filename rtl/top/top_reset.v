@@ -37,7 +37,7 @@ module top_reset (
     top_rst_n <= rst_sync_n;
   end
 
-  // drain after reset
+  // drain after reset, once: a later write of drain_cycles must not raise it again
   always @(posedge clk) begin
     if (!top_rst_n) begin
       cycles_since_reset <= 16'd0;
@@ -47,7 +47,7 @@ module top_reset (
       if (cycles_since_reset != 16'hFFFF) begin
         cycles_since_reset <= cycles_since_reset + 16'd1;
       end
-      drain <= cycles_since_reset < drain_cycles;
+      drain <= drain && cycles_since_reset < drain_cycles;
     end
   end
 
