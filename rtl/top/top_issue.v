@@ -66,6 +66,9 @@ module top_issue #(
   reg [7:0]  holder;
   reg [7:0]  holder_seen;
   reg [7:0]  holder_after;
+  reg [7:0]  scanned;
+  reg [7:0]  eligible_turn;
+  reg [7:0]  eligible;
   reg [3:0]  blocked;
   reg [7:0]  winner_all;
   reg [7:0]  winner_from1;
@@ -75,19 +78,19 @@ module top_issue #(
   reg        any_candidate;
   reg        holder_blocked;
 
-  // first request at or after the turn, wrapping round: the masked copy sits below the full one
-  function automatic [7:0] round_robin;
-    input [7:0]  request;
-    input [7:0]  mask;
+  // first set bit of early, else first set bit of late
+  function automatic [7:0] first_of;
+    input [7:0]  early;
+    input [7:0]  late;
     reg   [15:0] both;
     reg   [15:0] first;
     integer      k;
     begin
-      both = {request, request & mask};
+      both = {late, early};
       for (k = 0; k < 16; k = k + 1) begin
         first[k] = both[k] & !(|(both & ((16'd1 << k) - 16'd1)));
       end
-      round_robin = first[7:0] | first[15:8];
+      first_of = first[7:0] | first[15:8];
     end
   endfunction
 
@@ -111,9 +114,16 @@ module top_issue #(
     end
   end
 
+  // Round robin from the turn, wrapping round. An engine in skipped was granted out of turn while a holder waited,
+  // so the scan passes over it once, at its own next turn, and it is not granted out of turn again before that.
+  always @(*) begin
+    eligible_turn = turn & ~skipped;
+    eligible = ~skipped;
+  end
+
   // turn holder and the slot it waits for
   always @(*) begin
-    holder = round_robin(candidate, turn);
+    holder = first_of(candidate & eligible_turn, candidate & eligible);
     any_candidate = |candidate;
     blocked = (holder[3:0] | holder[7:4]) & ~slot_free;
     holder_blocked = |blocked;
@@ -121,10 +131,10 @@ module top_issue #(
 
   // while the holder waits for its slot, no column west of it is granted, because only those can take its slots
   always @(*) begin
-    winner_all = round_robin(ready, turn);
-    winner_from1 = round_robin(ready & 8'b1110_1110, turn);
-    winner_from2 = round_robin(ready & 8'b1100_1100, turn);
-    winner_from3 = round_robin(ready & 8'b1000_1000, turn);
+    winner_all = first_of(ready & eligible_turn, ready & eligible);
+    winner_from1 = first_of(ready & eligible_turn & 8'b1110_1110, ready & eligible & 8'b1110_1110);
+    winner_from2 = first_of(ready & eligible_turn & 8'b1100_1100, ready & eligible & 8'b1100_1100);
+    winner_from3 = first_of(ready & eligible_turn & 8'b1000_1000, ready & eligible & 8'b1000_1000);
     case (blocked[3:1])
       3'b001: winner = winner_from1;
       3'b010: winner = winner_from2;
@@ -133,12 +143,13 @@ module top_issue #(
     endcase
   end
 
-  // the holder keeps its turn until it is granted
+  // the holder keeps its turn until it is granted, and the scan consumes the skips from the turn up to the holder
   always @(*) begin
     for (j = 0; j < 8; j = j + 1) begin
       holder_seen[j] = |(holder & ((8'd2 << j) - 8'd1));
       holder_after[j] = |(holder & ((8'd1 << j) - 8'd1));
     end
+    scanned = |(holder & turn) ? turn & ~holder_after : turn | ~holder_after;
   end
 
   // grant registers
@@ -169,13 +180,17 @@ module top_issue #(
       slot_taken[1] <= winner[0] | winner[4];
       slot_taken[2] <= slot_taken[1] | winner[1] | winner[5];
       slot_taken[3] <= slot_taken[2] | winner[2] | winner[6];
-      // engines granted while the holder waits give up their next turn, so they are not served twice in a round
+      // When every candidate is in skipped, nothing is granted for a cycle and the skips are cleared, because the
+      // scan has passed over all of them. This keeps a third, unmasked pick off the grant path.
       if (any_candidate && holder_blocked) begin
         turn <= holder_seen;
-        skipped <= skipped | winner;
+        skipped <= skipped & ~scanned | winner;
+      end
+      else if (any_candidate && |holder) begin
+        turn <= holder_after;
+        skipped <= skipped & ~scanned;
       end
       else if (any_candidate) begin
-        turn <= holder_after & ~skipped;
         skipped <= 8'd0;
       end
     end
