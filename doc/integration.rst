@@ -65,7 +65,7 @@ The pass-through bus has exactly two register stages and no reset, and ``pt_out_
 Clock
 -----
 
-The block has one clock port, ``clk``, with one SDC clock of that name in each mode. In ``func`` it takes the core clock at 1.125 GHz. In ``shift`` the chip's clock controller drives the 100 MHz tester clock onto the same port. The two clocks never reach the block at once, and no phase relation between them is needed. Uncertainty is 27 ps for setup and 8 ps for hold in both modes. Cells and nets are derated by 5% early and late, and the SRAMs and the engine abstract by 10%, because they have one timing view each. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF.
+The block has one clock port, ``clk``, with one SDC clock of that name in each mode. In ``func`` it takes the core clock at 1.125 GHz. In ``shift`` the chip's clock controller drives the 100 MHz tester clock onto the same port. The two clocks never reach the block at once, and no phase relation between them is needed. Uncertainty is 27 ps for setup and 8 ps for hold in both modes. Cells and nets are derated by 5% early and late, and the SRAMs by 10%, because their Liberty has one timing view. The engine's views take the common 5%. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +96,7 @@ Reset
 Coprocessor response time
 -------------------------
 
-The chip team must state the coprocessor's longest response time T in core cycles, from the cycle in which the PCS takes a request's first word to the cycle in which the closing control word of its response's burst reaches ``pcs_rx_data``. Two registers depend on it:
+The chip team must state the coprocessor's longest response time T, as the Interface document defines it (Reset). Two registers depend on it:
 
 - ``timeout`` must be at least T + 64 cycles.
 - ``drain`` must be at least T.
@@ -115,7 +115,7 @@ The block has full scan with 37 chains on ``scan_in[36:0]`` and ``scan_out[36:0]
 Supply and bumps
 ----------------
 
-The block has one supply, ``VDD`` at 0.7 V typical (0.63 V at SS), and one ground, ``VSS``. Both are fed from the chip's bump array, at 50 um pitch in both directions, through 16 um pads that land on the block's M9 straps. The array is centred on the block with as many rows and columns as fit with each pad fully inside the outline, and its rows alternate between the rails, with VDD on the first row. The chip must place the block so that these bump positions fall on its own bump grid. The block's supply pins in the abstract are its M9 straps, and the chip joins them only through the bumps. The bump positions and the feed points under each pad are listed in the Power grid document (Bumps and feed points) and in ``signoff/ila_top.sources.toml``, which the top's grid stage writes.
+The block has one supply, ``VDD`` at 0.7 V typical (0.63 V at SS), and one ground, ``VSS``. Both are fed from the chip's bump array, at 50 um pitch in both directions, through 16 um pads that land on the block's M9 straps. The array is centred on the block with as many rows and columns as fit with each pad fully inside the outline, and its rows alternate between the rails, with VDD on the first row. The chip must place the block so that these bump positions fall on its own bump grid. The block's supply pins in the abstract are its M9 straps, and the chip joins them only through the bumps. On this outline the array has five columns from x = 14.048 um and nine rows from y = 27.205 um (Power grid document, Bumps and feed points), and the top's grid stage wrote the feed points under each pad into ``signoff/ila_top.sources.toml`` at commit ``5380d49``.
 
 The static drop from the bumps to every cell of the block is at most 3% of the supply at 1.25 times peak power (2.4% at peak). This is the die's share of the rail budget, so the package and board drop must fit in the chip's remainder. The block's power at peak and its drop are given in the IR drop report, from the top sign-off run of release 1.0's release run (101.69 mW at TT; VDD 1.339% and VSS 1.191% of drop at peak).
 

@@ -313,7 +313,7 @@ CRC24 uses the Interlaken polynomial x^24 + x^21 + x^20 + x^17 + x^15 + x^11 + x
 Transmit side
 ^^^^^^^^^^^^^
 
-``pcs_tx_data`` and ``pcs_tx_ctl`` always carry two words. The PCS takes them in every cycle in which ``pcs_tx_ready`` is high. In a cycle with ``pcs_tx_ready`` low the block holds both words unchanged. In reset and while nothing is queued the block sends idle control words. A burst holds at most ``burst_size`` requests (register ``8'h10``). The packer never waits for a second request. It closes a burst with one request when no second request is queued at the time the burst's data words begin.
+``pcs_tx_data`` and ``pcs_tx_ctl`` always carry two words. The PCS takes them in every cycle in which ``pcs_tx_ready`` is high. In a cycle with ``pcs_tx_ready`` low the block holds both words unchanged. While nothing is queued the block sends idle control words. In reset the block sends idle control words whatever ``pcs_tx_ready`` is. A burst holds at most ``burst_size`` requests (register ``8'h10``). The packer never waits for a second request. It closes a burst with one request when no second request is queued at the time the burst's data words begin.
 
 With ``burst_size`` = 2 and requests always queued the link carries bursts of two back to back: seven words, four transactions, every 3.5 cycles. That is 571.4 requests per 1,000 cycles. A burst's data words are contiguous.
 
@@ -324,6 +324,8 @@ Receive side
 
 - A data word while no burst is open is a framing error and is discarded.
 - A control word while a burst is open closes it. Without EOP format ``4'b1000`` the burst is dropped as a framing error.
+- A control word with SOP opens a new burst even when it closes the previous one as a framing error.
+- A control word with EOP format ``4'b1000`` while no burst is open is ignored.
 - A closed burst with other than three or six data words is dropped as a framing error.
 - A closed burst whose CRC24 differs is dropped and counted as a CRC error.
 - A response whose engine field is 8 or more is dropped and counted as a framing error. The other responses of its burst are kept.
@@ -358,7 +360,7 @@ The engine releases tags in allocation order to ``clu_rsp_*``, each with the con
 Timeouts
 ^^^^^^^^
 
-The oldest outstanding tag counts cycles while it has been issued to the top and ``tmo_hold`` is low. A tag is issued once its grant has reached the engine. When the count reaches ``cfg_timeout`` before a response is accepted, the tag is released with status ``4'hF`` and result zero and, unless its opcode is ``8'hFF``, one credit is returned on ``crd_tmo_*`` for the channel of its context word. The count restarts at zero for each new oldest tag. The timeout takes effect in the cycle in which the tag can leave, that is with its context word fetched and room in the output register or its skid entry. A response accepted before that cycle is delivered instead. A response that reaches the engine's tag check in the cycle in which its tag times out is dropped as stale, so exactly one of the two returns the credit. A configuration packet whose tag times out may still have been executed, so software reads the register back.
+The oldest outstanding tag counts cycles while it has been issued to the top and ``tmo_hold`` is low. A tag is issued once its grant has reached the engine. When the count reaches or exceeds ``cfg_timeout`` before a response is accepted, the tag is released with status ``4'hF`` and result zero and, unless its opcode is ``8'hFF``, one credit is returned on ``crd_tmo_*`` for the channel of its context word. The count restarts at zero for each new oldest tag. The timeout takes effect in the cycle in which the tag can leave, that is with its context word fetched and room in the output register or its skid entry. A response accepted before that cycle is delivered instead. For a tag that is the oldest from its grant in cycle t, ``evt_timeout`` and ``crd_tmo_*`` are high in cycle t + ``cfg_timeout`` + 3, one cycle later for each cycle with ``tmo_hold`` high, if the tag can leave then. A response that reaches the engine's tag check in the cycle in which its tag times out is dropped as stale, so exactly one of the two returns the credit. A configuration packet whose tag times out may still have been executed, so software reads the register back.
 
 ``tmo_hold`` is high two cycles after each cycle in which ``pcs_tx_ready`` is low, so that requests that wait in the packer do not time out. The timeout must exceed the coprocessor's longest response time by at least 64 cycles, which covers a full packer FIFO and the request and response paths.
 
@@ -381,7 +383,7 @@ A configuration packet is a request with opcode ``8'hFF`` on cluster 0. It takes
    * - others
      - ignored
 
-The answer's result holds the register's value after the command in bits 31:0 and zero above, and is zero in an answer with status ``4'hE``. Its status is ``4'h0``, or ``4'hE`` for an unknown command, an unknown address, a write to a read-only register or a value that the register does not accept. An answer with status ``4'hE`` leaves every register unchanged.
+The answer's result holds the register's value after the command in bits 31:0 and zero above, and is zero in an answer with status ``4'hE``. Its status is ``4'h0``, or ``4'hE`` for an unknown command, an unknown address, a write to a read-only register or a value that the register does not accept, including data with bits set above the register's width. An answer with status ``4'hE`` leaves every register unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -453,7 +455,7 @@ The answer's result holds the register's value after the command in bits 31:0 an
      - read
      - Lookups of channel c granted and not yet credited
 
-Counters saturate at ``16'hFFFF``. A write to a counter clears it whatever the data. Configuration takes effect ahead of older lookups still queued in engine 0, and its answer keeps tag order.
+Counters saturate at ``16'hFFFF``. A write to a counter clears it whatever the data and answers zero, and an event that meets the clear is counted after it. Configuration takes effect ahead of older lookups still queued in engine 0, and its answer keeps tag order.
 
 Status codes
 ------------
@@ -482,7 +484,7 @@ Reset
 - Every tag, queue, credit count and counter is cleared and every register takes its reset value.
 - The pass-through bus keeps running with its two-cycle latency, because neither of its ends is reset with this block.
 
-A reset of the block leaves the coprocessor running, so responses to tags issued before the reset can still arrive. After the reset ends the drain runs for ``drain`` cycles (reset value ``16'hFFFF``). During the drain every received response is discarded without a count, no lookup is granted, and configuration packets are executed, so software can shorten the drain by writing ``drain``. The drain ends when the cycles since the reset ended reach the register's value. Requests are accepted from the first cycle after reset, and lookups wait in the queues until the drain ends. ``drain`` must exceed the coprocessor's longest response time, which is counted from the cycle in which the PCS takes word 0 of a request to the cycle in which the closing control word of the burst with its response is on ``pcs_rx_data``. Transactions that were outstanding at the reset get no response.
+A reset of the block leaves the coprocessor running, so responses to tags issued before the reset can still arrive. After the reset ends the drain runs for ``drain`` cycles (reset value ``16'hFFFF``). During the drain every received response is discarded without a count, no lookup is granted, and configuration packets are executed, so software can shorten the drain by writing ``drain``. CRC and framing errors are counted during the drain as at other times. The drain ends when the cycles since the reset ended reach the register's value. Requests are accepted from the first cycle after reset, and lookups wait in the queues until the drain ends. ``drain`` must exceed the coprocessor's longest response time T. T is counted in core cycles from the cycle in which the PCS takes a request's last word to the cycle in which the closing control word of the burst with its response is on ``pcs_rx_data``, with cycles of low ``pcs_rx_valid`` included. Transactions that were outstanding at the reset get no response.
 
 Pass-through bus
 ----------------
@@ -521,7 +523,7 @@ Where requests meet
      - Never happens. The later grant is refused and the refused engine keeps its turn.
    * - reorder buffer port
      - a response write and a release read
-     - The write goes first. Link responses for one engine fill at most two cycles in three. A configuration answer can take the third, so release reads wait only while configuration packets keep arriving.
+     - The write goes first. Link responses for one engine can fill three consecutive cycles (a burst of two followed by a burst of one), never four, and a configuration answer can take the cycle after them. Release reads therefore wait for link responses as well as for configuration answers.
    * - context memory port
      - a request write and a context prefetch read
      - The write goes first. An engine accepts at most one request every two cycles, so the prefetch is served within one cycle.

@@ -6,7 +6,7 @@ Getxo-ILA is the transaction layer of one Interlaken Look-Aside port. Eight look
 Levels and engines
 ------------------
 
-The block has two levels. ``ila_engine`` is one hardened partition, placed eight times without parameter override, and ``ila_top`` holds the shared logic in a spine between the two rows of engines. Cluster i is served by ``u_eng<i>``. ``u_eng0`` to ``u_eng3`` form the north row from west to east (columns 0 to 3), and ``u_eng4`` to ``u_eng7`` form the south row (columns 0 to 3). The engine parameter ``REQ_DEPTH`` sets the request-queue depth. It is 12, and the accepted range is 8 to 14 with unchanged throughput.
+The block has two levels. ``ila_engine`` is one hardened partition, placed eight times without parameter override, and ``ila_top`` holds the shared logic in a spine between the two rows of engines. Cluster i is served by ``u_eng<i>``. ``u_eng0`` to ``u_eng3`` form the north row from west to east (columns 0 to 3), and ``u_eng4`` to ``u_eng7`` form the south row (columns 0 to 3). The engine parameter ``REQ_DEPTH`` sets the request-queue depth. It is 12, and the accepted range is 8 to 14 with unchanged throughput. Depth 14 would need more than four scan chains per engine.
 
 In normal operation a request enters its engine, takes the next tag of the engine's ring and waits in the request queue. ``top_issue`` grants one engine per cycle when the request's channel has credit. The request travels east along the spine to the packer, which frames it into an Interlaken burst with CRC24. Responses from the coprocessor are framed and checked at the east end, held until their burst's CRC is known, and broadcast on the response bus to the engine named in word 0. The engine checks the tag, stores the result in its reorder buffer, returns the channel's credit and releases results in tag order.
 
@@ -39,11 +39,11 @@ The queue presents ``iss_lookup_valid`` and ``iss_lookup_channel`` of its head, 
 Response side
 ^^^^^^^^^^^^^
 
-A response on the bus is captured in the engine input register. In the next cycle the tag check runs against the ring (see Tags in the Interface document), and an accepted response is registered into the write stage, with a credit return onto ``crd_rsp_*`` unless the local flag is set. In the write stage the result is written to the reorder buffer and the valid bit and status are set. Stale and duplicate responses are dropped with a one-cycle pulse on ``evt_stale`` or ``evt_duplicate``.
+A response on the bus is captured in the engine input register. In the next cycle the tag check runs against the ring (see Tags in the Interface document), and an accepted response is registered into the write stage, with a credit return onto ``crd_rsp_*`` unless the local flag is set. In the write stage the result is written to the reorder buffer and the valid bit and status are set. Stale and duplicate responses are dropped with a one-cycle pulse on ``evt_stale`` or ``evt_duplicate`` two cycles after the response is on the bus, in the cycle in which an accepted response's credit appears.
 
 ``eng_release`` watches the valid bit of the oldest tag. When it is set, the release reads the reorder buffer in the next cycle and loads the output register with status, prefetched context and result. The output register holds while ``clu_rsp_ready`` is low. In the cycle after a tag is allocated into an empty ring, the registered valid bit of the oldest slot may still show the slot's previous tag. That value is free, because no release or timeout can act on the new tag before its context word is prefetched, which takes two cycles at least.
 
-Both memories are single port. The reorder buffer gives the response write priority, because the response bus cannot be stalled, and the release read takes the free cycles. Responses for one engine fill at most two cycles in three. The context memory gives the request write priority, and the prefetch takes the other cycle.
+Both memories are single port. The reorder buffer gives the response write priority, because the response bus cannot be stalled, and the release read takes the free cycles. Link responses for one engine can fill three consecutive cycles (a burst of two followed by a burst of one) but never four, so release reads also wait for link responses. The context memory gives the request write priority, and the prefetch takes the other cycle.
 
 Timeout
 ^^^^^^^
@@ -115,7 +115,7 @@ Receive path and CRC hold
 Response route
 ^^^^^^^^^^^^^^
 
-``top_rsproute`` selects one response per cycle, a link response ahead of a configuration answer, and loads the route register at the east end. The response bus is 200 bits wide (the three response words and one valid bit per engine). It is registered again in the middle of the spine, from where it fans out to the eight engine input registers. Link responses arrive at most four in seven cycles, so a waiting configuration answer finds a free cycle within two cycles.
+``top_rsproute`` selects one response per cycle, a link response ahead of a configuration answer, and loads the route register at the east end. The response bus is 200 bits wide (the three response words and one valid bit per engine). It is registered again in the middle of the spine, from where it fans out to the eight engine input registers. Link responses average at most four in seven cycles and fill at most three consecutive cycles (a burst of two followed by a burst of one), so a waiting configuration answer finds a free cycle within four cycles.
 
 Configuration
 ^^^^^^^^^^^^^
@@ -244,7 +244,7 @@ The pass-through bus has no reset and keeps its two-cycle latency through the bl
 Timeout, drain and credit limits
 --------------------------------
 
-The coprocessor's longest response time T is counted in core cycles from the cycle in which the PCS takes a request's word 0 to the cycle in which the closing control word of its response's burst is on ``pcs_rx_data``, with cycles of low ``pcs_rx_valid`` included. The block's own rules depend on T.
+The block's own rules depend on the coprocessor's longest response time T, as the Interface document defines it (Reset).
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +258,7 @@ The coprocessor's longest response time T is counted in core cycles from the cyc
    * - 1 <= ``limit[c]`` <= the coprocessor's buffer for channel c
      - A zero limit would stop a queue for good, and a configuration packet waiting behind a lookup in the skid register would never get in.
 
-The 64 cycles cover the block's own part of the round trip, which the counter sees because it starts at the grant. From the grant to word 0 at the PCS a request spends one cycle in the engine register, at most five in the request path, at most 7 x 1.75 = 12.25 behind the other FIFO entries and about three in framing and the output register. From the closing control word to the tag check a response spends five cycles and at most three more behind other responses on the bus. That is about 30 cycles, and the 64-cycle margin is about twice the need. Cycles with ``pcs_tx_ready`` low are excluded by ``tmo_hold``.
+The 64 cycles cover the block's own part of the round trip, which the counter sees because it starts at the grant. From the grant to its last word at the PCS a request spends one cycle in the engine register, at most five in the request path, at most 7 x 1.75 = 12.25 behind the other FIFO entries and about four in framing, the output register and its own three words. From the closing control word to the tag check a response spends five cycles and at most three more behind other responses on the bus. That is about 30 cycles, and the 64-cycle margin is about twice the need. Cycles with ``pcs_tx_ready`` low are excluded by ``tmo_hold``.
 
 The reset values of ``timeout`` and ``drain`` are ``16'hFFFF``, 65,535 cycles or 58.2 us at 1.125 GHz. They cover a coprocessor with T up to 65,471 cycles (58.2 us). Software writes smaller values for a faster coprocessor after each reset, ``drain`` first.
 
@@ -357,9 +357,9 @@ The spine cannot carry the 512-bit bus, the 200-bit response bus and the request
 Power grid
 ----------
 
-ASAP7 runs at 0.7 V typical. The bump array has a 50 um pitch in both directions and is centred on the die, with as many rows and columns as fit with each 16 um pad fully on the die. On the 448.47 um die that is five columns from x = 14.048 um and nine rows from y = 24.235 um, 45 bumps. Rows alternate between rails. VDD takes the rows at y = 24.235, 124.235, 224.235, 324.235 and 424.235 um (25 bumps), and VSS the rows at 74.235, 174.235, 274.235 and 374.235 um (20 bumps). The VDD row at 224.235 um runs along the middle of the spine.
+ASAP7 runs at 0.7 V typical. The bump array has a 50 um pitch in both directions and is centred on the die, with as many rows and columns as fit with each 16 um pad fully on the die. On the 226.8 um x 448.47 um die that is five columns from x = 13.4 um and nine rows from y = 24.235 um, 45 bumps. Rows alternate between rails. VDD takes the rows at y = 24.235, 124.235, 224.235, 324.235 and 424.235 um (25 bumps), and VSS the rows at 74.235, 174.235, 274.235 and 374.235 um (20 bumps). The VDD row at 224.235 um runs along the middle of the spine.
 
-M8 and M9 carry only power. M8 straps run horizontally under each bump row, on that row's rail. M9 straps run vertically in VDD and VSS pairs under each bump column and beside the east and west edges. M6 and M7 carry sparse straps over the whole die and the via stacks down to the engines' M5 straps. Each engine's grid has follow-pin rails on M1 and M2 and vertical M5 straps, which are its supply pins. The M5 straps cross the SRAMs' M4 supply stripes, and extra straps run along each SRAM's pin edge, where the clock buffers gather.
+M8 and M9 carry only power, as full meshes of both rails over the whole die (Power grid document, Top grid). Each bump pad lies over three M9 straps of its own rail. M6 and M7 carry sparse straps over the whole die and the via stacks down to the engines' M5 straps. Each engine's grid has follow-pin rails on M1 and M2 and vertical M5 straps, which are its supply pins. The M5 straps cross the SRAMs' M4 supply stripes, and extra straps run along each SRAM's pin edge, where the clock buffers gather.
 
 The static drop limit is 3% of the supply at 1.25 times peak power. Static drop scales with current, so the limit at peak power is 3 / 1.25 = 2.4% (16.8 mV at 0.7 V). The drops of the levels add. The engine takes 0.4% (2.8 mV) from its M5 pins to its cells, and the top takes 2.0% (14.0 mV) from the bumps to the engine pins and to its own cells. Peak power is the workload run with every cluster busy, responses at full rate and half of the pass-through bits toggling each cycle. The SRAMs are taken at 1.6 mW per 256x64 macro and 2.6 mW per 256x128 macro, 4.2 mW per engine and 33.6 mW for the block. The split between the levels is checked against the first IR run of both levels and changed only through the design review.
 
@@ -376,7 +376,7 @@ Budgets
      - 23,000 at ``REQ_DEPTH`` = 12, about 360 per queue entry
      - 26,400, by unit below
    * - flops
-     - 4,300 (1,075 per chain), 4,612 at ``REQ_DEPTH`` = 14 (1,153 per chain)
+     - 4,620 (1,155 per chain), 4,932 at ``REQ_DEPTH`` = 14 (1,233 per chain, over the limit of 1,200 with four chains)
      - 5,313, in five chains of at most 1,200
    * - SLVT share
      - at most 35% of cells

@@ -86,8 +86,7 @@ if {[regsub -all {\[at_mean_arrival clk\]} $sdc {[top_mean_arrival clk]} sdc] !=
 eval $sdc
 set_propagated_clock [all_clocks]
 
-# the sdc derates the engine abstract by its single view; here the engine is gates, so kit cells
-# inside it go back to the common 5% while the srams keep their 10%
+# the engine is gates here, so its kit cells take the common 5% and its srams 10%, as in the sdc
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
