@@ -301,14 +301,14 @@ A control word has these fields. The layout follows the Interlaken burst and idl
      - 0
    * - 23:0
      - CRC24
-     - the closed burst's CRC when EOP is set, else 0
+     - the inverted CRC24 of the data words since the previous control word and of this word, in every control word
 
 Bursts
 ------
 
 A burst is a burst control word with SOP set, followed by the data words of one or two requests (three or six words). The next control word closes the burst. It carries EOP format ``4'b1000`` and the burst's CRC24, and it is either a burst control word that opens the next burst or an idle control word. Between bursts the transmitter sends idle control words with EOP format zero.
 
-CRC24 uses the Interlaken polynomial x^24 + x^21 + x^20 + x^17 + x^15 + x^11 + x^9 + x^8 + x^6 + x^5 + x + 1 (``24'h328B63``) with a start value of ``24'hFFFFFF`` and no final inversion. It runs over the burst's data words in link order and then over the closing control word with bits 23:0 as zero. Each word enters bit 63 first.
+CRC24 is the Interlaken CRC-24, with the polynomial x^24 + x^21 + x^20 + x^17 + x^15 + x^11 + x^9 + x^8 + x^6 + x^5 + x + 1 (``24'h328B63``), a start value of ``24'hFFFFFF`` and a final inversion (XOR with ``24'hFFFFFF``). Every control word carries it, whether idle, a burst control word with or without SOP, or a closing word. It runs over the data words since the previous control word in link order and then over the control word itself with bits 23:0 taken as zero. Each word enters bit 63 first. The receive side compares the field of a closing word with the inverted CRC of its burst.
 
 Transmit side
 ^^^^^^^^^^^^^
