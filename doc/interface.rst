@@ -484,7 +484,7 @@ Reset
 - Every tag, queue, credit count and counter is cleared and every register takes its reset value.
 - The pass-through bus keeps running with its two-cycle latency, because neither of its ends is reset with this block.
 
-A reset of the block leaves the coprocessor running, so responses to tags issued before the reset can still arrive. After the reset ends the drain runs for ``drain`` cycles (reset value ``16'hFFFF``). During the drain every received response is discarded without a count, no lookup is granted, and configuration packets are executed, so software can shorten the drain by writing ``drain``. CRC and framing errors are counted during the drain as at other times. The drain ends when the cycles since the reset ended reach the register's value. Requests are accepted from the first cycle after reset, and lookups wait in the queues until the drain ends. ``drain`` must exceed the coprocessor's longest response time T. T is counted in core cycles from the cycle in which the PCS takes a request's last word to the cycle in which the closing control word of the burst with its response is on ``pcs_rx_data``, with cycles of low ``pcs_rx_valid`` included. Transactions that were outstanding at the reset get no response.
+A reset of the block leaves the coprocessor running, so responses to tags issued before the reset can still arrive. After the reset ends the drain runs for ``drain`` cycles (reset value ``16'hFFFF``). During the drain every received response is discarded without a count, no lookup is granted, and configuration packets are executed, so software can shorten the drain by writing ``drain``. CRC and framing errors are counted during the drain as at other times. The drain ends once after each reset, when the cycles since the reset ended reach the register's value, and does not start again until the next reset. A later write of ``drain`` changes the register and nothing else. Requests are accepted from the first cycle after reset, and lookups wait in the queues until the drain ends. ``drain`` must exceed the coprocessor's longest response time T. T is counted in core cycles from the cycle in which the PCS takes a request's last word to the cycle in which the closing control word of the burst with its response is on ``pcs_rx_data``, with cycles of low ``pcs_rx_valid`` included. Transactions that were outstanding at the reset get no response.
 
 Pass-through bus
 ----------------

@@ -125,7 +125,7 @@ A configuration packet is granted like a lookup and travels the request path. Th
 Reset and drain
 ^^^^^^^^^^^^^^^
 
-``rst_n`` enters ``sync_2ff`` in ``top_reset``. The synchronized reset drives one register next to each engine and one for the top's logic. Each flop sees a synchronous reset at most four cycles after ``rst_n`` changes. After the reset ends, a 16-bit counter counts cycles. While it is below ``drain``, ``top_issue`` grants configuration packets only and ``top_rxparse`` discards every response. ``top_reset`` also drives ``tmo_hold``, high two cycles after each cycle with ``pcs_tx_ready`` low, from a register.
+``rst_n`` enters ``sync_2ff`` in ``top_reset``. The synchronized reset drives one register next to each engine and one for the top's logic. Each flop sees a synchronous reset at most four cycles after ``rst_n`` changes. After the reset ends, a 16-bit counter counts cycles. The drain flag is set in reset and falls once, when the counter reaches ``drain``, and stays low until the next reset. While it is high, ``top_issue`` grants configuration packets only and ``top_rxparse`` discards every response. A later write of ``drain`` changes the register and nothing else. ``top_reset`` also drives ``tmo_hold``, high two cycles after each cycle with ``pcs_tx_ready`` low, from a register.
 
 Pass-through
 ^^^^^^^^^^^^
