@@ -496,6 +496,14 @@ foreach cell [get_cells -quiet hold*] {
 puts "report hold buffers by cell: $hold_masters"
 puts "repair: [expr {[clock seconds] - $start}] s"
 
+# clock cells
+# The packer's entry gates and their tree buffers stood 28 together beside the grid's M5 pair at about 81% local
+# density, and detailed routing spent over an hour on one thread on that spot, so every tree cell keeps a site
+# free on either side for pin access.
+set tree_cells [concat [get_cells -quiet clkbuf*] [get_cells -quiet -filter "ref_name =~ ICG*" *]]
+set_placement_padding -instances $tree_cells -left 1 -right 1
+puts "report padded clock cells: [llength $tree_cells]"
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
