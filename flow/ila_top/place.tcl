@@ -93,6 +93,80 @@ foreach {stage port east} {u_pass.west_stage pt_in_data 0 u_pass.pt_out_data pt_
   }
 }
 
+# cluster port buffers
+# Each cluster port's buffer stands in the edge rows straight inside its pin, in the row nearest the die edge
+# that is free there, with a site to spare on each side. Left to the placer, 172 of u_eng3's 380 stood more than
+# 2 um to the side of their pins after legalization, and their wires along the north band beside u_eng3
+# overflowed global routing by 140.
+set north_edge [$die yMin]
+set south_edge [$die yMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set north_edge [expr {max($north_edge, [[$inst getBBox] yMax])}]
+  set south_edge [expr {min($south_edge, [[$inst getBBox] yMin])}]
+}
+set band_rows [dict create north {} south {}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $north_edge} {
+    dict set band_rows north [lsort -unique -integer -decreasing [concat [dict get $band_rows north] [$box yMin]]]
+  } elseif {[$box yMax] <= $south_edge} {
+    dict set band_rows south [lsort -unique -integer [concat [dict get $band_rows south] [$box yMin]]]
+  }
+}
+set band_buffers [dict create north {} south {}]
+foreach term [$block getBTerms] {
+  if {![string match clu* [$term getName]]} continue
+  set buffer NULL
+  foreach iterm [[$term getNet] getITerms] {
+    set buffer [$iterm getInst]
+  }
+  if {$buffer eq "NULL"} {
+    error "[$term getName] has no port buffer"
+  }
+  set box [$term getBBox]
+  set side [expr {[$box yMin] > ([$die yMin] + [$die yMax]) / 2 ? "north" : "south"}]
+  dict lappend band_buffers $side [list [expr {([$box xMin] + [$box xMax]) / 2}] $buffer]
+}
+set placed_buffers 0
+dict for {side entries} $band_buffers {
+  set rows [dict get $band_rows $side]
+  if {[llength $rows] == 0} {
+    error "no edge rows on the $side side"
+  }
+  set row_end [dict create]
+  foreach y $rows {
+    dict set row_end $y [$die xMin]
+  }
+  foreach entry [lsort -integer -index 0 $entries] {
+    lassign $entry x buffer
+    set width [expr {[[$buffer getMaster] getWidth] + 2 * $site}]
+    set target [expr {[$die xMin] + $site * round(double($x - [$die xMin] - $width / 2) / $site)}]
+    set chosen ""
+    foreach y $rows {
+      if {[dict get $row_end $y] <= $target} {
+        set chosen $y
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      set chosen [lindex $rows 0]
+      foreach y $rows {
+        if {[dict get $row_end $y] < [dict get $row_end $chosen]} {
+          set chosen $y
+        }
+      }
+      set target [dict get $row_end $chosen]
+    }
+    $buffer setLocation [expr {$target + $site}] $chosen
+    $buffer setPlacementStatus FIRM
+    lappend pass_cells $buffer
+    dict set row_end $chosen [expr {$target + $width}]
+    incr placed_buffers
+  }
+}
+puts "report cluster port buffers placed at their pins: $placed_buffers"
+
 # global placement
 # The spine is sized for about half its area in cells. At a density of 0.7 the packer's entry registers stood
 # at 74% of their area once the tree's gates and 218 hold cells had joined them, and they and the issue
