@@ -56,7 +56,8 @@
       "+test=errors",
       "+test=reset",
       "+test=timeout",
-      "+test=single"
+      "+test=single",
+      "+test=crc"
     ]
   },
   "spec": "doc/interface.rst",

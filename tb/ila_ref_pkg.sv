@@ -6,6 +6,8 @@ package ila_ref_pkg;
 
   localparam logic [23:0] CRC24_POLYNOMIAL = 24'h328B63;
   localparam logic [23:0] CRC24_START = 24'hFFFFFF;
+  localparam logic [23:0] CRC24_FINAL_XOR = 24'hFFFFFF;
+  localparam logic [23:0] CRC24_CHECK = 24'hB4F3E6;
 
   localparam logic [7:0] OPCODE_CONFIG = 8'hFF;
   localparam logic [7:0] COMMAND_READ = 8'h01;
@@ -71,10 +73,11 @@ package ila_ref_pkg;
 
   // crc
 
-  function automatic logic [23:0] crc24_word(logic [23:0] crc, logic [63:0] word);
+  // the low bits of data enter the register, most significant first
+  function automatic logic [23:0] crc24_bits(logic [23:0] crc, logic [63:0] data, int bits);
     logic feedback;
-    for (int i = 63; i >= 0; i--) begin
-      feedback = crc[23] ^ word[i];
+    for (int i = bits - 1; i >= 0; i--) begin
+      feedback = crc[23] ^ data[i];
       crc = {crc[22:0], 1'b0};
       if (feedback) begin
         crc = crc ^ CRC24_POLYNOMIAL;
@@ -83,20 +86,43 @@ package ila_ref_pkg;
     return crc;
   endfunction
 
-  function automatic logic [23:0] crc24_burst(logic [63:0] words[$], logic [63:0] closing);
+  function automatic logic [23:0] crc24_word(logic [23:0] crc, logic [63:0] word);
+    return crc24_bits(crc, word, 64);
+  endfunction
+
+  // CRC24 field of a control word: the data words since the previous control word, then the control word with
+  // its own field as zero
+  function automatic logic [23:0] crc24_field(logic [63:0] words[$], logic [63:0] control);
     logic [23:0] crc;
     crc = CRC24_START;
     foreach (words[i]) begin
       crc = crc24_word(crc, words[i]);
     end
-    crc = crc24_word(crc, {closing[63:24], 24'h0});
-    return crc;
+    crc = crc24_word(crc, {control[63:24], 24'h0});
+    return crc ^ CRC24_FINAL_XOR;
+  endfunction
+
+  // catalogue check over an ASCII string, byte by byte
+  function automatic logic [23:0] crc24_text(string text);
+    logic [23:0] crc;
+    crc = CRC24_START;
+    for (int i = 0; i < text.len(); i++) begin
+      crc = crc24_bits(crc, 64'(text[i]), 8);
+    end
+    return crc ^ CRC24_FINAL_XOR;
   endfunction
 
   // link words
 
   function automatic logic [63:0] control_word(bit burst, bit start, bit close, logic [23:0] crc);
     return {1'b1, burst, start, close ? 4'b1000 : 4'b0000, 33'h0, crc};
+  endfunction
+
+  function automatic logic [63:0] idle_word();
+    logic [63:0] words[$];
+    logic [63:0] word = control_word(0, 0, 0, 24'h0);
+    word[23:0] = crc24_field(words, word);
+    return word;
   endfunction
 
   function automatic logic [63:0] request_word0(logic [7:0] opcode, logic [3:0] channel, logic [3:0] engine,

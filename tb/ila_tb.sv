@@ -50,7 +50,7 @@ class ila_bench;
 
   function void fail(string message);
     failures++;
-    if (failures <= 40) begin
+    if (failures <= 60) begin
       $display("BENCH FAIL cycle %0d: %s", cycle, message);
     end
   endfunction
@@ -101,6 +101,8 @@ class ila_bench;
 
   bit          tx_open;
   logic [63:0] tx_burst [$];
+  logic [63:0] tx_since_control [$];
+  bit          tx_crc_good;
   bit          tx_ready_last;
   logic [127:0] tx_data_last;
   logic [1:0]  tx_ctl_last;
@@ -128,6 +130,17 @@ class ila_bench;
     FORM_NO_EOP
   } form_t;
 
+  typedef enum int {
+    CONTROL_RESET_IDLE,
+    CONTROL_IDLE,
+    CONTROL_OPEN,
+    CONTROL_CLOSE
+  } control_kind_t;
+
+  // transmit control words whose CRC24 was judged, and those found wrong, by kind
+  longint control_checked [4];
+  longint control_wrong [4];
+
   form_t        special_form [$];
   response_item special_items [$][$];
 
@@ -137,7 +150,7 @@ class ila_bench;
   bit           rx_open;
   bit           rx_open_corrupt;
   bit           rx_open_framing;
-  logic [63:0]  rx_open_words [$];
+  logic [63:0]  rx_since_control [$];
   response_item rx_open_items [$];
   longint       rx_quiet_until;
 
@@ -321,22 +334,24 @@ class ila_bench;
     end
   endfunction
 
-  function void rx_push(bit control, logic [63:0] word, transaction marker = null);
+  // every control word carries the CRC24 of the data words since the previous one, and a corrupt one a wrong bit
+  function void rx_push(bit control, logic [63:0] word, transaction marker = null, bit corrupt = 0);
+    if (control) begin
+      word[23:0] = crc24_field(rx_since_control, word) ^ (corrupt ? 24'h000100 : 24'h0);
+      rx_since_control.delete();
+    end
+    else begin
+      rx_since_control.push_back(word);
+    end
     rx_control.push_back(control);
     rx_word.push_back(word);
     rx_marker.push_back(marker);
-    if (!control && rx_open) begin
-      rx_open_words.push_back(word);
-    end
   endfunction
 
   // control word that closes the open burst, if any, and opens the next one when asked
   function void rx_close(bit open_next);
-    logic [63:0] word;
     if (rx_open) begin
-      word = control_word(open_next, open_next, 1, 24'h0);
-      word[23:0] = crc24_burst(rx_open_words, word) ^ (rx_open_corrupt ? 24'h000100 : 24'h0);
-      rx_push(1, word);
+      rx_push(1, control_word(open_next, open_next, 1, 24'h0), null, rx_open_corrupt);
       settle(rx_open_items, rx_open_corrupt, rx_open_framing);
     end
     else begin
@@ -345,7 +360,6 @@ class ila_bench;
     rx_open = open_next;
     rx_open_corrupt = 0;
     rx_open_framing = 0;
-    rx_open_words.delete();
     rx_open_items.delete();
   endfunction
 
@@ -390,7 +404,6 @@ class ila_bench;
         rx_emit(items, 0);
         rx_push(1, control_word(0, 0, 0, 24'h0));
         rx_open = 0;
-        rx_open_words.delete();
         rx_open_items.delete();
         if (cycle >= rx_quiet_until) begin
           model.count(FRAMING_ERRORS);
@@ -523,14 +536,40 @@ class ila_bench;
     coprocessor_take(t);
   endfunction
 
-  function void close_tx_burst(logic [63:0] word);
-    logic [23:0] crc;
-    logic [63:0] request_words[$];
-    crc = crc24_burst(tx_burst, word);
-    if (crc != word[23:0]) begin
-      if (!tx_lenient()) begin
-        fail($sformatf("transmit burst CRC24 %06h, expected %06h", word[23:0], crc));
+  function string control_name(control_kind_t kind);
+    case (kind)
+      CONTROL_RESET_IDLE: return "idle control word in reset";
+      CONTROL_IDLE: return "idle control word";
+      CONTROL_OPEN: return "burst control word that closes nothing";
+      default: return "closing control word";
+    endcase
+  endfunction
+
+  // a control word cut from its burst by a reset is judged only when no data words came before it
+  function bit check_control_crc(logic [63:0] word, control_kind_t kind, bit strict);
+    logic [23:0] expected = crc24_field(tx_since_control, word);
+    bit          judged = strict || tx_since_control.size() == 0;
+    bit          good = word[23:0] == expected;
+
+    if (judged) begin
+      control_checked[kind]++;
+      if (!good) begin
+        control_wrong[kind]++;
+        if (control_wrong[kind] <= 3) begin
+          fail($sformatf("%s %016h after %0d data words carries CRC24 %06h, expected %06h", control_name(kind),
+                         word, tx_since_control.size(), word[23:0], expected));
+        end
       end
+    end
+    tx_since_control.delete();
+    return good;
+  endfunction
+
+  function void close_tx_burst(logic [63:0] word);
+    logic [63:0] request_words[$];
+    // a strict failure is already counted, and its requests are still answered so that the receive side and the
+    // scoreboard keep being judged; a burst cut by a reset is lost as the coprocessor would lose it
+    if (!tx_crc_good && tx_lenient()) begin
       return;
     end
     if (tx_burst.size() != 3 && tx_burst.size() != 6) begin
@@ -549,6 +588,7 @@ class ila_bench;
   function void parse_tx_word(bit control, logic [63:0] word);
     bit strict = !tx_lenient();
     if (!control) begin
+      tx_since_control.push_back(word);
       if (!tx_open) begin
         if (strict) begin
           fail($sformatf("transmit data word %016h outside a burst", word));
@@ -566,6 +606,8 @@ class ila_bench;
     if (strict && (!word[63] || word[56:24] != 0)) begin
       fail($sformatf("malformed transmit control word %016h", word));
     end
+    tx_crc_good = check_control_crc(word, word[60:57] == 4'b1000 ? CONTROL_CLOSE
+                                          : (word[62] ? CONTROL_OPEN : CONTROL_IDLE), strict);
     if (tx_open) begin
       if (word[60:57] == 4'b1000) begin
         close_tx_burst(word);
@@ -576,9 +618,6 @@ class ila_bench;
     end
     else if (strict && word[60:57] != 4'b0000) begin
       fail($sformatf("control word %016h with EOP while no burst is open", word));
-    end
-    if (strict && word[60:57] != 4'b1000 && word[23:0] != 0) begin
-      fail($sformatf("control word %016h carries a CRC without EOP", word));
     end
     if (word[62]) begin
       if (strict && !word[61]) begin
@@ -730,7 +769,7 @@ class ila_bench;
     rx_word.delete();
     rx_marker.delete();
     rx_open = 0;
-    rx_open_words.delete();
+    rx_since_control.delete();
     rx_open_items.delete();
     rx_quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
     drain_floor = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -864,6 +903,9 @@ class ila_bench;
         if (!pcs_tx_ctl[k] || !word[63] || word[62] || word[61]) begin
           fail($sformatf("transmit word %0d is %016h (control %0d) in reset, expected an idle control word",
                          k, word, pcs_tx_ctl[k]));
+        end
+        else begin
+          void'(check_control_crc(word, CONTROL_RESET_IDLE, 0));
         end
       end
     end
@@ -1031,6 +1073,10 @@ class ila_bench;
     for (int i = 0; i < ENGINES; i++) begin
       $display("cluster %0d: %0d accepted, %0d sent on the link, %0d delivered", i, accepted_count[i],
                link_count[i], delivered_count[i]);
+    end
+    for (int k = 0; k < 4; k++) begin
+      $display("transmit CRC24 wrong in %0d of %0d: %s", control_wrong[k], control_checked[k],
+               control_name(control_kind_t'(k)));
     end
     $display("counters: crc %0d framing %0d stale %0d duplicate %0d timeouts %0d", model.counter[CRC_ERRORS],
              model.counter[FRAMING_ERRORS], model.counter[STALE_DROPS], model.counter[DUPLICATE_DROPS],
@@ -2061,6 +2107,30 @@ class ila_bench;
       fail("bench: the late answer was not sent");
     end
   endtask
+
+  // standard CRC24 on both link sides
+
+  task run_crc();
+    max_cycles = 20000;
+    minimum_delivered = 4 * ENGINES;
+    start_run(2000, 8, 8);
+    write_register(REG_BURST_SIZE, 2);
+    wait_idle(500, "burst size");
+
+    for (int i = 0; i < ENGINES; i++) begin
+      repeat (4) send(i, lookup($urandom_range(15)));
+    end
+    wait_idle(10000, "lookups under the standard CRC24");
+    step(20);
+    check_counters("crc counters");
+
+    for (int k = 0; k < 4; k++) begin
+      if (control_checked[k] == 0) begin
+        fail($sformatf("bench: no %s was seen", control_name(control_kind_t'(k))));
+      end
+    end
+  endtask
+
   // run selection
 
   task main();
@@ -2133,10 +2203,21 @@ class ila_bench;
     pcs_tx_ready = 1'b1;
     pcs_rx_valid = 1'b1;
     pcs_rx_ctl = 2'b11;
-    pcs_rx_data = {control_word(0, 0, 0, 24'h0), control_word(0, 0, 0, 24'h0)};
+    pcs_rx_data = {idle_word(), idle_word()};
     pt_in_data = 0;
+    tx_crc_good = 1;
+    for (int k = 0; k < 4; k++) begin
+      control_checked[k] = 0;
+      control_wrong[k] = 0;
+    end
     model = new();
     $display("run %s seed %0d period %f ns", test_name, seed, period_ns);
+
+    // the bench's own CRC24 against the catalogue's check value
+    if (crc24_text("123456789") != CRC24_CHECK) begin
+      fail($sformatf("bench CRC24 over \"123456789\" is %06h, catalogue check value %06h", crc24_text("123456789"),
+                     CRC24_CHECK));
+    end
 
     case (test_name)
       "workload": run_workload();
@@ -2149,6 +2230,7 @@ class ila_bench;
       "reset": run_reset();
       "timeout": run_timeout();
       "single": run_single();
+      "crc": run_crc();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     if (!idle() || held.size() > 0 || crc_fail_list.size() > 0) begin
@@ -2297,7 +2379,7 @@ module ila_tb;
     pcs_tx_ready = 1'b1;
     pcs_rx_valid = 1'b1;
     pcs_rx_ctl = 2'b11;
-    pcs_rx_data = {2{64'h8000_0000_0000_0000}};
+    pcs_rx_data = {2{idle_word()}};
     pt_in_data = 0;
     scan_en = 1'b0;
     scan_in = 0;
