@@ -57,7 +57,8 @@
       "+test=reset",
       "+test=timeout",
       "+test=single",
-      "+test=crc"
+      "+test=crc",
+      "+test=redrain"
     ]
   },
   "spec": "doc/interface.rst",

@@ -82,6 +82,13 @@ class ila_bench;
   int     worst_latency;
   int     latency_samples;
 
+  // longest stretch without a link request while accepted lookups wait to be sent
+  bit     grant_watch;
+  longint grant_wait;
+  longint grant_wait_worst;
+  longint grant_wait_end;
+  longint watch_link_total;
+
   // activity of the workload's window
   bit     measuring;
   longint pt_toggles;
@@ -841,8 +848,9 @@ class ila_bench;
         if (presented[i].plan_argument >= 1000) begin
           accepted_at[presented[i].plan_argument] = cycle;
         end
+        // a write of drain moves the end of a drain still running, and changes nothing once it has ended
         if (i == 0 && t.is_config && t.request.key[127:112] == {COMMAND_WRITE, REG_DRAIN}
-            && t.expected.status == STATUS_GOOD) begin
+            && t.expected.status == STATUS_GOOD && cycle < drain_floor) begin
           drain_floor = reset_rise + t.request.key[15:0] > cycle ? reset_rise + t.request.key[15:0] : cycle;
         end
         accepted_count[i]++;
@@ -914,6 +922,19 @@ class ila_bench;
         parse_tx_word(pcs_tx_ctl[k], pcs_tx_data[64 * k +: 64]);
       end
     end
+    if (grant_watch) begin
+      if (link_total != watch_link_total || !lookups_unsent()) begin
+        grant_wait = 0;
+      end
+      else begin
+        grant_wait++;
+        if (grant_wait > grant_wait_worst) begin
+          grant_wait_worst = grant_wait;
+          grant_wait_end = cycle;
+        end
+      end
+      watch_link_total = link_total;
+    end
     tx_ready_last = pcs_tx_ready;
     tx_data_last = pcs_tx_data;
     tx_ctl_last = pcs_tx_ctl;
@@ -946,6 +967,15 @@ class ila_bench;
       fail($sformatf("watchdog: run still going after %0d cycles", max_cycles));
       report_and_finish();
     end
+  endfunction
+
+  function bit lookups_unsent();
+    for (int i = 0; i < ENGINES; i++) begin
+      if (model.awaiting_link[i].size() > 0) begin
+        return 1;
+      end
+    end
+    return 0;
   endfunction
 
   // sequencing helpers, run at the falling edge
@@ -2131,6 +2161,54 @@ class ila_bench;
     end
   endtask
 
+  // writes of drain after the drain has ended
+
+  task watch_link(int cycles, string after);
+    longint sent = link_total;
+    longint start = cycle;
+    step(cycles);
+    $display("%0d lookups sent in the %0d cycles from cycle %0d, after %s", link_total - sent, cycles, start, after);
+  endtask
+
+  function void judge_grant_wait(string when);
+    $display("%s: longest wait with lookups unsent and none sent %0d cycles, ending at cycle %0d", when,
+             grant_wait_worst, grant_wait_end);
+    if (grant_wait_worst > 64) begin
+      fail($sformatf("%s: no lookup sent for %0d cycles up to cycle %0d while lookups waited", when,
+                     grant_wait_worst, grant_wait_end));
+    end
+  endfunction
+
+  task run_redrain();
+    max_cycles = 15000;
+    minimum_delivered = 500;
+    latency_min = 20;
+    latency_max = 200;
+    start_run(3000, 32, 50);
+    write_register(REG_BURST_SIZE, 2);
+    wait_idle(500, "burst size");
+    if (cycle < drain_floor) begin
+      fail("bench: the drain has not ended before the traffic");
+    end
+
+    grant_watch = 1;
+    watch_link_total = link_total;
+    auto_busy = 8'hFF;
+    watch_link(300, "the traffic started");
+    write_register(REG_DRAIN, 16'hFFFF);
+    watch_link(400, "the write of drain = 16'hFFFF");
+    write_register(REG_DRAIN, cycle - reset_rise + 2000);
+    watch_link(300, $sformatf("the write of drain = %0d", cycle - reset_rise + 2000));
+    judge_grant_wait("busy clusters");
+    grant_wait_worst = 0;
+    auto_busy = 0;
+    wait_idle(8000, "traffic after the writes of drain");
+    grant_watch = 0;
+    judge_grant_wait("queues emptying");
+    read_register(REG_DRAIN);
+    check_counters("redrain counters");
+  endtask
+
   // run selection
 
   task main();
@@ -2206,6 +2284,9 @@ class ila_bench;
     pcs_rx_data = {idle_word(), idle_word()};
     pt_in_data = 0;
     tx_crc_good = 1;
+    grant_watch = 0;
+    grant_wait = 0;
+    grant_wait_worst = 0;
     for (int k = 0; k < 4; k++) begin
       control_checked[k] = 0;
       control_wrong[k] = 0;
@@ -2231,6 +2312,7 @@ class ila_bench;
       "timeout": run_timeout();
       "single": run_single();
       "crc": run_crc();
+      "redrain": run_redrain();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     if (!idle() || held.size() > 0 || crc_fail_list.size() > 0) begin
