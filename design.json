@@ -58,7 +58,8 @@
       "+test=timeout",
       "+test=single",
       "+test=crc",
-      "+test=redrain"
+      "+test=redrain",
+      "+test=fairness"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2209,6 +2209,57 @@ class ila_bench;
     check_counters("redrain counters");
   endtask
 
+  // round-robin shares behind a full packer FIFO
+
+  task run_fairness();
+    bit [7:0] busy_sets [] = '{8'b0011_1011, 8'b0101_1000, 8'b1101_0101, 8'b0101_1110, 8'b0101_1111};
+    int       shares [ENGINES];
+    int       largest;
+    int       smallest;
+    string    line;
+
+    max_cycles = 20000;
+    minimum_delivered = 3000;
+    latency_min = 20;
+    latency_max = 200;
+    start_run(4000, 255);
+
+    foreach (busy_sets[k]) begin
+      auto_busy = busy_sets[k];
+      step(300);
+      link_engine_log.delete();
+      link_cycle_log.delete();
+      step(1400);
+      shares = '{0, 0, 0, 0, 0, 0, 0, 0};
+      foreach (link_engine_log[n]) begin
+        shares[link_engine_log[n]]++;
+      end
+      largest = 0;
+      smallest = link_engine_log.size();
+      line = "";
+      foreach (shares[e]) begin
+        if (busy_sets[k][e]) begin
+          line = {line, $sformatf(" u_eng%0d %0d", e, shares[e])};
+          largest = shares[e] > largest ? shares[e] : largest;
+          smallest = shares[e] < smallest ? shares[e] : smallest;
+        end
+      end
+      $display("clusters %08b: %0d grants in 1400 cycles:%s", busy_sets[k], link_engine_log.size(), line);
+      line = "";
+      for (int n = 0; n < 14 && n < link_engine_log.size(); n++) begin
+        line = {line, $sformatf(" %0d@%0d", link_engine_log[n], link_cycle_log[n])};
+      end
+      $display("  first grants by engine and link cycle:%s", line);
+      if (largest * 3 > smallest * 4) begin
+        fail($sformatf("clusters %08b busy: largest share %0d against smallest %0d, beyond 4:3", busy_sets[k],
+                       largest, smallest));
+      end
+    end
+    auto_busy = 0;
+    wait_idle(3000, "fairness");
+    check_counters("fairness counters");
+  endtask
+
   // run selection
 
   task main();
@@ -2313,6 +2364,7 @@ class ila_bench;
       "single": run_single();
       "crc": run_crc();
       "redrain": run_redrain();
+      "fairness": run_fairness();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     if (!idle() || held.size() > 0 || crc_fail_list.size() > 0) begin
