@@ -2071,7 +2071,7 @@ class ila_bench;
     max_cycles = 20000;
     minimum_delivered = 1200;
     latency_min = 30;
-    latency_max = 120;
+    latency_max = 200;
     rx_single_percent = 0;
     start_run(300, 255);
 
@@ -2085,10 +2085,8 @@ class ila_bench;
     accepted = accepted_count[3] - accepted;
     delivered = delivered_count[3] - delivered;
     $display("one busy cluster: %0d accepted and %0d delivered in 1000 cycles", accepted, delivered);
-    // the request port takes one request every two cycles, and the engine must at least keep up with its share
-    // of the block rate when two clusters carry it
-    if (accepted < 495 || delivered < 286) begin
-      fail($sformatf("one busy cluster: %0d accepted and %0d delivered in 1000 cycles, expected 500 and at least 286",
+    if (accepted < 495 || delivered < 495) begin
+      fail($sformatf("one busy cluster: %0d accepted and %0d delivered in 1000 cycles, expected 500 each",
                      accepted, delivered));
     end
 
