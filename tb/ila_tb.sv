@@ -2091,6 +2091,8 @@ class ila_bench;
     end
 
     // two busy clusters carry the block rate
+    // the pair windows allow 2% and were set for answers at most 120 cycles late
+    latency_max = 120;
     auto_busy = 8'b0100_1000;
     step(600);
     accepted = link_total;
