@@ -56,7 +56,10 @@
       "+test=errors",
       "+test=reset",
       "+test=timeout",
-      "+test=single"
+      "+test=single",
+      "+test=crc",
+      "+test=redrain",
+      "+test=fairness"
     ]
   },
   "spec": "doc/interface.rst",

@@ -50,7 +50,7 @@ class ila_bench;
 
   function void fail(string message);
     failures++;
-    if (failures <= 40) begin
+    if (failures <= 60) begin
       $display("BENCH FAIL cycle %0d: %s", cycle, message);
     end
   endfunction
@@ -82,6 +82,13 @@ class ila_bench;
   int     worst_latency;
   int     latency_samples;
 
+  // longest stretch without a link request while accepted lookups wait to be sent
+  bit     grant_watch;
+  longint grant_wait;
+  longint grant_wait_worst;
+  longint grant_wait_end;
+  longint watch_link_total;
+
   // activity of the workload's window
   bit     measuring;
   longint pt_toggles;
@@ -101,6 +108,8 @@ class ila_bench;
 
   bit          tx_open;
   logic [63:0] tx_burst [$];
+  logic [63:0] tx_since_control [$];
+  bit          tx_crc_good;
   bit          tx_ready_last;
   logic [127:0] tx_data_last;
   logic [1:0]  tx_ctl_last;
@@ -128,6 +137,17 @@ class ila_bench;
     FORM_NO_EOP
   } form_t;
 
+  typedef enum int {
+    CONTROL_RESET_IDLE,
+    CONTROL_IDLE,
+    CONTROL_OPEN,
+    CONTROL_CLOSE
+  } control_kind_t;
+
+  // transmit control words whose CRC24 was judged, and those found wrong, by kind
+  longint control_checked [4];
+  longint control_wrong [4];
+
   form_t        special_form [$];
   response_item special_items [$][$];
 
@@ -137,7 +157,7 @@ class ila_bench;
   bit           rx_open;
   bit           rx_open_corrupt;
   bit           rx_open_framing;
-  logic [63:0]  rx_open_words [$];
+  logic [63:0]  rx_since_control [$];
   response_item rx_open_items [$];
   longint       rx_quiet_until;
 
@@ -321,22 +341,24 @@ class ila_bench;
     end
   endfunction
 
-  function void rx_push(bit control, logic [63:0] word, transaction marker = null);
+  // every control word carries the CRC24 of the data words since the previous one, and a corrupt one a wrong bit
+  function void rx_push(bit control, logic [63:0] word, transaction marker = null, bit corrupt = 0);
+    if (control) begin
+      word[23:0] = crc24_field(rx_since_control, word) ^ (corrupt ? 24'h000100 : 24'h0);
+      rx_since_control.delete();
+    end
+    else begin
+      rx_since_control.push_back(word);
+    end
     rx_control.push_back(control);
     rx_word.push_back(word);
     rx_marker.push_back(marker);
-    if (!control && rx_open) begin
-      rx_open_words.push_back(word);
-    end
   endfunction
 
   // control word that closes the open burst, if any, and opens the next one when asked
   function void rx_close(bit open_next);
-    logic [63:0] word;
     if (rx_open) begin
-      word = control_word(open_next, open_next, 1, 24'h0);
-      word[23:0] = crc24_burst(rx_open_words, word) ^ (rx_open_corrupt ? 24'h000100 : 24'h0);
-      rx_push(1, word);
+      rx_push(1, control_word(open_next, open_next, 1, 24'h0), null, rx_open_corrupt);
       settle(rx_open_items, rx_open_corrupt, rx_open_framing);
     end
     else begin
@@ -345,7 +367,6 @@ class ila_bench;
     rx_open = open_next;
     rx_open_corrupt = 0;
     rx_open_framing = 0;
-    rx_open_words.delete();
     rx_open_items.delete();
   endfunction
 
@@ -390,7 +411,6 @@ class ila_bench;
         rx_emit(items, 0);
         rx_push(1, control_word(0, 0, 0, 24'h0));
         rx_open = 0;
-        rx_open_words.delete();
         rx_open_items.delete();
         if (cycle >= rx_quiet_until) begin
           model.count(FRAMING_ERRORS);
@@ -523,14 +543,40 @@ class ila_bench;
     coprocessor_take(t);
   endfunction
 
-  function void close_tx_burst(logic [63:0] word);
-    logic [23:0] crc;
-    logic [63:0] request_words[$];
-    crc = crc24_burst(tx_burst, word);
-    if (crc != word[23:0]) begin
-      if (!tx_lenient()) begin
-        fail($sformatf("transmit burst CRC24 %06h, expected %06h", word[23:0], crc));
+  function string control_name(control_kind_t kind);
+    case (kind)
+      CONTROL_RESET_IDLE: return "idle control word in reset";
+      CONTROL_IDLE: return "idle control word";
+      CONTROL_OPEN: return "burst control word that closes nothing";
+      default: return "closing control word";
+    endcase
+  endfunction
+
+  // a control word cut from its burst by a reset is judged only when no data words came before it
+  function bit check_control_crc(logic [63:0] word, control_kind_t kind, bit strict);
+    logic [23:0] expected = crc24_field(tx_since_control, word);
+    bit          judged = strict || tx_since_control.size() == 0;
+    bit          good = word[23:0] == expected;
+
+    if (judged) begin
+      control_checked[kind]++;
+      if (!good) begin
+        control_wrong[kind]++;
+        if (control_wrong[kind] <= 3) begin
+          fail($sformatf("%s %016h after %0d data words carries CRC24 %06h, expected %06h", control_name(kind),
+                         word, tx_since_control.size(), word[23:0], expected));
+        end
       end
+    end
+    tx_since_control.delete();
+    return good;
+  endfunction
+
+  function void close_tx_burst(logic [63:0] word);
+    logic [63:0] request_words[$];
+    // a strict failure is already counted, and its requests are still answered so that the receive side and the
+    // scoreboard keep being judged; a burst cut by a reset is lost as the coprocessor would lose it
+    if (!tx_crc_good && tx_lenient()) begin
       return;
     end
     if (tx_burst.size() != 3 && tx_burst.size() != 6) begin
@@ -549,6 +595,7 @@ class ila_bench;
   function void parse_tx_word(bit control, logic [63:0] word);
     bit strict = !tx_lenient();
     if (!control) begin
+      tx_since_control.push_back(word);
       if (!tx_open) begin
         if (strict) begin
           fail($sformatf("transmit data word %016h outside a burst", word));
@@ -566,6 +613,8 @@ class ila_bench;
     if (strict && (!word[63] || word[56:24] != 0)) begin
       fail($sformatf("malformed transmit control word %016h", word));
     end
+    tx_crc_good = check_control_crc(word, word[60:57] == 4'b1000 ? CONTROL_CLOSE
+                                          : (word[62] ? CONTROL_OPEN : CONTROL_IDLE), strict);
     if (tx_open) begin
       if (word[60:57] == 4'b1000) begin
         close_tx_burst(word);
@@ -576,9 +625,6 @@ class ila_bench;
     end
     else if (strict && word[60:57] != 4'b0000) begin
       fail($sformatf("control word %016h with EOP while no burst is open", word));
-    end
-    if (strict && word[60:57] != 4'b1000 && word[23:0] != 0) begin
-      fail($sformatf("control word %016h carries a CRC without EOP", word));
     end
     if (word[62]) begin
       if (strict && !word[61]) begin
@@ -730,7 +776,7 @@ class ila_bench;
     rx_word.delete();
     rx_marker.delete();
     rx_open = 0;
-    rx_open_words.delete();
+    rx_since_control.delete();
     rx_open_items.delete();
     rx_quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
     drain_floor = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -802,8 +848,9 @@ class ila_bench;
         if (presented[i].plan_argument >= 1000) begin
           accepted_at[presented[i].plan_argument] = cycle;
         end
+        // a write of drain moves the end of a drain still running, and changes nothing once it has ended
         if (i == 0 && t.is_config && t.request.key[127:112] == {COMMAND_WRITE, REG_DRAIN}
-            && t.expected.status == STATUS_GOOD) begin
+            && t.expected.status == STATUS_GOOD && cycle < drain_floor) begin
           drain_floor = reset_rise + t.request.key[15:0] > cycle ? reset_rise + t.request.key[15:0] : cycle;
         end
         accepted_count[i]++;
@@ -865,12 +912,28 @@ class ila_bench;
           fail($sformatf("transmit word %0d is %016h (control %0d) in reset, expected an idle control word",
                          k, word, pcs_tx_ctl[k]));
         end
+        else begin
+          void'(check_control_crc(word, CONTROL_RESET_IDLE, 0));
+        end
       end
     end
     else if (pcs_tx_ready && outputs_defined()) begin
       for (int k = 0; k < 2; k++) begin
         parse_tx_word(pcs_tx_ctl[k], pcs_tx_data[64 * k +: 64]);
       end
+    end
+    if (grant_watch) begin
+      if (link_total != watch_link_total || !lookups_unsent()) begin
+        grant_wait = 0;
+      end
+      else begin
+        grant_wait++;
+        if (grant_wait > grant_wait_worst) begin
+          grant_wait_worst = grant_wait;
+          grant_wait_end = cycle;
+        end
+      end
+      watch_link_total = link_total;
     end
     tx_ready_last = pcs_tx_ready;
     tx_data_last = pcs_tx_data;
@@ -904,6 +967,15 @@ class ila_bench;
       fail($sformatf("watchdog: run still going after %0d cycles", max_cycles));
       report_and_finish();
     end
+  endfunction
+
+  function bit lookups_unsent();
+    for (int i = 0; i < ENGINES; i++) begin
+      if (model.awaiting_link[i].size() > 0) begin
+        return 1;
+      end
+    end
+    return 0;
   endfunction
 
   // sequencing helpers, run at the falling edge
@@ -1031,6 +1103,10 @@ class ila_bench;
     for (int i = 0; i < ENGINES; i++) begin
       $display("cluster %0d: %0d accepted, %0d sent on the link, %0d delivered", i, accepted_count[i],
                link_count[i], delivered_count[i]);
+    end
+    for (int k = 0; k < 4; k++) begin
+      $display("transmit CRC24 wrong in %0d of %0d: %s", control_wrong[k], control_checked[k],
+               control_name(control_kind_t'(k)));
     end
     $display("counters: crc %0d framing %0d stale %0d duplicate %0d timeouts %0d", model.counter[CRC_ERRORS],
              model.counter[FRAMING_ERRORS], model.counter[STALE_DROPS], model.counter[DUPLICATE_DROPS],
@@ -1995,7 +2071,7 @@ class ila_bench;
     max_cycles = 20000;
     minimum_delivered = 1200;
     latency_min = 30;
-    latency_max = 120;
+    latency_max = 200;
     rx_single_percent = 0;
     start_run(300, 255);
 
@@ -2009,14 +2085,14 @@ class ila_bench;
     accepted = accepted_count[3] - accepted;
     delivered = delivered_count[3] - delivered;
     $display("one busy cluster: %0d accepted and %0d delivered in 1000 cycles", accepted, delivered);
-    // the request port takes one request every two cycles, and the engine must at least keep up with its share
-    // of the block rate when two clusters carry it
-    if (accepted < 495 || delivered < 286) begin
-      fail($sformatf("one busy cluster: %0d accepted and %0d delivered in 1000 cycles, expected 500 and at least 286",
+    if (accepted < 495 || delivered < 495) begin
+      fail($sformatf("one busy cluster: %0d accepted and %0d delivered in 1000 cycles, expected 500 each",
                      accepted, delivered));
     end
 
     // two busy clusters carry the block rate
+    // the pair windows allow 2% and were set for answers at most 120 cycles late
+    latency_max = 120;
     auto_busy = 8'b0100_1000;
     step(600);
     accepted = link_total;
@@ -2061,6 +2137,129 @@ class ila_bench;
       fail("bench: the late answer was not sent");
     end
   endtask
+
+  // standard CRC24 on both link sides
+
+  task run_crc();
+    max_cycles = 20000;
+    minimum_delivered = 4 * ENGINES;
+    start_run(2000, 8, 8);
+    write_register(REG_BURST_SIZE, 2);
+    wait_idle(500, "burst size");
+
+    for (int i = 0; i < ENGINES; i++) begin
+      repeat (4) send(i, lookup($urandom_range(15)));
+    end
+    wait_idle(10000, "lookups under the standard CRC24");
+    step(20);
+    check_counters("crc counters");
+
+    for (int k = 0; k < 4; k++) begin
+      if (control_checked[k] == 0) begin
+        fail($sformatf("bench: no %s was seen", control_name(control_kind_t'(k))));
+      end
+    end
+  endtask
+
+  // writes of drain after the drain has ended
+
+  task watch_link(int cycles, string after);
+    longint sent = link_total;
+    longint start = cycle;
+    step(cycles);
+    $display("%0d lookups sent in the %0d cycles from cycle %0d, after %s", link_total - sent, cycles, start, after);
+  endtask
+
+  function void judge_grant_wait(string when);
+    $display("%s: longest wait with lookups unsent and none sent %0d cycles, ending at cycle %0d", when,
+             grant_wait_worst, grant_wait_end);
+    if (grant_wait_worst > 64) begin
+      fail($sformatf("%s: no lookup sent for %0d cycles up to cycle %0d while lookups waited", when,
+                     grant_wait_worst, grant_wait_end));
+    end
+  endfunction
+
+  task run_redrain();
+    max_cycles = 15000;
+    minimum_delivered = 500;
+    latency_min = 20;
+    latency_max = 200;
+    start_run(3000, 32, 50);
+    write_register(REG_BURST_SIZE, 2);
+    wait_idle(500, "burst size");
+    if (cycle < drain_floor) begin
+      fail("bench: the drain has not ended before the traffic");
+    end
+
+    grant_watch = 1;
+    watch_link_total = link_total;
+    auto_busy = 8'hFF;
+    watch_link(300, "the traffic started");
+    write_register(REG_DRAIN, 16'hFFFF);
+    watch_link(400, "the write of drain = 16'hFFFF");
+    write_register(REG_DRAIN, cycle - reset_rise + 2000);
+    watch_link(300, $sformatf("the write of drain = %0d", cycle - reset_rise + 2000));
+    judge_grant_wait("busy clusters");
+    grant_wait_worst = 0;
+    auto_busy = 0;
+    wait_idle(8000, "traffic after the writes of drain");
+    grant_watch = 0;
+    judge_grant_wait("queues emptying");
+    read_register(REG_DRAIN);
+    check_counters("redrain counters");
+  endtask
+
+  // round-robin shares behind a full packer FIFO
+
+  task run_fairness();
+    bit [7:0] busy_sets [] = '{8'b0011_1011, 8'b0101_1000, 8'b1101_0101, 8'b0101_1110, 8'b0101_1111};
+    int       shares [ENGINES];
+    int       largest;
+    int       smallest;
+    string    line;
+
+    max_cycles = 20000;
+    minimum_delivered = 3000;
+    latency_min = 20;
+    latency_max = 200;
+    start_run(4000, 255);
+
+    foreach (busy_sets[k]) begin
+      auto_busy = busy_sets[k];
+      step(300);
+      link_engine_log.delete();
+      link_cycle_log.delete();
+      step(1400);
+      shares = '{0, 0, 0, 0, 0, 0, 0, 0};
+      foreach (link_engine_log[n]) begin
+        shares[link_engine_log[n]]++;
+      end
+      largest = 0;
+      smallest = link_engine_log.size();
+      line = "";
+      foreach (shares[e]) begin
+        if (busy_sets[k][e]) begin
+          line = {line, $sformatf(" u_eng%0d %0d", e, shares[e])};
+          largest = shares[e] > largest ? shares[e] : largest;
+          smallest = shares[e] < smallest ? shares[e] : smallest;
+        end
+      end
+      $display("clusters %08b: %0d grants in 1400 cycles:%s", busy_sets[k], link_engine_log.size(), line);
+      line = "";
+      for (int n = 0; n < 14 && n < link_engine_log.size(); n++) begin
+        line = {line, $sformatf(" %0d@%0d", link_engine_log[n], link_cycle_log[n])};
+      end
+      $display("  first grants by engine and link cycle:%s", line);
+      if (largest * 3 > smallest * 4) begin
+        fail($sformatf("clusters %08b busy: largest share %0d against smallest %0d, beyond 4:3", busy_sets[k],
+                       largest, smallest));
+      end
+    end
+    auto_busy = 0;
+    wait_idle(3000, "fairness");
+    check_counters("fairness counters");
+  endtask
+
   // run selection
 
   task main();
@@ -2133,10 +2332,24 @@ class ila_bench;
     pcs_tx_ready = 1'b1;
     pcs_rx_valid = 1'b1;
     pcs_rx_ctl = 2'b11;
-    pcs_rx_data = {control_word(0, 0, 0, 24'h0), control_word(0, 0, 0, 24'h0)};
+    pcs_rx_data = {idle_word(), idle_word()};
     pt_in_data = 0;
+    tx_crc_good = 1;
+    grant_watch = 0;
+    grant_wait = 0;
+    grant_wait_worst = 0;
+    for (int k = 0; k < 4; k++) begin
+      control_checked[k] = 0;
+      control_wrong[k] = 0;
+    end
     model = new();
     $display("run %s seed %0d period %f ns", test_name, seed, period_ns);
+
+    // the bench's own CRC24 against the catalogue's check value
+    if (crc24_text("123456789") != CRC24_CHECK) begin
+      fail($sformatf("bench CRC24 over \"123456789\" is %06h, catalogue check value %06h", crc24_text("123456789"),
+                     CRC24_CHECK));
+    end
 
     case (test_name)
       "workload": run_workload();
@@ -2149,6 +2362,9 @@ class ila_bench;
       "reset": run_reset();
       "timeout": run_timeout();
       "single": run_single();
+      "crc": run_crc();
+      "redrain": run_redrain();
+      "fairness": run_fairness();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     if (!idle() || held.size() > 0 || crc_fail_list.size() > 0) begin
@@ -2297,7 +2513,7 @@ module ila_tb;
     pcs_tx_ready = 1'b1;
     pcs_rx_valid = 1'b1;
     pcs_rx_ctl = 2'b11;
-    pcs_rx_data = {2{64'h8000_0000_0000_0000}};
+    pcs_rx_data = {2{idle_word()}};
     pt_in_data = 0;
     scan_en = 1'b0;
     scan_in = 0;
