@@ -57,7 +57,6 @@
       "+test=reset",
       "+test=timeout",
       "+test=single",
-      "+test=crc",
       "+test=redrain",
       "+test=fairness"
     ]

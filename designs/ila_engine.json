@@ -56,7 +56,9 @@
       "+test=errors",
       "+test=reset",
       "+test=timeout",
-      "+test=single"
+      "+test=single",
+      "+test=redrain",
+      "+test=fairness"
     ],
     "instance": "dut.u_eng0"
   },

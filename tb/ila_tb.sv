@@ -2075,18 +2075,19 @@ class ila_bench;
     rx_single_percent = 0;
     start_run(300, 255);
 
+    // 4,000 cycles, because over 1,000 the release lag at the window's ends moves the count by about 10
     auto_busy = 8'b0000_1000;
     step(600);
     accepted = accepted_count[3];
     delivered = delivered_count[3];
     answered = answered_total;
-    step(1000);
+    step(4000);
     $display("coprocessor answered %0d in the window", answered_total - answered);
     accepted = accepted_count[3] - accepted;
     delivered = delivered_count[3] - delivered;
-    $display("one busy cluster: %0d accepted and %0d delivered in 1000 cycles", accepted, delivered);
-    if (accepted < 495 || delivered < 495) begin
-      fail($sformatf("one busy cluster: %0d accepted and %0d delivered in 1000 cycles, expected 500 each",
+    $display("one busy cluster: %0d accepted and %0d delivered in 4000 cycles", accepted, delivered);
+    if (accepted < 1980 || delivered < 1980) begin
+      fail($sformatf("one busy cluster: %0d accepted and %0d delivered in 4000 cycles, expected 2000 each",
                      accepted, delivered));
     end
 
@@ -2138,7 +2139,7 @@ class ila_bench;
     end
   endtask
 
-  // standard CRC24 on both link sides
+  // standard CRC24 on both link sides, the first part of the errors run
 
   task run_crc();
     max_cycles = 20000;
@@ -2358,11 +2359,13 @@ class ila_bench;
       "stall": run_stall();
       "config": run_config();
       "starve": run_starve();
-      "errors": run_errors();
+      "errors": begin
+        run_crc();
+        run_errors();
+      end
       "reset": run_reset();
       "timeout": run_timeout();
       "single": run_single();
-      "crc": run_crc();
       "redrain": run_redrain();
       "fairness": run_fairness();
       default: fail($sformatf("unknown run %s", test_name));
