@@ -55,7 +55,7 @@ The script traces each ``pt_out_data`` bit back through drivers in OpenROAD. Buf
 Vt mix and utilization
 ^^^^^^^^^^^^^^^^^^^^^^
 
-Cells are counted by master. Taps (LEF class CORE WELLTAP), fill and decap (CORE SPACER) and macros are left out of the Vt count. Utilization counts taps with the cells and leaves fill and decap out, and it must lie within the band of the Specification (Floorplan), 52.5% to 53.5%, at both levels. A level below the band fails as one above it does. The spine is the band between the highest engine edge of the south row and the lowest of the north row, over the die's width. The script also gives the outline that would hold each level at 53%, in 0.432 um steps and 0.27 um rows: for the engine with its width kept and with its height kept, and for the top as the spine's height and the resulting die height. A database from before routing lacks the clock tree, hold buffers and repair, which add 8% to 24% to the cell area, and the script says so.
+Cells are counted by master. Taps (LEF class CORE WELLTAP), fill and decap (CORE SPACER) and macros are left out of the Vt count. Utilization counts taps with the cells and leaves fill and decap out, and it must lie within the band of the Specification (Floorplan), 52.5% to 53.5%, at both levels. A level below the band fails as one above it does. The spine is the band between the highest engine edge of the south row and the lowest of the north row, over the die's width. At the top only the cells whose origin lies in the spine count, so the cluster ports' buffers and any hold cells in the edge rows along the north and south die edges count in neither term, and the script prints their area apart. The script also gives the outline that would hold each level at 53%, in 0.432 um steps and 0.27 um rows: for the engine with its width kept and with its height kept, and for the top as the spine's height and the resulting die height. A database from before routing lacks the clock tree, hold buffers and repair, which add 8% to 24% to the cell area, and the script says so.
 
 Scan shift
 ^^^^^^^^^^

@@ -335,5 +335,5 @@ Known limitations
 - A coprocessor response that carries a configuration packet's tag is accepted and returns a credit for its channel field. The configuration answer is then dropped as a duplicate.
 - A response whose channel field differs from its request's returns the credit to the wrong channel. A return to a channel with no outstanding lookup is ignored.
 - Each response lost to a CRC or framing error holds its engine's releases for one full timeout.
-- One cluster alone reaches at most 500 transactions per 1,000 cycles. The block rate needs two or more busy clusters.
+- One cluster alone reaches 500 transactions per 1,000 cycles only with responses in request order. With responses out of order it reaches 450 requests and 418 responses per 1,000 cycles, short of the specified 500, because both single-port memories of its engine are busy in every cycle at that rate. The block rate needs two or more busy clusters.
 - The coprocessor must not send status ``4'hE`` or ``4'hF``, which the block uses for configuration errors and timeouts.

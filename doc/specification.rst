@@ -170,7 +170,7 @@ A burst of two requests takes one control word and six data words, seven words o
 
 Twelve lanes at 12.5 Gb/s with 64b/67b coding carry 12 x 12.5 x 64/67 = 143.3 Gb/s, while two words a cycle at 1.125 GHz need 144 Gb/s. A PCS that drops ready in 0.5% of cycles therefore caps the rate at about 568 per 1,000 cycles. The packer holds and loses nothing.
 
-An engine completes at most one transaction every two cycles, because each transaction needs one write and one read of each single-port memory. One busy cluster reaches 500 per 1,000 cycles, and the block rate needs two or more busy clusters. Tags limit the rate when the coprocessor is slow. An engine at one transaction every two cycles with a round trip of R cycles holds R/2 tags, so 256 tags carry the full engine rate up to R = 512 cycles. At the block rate spread over n busy engines each engine carries 4/(7n) per cycle, and the bound is R = 256 x 7n/4 = 448n cycles. Credits give a second bound. A channel with limit L and round trip R carries at most L/R requests per cycle.
+An engine completes at most one transaction every two cycles, because each transaction needs one write and one read of each single-port memory. At that rate both memories are busy in every cycle, so a cycle in which the release has nothing to read or no prefetched context word is lost for good. With responses in request order one busy cluster reaches 500 per 1,000 cycles. With responses out of order, 30 to 200 cycles after the request (``+test=single``), it reaches 450 requests and 418 responses per 1,000 cycles, which misses the 500 of this section. Releases then fall behind until the tag ring is full, and acceptance falls to the release rate. Meeting 500 needs a second port or two banks for both memories. The block rate needs two or more busy clusters. Tags limit the rate when the coprocessor is slow. An engine at one transaction every two cycles with a round trip of R cycles holds R/2 tags, so 256 tags carry the full engine rate up to R = 512 cycles. At the block rate spread over n busy engines each engine carries 4/(7n) per cycle, and the bound is R = 256 x 7n/4 = 448n cycles. Credits give a second bound. A channel with limit L and round trip R carries at most L/R requests per cycle.
 
 Clocking
 --------
@@ -394,7 +394,7 @@ Budgets
      - 
      - 10 cycles planned, 12 allowed
    * - throughput
-     - 500 per 1,000 cycles for one engine
+     - 500 per 1,000 cycles for one engine (418 responses with responses out of order, a miss)
      - 571 per 1,000 cycles each way
 
 The block has 8 x 23,000 + 26,400 = 210,400 cells. The top's figure is its synthesis by the flow (``make top-synth``, ``synth_stat.txt``): 26,364 standard cells, of which 5,313 are flops, besides the eight engine instances. The plan gave 18,000 without a breakdown, and two costs stand out against it. Every flop maps to ``DFFHQNx1``, which has only an inverted output, and 2,989 of the netlist's 3,479 inverters sit at a flop's output. The six CRC24 networks (64 and 128 bits wide, three on each link side) take 3,508 cells. The 5,313 scan flops do not fit four chains of 1,200, so the top has five chains (see Modes and test), and the packer FIFO keeps its eight entries.
@@ -474,13 +474,17 @@ The tag, credit and release protocol is model-checked in Murphi before the RTL, 
    * - ``+test=starve``
      - a channel at limit 1 with its credit held and cluster 0's queue full, a refused write of zero, the configuration write that restores the channel, and a limit lowered below the outstanding count.
    * - ``+test=errors``
-     - duplicate, stale and unknown-engine responses, a burst with a bad CRC whose tags time out and return their credits, framing errors, configuration answers returning no credit, and every count and counter read after the drain.
+     - first, after a reset with ``drain`` = 8, four lookups on each cluster answered in bursts with the standard CRC24, every one delivered with its result and ``crc_errors`` at zero, and the CRC24 of every transmitted control word (idle in reset and between bursts, burst control words that close nothing, closing words). Then duplicate, stale and unknown-engine responses, a burst with a bad CRC whose tags time out and return their credits, framing errors, configuration answers returning no credit, and every count and counter read after the drain.
    * - ``+test=reset``
      - reset in mid-traffic while the coprocessor model answers old tags, none of them delivered, pass-through data through the reset, an access in the first cycle after reset, the reset value of ``drain`` and its shortening by a configuration write during the drain.
    * - ``+test=timeout``
      - unissued lookups waiting far longer than the timeout without timing out, timeouts of issued tags with exact counts per channel and engine, responses meeting their own timeout at every offset, timeouts held by ``clu_rsp_ready`` and a late response counted stale.
    * - ``+test=single``
-     - one busy cluster at one request every two cycles, pairs of busy clusters carrying the block rate, a response late by more than one lap of the tag ring, and ``clu_rsp_ready`` at 30% on the busy port.
+     - one busy cluster presenting in every cycle with responses 30 to 200 cycles late in random order, at least 1,980 requests accepted and 1,980 responses delivered in 4,000 cycles (fails, see Throughput), pairs of busy clusters carrying the block rate, a response late by more than one lap of the tag ring, and ``clu_rsp_ready`` at 30% on the busy port.
+   * - ``+test=redrain``
+     - writes of ``drain`` after the drain has ended, first 16'hFFFF and then the cycles since the reset plus 2,000, with every cluster busy. Lookups keep being sent (no gap over 64 cycles while lookups wait) and every response is delivered with its result.
+   * - ``+test=fairness``
+     - the busy sets {0, 1, 3, 4, 5}, {3, 4, 6}, {0, 2, 4, 6, 7}, {1, 2, 3, 4, 6} and {0, 1, 2, 3, 4, 6} behind a full packer FIFO, each engine's grants over 1,400 cycles within 4:3 of every other's.
 
 The runs program short values of ``timeout`` and ``drain`` to fit the testbench's time budget, except where the reset value is the subject. The RTL carries three assertions: no grant for an item not presented (engine), no request-path slot written twice, and no packer FIFO overflow.
 

@@ -89,13 +89,12 @@ if {$block eq ""} {
   }
 }
 
-# top: its own cells over the spine, the band between the engine rows across the die
+# top: the spine's cells over the spine, the band between the engine rows across the die
 set block [open_block $top_db]
 if {$block eq ""} {
   lappend misses "missing file $top_db"
 } else {
   set dbu [$block getDbUnitsPerMicron]
-  lassign [areas $block] top_cells top_macros top_taps
   set die [$block getDieArea]
   set south_top ""
   set north_bottom ""
@@ -117,17 +116,40 @@ if {$block eq ""} {
       set north_bottom $y
     }
   }
+  # standard cells whose origin lies in the spine, so the cluster ports' buffers and hold cells in the edge rows
+  # along the die's north and south edges count in neither term
+  set spine_cells 0.0
+  set spine_taps 0.0
+  set edge_cells 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set y [lindex [$inst getLocation] 1]
+    if {$y >= $south_top && $y < $north_bottom} {
+      set spine_cells [expr {$spine_cells + $area}]
+      if {[$master getType] eq "CORE_WELLTAP"} {
+        set spine_taps [expr {$spine_taps + $area}]
+      }
+    } else {
+      set edge_cells [expr {$edge_cells + $area}]
+    }
+  }
+
   set spine_width [expr {double([$die dx]) / $dbu}]
   set spine_height [expr {double($north_bottom - $south_top) / $dbu}]
   set spine_area [expr {$spine_width * $spine_height}]
   if {$spine_area <= 0} {
     verdict "FAIL no spine between the engine rows in $top_db"
   }
-  set top_utilization [expr {100.0 * $top_cells / $spine_area}]
-  set spine_rows [expr {int(ceil($top_cells / ($target / 100.0) / $spine_width / $row - 1e-9))}]
+  set top_utilization [expr {100.0 * $spine_cells / $spine_area}]
+  set spine_rows [expr {int(ceil($spine_cells / ($target / 100.0) / $spine_width / $row - 1e-9))}]
   set die_height [expr {double([$die dy]) / $dbu - $spine_height + $spine_rows * $row}]
   set top_outline [format "spine %.3f x %.3f um (%d rows), die %.3f x %.3f um" $spine_width [expr {$spine_rows * $row}] $spine_rows $spine_width $die_height]
-  lappend rows_out [format "%-10s %12.1f %10.1f %12s %12.1f %7.1f%%  %s" ila_top $top_cells $top_taps - $spine_area $top_utilization $top_outline]
+  lappend rows_out [format "%-10s %12.1f %10.1f %12s %12.1f %7.1f%%  %s" ila_top $spine_cells $spine_taps - $spine_area $top_utilization $top_outline]
+  lappend rows_out [format "%-10s %12.1f  (standard cells outside the spine, not counted)" ila_top $edge_cells]
   if {$top_utilization < $low || $top_utilization > $high} {
     lappend misses [format "ila_top %.1f%%" $top_utilization]
   }

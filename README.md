@@ -125,5 +125,5 @@ The flow needs the tools of this machine: the `signoff` command (the project's s
 - The top's margins at sign-off are thin: setup +0.138 ps on the issue loop in the tenth pass, which the ECO stage closes with useful skew on `u_issue`'s registers, and +1.727 ps setup, +0.348 ps hold at FF in the eleventh.
 - Builds do not repeat exactly at fixed thread counts: in the tenth pass the engine's detailed route (8 threads) took 27 iterations where the ninth pass's took 30 from the same global route, so the engine's views and, from the top's tree on, the top differ too (1,863 hold cells after the tree against 1,784; `runs/pass10.rst`); the cause in the router was not found.
 - The engine's FF timing model holds the engine's clock tree without the 5% late derate that flat timing gives it, so the top reads about 6 ps more hold at the engines' cluster inputs than flat timing does (release run: +2.8 ps against -2.9 ps).
-- With mixed-column sets of busy clusters, the round robin's shares can differ by 4:3. The testbench allows up to 1.5:1.
+- With mixed-column sets of busy clusters, the round robin's shares can differ by 4:3. The issue run allows up to 1.5:1 on its mixed-column sets, and the fairness run holds five sets behind a full packer FIFO to 4:3.
 - The scan replacement, stitching, clock-gate splitting, ECO and view scripts and the GDS stream rules of the two levels repeat each other and are not yet shared; within the top, the second ECO round repeats the first one's locked run of the detailed placer (`eco_round2.tcl` and `eco.tcl`).
