@@ -63,7 +63,7 @@ The release run is the `make signoff` of release 1.0 described above, and its re
 
 ## RTL freeze
 
-The RTL is frozen at commit `6b55d65`. Later changes need a reason from a report, a review or a failing test. One has been made since, with its report as the reason: the engine's skid register loads whenever it is empty (commit `d13fbc1`), because the cluster's `clu_rsp_ready` reached the skid clock gates and missed setup by 70.8 ps at the top (`runs/top_route.rst`). Every testbench run, coverage and mutants pass on it at both levels.
+The RTL is frozen at commit `6b55d65`. Later changes need a reason from a report, a review or a failing test. Four have been made since. The engine's skid register loads whenever it is empty (commit `d13fbc1`), because the cluster's `clu_rsp_ready` reached the skid clock gates and missed setup by 70.8 ps at the top (`runs/top_route.rst`). Three defects at the ports are mended in the top, each with a testbench check that fails before its mend (`runs/pass12.rst`): every control word carries the standard Interlaken CRC24, inverted, and the receive side compares with the inverted value (`ac7b570`, the errors run); the drain ends once after each reset (`1786693`, `+test=redrain`); an engine granted out of turn gives up its next turn in every case (`3d7eaa7`, `+test=fairness`). Every testbench run passes on the RTL but `+test=single`, which measures one busy cluster below its specified rate (Targets), so coverage and mutants do not run at either level.
 
 The outlines are fixed as goals in the locked limits: the engine at most 10,758 um2 (52.704 x 204.12 um) and the top at most 103,650 um2 (228.096 x 454.41 um, a spine of 155 rows). The flow builds both. At the engine's outline the release run's routed cells fill 52.3%, and at the spine the top's fill 51.8%, below the specification's band of 52.5% to 53.5%; 53% would need an engine core of 745 rows (52.704 x 201.69 um) and a spine of 152 rows (`make check-utilization`).
 
