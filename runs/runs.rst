@@ -496,3 +496,23 @@ One row for each run that reached a stage and decided something. Slack is the wo
      - 0 after 27 (engine) and 14 (top, 3 h 10 min) iterations
      - top 1,699 hold cells after the tree, spine 52.46%
      - ``pass11.rst``
+   * - top, twelfth pass: global route after placement, port buffers left to the placer
+     - ``7dc65b3``
+     - global route after placement, 140 overflows in the edge rows beside ``u_eng3`` and ``u_eng7``
+     - -98.4 ps (issue loop on 35 um of M2)
+     - -2,484.7 ps
+     - -5.1 ps at FF
+     - 140
+     - -
+     - 4,171 um2 in the spine
+     - ``pass12.rst``
+   * - both levels, twelfth pass: CRC24, drain and round robin mended, cluster port buffers at their pins, rebuild from an empty ``build/``
+     - engine of ``2a2f0bb`` (unchanged), top at ``4cee2d2``
+     - engine: ``signoff run --record`` FAIL on the single run's gatesim items alone (then listed), bench, coverage and mutants open; top: global route after the tree and its repair, detailed route started
+     - engine +6.047 ps at sign-off; top +21.6 ps at global route after placement, -5.5 ps after the tree, -19.5 ps after global-route repair
+     - engine 0.0 ps; top -100.7 ps after global-route repair
+     - engine +4.012 ps; top +5.0 ps after the tree, +2.0 ps after global-route repair at FF
+     - 0 (top: 1 before repair)
+     - engine 0 after 27 iterations
+     - top 1,719 hold cells after the tree, spine 4,189.8 um2 placed
+     - ``pass12.rst``

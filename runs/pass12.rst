@@ -1,0 +1,108 @@
+Twelfth pass: defects at the ports, the spine's own utilization, and one rebuild of both levels
+===============================================================================================
+
+Four defects were found in simulations of the RTL at ``2a2f0bb`` through its ports, and two of the project's checks judged less than their figures. This pass mends three of the defects in the top's RTL, lists the fourth (the one-cluster rate) as a miss, restores both checks, and rebuilds both levels once from an empty ``build/`` on this machine. The engine's RTL and flow are unchanged, so the engine is a new run of the same inputs.
+
+Defects and their tests
+-----------------------
+
+Each defect has a testbench check that fails on the RTL before its mend. The failing lines were taken with the testbench before the CRC24 run joined the errors run, on the RTL of ``2a2f0bb`` (CRC24) and of the single-fix commits ``ac7b570`` (CRC24 mended, drain not) and ``1786693`` (CRC24 and drain mended, round robin not). The errors run of the committed testbench fails on ``2a2f0bb``'s packer and parser with the first line below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Defect, mend
+     - Check
+     - Before the mend
+     - After
+   * - CRC24 without the final inversion, and zero in every control word but a closing one (``ac7b570``, ``top_txpack.v``, ``top_rxparse.v``)
+     - CRC24 self-check against 24'hB4F3E6 in every run; every transmitted control word checked; first part of ``+test=errors``: four lookups on each cluster answered with the standard CRC24
+     - ``idle control word in reset 8000000000000000 after 0 data words carries CRC24 000000, expected d63dba``; closing words carry the complement (``e38772`` where ``1c788d`` is due); every answer released with status F at its timeout
+     - pass; 0 wrong in 30 idle words in reset, 3,519 idle words, 298 burst words that close nothing and 617 closing words of the errors run
+   * - a write of ``drain`` after the drain starts a second drain (``1786693``, ``top_reset.v``)
+     - ``+test=redrain``: ``drain`` = 16'hFFFF, then the cycles since the reset plus 2,000, written with every cluster busy
+     - ``no lookup sent for 651 cycles up to cycle 1097``; 28 lookups sent after the first write and 0 after the second; answered lookups released with status F
+     - pass; 228 and 172 lookups sent after the two writes, longest wait 11 cycles
+   * - an engine granted out of turn with an index below the holder's is served twice in a round (``3d7eaa7``, ``top_issue.v``)
+     - ``+test=fairness``: five busy sets behind a full packer FIFO, shares within 4:3
+     - 266 against 133, 400 against 200, 267 against 133, 268 against 133, 200 against 120
+     - pass; 160 each, 267 / 267 / 266, 160 each, 160 each, 133 or 134 each
+   * - one busy cluster below 500 per 1,000 cycles with responses out of order (not mended)
+     - ``+test=single``: 1,980 accepted and 1,980 delivered in 4,000 cycles, responses 30 to 200 cycles late in random order
+     - 1,798 accepted and 1,672 delivered
+     - unchanged, a listed miss
+
+The round robin's record of engines granted while the holder waits now lasts until the scan from the turn passes each engine, and both passes of the scan leave recorded engines out. When every candidate is recorded, nothing is granted for a cycle and the record clears, so that no third, unmasked pick joins the grant path. A harness of ``top_issue`` alone, with packer pops at four in seven cycles, gave the five busy engines of {0, 1, 3, 4, 5} 133, 133, 268, 134 and 133 grants in 1,400 cycles before and 160 each after, with equal totals before and after in every set tried, also with pops in every cycle.
+
+The one-cluster rate is a limit of the engine's memories, not of the top. Each transaction writes and reads the context memory and the reorder buffer once, so at one transaction every two cycles both single-port memories are busy in every cycle. A cycle in which the release waits for a result or a prefetched context word is never made up, and with responses out of order the releases fall behind until the tag ring is full. A second port or two banks for both memories would meet it, which changes the engine's macros and floorplan, so it is listed instead (``signoff/pending``).
+
+The sign-off bench takes twelve runs at most, so the CRC24 run opens ``+test=errors`` instead of standing alone. The single run counts over 4,000 cycles against 1,980, the Specification's 500 per 1,000 cycles with the 1% of the first version, because over 1,000 cycles the release lag at the window's ends moves the count by about 10 and a model of an in-order engine failed 495 on about a quarter of the seeds.
+
+A failing run stops coverage and mutants, which need every run to pass: ``signoff run --only lock,design,bench,coverage,mutants`` on the top gives ``bench`` failed on ``run/test=single`` and ``coverage`` and ``mutants`` in error on ``run``. Both stand in ``signoff/pending`` with the bench row, at both levels, so neither figure is measured on this pass.
+
+Checks restored
+---------------
+
+``check-utilization`` divided every standard cell of the top, the cluster ports' buffers and hold cells in the edge rows along the north and south die edges included, by the spine's area. It now counts the cells whose origin lies in the spine and prints the rest apart. On this pass's placed top it reads 4,189.8 um2 in the spine (44.7% of 9,369.1 um2) and 224.4 um2 outside it.
+
+Cluster port buffers
+--------------------
+
+On this pass's netlist the global route after placement overflowed by 140, all of it in the north band from x = 150 um to 200 um beside ``u_eng3`` and in the south band from x = 160 um to 200 um, where the nets of ``clu3_req_data``, ``clu6_rsp_data``, ``clu7_req_data`` and their port buffers run along the band::
+
+   Total          5632468        778535           13.82%             6 /  1 / 140
+   report setup ss: worst -98.4 ps, total -2484.7 ps
+
+172 of ``u_eng3``'s 380 port buffers stood more than 2 um to the side of their pins after legalization (3.5 um on average). The rip-up that followed put ``u_eng7``'s ``iss_lookup_channel[0]`` on 35 um of M2 (212.8 ps of wire into ``place10445``), so the issue loop read -98.4 ps where the placement estimate gave +44.3 ps. ``4cee2d2`` places every cluster port's buffer in the edge rows straight inside its pin, in the row nearest the die edge that is free there, with a site to spare on each side, held through global placement and legalized with the rest::
+
+   report cluster port buffers placed at their pins: 3040
+   Total          5632597        694247           12.33%             0 /  0 /  0
+   report setup ss: worst 21.6 ps, total 0.0 ps
+
+Wire fell from 515,506 um to 454,754 um, and the spine's M2 in its worst tenth from 91% to 77% of its free tracks.
+
+Clock cells
+-----------
+
+In the eleventh pass two iterations of the top's detailed route spent 57 and 22 minutes on one thread on markers among ``u_txpack``'s entry gates and their tree buffers beside the grid's M5 pair at x = 151 um. ``7dc65b3`` keeps a free site on either side of every tree buffer and clock gate through the tree stage's last legalization.
+
+Rebuild
+-------
+
+The rebuild runs the stages of ``make signoff`` by hand in its order, in a clone beside the locked limits whose ``build/`` lies under ``/var/cache``, from an empty ``build/``: ``make engine-abstract`` (8 threads) on the engine of ``2a2f0bb``, which this pass leaves unchanged, ``make engine-views`` (8 threads) beside the top's placement, then ``make top-finish`` (11 threads) beside ``signoff run signoff/ila_engine.toml -j 4 --record``. The top's placement and global route after placement were run at ``4cee2d2`` (6 threads), and a clock tree and global route on the provisional engine view ran while the engine routed, as a guide only (below).
+
+Engine
+~~~~~~
+
+The engine's RTL, constraints and flow are those of the eleventh pass, and its build repeats that pass's: the detailed route ends with 0 markers after 27 iterations from 8,669 and 1,559, the ECO stage gives the same figures, and the routed engine has 23,378 cells. The detailed route took 9,987 s against 4,822 s, while the top's trial runs and a function sign-off run shared the machine for its first hour::
+
+   5_route.odb: 9987.068 s
+   report eco setup ss: worst 0.5 ps; report eco hold ff: worst 4.0 ps; 0 slew and 0 capacitance violations
+   report cells 23378 (taps, fill and srams left out), 166871 fillers
+   report setup ss: worst 8.3 ps, total 0.0 ps
+
+``signoff run signoff/ila_engine.toml -j 4 --record`` ended ``SIGNOFF FAIL ila_engine: 24 passed; failed: gatesim; open: bench, coverage, mutants``. The two gatesim items are the single run on the synthesized and the final netlist, which fail as on the RTL (``fail synth/test=single: fails from seed1, seed2, seed3, ones``), so they joined the pending list beside the bench row, and the run was started again.
+
+Top, clock tree on the provisional view
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the engine routed, ``make top-groute-final`` ran on the provisional engine view, which has no clock-tree path. The tree balanced the engines at their pins, hold repair added 4,600 hold cells (3,104 of them in the edge rows at the cluster inputs, where the engine's own tree would have covered hold), and global routing overflowed by 15,220, in the edge rows and just over the engines' cluster edges (``Total 5632563 1018038 18.07% 31 / 24 / 15220``). The run showed the issue loop at +33.6 ps after the tree and was otherwise set aside, since the engine's views replace that view from the tree on.
+
+Top, clock tree and global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the engine's own views (lines of ``4_cts.log`` and ``5_1_grt.log``, eleventh pass in brackets)::
+
+   report engine clock tree path at SS: 210.4 ps to 268.5 ps, midpoint 239.4 ps
+   report useful skew: 58 registers behind 57 buffers
+   report hold buffers: 1719                                                        (1,699)
+   report padded clock cells: 1122
+   report cells 34637 (taps left out)                                              (34,476)
+   report engine pins iss_lookup_valid iss_lookup_channel*: setup ss -5.5 ps, hold ff 91.8 ps   (-40.6 ps)
+   report func setup ss: worst -5.5 ps; report func hold ff: worst 5.0 ps
+   Total 5632564 733315 13.02% 1 / 0 / 1                                            (no overflow)
+   report global route setup ss: worst -26.8 ps; hold ff: worst -4.3 ps
+   Total 5632175 737064 13.09% 0 / 0 / 0                                            (after repair)
+   report global route repair setup ss: worst -19.5 ps; hold ff: worst 2.0 ps        (-55.2 ps)
+
+The issue loop, which the round robin's change touches, starts 35 ps better than in the eleventh pass after the tree and at global route, and global routing ends without overflow after repair (one overflow before it).

@@ -4,9 +4,9 @@ Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in A
 
 ![placed top, 153-row spine](runs/pictures/ila_top_placed.png)
 
-The picture is the spine of the top placed on its 226.8 x 448.47 um outline, with the spine's units in colour between the two rows of four engines (outlines only) and the east and west pins in green; the first and last 6 um of the spine hold no rows. It was taken by `make top-groute` (6 threads) on the placed top of the eleventh pass's `make signoff` (`build/ila_top/3_place.odb` at `97db530`, `runs/pass11.rst`), as were the congestion pictures `runs/pictures/ila_top_congestion*.png`. The routed layouts `runs/pictures/ila_top_routed.png` and `runs/pictures/ila_engine_routed.png` are those of the tenth pass's `make signoff` (`runs/pass10.rst`).
+The picture is the spine of the top placed on its 226.8 x 448.47 um outline, with the spine's units in colour between the two rows of four engines (outlines only) and the east and west pins in green; the first and last 6 um of the spine hold no rows. It was taken by `make top-groute` (6 threads) on the twelfth pass's placed top (`build/ila_top/3_place.odb` at `4cee2d2`, `runs/pass12.rst`), as were the congestion pictures `runs/pictures/ila_top_congestion*.png`. The routed layouts `runs/pictures/ila_top_routed.png` and `runs/pictures/ila_engine_routed.png` are those of the tenth pass's `make signoff` (`runs/pass10.rst`).
 
-**Status after release 1.0:** the ninth and tenth passes (`runs/pass9.rst`, `runs/pass10.rst`) build a smaller outline for the utilization band, an engine of 746 rows (52.704 x 201.42 um) and a spine of 153 rows, with a hold margin at the engines' inputs in the top's repair, and the tenth pass reworks the top's ECO stage for hold. The tenth pass's `make signoff` signed off the engine (setup +6.047 ps at the output `iss_cfg_valid`, +9.941 ps inside, hold +4.012 ps, 53.3%), and at the top every item passed but `lvs` wells ('tool:', `SIGNOFF OPEN`, as at release 1.0; setup +0.138 ps, hold +4.125 ps at FF); of the project's checks only `check-utilization` failed, on the spine (52.2% at 228.096 um), which 151 and 152 rows cannot route. The eleventh pass (`runs/pass11.rst`) narrows the channels between the engines from 10 steps to 9, so that the spine is 226.8 um wide (die 226.8 x 448.47 um); its routed cells fill 52.46% there, still 0.04 points below the band (the 52.8% expected when the width was set counted the taps twice), and 8 steps overflowed at global route. Its `make signoff`, on a new machine from an empty `build/`, repeats the tenth pass's engine exactly (`SIGNOFF PASS`, and `signoff run --release` passes with the lock and the records compared). The top on the new die routes globally without overflow and in detail to 0 violations after 14 iterations (3 h 10 min on 12 threads, most of it on one spot of clock buffers beside a grid stack in `u_txpack`), and its sign-off run passes `slack` (setup +1.727 ps, hold +0.348 ps at FF), IR (1.806% / 1.798%), DRC and the rest, but ends `SIGNOFF FAIL` on `electrical`: one net from an engine's `scan_out` to the west end's output buffer reaches 0.3208 ns against 0.32 ns, which the ECO stage could not repair because it sized only cells. The stage now puts a repeater on such a net (`flow/ila_top/eco_round2.tcl`, tried on that build's routed database). `lvs` wells stays open ('tool:'), and `check-utilization` still fails on the spine at 52.46%, 0.04 points below the band. The table below and the hand-off are release 1.0's until a build of the new outline signs off.
+**Status after release 1.0:** the ninth to eleventh passes (`runs/pass9.rst`, `runs/pass10.rst`, `runs/pass11.rst`) build a smaller outline, an engine of 746 rows (52.704 x 201.42 um) and a die of 226.8 x 448.47 um with a spine of 153 rows. The eleventh pass signed off the engine (`SIGNOFF PASS`, `signoff run --release` passing) and failed the top's sign-off on one slew pin. The twelfth pass (`runs/pass12.rst`) mends three defects at the ports in the top's RTL (the standard Interlaken CRC24, a drain that ends once after each reset, and a round robin that serves each engine once a round), restores two checks (one busy cluster at 500 per 1,000 cycles, and the spine's utilization counted over the spine's own cells), places each cluster port's buffer at its pin, and rebuilds both levels from an empty `build/`. Its engine repeats the eleventh pass's build, and its top is being rebuilt. One busy cluster reaches 450 requests and 418 responses per 1,000 cycles with responses out of order, a listed miss, so the single run fails and coverage and mutants cannot run at either level. No build after release 1.0 has been handed off, and the table below and the hand-off are release 1.0's.
 
 **Status: release 1.0 is commit `5380d49`. The engine is signed off; the top is not signed off.** The release run (`runs/release_1.0.rst`) is `make signoff` from an empty `build/` in a fresh clone at `9c4bdce`, both levels from synthesis, then, in the same clone fast-forwarded to `5380d49`, whose changes since `9c4bdce` are records and the pending list alone (at `9c4bdce` the top's sign-off run had failed `electrical` only on the seventh build's slew row, still in the pending list with no pin over the limit), `make signoff` again (every stage found its inputs unchanged and rebuilt nothing, so its sign-off runs and checks ran on the same databases), `make handoff`, and `signoff run --release` at each level. The figures below are the release run's.
 
@@ -107,14 +107,14 @@ The flow needs the tools of this machine: the `signoff` command (the project's s
 
 | Change | Reason | Rebuilds |
 | --- | --- | --- |
-| `make handoff` and `signoff run --release` at the top on the eleventh pass's build, once its sign-off run ends as recorded in `runs/pass11.rst` | the engine's release run passes; the top's has not run | nothing |
-| Spread the clock buffers of `u_txpack`'s entry gates (20 `BUFx12` and 8 gates within 7 x 5.5 um beside the grid's M5 pair at x = 151 um, cells over 80% of that spot), for example by padding the tree's buffers before legalization | the top's detailed route held 44 and 38 markers there for its 8th and 9th iterations, on one thread, and took 3 h 10 min in all against 82 min in the tenth pass (`runs/pass11.rst`) | the top from the clock tree |
-| A shallower issue loop in the RTL (a register stage on the engines' lookup requests ahead of the grant logic), with the specification and tests | the loop is bound by its logic: 474 ps from the engine's clock to `iss_lookup_channel` and about 600 ps of grant logic in 14 levels; moving `u_issue` to the spine's middle made it worse (-75.5 ps against -46.8 ps after the tree), and the ECO stage's useful skew carries it to +0.138 ps at sign-off | the top from synthesis |
+| Finish the twelfth pass's top: detailed route from its global route after repair, the ECO stage, `signoff run signoff/ila_top.toml --record`, the project's checks, `make handoff` and `signoff run --release` at each level; drop the `ila_top:electrical` row once a build passes `electrical` | the engine's sign-off run and the top's global route after the tree are done (`runs/pass12.rst`); the rest did not fit the pass | the top from detailed route |
+| A second port or two banks for the engine's context memory and reorder buffer | one busy cluster reaches 418 responses per 1,000 cycles with responses out of order against 500, because at 500 both single-port memories are busy in every cycle (`runs/pass12.rst`); the failing single run also stops coverage and mutants at both levels | both levels from synthesis, with the engine's floorplan |
+| A shallower issue loop in the RTL (a register stage on the engines' lookup requests ahead of the grant logic), with the specification and tests | the loop is bound by its logic, and the ECO stage's useful skew carried it to +0.138 ps and +1.727 ps at sign-off in the tenth and eleventh passes | the top from synthesis |
 
 ## Known weaknesses
 
 - The ECO stage's detailed route drops the clock nets' non-default rules, because a restarted router reported 1,794 spacing markers at them on the unchanged routed engine, which the routing session had not. Why the saved rules give markers was not found; sign-off's routing check holds those nets to the LEF's spacing (`runs/eco_stage.rst`).
-- The top's detailed route takes 1 h 40 min on 12 threads in the release run, 82 min in the tenth pass and 3 h 10 min in the eleventh (2 h 17 min on the sixth build, 3 h 42 min for the fifth on an earlier machine). It ran about 40 minutes of one iteration on a single thread on the sixth build, and in the eleventh pass its 8th and 9th iterations took 57 and 22 minutes, mostly on one thread, on about 40 markers among `u_txpack`'s entry clock buffers beside a grid stack (`runs/pass11.rst`). It writes its database only at the end, so a pass must start it early. The spine's M2 is at 72% and its M6 at 94% of their free tracks in the worst tenth of the width at placement (sixth build).
+- The top's detailed route takes 1 h 40 min on 12 threads in the release run, 82 min in the tenth pass and 3 h 10 min in the eleventh (2 h 17 min on the sixth build, 3 h 42 min for the fifth on an earlier machine). It ran about 40 minutes of one iteration on a single thread on the sixth build, and in the eleventh pass its 8th and 9th iterations took 57 and 22 minutes, mostly on one thread, on about 40 markers among `u_txpack`'s entry clock buffers beside a grid stack (`runs/pass11.rst`). The tree stage now keeps a free site beside every tree cell (`7dc65b3`); its effect on the detailed route is not yet measured. It writes its database only at the end, so a pass must start it early. The spine's M2 is at 72% and its M6 at 94% of their free tracks in the worst tenth of the width at placement (sixth build).
 - Global routing of the top moves long nets and the clock trunk's nets by tens of picoseconds from one run to the next (-60.7 ps before and -96.0 ps after repair on one database, -23.0 ps and -15.1 ps on another; `runs/top_pass3.rst`), so slack at global route is a rough guide at the top.
 - Sign-off's own IR run on the top puts each engine's current at one node, and that node now sets both rails' figures (9.32 mV VDD, 8.30 mV VSS); the spine's worst cells read 3.41 mV and 7.43 mV. The project's placement-stage model (`scripts/placed_power.tcl` with `scripts/grid_ir.tcl`) reads the activity file that a `signoff run --only power` leaves in its output folder, a file of the sign-off command's own whose format the project does not control; the script stops if that file sets no activity, but does not check that it covers every pin.
 - About 2,050 hold cells remain at the top after the clock tree (2,052 in the release run, 2,446 on the seventh build), each an `HB4xp67`. Most come from the inputs into their first registers, whose 0 ps hold budget counts from a reference register with no reconvergence credit, and from scan hops between branches and out of the registers that useful skew clocks later (`runs/top_pass3.rst`).
@@ -125,5 +125,6 @@ The flow needs the tools of this machine: the `signoff` command (the project's s
 - The top's margins at sign-off are thin: setup +0.138 ps on the issue loop in the tenth pass, which the ECO stage closes with useful skew on `u_issue`'s registers, and +1.727 ps setup, +0.348 ps hold at FF in the eleventh.
 - Builds do not repeat exactly at fixed thread counts: in the tenth pass the engine's detailed route (8 threads) took 27 iterations where the ninth pass's took 30 from the same global route, so the engine's views and, from the top's tree on, the top differ too (1,863 hold cells after the tree against 1,784; `runs/pass10.rst`); the cause in the router was not found.
 - The engine's FF timing model holds the engine's clock tree without the 5% late derate that flat timing gives it, so the top reads about 6 ps more hold at the engines' cluster inputs than flat timing does (release run: +2.8 ps against -2.9 ps).
+- The single run's pair checks allow 2%, and with other seeds one of them missed by one response (759 against 760) in a run of the RTL before this pass's mends; `design.json` runs the first seed only. The redrain run writes `drain` 300 and 700 cycles into traffic with answers 20 to 200 cycles late, shorter than the case that found the fault, and its 64-cycle bound on a gap between sent lookups is the testbench's own choice. The testbench's transmit CRC24 check skips a control word after data words that a mid-run reset cut, and its coprocessor never sends a bad CRC24 on an idle word or on a burst word that closes nothing.
 - With mixed-column sets of busy clusters, the round robin's shares can differ by 4:3. The issue run allows up to 1.5:1 on its mixed-column sets, and the fairness run holds five sets behind a full packer FIFO to 4:3.
 - The scan replacement, stitching, clock-gate splitting, ECO and view scripts and the GDS stream rules of the two levels repeat each other and are not yet shared; within the top, the second ECO round repeats the first one's locked run of the detailed placer (`eco_round2.tcl` and `eco.tcl`).
