@@ -5,7 +5,7 @@ Getxo-ILA is delivered as one hardened block, ``ila_top``, that contains eight p
 
 A figure that needs a run which has not been made on the present design is marked pending, with the run that will give it.
 
-The views and figures below are those of release 1.0 (commit ``5380d49``, ``runs/release_1.0.rst``), the block as handed off. The flow after it builds a smaller outline for the specification's utilization band, 228.096 um x 448.47 um with engines of 52.704 um x 201.42 um and a spine of 153 rows. That outline has been built once (``runs/pass9.rst``), and its top is not signed off, so it has not been handed off and release 1.0's views stand.
+The views and figures below are those of release 1.0 (commit ``5380d49``, ``runs/release_1.0.rst``), the block as handed off. The flow after it builds a smaller outline, 226.8 um x 448.47 um with engines of 52.704 um x 201.42 um and a spine of 153 rows (``runs/pass11.rst``, ``runs/pass12.rst``). Its top is not signed off, so it has not been handed off and release 1.0's views stand.
 
 Outline and layers
 ------------------
