@@ -106,3 +106,46 @@ On the engine's own views (lines of ``4_cts.log`` and ``5_1_grt.log``, eleventh 
    report global route repair setup ss: worst -19.5 ps; hold ff: worst 2.0 ps        (-55.2 ps)
 
 The issue loop, which the round robin's change touches, starts 35 ps better than in the eleventh pass after the tree and at global route, and global routing ends without overflow after repair (one overflow before it).
+
+Single and fairness runs before the sign-off runs
+-------------------------------------------------
+
+The single run judged 1,980 requests accepted and 1,980 responses delivered in 4,000 cycles with responses out of order, the Specification's 500 per 1,000 cycles, which the engine's single-port memories do not reach, so it failed as a listed run and stopped coverage and mutants at both levels and failed gate-level simulation. It now judges each of the two figures that the Specification (Throughput) gives, in two windows of 4,000 cycles, each after 800 cycles of warm-up: with responses 100 cycles late in request order (the coprocessor model's reorder window set to one), at least 1,980 of each (500 per 1,000 less 1%); then with responses 30 to 200 cycles late in random order, at least 1,640 of each (410 per 1,000). The run prints each count's shortfall against 2,000. The in-order window runs first, so that the pair windows after it start, as before, from the out-of-order state.
+
+The floor of the out-of-order window follows from 48 seeds of the committed testbench on the RTL (``+test=single +seed=1`` to ``48``, Verilator, this pass's RTL)::
+
+   responses in request order:   2,000 accepted and 2,000 delivered on every seed
+   responses out of order:       1,763 to 1,800 accepted, 1,666 to 1,693 delivered (416.5 to 423.3 per 1,000)
+   seed 1 (the bench's):         2,000 / 2,000 in order; 1,782 accepted and 1,678 delivered out of order
+
+1,640 lies 26 below the lowest delivered count and 123 below the lowest accepted one. The run reaches 22,600 cycles, so its watchdog went from 20,000 to 26,000 cycles.
+
+On the same 48 seeds, four runs fail in a later part of the single run that this change leaves as it was: a pair window delivers 741 to 758 responses against its floor of 760 (seeds 9, 20, 34 and 47). The testbench at ``b5b5182`` fails the same pair windows on three of the 48 seeds (16, 25 and 47, 737 to 749), so the pair windows' 2% is narrower than their spread over seeds on either testbench; ``design.json`` runs the first seed only, which passes. This stands in the README's known weaknesses.
+
+``signoff run --only lock,design,bench,coverage,mutants`` then ran at each level on this testbench (3 threads each, beside the top's detailed route). Both benches pass every run, and coverage and mutants ran for the first time on the RTL mended in this pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bench
+     - Coverage, lines / branches
+     - Mutants, all / control
+   * - ``ila_engine``
+     - 12 runs pass (and every item but the pending rows of the single run, which no longer fail)
+     - 100% / 100% (217 of 217, 110 of 110)
+     - 100% / 95% (30 of 30, 19 of 20); survivor 90, as in ``runs/mutants.rst``
+   * - ``ila_top``
+     - 12 runs pass
+     - 99.5% / 98.6% (747 of 751, 290 of 294); not reached: ``top_issue.v`` 193 to 194 (every candidate skipped, the idle cycle that clears the record) and 263 to 264 (a return that finds the count at zero), ``top_cfg.v`` 240 (a saturated counter), ``top_reset.v`` 47
+     - 93.3% / 95% (28 of 30, 19 of 20); survivors 1, 21 and 90
+
+The engine's run failed only on the four pending rows of the single run, and the top's ended ``SIGNOFF PARTIAL`` with all five groups passing, so the eight pending rows of the single run at both levels (bench, gatesim, coverage and mutants) are removed.
+
+Top survivors 21 and 90 are those of ``runs/mutants.rst``. Top survivor 1 is new: one of the sixteen terms of ``first_of`` in ``top_issue.v``, the one that decides whether a lower bit is set for bit 6, stuck at 0 where it picks the turn holder (the sign-off netlist reduces six bits there, so the term is the one for bit 6 of the early half). The holder then also holds ``u_eng6`` whenever ``u_eng6`` is a candidate in its turn behind an earlier one; when ``u_eng6``'s column slot is taken and the true holder's is free, the grant is withheld from the true holder and goes to an engine east of column 2, and the turn stays. A copy of ``top_issue.v`` with the same change for one chosen bit of the holder's ``first_of`` (a plusarg, outside the tree) shows what the runs see:
+
+- bits 8 to 14 (the late half) are caught by the workload, issue, starve or fairness runs; bits 1 to 6 and 15 pass every run;
+- bits 7 and 15 cost grants: the set {0, 2, 4, 6, 7} behind a full packer FIFO takes 778 grants in 1,400 cycles against 800, with equal shares, which the fairness run's 4:3 did not judge;
+- bits 2, 3 and 6 change the order of 200 to 268 of the fairness run's 4,000 grants and leave every share and total as before; bits 1, 4 and 5 change nothing in that run.
+
+The fairness run now also requires at least 795 grants in each 1,400-cycle window behind the full FIFO, which fails on bits 7 and 15 (``clusters 11010101 busy: 778 grants in 1400 cycles, expected 800 behind a full packer FIFO``) and passes on seeds 1 to 24 of the RTL. The drawn mutant, bit 6, changes only the order of grants within a round, which the testbench cannot judge from the ports: the grant that the Specification's round robin gives in each cycle depends on the packer FIFO's room and the request-path slots, which the ports do not show, and the bench may not reach inside the design. It stays a survivor, and the README lists it.

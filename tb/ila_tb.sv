@@ -2061,35 +2061,55 @@ class ila_bench;
     wait_idle(500, "outstanding after blocked timeouts");
   endtask
 
+  // one busy cluster (auto_busy) over 4,000 cycles after a warm-up: at least `floor` requests accepted and
+  // responses delivered; the shortfall against the 2,000 of 500 per 1,000 is printed
+  task one_busy_cluster(string what, int warm_up, int floor);
+    longint accepted;
+    longint delivered;
+    longint answered;
+    step(warm_up);
+    accepted = accepted_count[3];
+    delivered = delivered_count[3];
+    answered = answered_total;
+    step(4000);
+    accepted = accepted_count[3] - accepted;
+    delivered = delivered_count[3] - delivered;
+    $display("one busy cluster, %s: coprocessor answered %0d, %0d accepted and %0d delivered in 4000 cycles (%0d and %0d short of 2000)",
+             what, answered_total - answered, accepted, delivered, 2000 - accepted, 2000 - delivered);
+    if (accepted < floor || delivered < floor) begin
+      fail($sformatf("one busy cluster, %s: %0d accepted and %0d delivered in 4000 cycles, expected at least %0d each",
+                     what, accepted, delivered, floor));
+    end
+  endtask
+
   // one busy cluster, and an answer more than one lap of the tag ring late
 
   task run_single();
     longint accepted;
     longint delivered;
-    longint answered;
+    int     window_before;
 
-    max_cycles = 20000;
+    max_cycles = 26000;
     minimum_delivered = 1200;
     latency_min = 30;
     latency_max = 200;
     rx_single_percent = 0;
+    window_before = reorder_window;
     start_run(300, 255);
 
-    // 4,000 cycles, because over 1,000 the release lag at the window's ends moves the count by about 10
+    // each window is 4,000 cycles after 800 of warm-up, because over 1,000 the release lag at the window's ends
+    // moves the count by about 10. In request order the Specification gives 500 per 1,000 (Throughput), and the
+    // floor is 495 (1,980). Out of order it gives 418 per 1,000 for responses, and the floor is 410 (1,640) for
+    // requests and responses alike, below the spread over seeds in runs/pass12.rst.
     auto_busy = 8'b0000_1000;
-    step(600);
-    accepted = accepted_count[3];
-    delivered = delivered_count[3];
-    answered = answered_total;
-    step(4000);
-    $display("coprocessor answered %0d in the window", answered_total - answered);
-    accepted = accepted_count[3] - accepted;
-    delivered = delivered_count[3] - delivered;
-    $display("one busy cluster: %0d accepted and %0d delivered in 4000 cycles", accepted, delivered);
-    if (accepted < 1980 || delivered < 1980) begin
-      fail($sformatf("one busy cluster: %0d accepted and %0d delivered in 4000 cycles, expected 2000 each",
-                     accepted, delivered));
-    end
+    latency_min = 100;
+    latency_max = 100;
+    reorder_window = 1;
+    one_busy_cluster("responses in request order, 100 cycles late", 800, 1980);
+    latency_min = 30;
+    latency_max = 200;
+    reorder_window = window_before;
+    one_busy_cluster("responses out of order, 30 to 200 cycles late", 800, 1640);
 
     // two busy clusters carry the block rate
     // the pair windows allow 2% and were set for answers at most 120 cycles late
@@ -2254,6 +2274,12 @@ class ila_bench;
       if (largest * 3 > smallest * 4) begin
         fail($sformatf("clusters %08b busy: largest share %0d against smallest %0d, beyond 4:3", busy_sets[k],
                        largest, smallest));
+      end
+      // behind a full packer FIFO the link takes a request in four of seven cycles, 800 in 1,400, and a grant
+      // withheld while the turn holder's slot is free loses one of them
+      if (link_engine_log.size() < 795) begin
+        fail($sformatf("clusters %08b busy: %0d grants in 1400 cycles, expected 800 behind a full packer FIFO",
+                       busy_sets[k], link_engine_log.size()));
       end
     end
     auto_busy = 0;

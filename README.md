@@ -63,7 +63,7 @@ The release run is the `make signoff` of release 1.0 described above, and its re
 
 ## RTL freeze
 
-The RTL is frozen at commit `6b55d65`. Later changes need a reason from a report, a review or a failing test. Four have been made since. The engine's skid register loads whenever it is empty (commit `d13fbc1`), because the cluster's `clu_rsp_ready` reached the skid clock gates and missed setup by 70.8 ps at the top (`runs/top_route.rst`). Three defects at the ports are mended in the top, each with a testbench check that fails before its mend (`runs/pass12.rst`): every control word carries the standard Interlaken CRC24, inverted, and the receive side compares with the inverted value (`ac7b570`, the errors run); the drain ends once after each reset (`1786693`, `+test=redrain`); an engine granted out of turn gives up its next turn in every case (`3d7eaa7`, `+test=fairness`). Every testbench run passes on the RTL but `+test=single`, which measures one busy cluster below its specified rate (Targets), so coverage and mutants do not run at either level.
+The RTL is frozen at commit `6b55d65`. Later changes need a reason from a report, a review or a failing test. Four have been made since. The engine's skid register loads whenever it is empty (commit `d13fbc1`), because the cluster's `clu_rsp_ready` reached the skid clock gates and missed setup by 70.8 ps at the top (`runs/top_route.rst`). Three defects at the ports are mended in the top, each with a testbench check that fails before its mend (`runs/pass12.rst`): every control word carries the standard Interlaken CRC24, inverted, and the receive side compares with the inverted value (`ac7b570`, the errors run); the drain ends once after each reset (`1786693`, `+test=redrain`); an engine granted out of turn gives up its next turn in every case (`3d7eaa7`, `+test=fairness`). Every testbench run passes on the RTL. The single run judges one busy cluster at the Specification's two figures, 500 per 1,000 cycles with responses in request order and 418 with responses out of order; the miss of 500 out of order stands in the targets table.
 
 The outlines are fixed as goals in the locked limits: the engine at most 10,758 um2 (52.704 x 204.12 um) and the top at most 103,650 um2 (228.096 x 454.41 um, a spine of 155 rows). The flow builds both. At the engine's outline the release run's routed cells fill 52.3%, and at the spine the top's fill 51.8%, below the specification's band of 52.5% to 53.5%; 53% would need an engine core of 745 rows (52.704 x 201.69 um) and a spine of 152 rows (`make check-utilization`).
 
@@ -125,6 +125,7 @@ The flow needs the tools of this machine: the `signoff` command (the project's s
 - The top's margins at sign-off are thin: setup +0.138 ps on the issue loop in the tenth pass, which the ECO stage closes with useful skew on `u_issue`'s registers, and +1.727 ps setup, +0.348 ps hold at FF in the eleventh.
 - Builds do not repeat exactly at fixed thread counts: in the tenth pass the engine's detailed route (8 threads) took 27 iterations where the ninth pass's took 30 from the same global route, so the engine's views and, from the top's tree on, the top differ too (1,863 hold cells after the tree against 1,784; `runs/pass10.rst`); the cause in the router was not found.
 - The engine's FF timing model holds the engine's clock tree without the 5% late derate that flat timing gives it, so the top reads about 6 ps more hold at the engines' cluster inputs than flat timing does (release run: +2.8 ps against -2.9 ps).
-- The single run's pair checks allow 2%, and with other seeds one of them missed by one response (759 against 760) in a run of the RTL before this pass's mends; `design.json` runs the first seed only. The redrain run writes `drain` 300 and 700 cycles into traffic with answers 20 to 200 cycles late, shorter than the case that found the fault, and its 64-cycle bound on a gap between sent lookups is the testbench's own choice. The testbench's transmit CRC24 check skips a control word after data words that a mid-run reset cut, and its coprocessor never sends a bad CRC24 on an idle word or on a burst word that closes nothing.
+- The single run's pair windows allow 2%, narrower than their spread over seeds: on seeds 1 to 48 four runs deliver 741 to 758 against 760 in one pair window (three at `b5b5182`, 737 to 749; `runs/pass12.rst`). `design.json` runs the first seed only, which passes. The redrain run writes `drain` 300 and 700 cycles into traffic with answers 20 to 200 cycles late, shorter than the case that found the fault, and its 64-cycle bound on a gap between sent lookups is the testbench's own choice. The testbench's transmit CRC24 check skips a control word after data words that a mid-run reset cut, and its coprocessor never sends a bad CRC24 on an idle word or on a burst word that closes nothing.
+- Top mutant 1 survives: the holder's `first_of` term for bit 6 in `top_issue.v` stuck at 0 changes only the order of grants within a round (200 to 268 of the fairness run's 4,000 grants move, every share and total stays), which the testbench cannot judge from the ports, since the grant of each cycle depends on the packer FIFO's room and the request-path slots (`runs/pass12.rst`). The fairness run's count of grants behind a full FIFO catches the same change at bits 7 and 15.
 - With mixed-column sets of busy clusters, the round robin's shares can differ by 4:3. The issue run allows up to 1.5:1 on its mixed-column sets, and the fairness run holds five sets behind a full packer FIFO to 4:3.
 - The scan replacement, stitching, clock-gate splitting, ECO and view scripts and the GDS stream rules of the two levels repeat each other and are not yet shared; within the top, the second ECO round repeats the first one's locked run of the detailed placer (`eco_round2.tcl` and `eco.tcl`).
