@@ -291,4 +291,4 @@ The back end ran on the 181-row spine with the engine's own views (routed engine
    * - hold at FF, flow's extraction
      - +3.3 ps
    * - routed spine utilization
-     - 45.2% (``make check-utilization``)
+     - 45.2% (``make check-utilization`` on its earlier count, every standard cell over the spine)

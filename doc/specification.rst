@@ -280,7 +280,7 @@ Floorplan
 
 Widths are multiples of 0.432 um, which fits both the 0.054 um site and the M5 pitch, and heights are whole rows of 0.27 um. The routed utilization target of 53% applies to both levels. The clock tree, hold buffers, taps and repair add 8% to 24% to the scan netlist's cell area, so the first cut sizes each outline as (1.15 x scan-netlist cell area + SRAM area) / 0.53. The outlines were fixed at RTL freeze from the routed area of the first full pass, and they were set again after release 1.0 from that release's routed area.
 
-A routed level meets the target when its utilization lies between 52.5% and 53.5% (``make check-utilization``). Below the band the outline is larger than its cells need, and above it the routing has less room than was planned. The band is wider than the grain of the outline, since one row of the 153-row spine moves the spine's utilization by 0.35 points and one row of the engine moves the engine's by 0.07 points. What is left, about half a point on either side of 53%, allows for the cell area to move between passes with hold repair and buffering. The 181-row spine of the first full pass, which was sized by its routing tracks, lies outside the band at 45.2%.
+A routed level meets the target when its utilization lies between 52.5% and 53.5% (``make check-utilization``). Below the band the outline is larger than its cells need, and above it the routing has less room than was planned. The band is wider than the grain of the outline, since one row of the 153-row spine moves the spine's utilization by 0.35 points and one row of the engine moves the engine's by 0.07 points. What is left, about half a point on either side of 53%, allows for the cell area to move between passes with hold repair and buffering. The 181-row spine of the first full pass, which was sized by its routing tracks, lay outside the band at 45.2% (on the earlier count, Top below).
 
 Engine
 ^^^^^^
@@ -294,9 +294,11 @@ Top
 
 The plan estimated the top's scan netlist at 2,400 um2 and gave the spine 89 rows (24.03 um). The first synthesis has 3,986 um2, and the rule gives 1.15 x 3,986 / 0.53 = 8,649 um2, which is 37.9 um over the die width, or 141 rows (38.07 um). A first placement in the 89-row spine held only 63.6% of the top's cells there and missed setup by 58.9 ps at the pass-through outputs. The 141-row spine was then bound by its horizontal layers. M6 stood at 90% or more of its capacity over most of the spine after placement, and after the clock tree and hold repair, with about 54% of the spine's area in cells, global routing had not ended after 35 minutes. The spine is therefore 181 rows (48.87 um) over the full width, 11,147 um2, which gives its horizontal buses 28% more tracks.
 
-Utilization of the top is its routed standard-cell area over the spine's area. It is measured on the routed database (``make check-utilization``), and the outline proposed at RTL freeze follows from it. The outline fixed at freeze has a spine of 155 rows (41.85 um) in a die of 228.096 x 454.41 um, which puts the 5,038.3 um2 of routed cells of the first full pass at 52.8%. Release 1.0's routed top filled 51.8% of that spine (4,940.7 um2 of 9,545.8 um2), with 2,052 hold cells after the tree, and the hold margin that the top keeps at the engines' input pins (Clocking) adds hold cells there again. The seventh build, whose top repaired those inputs without the engine's own margin, held 2,446 and 52.49%, which puts one hold cell at about 0.0019 points of the 155-row spine. With 2,100 to 2,450 hold cells a spine of 153 rows (41.31 um, 9,422.6 um2) lies at 52.5% to 53.2%. Release 1.0's cells alone would read 52.4% there (4,940.7 um2), and 152 rows would put the seventh build's at 53.5%. The spine keeps an odd number of rows, as at freeze, so that the north row's engines sit on rails of the same polarity.
+Utilization of the top counts the standard cells whose origin lies in the spine, taps included, over the spine's area, on the routed database (``make check-utilization``). The spine is the band between the highest engine edge of the south row and the lowest of the north row, over the die's width. The cluster ports' buffers and the hold cells in the edge rows along the north and south die edges lie outside it and count in neither term; the check prints their area apart.
 
-The spine spans the die, so the channels between the engines set its width as well. The tenth pass's routed top filled 52.2% of the 153-row spine at 228.096 um (4,915.7 um2 of cells with taps over 9,422.6 um2), below the band, and spines of 152 and 151 rows overflowed at global route. The channels carry no cells and none of the top's signal routing, only the grid's M5 and M7 pairs, and were narrowed from 10 steps to 9 (3.888 um). The die is then 226.8 um wide and the spine 9,369.1 um2. The eleventh pass's routed top fills 52.46% of it (4,914.7 um2), 0.04 points below the band; the 52.8% that was expected when the width was set counted the taps twice. Channels of 8 steps (3.456 um, 9,315.6 um2, where the same cells would fill 52.76%) overflowed at global route after placement in the north band beside ``u_eng3``, where the shifted engines' cluster pins met the grid's M5 pairs; 9 steps routed without overflow, with the spine's M6 at 95% in its worst tenth of the width as at 10 steps (``runs/pass11.rst``).
+Until the twelfth pass the check divided every standard cell of the top, those outside the spine included, by the spine's area, and every figure of the passes before it is on that earlier count. On it, the outline fixed at freeze, a spine of 155 rows (41.85 um) in a die of 228.096 x 454.41 um, put the 5,038.3 um2 of routed cells of the first full pass at 52.8%, and release 1.0's routed top filled 51.8% of that spine (4,940.7 um2 of 9,545.8 um2), with 2,052 hold cells after the tree. On the same count a spine of 153 rows (41.31 um, 9,422.6 um2) was expected at 52.5% to 53.2% with 2,100 to 2,450 hold cells, the tenth pass's routed top read 52.2% there, and the eleventh pass's, on a die narrowed to 226.8 um (a spine of 9,369.1 um2), 52.46%. Of the ninth pass's placed cells 4,143 of 4,365 um2 lay in the spine, so the eleventh pass's figure stands for about 50.1% on the present count. The spine keeps an odd number of rows, as at freeze, so that the north row's engines sit on rails of the same polarity.
+
+The spine spans the die, so the channels between the engines set its width as well. The channels carry no cells and none of the top's signal routing, only the grid's M5 and M7 pairs, and were narrowed from 10 steps to 9 (3.888 um), which gives the die of 226.8 um. On the present count the twelfth pass's top fills 49.8% of its 153-row spine at global route after the tree and its repair (4,668.4 um2 in the spine, 233.7 um2 outside it), below the band of 52.5% to 53.5%, which would need a spine of about 144 rows. Smaller spines overflowed global routing: 152 rows (56 overflows after the tree, ``runs/pass10.rst``), 151 rows (274, ``runs/pass9.rst``), and channels of 8 steps (3.456 um), which overflowed after placement in the north band beside ``u_eng3``, where the shifted engines' cluster pins met the grid's M5 pairs (77, ``runs/pass11.rst``); at 9 steps the spine's M6 is at 95% of its free tracks in its worst tenth of the width. The spine is therefore bound by its routing, and the miss stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1

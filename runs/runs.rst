@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that reached a stage and decided something. Slack is the worst at SS in ``func`` for setup and at FF for hold, unless a row says otherwise. Area is the placed standard-cell count without taps and SRAMs, or the cell area where given. A dash means the stage did not produce the figure. The records beside this table give the cause and the fix of each decision.
+One row for each run that reached a stage and decided something. Slack is the worst at SS in ``func`` for setup and at FF for hold, unless a row says otherwise. Area is the placed standard-cell count without taps and SRAMs, or the cell area where given. A dash means the stage did not produce the figure. A spine percentage before the twelfth pass is on the earlier count of ``check-utilization``, every standard cell of the top over the spine's area; from the twelfth pass on it counts only the cells whose origin lies in the spine. The records beside this table give the cause and the fix of each decision.
 
 .. list-table::
    :header-rows: 1
