@@ -149,3 +149,18 @@ Top survivors 21 and 90 are those of ``runs/mutants.rst``. Top survivor 1 is new
 - bits 2, 3 and 6 change the order of 200 to 268 of the fairness run's 4,000 grants and leave every share and total as before; bits 1, 4 and 5 change nothing in that run.
 
 The fairness run now also requires at least 795 grants in each 1,400-cycle window behind the full FIFO, which fails on bits 7 and 15 (``clusters 11010101 busy: 778 grants in 1400 cycles, expected 800 behind a full packer FIFO``) and passes on seeds 1 to 24 of the RTL. The drawn mutant, bit 6, changes only the order of grants within a round, which the testbench cannot judge from the ports: the grant that the Specification's round robin gives in each cycle depends on the packer FIFO's room and the request-path slots, which the ports do not show, and the bench may not reach inside the design. It stays a survivor, and the README lists it.
+
+Engine sign-off on the rebuild
+------------------------------
+
+``signoff run signoff/ila_engine.toml -j 4 --record`` at ``18c597d`` (testbench of ``2429b26``), on the engine built in this pass and beside the top's detailed route, took 1,354 s and passed every check::
+
+   PASS  bench        15 of 15 items passed, 962 s
+   PASS  gatesim      24 of 24 items passed, 1217 s
+   PASS  coverage     3 of 3 items passed, 879 s
+   PASS  mutants      2 of 2 items passed, 1354 s
+           note: survivor 90 (control): rtl/engine/eng_rob.v:197: 'allocate_index == release_index' stuck at 0, in the logic of u_rob.current_valid
+   figures: ... cell_area_um2=3474.8 wire_length_um=1.8174e+05 power_mw=9.3251 ... setup_slack_ns=0.006047 hold_slack_ns=0.004012
+   SIGNOFF PASS ila_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +6.047 ps and hold +4.012 ps in both modes at every corner, IR drop VDD 0.229% (1.6 mV at ``clkbuf_leaf_57_clk_regs``) and VSS 0.207%, worst slew 0.2795 ns at ``u_rob.g_status[15].u_status_gate.u_icg/ENA`` at SS, power 9.325 mW at TT in the top's workload window, coverage 100% of lines and branches (217 of 217, 110 of 110), mutants 100% and 95% (30 of 30, 19 of 20). ``--record`` wrote the same twenty figures to ``runs/signoff.csv`` as the eleventh pass's, so the file is unchanged. ``signoff run signoff/ila_engine.toml -j 4 --release`` then ran in its own output folder and ended ``SIGNOFF PASS ila_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with ``record`` passing its 22 items against ``runs/signoff.csv``.
