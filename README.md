@@ -6,7 +6,7 @@ Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in A
 
 The picture is the spine of the top placed on its 226.8 x 448.47 um outline, with the spine's units in colour between the two rows of four engines (outlines only) and the east and west pins in green; the first and last 6 um of the spine hold no rows. It was taken by `make top-groute` (6 threads) on the twelfth pass's placed top (`build/ila_top/3_place.odb` at `4cee2d2`, `runs/pass12.rst`), as were the congestion pictures `runs/pictures/ila_top_congestion*.png`. The routed layouts `runs/pictures/ila_top_routed.png` and `runs/pictures/ila_engine_routed.png` are those of the tenth pass's `make signoff` (`runs/pass10.rst`).
 
-**Status after release 1.0:** the ninth to eleventh passes (`runs/pass9.rst`, `runs/pass10.rst`, `runs/pass11.rst`) build a smaller outline, an engine of 746 rows (52.704 x 201.42 um) and a die of 226.8 x 448.47 um with a spine of 153 rows. The eleventh pass signed off the engine (`SIGNOFF PASS`, `signoff run --release` passing) and failed the top's sign-off on one slew pin. The twelfth pass (`runs/pass12.rst`) mends three defects at the ports in the top's RTL (the standard Interlaken CRC24, a drain that ends once after each reset, and a round robin that serves each engine once a round), restores two checks (one busy cluster at 500 per 1,000 cycles, and the spine's utilization counted over the spine's own cells), places each cluster port's buffer at its pin, and rebuilds both levels from an empty `build/`. Its engine repeats the eleventh pass's build, and its top is being rebuilt. One busy cluster reaches 450 requests and 418 responses per 1,000 cycles with responses out of order, a listed miss, so the single run fails and coverage and mutants cannot run at either level. No build after release 1.0 has been handed off, and the table below and the hand-off are release 1.0's.
+**Status after release 1.0:** the ninth to eleventh passes (`runs/pass9.rst`, `runs/pass10.rst`, `runs/pass11.rst`) build a smaller outline, an engine of 746 rows (52.704 x 201.42 um) and a die of 226.8 x 448.47 um with a spine of 153 rows. The twelfth pass (`runs/pass12.rst`) mends three defects at the ports in the top's RTL (the standard Interlaken CRC24, a drain that ends once after each reset, and a round robin that serves each engine once a round), has the single run judge one busy cluster at the Specification's figures (500 per 1,000 cycles in request order, 418 out of order, where 500 is a listed miss), counts the spine's utilization over the spine's own cells, places each cluster port's buffer at its pin, and rebuilds both levels from an empty `build/`. Its engine is signed off (`SIGNOFF PASS` with bench, gate-level simulation, coverage and mutants on the mended RTL, and `signoff run --release` passing). Its top is in detailed route; its ECO stage, sign-off run, the project's checks on both levels and the hand-off views are still to run. No build after release 1.0 has been handed off, and the table below and the hand-off are release 1.0's but for the rows that name the twelfth pass.
 
 **Status: release 1.0 is commit `5380d49`. The engine is signed off; the top is not signed off.** The release run (`runs/release_1.0.rst`) is `make signoff` from an empty `build/` in a fresh clone at `9c4bdce`, both levels from synthesis, then, in the same clone fast-forwarded to `5380d49`, whose changes since `9c4bdce` are records and the pending list alone (at `9c4bdce` the top's sign-off run had failed `electrical` only on the seventh build's slew row, still in the pending list with no pin over the limit), `make signoff` again (every stage found its inputs unchanged and rebuilt nothing, so its sign-off runs and checks ran on the same databases), `make handoff`, and `signoff run --release` at each level. The figures below are the release run's.
 
@@ -23,6 +23,7 @@ Every open item stands in `signoff/pending` with its cause, and `runs/runs.rst` 
 | --- | --- | --- | --- |
 | Requests per 1,000 cycles | at least 571 | 571 | sign-off bench `+test=workload`, engine sign-off run of the release run |
 | Responses per 1,000 cycles | at least 571 | 571, 71 at each engine | same run |
+| Responses per 1,000 cycles, one busy cluster | 500 | 418 with responses out of order, a miss (1,678 delivered and 1,782 accepted in 4,000 cycles, 30 to 200 cycles late); 500 in request order (2,000 and 2,000) | `+test=single` (seed 1), engine sign-off run of the twelfth pass |
 | Idle response latency | at most 12 cycles | 9 | `+test=latency`, same run |
 | Pass-through toggles in the workload window | half the bits | 256 of 512 in every cycle from 1,848 ns to 26,712 ns | same run |
 | Mutants caught, top (all / control) | 85% / 70% | 96.7% / 90.0% (29 of 30, 18 of 20) | top sign-off run of the release run |
@@ -36,7 +37,8 @@ Every open item stands in `signoff/pending` with its cause, and `runs/runs.rst` 
 | Engine slew, capacitance | within limits | pass, worst slew 0.315 ns at `u_rob.g_status[14].u_status_gate.u_icg/ENA` | same run |
 | Static IR drop, engine | 0.4% | 0.325% VDD, 0.177% VSS | same run |
 | Engine power, top's workload window at `u_eng0`, TT | | 9.181 mW | same run |
-| Utilization, routed, engine / top spine | 52.5% to 53.5% | 52.3% / 51.8% (both miss) | `make check-utilization` in the release run |
+| Utilization, routed, engine / top spine | 52.5% to 53.5% | 52.3% / 51.8% (both miss), the top on the earlier count of every standard cell over the spine | `make check-utilization` in the release run |
+| Utilization of the top's spine, its own cells | 52.5% to 53.5% | 49.8% at global route after repair, a miss; the spine is bound by its routing (`signoff/pending`) | `check_utilization.tcl` on the twelfth pass's `5_1_grt.odb` |
 | Top outline | at most 103,650 um2 | 228.096 x 454.41 um (103,650 um2) | top sign-off run of the release run (`goals`) |
 | Top global route after placement | no overflow | 0; spine M6 at 94% of its free tracks in the worst tenth | `make top-groute` on the release run's placed top |
 | Top global route after the clock tree and hold repair | no overflow | 0 | top flow of the release run |
@@ -65,7 +67,7 @@ The release run is the `make signoff` of release 1.0 described above, and its re
 
 The RTL is frozen at commit `6b55d65`. Later changes need a reason from a report, a review or a failing test. Four have been made since. The engine's skid register loads whenever it is empty (commit `d13fbc1`), because the cluster's `clu_rsp_ready` reached the skid clock gates and missed setup by 70.8 ps at the top (`runs/top_route.rst`). Three defects at the ports are mended in the top, each with a testbench check that fails before its mend (`runs/pass12.rst`): every control word carries the standard Interlaken CRC24, inverted, and the receive side compares with the inverted value (`ac7b570`, the errors run); the drain ends once after each reset (`1786693`, `+test=redrain`); an engine granted out of turn gives up its next turn in every case (`3d7eaa7`, `+test=fairness`). Every testbench run passes on the RTL. The single run judges one busy cluster at the Specification's two figures, 500 per 1,000 cycles with responses in request order and 418 with responses out of order; the miss of 500 out of order stands in the targets table.
 
-The outlines are fixed as goals in the locked limits: the engine at most 10,758 um2 (52.704 x 204.12 um) and the top at most 103,650 um2 (228.096 x 454.41 um, a spine of 155 rows). The flow builds both. At the engine's outline the release run's routed cells fill 52.3%, and at the spine the top's fill 51.8%, below the specification's band of 52.5% to 53.5%; 53% would need an engine core of 745 rows (52.704 x 201.69 um) and a spine of 152 rows (`make check-utilization`).
+The outlines are fixed as goals in the locked limits: the engine at most 10,758 um2 (52.704 x 204.12 um) and the top at most 103,650 um2 (228.096 x 454.41 um, a spine of 155 rows). The flow builds both. At the engine's outline the release run's routed cells fill 52.3%, and at the spine the top's fill 51.8% on the earlier count of every standard cell over the spine, below the specification's band of 52.5% to 53.5%. The ninth pass set the engine at 746 rows (53.3% on the twelfth pass's routed engine) and the die at 226.8 x 448.47 um with a spine of 153 rows, whose own cells fill 49.8% at the twelfth pass's global route; the band would need about 144 rows, and spines of 152 and 151 rows overflowed global routing (`make check-utilization`, Specification, Floorplan).
 
 ## Building
 
@@ -108,7 +110,7 @@ The flow needs the tools of this machine: the `signoff` command (the project's s
 | Change | Reason | Rebuilds |
 | --- | --- | --- |
 | Finish the twelfth pass's top: detailed route from its global route after repair, the ECO stage, `signoff run signoff/ila_top.toml --record`, the project's checks, `make handoff` and `signoff run --release` at each level; drop the `ila_top:electrical` row once a build passes `electrical` | the engine's sign-off run and the top's global route after the tree are done (`runs/pass12.rst`); the rest did not fit the pass | the top from detailed route |
-| A second port or two banks for the engine's context memory and reorder buffer | one busy cluster reaches 418 responses per 1,000 cycles with responses out of order against 500, because at 500 both single-port memories are busy in every cycle (`runs/pass12.rst`); the failing single run also stops coverage and mutants at both levels | both levels from synthesis, with the engine's floorplan |
+| A second port or two banks for the engine's context memory and reorder buffer | one busy cluster reaches 418 responses per 1,000 cycles with responses out of order against 500, because at 500 both single-port memories are busy in every cycle (`runs/pass12.rst`) | both levels from synthesis, with the engine's floorplan |
 | A shallower issue loop in the RTL (a register stage on the engines' lookup requests ahead of the grant logic), with the specification and tests | the loop is bound by its logic, and the ECO stage's useful skew carried it to +0.138 ps and +1.727 ps at sign-off in the tenth and eleventh passes | the top from synthesis |
 
 ## Known weaknesses
