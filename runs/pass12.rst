@@ -164,3 +164,14 @@ Engine sign-off on the rebuild
    SIGNOFF PASS ila_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Setup +6.047 ps and hold +4.012 ps in both modes at every corner, IR drop VDD 0.229% (1.6 mV at ``clkbuf_leaf_57_clk_regs``) and VSS 0.207%, worst slew 0.2795 ns at ``u_rob.g_status[15].u_status_gate.u_icg/ENA`` at SS, power 9.325 mW at TT in the top's workload window, coverage 100% of lines and branches (217 of 217, 110 of 110), mutants 100% and 95% (30 of 30, 19 of 20). ``--record`` wrote the same twenty figures to ``runs/signoff.csv`` as the eleventh pass's, so the file is unchanged. ``signoff run signoff/ila_engine.toml -j 4 --release`` then ran in its own output folder and ended ``SIGNOFF PASS ila_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with ``record`` passing its 22 items against ``runs/signoff.csv``.
+
+Top, detailed route
+~~~~~~~~~~~~~~~~~~~
+
+``make top-finish TOP_THREADS=11`` found every stage up to global route unchanged by content and started the detailed route from ``5_1_grt.odb`` at 21:11. It repeats the earlier attempt of this pass exactly (17,862 markers after the first iteration, as before), with the engine's sign-off runs and a CI run on three to four threads beside it. Markers and times per iteration, from ``5_route.log`` up to 01:31::
+
+   iteration   0        1        2        3       4      5      6      7      8      9
+   markers     17,862   3,094    2,452    205     56     38     24     23     22     22
+   elapsed     28 min   45 min   46 min   34 min  14 min 43 min 22 min 15 min 3 min  running
+
+From the fourth iteration on the router runs on about one thread (90% to 110% of a core), on a few tens of markers, as in the eleventh pass's 8th and 9th iterations, so the free site that ``7dc65b3`` keeps beside every tree cell did not remove that tail. The router writes its database only at the end, so the markers' places are not yet known. The stage had not ended when this record was written; the ECO stage, the top's sign-off run, the project's checks on both levels and the hand-off views wait for it (README, Next pass).
