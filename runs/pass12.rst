@@ -168,10 +168,12 @@ Setup +6.047 ps and hold +4.012 ps in both modes at every corner, IR drop VDD 0.
 Top, detailed route
 ~~~~~~~~~~~~~~~~~~~
 
-``make top-finish TOP_THREADS=11`` found every stage up to global route unchanged by content and started the detailed route from ``5_1_grt.odb`` at 21:11. It repeats the earlier attempt of this pass exactly (17,862 markers after the first iteration, as before), with the engine's sign-off runs and a CI run on three to four threads beside it. Markers and times per iteration, from ``5_route.log`` up to 01:31::
+``make top-finish TOP_THREADS=11`` found every stage up to global route unchanged by content and started the detailed route from ``5_1_grt.odb`` at 21:11. It repeats the earlier attempt of this pass exactly (17,862 markers after the first iteration, as before), with the engine's sign-off runs and a CI run on three to four threads beside it. It ended with no marker after 13 iterations, in 17,371 s (4 h 50 min), with 431,530 um of wire::
 
-   iteration   0        1        2        3       4      5      6      7      8      9
-   markers     17,862   3,094    2,452    205     56     38     24     23     22     22
-   elapsed     28 min   45 min   46 min   34 min  14 min 43 min 22 min 15 min 3 min  running
+   iteration   0       1      2      3      4      5      6      7      8     9     10    11    12
+   markers     17,862  3,094  2,452  205    56     38     24     23     22    22    12    12    0
+   elapsed     28 min  45     46     34     14     43     22     15     3     4     3     2     27
 
-From the fourth iteration on the router runs on about one thread (90% to 110% of a core), on a few tens of markers, as in the eleventh pass's 8th and 9th iterations, so the free site that ``7dc65b3`` keeps beside every tree cell did not remove that tail. The router writes its database only at the end, so the markers' places are not yet known. The stage had not ended when this record was written; the ECO stage, the top's sign-off run, the project's checks on both levels and the hand-off views wait for it (README, Next pass).
+From the fourth iteration on the router ran on about one thread (90% to 110% of a core) for about 100 minutes on a few tens of markers, as in the eleventh pass's 8th and 9th iterations, so the free site that ``7dc65b3`` keeps beside every tree cell did not remove that tail. Its reports of the fifth and tenth iterations (``5_2_route_drc.rpt-5.rpt``, ``-10.rpt``) name the clock nets of ``u_txpack``'s entry gates in 21 of the fifth iteration's 38 markers, as in the eleventh pass, and put the last twelve on M3 and M5 beside the grid's VSS stripes at x = 70, 151 and 161.8 um and on the clock nets of ``u_rxparse``'s entry gates (``clknet_0_u_rxparse.g_entry[0].low_clk_copy1`` and ``[3]``) at x = 124.2 to 124.7 um: metal spacing, end-of-line keep-out, cut spacing and shorts.
+
+The ECO stage started at 02:00. It, the top's sign-off run, the project's checks on both levels and the hand-off views had not ended when this record was written (README, Next pass).

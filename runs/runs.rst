@@ -508,11 +508,11 @@ One row for each run that reached a stage and decided something. Slack is the wo
      - ``pass12.rst``
    * - both levels, twelfth pass: CRC24, drain and round robin mended, cluster port buffers at their pins, rebuild from an empty ``build/``
      - engine of ``2a2f0bb`` (unchanged), top at ``4cee2d2``
-     - engine: ``signoff run --record`` FAIL on the single run's gatesim items alone, then SIGNOFF OPEN with them listed (bench, coverage, mutants, gatesim); with the single run at the Specification's figures (``2429b26``) SIGNOFF PASS and ``--release`` passing; top: global route after the tree and its repair, detailed route at 22 markers after nine iterations and still running
+     - engine: ``signoff run --record`` FAIL on the single run's gatesim items alone, then SIGNOFF OPEN with them listed (bench, coverage, mutants, gatesim); with the single run at the Specification's figures (``2429b26``) SIGNOFF PASS and ``--release`` passing; top: global route after the tree and its repair, detailed route ended with 0 markers after 13 iterations (4 h 50 min), ECO stage started
      - engine +6.047 ps at sign-off; top +21.6 ps at global route after placement, -5.5 ps after the tree, -19.5 ps after global-route repair
      - engine 0.0 ps; top -100.7 ps after global-route repair
      - engine +4.012 ps; top +5.0 ps after the tree, +2.0 ps after global-route repair at FF
      - 0 (top: 1 before repair)
-     - engine 0 after 27 iterations
+     - engine 0 after 27 iterations; top 0 after 13 iterations
      - top 1,719 hold cells after the tree, spine 4,189.8 um2 placed, 49.8% at global route after repair
      - ``pass12.rst``

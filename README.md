@@ -6,7 +6,7 @@ Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in A
 
 The picture is the spine of the top placed on its 226.8 x 448.47 um outline, with the spine's units in colour between the two rows of four engines (outlines only) and the east and west pins in green; the first and last 6 um of the spine hold no rows. It was taken by `make top-groute` (6 threads) on the twelfth pass's placed top (`build/ila_top/3_place.odb` at `4cee2d2`, `runs/pass12.rst`), as were the congestion pictures `runs/pictures/ila_top_congestion*.png`. The routed layouts `runs/pictures/ila_top_routed.png` and `runs/pictures/ila_engine_routed.png` are those of the tenth pass's `make signoff` (`runs/pass10.rst`).
 
-**Status after release 1.0:** the ninth to eleventh passes (`runs/pass9.rst`, `runs/pass10.rst`, `runs/pass11.rst`) build a smaller outline, an engine of 746 rows (52.704 x 201.42 um) and a die of 226.8 x 448.47 um with a spine of 153 rows. The twelfth pass (`runs/pass12.rst`) mends three defects at the ports in the top's RTL (the standard Interlaken CRC24, a drain that ends once after each reset, and a round robin that serves each engine once a round), has the single run judge one busy cluster at the Specification's figures (500 per 1,000 cycles in request order, 418 out of order, where 500 is a listed miss), counts the spine's utilization over the spine's own cells, places each cluster port's buffer at its pin, and rebuilds both levels from an empty `build/`. Its engine is signed off (`SIGNOFF PASS` with bench, gate-level simulation, coverage and mutants on the mended RTL, and `signoff run --release` passing). Its top is in detailed route, at 22 markers after nine iterations on about one thread; its ECO stage, sign-off run, the project's checks on both levels and the hand-off views are still to run. No build after release 1.0 has been handed off, and the table below and the hand-off are release 1.0's but for the rows that name the twelfth pass.
+**Status after release 1.0:** the ninth to eleventh passes (`runs/pass9.rst`, `runs/pass10.rst`, `runs/pass11.rst`) build a smaller outline, an engine of 746 rows (52.704 x 201.42 um) and a die of 226.8 x 448.47 um with a spine of 153 rows. The twelfth pass (`runs/pass12.rst`) mends three defects at the ports in the top's RTL (the standard Interlaken CRC24, a drain that ends once after each reset, and a round robin that serves each engine once a round), has the single run judge one busy cluster at the Specification's figures (500 per 1,000 cycles in request order, 418 out of order, where 500 is a listed miss), counts the spine's utilization over the spine's own cells, places each cluster port's buffer at its pin, and rebuilds both levels from an empty `build/`. Its engine is signed off (`SIGNOFF PASS` with bench, gate-level simulation, coverage and mutants on the mended RTL, and `signoff run --release` passing). Its top is routed with no marker after 13 iterations (4 h 50 min on 11 threads); its ECO stage, sign-off run, the project's checks on both levels and the hand-off views are still to run. No build after release 1.0 has been handed off, and the table below and the hand-off are release 1.0's but for the rows that name the twelfth pass.
 
 **Status: release 1.0 is commit `5380d49`. The engine is signed off; the top is not signed off.** The release run (`runs/release_1.0.rst`) is `make signoff` from an empty `build/` in a fresh clone at `9c4bdce`, both levels from synthesis, then, in the same clone fast-forwarded to `5380d49`, whose changes since `9c4bdce` are records and the pending list alone (at `9c4bdce` the top's sign-off run had failed `electrical` only on the seventh build's slew row, still in the pending list with no pin over the limit), `make signoff` again (every stage found its inputs unchanged and rebuilt nothing, so its sign-off runs and checks ran on the same databases), `make handoff`, and `signoff run --release` at each level. The figures below are the release run's.
 
@@ -109,14 +109,14 @@ The flow needs the tools of this machine: the `signoff` command (the project's s
 
 | Change | Reason | Rebuilds |
 | --- | --- | --- |
-| Finish the twelfth pass's top: detailed route from its global route after repair (`make top-finish TOP_THREADS=11` restarts there, since every earlier stage is unchanged by content), the ECO stage, `signoff run signoff/ila_top.toml --record`, the project's checks on both levels, `make handoff` and, if the top passes, `signoff run --release` at each level; the routed spine utilization into the pending row, the Specification and the targets table; drop the `ila_top:electrical` row once a build passes `electrical` | the engine is signed off on the mended RTL and the top's route ran past the pass's time, at 22 markers after nine iterations (`runs/pass12.rst`) | the top from detailed route |
+| Finish the twelfth pass's top: the ECO stage from its routed database (`make top-finish TOP_THREADS=11` restarts there, since every earlier stage is unchanged by content), `signoff run signoff/ila_top.toml --record`, the project's checks on both levels, `make handoff` and, if the top passes, `signoff run --release` at each level; the routed spine utilization into the pending row, the Specification and the targets table; drop the `ila_top:electrical` row once a build passes `electrical` | the engine is signed off on the mended RTL, and the top's detailed route took 4 h 50 min of the pass (`runs/pass12.rst`) | the top from its ECO stage |
 | A second port or two banks for the engine's context memory and reorder buffer | one busy cluster reaches 418 responses per 1,000 cycles with responses out of order against 500, because at 500 both single-port memories are busy in every cycle (`runs/pass12.rst`) | both levels from synthesis, with the engine's floorplan |
 | A shallower issue loop in the RTL (a register stage on the engines' lookup requests ahead of the grant logic), with the specification and tests | the loop is bound by its logic, and the ECO stage's useful skew carried it to +0.138 ps and +1.727 ps at sign-off in the tenth and eleventh passes | the top from synthesis |
 
 ## Known weaknesses
 
 - The ECO stage's detailed route drops the clock nets' non-default rules, because a restarted router reported 1,794 spacing markers at them on the unchanged routed engine, which the routing session had not. Why the saved rules give markers was not found; sign-off's routing check holds those nets to the LEF's spacing (`runs/eco_stage.rst`).
-- The top's detailed route takes 1 h 40 min on 12 threads in the release run, 82 min in the tenth pass and 3 h 10 min in the eleventh (2 h 17 min on the sixth build, 3 h 42 min for the fifth on an earlier machine). It ran about 40 minutes of one iteration on a single thread on the sixth build, and in the eleventh pass its 8th and 9th iterations took 57 and 22 minutes, mostly on one thread, on about 40 markers among `u_txpack`'s entry clock buffers beside a grid stack (`runs/pass11.rst`). The tree stage now keeps a free site beside every tree cell (`7dc65b3`), and the twelfth pass's route still ran from its fourth iteration on about one thread, 56 markers down to 22 in five iterations and 97 minutes (`runs/pass12.rst`). It writes its database only at the end, so a pass must start it early. The spine's M2 is at 72% and its M6 at 94% of their free tracks in the worst tenth of the width at placement (sixth build).
+- The top's detailed route takes 1 h 40 min on 12 threads in the release run, 82 min in the tenth pass and 3 h 10 min in the eleventh (2 h 17 min on the sixth build, 3 h 42 min for the fifth on an earlier machine). It ran about 40 minutes of one iteration on a single thread on the sixth build, and in the eleventh pass its 8th and 9th iterations took 57 and 22 minutes, mostly on one thread, on about 40 markers among `u_txpack`'s entry clock buffers beside a grid stack (`runs/pass11.rst`). The tree stage now keeps a free site beside every tree cell (`7dc65b3`), and the twelfth pass's route (4 h 50 min on 11 threads) still ran from its fourth iteration on about one thread for about 100 minutes, on markers at `u_txpack`'s and `u_rxparse`'s entry clock nets and beside the grid's VSS stripes (`runs/pass12.rst`). It writes its database only at the end, so a pass must start it early. The spine's M2 is at 72% and its M6 at 94% of their free tracks in the worst tenth of the width at placement (sixth build).
 - Global routing of the top moves long nets and the clock trunk's nets by tens of picoseconds from one run to the next (-60.7 ps before and -96.0 ps after repair on one database, -23.0 ps and -15.1 ps on another; `runs/top_pass3.rst`), so slack at global route is a rough guide at the top.
 - Sign-off's own IR run on the top puts each engine's current at one node, and that node now sets both rails' figures (9.32 mV VDD, 8.30 mV VSS); the spine's worst cells read 3.41 mV and 7.43 mV. The project's placement-stage model (`scripts/placed_power.tcl` with `scripts/grid_ir.tcl`) reads the activity file that a `signoff run --only power` leaves in its output folder, a file of the sign-off command's own whose format the project does not control; the script stops if that file sets no activity, but does not check that it covers every pin.
 - About 2,050 hold cells remain at the top after the clock tree (2,052 in the release run, 2,446 on the seventh build), each an `HB4xp67`. Most come from the inputs into their first registers, whose 0 ps hold budget counts from a reference register with no reconvergence credit, and from scan hops between branches and out of the registers that useful skew clocks later (`runs/top_pass3.rst`).
