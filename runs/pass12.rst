@@ -176,4 +176,12 @@ Top, detailed route
 
 From the fourth iteration on the router ran on about one thread (90% to 110% of a core) for about 100 minutes on a few tens of markers, as in the eleventh pass's 8th and 9th iterations, so the free site that ``7dc65b3`` keeps beside every tree cell did not remove that tail. Its reports of the fifth and tenth iterations (``5_2_route_drc.rpt-5.rpt``, ``-10.rpt``) name the clock nets of ``u_txpack``'s entry gates in 21 of the fifth iteration's 38 markers, as in the eleventh pass, and put the last twelve on M3 and M5 beside the grid's VSS stripes at x = 70, 151 and 161.8 um and on the clock nets of ``u_rxparse``'s entry gates (``clknet_0_u_rxparse.g_entry[0].low_clk_copy1`` and ``[3]``) at x = 124.2 to 124.7 um: metal spacing, end-of-line keep-out, cut spacing and shorts.
 
+``scripts/check_utilization.tcl`` on the routed ``5_route.odb`` (one thread) reads the spine's own cells as on the global route after repair, since detailed routing adds no cell::
+
+   ila_top          4668.4       26.7            -       9369.1    49.8%  spine 226.800 x 38.880 um (144 rows), die 226.800 x 446.040 um
+   ila_top           233.7  (standard cells outside the spine, not counted)
+   check-utilization: FAIL utilization outside 52.5% to 53.5% or no input: ila_top 49.8% (build/ila_engine/6_final.odb, build/ila_top/5_route.odb)
+
+The engine reads 53.3% in the same run, within the band. The script's note for a database other than ``6_final.odb`` said "before routing" on this routed one; it now names the stages whose cells such a database lacks.
+
 The ECO stage started at 02:00. It, the top's sign-off run, the project's checks on both levels and the hand-off views had not ended when this record was written (README, Next pass).

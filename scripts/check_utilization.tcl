@@ -160,7 +160,7 @@ foreach row $rows_out {
   puts $row
 }
 if {![string match "*6_final.odb" $engine_db] || ![string match "*6_final.odb" $top_db]} {
-  puts "note: a database before routing lacks the tree, hold buffers and repair"
+  puts "note: a database other than 6_final.odb lacks the cells of the stages after it (the tree, hold buffers and repair before routing, the ECO stage's after it)"
 }
 
 set inputs "$engine_db, $top_db"

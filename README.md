@@ -38,7 +38,7 @@ Every open item stands in `signoff/pending` with its cause, and `runs/runs.rst` 
 | Static IR drop, engine | 0.4% | 0.325% VDD, 0.177% VSS | same run |
 | Engine power, top's workload window at `u_eng0`, TT | | 9.181 mW | same run |
 | Utilization, routed, engine / top spine | 52.5% to 53.5% | 52.3% / 51.8% (both miss), the top on the earlier count of every standard cell over the spine | `make check-utilization` in the release run |
-| Utilization of the top's spine, its own cells | 52.5% to 53.5% | 49.8% at global route after repair, a miss; the spine is bound by its routing (`signoff/pending`) | `check_utilization.tcl` on the twelfth pass's `5_1_grt.odb` |
+| Utilization of the top's spine, its own cells | 52.5% to 53.5% | 49.8% routed before the ECO stage, a miss; the spine is bound by its routing (`signoff/pending`) | `check_utilization.tcl` on the twelfth pass's `5_route.odb` |
 | Top outline | at most 103,650 um2 | 228.096 x 454.41 um (103,650 um2) | top sign-off run of the release run (`goals`) |
 | Top global route after placement | no overflow | 0; spine M6 at 94% of its free tracks in the worst tenth | `make top-groute` on the release run's placed top |
 | Top global route after the clock tree and hold repair | no overflow | 0 | top flow of the release run |
@@ -67,7 +67,7 @@ The release run is the `make signoff` of release 1.0 described above, and its re
 
 The RTL is frozen at commit `6b55d65`. Later changes need a reason from a report, a review or a failing test. Four have been made since. The engine's skid register loads whenever it is empty (commit `d13fbc1`), because the cluster's `clu_rsp_ready` reached the skid clock gates and missed setup by 70.8 ps at the top (`runs/top_route.rst`). Three defects at the ports are mended in the top, each with a testbench check that fails before its mend (`runs/pass12.rst`): every control word carries the standard Interlaken CRC24, inverted, and the receive side compares with the inverted value (`ac7b570`, the errors run); the drain ends once after each reset (`1786693`, `+test=redrain`); an engine granted out of turn gives up its next turn in every case (`3d7eaa7`, `+test=fairness`). Every testbench run passes on the RTL. The single run judges one busy cluster at the Specification's two figures, 500 per 1,000 cycles with responses in request order and 418 with responses out of order; the miss of 500 out of order stands in the targets table.
 
-The outlines are fixed as goals in the locked limits: the engine at most 10,758 um2 (52.704 x 204.12 um) and the top at most 103,650 um2 (228.096 x 454.41 um, a spine of 155 rows). The flow builds both. At the engine's outline the release run's routed cells fill 52.3%, and at the spine the top's fill 51.8% on the earlier count of every standard cell over the spine, below the specification's band of 52.5% to 53.5%. The ninth pass set the engine at 746 rows (53.3% on the twelfth pass's routed engine) and the die at 226.8 x 448.47 um with a spine of 153 rows, whose own cells fill 49.8% at the twelfth pass's global route; the band would need about 144 rows, and spines of 152 and 151 rows overflowed global routing (`make check-utilization`, Specification, Floorplan).
+The outlines are fixed as goals in the locked limits: the engine at most 10,758 um2 (52.704 x 204.12 um) and the top at most 103,650 um2 (228.096 x 454.41 um, a spine of 155 rows). The flow builds both. At the engine's outline the release run's routed cells fill 52.3%, and at the spine the top's fill 51.8% on the earlier count of every standard cell over the spine, below the specification's band of 52.5% to 53.5%. The ninth pass set the engine at 746 rows (53.3% on the twelfth pass's routed engine) and the die at 226.8 x 448.47 um with a spine of 153 rows, whose own cells fill 49.8% on the twelfth pass's routed top before its ECO stage; the band would need about 144 rows, and spines of 152 and 151 rows overflowed global routing (`make check-utilization`, Specification, Floorplan).
 
 ## Building
 
