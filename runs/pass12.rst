@@ -184,4 +184,10 @@ From the fourth iteration on the router ran on about one thread (90% to 110% of 
 
 The engine reads 53.3% in the same run, within the band. The script's note for a database other than ``6_final.odb`` said "before routing" on this routed one; it now names the stages whose cells such a database lacks.
 
-The ECO stage started at 02:00. It, the top's sign-off run, the project's checks on both levels and the hand-off views had not ended when this record was written (README, Next pass).
+The ECO stage started at 02:00. Its timing of the routed database, on the stage's own extraction, before any repair (eleventh pass in brackets)::
+
+   report routed setup ss: worst -44.4 ps, total -676.0 ps      (-74.2 ps)
+   report routed hold ff: worst 0.7 ps, total 0.0 ps
+   report routed electrical: 87 slew and 0 capacitance violations
+
+The issue loop's routed setup starts 30 ps better than in the eleventh pass. It, the top's sign-off run, the project's checks on both levels and the hand-off views had not ended when this record was written (README, Next pass).

@@ -508,7 +508,7 @@ One row for each run that reached a stage and decided something. Slack is the wo
      - ``pass12.rst``
    * - both levels, twelfth pass: CRC24, drain and round robin mended, cluster port buffers at their pins, rebuild from an empty ``build/``
      - engine of ``2a2f0bb`` (unchanged), top at ``4cee2d2``
-     - engine: ``signoff run --record`` FAIL on the single run's gatesim items alone, then SIGNOFF OPEN with them listed (bench, coverage, mutants, gatesim); with the single run at the Specification's figures (``2429b26``) SIGNOFF PASS and ``--release`` passing; top: global route after the tree and its repair, detailed route ended with 0 markers after 13 iterations (4 h 50 min), ECO stage started
+     - engine: ``signoff run --record`` FAIL on the single run's gatesim items alone, then SIGNOFF OPEN with them listed (bench, coverage, mutants, gatesim); with the single run at the Specification's figures (``2429b26``) SIGNOFF PASS and ``--release`` passing; top: global route after the tree and its repair, detailed route ended with 0 markers after 13 iterations (4 h 50 min), routed setup -44.4 ps and hold +0.7 ps before the ECO stage's repair, 87 slew violations; ECO stage started
      - engine +6.047 ps at sign-off; top +21.6 ps at global route after placement, -5.5 ps after the tree, -19.5 ps after global-route repair
      - engine 0.0 ps; top -100.7 ps after global-route repair
      - engine +4.012 ps; top +5.0 ps after the tree, +2.0 ps after global-route repair at FF

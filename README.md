@@ -6,7 +6,7 @@ Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in A
 
 The picture is the spine of the top placed on its 226.8 x 448.47 um outline, with the spine's units in colour between the two rows of four engines (outlines only) and the east and west pins in green; the first and last 6 um of the spine hold no rows. It was taken by `make top-groute` (6 threads) on the twelfth pass's placed top (`build/ila_top/3_place.odb` at `4cee2d2`, `runs/pass12.rst`), as were the congestion pictures `runs/pictures/ila_top_congestion*.png`. The routed layouts `runs/pictures/ila_top_routed.png` and `runs/pictures/ila_engine_routed.png` are those of the tenth pass's `make signoff` (`runs/pass10.rst`).
 
-**Status after release 1.0:** the ninth to eleventh passes (`runs/pass9.rst`, `runs/pass10.rst`, `runs/pass11.rst`) build a smaller outline, an engine of 746 rows (52.704 x 201.42 um) and a die of 226.8 x 448.47 um with a spine of 153 rows. The twelfth pass (`runs/pass12.rst`) mends three defects at the ports in the top's RTL (the standard Interlaken CRC24, a drain that ends once after each reset, and a round robin that serves each engine once a round), has the single run judge one busy cluster at the Specification's figures (500 per 1,000 cycles in request order, 418 out of order, where 500 is a listed miss), counts the spine's utilization over the spine's own cells, places each cluster port's buffer at its pin, and rebuilds both levels from an empty `build/`. Its engine is signed off (`SIGNOFF PASS` with bench, gate-level simulation, coverage and mutants on the mended RTL, and `signoff run --release` passing). Its top is routed with no marker after 13 iterations (4 h 50 min on 11 threads); its ECO stage, sign-off run, the project's checks on both levels and the hand-off views are still to run. No build after release 1.0 has been handed off, and the table below and the hand-off are release 1.0's but for the rows that name the twelfth pass.
+**Status after release 1.0:** the ninth to eleventh passes (`runs/pass9.rst`, `runs/pass10.rst`, `runs/pass11.rst`) build a smaller outline, an engine of 746 rows (52.704 x 201.42 um) and a die of 226.8 x 448.47 um with a spine of 153 rows. The twelfth pass (`runs/pass12.rst`) mends three defects at the ports in the top's RTL (the standard Interlaken CRC24, a drain that ends once after each reset, and a round robin that serves each engine once a round), has the single run judge one busy cluster at the Specification's figures (500 per 1,000 cycles in request order, 418 out of order, where 500 is a listed miss), counts the spine's utilization over the spine's own cells, places each cluster port's buffer at its pin, and rebuilds both levels from an empty `build/`. Its engine is signed off (`SIGNOFF PASS` with bench, gate-level simulation, coverage and mutants on the mended RTL, and `signoff run --release` passing). Its top is routed with no marker after 13 iterations (4 h 50 min on 11 threads), at -44.4 ps setup and +0.7 ps hold on the ECO stage's extraction before repair, with 87 slew violations; its ECO stage, sign-off run, the project's checks on both levels and the hand-off views are still to run. No build after release 1.0 has been handed off, and the table below and the hand-off are release 1.0's but for the rows that name the twelfth pass.
 
 **Status: release 1.0 is commit `5380d49`. The engine is signed off; the top is not signed off.** The release run (`runs/release_1.0.rst`) is `make signoff` from an empty `build/` in a fresh clone at `9c4bdce`, both levels from synthesis, then, in the same clone fast-forwarded to `5380d49`, whose changes since `9c4bdce` are records and the pending list alone (at `9c4bdce` the top's sign-off run had failed `electrical` only on the seventh build's slew row, still in the pending list with no pin over the limit), `make signoff` again (every stage found its inputs unchanged and rebuilt nothing, so its sign-off runs and checks ran on the same databases), `make handoff`, and `signoff run --release` at each level. The figures below are the release run's.
 
