@@ -121,7 +121,7 @@ The repair commands of step 2 estimate parasitics from placement when they start
 5. A hold cell on a missing setup path takes the next smaller size of its Vt while the path's hold stays above 5 ps.
 6. Slew. Each driver over the limit becomes the first stronger inverter or buffer of its kind and Vt that brings its net's cell pins to 250 ps and keeps its input net within 300 ps. Where none does, a repeater of the driver's cell, halfway from the driver to its loads' centre, takes the loads over: on the top's seventh build the pin buffer beside ``u_eng7``'s ``iss_lookup_valid`` (``BUFx12f``, the largest) drove 151 um to one load at 369 ps, the one slew pin of its sign-off run, and a trial round put a repeater at (135.6, 214.4) that left 13.9 ps and 7.2 ps on the two nets by its estimate and no slew violation on its own extraction, with the slack of the round before (``runs/top_pass7.rst``). A net that an engine's output pin drives over the limit gets a ``BUFx4`` repeater at once, halfway from the pin to its loads' centre, since the pin cannot be sized: on the eleventh pass's build ``u_eng6``'s ``scan_out[2]`` reached the west end's output buffer at 320.8 ps, the one slew pin of its sign-off run, which the stage had left, and a trial round put the repeater at (80.2, 214.6), which left 239.2 ps and 23.9 ps on the two nets and routed clean (``runs/pass11.rst``).
 
-The new and resized cells are then legalized, routed and extracted as in steps 4 to 7, into ``5_3_eco2.odb`` and ``5_3_eco2.spef``. New nets have no parasitics until that extraction, and the resized drivers' nets are routed again, so the margins above cover both. Where the round's own extraction still misses setup at SS, misses hold at SS or FF, or holds a slew violation, the round runs again on its result (``5_3_eco3``, ``5_3_eco4``, then ``5_3_eco5``), each in a session of its own; the stage stops after the fifth round, or earlier once a round is clean or finds nothing to change, and its last round's database and extraction become ``5_3_eco.odb`` and ``5_3_eco.spef``. The fifth build's round 2 ran once, before the repetition was added. ``sta::worst_slack`` kept -1303.2 ps after such edits where no path was worse than -36.8 ps, so the stage's reports take worst and total slack from the paths themselves. Its figures on the fifth build are in ``runs/top_pass5.rst``.
+The new and resized cells are then legalized, routed and extracted as in steps 4 to 7, into ``5_3_eco2.odb`` and ``5_3_eco2.spef``. New nets have no parasitics until that extraction, and the resized drivers' nets are routed again, so the margins above cover both. Where the round's own extraction still misses setup at SS, misses hold at SS or FF, or holds a slew violation, the round runs again on its result (``5_3_eco3``, ``5_3_eco4``, then ``5_3_eco5``), each in a session of its own; the stage stops after the fifth round, or earlier once a round is clean or finds nothing to change, and its last round's database and extraction become ``5_3_eco.odb`` and ``5_3_eco.spef``. ``ECO_FROM_ROUND=N`` in the environment of ``make top-finish`` continues a stage that stopped during round N (2 to 5) from round N-1's saved database and extraction, which must be newer than the routed database; the stage then reports the routed timing and goes on at round N. The fifth build's round 2 ran once, before the repetition was added. ``sta::worst_slack`` kept -1303.2 ps after such edits where no path was worse than -36.8 ps, so the stage's reports take worst and total slack from the paths themselves. Its figures on the fifth build are in ``runs/top_pass5.rst``.
 
 Finishing
 ---------

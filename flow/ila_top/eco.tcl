@@ -223,53 +223,72 @@ if {[info exists ::env(ECO_ROUND2)]} {
 source flow/common/parasitics.tcl
 estimate_parasitics -placement
 
+# ECO_FROM_ROUND = N (2 to 5) continues a stage that stopped during round N: it starts from the saved
+# database and extraction of round N-1, which must be newer than INPUT, and skips the rounds before N.
+set first_round [expr {[info exists ::env(ECO_FROM_ROUND)] ? $::env(ECO_FROM_ROUND) : 1}]
+if {$first_round != 1} {
+  if {![string is integer -strict $first_round] || $first_round < 2 || $first_round > 5} {
+    error "ECO_FROM_ROUND must be 2 to 5, not $first_round"
+  }
+  set previous $dir/5_3_eco[expr {$first_round - 1}]
+  foreach file [list $previous.odb $previous.spef] {
+    if {![file exists $file] || [file mtime $file] < [file mtime $::env(INPUT)]} {
+      error "ECO_FROM_ROUND=$first_round: $file is missing or older than $::env(INPUT)"
+    }
+  }
+  puts "report eco: continuing at round $first_round from $previous.odb"
+}
+
 # routed timing
 extract $::env(INPUT) $dir/5_3_routed.spef
 report_eco "routed"
 
 # global routing follows every change from here
 source flow/ila_top/routing_layers.tcl
-global_route -start_incremental
-set masters [masters_now]
+if {$first_round == 1} {
+  global_route -start_incremental
+  set masters [masters_now]
 
-# No buffer goes beside the engines' output pins here any more. Such buffers (BUFx12f, 0.6 um from each pin
-# whose loads lay 30 um or more away and whose setup slack was under 20 ps) helped the fifth build at global
-# route, but on the ninth pass's build the 31 of them took round 1 from -70.7 ps to -150.8 ps at SS: the
-# incremental route gave the buffers' new nets to the issue logic wires whose delay the extraction put at
-# 221.6 ps to the first gate (u_eng2's iss_lookup_channel[0], runs/pass9.rst). The issue registers now sit
-# at the spine's middle (place.tcl), which shortens those nets instead.
-# insert_buffer legalizes each new buffer, which stops with signal 8 in Opendp::pointOffMacro unless the
-# detailed placer has run in the session: it runs once here with every cell locked, and moves nothing
-set placed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend placed $inst
-    $inst setPlacementStatus LOCKED
+  # No buffer goes beside the engines' output pins here any more. Such buffers (BUFx12f, 0.6 um from each pin
+  # whose loads lay 30 um or more away and whose setup slack was under 20 ps) helped the fifth build at global
+  # route, but on the ninth pass's build the 31 of them took round 1 from -70.7 ps to -150.8 ps at SS: the
+  # incremental route gave the buffers' new nets to the issue logic wires whose delay the extraction put at
+  # 221.6 ps to the first gate (u_eng2's iss_lookup_channel[0], runs/pass9.rst). The issue registers now sit
+  # at the spine's middle (place.tcl), which shortens those nets instead.
+  # insert_buffer legalizes each new buffer, which stops with signal 8 in Opendp::pointOffMacro unless the
+  # detailed placer has run in the session: it runs once here with every cell locked, and moves nothing
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend placed $inst
+      $inst setPlacementStatus LOCKED
+    }
   }
-}
-detailed_placement
-foreach inst $placed {
-  $inst setPlacementStatus PLACED
-}
+  detailed_placement
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
 
-# Repair on the extracted parasitics, with every change a new or resized cell, so that only its nets need
-# new wires. Setup is repaired by sizing alone, since its buffering stops on the routes that the incremental
-# global route loads from the saved guides (RSZ-0074 on the platform's gcd block).
-repair_design -slew_margin 0 -cap_margin 0
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 2 -skip_buffering -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-unset_case_analysis [get_ports scan_en]
-# HB delay cells for hold only, as in cts.tcl
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 4 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+  # Repair on the extracted parasitics, with every change a new or resized cell, so that only its nets need
+  # new wires. Setup is repaired by sizing alone, since its buffering stops on the routes that the incremental
+  # global route loads from the saved guides (RSZ-0074 on the platform's gcd block).
+  repair_design -slew_margin 0 -cap_margin 0
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin 2 -skip_buffering -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  unset_case_analysis [get_ports scan_en]
+  # HB delay cells for hold only, as in cts.tcl
+  unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+  repair_timing -hold -hold_margin 4 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 
-if {![route_changes $masters 1 $dir/5_3_eco1.odb]} {
-  puts "report eco round 1: nothing to repair"
-  file copy -force $::env(INPUT) $dir/5_3_eco1.odb
+  if {![route_changes $masters 1 $dir/5_3_eco1.odb]} {
+    puts "report eco round 1: nothing to repair"
+    file copy -force $::env(INPUT) $dir/5_3_eco1.odb
+  }
+  extract $dir/5_3_eco1.odb $dir/5_3_eco1.spef
+  report_eco "eco round 1"
+  set previous $dir/5_3_eco1
 }
-extract $dir/5_3_eco1.odb $dir/5_3_eco1.spef
-report_eco "eco round 1"
 
 # Round 2 works on the extracted parasitics alone, in a session of its own that reads round 1's routed
 # database (flow/ila_top/eco_round2.tcl). Its own extraction can show what its choices could not see, so the
@@ -277,8 +296,7 @@ report_eco "eco round 1"
 # slew violation, up to round 5. On the ninth pass's build the loop stopped on setup alone and left hold at
 # -116.2 ps (runs/pass9.rst). The last round's database is OUTPUT and its extraction 5_3_eco.spef.
 set last_round 5
-set previous $dir/5_3_eco1
-for {set round 2} {$round <= $last_round} {incr round} {
+for {set round [expr {max(2, $first_round)}]} {$round <= $last_round} {incr round} {
   set failed [catch {
     exec env ECO_ROUND2=1 ECO_ROUND=$round INPUT=$previous.odb ECO_SPEF=$previous.spef OUTPUT=$dir/5_3_eco$round.odb \
       ECO_OUT_SPEF=$dir/5_3_eco$round.spef openroad -no_init -exit -threads $::env(THREADS) -log $dir/5_3_eco$round.log $script
