@@ -298,7 +298,7 @@ Utilization of the top counts the standard cells whose origin lies in the spine,
 
 Until the twelfth pass the check divided every standard cell of the top, those outside the spine included, by the spine's area, and every figure of the passes before it is on that earlier count. On it, the outline fixed at freeze, a spine of 155 rows (41.85 um) in a die of 228.096 x 454.41 um, put the 5,038.3 um2 of routed cells of the first full pass at 52.8%, and release 1.0's routed top filled 51.8% of that spine (4,940.7 um2 of 9,545.8 um2), with 2,052 hold cells after the tree. On the same count a spine of 153 rows (41.31 um, 9,422.6 um2) was expected at 52.5% to 53.2% with 2,100 to 2,450 hold cells, the tenth pass's routed top read 52.2% there, and the eleventh pass's, on a die narrowed to 226.8 um (a spine of 9,369.1 um2), 52.46%. Of the ninth pass's placed cells 4,143 of 4,365 um2 lay in the spine, so the eleventh pass's figure stands for about 50.1% on the present count. The spine keeps an odd number of rows, as at freeze, so that the north row's engines sit on rails of the same polarity.
 
-The spine spans the die, so the channels between the engines set its width as well. The channels carry no cells and none of the top's signal routing, only the grid's M5 and M7 pairs, and were narrowed from 10 steps to 9 (3.888 um), which gives the die of 226.8 um. On the present count the twelfth pass's top fills 49.8% of its 153-row spine after detailed routing, before the ECO stage, as at global route after the tree and its repair (4,668.4 um2 in the spine, 233.7 um2 outside it), below the band of 52.5% to 53.5%, which would need a spine of about 144 rows. Smaller spines overflowed global routing: 152 rows (56 overflows after the tree, ``runs/pass10.rst``), 151 rows (274, ``runs/pass9.rst``), and channels of 8 steps (3.456 um), which overflowed after placement in the north band beside ``u_eng3``, where the shifted engines' cluster pins met the grid's M5 pairs (77, ``runs/pass11.rst``); at 9 steps the spine's M6 is at 95% of its free tracks in its worst tenth of the width. The spine is therefore bound by its routing, and the miss stands in ``signoff/pending``.
+The spine spans the die, so the channels between the engines set its width as well. The channels carry no cells and none of the top's signal routing, only the grid's M5 and M7 pairs, and were narrowed from 10 steps to 9 (3.888 um), which gives the die of 226.8 um. On the present count the twelfth pass's routed top fills 50.0% of its 153-row spine after the ECO stage (4,685.2 um2 in the spine, 245.1 um2 outside it, ``build/ila_top/6_final.odb``), below the band of 52.5% to 53.5%, which would need a spine of about 145 rows. Smaller spines overflowed global routing: 152 rows (56 overflows after the tree, ``runs/pass10.rst``), 151 rows (274, ``runs/pass9.rst``), and channels of 8 steps (3.456 um), which overflowed after placement in the north band beside ``u_eng3``, where the shifted engines' cluster pins met the grid's M5 pairs (77, ``runs/pass11.rst``); at 9 steps the spine's M6 is at 95% of its free tracks in its worst tenth of the width. The spine is therefore bound by its routing, and the miss stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1

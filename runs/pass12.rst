@@ -184,10 +184,23 @@ From the fourth iteration on the router ran on about one thread (90% to 110% of 
 
 The engine reads 53.3% in the same run, within the band. The script's note for a database other than ``6_final.odb`` said "before routing" on this routed one; it now names the stages whose cells such a database lacks.
 
-The ECO stage started at 02:00. Its timing of the routed database, on the stage's own extraction, before any repair (eleventh pass in brackets)::
+Top, ECO stage and finish
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-   report routed setup ss: worst -44.4 ps, total -676.0 ps      (-74.2 ps)
-   report routed hold ff: worst 0.7 ps, total 0.0 ps
-   report routed electrical: 87 slew and 0 capacitance violations
+The ECO stage started at 02:00 from ``5_route.odb``. The stop came while its round 2 was routing, after round 1 had written ``5_3_eco1.odb`` and its extraction; round 1's own report lines were lost with that session, and round 2's start lines below read its extraction. ``cc0bd55`` lets the stage continue at a round from the previous round's saved database (``ECO_FROM_ROUND``), and ``ECO_FROM_ROUND=2 make top-finish TOP_THREADS=11`` at ``cc0bd55`` found every earlier stage unchanged by content, read the routed timing again and went on at round 2. Lines of ``5_3_eco.log`` and ``6_final.log`` (eleventh pass in brackets)::
 
-The issue loop's routed setup starts 30 ps better than in the eleventh pass. It, the top's sign-off run, the project's checks on both levels and the hand-off views had not ended when this record was written (README, Next pass).
+   report routed setup ss: worst -44.4 ps, total -676.0 ps                  (-74.2 ps)
+   report routed hold ff: worst 0.7 ps, total 0.0 ps                        (+3.0 ps)
+   report routed electrical: 87 slew and 0 capacitance violations           (96)
+   report eco round 2 start setup ss: worst -44.2 ps, total -526.7 ps       (round 1's extraction; -75.9 ps)
+   report eco round 2 start hold ff: worst 1.4 ps; 70 slew violations
+   report eco round 2 changes: 35 registers skewed, 0 delay cells stepped back, 0 cells to SLVT, 5 hold cells, 0 faster hold cells, 70 drivers sized, 0 repeaters
+   report eco round 2: 119 new or resized cells, 216 nets routed again; route: 0 violations
+   report eco round 2 setup ss: worst -3.9 ps, total -7.3 ps; hold ss: worst 11.9 ps; hold ff: worst -0.7 ps; 0 slew violations   (-8.7 ps)
+   report eco round 3 changes: 0 registers skewed, 0 delay cells stepped back, 5 cells to SLVT, 2 hold cells, 0 faster hold cells, 0 drivers sized, 0 repeaters
+   report eco round 3: 7 new or resized cells, 26 nets routed again
+   report eco round 3 route: attempt 1 stopped with DRT-1231; attempt 2 stopped with DRT-1231; 0 violations
+   report eco round 3 setup ss: worst 0.3 ps; hold ss: worst 17.7 ps; hold ff: worst 1.0 ps; 0 slew violations                   (+1.7 ps, 1 slew)
+   6_final.log: report cells 35007 (taps, fill and engines left out), 162860 fillers; setup ss 0.3 ps, hold ss 17.7 ps, hold ff 1.0 ps
+
+Round 2 skewed 35 of ``u_issue``'s registers (``pending``, ``room``, ``room_after``, ``lookup_granted``, ``cfg_granted``) behind 44 delay cells in three passes and sized 70 drivers, which removed every slew violation; round 3 moved five cells of the ``room_after`` logic to SLVT and put two hold cells on scan inputs. Round 3 was clean, so the stage ended there and ``5_3_eco3.odb`` became ``5_3_eco.odb``. Round 3's detailed route stopped twice in its third iteration with DRT-1231, on ``u_issue.room_after[13]``'s ``SI`` and then ``u_issue.pending[13]``'s ``SE``, each beside a new cell; the stage removed the named net's wires each time and the third attempt routed clean. Each attempt took about 22 minutes, so round 3 took 4,346 s of the continued stage's 6,750 s (03:24 to 05:17). ``def_join_ends.py`` joined no short end segment at either level of this build.
