@@ -86,7 +86,7 @@ The top's sign-off ``lvs`` run counts every n-well inside the eight engines as r
 Results
 -------
 
-The latest results are those of the release run of release 1.0, ``make signoff`` in a clean clone on both levels' databases from synthesis and their sign-off runs (``runs/release_1.0.rst``): ``check-reset-x``, ``check-passthrough``, ``check-vt`` (SLVT 7.7% of the engine's cells, 8.1% of the top's, 7.8% of the whole), ``check-scan-shift`` (4 chains in the engine, 37 at the top with the engines', longest 1,155), ``check-wells`` (3,100 n-wells at the top and 377 in the engine, none without a tap) and ``check-ir-map`` at both levels (at most 0.325% in the engine and 0.681% with both levels added) pass; ``check-utilization`` fails (engine 52.3%, top spine 51.8%); ``check-flat-timing`` fails on hold (-2.9 ps at FF in ``func`` and ``shift`` at the engines' cluster inputs) and passes setup (+2.6 ps). The seventh pass's results are in ``runs/top_pass7.rst`` and the sixth pass's in ``runs/top_pass6.rst``. On the tenth pass's ``make signoff`` (``runs/pass10.rst``) every check passes but ``check-utilization``, whose spine reads 52.2% (engine 53.3%); ``check-flat-timing`` reads setup +2.1 ps and hold +3.0 ps at FF.
+The latest results are those of the twelfth pass's rebuild of both levels (``runs/pass12.rst``), run by hand on its routed databases, GDS files and sign-off runs: ``check-reset-x``, ``check-passthrough``, ``check-vt`` (SLVT 7.6% of the engine's cells, 7.9% of the top's, 7.7% of the whole), ``check-scan-shift`` (4 chains in the engine, 37 at the top with the engines', longest 1,155), ``check-wells`` (3,059 n-wells at the top and 372 in the engine, none without a tap), ``check-ir-map`` at both levels (at most 0.229% in the engine and 0.705% with both levels added) and ``check-flat-timing`` (setup +0.3 ps at SS, hold +1.0 ps at FF in ``func`` and ``shift``) pass; ``check-utilization`` fails on the top's spine (50.0% of its own cells; engine 53.3%, within the band). In release 1.0's release run, ``make signoff`` in a clean clone on both levels' databases from synthesis and their sign-off runs (``runs/release_1.0.rst``), ``check-reset-x``, ``check-passthrough``, ``check-vt`` (SLVT 7.7% of the engine's cells, 8.1% of the top's, 7.8% of the whole), ``check-scan-shift`` (4 chains in the engine, 37 at the top with the engines', longest 1,155), ``check-wells`` (3,100 n-wells at the top and 377 in the engine, none without a tap) and ``check-ir-map`` at both levels (at most 0.325% in the engine and 0.681% with both levels added) pass; ``check-utilization`` fails (engine 52.3%, top spine 51.8% on the earlier count of every standard cell over the spine); ``check-flat-timing`` fails on hold (-2.9 ps at FF in ``func`` and ``shift`` at the engines' cluster inputs) and passes setup (+2.6 ps). The seventh pass's results are in ``runs/top_pass7.rst`` and the sixth pass's in ``runs/top_pass6.rst``. On the tenth pass's ``make signoff`` (``runs/pass10.rst``) every check passes but ``check-utilization``, whose spine reads 52.2% (engine 53.3%); ``check-flat-timing`` reads setup +2.1 ps and hold +3.0 ps at FF.
 
 The table below is the first full run, ``make signoff`` on a clean clone of commit ``81af667``, on the routed databases, the final GDS files and the sign-off runs of that same make run (``runs/top_route.rst``):
 

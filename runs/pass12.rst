@@ -203,4 +203,48 @@ The ECO stage started at 02:00 from ``5_route.odb``. The stop came while its rou
    report eco round 3 setup ss: worst 0.3 ps; hold ss: worst 17.7 ps; hold ff: worst 1.0 ps; 0 slew violations                   (+1.7 ps, 1 slew)
    6_final.log: report cells 35007 (taps, fill and engines left out), 162860 fillers; setup ss 0.3 ps, hold ss 17.7 ps, hold ff 1.0 ps
 
-Round 2 skewed 35 of ``u_issue``'s registers (``pending``, ``room``, ``room_after``, ``lookup_granted``, ``cfg_granted``) behind 44 delay cells in three passes and sized 70 drivers, which removed every slew violation; round 3 moved five cells of the ``room_after`` logic to SLVT and put two hold cells on scan inputs. Round 3 was clean, so the stage ended there and ``5_3_eco3.odb`` became ``5_3_eco.odb``. Round 3's detailed route stopped twice in its third iteration with DRT-1231, on ``u_issue.room_after[13]``'s ``SI`` and then ``u_issue.pending[13]``'s ``SE``, each beside a new cell; the stage removed the named net's wires each time and the third attempt routed clean. Each attempt took about 22 minutes, so round 3 took 4,346 s of the continued stage's 6,750 s (03:24 to 05:17). ``def_join_ends.py`` joined no short end segment at either level of this build.
+Round 2 skewed 35 of ``u_issue``'s registers (``pending``, ``room``, ``room_after``, ``lookup_granted``, ``cfg_granted``) behind 44 delay cells in three passes and sized 70 drivers, which removed every slew violation; round 3 moved five cells of the ``room_after`` logic to SLVT and put two hold cells on scan inputs. Round 3 was clean, so the stage ended there and ``5_3_eco3.odb`` became ``5_3_eco.odb``. Round 3's detailed route stopped twice in its third iteration with DRT-1231, on ``u_issue.room_after[13]``'s ``SI`` and then ``u_issue.pending[13]``'s ``SE``, each beside a new cell; the stage removed the named net's wires each time and the third attempt routed clean. Each attempt took about 22 minutes, so round 3 took 4,346 s of the continued stage's 6,750 s (03:24 to 05:17). ``def_join_ends.py``, the stream's step for the router's short end segments, joined none at either level of this build; it stays in both levels' stream, where it changes nothing unless the router gives such a segment, as on earlier builds.
+
+Top sign-off run
+~~~~~~~~~~~~~~~~
+
+The first ``signoff run signoff/ila_top.toml -j 12 --record`` on this build, with the pending list of ``cc0bd55``, reported in ``electrical`` that nothing fails under the pending row ``ila_top:electrical`` (``fail pending/*: nothing fails under the pending row ila_top:electrical: remove the row``), so it was stopped after 6 minutes, before it wrote any record, the row was removed (``0fe3b28``), and the run was started again at 05:26 on the same databases. It took 2,652 s (``drc`` the longest) and ends::
+
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     3 of 3 items passed         lines 99.467% (747 of 751), branches 98.639% (290 of 294)
+   PASS  electrical   13 of 13 items passed       worst slew place9425/Y 0.3197 ns at SS (at most 0.32)
+   PASS  slack        30 of 30 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed         all 93.333% (28 of 30), control 95% (19 of 20)
+   PASS  ir           2 of 2 items passed         VDD 1.8057% (12.6 mV at u_eng6), VSS 1.7976% (12.6 mV at u_eng1)
+   OPEN  lvs          6 of 7 items passed         wells: 2976 n-wells reach no tap
+   PASS  drc          3 of 3 items passed         the deck ran on 207 of the die's 1035 windows
+   figures: ... synth_cells=26472 die_area_um2=1.0171e+05 cell_area_um2=4900.8 wire_length_um=4.3197e+05 power_mw=102.8 ... setup_slack_ns=0.000253 hold_slack_ns=0.00095 timed_endpoints=31858
+   SIGNOFF OPEN ila_top (not signed off): 28 passed; open: lvs; not applicable: frozen, antenna, rebuilt, faults, record
+
+- ``slack``: setup +0.253 ps at SS in func, from ``u_reqpath.stage_data[3][2]`` to ``u_cfg.limits[4][5]``, no longer on the issue loop; hold +0.950 ps at FF in both modes, from ``u_issue.skipped[3]`` into ``u_issue.turn[3]``'s scan input; hold +17.732 ps at SS; output setup +118.95 ps at ``clu7_rsp_data[1]``.
+- ``electrical`` passes at every corner in both modes; the worst slew is 0.3197 ns at ``place9425/Y`` at SS, 0.3 ps under the limit. The ECO stage placed no repeater on this build, so its repeaters for engine-driven nets have still run only in the eleventh pass's trial round.
+- ``gatesim`` passes every run of the bench, the single and fairness runs of ``2429b26`` among them, on the synthesized and the final netlist; ``bench`` and ``coverage`` pass on the RTL (uncovered: ``top_issue.v`` 193 to 194 and 263 to 264, ``top_cfg.v`` 240, ``top_reset.v`` 47, as in the function runs).
+- ``mutants``: survivors 1 (the holder's ``first_of`` term for bit 6, above), 21 (bit 2 of ``returned[channel]`` in ``room_after``) and 90 (control, ``returned[r] <= 5'd0`` inverted), the same three as in the function runs; 17 set aside by the command's rule and redrawn.
+- ``ir``: VDD 1.806% and VSS 1.798% at the engines' single nodes, as in the eleventh pass (1.806%, 1.798%).
+- ``lvs`` is open on ``wells`` alone, retried as the tool's row asks: 2,976 n-wells, eight times the engine's 372, as on every build since the ninth pass (``signoff/pending``, 'tool:'); ``make check-wells`` passes (below).
+- ``power`` 102.795 mW at TT in the workload window (eight engines at 9.325 mW each); 35,007 placed cells, 431,974 um of wire, 413,959 vias; ``drc``, ``routing``, ``rtl``, ``equiv``, ``levels``, ``goals`` (101,713 um2 against 103,650) and ``lock`` pass.
+
+``--record`` wrote 21 figures to ``runs/signoff.csv``; against the eleventh pass's build the top's setup went from +1.727 ps to +0.253 ps, hold from +0.348 ps to +0.950 ps, synthesized cells from 26,335 to 26,472 and power from 102.748 mW to 102.795 mW. The run ends ``OPEN``, so no ``signoff run --release`` of the top was made: it fails on any open item.
+
+Project checks
+~~~~~~~~~~~~~~
+
+Run by hand on this build at ``0fe3b28``: the checks that read only the layouts beside the top's sign-off run (``make -k check-reset-x check-passthrough check-vt check-utilization check-scan-shift check-wells``, 18 min 27 s), then ``make check-flat-timing``, ``make check-ir-map`` and ``make check-ir-map IR_LEVEL=ila_top`` on its output folders:
+
+- ``check-utilization`` fails on the top alone: the engine 53.3% (3,533.1 um2 of cells and 58.3 um2 of taps, 2,106.7 um2 of SRAMs, core 10,587.2 um2), the spine's own cells 50.0% (4,685.2 of 9,369.1 um2, with 245.1 um2 outside the spine); the check names a spine of 145 rows at 53.0% (``signoff/pending``).
+- ``check-flat-timing`` passes: flat setup +0.3 ps at SS and hold +1.0 ps at FF in func, hold +1.0 ps at FF in shift, as at the top's own run (+0.253 ps, +0.950 ps); the engine's own figures are +6.0 ps and +4.0 ps.
+- ``check-ir-map`` passes at the engine (at most 0.229% at the context memory's pin edge) and at both levels (at most 0.705% at ``u_eng6``'s context memory, VSS 4.94 mV); the project's pin model reads VDD 6.68 mV (0.954%) and VSS 10.63 mV (1.518%) at the spine's east end.
+- ``check-wells`` (3,059 n-wells at the top and 372 in the engine, none without a tap), ``check-vt`` (SLVT 7.6% of the engine's cells, 7.9% of the top's, 7.7% of the whole), ``check-passthrough`` (1,024 flops, two on every bit), ``check-reset-x`` and ``check-scan-shift`` (4 chains in the engine and 37 at the top, longest 1,155) pass.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` collected 11 files at each level from this build and the two sign-off runs (the engine's ``PASS``, the top's ``OPEN``, no source changed since either) and read every view back (``check-handoff: PASS every view of ila_engine ila_top read back``; the top's shift SDC gives setup 832.1 ps and hold 17.7 ps at SS, its GDS 226.8 x 448.47 um). It was run again once these records were committed, so that the manifest names a commit with no uncommitted change.
+
+``make clock-report`` on this build's ``4_cts.odb`` (placement parasitics): the engines' clock pins at 256.1 ps to 259.9 ps at SS (skew 3.8 ps), the engines' flops 2.6 ps after the top's registers on average, and the top's 5,323 registers over 474.9 ps to 583.6 ps (108.7 ps, the tree stage's useful skew), before the ECO stage skewed 35 more of ``u_issue``'s registers.

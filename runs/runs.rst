@@ -516,3 +516,13 @@ One row for each run that reached a stage and decided something. Slack is the wo
      - engine 0 after 27 iterations; top 0 after 13 iterations
      - top 1,719 hold cells after the tree, spine 4,189.8 um2 placed, 49.8% at global route after repair
      - ``pass12.rst``
+   * - top, twelfth pass: ECO stage continued at round 2 (``ECO_FROM_ROUND=2``), finish, ``signoff run --record``, the project's checks and ``make handoff``
+     - ``cc0bd55`` (stage), ``0fe3b28`` (sign-off run, checks)
+     - SIGNOFF OPEN on ``lvs`` wells alone ('tool:', 2,976 n-wells inside the engines); 28 passed, gatesim 24 of 24, coverage 99.5% / 98.6%, mutants 93.3% / 95%; checks pass but utilization; hand-off read back
+     - +0.3 ps after ECO round 3 (from -44.4 ps routed); +0.253 ps at sign-off, flat +0.3 ps
+     - 0.0 ps
+     - +1.0 ps after round 3; +0.950 ps at sign-off in both modes, flat +1.0 ps
+     - 0
+     - 0 after the ECO route; sign-off ``drc`` and ``routing`` pass
+     - 35,007 cells; spine 50.0% (4,685.2 um2)
+     - ``pass12.rst``

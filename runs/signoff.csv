@@ -27,16 +27,16 @@ ila_top,bench_peak_to_ns,26712
 ila_top,bench_pt_toggle_bits_per_cycle,256
 ila_top,bench_req_per_kcycle,571
 ila_top,bench_rsp_per_kcycle,571
-ila_top,cell_area_um2,4885.26
+ila_top,cell_area_um2,4900.85
 ila_top,core_area_um2,101591
 ila_top,die_area_um2,101713
 ila_top,excepted_endpoints,4
 ila_top,exceptions,6
-ila_top,hold_slack_ns,0.000348
+ila_top,hold_slack_ns,0.00095
 ila_top,max_delays_ns,0.8888
 ila_top,period_ns,0.8888
-ila_top,power_mw,102.748
-ila_top,setup_slack_ns,0.001727
-ila_top,synth_cells,26335
-ila_top,timed_endpoints,31850
-ila_top,wire_length_um,430799
+ila_top,power_mw,102.795
+ila_top,setup_slack_ns,0.000253
+ila_top,synth_cells,26472
+ila_top,timed_endpoints,31858
+ila_top,wire_length_um,431974
