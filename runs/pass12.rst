@@ -245,6 +245,11 @@ Run by hand on this build at ``0fe3b28``: the checks that read only the layouts 
 Hand-off
 ~~~~~~~~
 
-``make handoff`` collected 11 files at each level from this build and the two sign-off runs (the engine's ``PASS``, the top's ``OPEN``, no source changed since either) and read every view back (``check-handoff: PASS every view of ila_engine ila_top read back``; the top's shift SDC gives setup 832.1 ps and hold 17.7 ps at SS, its GDS 226.8 x 448.47 um). It was run again once these records were committed, so that the manifest names a commit with no uncommitted change.
+``make handoff`` collected 11 files at each level from this build and the two sign-off runs (the engine's ``PASS``, the top's ``OPEN``, no source changed since either) and read every view back (``check-handoff: PASS every view of ila_engine ila_top read back``; the top's shift SDC gives setup 832.1 ps and hold 17.7 ps at SS, its GDS 226.8 x 448.47 um). That first run's manifest named ``0fe3b28`` with uncommitted changes (these records), so it was run again at ``7bd5ba3`` with none: the same 11 files at each level, no source changed since either sign-off run, every view read back (``handoff: commit 7bd5ba35b4db3ae4adff385e08970a377acaf399``).
 
 ``make clock-report`` on this build's ``4_cts.odb`` (placement parasitics): the engines' clock pins at 256.1 ps to 259.9 ps at SS (skew 3.8 ps), the engines' flops 2.6 ps after the top's registers on average, and the top's 5,323 registers over 474.9 ps to 583.6 ps (108.7 ps, the tree stage's useful skew), before the ECO stage skewed 35 more of ``u_issue``'s registers.
+
+CI
+~~
+
+``.ci/run`` in a clean clone of ``7bd5ba3`` with an empty ``HOME``: ``ci: 4 passed, 0 failed`` in 13 min 54 s, with bench, coverage and mutants at both levels (``signoff run --only``, each ``SIGNOFF PARTIAL`` with every group run passing).

@@ -6,7 +6,7 @@ Getxo-ILA is the transaction layer of one Interlaken Look-Aside port, built in A
 
 The picture is the spine of the top placed on its 226.8 x 448.47 um outline, with the spine's units in colour between the two rows of four engines (outlines only) and the east and west pins in green; the first and last 6 um of the spine hold no rows. It was taken by `make top-groute` (6 threads) on the twelfth pass's placed top (`build/ila_top/3_place.odb` at `4cee2d2`, `runs/pass12.rst`), as were the congestion pictures `runs/pictures/ila_top_congestion*.png`. The routed layouts `runs/pictures/ila_top_routed.png` and `runs/pictures/ila_engine_routed.png` are those of the twelfth pass's rebuild, from its GDS files (`make top-picture-routed`, `make engine-picture-routed`; the engine's picture is the same as the eleventh pass's, whose build it repeats).
 
-**Status: the hand-off is the twelfth pass's rebuild of both levels (`runs/pass12.rst`). The engine is signed off; the top is not signed off. Release 1.0 (commit `5380d49`, `runs/release_1.0.rst`) was the last release run, and its netlist carries none of the twelfth pass's mends.** The ninth to eleventh passes (`runs/pass9.rst`, `runs/pass10.rst`, `runs/pass11.rst`) build a smaller outline, an engine of 746 rows (52.704 x 201.42 um) and a die of 226.8 x 448.47 um with a spine of 153 rows. The twelfth pass mends three defects at the ports in the top's RTL (the standard Interlaken CRC24, a drain that ends once after each reset, and a round robin that serves each engine once a round), has the single run judge one busy cluster at the Specification's figures (500 per 1,000 cycles in request order, 418 out of order, where 500 is a listed miss), counts the spine's utilization over the spine's own cells, places each cluster port's buffer at its pin, and rebuilds both levels once from an empty `build/`, running the stages of `make signoff` by hand in its order. The figures below are that build's.
+**Status: the hand-off is the twelfth pass's rebuild of both levels (`runs/pass12.rst`). The engine is signed off; the top is not signed off. Release 1.0 (commit `5380d49`, `runs/release_1.0.rst`) was the last release run, and its netlist carries none of the twelfth pass's mends.** The ninth to eleventh passes (`runs/pass9.rst`, `runs/pass10.rst`, `runs/pass11.rst`) build a smaller outline, an engine of 746 rows (52.704 x 201.42 um) and a die of 226.8 x 448.47 um with a spine of 153 rows. The twelfth pass mends three defects at the ports in the top's RTL (the standard Interlaken CRC24, a drain that ends once after each reset, and a round robin that serves each engine once a round), has the single run judge one busy cluster at the Specification's figures (500 per 1,000 cycles in request order, 418 out of order, where 500 is a listed miss), counts the spine's utilization over the spine's own cells, places each cluster port's buffer at its pin, and rebuilds both levels once from an empty `build/`, running the stages of `make signoff` by hand in its order (the top's ECO stage went on at its second round from the saved first round, after the session that ran it had stopped). The figures below are that build's.
 
 - `ila_engine`: `SIGNOFF PASS` (setup +6.047 ps, hold +4.012 ps, IR VDD 0.229%, VSS 0.207%, gate-level simulation 24 of 24, coverage 100% / 100%, mutants 100% / 95%), and `signoff run --release` passes with the lock compared.
 - `ila_top`: every item passes (setup +0.253 ps, hold +0.950 ps, worst slew 0.3197 ns, IR VDD 1.806%, VSS 1.798%, DRC, routing, `rtl`, `levels`, gate-level simulation 24 of 24, coverage 99.5% / 98.6%, mutants 93.3% / 95%) but `lvs` wells, whose 2,976 n-wells are those inside the engines' abstracts, which the item traces as black boxes (`signoff/pending`, 'tool:'; `make check-wells` stands in and passes). The run therefore ends `SIGNOFF OPEN`, and no `signoff run --release` of the top was made, since it fails on an open item.
