@@ -187,7 +187,7 @@ The engine reads 53.3% in the same run, within the band. The script's note for a
 Top, ECO stage and finish
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO stage started at 02:00 from ``5_route.odb``. The stop came while its round 2 was routing, after round 1 had written ``5_3_eco1.odb`` and its extraction; round 1's own report lines were lost with that session, and round 2's start lines below read its extraction. ``cc0bd55`` lets the stage continue at a round from the previous round's saved database (``ECO_FROM_ROUND``), and ``ECO_FROM_ROUND=2 make top-finish TOP_THREADS=11`` at ``cc0bd55`` found every earlier stage unchanged by content, read the routed timing again and went on at round 2. Lines of ``5_3_eco.log`` and ``6_final.log`` (eleventh pass in brackets)::
+The ECO stage started at 02:00 from ``5_route.odb``. The stage was stopped while its round 2 was routing, after round 1 had written ``5_3_eco1.odb`` and its extraction; round 1's own report lines were lost with that session, and round 2's start lines below read its extraction. ``cc0bd55`` lets the stage continue at a round from the previous round's saved database (``ECO_FROM_ROUND``), and ``ECO_FROM_ROUND=2 make top-finish TOP_THREADS=11`` at ``cc0bd55`` found every earlier stage unchanged by content, read the routed timing again and went on at round 2. Lines of ``5_3_eco.log`` and ``6_final.log`` (eleventh pass in brackets)::
 
    report routed setup ss: worst -44.4 ps, total -676.0 ps                  (-74.2 ps)
    report routed hold ff: worst 0.7 ps, total 0.0 ps                        (+3.0 ps)
